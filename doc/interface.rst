@@ -1,0 +1,697 @@
+=====================================
+Ikaria-PF ports, registers and timing
+=====================================
+
+Ikaria-PF keeps a shadow copy of the L2 tags of eight cores, carries each
+core's L2 victims to the eight L3 slices, and answers the slices' miss lookups
+with back-probes to the cores that hold the line. This note gives what is seen
+at the ports and registers of ``pf_top`` and of the hardened partition
+``pf_part``, fully enough to verify from. The floorplan, clocking and sizes are
+in the design plan.
+
+Every clock edge below is a rising edge of ``clk``. A transfer on a
+valid/ready port takes place at the edge where both are 1. Edges are counted
+from the edge of a named event, so "E0+2" is the second edge after E0.
+
+Terms
+=====
+
+We use these terms throughout.
+
+* A line address ``A`` has 38 bits. The set is ``A[9:0]``, the tag
+  ``A[37:10]`` and the home slice ``A[2:0]``.
+* The shadow-tag bank of a set is ``A[4:3] ^ A[6:5] ^ A[8:7]``, and the word
+  in that bank is ``{A[9:5], A[2:0]}``.
+* A way holds 30 bits: ``{parity, valid, tag[27:0]}``. The parity bit makes
+  the 30 bits even. An all-zero way is invalid with good parity.
+* A line is 64 bytes. A core moves it in four 128-bit beats, bytes 0 to 15
+  first. The L3 side moves it in two 256-bit beats, bytes 0 to 31 first.
+
+Top ports
+=========
+
+``K`` is a core (0 to 7) and ``J`` an L3 slice (0 to 7). Directions are seen
+from ``pf_top``.
+
+Core ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``coreK_vic_valid``
+     - in
+     - 1
+     - victim beat offered
+   * - ``coreK_vic_ready``
+     - out
+     - 1
+     - victim beat accepted when valid is also 1; driven by a register
+   * - ``coreK_vic_addr``
+     - in
+     - 38
+     - line address, held for all four beats
+   * - ``coreK_vic_dirty``
+     - in
+     - 1
+     - line is dirty, held for all four beats
+   * - ``coreK_vic_data``
+     - in
+     - 128
+     - beat data, bytes 0 to 15 of the line first
+   * - ``coreK_fill_valid``
+     - in
+     - 1
+     - fill notice, one cycle, sent only with a credit
+   * - ``coreK_fill_set``
+     - in
+     - 10
+     - set of the notice
+   * - ``coreK_fill_way``
+     - in
+     - 3
+     - way of the notice
+   * - ``coreK_fill_tag``
+     - in
+     - 28
+     - tag written with an install
+   * - ``coreK_fill_install``
+     - in
+     - 1
+     - 1 installs the tag as valid, 0 invalidates the way
+   * - ``coreK_fill_credit``
+     - out
+     - 1
+     - one-cycle pulse that returns one notice credit
+   * - ``coreK_bp_valid``
+     - out
+     - 1
+     - back-probe request
+   * - ``coreK_bp_ready``
+     - in
+     - 1
+     - the core takes the back-probe
+   * - ``coreK_bp_addr``
+     - out
+     - 38
+     - line address of the back-probe
+   * - ``coreK_bp_perr``
+     - out
+     - 1
+     - the lookup found a tag parity error in the core's set
+
+L3-slice ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``l3sJ_lk_valid``
+     - in
+     - 1
+     - miss lookup offered
+   * - ``l3sJ_lk_ready``
+     - out
+     - 1
+     - lookup accepted when valid is also 1; driven by a register
+   * - ``l3sJ_lk_addr``
+     - in
+     - 38
+     - line address
+   * - ``l3sJ_lk_id``
+     - in
+     - 8
+     - tag of the lookup, returned in the response
+   * - ``l3sJ_lr_valid``
+     - out
+     - 1
+     - lookup response, one cycle, no ready
+   * - ``l3sJ_lr_id``
+     - out
+     - 8
+     - id of the answered lookup
+   * - ``l3sJ_lr_probed``
+     - out
+     - 8
+     - bit K: core K is back-probed for the line
+   * - ``l3sJ_lr_inflight``
+     - out
+     - 8
+     - bit K: a victim of the line from core K is on its way to the L3
+   * - ``l3sJ_vic_valid``
+     - out
+     - 1
+     - victim beat to the slice
+   * - ``l3sJ_vic_ready``
+     - in
+     - 1
+     - the slice takes the beat
+   * - ``l3sJ_vic_addr``
+     - out
+     - 38
+     - line address, held for both beats
+   * - ``l3sJ_vic_dirty``
+     - out
+     - 1
+     - line is dirty
+   * - ``l3sJ_vic_src``
+     - out
+     - 3
+     - core that gave up the line
+   * - ``l3sJ_vic_data``
+     - out
+     - 256
+     - beat data, bytes 0 to 31 first
+   * - ``l3sJ_vic_last``
+     - out
+     - 1
+     - second beat of the line
+
+Register, clock, reset and test ports
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core-domain reset, active low, taken through a synchronizer
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register-domain reset, active low, taken through a synchronizer
+   * - ``reg_phase``
+     - out
+     - 1
+     - high in the core cycle that ends with a rising edge of ``clk_reg``
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``
+     - in, out, in
+     -
+     - AXI4-Lite write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - AXI4-Lite write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+     - out, in, out
+     -
+     - AXI4-Lite write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``
+     - in, out, in
+     -
+     - AXI4-Lite read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 18
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 18
+     - scan chain outputs
+
+Scan chains ``2K`` and ``2K+1`` run through partition ``u_partK``, and chains
+16 and 17 through the top's own flops. In functional operation ``scan_en`` and
+``test_mode`` are 0, and ``scan_out`` is not defined.
+
+The AXI4-Lite ports are timed on ``clk_reg``. The register master samples and
+drives them on its own 425 MHz clock, aligned by ``reg_phase``. In a
+simulation the register-side ports change only after an edge of ``clk_reg``.
+
+Normal operation
+================
+
+Victims
+-------
+
+A core offers a line as four beats on ``coreK_vic_*``, with address and dirty
+held for all four. Beats of one line come in order, and a core does not
+interleave lines. It may leave gaps between beats. The partition accepts a
+beat whenever ``coreK_vic_ready`` is 1. The ready falls only between lines,
+when the partition has no free in-flight entry for the next one.
+
+For each line the top delivers to the home slice ``A[2:0]`` exactly one pair
+of beats on ``l3sJ_vic_*``: beat 0 with bytes 0 to 31 and ``last`` 0, then
+beat 1 with bytes 32 to 63 and ``last`` 1, with ``src`` set to the core.
+Beats of different lines never interleave on one slice port. Lines of one
+core to one slice leave in the order they were accepted. Lines to different
+slices, and lines of different cores, have no order between them. A slice
+may hold ``l3sJ_vic_ready`` at 0 for any time. A stalled slice holds up only
+lines for that slice.
+
+When a core offers one line every four cycles without gaps, and every slice
+is ready, the core is never stalled: ``coreK_vic_ready`` stays 1.
+
+Fill notices and credits
+------------------------
+
+A notice names set, way and tag. An install writes the way as valid with the
+tag. An invalidate (``install`` 0) writes the way as all zero. Each core sends
+a notice only while it holds a credit. After a core-domain reset the core
+holds no credit, and the top returns eight, one a cycle, once the tag sweep
+ends. A credit returns when the notice's write is in the tag macros. The top
+never refuses a notice.
+
+Notices and removals of one bank are applied in the order they were accepted.
+A victim's removal comes before a notice accepted at the same edge. A removal
+clears every valid way of the set whose tag equals the victim's and whose
+parity is good. A removal that finds no such way has no effect and is not an
+error.
+
+Lookups and back-probes
+-----------------------
+
+Each slice offers lookups on ``l3sJ_lk_*``. The top takes at most one lookup a
+cycle from all slices together, round robin over the slices, and each slice
+port can be accepted on consecutive edges. A lookup accepted at edge E0 is
+answered as follows when nothing else contends.
+
+* ``l3sJ_lr_valid`` is 1 for exactly one cycle, starting at edge E0+6, on the
+  slice that sent it, with its id and the eight probed and in-flight bits.
+* For each core K with ``probed[K]`` 1, ``coreK_bp_valid`` rises at E0+6 with
+  the lookup's address. Back-probes of one core leave in lookup order. A
+  back-probe is held until the core takes it.
+* A response always follows its lookup, whatever the cores do. Back-probes of
+  a core that holds ``coreK_bp_ready`` at 0 wait in the core's probe queue;
+  when the queue has no room for every lookup in flight, the top stops
+  accepting lookups.
+
+For core K and a lookup of address A accepted at E0:
+
+* ``hit`` is 1 if a valid way of the set of A holds the tag of A, as the
+  shadow tags stand for this lookup.
+* ``perr`` is 1 if any of the eight ways of the set fails parity.
+* ``inflight`` is 1 if a victim of A from core K is in flight (below).
+* ``probed[K]`` is ``(hit or perr) and not inflight``, and ``coreK_bp_perr``
+  is ``perr``.
+
+Visibility
+----------
+
+The shadow tags as they stand for a lookup accepted at E0 are the result of
+every removal and notice accepted at edges up to E0+2, and of none accepted
+later. In detail:
+
+* An install notice accepted at an edge up to E0+2 is seen by the lookup,
+  whether or not its write is done.
+* A victim whose first beat was accepted at an edge up to E0+2 counts as in
+  flight for the lookup if its last beat reaches the slice after E0. If the
+  last beat reached the slice at E0 or before, ``inflight`` may be 0 or 1,
+  and ``probed`` is 0 for the line in either case unless ``perr`` is 1.
+* A victim whose first beat was accepted at E0+3 or later is not in flight
+  for the lookup, and its removal is not seen.
+* An invalidate notice accepted at an edge up to E0+2 may or may not be seen
+  by the lookup until the credit of that notice has returned: a lookup
+  accepted at or after the edge where the core samples that credit sees it.
+
+The core's port rules make this enough. A core presents the victim of a valid
+line no later than the notice that displaces it. The top moves no notice to
+the tag update while that core has a victim beat presented and not accepted,
+so a notice never removes the tag of a victim still waiting at the port.
+
+Tag banks and hold
+------------------
+
+Lookups have priority on their bank. An update (a removal or a notice) is a
+read of the whole set followed by a write, because the macros have no write
+mask. If the oldest update of a bank has waited 20 cycles, the partition asks
+the arbiter for a gap, and the arbiter leaves the next two broadcast cycles
+empty. Without such a gap, ``l3sJ_lk_ready`` is never held low for the tag
+update. The design plan derives the threshold.
+
+Parity
+------
+
+A way whose 30 bits have odd parity is a parity error. A removal never clears
+a way with a parity error, and an update rewrites the other ways as read, so
+an error stays until a notice writes that way. The error-injection register
+arms one core: its next install notice that enters the tag update is written
+with the parity bit inverted.
+
+Reset
+=====
+
+``rst_n`` and ``reg_rst_n`` are each taken through a two-flop synchronizer on
+``clk``. Let R be the first edge at which a synchronizer input is sampled as
+1 after a reset of at least four cycles.
+
+Core-domain reset (``rst_n``)
+-----------------------------
+
+The core domain holds every partition, the arbiter, the probe queues, the
+response merge, the crossbar and the event counters. While it is in reset and
+during the tag sweep that follows:
+
+* ``coreK_vic_ready``, ``l3sJ_lk_ready``, ``coreK_fill_credit``,
+  ``coreK_bp_valid``, ``l3sJ_lr_valid`` and ``l3sJ_vic_valid`` are 0;
+* the AXI4-Lite port accepts no request, and a diagnostic read that is
+  waiting when the reset starts ends with SLVERR.
+
+Accepted transfers are dropped: lines in flight, queued back-probes and
+lookups without a response. The slices and cores reset their side of the
+interface with ``rst_n``, so they expect none of them.
+
+After R each partition writes zero to all 256 words of its eight tag macros,
+one word a cycle, all macros at once. The ports accept transfers again from
+edge R+264 at the latest: ``coreK_vic_ready`` and ``l3sJ_lk_ready`` rise, and
+the eight credits of each core return. The register values in
+``pf_regs`` survive; the event counters restart at zero.
+
+Register-domain reset (``reg_rst_n``)
+-------------------------------------
+
+It restores every register of the map to its reset value and ends any
+AXI4-Lite transaction without a response. Core traffic goes on, the event
+counters keep counting, and an armed error injection stays armed in its
+partition. While it is asserted, ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are 0. The first request after it is served normally.
+
+Registers
+=========
+
+``pf_regs`` is an AXI4-Lite slave with a 12-bit byte address and 32-bit data.
+It serves one transaction at a time. Reads and writes are not ordered with
+each other. WSTRB is not used: a write writes all 32 bits. An address that the
+map does not list, and a write to a read-only register, answer SLVERR and
+change nothing. Reads return OKAY unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x49504601
+     - block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0: core domain out of reset and sweep done
+   * - 0x008
+     - ``ERR_INJECT``
+     - RW
+     - 0
+     - bits 7:0: writing 1 to bit K arms core K; a bit reads 1 until the
+       injection is applied; writing 0 has no effect
+   * - 0x010
+     - ``ERR_LOG``
+     - RW
+     - 0
+     - bit 31 valid, bit 30 another error came while valid, bits 26:24 core,
+       bits 23:16 failing ways, bits 9:0 set; writing 1 to bit 31 clears
+       bits 31 and 30
+   * - 0x020
+     - ``DIAG_SEL``
+     - RW
+     - 0
+     - bits 9:0 set, bits 14:12 way, bits 18:16 core
+   * - 0x024
+     - ``DIAG_DATA``
+     - RO
+     - 
+     - a read returns the way named by ``DIAG_SEL`` from the tag macros:
+       bits 27:0 tag, bit 28 valid, bit 29 parity bit, bit 30 parity error
+   * - 0x040
+     - ``LOOKUPS``
+     - RO
+     - 0
+     - lookups broadcast
+   * - 0x044
+     - ``HOLDS``
+     - RO
+     - 0
+     - gaps requested by a partition
+   * - 0x100 + 0x10 K
+     - ``VICTIMS_K``
+     - RO
+     - 0
+     - lines accepted from core K
+   * - 0x104 + 0x10 K
+     - ``NOTICES_K``
+     - RO
+     - 0
+     - notices accepted from core K
+   * - 0x108 + 0x10 K
+     - ``PROBES_K``
+     - RO
+     - 0
+     - lookups with ``probed[K]`` 1
+   * - 0x10C + 0x10 K
+     - ``PERRS_K``
+     - RO
+     - 0
+     - lookups with a parity error in core K's set
+
+The counters count events on ``clk`` and wrap at 2^32. The register side
+reads a copy of all counters that is taken in every ``reg_phase`` cycle, so a
+read returns the count as it stood at most two core cycles before the read
+address was accepted. ``ERR_LOG`` keeps the first parity error after it was
+cleared. Reset values of ``STATUS``, the counters and ``ERR_LOG`` follow the
+core domain; the others follow the register domain.
+
+A read of ``DIAG_DATA`` is a diagnostic read. It waits behind the bank's
+earlier updates and does not change the tags. The read data comes when the
+partition answers, within 64 core cycles when no hold is pending. If a
+core-domain reset starts before the answer, the read ends with SLVERR and
+data 0.
+
+Requests that meet
+==================
+
+Where two requests meet on one address or resource, the outcome is given
+here. "Free" means that either order may be seen and the bench must accept
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - victim of A and lookup of A in neighbouring cycles
+     - by the visibility rules: first beat at or before E0+2 counts, from
+       E0+3 it does not
+   * - removal and notice for one set accepted at one edge
+     - removal first, then the notice
+   * - install notice and lookup of its line
+     - seen from acceptance at or before E0+2, before its write
+   * - invalidate notice and lookup of its line
+     - free until the notice's credit returns, then seen
+   * - waiting victim and the notice that displaces it
+     - the notice waits until the victim's beat is accepted, so the lookup
+       finds the line as a tag or as in flight
+   * - line inside the crossbar
+     - in flight until its last beat reaches the slice
+   * - lookups from several slices in one cycle
+     - one accepted a cycle, round robin over slices; the others wait
+   * - two cores' lines for one slice
+     - round robin per line; beats of a line stay together
+   * - slice holds ``vic_ready`` at 0
+     - lines for that slice wait; lines for other slices go on
+   * - core holds ``bp_ready`` at 0
+     - its back-probes queue, responses still come, lookups stop when a
+       queue cannot take every lookup in flight
+   * - bank busy with lookups
+     - update waits; after 20 cycles two broadcast cycles are left empty
+   * - parity error in a set
+     - every lookup of the set reports ``perr`` and probes the core unless
+       in flight, until a notice rewrites the bad way
+   * - removal of a line whose way has a parity error
+     - the bad way is not cleared
+   * - ``rst_n`` in mid-traffic
+     - accepted transfers are dropped; ports accept again after the sweep
+   * - ``reg_rst_n`` in mid-traffic
+     - register values reset; core traffic is not disturbed
+   * - first cycle after either reset
+     - an access offered at the first accepting edge is served normally
+
+Partition ports
+===============
+
+``pf_part`` serves one core. Every input goes first to a register and every
+output comes from one. The top connects core K's ports straight to
+``u_partK``, so the core-side ports below behave as the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core-domain reset from the top's distribution registers
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - scan chains
+   * - ``vic_valid``, ``vic_ready``, ``vic_addr``, ``vic_dirty``, ``vic_data``
+     - in, out, in, in, in
+     - 1, 1, 38, 1, 128
+     - core victim port, as ``coreK_vic_*``
+   * - ``fill_valid``, ``fill_set``, ``fill_way``, ``fill_tag``, ``fill_install``, ``fill_credit``
+     - in, in, in, in, in, out
+     - 1, 10, 3, 28, 1, 1
+     - core notice port, as ``coreK_fill_*``
+   * - ``lk_valid``
+     - in
+     - 1
+     - broadcast lookup
+   * - ``lk_addr``
+     - in
+     - 38
+     - line address of the lookup
+   * - ``lk_probed``
+     - out
+     - 1
+     - result: ``(hit or perr) and not inflight``
+   * - ``lk_inflight``
+     - out
+     - 1
+     - result: a victim of the line is in flight
+   * - ``lk_hold``
+     - out
+     - 1
+     - one-cycle request for two empty broadcast cycles
+   * - ``probe_valid``
+     - out
+     - 1
+     - result valid, toward the probe queue
+   * - ``probe_hit``, ``probe_perr``, ``probe_inflight``
+     - out
+     - 1
+     - the three terms of the result
+   * - ``probe_addr``
+     - out
+     - 38
+     - address of the result's lookup
+   * - ``l3v_valid``
+     - out
+     - 1
+     - victim beat toward the crossbar
+   * - ``l3v_addr``, ``l3v_dirty``, ``l3v_entry``
+     - out
+     - 38, 1, 5
+     - line address, dirty and in-flight entry, held for both beats
+   * - ``l3v_data``, ``l3v_last``
+     - out
+     - 256, 1
+     - beat data and second-beat flag
+   * - ``l3v_credit``
+     - in
+     - 1
+     - one-cycle pulse: the crossbar freed one line slot of this partition
+   * - ``l3v_slice_ready``
+     - in
+     - 8
+     - bit J: the crossbar takes new lines for slice J
+   * - ``l3v_done``, ``l3v_done_entry``
+     - in
+     - 1, 5
+     - one-cycle pulse: the slice took the last beat of the line of that entry
+   * - ``cfg_inject``
+     - in
+     - 1
+     - one-cycle pulse that arms parity injection
+   * - ``diag_valid``, ``diag_set``, ``diag_way``
+     - in
+     - 1, 10, 3
+     - one-cycle diagnostic read request
+   * - ``diag_rvalid``, ``diag_rdata``
+     - out
+     - 1, 30
+     - one-cycle answer: ``{parity, valid, tag}`` of the way
+   * - ``evt_victim``, ``evt_notice``, ``evt_probe``, ``evt_perr``, ``evt_hold``, ``evt_inject``
+     - out
+     - 1 each
+     - one-cycle event pulses
+   * - ``evt_perr_set``, ``evt_perr_ways``
+     - out
+     - 10, 8
+     - set and failing ways of the parity error, with ``evt_perr``
+   * - ``init_busy``
+     - out
+     - 1
+     - 1 in reset and during the tag sweep
+
+Partition timing
+----------------
+
+The partition's edges are those of its own input registers.
+
+* A lookup sampled at edge L (``lk_valid`` 1) gives its result on the
+  outputs from L+2 for one cycle: ``probe_valid`` 1 with the terms and
+  address, and ``lk_probed`` and ``lk_inflight``. Both groups come from
+  separate registers, since ``probe_*`` leave by the core-facing edge and
+  ``lk_*`` by the east edge. ``lk_probed`` and ``lk_inflight`` are 0 in
+  cycles without a result.
+* The lookup sees every removal and notice sampled at edges up to L, and
+  none sampled later. A victim whose first beat was sampled up to L is in
+  flight for it until ``l3v_done`` for its entry is sampled at an edge after
+  L; an entry is freed only once its done is sampled and its removal is
+  written.
+* ``lk_hold`` is a one-cycle pulse when a bank's oldest update reaches 20
+  cycles of waiting. It pulses again only after another 20 cycles.
+* The partition starts a line toward the crossbar only with a credit and only
+  if the line's slice bit of ``l3v_slice_ready`` was 1 at the last edge. It
+  holds two credits after reset, spends one a line, and gets one back with
+  each ``l3v_credit``. The two beats of a line leave on consecutive cycles,
+  and the crossbar takes every beat offered. Among lines whose slice is
+  ready, the oldest goes first.
+* ``l3v_done`` comes once for every line sent, with its entry.
+* ``init_busy`` falls when the sweep ends. The partition accepts no victim,
+  notice or lookup, and returns no credit, while it is 1. A lookup sampled
+  while ``init_busy`` is 1 has no result.
+* ``cfg_inject`` arms the partition; the next install notice that enters the
+  tag update is written with its parity bit inverted, ``evt_inject`` pulses,
+  and the partition disarms. Arming twice before use arms once.
+* A diagnostic read is queued with the bank's updates, reads both macros of
+  the set, and answers on ``diag_rvalid`` for one cycle. A core-domain reset
+  drops it.
+* ``evt_victim`` pulses when a line's last beat is accepted, ``evt_notice``
+  when a notice is accepted, ``evt_probe`` with each ``lk_probed``,
+  ``evt_perr`` with each result that has ``perr``, and ``evt_hold`` with
+  ``lk_hold``.
