@@ -1,0 +1,15 @@
+# Ikaria-PF build
+# Results go under build/, which may be a link to a cache folder.
+
+BUILD ?= build
+PROJECT_ROOT := $(abspath .)
+
+.PHONY: all
+all: synth place
+
+include tools/tools.mk
+include mk/model.mk
+include mk/sim.mk
+include mk/synth.mk
+include mk/part.mk
+include mk/top.mk
