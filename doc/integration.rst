@@ -1,0 +1,164 @@
+=============================
+Ikaria-PF integration notes
+=============================
+
+Ikaria-PF is a hardened block of 422 x 844 um, taller than wide, that sits
+with the cores' L2 controllers to its north and south, the eight L3 slices
+to its east and the register master to its west. Cores 0 to 3 connect on
+the north edge, cores 4 to 7 on the south edge, the slices on the east edge,
+and the registers, clock, reset and scan on the west edge. Signals are
+described in *Ikaria-PF ports, registers and timing*, and the floorplan and
+clocking in *Ikaria-PF design plan*. These notes give what the neighbouring
+blocks and the chip's floorplan must keep.
+
+Port rules
+==========
+
+The block's visibility rules hold only if its neighbours keep the rules
+below. The testbench drives the ports by the same rules.
+
+Cores
+-----
+
+* A core presents the victim of a valid line no later than the fill notice
+  that displaces that line. The block moves no notice to the tag update
+  while the core has a victim beat presented and not accepted.
+* A core sends a line's install notice with its miss request, before the L3
+  can hand it the line.
+* A core sends a notice only while it holds a credit. After a core-domain
+  reset it holds none, and the block returns eight, one a cycle, once the
+  tag sweep ends.
+* A victim is four beats with address and dirty held for all four, and a
+  core does not interleave lines. Gaps between beats are allowed.
+* A core may hold ``coreK_bp_ready`` at 0 for any time. Its back-probes
+  then wait in its queue, and the block stops accepting lookups once that
+  queue cannot take every lookup in flight.
+
+L3 slices
+---------
+
+* Lookups use valid and ready. The block accepts at most one lookup a cycle
+  over all slices, and returns the lookup's id in the response.
+* A response (``l3sJ_lr_valid``) has no ready. The slice takes it in any
+  cycle, one for every lookup accepted.
+* A slice may hold ``l3sJ_vic_ready`` at 0 for any time. Only lines for
+  that slice wait.
+
+Resets
+------
+
+* ``rst_n`` is asserted only together with the cores' and slices' interface
+  resets, for at least four cycles. The block drops every accepted transfer
+  and the neighbours expect none of them, and credits return to their reset
+  count on both sides.
+* ``reg_rst_n`` may be asserted alone. Core traffic goes on.
+* The ports accept again at most 264 cycles after the first edge at which
+  the ``rst_n`` synchronizer samples 1.
+
+Pin order
+=========
+
+Pins are grouped by interface in the order that the neighbours use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups, in order
+     - bit order
+   * - north
+     - core 0 westmost, then cores 1, 2 and 3
+     - LSB west
+   * - south
+     - core 4 westmost, then cores 5, 6 and 7
+     - LSB west
+   * - east
+     - slice 0 northmost, then slices 1 to 7
+     - LSB south
+   * - west
+     - registers, clock and reset, scan and test
+     - LSB south
+
+Within a core's group the victim, notice and back-probe ports follow each
+other, and within a slice's group the lookup, response and victim ports.
+Each group keeps to the stretch of edge next to the logic it feeds: a
+core's pins lie over a quarter of the partition column, and a slice's lie
+beside its row of the column.
+
+Power and bumps
+===============
+
+* Both rails come from the chiplet's micro-bumps on M9, each rail on a
+  50 um grid with 16 um pads, about 128 pads a rail over the outline.
+* The block's grid is M8/M9 at the top, joined to the partitions' M6 power
+  pins through M7 via stacks.
+* The static drop inside the block is at most 3% per rail, 0.5% inside a
+  partition and 2.5% at the top, measured from the pads. The drop outside
+  the pads belongs to the chiplet.
+* The tag macros draw 4 mW each and the victim SRAMs 3 mW each, 280 mW in
+  all. The logic's power is not yet measured.
+
+M7 reservation
+==============
+
+The chiplet's core-to-core fabric keeps one M7 track in three over the
+whole outline. The block places M7 routing blockages on those tracks and
+routes no signal or via on them, and its abstract leaves them free for the
+fabric. The block's own M7 uses the other two tracks in three, mainly to
+carry core traffic north and south over the partitions. M8 and M9 carry
+power only.
+
+Register clock and reg_phase
+============================
+
+The AXI4-Lite port runs on ``clk_reg``, 425 MHz, which the block makes from
+``clk`` by a clock gate enabled every other cycle. ``reg_phase`` is a
+``clk`` output that is high in the core cycle that ends with a rising edge
+of ``clk_reg``. The register master derives its own 425 MHz clock from
+``clk`` and aligns it to ``reg_phase``, so that its rising edges fall on the
+same ``clk`` edges as the block's. ``reg_phase`` has the core ports' 470 ps
+budget, and the AXI4-Lite ports have 1,180 ps against ``clk_reg``.
+
+Scan
+====
+
+* ``scan_en``, ``test_mode``, ``scan_in[17:0]`` and ``scan_out[17:0]`` are
+  on the west edge. Shift runs at 100 MHz on ``clk``, with the register
+  clock gate forced on.
+* Chains 2K and 2K+1 run through the partition of core K, and chains 16 and
+  17 through the top's own flops.
+* In functional operation ``scan_en`` and ``test_mode`` are 0 and
+  ``scan_out`` is not defined.
+* After scan the core domain must be reset with ``rst_n``, which sweeps the
+  tag macros again.
+
+Hand-off views
+==============
+
+The Makefile builds the views below from the repository. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - merged layout of the top with its partitions
+     - not yet built
+   * - LEF
+     - abstract of ``pf_top`` with the M7 reservation left free
+     - not yet built
+   * - Liberty
+     - timing models at SS, TT and FF
+     - not yet built
+   * - netlist
+     - routed Verilog netlist of both levels
+     - not yet built
+   * - SPEF
+     - extracted parasitics of both levels
+     - not yet built
+   * - SDC
+     - constraints by mode, functional and shift
+     - not yet built

@@ -1,0 +1,633 @@
+=====================
+Ikaria-PF design plan
+=====================
+
+Ikaria-PF sits between the eight cores of the chiplet and its eight L3
+slices. It keeps a shadow copy of every core's L2 tags, so that an L3 miss is
+answered by back-probing only the cores that hold the line, and it carries
+each core's L2 victims to the line's home slice. The shadow tags follow the
+duplicate tags of the OCTEON L2 controller (L2C_DUT, L2C_DUT_MAP and
+L2C_ERR_TTG in the OCTEON L2C CSR type definitions): every way of every set
+of every core is kept and all eight ways are checked on each lookup.
+
+The block is built in ASAP7 for 850 MHz as eight identical hardened
+partitions ``pf_part`` (``u_part0`` to ``u_part7``, where ``u_partK`` serves
+core K) under a top ``pf_top`` that holds the shared logic. What is seen at
+the ports and registers, with the edge of every result, is specified in
+*Ikaria-PF ports, registers and timing*. This note gives the structure, the
+floorplan and the clocking, and derives the main sizes and margins.
+
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - level
+     - cells
+     - macros
+   * - ``pf_part``
+     - 22,000 (estimate)
+     - eight fakeram_256x128, one fakeram7_64x256
+   * - ``pf_top`` own logic
+     - 16,000 (estimate)
+     - none
+   * - whole block
+     - about 192,000 (estimate)
+     - 72
+
+The cell counts are the plan's estimates until the first synthesis, whose
+figures replace them in the sections below.
+
+Structure
+=========
+
+Partition
+---------
+
+One partition serves one core. Every input goes first to a register and
+every output comes from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``pf_vic_intake``
+     - valid/ready intake, beat pairing into 256-bit words, entry allocation
+       at the first beat, removal request
+   * - ``pf_inflight``
+     - N_INFLIGHT entries (address, dirty, state), address match for
+       lookups, choice of the next line to send
+   * - ``pf_vic_buffer``
+     - 64x256 SRAM with entry E in words 2E and 2E+1, cut-through path,
+       two-word output buffer
+   * - ``pf_fill_queue``
+     - 8-entry notice FIFO, match of pending install notices, credit return
+   * - ``pf_tag_update``
+     - one queue per bank in acceptance order, one read-modify-write in
+       flight per bank, same-set bypass
+   * - ``pf_tag_bank`` (four)
+     - two 256x128 SRAMs, ways 0 to 3 and 4 to 7, each way
+       ``{parity, valid, tag[27:0]}``
+   * - ``pf_lookup``
+     - bank read, 8-way compare, parity check, bypass, merge with the
+       in-flight and notice matches
+
+SRAMs, the clock gate and synchronizers sit behind the wrappers
+``pf_sram_256x128``, ``pf_sram_64x256``, ``pf_clock_gate`` and ``pf_sync``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed in
+     - function
+   * - ``pf_lk_arb``
+     - east column
+     - slice input registers, round robin over slices, one grant a cycle,
+       stops for probe-queue space, ``lk_hold`` and reset
+   * - ``pf_lk_bcast``
+     - east column
+     - broadcast registers, equal depth to all eight partitions
+   * - ``pf_probe_issue`` (eight)
+     - north or south strip, beside core K's pins
+     - probe queue and output register to ``coreK_bp_*``
+   * - ``pf_resp_merge``
+     - east column
+     - slice response with the eight probed and in-flight bits
+   * - ``pf_vic_xbar``
+     - east column
+     - landing registers, round robin per slice, per-slice ready, ``l3v_done``
+   * - ``pf_regs``
+     - west column
+     - AXI4-Lite slave, event counters, error log, error injection,
+       diagnostic tag read
+   * - ``pf_reg_clock``, ``pf_reset``
+     - west column
+     - register-clock gate and ``reg_phase``, reset synchronizers and
+       distribution registers
+
+The back-probe of core K depends only on partition K, so its queue sits in
+the strip next to core K's pins and not in the east column.
+
+Lookup pipeline
+===============
+
+A lookup accepted at a slice port at edge E0 goes through the registers
+below. The probe and the response leave at E0+6 when nothing contends, as
+*Ikaria-PF ports, registers and timing* specifies under "Lookups and
+back-probes".
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work in the cycle before it
+   * - E0
+     - slice input register (``l3sJ_lk_valid`` and ``_ready``)
+     - the slice drives the port
+   * - E0+1
+     - broadcast register, east column
+     - round-robin arbitration over the slices
+   * - E0+2
+     - partition lookup register
+     - broadcast flight, up to about 420 um from the arbiter
+   * - E0+3
+     - SRAM address, match registers
+     - bank select, SRAM address, match against in-flight entries and
+       pending install notices
+   * - E0+4
+     - partition result register
+     - SRAM read, compare, parity, bypass, merge (cycle 4)
+   * - E0+5
+     - probe-queue register in the strip, merge register in the east column
+     - flight over the partitions on M7, and the merge of eight results
+   * - E0+6
+     - output registers
+     - ``coreK_bp_valid`` and ``l3sJ_lr_valid`` rise
+
+The specification's bound is 8 cycles from lookup to back-probe without
+contention. We use 6 and keep two cycles for flight stages that placement
+may need, in the broadcast or in the flight to the strips.
+
+Cycle 4
+-------
+
+Cycle 4 holds the one-cycle path of the block. A victim accepted in one
+cycle must be visible to a lookup in the next, so the SRAM read, the 8-way
+compare and parity check, the bypass select and the merge with the in-flight
+and notice matches all fall between E0+3 and E0+4. The merge also compares
+the lookup against the entry allocated and the notice accepted in cycle 3,
+which the cycle-3 match registers have not yet seen.
+
+.. list-table:: Cycle 4 budget at SS (estimates)
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - SRAM clock to output (218 ps typical, 10% derate)
+     - 240
+   * - macro pin to the logic in the pin channel
+     - 15
+   * - bypass select (SRAM word or pending modified word)
+     - 30
+   * - 28-bit compare of eight ways, with parity over 30 bits beside it
+     - 150
+   * - OR over eight ways, merge with the match terms
+     - 60
+   * - flight of the result bits to the register at the east edge
+     - 120
+   * - register setup
+     - 35
+   * - total
+     - 650
+   * - available: 1,176 ps less 35 ps setup uncertainty
+     - 1,141
+
+The SRAM's Liberty model is typical only, so the derate is our own margin.
+Every figure in the budget is an estimate until the partition's timing run.
+
+Throughput
+==========
+
+The specification asks for one lookup a cycle while every core delivers a
+64-byte victim every four cycles, with random addresses. Each victim also
+brings a removal of its tag and, from the fill that displaced it, a notice.
+For one partition that gives the following occupancy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - demand
+     - share
+   * - each tag bank (lookups)
+     - one lookup a cycle over four banks
+     - 25%
+   * - each tag bank (updates)
+     - a removal and a notice every four cycles over four banks, two bank
+       cycles each
+     - 25%
+   * - victim SRAM port
+     - a line is two words written and two read, one line every four cycles
+     - 0 with cut-through, 100% under backlog
+   * - crossbar input of a partition
+     - 2 beats every 4 cycles against one beat a cycle
+     - 50%
+   * - L3-slice ports
+     - 8 core beats a cycle offered against 16 (8 ports of 256 bits)
+     - 50%
+
+A tag update is a read-modify-write, because the macros have no write mask.
+It reads the set in one free bank cycle and writes it in the next free one.
+Lookups have priority, and a lookup of the same set in between takes the
+modified word from the bypass register. With half of each bank's cycles in
+use on average the updates keep up, and the hold below covers the tail.
+
+The victim SRAM's single port is the tight one. A line whose slice is ready
+when its first word is paired goes straight from the intake registers and
+never touches the buffer. Only a backlog, when lines wait for their slices,
+writes and later reads the buffer, and then the port is fully used. The
+partition sends the oldest line whose slice is ready, not the oldest line,
+so a stalled slice does not hold up lines for the others.
+
+The banks take the set through ``A[4:3] ^ A[6:5] ^ A[8:7]``, so 2 KB and
+4 KB strides rotate over the four banks instead of landing on one.
+
+Credits and queues
+==================
+
+Fill notices
+------------
+
+Each core holds 8 credits and the partition has an 8-entry notice FIFO, one
+credit for each entry, so the partition never refuses a notice. A credit
+returns only when the notice's write is in the tag macros. The FIFO entry is
+kept until then, and it is what lookups match while the install is pending.
+
+At one notice every four cycles, 8 credits cover a loop of 32 cycles. The
+hold below keeps the write of a notice within about 28 cycles of its
+acceptance, which leaves the port and credit registers inside the loop.
+
+Probe queues
+------------
+
+Each core has an 8-entry probe queue in its strip. The arbiter issues a
+lookup only if every probe queue can take every lookup in flight, because a
+response always follows its lookup and a probe cannot be dropped. Between
+the arbiter and a queue there are about 5 lookups in flight (broadcast,
+partition lookup, SRAM, result and queue registers), and the queue's free
+count reaches the arbiter about two cycles late. Eight entries cover the 5
+in flight, the two cycles of the count's return and one lookup more, so a
+core that takes a probe every cycle never slows the lookups down, even when
+every lookup probes it.
+
+Crossbar slots
+--------------
+
+Each partition owns two line slots (landing registers) in the crossbar, with
+one credit each. The credit loop is about 4 cycles: the partition sends, the
+line lands, it drains to the slice's output register, and the credit comes
+back through the partition's input register. A line is 2 beats and a
+partition must move 0.5 beats a cycle. One slot would give at most 2 beats
+every 4 cycles, exactly the demand with no headroom. Two slots give twice
+that.
+
+The crossbar gives every partition a ready per slice. The ready of slice J
+is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
+while 2 or more slots hold lines for J. A partition starts a line only while
+its slice's ready is 1. A stalled slice then holds about two slots, plus a
+line that was already on its way when the ready fell, and the other slices
+keep draining (finding R5 of the design review).
+
+In-flight entries
+-----------------
+
+The partition keeps N_INFLIGHT entries, 32 as planned, and the
+specification accepts 24 to 32 once synthesis gives the area. An entry is
+held from the first beat of a victim until the slice takes its last beat, so
+N_INFLIGHT sets the burst of victims that a core retires without a stall
+while its slices are slow (32 lines, 2 KB). The value is set after the first
+synthesis.
+
+Hold threshold
+==============
+
+A bank's updates wait while lookups use the bank. If the oldest update of a
+bank has waited 20 cycles, the partition raises ``lk_hold`` and the arbiter
+leaves the next two broadcast cycles empty. Those two cycles give every bank
+a read and a write.
+
+We chose 20 from a random-traffic simulation of one partition's four banks:
+one lookup a cycle to a random bank, and a removal and a notice every four
+cycles to random banks. A lookup takes its bank for a cycle. An update reads
+in a free bank cycle and writes in the next free one. A hold empties two
+cycles that reach the banks 6 cycles after it is raised. The simulation is
+``scripts/hold_threshold.py`` with its default 2,000,000 cycles and seed 1,
+and it gave these figures.
+
+.. list-table:: Holds per cycle and partition (hold threshold simulation)
+   :header-rows: 1
+
+   * - threshold (cycles)
+     - holds in 2,000,000 cycles
+     - holds a cycle
+     - longest wait to write (cycles)
+     - lookups lost over eight partitions
+   * - 8
+     - 2,357
+     - 1.2e-3
+     - 18
+     - 1.9%
+   * - 12
+     - 72
+     - 3.6e-5
+     - 16
+     - 0.06%
+   * - 16
+     - 3
+     - 1.5e-6
+     - 17
+     - below 0.01%
+   * - 20
+     - 0
+     - 0
+     - 17
+     - 0
+
+Each hold costs two lookups, and any of eight partitions can raise one, so a
+threshold of 8 would cost about 2% of the lookup rate. At 20 no hold was
+seen, and the seeds 2 to 4 gave none either.
+
+The threshold also bounds the credit loop. A notice waits at most 20 cycles,
+the gap reaches its bank about 6 cycles later, and the update takes two
+cycles, so its write is in the macros within 28 cycles. That is inside the
+32 cycles that 8 credits cover at one notice every four cycles.
+
+The simulation is the plan's own model of the banks, with uniform random
+banks and the stated rates. It is not a property of the RTL. The strided
+workload runs of the testbench measure the real lookup and victim rates.
+
+Reset and tag sweep
+===================
+
+After a core-domain reset each partition writes zero to all 256 words of its
+eight tag macros at once, one word a cycle. An all-zero way is invalid with
+good parity, so lookups after the sweep see clean sets. Gate-level
+simulation, which starts from unknown memory contents, relies on the same
+sweep.
+
+Let R be the first edge at which the ``rst_n`` synchronizer samples 1. The
+time until the ports accept again is counted as follows (planned figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - two-flop synchronizer
+     - 2
+   * - distribution registers to the partitions
+     - 3
+   * - tag sweep
+     - 256
+   * - ``init_busy`` to the ready and credit registers at the ports
+     - 3
+   * - total
+     - 264
+
+The ports accept again by R+264 at the latest, as the specification states
+under "Core-domain reset". The eight credits of each core then return one a
+cycle.
+
+Clocks, resets and scan
+=======================
+
+Clocks
+------
+
+* ``clk`` is the core clock at 850 MHz (1.176 ns). The partitions use it
+  alone.
+* ``clk_reg`` runs at 425 MHz. It is ``clk`` through ``pf_clock_gate``,
+  enabled every other cycle, and is declared on the gate output with
+  ``create_generated_clock -edges {1 2 5}``. Both clocks are synchronous, so
+  the register side is timed against ``clk`` with no crossing.
+* ``reg_phase`` is a core-clock output, high in the core cycle that ends
+  with a rising edge of ``clk_reg``. The register master aligns its own
+  divided clock to it. It has the core ports' 470 ps budget.
+* In shift mode the gate is forced on, and every register shifts on ``clk``
+  at 100 MHz.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` each pass a ``pf_sync`` pair of plain flops on
+``clk`` and then distribution registers. Every flop has a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous reset. What a reset
+of one domain alone does is specified under "Reset" in *Ikaria-PF ports,
+registers and timing*.
+
+Scan
+----
+
+* Full mux-D scan. The flops are swapped for scan flops after the
+  floorplan and stitched by location after global placement.
+* 18 chains. Chains 2K and 2K+1 run through ``u_partK`` and reach top scan
+  ports directly, and chains 16 and 17 hold the top's own flops. No chain
+  crosses a partition edge.
+* Clock gates take ``scan_en`` as their test enable.
+* After scan the core domain is reset, which sweeps the tags again.
+
+Floorplan
+=========
+
+Partition floorplan
+-------------------
+
+The partition is as tall as its macros allow and as wide as its area needs.
+
+* Height. The fakeram_256x128 is 16.72 x 84.0 um. With a 4 um band above
+  and below the macro row for routing, the partition is 92 um tall.
+* Macro area. Eight tag macros of 1,404.5 um2 and one fakeram7_64x256 of
+  33.25 x 46.8 um (1,556.1 um2) give 12,791.9 um2.
+* Core area. Utilization counts cells and macros over the core, as the flow
+  and sign-off count it. At 52% the core is (cell area + 12,791.9) / 0.52.
+  With the planned 3,760 um2 of cells (22,000 cells at about 0.17 um2) this
+  gives 31,831 um2, or 346 um at 92 um high.
+
+The eight tag macros stand in one row. Each bank's two macros face each
+other (MY and R0) across a 12 um pin channel that holds the bank's compare
+and update logic, so a bank pair is 45.44 um wide and the four pairs take
+182 um. The macros have their pins on one long edge on M4, and each pair
+puts 534 pins into its channel.
+
+The victim SRAM and most of the logic lie toward the east edge, which
+carries the lookup and crossbar pins on M4 and M6. The core-facing pins (M5)
+are grouped on the north edge above the intake. The partitions in rows 4 to
+7 are mirrored (MX), so their core-facing pins are on the south edge.
+
+.. list-table:: Partition pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - north (south when mirrored)
+     - ``vic_*``, ``fill_*``, ``probe_*``
+     - M5
+   * - east
+     - ``lk_*``, ``l3v_*``, ``diag_*``, ``evt_*``, ``cfg_*``, ``init_busy``
+     - M4, M6
+   * - west
+     - ``clk``, ``rst_n``, scan and test
+     - M4, M6
+
+Top outline
+-----------
+
+The outline is a 2:1 rectangle, taller than wide. M7 runs vertically and M8
+carries power, so the top's own wires can cross a partition only from north
+to south. The L3 slices are on the east edge. We therefore stand the
+partitions in one column of eight with their east edges on a common east
+column, and no victim or lookup wire crosses another partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - partition column, rows 0 to 7 from the north
+     - 346 x 92 um each
+     - ``u_part0`` to ``u_part3`` (R0), then ``u_part7`` to ``u_part4`` (MX)
+   * - east column
+     - 60 um
+     - arbiter, broadcast, response merge, crossbar, slice port registers
+   * - west column
+     - 16 um
+     - registers, clock gate, reset, scan ports
+   * - north and south strips
+     - 12 um
+     - probe queues of cores 0 to 3 and 4 to 7
+   * - channels between partitions
+     - 12 um
+     - jogs of core traffic, clock and reset branches, repeaters
+
+The width is 16 + 346 + 60 = 422 um, and the height 12 + 8 x 92 + 7 x 12 +
+12 = 844 um. The specification's limit of 12 um on channels between
+partitions holds everywhere in the column.
+
+A core's traffic runs straight down (or up) on M7 over the partitions nearer
+its edge, jogs in the channel next to its own partition, and enters that
+partition's core-facing pins. The crossbar's buses run north to south in
+the east column, next to the slice pins they serve.
+
+Top pins
+--------
+
+.. list-table:: Signal pins by edge
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - edge length (um)
+     - free tracks
+     - tracks a pin
+   * - north
+     - cores 0 to 3, 254 each
+     - 1,016
+     - 422
+     - 13,186 (M5, M7)
+     - 13.0
+   * - south
+     - cores 4 to 7, 254 each
+     - 1,016
+     - 422
+     - 13,186 (M5, M7)
+     - 13.0
+   * - east
+     - slices 0 to 7, 374 each
+     - 2,992
+     - 844
+     - 30,770 (M4, M6)
+     - 10.3
+   * - west
+     - registers, clock, reset, scan and test
+     - 148
+     - 844
+     - 30,770 (M4, M6)
+     - 208
+
+A core's 254 pins are its victim port (169), notice port (44) and back-probe
+port (41). A slice's 374 are its lookup (48), response (25) and victim
+(301) ports. The west edge holds the AXI4-Lite port (12 + 12 address, 32 +
+32 data, 4 strobe, 2 + 2 response and 10 handshake pins), ``clk``,
+``rst_n``, ``reg_rst_n``, ``reg_phase``, ``scan_en``, ``test_mode``,
+``scan_in[17:0]`` and ``scan_out[17:0]``, 148 in all. The tracks count M5
+and M6 at pitches of 0.048 and 0.064 um, M4 at 0.048 um, and M7 at 0.064 um
+with one track in three taken out. Every edge has ten or more tracks a pin,
+so each interface can keep to the stretch of edge next to the logic it
+feeds: a core's pins over a quarter of the partition column, a slice's next
+to its row.
+
+M7 over the partitions
+----------------------
+
+The chiplet's fabric keeps one M7 track in three over the whole outline.
+Over a partition's 346 um that leaves 3,604 of 5,406 tracks for the top.
+The heaviest crossing is over ``u_part0`` (and ``u_part4``), where the
+traffic of three cores passes, 765 wires with the probe results, or 21% of
+the free tracks. The top places M7 routing blockages over the reserved
+tracks, and its abstract leaves them free.
+
+Power
+=====
+
+The specification assumes 4 mW for each fakeram_256x128 and 3 mW for each
+fakeram7_64x256, so the macros of one partition draw 35 mW and all 72 draw
+280 mW. A bank pair draws 8 mW over 45.44 x 84 um, 2.1 W/mm2 from the macros
+alone, and we size the straps over the macro rows for 2.4 W/mm2 to cover the
+channel logic.
+
+* Static drop. The specification allows 3% per rail. The levels' drops add,
+  so we give 0.5% to the partition and 2.5% to the top.
+* Bumps. Power comes from the chiplet's micro-bumps on M9, each rail on a
+  50 um grid with 16 um pads, about 128 pads a rail over the outline. They
+  are given to sign-off as feed points over each pad.
+* Partition grid. M1/M2 rails, M5/M6 straps, and power pins on M6.
+* Top grid. M8/M9, joined to the partitions' M6 pins through M7 via stacks
+  that keep clear of the reserved M7 tracks.
+
+The logic's own power comes from the workload run of the testbench, which
+gives the activity, and is not yet known.
+
+Late change B0
+==============
+
+For the B0 stepping the hold uncertainty rises from 5 ps to 10 ps at SS and
+FF, and the data-net transition limit falls from 160 ps to 120 ps. B0 is a
+script at each level on the routed A0 database, with no RTL change.
+
+* It resizes cells and adds buffers, at most 5% more instances at each
+  level.
+* Macros, pins, the power grid and the clock tree stay frozen, and existing
+  cells move only to legalize.
+* Its netlist is proved equal to A0's, and it keeps setup, the SLVT share
+  and the hold-buffer area within the specification's limits.
+
+A0 is placed with room spread for those cells. The partition's 52%
+utilization leaves most of the area between the macro row and the edges
+free, and the top's channels carry only repeaters and jogs.
+
+Verification
+============
+
+* The self-checking top testbench is written from *Ikaria-PF ports,
+  registers and timing* alone, independently of the RTL. Its
+  workload run measures ``lookup_rate``, ``victim_rate`` and
+  ``probe_latency`` and gives the activity for power.
+* The partition has a testbench of its own for one core.
+* A reference model of the filter checks every probe, response and victim
+  the benches see.
+* Two Murphi models check the protocol before the RTL (``make model``): one
+  of the messages between core, filter and slice, and one of the partition
+  pipeline cycle by cycle with its tables, stalls and bypasses.
+* Each finding of the design review names the bench run that covers it, and
+  every such run is part of the testbench.
+
+Risks
+=====
+
+#. Cycle 4, with the bank macros up to about 300 um from the result
+   register at the east edge.
+#. The victim SRAM's port under backlog, which is fully used while lines
+   wait for their slices.
+#. Hold into the SRAMs (50 ps at every corner) against the specification's
+   10% hold-buffer area limit, and worse in B0.
+#. Clock latency between the top's registers and the partitions' registers
+   and macros.
+#. IR drop over the macro rows.
+#. The crossbar's buses and the slice pins in the east column.

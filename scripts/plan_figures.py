@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+import argparse
+import math
+
+TAG_MACRO = (16.72, 84.0)         # fakeram_256x128, um
+VICTIM_MACRO = (33.25, 46.8)      # fakeram7_64x256, um
+TAG_MACROS = 8
+UTILIZATION = 0.52
+PARTITION_HEIGHT = 92.0           # 84 um macro and a 4 um band above and below
+
+CHANNEL = 12.0
+EAST_COLUMN = 60.0
+WEST_COLUMN = 16.0
+STRIP = 12.0
+ROWS = 8
+
+PITCH = {"M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+M7_FREE = 2 / 3                   # the fabric keeps one M7 track in three
+
+MACRO_MW = {"tag": 4.0, "victim": 3.0}
+BUMP_GRID = 50.0
+
+
+def core_pins():
+    victim = 1 + 1 + 38 + 1 + 128
+    notice = 1 + 10 + 3 + 28 + 1 + 1
+    probe = 1 + 1 + 38 + 1
+    return victim + notice + probe
+
+
+def slice_pins():
+    lookup = 1 + 1 + 38 + 8
+    response = 1 + 8 + 8 + 8
+    victim = 1 + 1 + 38 + 1 + 3 + 256 + 1
+    return lookup + response + victim
+
+
+def west_pins():
+    axi = 12 + 12 + 32 + 32 + 4 + 2 + 2 + 10
+    clock_reset = 4                 # clk, rst_n, reg_rst_n, reg_phase
+    test = 2 + 18 + 18              # scan_en, test_mode, scan_in, scan_out
+    return axi + clock_reset + test
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cell-area", type=float, default=3760.0,
+                        help="standard-cell area of one partition in um2")
+    args = parser.parse_args()
+
+    # PARTITION
+    macro_area = TAG_MACROS * TAG_MACRO[0] * TAG_MACRO[1] + VICTIM_MACRO[0] * VICTIM_MACRO[1]
+    core_area = (args.cell_area + macro_area) / UTILIZATION
+    width = core_area / PARTITION_HEIGHT
+    pair = 2 * TAG_MACRO[0] + CHANNEL
+    print("partition")
+    print(f"  cell area          {args.cell_area:10.0f} um2")
+    print(f"  macro area         {macro_area:10.1f} um2")
+    print(f"  core area at 52%   {core_area:10.0f} um2")
+    print(f"  width at 92 um     {width:10.1f} um")
+    print(f"  bank pair          {pair:10.2f} um, four pairs {4 * pair:.2f} um")
+
+    # TOP OUTLINE
+    width = round(width)
+    top_width = WEST_COLUMN + width + EAST_COLUMN
+    top_height = 2 * STRIP + ROWS * PARTITION_HEIGHT + (ROWS - 1) * CHANNEL
+    print("top")
+    print(f"  outline            {top_width:.0f} x {top_height:.0f} um, ratio {top_height / top_width:.2f}")
+
+    # PINS BY EDGE
+    edges = [
+        ("N", 4 * core_pins(), top_width, ("M5", "M7")),
+        ("S", 4 * core_pins(), top_width, ("M5", "M7")),
+        ("E", 8 * slice_pins(), top_height, ("M4", "M6")),
+        ("W", west_pins(), top_height, ("M4", "M6")),
+    ]
+    print("  edge  pins  length  tracks  tracks a pin")
+    for name, pins, length, layers in edges:
+        tracks = 0
+        for layer in layers:
+            count = math.floor(length / PITCH[layer])
+            tracks += math.floor(count * M7_FREE) if layer == "M7" else count
+        print(f"  {name:>4} {pins:5d} {length:7.0f} {tracks:7d} {tracks / pins:13.1f}")
+    print(f"  total {sum(edge[1] for edge in edges)}")
+
+    # M7 OVER A PARTITION
+    m7_tracks = math.floor(width / PITCH["M7"])
+    m7_free = math.floor(m7_tracks * M7_FREE)
+    crossing = 3 * (core_pins() + 1)
+    print("M7 over a partition")
+    print(f"  tracks {m7_tracks}, free {m7_free}, three cores crossing {crossing} ({crossing / m7_free:.0%})")
+
+    # POWER
+    partition_mw = TAG_MACROS * MACRO_MW["tag"] + MACRO_MW["victim"]
+    pair_density = 2 * MACRO_MW["tag"] / (pair * TAG_MACRO[1]) * 1e3
+    bumps = math.floor(top_width / BUMP_GRID) * math.floor(top_height / BUMP_GRID)
+    print("power")
+    print(f"  macros a partition {partition_mw:.0f} mW, all {ROWS * partition_mw:.0f} mW")
+    print(f"  bank pair density  {pair_density:.2f} W/mm2")
+    print(f"  pads a rail        {bumps}")
+
+
+if __name__ == "__main__":
+    main()
