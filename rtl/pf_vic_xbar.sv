@@ -1,0 +1,340 @@
+// Victim crossbar: two line slots a partition, one output register a slice.
+module pf_vic_xbar (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // PARTITION SIDE
+  input  logic [7:0]   l3v_valid,
+  input  logic [37:0]  l3v_addr [8],
+  input  logic [7:0]   l3v_dirty,
+  input  logic [4:0]   l3v_entry [8],
+  input  logic [255:0] l3v_data [8],
+  input  logic [7:0]   l3v_last,
+  output logic [7:0]   l3v_credit,
+  output logic [7:0]   l3v_slice_ready,
+  output logic [7:0]   l3v_done,
+  output logic [4:0]   l3v_done_entry [8],
+
+  // SLICE SIDE
+  output logic [7:0]   vic_valid,
+  input  logic [7:0]   vic_ready,
+  output logic [37:0]  vic_addr [8],
+  output logic [7:0]   vic_dirty,
+  output logic [2:0]   vic_src [8],
+  output logic [255:0] vic_data [8],
+  output logic [7:0]   vic_last
+);
+
+  // Slot 2P+s is slot s of partition P.
+  localparam int SLOTS = 16;
+
+  // LINE SLOTS
+  logic [SLOTS-1:0] slot_full;
+  logic [2:0]       slot_slice [SLOTS];
+  logic [37:0]      slot_addr [SLOTS];
+  logic [SLOTS-1:0] slot_dirty;
+  logic [4:0]       slot_entry [SLOTS];
+  logic [255:0]     slot_beat0 [SLOTS];
+  logic [255:0]     slot_beat1 [SLOTS];
+  logic [7:0]       land_slot;       // slot 1 takes the second beat
+  logic [7:0]       older_slot;      // slot 1 holds the older line
+  logic [1:0]       credit_owed [8];
+
+  logic [SLOTS-1:0] write_first;
+  logic [SLOTS-1:0] write_second;
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_taken;
+  logic [SLOTS-1:0] slot_read_beat1;
+  logic [SLOTS-1:0] slot_waiting;
+  logic [SLOTS-1:0] slot_request;
+  logic [255:0]     slot_view [SLOTS];
+
+  // SLICE STATE
+  logic [7:0]       cur_active;
+  logic [SLOTS-1:0] cur_slot [8];    // one-hot, zero when idle
+  logic [7:0]       cur_beat;
+  logic [7:0]       fin_valid;
+  logic [SLOTS-1:0] fin_slot [8];
+  logic [4:0]       out_entry [8];
+  logic [7:0]       stalled;         // beat held one cycle already
+  logic [7:0]       done_request;
+  logic [2:0]       done_src [8];
+  logic [4:0]       done_entry [8];
+
+  logic [SLOTS-1:0] last_grant [8];
+  logic [SLOTS-1:0] slice_request [8];
+  logic [SLOTS-1:0] masked [8];
+  logic [SLOTS-1:0] grant [8];
+  logic [7:0]       load_enable;
+  logic [7:0]       beat1_ok;
+  logic [7:0]       advance;
+  logic [7:0]       finish;
+  logic [7:0]       take;
+  logic [7:0]       accept_last;
+  logic [7:0]       done_pick;
+  logic [7:0]       two_lines;
+  logic [255:0]     mux_data [8];
+  logic [37:0]      mux_addr [8];
+  logic [7:0]       mux_dirty;
+  logic [4:0]       mux_entry [8];
+  logic [2:0]       mux_src [8];
+
+  // LANDING
+  // A line lands in the free slot, slot 0 first. The partition sends only on
+  // a credit, so one slot is always free at a first beat.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      write_first[2*p] = l3v_valid[p] && !l3v_last[p] && !slot_full[2*p];
+      write_first[2*p+1] = l3v_valid[p] && !l3v_last[p] && slot_full[2*p];
+      write_second[2*p] = l3v_valid[p] && l3v_last[p] && !land_slot[p];
+      write_second[2*p+1] = l3v_valid[p] && l3v_last[p] && land_slot[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (write_first[i]) begin
+        slot_slice[i] <= l3v_addr[i/2][2:0];
+        slot_addr[i] <= l3v_addr[i/2];
+        slot_dirty[i] <= l3v_dirty[i/2];
+        slot_entry[i] <= l3v_entry[i/2];
+        slot_beat0[i] <= l3v_data[i/2];
+      end
+      if (write_second[i]) begin
+        slot_beat1[i] <= l3v_data[i/2];
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (l3v_valid[p] && !l3v_last[p]) begin
+        land_slot[p] <= slot_full[2*p];
+        older_slot[p] <= !slot_full[2*p] && slot_full[2*p+1];
+      end
+    end
+  end
+
+  // SLOT STATE
+  // A slot is freed the edge after its second beat moved to the slice
+  // output, from the slice's registered finish.
+  always_comb begin
+    slot_free = '0;
+    slot_taken = '0;
+    slot_read_beat1 = '0;
+    for (int j = 0; j < 8; j++) begin
+      slot_free = slot_free | (fin_slot[j] & {SLOTS{fin_valid[j]}});
+      slot_taken = slot_taken | cur_slot[j];
+      slot_read_beat1 = slot_read_beat1 | (cur_slot[j] & {SLOTS{cur_beat[j]}});
+    end
+    slot_taken = slot_taken | slot_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full <= '0;
+      l3v_credit <= '0;
+      for (int p = 0; p < 8; p++) begin
+        credit_owed[p] <= '0;
+      end
+    end else begin
+      slot_full <= (slot_full & ~slot_free) | write_first;
+      for (int p = 0; p < 8; p++) begin
+        // Both slots of a partition can free at one edge; the second credit
+        // waits a cycle.
+        if (credit_owed[p] != 2'd0 || slot_free[2*p] || slot_free[2*p+1]) begin
+          l3v_credit[p] <= 1'b1;
+          credit_owed[p] <= credit_owed[p] + 2'(slot_free[2*p]) + 2'(slot_free[2*p+1]) - 2'd1;
+        end else begin
+          l3v_credit[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // REQUESTS
+  // A slot waits behind the older slot of its partition when both hold
+  // lines for one slice, so lines of a core to a slice leave in order.
+  always_comb begin
+    slot_waiting = slot_full & ~slot_taken;
+    for (int p = 0; p < 8; p++) begin
+      slot_request[2*p] = slot_waiting[2*p]
+                          && !(slot_waiting[2*p+1] && older_slot[p]
+                               && slot_slice[2*p+1] == slot_slice[2*p]);
+      slot_request[2*p+1] = slot_waiting[2*p+1]
+                            && !(slot_waiting[2*p] && !older_slot[p]
+                                 && slot_slice[2*p] == slot_slice[2*p+1]);
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slice_request[j][i] = slot_request[i] && slot_slice[i] == 3'(j);
+      end
+    end
+  end
+
+  // ROUND ROBIN PER SLICE
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      masked[j] = slice_request[j] & ~((last_grant[j] << 1) - SLOTS'(1));
+      if (masked[j] != '0) begin
+        grant[j] = masked[j] & (~masked[j] + SLOTS'(1));
+      end else begin
+        grant[j] = slice_request[j] & (~slice_request[j] + SLOTS'(1));
+      end
+    end
+  end
+
+  // SLICE DATA SELECT
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_view[i] = slot_read_beat1[i] ? slot_beat1[i] : slot_beat0[i];
+    end
+    for (int j = 0; j < 8; j++) begin
+      mux_data[j] = '0;
+      mux_addr[j] = '0;
+      mux_dirty[j] = 1'b0;
+      mux_entry[j] = '0;
+      mux_src[j] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        mux_data[j] = mux_data[j] | (slot_view[i] & {256{cur_slot[j][i]}});
+        mux_addr[j] = mux_addr[j] | (slot_addr[i] & {38{cur_slot[j][i]}});
+        mux_dirty[j] = mux_dirty[j] | (slot_dirty[i] & cur_slot[j][i]);
+        mux_entry[j] = mux_entry[j] | (slot_entry[i] & {5{cur_slot[j][i]}});
+        mux_src[j] = mux_src[j] | (3'(i / 2) & {3{cur_slot[j][i]}});
+      end
+    end
+  end
+
+  // DONE SELECT
+  // Slices that took last beats of one partition at one edge report in
+  // slice order. A slice whose report still waits holds back its next
+  // second beat, so it never has two reports.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      done_pick[j] = done_request[j];
+      for (int other = 0; other < j; other++) begin
+        if (done_request[other] && done_src[other] == done_src[j]) begin
+          done_pick[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // SLICE CONTROL
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      load_enable[j] = !vic_valid[j] || vic_ready[j];
+      beat1_ok[j] = !done_request[j] || done_pick[j];
+      advance[j] = load_enable[j] && cur_active[j] && (!cur_beat[j] || beat1_ok[j]);
+      finish[j] = advance[j] && cur_beat[j];
+      take[j] = !cur_active[j] || finish[j];
+      accept_last[j] = vic_valid[j] && vic_ready[j] && vic_last[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      if (!rst_n) begin
+        cur_active[j] <= 1'b0;
+        cur_slot[j] <= '0;
+        cur_beat[j] <= 1'b0;
+        fin_valid[j] <= 1'b0;
+        last_grant[j] <= SLOTS'(1);
+        vic_valid[j] <= 1'b0;
+        done_request[j] <= 1'b0;
+      end else begin
+        if (take[j]) begin
+          cur_active[j] <= grant[j] != '0;
+          cur_slot[j] <= grant[j];
+          cur_beat[j] <= 1'b0;
+          if (grant[j] != '0) begin
+            last_grant[j] <= grant[j];
+          end
+        end else if (advance[j]) begin
+          cur_beat[j] <= 1'b1;
+        end
+        fin_valid[j] <= finish[j];
+        if (load_enable[j]) begin
+          vic_valid[j] <= advance[j];
+        end
+        if (accept_last[j]) begin
+          done_request[j] <= 1'b1;
+        end else if (done_pick[j]) begin
+          done_request[j] <= 1'b0;
+        end
+      end
+
+      if (finish[j]) begin
+        fin_slot[j] <= cur_slot[j];
+      end
+      if (advance[j]) begin
+        vic_data[j] <= mux_data[j];
+        vic_addr[j] <= mux_addr[j];
+        vic_dirty[j] <= mux_dirty[j];
+        vic_src[j] <= mux_src[j];
+        vic_last[j] <= cur_beat[j];
+        out_entry[j] <= mux_entry[j];
+      end
+      if (accept_last[j]) begin
+        done_src[j] <= vic_src[j];
+        done_entry[j] <= out_entry[j];
+      end
+    end
+  end
+
+  // DONE REGISTERS
+  // The done register is loaded the edge after the slice took the last
+  // beat, so a lookup accepted before that edge still finds the line in
+  // flight.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n) begin
+        l3v_done[p] <= 1'b0;
+      end else begin
+        l3v_done[p] <= 1'b0;
+        for (int j = 0; j < 8; j++) begin
+          if (done_pick[j] && done_src[j] == 3'(p)) begin
+            l3v_done[p] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      logic [4:0] entry;
+      entry = '0;
+      for (int j = 0; j < 8; j++) begin
+        entry = entry | (done_entry[j] & {5{done_pick[j] && done_src[j] == 3'(p)}});
+      end
+      l3v_done_entry[p] <= entry;
+    end
+  end
+
+  // SLICE READY
+  // A slice is closed to new lines while its port has stalled two cycles
+  // or two slots hold lines for it, so a stalled slice cannot fill the
+  // slots of every partition.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic seen;
+      seen = 1'b0;
+      two_lines[j] = 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_full[i] && slot_slice[i] == 3'(j)) begin
+          two_lines[j] = two_lines[j] | seen;
+          seen = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled <= '0;
+      l3v_slice_ready <= '0;
+    end else begin
+      stalled <= vic_valid & ~vic_ready;
+      l3v_slice_ready <= ~(vic_valid & ~vic_ready & stalled) & ~two_lines;
+    end
+  end
+
+endmodule
