@@ -1,0 +1,252 @@
+// In-flight victim table with lookup match, removal order and send queue.
+module pf_inflight #(
+  parameter int N_INFLIGHT = 32
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+
+  // allocation at the first beat
+  input  logic             alloc_valid,
+  input  logic [4:0]       alloc_entry,
+  input  logic [37:0]      alloc_addr,
+  input  logic             alloc_dirty,
+  input  logic [3:0][3:0]  accept_count,    // notice-class operations accepted per bank
+  output logic             free_any,
+  output logic [4:0]       free_entry,
+
+  // lookup match in cycle 3
+  input  logic [37:0]      lookup_addr,
+  output logic             lookup_match,
+
+  // slice done
+  input  logic             l3v_done,
+  input  logic [4:0]       l3v_done_entry,
+
+  // removals
+  input  logic [3:0][3:0]  issue_count,     // notice-class operations issued per bank
+  output logic [3:0]       removal_ready,
+  output logic [3:0][4:0]  removal_entry,
+  input  logic             removal_issue,
+  input  logic [4:0]       removal_issue_entry,
+  input  logic [3:0]       removal_written,
+  input  logic [3:0][4:0]  removal_written_entry,
+  input  logic [4:0]       removal_read_entry,
+  output logic [27:0]      removal_read_tag,
+  output logic [7:0]       removal_read_word,
+
+  // send queue of buffered lines, oldest at position 0
+  input  logic [7:0]       slice_ready,
+  input  logic             queue_push,
+  input  logic [4:0]       queue_push_entry,
+  input  logic [2:0]       queue_push_slice,
+  input  logic             queue_pop,
+  input  logic [4:0]       queue_pop_position,
+  input  logic             queue_hide,         // the output buffer holds this line
+  input  logic [4:0]       queue_hide_position,
+  output logic             queue_valid,
+  output logic [4:0]       queue_entry,
+  output logic [4:0]       queue_position,
+  output logic [7:0]       queue_slices,       // slices with a line in the queue
+  input  logic [4:0]       send_read_entry,
+  output logic [37:0]      send_read_addr,
+  output logic             send_read_dirty
+);
+
+  // DONE PORT REGISTERS
+  logic       done_q;
+  logic [4:0] done_entry_q;
+
+  always_ff @(posedge clk) begin
+    done_q <= l3v_done;
+    done_entry_q <= l3v_done_entry;
+  end
+
+  // ENTRY STATE
+  logic [N_INFLIGHT-1:0] valid;
+  logic [N_INFLIGHT-1:0] done;
+  logic [N_INFLIGHT-1:0] removal_wait;   // removal not yet issued to its bank
+  logic [N_INFLIGHT-1:0] removal_busy;   // removal issued, write not yet done
+  logic [3:0]            epoch [N_INFLIGHT];
+  logic [37:0]           addr [N_INFLIGHT];
+  logic                  dirty [N_INFLIGHT];
+
+  logic [1:0] alloc_bank;
+
+  assign alloc_bank = alloc_addr[4:3] ^ alloc_addr[6:5] ^ alloc_addr[8:7];
+
+  for (genvar e = 0; e < N_INFLIGHT; e++) begin : g_entry
+    logic allocate;
+    logic issued;
+    logic written;
+    logic finished;
+    logic release_entry;
+    logic entry_clk;
+    logic [37:0] entry_addr;
+    logic entry_dirty;
+
+    assign allocate = alloc_valid & (alloc_entry == 5'(e));
+    assign issued = removal_issue & (removal_issue_entry == 5'(e));
+    assign finished = done_q & (done_entry_q == 5'(e));
+    assign release_entry = valid[e] & done[e] & ~removal_wait[e] & ~removal_busy[e];
+
+    always_comb begin
+      written = 1'b0;
+      for (int b = 0; b < 4; b++)
+        written |= removal_written[b] & (removal_written_entry[b] == 5'(e));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        valid[e] <= 1'b0;
+        done[e] <= 1'b0;
+        removal_wait[e] <= 1'b0;
+        removal_busy[e] <= 1'b0;
+      end
+      else begin
+        valid[e] <= allocate | (valid[e] & ~release_entry);
+        done[e] <= ~allocate & (done[e] | finished);
+        removal_wait[e] <= allocate | (removal_wait[e] & ~issued);
+        removal_busy[e] <= ~allocate & ((removal_busy[e] & ~written) | issued);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate)
+        epoch[e] <= accept_count[alloc_bank];
+    end
+
+    pf_clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= alloc_addr;
+      entry_dirty <= alloc_dirty;
+    end
+
+    assign addr[e] = entry_addr;
+    assign dirty[e] = entry_dirty;
+  end
+
+  // FREE ENTRY
+  always_comb begin
+    free_any = 1'b0;
+    free_entry = 5'd0;
+    for (int e = N_INFLIGHT - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        free_any = 1'b1;
+        free_entry = 5'(e);
+      end
+    end
+  end
+
+  // LOOKUP MATCH
+  always_comb begin
+    lookup_match = alloc_valid & (alloc_addr == lookup_addr);
+    for (int e = 0; e < N_INFLIGHT; e++)
+      lookup_match |= valid[e] & (addr[e] == lookup_addr);
+  end
+
+  // REMOVAL ORDER
+  // A removal may go once every notice of its bank accepted before it has
+  // been issued, which is when its epoch equals the bank's issue count.
+  logic [N_INFLIGHT-1:0] epoch_due;
+  logic [1:0]            entry_bank [N_INFLIGHT];
+
+  always_comb begin
+    for (int e = 0; e < N_INFLIGHT; e++) begin
+      entry_bank[e] = addr[e][4:3] ^ addr[e][6:5] ^ addr[e][8:7];
+      epoch_due[e] = removal_wait[e] & (epoch[e] == issue_count[entry_bank[e]]);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      removal_ready[b] = 1'b0;
+      removal_entry[b] = 5'd0;
+      for (int e = N_INFLIGHT - 1; e >= 0; e--) begin
+        if (epoch_due[e] && entry_bank[e] == 2'(b)) begin
+          removal_ready[b] = 1'b1;
+          removal_entry[b] = 5'(e);
+        end
+      end
+    end
+  end
+
+  assign removal_read_tag = addr[removal_read_entry][37:10];
+  assign removal_read_word = {addr[removal_read_entry][9:5], addr[removal_read_entry][2:0]};
+
+  // SEND QUEUE
+  logic [N_INFLIGHT-1:0] queue_used;
+  logic [4:0]            queue_line [N_INFLIGHT];
+  logic [2:0]            queue_slice [N_INFLIGHT];
+  logic [N_INFLIGHT-1:0] queue_ready;
+  logic [N_INFLIGHT-1:0] queue_shift;
+  logic [N_INFLIGHT-1:0] queue_kept;
+  logic [N_INFLIGHT-1:0] queue_fill;
+
+  always_comb begin
+    queue_slices = 8'd0;
+    for (int p = 0; p < N_INFLIGHT; p++) begin
+      queue_ready[p] = queue_used[p] & slice_ready[queue_slice[p]] & ~(queue_hide & (queue_hide_position == 5'(p)));
+      if (queue_used[p])
+        queue_slices[queue_slice[p]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    queue_valid = 1'b0;
+    queue_entry = 5'd0;
+    queue_position = 5'd0;
+    for (int p = N_INFLIGHT - 1; p >= 0; p--) begin
+      if (queue_ready[p]) begin
+        queue_valid = 1'b1;
+        queue_entry = queue_line[p];
+        queue_position = 5'(p);
+      end
+    end
+  end
+
+  // Positions at and above the popped one move down by one; a push goes to
+  // the lowest position left empty.
+  always_comb begin
+    for (int p = 0; p < N_INFLIGHT; p++) begin
+      queue_shift[p] = queue_pop & (5'(p) >= queue_pop_position);
+      if (queue_shift[p])
+        queue_kept[p] = (p + 1 < N_INFLIGHT) ? queue_used[(p + 1) % N_INFLIGHT] : 1'b0;
+      else
+        queue_kept[p] = queue_used[p];
+    end
+    for (int p = 0; p < N_INFLIGHT; p++)
+      queue_fill[p] = queue_push & ~queue_kept[p] & ((p == 0) ? 1'b1 : queue_kept[(p + N_INFLIGHT - 1) % N_INFLIGHT]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      queue_used <= '0;
+    else
+      queue_used <= queue_kept | queue_fill;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < N_INFLIGHT; p++) begin
+      if (queue_fill[p]) begin
+        queue_line[p] <= queue_push_entry;
+        queue_slice[p] <= queue_push_slice;
+      end
+      else if (queue_shift[p] && p + 1 < N_INFLIGHT) begin
+        queue_line[p] <= queue_line[(p + 1) % N_INFLIGHT];
+        queue_slice[p] <= queue_slice[(p + 1) % N_INFLIGHT];
+      end
+    end
+  end
+
+  // SEND READ PORT
+  assign send_read_addr = addr[send_read_entry];
+  assign send_read_dirty = dirty[send_read_entry];
+
+endmodule

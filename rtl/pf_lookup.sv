@@ -1,0 +1,108 @@
+// Lookup pipeline: bank select, match merge and result registers.
+module pf_lookup (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             init_busy,
+
+  input  logic             lk_valid,
+  input  logic [37:0]      lk_addr,
+
+  // cycle 3
+  output logic             lookup_read,
+  output logic [1:0]       lookup_bank,
+  output logic [7:0]       lookup_word,
+  output logic [37:0]      lookup_addr,
+  input  logic             inflight_match,
+  input  logic             notice_match,
+
+  // cycle 4
+  input  logic [3:0][7:0]  bank_match,
+  input  logic [3:0][7:0]  bank_perr,
+
+  output logic             lk_probed,
+  output logic             lk_inflight,
+  output logic             probe_valid,
+  output logic             probe_hit,
+  output logic             probe_perr,
+  output logic             probe_inflight,
+  output logic [37:0]      probe_addr,
+  output logic             evt_probe,
+  output logic             evt_perr,
+  output logic [9:0]       evt_perr_set,
+  output logic [7:0]       evt_perr_ways
+);
+
+  // PORT REGISTERS
+  logic lk_valid_q;
+
+  always_ff @(posedge clk) begin
+    lk_valid_q <= lk_valid;
+    lookup_addr <= lk_addr;
+  end
+
+  // CYCLE 3
+  assign lookup_read = lk_valid_q & ~init_busy;
+  assign lookup_bank = lookup_addr[4:3] ^ lookup_addr[6:5] ^ lookup_addr[8:7];
+  assign lookup_word = {lookup_addr[9:5], lookup_addr[2:0]};
+
+  logic        stage_valid;
+  logic [1:0]  stage_bank;
+  logic [37:0] stage_addr;
+  logic        stage_inflight;
+  logic        stage_notice;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= lookup_read;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_bank <= lookup_bank;
+    stage_addr <= lookup_addr;
+    stage_inflight <= inflight_match;
+    stage_notice <= notice_match;
+  end
+
+  // CYCLE 4
+  logic [7:0] ways_hit;
+  logic [7:0] ways_perr;
+  logic       hit;
+  logic       perr;
+  logic       probed;
+
+  assign ways_hit = bank_match[stage_bank];
+  assign ways_perr = bank_perr[stage_bank];
+  assign hit = (|ways_hit) | stage_notice;
+  assign perr = |ways_perr;
+  assign probed = (hit | perr) & ~stage_inflight;
+
+  // RESULT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lk_probed <= 1'b0;
+      lk_inflight <= 1'b0;
+      probe_valid <= 1'b0;
+      evt_probe <= 1'b0;
+      evt_perr <= 1'b0;
+    end
+    else begin
+      lk_probed <= stage_valid & probed;
+      lk_inflight <= stage_valid & stage_inflight;
+      probe_valid <= stage_valid;
+      evt_probe <= stage_valid & probed;
+      evt_perr <= stage_valid & perr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_hit <= stage_valid & hit;
+    probe_perr <= stage_valid & perr;
+    probe_inflight <= stage_valid & stage_inflight;
+    probe_addr <= stage_addr;
+    evt_perr_set <= stage_addr[9:0];
+    evt_perr_ways <= {8{stage_valid}} & ways_perr;
+  end
+
+endmodule
