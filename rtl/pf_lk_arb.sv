@@ -2,6 +2,7 @@
 module pf_lk_arb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  lk_valid,
   output logic [7:0]  lk_ready,
@@ -23,8 +24,6 @@ module pf_lk_arb (
   logic [37:0] head_addr [8];
   logic [7:0]  head_id [8];
   logic [7:0]  spare_valid;
-  logic [37:0] spare_addr [8];
-  logic [7:0]  spare_id [8];
 
   // ISSUE CONDITIONS
   logic       busy;
@@ -102,22 +101,42 @@ module pf_lk_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      if (advance[j]) begin
-        if (spare_valid[j]) begin
-          head_addr[j] <= spare_addr[j];
-          head_id[j] <= spare_id[j];
-        end else begin
-          head_addr[j] <= lk_addr[j];
-          head_id[j] <= lk_id[j];
-        end
-      end
-      if (accept[j]) begin
-        spare_addr[j] <= lk_addr[j];
-        spare_id[j] <= lk_id[j];
-      end
+  // The entries are clock gated by their enables.
+  for (genvar j = 0; j < 8; j++) begin : g_buffer
+    logic head_clk;
+    logic spare_clk;
+
+    pf_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (advance[j]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    pf_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (accept[j]),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    logic [37:0] head_address;
+    logic [7:0]  head_lookup_id;
+    logic [37:0] spare_address;
+    logic [7:0]  spare_lookup_id;
+
+    always_ff @(posedge head_clk) begin
+      head_address <= spare_valid[j] ? spare_address : lk_addr[j];
+      head_lookup_id <= spare_valid[j] ? spare_lookup_id : lk_id[j];
     end
+
+    always_ff @(posedge spare_clk) begin
+      spare_address <= lk_addr[j];
+      spare_lookup_id <= lk_id[j];
+    end
+
+    assign head_addr[j] = head_address;
+    assign head_id[j] = head_lookup_id;
   end
 
   // ISSUE STATE

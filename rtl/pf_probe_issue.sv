@@ -2,6 +2,7 @@
 module pf_probe_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        probe_valid,
   input  logic        probe_hit,
@@ -78,12 +79,9 @@ module pf_probe_issue (
     end else begin
       bp_valid <= bp_valid_next;
     end
-    if (pop) begin
-      bp_addr <= head_addr;
-      bp_perr <= head_perr;
-    end else if (load_arrival) begin
-      bp_addr <= arrive_addr;
-      bp_perr <= arrive_perr;
+    if (out_free && (!queue_empty || arrive_valid)) begin
+      bp_addr <= queue_empty ? arrive_addr : head_addr;
+      bp_perr <= queue_empty ? arrive_perr : head_perr;
     end
   end
 
@@ -106,13 +104,29 @@ module pf_probe_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_ptr[i]) begin
-        entry_addr[i] <= arrive_addr;
-        entry_perr[i] <= arrive_perr;
-      end
+  // The arrival is written at the write pointer whether or not it also goes
+  // to the output register; the pointer moves only on a push. This keeps
+  // bp_ready off the entry enables.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    pf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (arrive_valid && write_ptr[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [37:0] addr;
+    logic        perr;
+
+    always_ff @(posedge entry_clk) begin
+      addr <= arrive_addr;
+      perr <= arrive_perr;
     end
+
+    assign entry_addr[i] = addr;
+    assign entry_perr[i] = perr;
   end
 
 endmodule

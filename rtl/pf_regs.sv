@@ -61,6 +61,15 @@ module pf_regs (
   } state_t;
 
   // CORE DOMAIN
+  logic [7:0]  victim_event;
+  logic [7:0]  notice_event;
+  logic [7:0]  probe_event;
+  logic [7:0]  perr_event;
+  logic [7:0]  hold_event;
+  logic [9:0]  perr_event_set [8];
+  logic [7:0]  perr_event_ways [8];
+  logic [29:0] diag_arrival;
+  logic        diag_arrived;
   logic        core_up;
   logic [31:0] count [COUNTERS];
   logic [3:0]  hold_sum;
@@ -112,11 +121,24 @@ module pf_regs (
     end
   end
 
+  // EVENT REGISTERS
+  // The partitions' pulses are registered before they are counted, since
+  // the partition ports leave the top little time before its first register.
+  always_ff @(posedge clk) begin
+    victim_event <= evt_victim;
+    notice_event <= evt_notice;
+    probe_event <= evt_probe;
+    perr_event <= evt_perr;
+    hold_event <= evt_hold;
+    perr_event_set <= evt_perr_set;
+    perr_event_ways <= evt_perr_ways;
+  end
+
   // EVENT COUNTERS
   always_comb begin
     hold_sum = '0;
     for (int k = 0; k < 8; k++) begin
-      hold_sum = hold_sum + 4'(evt_hold[k]);
+      hold_sum = hold_sum + 4'(hold_event[k]);
     end
   end
 
@@ -129,10 +151,10 @@ module pf_regs (
       count[0] <= count[0] + 32'(lookup_event);
       count[1] <= count[1] + 32'(hold_sum);
       for (int k = 0; k < 8; k++) begin
-        count[2 + 4*k] <= count[2 + 4*k] + 32'(evt_victim[k]);
-        count[3 + 4*k] <= count[3 + 4*k] + 32'(evt_notice[k]);
-        count[4 + 4*k] <= count[4 + 4*k] + 32'(evt_probe[k]);
-        count[5 + 4*k] <= count[5 + 4*k] + 32'(evt_perr[k]);
+        count[2 + 4*k] <= count[2 + 4*k] + 32'(victim_event[k]);
+        count[3 + 4*k] <= count[3 + 4*k] + 32'(notice_event[k]);
+        count[4 + 4*k] <= count[4 + 4*k] + 32'(probe_event[k]);
+        count[5 + 4*k] <= count[5 + 4*k] + 32'(perr_event[k]);
       end
     end
   end
@@ -145,16 +167,16 @@ module pf_regs (
 
   // ERROR LOG
   always_comb begin
-    perr_any = evt_perr != 8'd0;
-    perr_several = (evt_perr & (evt_perr - 8'd1)) != 8'd0;
+    perr_any = perr_event != 8'd0;
+    perr_several = (perr_event & (perr_event - 8'd1)) != 8'd0;
     perr_core = '0;
     perr_ways = '0;
     perr_set = '0;
     for (int k = 7; k >= 0; k--) begin
-      if (evt_perr[k]) begin
+      if (perr_event[k]) begin
         perr_core = 3'(k);
-        perr_ways = evt_perr_ways[k];
-        perr_set = evt_perr_set[k];
+        perr_ways = perr_event_ways[k];
+        perr_set = perr_event_set[k];
       end
     end
   end
@@ -201,6 +223,7 @@ module pf_regs (
   // so a late answer from before a register reset is not taken for it.
   assign diag_launch = diag_pending && !diag_sent && !diag_outstanding && core_up;
 
+  // The answer is registered on arrival and taken a cycle later.
   always_comb begin
     diag_selected = '0;
     for (int k = 0; k < 8; k++) begin
@@ -208,7 +231,12 @@ module pf_regs (
     end
   end
 
-  assign diag_answered = diag_rvalid[diag_core];
+  always_ff @(posedge clk) begin
+    diag_arrival <= diag_selected;
+    diag_arrived <= diag_rvalid[diag_core];
+  end
+
+  assign diag_answered = diag_arrived;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,7 +267,7 @@ module pf_regs (
       diag_fail <= diag_pending && (diag_fail || (!diag_got && !core_up));
     end
     if (diag_answered) begin
-      diag_answer <= diag_selected;
+      diag_answer <= diag_arrival;
     end
   end
 

@@ -974,6 +974,7 @@ module pf_top (
   pf_probe_issue u_probe0 (
     .clk             (clk),
     .rst_n           (part_rst_n[0]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[0]),
     .probe_hit       (probe_hit[0]),
     .probe_perr      (probe_perr[0]),
@@ -989,6 +990,7 @@ module pf_top (
   pf_probe_issue u_probe1 (
     .clk             (clk),
     .rst_n           (part_rst_n[1]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[1]),
     .probe_hit       (probe_hit[1]),
     .probe_perr      (probe_perr[1]),
@@ -1004,6 +1006,7 @@ module pf_top (
   pf_probe_issue u_probe2 (
     .clk             (clk),
     .rst_n           (part_rst_n[2]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[2]),
     .probe_hit       (probe_hit[2]),
     .probe_perr      (probe_perr[2]),
@@ -1019,6 +1022,7 @@ module pf_top (
   pf_probe_issue u_probe3 (
     .clk             (clk),
     .rst_n           (part_rst_n[3]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[3]),
     .probe_hit       (probe_hit[3]),
     .probe_perr      (probe_perr[3]),
@@ -1034,6 +1038,7 @@ module pf_top (
   pf_probe_issue u_probe4 (
     .clk             (clk),
     .rst_n           (part_rst_n[4]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[4]),
     .probe_hit       (probe_hit[4]),
     .probe_perr      (probe_perr[4]),
@@ -1049,6 +1054,7 @@ module pf_top (
   pf_probe_issue u_probe5 (
     .clk             (clk),
     .rst_n           (part_rst_n[5]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[5]),
     .probe_hit       (probe_hit[5]),
     .probe_perr      (probe_perr[5]),
@@ -1064,6 +1070,7 @@ module pf_top (
   pf_probe_issue u_probe6 (
     .clk             (clk),
     .rst_n           (part_rst_n[6]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[6]),
     .probe_hit       (probe_hit[6]),
     .probe_perr      (probe_perr[6]),
@@ -1079,6 +1086,7 @@ module pf_top (
   pf_probe_issue u_probe7 (
     .clk             (clk),
     .rst_n           (part_rst_n[7]),
+    .scan_en         (scan_en),
     .probe_valid     (probe_valid[7]),
     .probe_hit       (probe_hit[7]),
     .probe_perr      (probe_perr[7]),
@@ -1095,6 +1103,7 @@ module pf_top (
   pf_lk_arb u_lk_arb (
     .clk         (clk),
     .rst_n       (east_rst_n),
+    .scan_en     (scan_en),
     .lk_valid    (slice_lk_valid),
     .lk_ready    (slice_lk_ready),
     .lk_addr     (slice_lk_addr),
@@ -1136,6 +1145,7 @@ module pf_top (
   pf_vic_xbar u_vic_xbar (
     .clk             (clk),
     .rst_n           (east_rst_n),
+    .scan_en         (scan_en),
     .l3v_valid       (l3v_valid),
     .l3v_addr        (l3v_addr),
     .l3v_dirty       (l3v_dirty),

@@ -2,6 +2,7 @@
 module pf_vic_xbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // PARTITION SIDE
   input  logic [7:0]   l3v_valid,
@@ -36,12 +37,12 @@ module pf_vic_xbar (
   logic [4:0]       slot_entry [SLOTS];
   logic [255:0]     slot_beat0 [SLOTS];
   logic [255:0]     slot_beat1 [SLOTS];
-  logic [7:0]       land_slot;       // slot 1 takes the second beat
+  logic [SLOTS-1:0] landing;         // second beat comes next cycle
   logic [7:0]       older_slot;      // slot 1 holds the older line
   logic [1:0]       credit_owed [8];
 
+  logic [SLOTS-1:0] target;
   logic [SLOTS-1:0] write_first;
-  logic [SLOTS-1:0] write_second;
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] slot_taken;
   logic [SLOTS-1:0] slot_read_beat1;
@@ -81,32 +82,68 @@ module pf_vic_xbar (
 
   // LANDING
   // A line lands in the free slot, slot 0 first. The partition sends only on
-  // a credit, so one slot is always free at a first beat.
+  // a credit, so one slot is always free at a first beat. The slot registers
+  // load on every cycle while the slot is the target or is landing, which
+  // keeps the partition's l3v_valid off their enables; the partition's
+  // outputs leave little time before the first top register.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      write_first[2*p] = l3v_valid[p] && !l3v_last[p] && !slot_full[2*p];
-      write_first[2*p+1] = l3v_valid[p] && !l3v_last[p] && slot_full[2*p];
-      write_second[2*p] = l3v_valid[p] && l3v_last[p] && !land_slot[p];
-      write_second[2*p+1] = l3v_valid[p] && l3v_last[p] && land_slot[p];
+      target[2*p] = !slot_full[2*p];
+      target[2*p+1] = slot_full[2*p] && !slot_full[2*p+1];
+      write_first[2*p] = l3v_valid[p] && !l3v_last[p] && target[2*p];
+      write_first[2*p+1] = l3v_valid[p] && !l3v_last[p] && target[2*p+1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (write_first[i]) begin
-        slot_slice[i] <= l3v_addr[i/2][2:0];
-        slot_addr[i] <= l3v_addr[i/2];
-        slot_dirty[i] <= l3v_dirty[i/2];
-        slot_entry[i] <= l3v_entry[i/2];
-        slot_beat0[i] <= l3v_data[i/2];
-      end
-      if (write_second[i]) begin
-        slot_beat1[i] <= l3v_data[i/2];
-      end
+  // The wide slot and output registers are clock gated by their enables.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic first_clk;
+    logic second_clk;
+
+    pf_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (target[i]),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    pf_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (landing[i]),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    logic [2:0]   slice;
+    logic [37:0]  addr;
+    logic         dirty;
+    logic [4:0]   entry;
+    logic [255:0] beat0;
+    logic [255:0] beat1;
+
+    always_ff @(posedge first_clk) begin
+      slice <= l3v_addr[i/2][2:0];
+      addr <= l3v_addr[i/2];
+      dirty <= l3v_dirty[i/2];
+      entry <= l3v_entry[i/2];
+      beat0 <= l3v_data[i/2];
     end
+
+    always_ff @(posedge second_clk) begin
+      beat1 <= l3v_data[i/2];
+    end
+
+    assign slot_slice[i] = slice;
+    assign slot_addr[i] = addr;
+    assign slot_dirty[i] = dirty;
+    assign slot_entry[i] = entry;
+    assign slot_beat0[i] = beat0;
+    assign slot_beat1[i] = beat1;
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (l3v_valid[p] && !l3v_last[p]) begin
-        land_slot[p] <= slot_full[2*p];
         older_slot[p] <= !slot_full[2*p] && slot_full[2*p+1];
       end
     end
@@ -130,12 +167,14 @@ module pf_vic_xbar (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;
+      landing <= '0;
       l3v_credit <= '0;
       for (int p = 0; p < 8; p++) begin
         credit_owed[p] <= '0;
       end
     end else begin
       slot_full <= (slot_full & ~slot_free) | write_first;
+      landing <= write_first;
       for (int p = 0; p < 8; p++) begin
         // Both slots of a partition can free at one edge; the second credit
         // waits a cycle.
@@ -264,19 +303,46 @@ module pf_vic_xbar (
       if (finish[j]) begin
         fin_slot[j] <= cur_slot[j];
       end
-      if (advance[j]) begin
-        vic_data[j] <= mux_data[j];
-        vic_addr[j] <= mux_addr[j];
-        vic_dirty[j] <= mux_dirty[j];
-        vic_src[j] <= mux_src[j];
-        vic_last[j] <= cur_beat[j];
-        out_entry[j] <= mux_entry[j];
-      end
       if (accept_last[j]) begin
         done_src[j] <= vic_src[j];
         done_entry[j] <= out_entry[j];
       end
     end
+  end
+
+  // SLICE OUTPUT REGISTERS
+  for (genvar j = 0; j < 8; j++) begin : g_out
+    logic out_clk;
+
+    pf_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (advance[j]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    logic [255:0] data;
+    logic [37:0]  addr;
+    logic         dirty;
+    logic [2:0]   src;
+    logic         last;
+    logic [4:0]   entry;
+
+    always_ff @(posedge out_clk) begin
+      data <= mux_data[j];
+      addr <= mux_addr[j];
+      dirty <= mux_dirty[j];
+      src <= mux_src[j];
+      last <= cur_beat[j];
+      entry <= mux_entry[j];
+    end
+
+    assign vic_data[j] = data;
+    assign vic_addr[j] = addr;
+    assign vic_dirty[j] = dirty;
+    assign vic_src[j] = src;
+    assign vic_last[j] = last;
+    assign out_entry[j] = entry;
   end
 
   // DONE REGISTERS
