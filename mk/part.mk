@@ -1,1 +1,68 @@
-# part targets
+# PARTITION LAYOUT
+# The stock flow scripts run from FLOW_HOME with the partition's own config
+# and hooks. Tool commands come from tools/tools.mk.
+
+PART_BUILD    ?= $(BUILD)/part
+PART_WORK      = $(abspath $(PART_BUILD))/flow
+PART_RESULTS   = $(PART_WORK)/results/asap7/pf_part/base
+PART_REPORTS   = $(PART_WORK)/reports/asap7/pf_part/base
+PART_LOGS      = $(PART_WORK)/logs/asap7/pf_part/base
+PART_CONFIG    = $(PROJECT_ROOT)/flow/pf_part/config.mk
+
+PART_NETLIST  ?= $(abspath $(BUILD))/synth/pf_part/synth.v
+PART_SDC      ?= $(PROJECT_ROOT)/constraints/pf_part_func.sdc
+# The threshold flavours that synthesis maps to, RVT first for taps and fill.
+PART_VT       ?= RVT LVT SLVT
+PART_CORES    ?= 4
+
+# The platform's config sets DONT_USE_CELLS outright, so the list goes on the
+# command line. DFFHQx4 has no scan twin, and the scan flops stay usable for sizing.
+PART_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*
+
+PART_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PART_CORES) \
+	ASAP7_USE_VT="$(PART_VT)" DONT_USE_CELLS="$(PART_DONT_USE)" \
+	PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_SDC) \
+	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+
+.PHONY: part-tools
+part-tools:
+	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+
+# The stock flow knows neither the hooks nor a changed netlist, so a change
+# to any input starts the layout again from the netlist.
+PART_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_part/* $(PROJECT_ROOT)/flow/common/*)
+# The mode's SDC sources its neighbours from its own folder, so they travel with it.
+PART_SDC_FILES = $(PART_SDC) $(filter-out $(PART_SDC),$(wildcard $(dir $(PART_SDC))pf_part_*.sdc))
+
+.PHONY: part-inputs
+part-inputs: part-tools
+	@test -f $(PART_NETLIST) || { echo "No partition netlist at $(PART_NETLIST)"; exit 1; }
+	@test -f $(PART_SDC) || { echo "No partition constraints at $(PART_SDC)"; exit 1; }
+	mkdir -p $(PART_RESULTS)
+	cat $(PART_NETLIST) $(PART_SDC_FILES) $(PART_SCRIPTS) | sha1sum > $(PART_RESULTS)/inputs.new
+	if ! cmp -s $(PART_RESULTS)/inputs.new $(PART_RESULTS)/inputs.sha1; then \
+	  rm -f $(PART_RESULTS)/1_* $(PART_RESULTS)/2_* $(PART_RESULTS)/3_*; \
+	  cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v; \
+	  cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc; \
+	  for file in $(filter-out $(PART_SDC),$(PART_SDC_FILES)); do cp $$file $(PART_RESULTS)/; done; \
+	fi
+	mv $(PART_RESULTS)/inputs.new $(PART_RESULTS)/inputs.sha1
+
+PART_INPUTS = part-inputs
+
+# FLOORPLAN
+.PHONY: floorplan-part
+floorplan-part: $(PART_INPUTS)
+	$(PART_FLOW) floorplan
+
+# PLACEMENT
+# The report step times the placed design at both corners and writes the DEF
+# that sign-off's early run and the pictures read.
+.PHONY: place-part
+place-part: $(PART_INPUTS)
+	$(PART_FLOW) place
+	$(PART_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	grep '^PLACED' $(PART_REPORTS)/part_place_timing.rpt
