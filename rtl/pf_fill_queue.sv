@@ -106,7 +106,7 @@ module pf_fill_queue (
       end
       else begin
         used[s] <= take | (used[s] & ~written[s]);
-        released[s] <= ~written[s] & (released[s] | ((take | used[s]) & ~victim_waiting));
+        released[s] <= ~written[s] & (released[s] | (used[s] & ~victim_waiting));
         issued[s] <= ~take & ~written[s] & (issued[s] | (notice_issue & notice_issue_slot == 3'(s)));
       end
     end
@@ -137,21 +137,33 @@ module pf_fill_queue (
   end
 
   // HEAD OF EACH BANK
-  logic [1:0] slot_bank [8];
+  // The head is registered; the bank that takes it stays busy for longer
+  // than the head is stale.
+  logic [1:0]      slot_bank [8];
+  logic [3:0]      head_ready;
+  logic [3:0][2:0] head_slot;
 
   always_comb begin
     for (int s = 0; s < 8; s++)
       slot_bank[s] = slot_set[s][4:3] ^ slot_set[s][6:5] ^ slot_set[s][8:7];
     for (int b = 0; b < 4; b++) begin
-      notice_ready[b] = 1'b0;
-      notice_slot[b] = 3'd0;
+      head_ready[b] = 1'b0;
+      head_slot[b] = 3'd0;
       for (int s = 0; s < 8; s++) begin
         if (used[s] && released[s] && !issued[s] && slot_bank[s] == 2'(b) && order[s] == issue_count[b]) begin
-          notice_ready[b] = 1'b1;
-          notice_slot[b] = 3'(s);
+          head_ready[b] = 1'b1;
+          head_slot[b] = 3'(s);
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      notice_ready <= 4'd0;
+    else
+      notice_ready <= head_ready;
+    notice_slot <= head_slot;
   end
 
   assign notice_read_word = {slot_set[notice_read_slot][9:5], slot_set[notice_read_slot][2:0]};

@@ -31,9 +31,8 @@ module pf_inflight #(
   input  logic [4:0]       removal_issue_entry,
   input  logic [3:0]       removal_written,
   input  logic [3:0][4:0]  removal_written_entry,
+  input  logic             removal_read,
   input  logic [4:0]       removal_read_entry,
-  output logic [27:0]      removal_read_tag,
-  output logic [7:0]       removal_read_word,
 
   // send queue of buffered lines, oldest at position 0
   input  logic [7:0]       slice_ready,
@@ -47,10 +46,14 @@ module pf_inflight #(
   output logic             queue_valid,
   output logic [4:0]       queue_entry,
   output logic [4:0]       queue_position,
+  output logic [2:0]       queue_slice_out,
   output logic [7:0]       queue_slices,       // slices with a line in the queue
   input  logic [4:0]       send_read_entry,
-  output logic [37:0]      send_read_addr,
-  output logic             send_read_dirty
+  output logic             send_read_ok,
+
+  // shared read port, removals first
+  output logic [37:0]      read_addr,
+  output logic             read_dirty
 );
 
   // DONE PORT REGISTERS
@@ -72,6 +75,7 @@ module pf_inflight #(
   logic                  dirty [N_INFLIGHT];
 
   logic [1:0] alloc_bank;
+  logic [1:0] entry_bank [N_INFLIGHT];
 
   assign alloc_bank = alloc_addr[4:3] ^ alloc_addr[6:5] ^ alloc_addr[8:7];
 
@@ -84,6 +88,7 @@ module pf_inflight #(
     logic entry_clk;
     logic [37:0] entry_addr;
     logic entry_dirty;
+    logic [1:0] bank_r;
 
     assign allocate = alloc_valid & (alloc_entry == 5'(e));
     assign issued = removal_issue & (removal_issue_entry == 5'(e));
@@ -112,9 +117,13 @@ module pf_inflight #(
     end
 
     always_ff @(posedge clk) begin
-      if (allocate)
+      if (allocate) begin
         epoch[e] <= accept_count[alloc_bank];
+        bank_r <= alloc_bank;
+      end
     end
+
+    assign entry_bank[e] = bank_r;
 
     pf_clock_gate u_addr_gate (
       .clk         (clk),
@@ -155,30 +164,43 @@ module pf_inflight #(
   // A removal may go once every notice of its bank accepted before it has
   // been issued, which is when its epoch equals the bank's issue count.
   logic [N_INFLIGHT-1:0] epoch_due;
-  logic [1:0]            entry_bank [N_INFLIGHT];
 
-  always_comb begin
-    for (int e = 0; e < N_INFLIGHT; e++) begin
-      entry_bank[e] = addr[e][4:3] ^ addr[e][6:5] ^ addr[e][8:7];
-      epoch_due[e] = removal_wait[e] & (epoch[e] == issue_count[entry_bank[e]]);
-    end
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      epoch_due <= '0;
+    else
+      for (int e = 0; e < N_INFLIGHT; e++)
+        epoch_due[e] <= removal_wait[e] & ~(removal_issue & removal_issue_entry == 5'(e))
+                        & (epoch[e] == issue_count[entry_bank[e]]);
   end
+
+  // The choice is registered in two steps. A bank that takes a removal is
+  // busy with it for longer than the choice is stale, so no removal is taken
+  // twice, and a notice or diagnostic read becomes ready no earlier than a
+  // removal accepted at the same edge, which then goes first.
+  logic [3:0]      ready_next;
+  logic [3:0][4:0] entry_next;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      removal_ready[b] = 1'b0;
-      removal_entry[b] = 5'd0;
+      ready_next[b] = 1'b0;
+      entry_next[b] = 5'd0;
       for (int e = N_INFLIGHT - 1; e >= 0; e--) begin
         if (epoch_due[e] && entry_bank[e] == 2'(b)) begin
-          removal_ready[b] = 1'b1;
-          removal_entry[b] = 5'(e);
+          ready_next[b] = 1'b1;
+          entry_next[b] = 5'(e);
         end
       end
     end
   end
 
-  assign removal_read_tag = addr[removal_read_entry][37:10];
-  assign removal_read_word = {addr[removal_read_entry][9:5], addr[removal_read_entry][2:0]};
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      removal_ready <= 4'd0;
+    else
+      removal_ready <= ready_next;
+    removal_entry <= entry_next;
+  end
 
   // SEND QUEUE
   logic [N_INFLIGHT-1:0] queue_used;
@@ -188,6 +210,8 @@ module pf_inflight #(
   logic [N_INFLIGHT-1:0] queue_shift;
   logic [N_INFLIGHT-1:0] queue_kept;
   logic [N_INFLIGHT-1:0] queue_fill;
+  logic [N_INFLIGHT-1:0] queue_tail;
+  logic [N_INFLIGHT-1:0] queue_tail_after_pop;
 
   always_comb begin
     queue_slices = 8'd0;
@@ -198,21 +222,54 @@ module pf_inflight #(
     end
   end
 
+  // The oldest ready line is registered. A pop at the same edge moves it down
+  // by one place; it is never the popped line, which is hidden while in the
+  // output buffer.
+  logic       choice_valid;
+  logic [4:0] choice_entry;
+  logic [4:0] choice_position;
+  logic [2:0] choice_slice;
+  logic       popped;
+  logic [4:0] popped_position;
+  logic [4:0] queue_chosen;
+
   always_comb begin
-    queue_valid = 1'b0;
-    queue_entry = 5'd0;
-    queue_position = 5'd0;
+    choice_valid = 1'b0;
+    choice_entry = 5'd0;
+    choice_position = 5'd0;
+    choice_slice = 3'd0;
     for (int p = N_INFLIGHT - 1; p >= 0; p--) begin
       if (queue_ready[p]) begin
-        queue_valid = 1'b1;
-        queue_entry = queue_line[p];
-        queue_position = 5'(p);
+        choice_valid = 1'b1;
+        choice_entry = queue_line[p];
+        choice_position = 5'(p);
+        choice_slice = queue_slice[p];
       end
     end
   end
 
-  // Positions at and above the popped one move down by one; a push goes to
-  // the lowest position left empty.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_valid <= 1'b0;
+      popped <= 1'b0;
+    end
+    else begin
+      queue_valid <= choice_valid;
+      popped <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_entry <= choice_entry;
+    queue_slice_out <= choice_slice;
+    popped_position <= queue_pop_position;
+    queue_chosen <= choice_position;
+  end
+
+  assign queue_position = queue_chosen - 5'(popped && queue_chosen > popped_position);
+
+  // Positions at and above the popped one move down by one. A push goes to
+  // the first empty position, or to the one below it when a line leaves.
   always_comb begin
     for (int p = 0; p < N_INFLIGHT; p++) begin
       queue_shift[p] = queue_pop & (5'(p) >= queue_pop_position);
@@ -221,8 +278,11 @@ module pf_inflight #(
       else
         queue_kept[p] = queue_used[p];
     end
-    for (int p = 0; p < N_INFLIGHT; p++)
-      queue_fill[p] = queue_push & ~queue_kept[p] & ((p == 0) ? 1'b1 : queue_kept[(p + N_INFLIGHT - 1) % N_INFLIGHT]);
+    for (int p = 0; p < N_INFLIGHT; p++) begin
+      queue_tail[p] = ~queue_used[p] & ((p == 0) ? 1'b1 : queue_used[(p + N_INFLIGHT - 1) % N_INFLIGHT]);
+      queue_tail_after_pop[p] = (p + 1 < N_INFLIGHT) ? queue_tail[(p + 1) % N_INFLIGHT] : 1'b0;
+      queue_fill[p] = queue_push & (queue_pop ? queue_tail_after_pop[p] : queue_tail[p]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -245,8 +305,12 @@ module pf_inflight #(
     end
   end
 
-  // SEND READ PORT
-  assign send_read_addr = addr[send_read_entry];
-  assign send_read_dirty = dirty[send_read_entry];
+  // READ PORT
+  logic [4:0] read_entry;
+
+  assign send_read_ok = ~removal_read;
+  assign read_entry = removal_read ? removal_read_entry : send_read_entry;
+  assign read_addr = addr[read_entry];
+  assign read_dirty = dirty[read_entry];
 
 endmodule

@@ -79,6 +79,8 @@ module pf_lookup (
   assign probed = (hit | perr) & ~stage_inflight;
 
   // RESULT REGISTERS
+  assign evt_perr_set = probe_addr[9:0];
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lk_probed <= 1'b0;
@@ -101,7 +103,6 @@ module pf_lookup (
     probe_perr <= stage_valid & perr;
     probe_inflight <= stage_valid & stage_inflight;
     probe_addr <= stage_addr;
-    evt_perr_set <= stage_addr[9:0];
     evt_perr_ways <= {8{stage_valid}} & ways_perr;
   end
 

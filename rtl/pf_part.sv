@@ -95,6 +95,7 @@ module pf_part #(
   logic [255:0]     word_data;
   logic [4:0]       word_entry;
   logic [37:0]      word_addr;
+  logic [7:0]       word_slice;
   logic             word_dirty;
   logic             line_tail;
   logic             victim_waiting;
@@ -115,9 +116,8 @@ module pf_part #(
   logic [3:0][4:0]  removal_entry;
   logic             removal_issue;
   logic [4:0]       removal_issue_entry;
+  logic             removal_read;
   logic [4:0]       removal_read_entry;
-  logic [27:0]      removal_read_tag;
-  logic [7:0]       removal_read_word;
   logic [3:0]       removal_written;
   logic [3:0][4:0]  removal_written_entry;
 
@@ -159,9 +159,11 @@ module pf_part #(
   logic             queue_valid;
   logic [4:0]       queue_entry;
   logic [4:0]       queue_position;
+  logic [2:0]       queue_slice;
   logic [4:0]       send_read_entry;
-  logic [37:0]      send_read_addr;
-  logic             send_read_dirty;
+  logic             send_read_ok;
+  logic [37:0]      read_addr;
+  logic             read_dirty;
 
   // VICTIM PATH
   pf_vic_intake u_intake (
@@ -185,6 +187,7 @@ module pf_part #(
     .word_data      (word_data),
     .word_entry     (word_entry),
     .word_addr      (word_addr),
+    .word_slice     (word_slice),
     .word_dirty     (word_dirty),
     .line_tail      (line_tail),
     .victim_waiting (victim_waiting),
@@ -215,9 +218,8 @@ module pf_part #(
     .removal_issue_entry   (removal_issue_entry),
     .removal_written       (removal_written),
     .removal_written_entry (removal_written_entry),
+    .removal_read          (removal_read),
     .removal_read_entry    (removal_read_entry),
-    .removal_read_tag      (removal_read_tag),
-    .removal_read_word     (removal_read_word),
     .slice_ready           (slice_ready),
     .queue_push            (queue_push),
     .queue_push_entry      (queue_push_entry),
@@ -229,10 +231,12 @@ module pf_part #(
     .queue_valid           (queue_valid),
     .queue_entry           (queue_entry),
     .queue_position        (queue_position),
+    .queue_slice_out       (queue_slice),
     .queue_slices          (queue_slices),
     .send_read_entry       (send_read_entry),
-    .send_read_addr        (send_read_addr),
-    .send_read_dirty       (send_read_dirty)
+    .send_read_ok          (send_read_ok),
+    .read_addr             (read_addr),
+    .read_dirty            (read_dirty)
   );
 
   pf_vic_buffer u_buffer (
@@ -253,6 +257,7 @@ module pf_part #(
     .word_data          (word_data),
     .word_entry         (word_entry),
     .word_addr          (word_addr),
+    .word_slice         (word_slice),
     .word_dirty         (word_dirty),
     .line_tail          (line_tail),
     .queue_push         (queue_push),
@@ -265,10 +270,12 @@ module pf_part #(
     .queue_valid        (queue_valid),
     .queue_entry        (queue_entry),
     .queue_position     (queue_position),
+    .queue_slice        (queue_slice),
     .queue_slices       (queue_slices),
     .send_read_entry    (send_read_entry),
-    .send_read_addr     (send_read_addr),
-    .send_read_dirty    (send_read_dirty)
+    .send_read_ok       (send_read_ok),
+    .read_addr          (read_addr),
+    .read_dirty         (read_dirty)
   );
 
   // NOTICES
@@ -329,9 +336,10 @@ module pf_part #(
     .removal_entry         (removal_entry),
     .removal_issue         (removal_issue),
     .removal_issue_entry   (removal_issue_entry),
+    .removal_read          (removal_read),
     .removal_read_entry    (removal_read_entry),
-    .removal_read_tag      (removal_read_tag),
-    .removal_read_word     (removal_read_word),
+    .removal_read_tag      (read_addr[37:10]),
+    .removal_read_word     ({read_addr[9:5], read_addr[2:0]}),
     .removal_written       (removal_written),
     .removal_written_entry (removal_written_entry),
     .notice_ready          (notice_ready),

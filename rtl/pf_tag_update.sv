@@ -30,6 +30,7 @@ module pf_tag_update (
   input  logic [3:0][4:0]    removal_entry,
   output logic               removal_issue,
   output logic [4:0]         removal_issue_entry,
+  output logic               removal_read,
   output logic [4:0]         removal_read_entry,
   input  logic [27:0]        removal_read_tag,
   input  logic [7:0]         removal_read_word,
@@ -116,6 +117,7 @@ module pf_tag_update (
   logic       diag_accept;
   logic [1:0] diag_bank_in;
   logic       diag_pending;
+  logic       diag_aged;
   logic       diag_issued;
   logic [1:0] diag_bank;
   logic [3:0] diag_order;
@@ -130,6 +132,10 @@ module pf_tag_update (
   logic       fetch_found;
   logic [1:0] fetch_pick;
   logic [1:0] fetch_pick_kind;
+  logic       fetch_valid;
+  logic [1:0] fetch_bank;
+  logic [1:0] fetch_kind;
+  logic [4:0] fetch_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -141,7 +147,7 @@ module pf_tag_update (
         accept_count[b] <= accept_count[b]
                            + 4'(notice_accept && notice_bank == 2'(b))
                            + 4'(diag_accept && diag_bank_in == 2'(b));
-        if (fetch_found && fetch_pick == 2'(b) && fetch_pick_kind != KIND_REMOVAL)
+        if (fetch_valid && fetch_bank == 2'(b) && fetch_kind != KIND_REMOVAL)
           issue_count[b] <= issue_count[b] + 4'd1;
       end
     end
@@ -150,9 +156,11 @@ module pf_tag_update (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       diag_pending <= 1'b0;
+      diag_aged <= 1'b0;
       diag_issued <= 1'b0;
     end
     else begin
+      diag_aged <= diag_pending & ~diag_done;
       if (diag_accept) begin
         diag_pending <= 1'b1;
         diag_issued <= 1'b0;
@@ -160,7 +168,7 @@ module pf_tag_update (
       else begin
         if (diag_done)
           diag_pending <= 1'b0;
-        if (fetch_found && fetch_pick_kind == KIND_DIAG)
+        if (fetch_valid && fetch_kind == KIND_DIAG)
           diag_issued <= 1'b1;
       end
     end
@@ -179,19 +187,22 @@ module pf_tag_update (
   // One bank a cycle, round robin, picks its next operation: a removal whose
   // notices are all ahead of it, else the notice or diagnostic read next in order.
   logic [3:0] op_valid;
-  logic       fetch_valid;
-  logic [1:0] fetch_bank;
-  logic [1:0] fetch_kind;
-  logic [4:0] fetch_index;
   logic [1:0] fetch_turn;
   logic [3:0] diag_ready;
   logic [3:0] fetch_need;
   logic [3:0] fetch_request;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      diag_ready <= 4'd0;
+    else
+      for (int b = 0; b < 4; b++)
+        diag_ready[b] <= diag_aged & ~diag_issued & (diag_bank == 2'(b)) & (diag_order == issue_count[b]);
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       fetch_need[b] = ~op_valid[b] & ~(fetch_valid & fetch_bank == 2'(b));
-      diag_ready[b] = diag_pending & ~diag_issued & (diag_bank == 2'(b)) & (diag_order == issue_count[b]);
       fetch_request[b] = fetch_need[b] & (removal_ready[b] | notice_ready[b] | diag_ready[b]);
     end
   end
@@ -213,10 +224,6 @@ module pf_tag_update (
       fetch_pick_kind = KIND_DIAG;
   end
 
-  assign removal_issue = fetch_found & (fetch_pick_kind == KIND_REMOVAL);
-  assign removal_issue_entry = removal_entry[fetch_pick];
-  assign notice_issue = fetch_found & (fetch_pick_kind == KIND_NOTICE);
-  assign notice_issue_slot = notice_slot[fetch_pick];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -249,7 +256,13 @@ module pf_tag_update (
   logic        inject_now;
   logic        inject_use;
 
+  // The chosen operation is marked as issued from this stage on.
+  assign removal_read = fetch_valid & (fetch_kind == KIND_REMOVAL);
   assign removal_read_entry = fetch_index;
+  assign removal_issue = removal_read;
+  assign removal_issue_entry = fetch_index;
+  assign notice_issue = fetch_valid & (fetch_kind == KIND_NOTICE);
+  assign notice_issue_slot = fetch_index[2:0];
   assign notice_read_slot = fetch_index[2:0];
 
   always_comb begin

@@ -21,6 +21,7 @@ module pf_vic_buffer (
   input  logic [255:0] word_data,
   input  logic [4:0]   word_entry,
   input  logic [37:0]  word_addr,
+  input  logic [7:0]   word_slice,
   input  logic         word_dirty,
   input  logic         line_tail,        // the intake waits for or takes the last beat
 
@@ -35,10 +36,12 @@ module pf_vic_buffer (
   input  logic         queue_valid,
   input  logic [4:0]   queue_entry,
   input  logic [4:0]   queue_position,
+  input  logic [2:0]   queue_slice,
   input  logic [7:0]   queue_slices,
   output logic [4:0]   send_read_entry,
-  input  logic [37:0]  send_read_addr,
-  input  logic         send_read_dirty
+  input  logic         send_read_ok,
+  input  logic [37:0]  read_addr,
+  input  logic         read_dirty
 );
 
   // PORT REGISTERS
@@ -85,9 +88,9 @@ module pf_vic_buffer (
 
   assign word0 = word_valid & ~word_index;
   assign word1 = word_valid & word_index;
-  assign cut_ok = slice_ready[word_addr[2:0]] & ~queue_slices[word_addr[2:0]] & ~cut_busy & ~spill_due;
+  assign cut_ok = (|(word_slice & slice_ready & ~queue_slices)) & ~cut_busy & ~spill_due & ~queue_push;
   assign cut_now = word0 & cut_ok;
-  assign cut_start = word1 & line_cut & slice_ready[word_addr[2:0]] & credit_ok & ~beat1_due;
+  assign cut_start = word1 & line_cut & (|(word_slice & slice_ready)) & credit_ok & ~beat1_due;
   assign cut_spill = word1 & line_cut & ~cut_start;
 
   // BUFFERED LINES
@@ -100,6 +103,10 @@ module pf_vic_buffer (
   logic [1:0] ob_read;         // next word to read, 2 once both are read
   logic [4:0] ob_entry;
   logic [4:0] ob_position;
+  logic [2:0] ob_slice;
+  logic       ob_meta;         // address and dirty copied from the table
+  logic [37:0] ob_addr;
+  logic        ob_dirty;
   logic       read_due;
   logic       read_word;
   logic       ob_slice_ready;
@@ -107,9 +114,9 @@ module pf_vic_buffer (
   logic       take;
   logic       abandon;
 
-  assign ob_slice_ready = slice_ready[send_read_addr[2:0]];
+  assign ob_slice_ready = slice_ready[ob_slice];
   assign ob_ready = ob_have0 & (ob_have1 | (read_due & read_word));
-  assign buffer_start = ob_busy & ob_ready & ob_slice_ready & credit_ok & ~beat1_due & ~(cut_busy & line_tail);
+  assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & credit_ok & ~beat1_due & ~(cut_busy & line_tail);
   assign take = (~ob_busy | buffer_start) & queue_valid;
   assign abandon = ob_busy & ~ob_slice_ready & ~read_due;
 
@@ -131,7 +138,7 @@ module pf_vic_buffer (
   logic [255:0] ram_read_data;
 
   assign write_intake = word_valid & (word_index ? (~line_cut | cut_spill) : ~cut_ok);
-  assign write_spill = spill_due & ~write_intake;
+  assign write_spill = spill_due & ~word_valid;
   assign read_now = ob_busy & ~ob_read[1] & ~write_intake & ~write_spill & ~abandon;
   assign ram_enable = write_intake | write_spill | read_now;
   assign ram_write = write_intake | write_spill;
@@ -145,7 +152,7 @@ module pf_vic_buffer (
       ram_address = {ob_entry, ob_read[0]};
   end
 
-  assign ram_write_data = write_intake ? word_data : cut_word;
+  assign ram_write_data = write_spill ? cut_word : word_data;
 
   pf_sram_64x256 u_lines (
     .clk        (clk),
@@ -157,9 +164,18 @@ module pf_vic_buffer (
   );
 
   // SEND QUEUE
-  assign queue_push = (word1 & ~line_cut) | write_spill;
-  assign queue_push_entry = write_spill ? spill_entry : word_entry;
-  assign queue_push_slice = write_spill ? spill_slice : word_addr[2:0];
+  // A line enters the queue at the edge after its last word is written.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      queue_push <= 1'b0;
+    else
+      queue_push <= (word1 & ~line_cut) | write_spill;
+  end
+
+  always_ff @(posedge clk) begin
+    queue_push_entry <= write_spill ? spill_entry : word_entry;
+    queue_push_slice <= write_spill ? spill_slice : word_addr[2:0];
+  end
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -172,6 +188,7 @@ module pf_vic_buffer (
       ob_have0 <= 1'b0;
       ob_have1 <= 1'b0;
       ob_read <= 2'd0;
+      ob_meta <= 1'b0;
       read_due <= 1'b0;
     end
     else begin
@@ -192,6 +209,7 @@ module pf_vic_buffer (
         ob_have0 <= 1'b0;
         ob_have1 <= 1'b0;
         ob_read <= 2'd0;
+        ob_meta <= 1'b0;
       end
       else if (buffer_start || abandon) begin
         ob_busy <= 1'b0;
@@ -203,6 +221,8 @@ module pf_vic_buffer (
           ob_have0 <= 1'b1;
         if (read_due && read_word)
           ob_have1 <= 1'b1;
+        if (send_read_ok)
+          ob_meta <= 1'b1;
       end
       read_due <= read_now;
     end
@@ -212,7 +232,12 @@ module pf_vic_buffer (
   always_ff @(posedge clk) begin
     if (take) begin
       ob_entry <= queue_entry;
+      ob_slice <= queue_slice;
       ob_position <= queue_position - 5'(buffer_start && queue_position > ob_position);
+    end
+    if (ob_busy && !ob_meta && send_read_ok) begin
+      ob_addr <= read_addr;
+      ob_dirty <= read_dirty;
     end
     if (read_now)
       read_word <= ob_read[0];
@@ -313,8 +338,8 @@ module pf_vic_buffer (
   end
 
   always_ff @(posedge meta_clk) begin
-    l3v_addr <= cut_start ? word_addr : send_read_addr;
-    l3v_dirty <= cut_start ? word_dirty : send_read_dirty;
+    l3v_addr <= cut_start ? word_addr : ob_addr;
+    l3v_dirty <= cut_start ? word_dirty : ob_dirty;
     l3v_entry <= cut_start ? word_entry : ob_entry;
   end
 

@@ -24,6 +24,7 @@ module pf_vic_intake (
   output logic [255:0] word_data,
   output logic [4:0]   word_entry,
   output logic [37:0]  word_addr,
+  output logic [7:0]   word_slice,       // one-hot home slice of the line
   output logic         word_dirty,
   output logic         line_tail,
 
@@ -77,6 +78,7 @@ module pf_vic_intake (
 
   // ENTRY ALLOCATION
   logic [4:0] line_entry;
+  logic [7:0] line_slice;
 
   assign alloc_valid = accept & (beat == 2'd0);
   assign alloc_entry = free_entry;
@@ -84,8 +86,10 @@ module pf_vic_intake (
   assign alloc_dirty = dirty_q;
 
   always_ff @(posedge clk) begin
-    if (alloc_valid)
+    if (alloc_valid) begin
       line_entry <= free_entry;
+      line_slice <= 8'd1 << addr_q[2:0];
+    end
   end
 
   // BEAT PAIRING
@@ -108,6 +112,7 @@ module pf_vic_intake (
   assign word_data = {data_q, low_q};
   assign word_entry = line_entry;
   assign word_addr = addr_q;
+  assign word_slice = line_slice;
   assign word_dirty = dirty_q;
   assign line_tail = (beat == 2'd3) | (accept & (beat == 2'd2));
 
