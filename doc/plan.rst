@@ -254,26 +254,61 @@ acceptance, which leaves the port and credit registers inside the loop.
 Probe queues
 ------------
 
-Each core has an 8-entry probe queue in its strip. The arbiter issues a
-lookup only if every probe queue can take every lookup in flight, because a
-response always follows its lookup and a probe cannot be dropped. Between
-the arbiter and a queue there are about 5 lookups in flight (broadcast,
-partition lookup, SRAM, result and queue registers), and the queue's free
-count reaches the arbiter about two cycles late. Eight entries cover the 5
-in flight, the two cycles of the count's return and one lookup more, so a
-core that takes a probe every cycle never slows the lookups down, even when
-every lookup probes it.
+Each core's probe issue holds an arrival register, an 8-entry queue and the
+output register to ``coreK_bp_*``. The arbiter issues a lookup only if every
+probe queue can take every lookup in flight, because a response always
+follows its lookup and a probe is never dropped. The queue reports its free
+places, output register included, through a register at each end, and a
+lookup issued at an edge shows in that report six edges later. The arbiter
+therefore counts its last six issues against every report and issues while
+each report is larger than that count.
+
+A core that takes a probe every cycle keeps its queue empty and its output
+register full, so it reports 8 of its 9 places free. That is more than the
+6 counted, and lookups go on at one a cycle even when every lookup probes
+that core. A 7-entry queue would just do the same; the eighth entry is the
+margin for a core that misses a cycle.
 
 Crossbar slots
 --------------
 
 Each partition owns two line slots (landing registers) in the crossbar, with
-one credit each. The credit loop is about 4 cycles: the partition sends, the
-line lands, it drains to the slice's output register, and the credit comes
-back through the partition's input register. A line is 2 beats and a
-partition must move 0.5 beats a cycle. One slot would give at most 2 beats
-every 4 cycles, exactly the demand with no headroom. Two slots give twice
-that.
+one credit each. A line is 2 beats and a partition must move 0.5 beats a
+cycle, one line every 4 cycles. A slot carries one line per turn of its
+credit loop: the partition sends, the line lands, it drains to the slice's
+output register, and the credit comes back through the partition's input
+register. The plan budgets about 4 cycles for that loop. One slot would
+then give at most 2 beats every 4 cycles, exactly the demand with no
+headroom, and two slots give twice that, which absorbs collisions of
+several partitions at one slice.
+
+Counted edge by edge, the first RTL takes 8 cycles for the loop, when the
+slice is free and ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - t
+     - first beat in the partition's output register
+   * - t+1, t+2
+     - both beats land in the slot
+   * - t+2
+     - slot granted to its slice
+   * - t+3, t+4
+     - beats in the slice's output register, slot finished at t+4
+   * - t+5
+     - slot free, ``l3v_credit`` register
+   * - t+6, t+7
+     - partition's input register, then its credit count
+   * - t+8
+     - next line from that slot can leave
+
+At 8 cycles two slots give exactly the demand and nothing for collisions at
+a slice, so the loop must come down towards 4 cycles, or a third slot be
+added, before the workload run can show the victim rate. This stands in the
+risks below.
 
 The crossbar gives every partition a ready per slice. The ready of slice J
 is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
@@ -295,20 +330,21 @@ synthesis.
 Hold threshold
 ==============
 
-A bank's updates wait while lookups use the bank. If the oldest update of a
-bank has waited 20 cycles, the partition raises ``lk_hold`` and the arbiter
-leaves the next two broadcast cycles empty. Those two cycles give every bank
-a read and a write.
+A bank's updates wait while lookups use the bank. When a bank has had an
+update waiting for 20 cycles, the partition raises ``lk_hold`` and the
+arbiter leaves the next two broadcast cycles empty. Those two cycles give
+every bank a read and a write.
 
 We chose 20 from a random-traffic simulation of one partition's four banks:
 one lookup a cycle to a random bank, and a removal and a notice every four
 cycles to random banks. A lookup takes its bank for a cycle. An update reads
 in a free bank cycle and writes in the next free one. A hold empties two
 cycles that reach the banks 6 cycles after it is raised. The simulation is
-``scripts/hold_threshold.py`` with its default 2,000,000 cycles and seed 1,
-and it gave these figures.
+``scripts/hold_threshold.py`` with its default 2,000,000 cycles and seed 1.
+With the specification's rule, in which the oldest update's age since
+acceptance is counted, it gave these figures.
 
-.. list-table:: Holds per cycle and partition (hold threshold simulation)
+.. list-table:: Holds per cycle and partition (hold threshold simulation, age rule)
    :header-rows: 1
 
    * - threshold (cycles)
@@ -341,10 +377,18 @@ Each hold costs two lookups, and any of eight partitions can raise one, so a
 threshold of 8 would cost about 2% of the lookup rate. At 20 no hold was
 seen, and the seeds 2 to 4 gave none either.
 
-The threshold also bounds the credit loop. A notice waits at most 20 cycles,
-the gap reaches its bank about 6 cycles later, and the update takes two
-cycles, so its write is in the macros within 28 cycles. That is inside the
-32 cycles that 8 credits cover at one notice every four cycles.
+The RTL counts, for each bank, the cycles in a row in which work waits and
+the bank's port goes to a lookup, and restarts the count whenever the bank
+makes progress. That count never exceeds the oldest update's age, so the
+RTL raises no more holds than the table shows. With ``--rule stall`` the
+same simulation gives 29 holds in 2,000,000 cycles at a threshold of 8 and
+none at 12 and above.
+
+The threshold also bounds the credit loop. While lookups keep a bank busy,
+its oldest notice waits at most 20 cycles, the gap reaches the bank about 6
+cycles later, and the update takes the two empty cycles, so the write is in
+the macros within about 28 cycles. That is inside the 32 cycles that 8
+credits cover at one notice every four cycles.
 
 The simulation is the plan's own model of the banks, with uniform random
 banks and the stated rates. It is not a property of the RTL. The strided
@@ -360,27 +404,31 @@ simulation, which starts from unknown memory contents, relies on the same
 sweep.
 
 Let R be the first edge at which the ``rst_n`` synchronizer samples 1. The
-time until the ports accept again is counted as follows (planned figures).
+RTL counts as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - cycles
-   * - two-flop synchronizer
-     - 2
-   * - distribution registers to the partitions
-     - 3
-   * - tag sweep
-     - 256
-   * - ``init_busy`` to the ready and credit registers at the ports
-     - 3
-   * - total
-     - 264
+   * - edge
+     - event
+   * - R+1
+     - synchronizer output is 1
+   * - R+2
+     - distribution register to the partitions
+   * - R+3
+     - partition reset register, sweep starts
+   * - R+4 to R+259
+     - one tag word a cycle, 256 words, ``init_busy`` falls at R+259
+   * - R+259
+     - ``coreK_vic_ready`` rises, first credit returned
+   * - R+261
+     - ``l3sJ_lk_ready`` rises, after the arbiter's busy and ready registers
+   * - R+266
+     - eighth credit returned
 
-The ports accept again by R+264 at the latest, as the specification states
-under "Core-domain reset". The eight credits of each core then return one a
-cycle.
+The specification allows R+264 for the ports to accept again (section
+"Core-domain reset" of *Ikaria-PF ports, registers and timing*), which
+leaves three cycles for a distribution register that placement may add.
 
 Clocks, resets and scan
 =======================
@@ -631,3 +679,5 @@ Risks
    and macros.
 #. IR drop over the macro rows.
 #. The crossbar's buses and the slice pins in the east column.
+#. The crossbar's credit loop, 8 cycles in the first RTL against the 4 that
+   two slots need for headroom.
