@@ -12,6 +12,7 @@ module pf_lookup (
   output logic [1:0]       lookup_bank,
   output logic [7:0]       lookup_word,
   output logic [37:0]      lookup_addr,
+  output logic [27:0]      stage_tag,
   input  logic             inflight_match,
   input  logic             notice_match,
 
@@ -66,6 +67,7 @@ module pf_lookup (
   end
 
   // CYCLE 4
+  assign stage_tag = stage_addr[37:10];
   logic [7:0] ways_hit;
   logic [7:0] ways_perr;
   logic       hit;

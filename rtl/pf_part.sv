@@ -104,6 +104,7 @@ module pf_part #(
   logic [1:0]       lookup_bank;
   logic [7:0]       lookup_word;
   logic [37:0]      lookup_addr;
+  logic [27:0]      stage_tag;
   logic             inflight_match;
   logic             notice_match;
 
@@ -375,12 +376,11 @@ module pf_part #(
   for (genvar b = 0; b < 4; b++) begin : g_bank
     pf_tag_bank u_bank (
       .clk            (clk),
-      .scan_en        (scan_en),
       .sweep          (sweep),
       .sweep_addr     (sweep_addr),
       .lookup_read    (lookup_read && lookup_bank == 2'(b)),
       .lookup_word    (lookup_word),
-      .lookup_tag     (lookup_addr[37:10]),
+      .lookup_tag     (stage_tag),
       .update_read    (update_read[b]),
       .update_write   (update_write[b]),
       .update_word    (update_word[b]),
@@ -406,6 +406,7 @@ module pf_part #(
     .lookup_bank    (lookup_bank),
     .lookup_word    (lookup_word),
     .lookup_addr    (lookup_addr),
+    .stage_tag      (stage_tag),
     .inflight_match (inflight_match),
     .notice_match   (notice_match),
     .bank_match     (bank_match),

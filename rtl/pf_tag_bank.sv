@@ -1,14 +1,13 @@
 // One shadow-tag bank: two tag macros, port select and the eight-way compare.
 module pf_tag_bank (
   input  logic         clk,
-  input  logic         scan_en,
 
   input  logic         sweep,            // reset sweep writes zero
   input  logic [7:0]   sweep_addr,
 
   input  logic         lookup_read,      // lookup owns the port at the next edge
   input  logic [7:0]   lookup_word,
-  input  logic [27:0]  lookup_tag,
+  input  logic [27:0]  lookup_tag,       // registered with the read
 
   input  logic         update_read,
   input  logic         update_write,
@@ -68,26 +67,13 @@ module pf_tag_bank (
     .read_data  (read_high)
   );
 
-  // LOOKUP TAG COPY
-  logic        tag_clk;
-  logic [27:0] lookup_tag_q;
-
-  pf_clock_gate u_tag_gate (
-    .clk         (clk),
-    .enable      (lookup_read),
-    .test_enable (scan_en),
-    .gated_clk   (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
-    lookup_tag_q <= lookup_tag;
-  end
-
   // WAY COMPARE AND PARITY
   logic [27:0] tag;
 
   assign ways = bypass_select ? bypass_data : {read_high[119:0], read_low[119:0]};
-  assign tag = compare_update ? compare_tag : lookup_tag_q;
+  // The lookup tag comes from the lookup stage register; its flight to the
+  // bank overlaps the macro access.
+  assign tag = compare_update ? compare_tag : lookup_tag;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin

@@ -136,6 +136,7 @@ module pf_tag_update (
   logic [1:0] fetch_bank;
   logic [1:0] fetch_kind;
   logic [4:0] fetch_index;
+  logic       fetch_removal;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -228,10 +229,12 @@ module pf_tag_update (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
+      fetch_removal <= 1'b0;
       fetch_turn <= 2'd0;
     end
     else begin
       fetch_valid <= fetch_found;
+      fetch_removal <= fetch_found & (fetch_pick_kind == KIND_REMOVAL);
       if (fetch_found)
         fetch_turn <= fetch_pick + 2'd1;
     end
@@ -257,7 +260,7 @@ module pf_tag_update (
   logic        inject_use;
 
   // The chosen operation is marked as issued from this stage on.
-  assign removal_read = fetch_valid & (fetch_kind == KIND_REMOVAL);
+  assign removal_read = fetch_removal;
   assign removal_read_entry = fetch_index;
   assign removal_issue = removal_read;
   assign removal_issue_entry = fetch_index;

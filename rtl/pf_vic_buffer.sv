@@ -103,7 +103,7 @@ module pf_vic_buffer (
   logic [1:0] ob_read;         // next word to read, 2 once both are read
   logic [4:0] ob_entry;
   logic [4:0] ob_position;
-  logic [2:0] ob_slice;
+  logic [7:0] ob_slice;        // one-hot
   logic       ob_meta;         // address and dirty copied from the table
   logic [37:0] ob_addr;
   logic        ob_dirty;
@@ -114,7 +114,7 @@ module pf_vic_buffer (
   logic       take;
   logic       abandon;
 
-  assign ob_slice_ready = slice_ready[ob_slice];
+  assign ob_slice_ready = |(ob_slice & slice_ready);
   assign ob_ready = ob_have0 & (ob_have1 | (read_due & read_word));
   assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & credit_ok & ~beat1_due & ~(cut_busy & line_tail);
   assign take = (~ob_busy | buffer_start) & queue_valid;
@@ -139,7 +139,9 @@ module pf_vic_buffer (
 
   assign write_intake = word_valid & (word_index ? (~line_cut | cut_spill) : ~cut_ok);
   assign write_spill = spill_due & ~word_valid;
-  assign read_now = ob_busy & ~ob_read[1] & ~write_intake & ~write_spill & ~abandon;
+  // A read waits whenever the intake pairs a word, written or not, which
+  // keeps the cut-through decision off this path.
+  assign read_now = ob_busy & ~ob_read[1] & ~word_valid & ~spill_due & ~abandon;
   assign ram_enable = write_intake | write_spill | read_now;
   assign ram_write = write_intake | write_spill;
 
@@ -232,7 +234,7 @@ module pf_vic_buffer (
   always_ff @(posedge clk) begin
     if (take) begin
       ob_entry <= queue_entry;
-      ob_slice <= queue_slice;
+      ob_slice <= 8'd1 << queue_slice;
       ob_position <= queue_position - 5'(buffer_start && queue_position > ob_position);
     end
     if (ob_busy && !ob_meta && send_read_ok) begin
