@@ -82,9 +82,9 @@ report_memories > $out_dir/memories.txt
 report_self_check > $out_dir/self_check.txt
 
 # CELL COUNTS
-# Standard cells are counted without macros and clock gates, and logic cells
-# also without buffers, inverters and ties.
-array set count {all 0 macros 0 gates 0 flops 0 buffers 0 ties 0 slvt 0 lvt 0 rvt 0}
+# Standard cells are all but the macros. Logic cells leave out buffers and
+# ties too, as sign-off's size check counts them.
+array set count {all 0 macros 0 gates 0 flops 0 buffers 0 inverters 0 ties 0 slvt 0 lvt 0 rvt 0}
 set standard_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
@@ -103,8 +103,10 @@ foreach cell [get_cells *] {
     incr count(flops)
   } elseif {[string match TIE* $kind]} {
     incr count(ties)
-  } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+  } elseif {[get_property $cell is_buffer]} {
     incr count(buffers)
+  } elseif {[get_property $cell is_inverter]} {
+    incr count(inverters)
   }
   switch -glob -- $kind {
     *_SL { incr count(slvt) }
@@ -113,7 +115,7 @@ foreach cell [get_cells *] {
   }
 }
 set standard [expr {$count(all) - $count(macros)}]
-set logic [expr {$standard - $count(gates) - $count(buffers) - $count(ties)}]
+set logic [expr {$standard - $count(buffers) - $count(ties)}]
 
 set summary [open $out_dir/summary.txt w]
 puts $summary "level            $level"
@@ -123,6 +125,7 @@ puts $summary "logic_cells      $logic"
 puts $summary "flops            $count(flops)"
 puts $summary "clock_gates      $count(gates)"
 puts $summary "buffers          $count(buffers)"
+puts $summary "inverters        $count(inverters)"
 puts $summary "ties             $count(ties)"
 puts $summary "macros           $count(macros)"
 puts $summary [format "standard_area    %.1f" $standard_area]
@@ -130,6 +133,14 @@ puts $summary [format "macro_area       %.1f" $macro_area]
 puts $summary [format "rvt_share        %.3f" [expr {double($count(rvt)) / $standard}]]
 puts $summary [format "lvt_share        %.3f" [expr {double($count(lvt)) / $standard}]]
 puts $summary [format "slvt_share       %.3f" [expr {double($count(slvt)) / $standard}]]
+# The estimate of the layout buffers the wide nets; the plain timing report does not.
+set estimate [open $out_dir/estimate.txt]
+set estimated_slack 1e30
+foreach {line slack} [regexp -all -inline -line {^Path from .*slack (-?[0-9.]+)$} [read $estimate]] {
+  set estimated_slack [expr {min($estimated_slack, $slack)}]
+}
+close $estimate
+puts $summary [format "estimated_slack  %.1f" $estimated_slack]
 puts $summary [format "worst_slack_ps   %.1f" [worst_slack -max]]
 puts $summary [format "total_negative   %.1f" [total_negative_slack -max]]
 close $summary
