@@ -14,6 +14,7 @@ PART_SDC      ?= $(PROJECT_ROOT)/constraints/pf_part_func.sdc
 # The threshold flavours that synthesis maps to, RVT first for taps and fill.
 PART_VT       ?= RVT LVT SLVT
 PART_CORES    ?= 4
+PART_PYTHON   ?= python3
 
 # The platform's config sets DONT_USE_CELLS outright, so the list goes on the
 # command line. DFFHQx4 has no scan twin, and the scan flops stay usable for sizing.
@@ -66,3 +67,49 @@ place-part: $(PART_INPUTS)
 	$(PART_FLOW) place
 	$(PART_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	grep '^PLACED' $(PART_REPORTS)/part_place_timing.rpt
+
+# VIEWS FOR THE TOP
+# LEF and Liberty of the placed partition, one session a corner.
+PART_VIEWS = $(abspath $(PART_BUILD))
+
+.PHONY: abstract-part
+abstract-part: part-tools
+	@test -f $(PART_RESULTS)/3_place.odb || { echo "No placed partition: run make place-part"; exit 1; }
+	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(PART_VIEWS)/pf_part_views.sdc
+	for corner in slow fast; do \
+	  $(PART_FLOW) run CORNERS=$$corner PART_VIEW_SDC=$(PART_VIEWS)/pf_part_views.sdc PART_VIEW_DIR=$(PART_VIEWS) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	ls -l $(PART_VIEWS)/pf_part.lef $(PART_VIEWS)/pf_part_slow.lib $(PART_VIEWS)/pf_part_fast.lib
+
+# FLOORPLAN AND SCAN CHECK
+PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+PART_CHECK = $(PART_PYTHON) scripts/check_floorplan.py --def $(PART_RESULTS)/3_place.def \
+	--config flow/pf_part/config.mk $(foreach lef,$(PART_LEFS),--lef $(lef))
+
+.PHONY: check-part-floorplan test-part-floorplan
+check-part-floorplan:
+	$(PART_CHECK) --json $(PART_BUILD)/floorplan_check.json
+
+# Each case edits the placed design so that the check must fail.
+test-part-floorplan:
+	for case in tests/cases/floorplan_*.json; do $(PART_CHECK) --case $$case || exit 1; done
+
+# EARLY SIGN-OFF ON THE PLACED PARTITION
+.PHONY: early-part-placed
+early-part-placed:
+	$(SIGNOFF) run signoff/pf_part.toml --early $(PART_RESULTS)/3_place.def --out $(BUILD)/signoff/part_early
+
+# PICTURES
+# Committed pictures of the placed partition, drawn from its DEF.
+PART_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/3_place.def
+
+.PHONY: picture-part
+picture-part:
+	$(PART_PICTURE) PICTURE_MODE=cells PICTURE_WIDTH=1400 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_placed.png \
+	  $(OPENROAD) -gui -exit flow/common/picture.tcl
+	$(PART_PICTURE) PICTURE_MODE=density PICTURE_WIDTH=1400 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_density.png \
+	  $(OPENROAD) -gui -exit flow/common/picture.tcl

@@ -95,8 +95,11 @@ proc place_edge_pins { ports edge layers from to {blocked {}} } {
     dict set free $layer $candidates
   }
 
+  # Each pin takes the free track nearest its even share of the stretch that
+  # lies beyond the pin before it, so bus bits stay in order across layers.
   set step [expr {($to - $from) / $count}]
   set index 0
+  set last $from
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set goal [expr {$from + ($index + 0.5) * $step}]
@@ -106,7 +109,7 @@ proc place_edge_pins { ports edge layers from to {blocked {}} } {
     set position 0
     foreach track $candidates {
       set distance [expr {abs($track - $goal)}]
-      if { $distance < $best_distance } {
+      if { $track > $last && $distance < $best_distance } {
         set best $position
         set best_distance $distance
       }
@@ -116,6 +119,7 @@ proc place_edge_pins { ports edge layers from to {blocked {}} } {
       utl::error FLW 912 "No free $layer track left for $port on the $edge edge"
     }
     set along [lindex $candidates $best]
+    set last $along
     dict set free $layer [lreplace $candidates $best $best]
 
     switch $edge {
