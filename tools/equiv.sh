@@ -38,11 +38,12 @@ mapfile -t sources < "$file_list"
 gatesyn ref --top "$level" "${library_words[@]}" "${parameter_words[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
-# Undriven nets or x in the RTL would need dont_care, which would let any value pass there.
-if grep -Eq '^(x|undriven|full_case|parallel_case|z) ' "$work/in/ref.findings"; then
-  echo "equiv: the reference has x, z or case findings; see $work/in/ref.findings" >&2
-  grep -E '^(x|undriven|full_case|parallel_case|z) ' "$work/in/ref.findings" >&2
-  exit 4
+# The job keeps golden_x: free, under which the netlist must agree whatever an
+# x of the reference holds, so findings of x or z only make the proof harder.
+# They are printed because a proof that fails on them may need a look.
+if grep -Eq '^(x|undriven|full_case|parallel_case|z|timing) ' "$work/in/ref.findings"; then
+  echo "equiv: findings of the reference (x, z, case or timing):" >&2
+  grep -E '^(x|undriven|full_case|parallel_case|z|timing) ' "$work/in/ref.findings" >&2
 fi
 
 # JOB
