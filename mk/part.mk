@@ -65,8 +65,11 @@ floorplan-part: $(PART_INPUTS)
 .PHONY: place-part
 place-part: $(PART_INPUTS)
 	$(PART_FLOW) place
-	$(PART_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/report_place.tcl RUN_LOG_NAME_STEM=3_report
-	grep '^PLACED' $(PART_REPORTS)/part_place_timing.rpt
+	for mode in func shift; do \
+	  $(PART_FLOW) run PART_REPORT_MODE=$$mode RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/report_place.tcl \
+	    RUN_LOG_NAME_STEM=3_report_$$mode || exit 1; \
+	done
+	grep -h '^PLACED' $(PART_REPORTS)/part_place_func.rpt $(PART_REPORTS)/part_place_shift.rpt
 
 # VIEWS FOR THE TOP
 # LEF and Liberty of the placed partition, one session a corner.

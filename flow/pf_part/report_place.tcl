@@ -1,90 +1,100 @@
+# The flow places in functional mode; shift mode is timed from its own SDC,
+# which travels with the netlist into the results folder.
+set mode $::env(PART_REPORT_MODE)
+set sdc_file 3_place.sdc
+if { $mode != "func" } {
+  set sdc_file pf_part_$mode.sdc
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_place.odb $sdc_file
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/part_place_timing.rpt
+set report $::env(REPORTS_DIR)/part_place_$mode.rpt
 set block [ord::get_db_block]
 
 # SLACK AT EACH CORNER
 set summary {}
 foreach corner $::env(CORNERS) {
-  lappend summary [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $corner \
+  lappend summary [format "$mode %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
     [worst_slack -min -scene $corner]]
 }
 
-# CELLS
-set cells 0
-set flops 0
-set scan_flops 0
-set clock_gates 0
-set taps 0
-set cell_area 0.0
-set macro_area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if { [$master isBlock] } {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if { [$master getType] == "CORE_WELLTAP" } {
-    incr taps
-    set cell_area [expr {$cell_area + $area}]
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + $area}]
-  set name [$master getName]
-  if { [string match SDF* $name] } { incr scan_flops }
-  if { [string match ICG* $name] } { incr clock_gates }
-  if { [$master isSequential] && ![string match ICG* $name] } { incr flops }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-lappend summary [format "cells %d flops %d scan_flops %d clock_gates %d taps %d" \
-  $cells $flops $scan_flops $clock_gates $taps]
-lappend summary [format "core_um %.3f x %.3f cell_area_um2 %.1f macro_area_um2 %.1f utilization_pct %.1f" \
-  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-
-# REGION FILL
-# Cell area over row area in each part of the floorplan, to judge the room
-# left for hold buffers at the SRAM pins and for the ECO.
-source $::env(PART_FLOW_DIR)/plan.tcl
-set regions [list]
-for {set bank 0} {$bank < 4} {incr bank} {
-  lassign $::plan(bank$bank,channel) low high
-  lappend regions "channel$bank" $low $::plan(core_ly) $high $::plan(core_uy)
-}
-lappend regions victim_column [expr {$::plan(victim_x) + $::plan(victim_width)}] $::plan(core_ly) \
-  $::plan(core_ux) [expr {$::plan(victim_y) + $::plan(victim_height)}]
-lappend regions east_logic $::plan(tag_row_ux) $::plan(core_ly) $::plan(core_ux) $::plan(core_uy)
-foreach {region lx ly ux uy} $regions {
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set overlap_x [expr {min([$box xMax] / double($dbu), $ux) - max([$box xMin] / double($dbu), $lx)}]
-    set overlap_y [expr {min([$box yMax] / double($dbu), $uy) - max([$box yMin] / double($dbu), $ly)}]
-    if { $overlap_x > 0 && $overlap_y > 0 } {
-      set row_area [expr {$row_area + $overlap_x * $overlap_y}]
-    }
-  }
-  set area 0.0
+# Cell counts and region fill are the same in every mode.
+if { $mode == "func" } {
+  # CELLS
+  set cells 0
+  set flops 0
+  set scan_flops 0
+  set clock_gates 0
+  set taps 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] } { continue }
-    lassign [$inst getLocation] x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    if { $x >= $lx && $x < $ux && $y >= $ly && $y < $uy } {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if { [$master isBlock] } {
+      set macro_area [expr {$macro_area + $area}]
+      continue
     }
+    if { [$master getType] == "CORE_WELLTAP" } {
+      incr taps
+      set cell_area [expr {$cell_area + $area}]
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if { [string match SDF* $name] } { incr scan_flops }
+    if { [string match ICG* $name] } { incr clock_gates }
+    if { [$master isSequential] && ![string match ICG* $name] } { incr flops }
   }
-  if { $row_area > 0 } {
-    lappend summary [format "region %s cell_area_um2 %.1f row_area_um2 %.1f fill_pct %.1f" \
-      $region $area $row_area [expr {100.0 * $area / $row_area}]]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  lappend summary [format "cells %d flops %d scan_flops %d clock_gates %d taps %d" \
+    $cells $flops $scan_flops $clock_gates $taps]
+  lappend summary [format "core_um %.3f x %.3f cell_area_um2 %.1f macro_area_um2 %.1f utilization_pct %.1f" \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+  # REGION FILL
+  # Cell area over row area in each part of the floorplan, to judge the room
+  # left for hold buffers at the SRAM pins and for the ECO.
+  source $::env(PART_FLOW_DIR)/plan.tcl
+  set regions [list]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    lassign $::plan(bank$bank,channel) low high
+    lappend regions "channel$bank" $low $::plan(core_ly) $high $::plan(core_uy)
+  }
+  lappend regions victim_column [expr {$::plan(victim_x) + $::plan(victim_width)}] $::plan(core_ly) \
+    $::plan(core_ux) [expr {$::plan(victim_y) + $::plan(victim_height)}]
+  lappend regions east_logic $::plan(tag_row_ux) $::plan(core_ly) $::plan(core_ux) $::plan(core_uy)
+  foreach {region lx ly ux uy} $regions {
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set overlap_x [expr {min([$box xMax] / double($dbu), $ux) - max([$box xMin] / double($dbu), $lx)}]
+      set overlap_y [expr {min([$box yMax] / double($dbu), $uy) - max([$box yMin] / double($dbu), $ly)}]
+      if { $overlap_x > 0 && $overlap_y > 0 } {
+        set row_area [expr {$row_area + $overlap_x * $overlap_y}]
+      }
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master isBlock] } { continue }
+      lassign [$inst getLocation] x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      if { $x >= $lx && $x < $ux && $y >= $ly && $y < $uy } {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+    if { $row_area > 0 } {
+      lappend summary [format "region %s cell_area_um2 %.1f row_area_um2 %.1f fill_pct %.1f" \
+        $region $area $row_area [expr {100.0 * $area / $row_area}]]
+    }
   }
 }
 
@@ -96,8 +106,11 @@ foreach line $summary {
 close $channel
 
 # WORST PATHS AT THE SLOW CORNER
+report_checks -path_delay max -scenes slow -format end -group_path_count 40 -digits 1 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 >> $report
 report_check_types -scenes slow -violators -max_transition -max_capacitance -max_fanout >> $report
 
-write_def $::env(RESULTS_DIR)/3_place.def
+if { $mode == "func" } {
+  write_def $::env(RESULTS_DIR)/3_place.def
+}
