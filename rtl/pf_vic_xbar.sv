@@ -48,14 +48,13 @@ module pf_vic_xbar (
   logic [SLOTS-1:0] slot_read_beat1;
   logic [SLOTS-1:0] slot_waiting;
   logic [SLOTS-1:0] slot_request;
+  logic [SLOTS-1:0] arrival_request;
   logic [255:0]     slot_view [SLOTS];
 
   // SLICE STATE
   logic [7:0]       cur_active;
   logic [SLOTS-1:0] cur_slot [8];    // one-hot, zero when idle
   logic [7:0]       cur_beat;
-  logic [7:0]       fin_valid;
-  logic [SLOTS-1:0] fin_slot [8];
   logic [4:0]       out_entry [8];
   logic [7:0]       stalled;         // beat held one cycle already
   logic [7:0]       done_request;
@@ -150,18 +149,19 @@ module pf_vic_xbar (
   end
 
   // SLOT STATE
-  // A slot is freed the edge after its second beat moved to the slice
-  // output, from the slice's registered finish.
+  // A slot is freed at the edge where its second beat moves to the slice
+  // output, and its credit leaves at once. This takes the slice's ready
+  // through to the slot flags, but a credit a cycle later would leave two
+  // slots too few for a line every four cycles.
   always_comb begin
     slot_free = '0;
     slot_taken = '0;
     slot_read_beat1 = '0;
     for (int j = 0; j < 8; j++) begin
-      slot_free = slot_free | (fin_slot[j] & {SLOTS{fin_valid[j]}});
+      slot_free = slot_free | (cur_slot[j] & {SLOTS{finish[j]}});
       slot_taken = slot_taken | cur_slot[j];
       slot_read_beat1 = slot_read_beat1 | (cur_slot[j] & {SLOTS{cur_beat[j]}});
     end
-    slot_taken = slot_taken | slot_free;
   end
 
   always_ff @(posedge clk) begin
@@ -190,7 +190,10 @@ module pf_vic_xbar (
 
   // REQUESTS
   // A slot waits behind the older slot of its partition when both hold
-  // lines for one slice, so lines of a core to a slice leave in order.
+  // lines for one slice, so lines of a core to a slice leave in order. A
+  // line requests already in the cycle its first beat lands, which lets its
+  // first beat leave the slot at the next edge and brings the slot's credit
+  // back soon enough for the partition's two credits.
   always_comb begin
     slot_waiting = slot_full & ~slot_taken;
     for (int p = 0; p < 8; p++) begin
@@ -200,10 +203,15 @@ module pf_vic_xbar (
       slot_request[2*p+1] = slot_waiting[2*p+1]
                             && !(slot_waiting[2*p] && !older_slot[p]
                                  && slot_slice[2*p] == slot_slice[2*p+1]);
+      arrival_request[2*p] = write_first[2*p]
+                             && !(slot_waiting[2*p+1] && slot_slice[2*p+1] == l3v_addr[p][2:0]);
+      arrival_request[2*p+1] = write_first[2*p+1]
+                               && !(slot_waiting[2*p] && slot_slice[2*p] == l3v_addr[p][2:0]);
     end
     for (int j = 0; j < 8; j++) begin
       for (int i = 0; i < SLOTS; i++) begin
-        slice_request[j][i] = slot_request[i] && slot_slice[i] == 3'(j);
+        slice_request[j][i] = (slot_request[i] && slot_slice[i] == 3'(j))
+                              || (arrival_request[i] && l3v_addr[i/2][2:0] == 3'(j));
       end
     end
   end
@@ -274,7 +282,6 @@ module pf_vic_xbar (
         cur_active[j] <= 1'b0;
         cur_slot[j] <= '0;
         cur_beat[j] <= 1'b0;
-        fin_valid[j] <= 1'b0;
         last_grant[j] <= SLOTS'(1);
         vic_valid[j] <= 1'b0;
         done_request[j] <= 1'b0;
@@ -289,7 +296,6 @@ module pf_vic_xbar (
         end else if (advance[j]) begin
           cur_beat[j] <= 1'b1;
         end
-        fin_valid[j] <= finish[j];
         if (load_enable[j]) begin
           vic_valid[j] <= advance[j];
         end
@@ -300,9 +306,6 @@ module pf_vic_xbar (
         end
       end
 
-      if (finish[j]) begin
-        fin_slot[j] <= cur_slot[j];
-      end
       if (accept_last[j]) begin
         done_src[j] <= vic_src[j];
         done_entry[j] <= out_entry[j];
@@ -377,15 +380,17 @@ module pf_vic_xbar (
 
   // SLICE READY
   // A slice is closed to new lines while its port has stalled two cycles
-  // or two slots hold lines for it, so a stalled slice cannot fill the
-  // slots of every partition.
+  // or two slots hold lines for it that are not yet granted, so a stalled
+  // slice cannot fill the slots of every partition. Lines already granted
+  // are not counted: they leave at the port's rate, and counting them held
+  // random traffic near 6.8 core beats a cycle against the 8 required.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic seen;
       seen = 1'b0;
       two_lines[j] = 1'b0;
       for (int i = 0; i < SLOTS; i++) begin
-        if (slot_full[i] && slot_slice[i] == 3'(j)) begin
+        if (slot_waiting[i] && slot_slice[i] == 3'(j)) begin
           two_lines[j] = two_lines[j] | seen;
           seen = 1'b1;
         end
