@@ -1,0 +1,1323 @@
+// Self-checking testbench of one partition, with the top's side modelled here.
+`timescale 1ns/1ps
+
+module pf_part_tb;
+  import pf_ref_pkg::*;
+  import pf_tb_pkg::*;
+
+  localparam int RESULT_LATENCY = 2;
+  localparam int RESET_LAG      = 4;
+  localparam int EVENT_LAG      = 3;
+  localparam int ERROR_LIMIT    = 30;
+  localparam int XBAR_CREDITS   = 2;
+  localparam int CORE           = 0;
+
+  // RUN SETTINGS
+  real    period_ns = 1.176;
+  string  test_name = "workload";
+  int     seed = 1;
+  bit     verbose;
+  logic   clk = 1'b0;
+
+  // PORTS
+  logic         rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [1:0]   scan_in;
+  logic [1:0]   scan_out;
+  logic         vic_valid;
+  logic         vic_ready;
+  logic [37:0]  vic_addr;
+  logic         vic_dirty;
+  logic [127:0] vic_data;
+  logic         fill_valid;
+  logic [9:0]   fill_set;
+  logic [2:0]   fill_way;
+  logic [27:0]  fill_tag;
+  logic         fill_install;
+  logic         fill_credit;
+  logic         lk_valid;
+  logic [37:0]  lk_addr;
+  logic         lk_probed;
+  logic         lk_inflight;
+  logic         lk_hold;
+  logic         probe_valid;
+  logic         probe_hit;
+  logic         probe_perr;
+  logic         probe_inflight;
+  logic [37:0]  probe_addr;
+  logic         l3v_valid;
+  logic [37:0]  l3v_addr;
+  logic         l3v_dirty;
+  logic [4:0]   l3v_entry;
+  logic [255:0] l3v_data;
+  logic         l3v_last;
+  logic         l3v_credit;
+  logic [7:0]   l3v_slice_ready;
+  logic         l3v_done;
+  logic [4:0]   l3v_done_entry;
+  logic         cfg_inject;
+  logic         diag_valid;
+  logic [9:0]   diag_set;
+  logic [2:0]   diag_way;
+  logic         diag_rvalid;
+  logic [29:0]  diag_rdata;
+  logic         evt_victim;
+  logic         evt_notice;
+  logic         evt_probe;
+  logic         evt_perr;
+  logic [9:0]   evt_perr_set;
+  logic [7:0]   evt_perr_ways;
+  logic         evt_hold;
+  logic         evt_inject;
+  logic         init_busy;
+
+  // DESIGN
+  pf_part dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .vic_valid       (vic_valid),
+    .vic_ready       (vic_ready),
+    .vic_addr        (vic_addr),
+    .vic_dirty       (vic_dirty),
+    .vic_data        (vic_data),
+    .fill_valid      (fill_valid),
+    .fill_set        (fill_set),
+    .fill_way        (fill_way),
+    .fill_tag        (fill_tag),
+    .fill_install    (fill_install),
+    .fill_credit     (fill_credit),
+    .lk_valid        (lk_valid),
+    .lk_addr         (lk_addr),
+    .lk_probed       (lk_probed),
+    .lk_inflight     (lk_inflight),
+    .lk_hold         (lk_hold),
+    .probe_valid     (probe_valid),
+    .probe_hit       (probe_hit),
+    .probe_perr      (probe_perr),
+    .probe_inflight  (probe_inflight),
+    .probe_addr      (probe_addr),
+    .l3v_valid       (l3v_valid),
+    .l3v_addr        (l3v_addr),
+    .l3v_dirty       (l3v_dirty),
+    .l3v_entry       (l3v_entry),
+    .l3v_data        (l3v_data),
+    .l3v_last        (l3v_last),
+    .l3v_credit      (l3v_credit),
+    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_done        (l3v_done),
+    .l3v_done_entry  (l3v_done_entry),
+    .cfg_inject      (cfg_inject),
+    .diag_valid      (diag_valid),
+    .diag_set        (diag_set),
+    .diag_way        (diag_way),
+    .diag_rvalid     (diag_rvalid),
+    .diag_rdata      (diag_rdata),
+    .evt_victim      (evt_victim),
+    .evt_notice      (evt_notice),
+    .evt_probe       (evt_probe),
+    .evt_perr        (evt_perr),
+    .evt_perr_set    (evt_perr_set),
+    .evt_perr_ways   (evt_perr_ways),
+    .evt_hold        (evt_hold),
+    .evt_inject      (evt_inject),
+    .init_busy       (init_busy)
+  );
+
+  // BOOKKEEPING
+  class lookup_item;
+    addr_t  address;
+    longint not_before;
+    longint sample_edge;
+    bit     optional;        // sampled in the cycle init_busy falls
+  endclass
+
+  class sent_line;
+    pf_line line;
+    int     entry;
+    longint start_edge;
+    longint credit_edge;     // edge of the credit pulse back to the partition
+    longint done_edge;       // edge of the done pulse
+    bit     credited;
+    bit     finished;
+  endclass
+
+  class diag_item;
+    logic [9:0]  set;
+    logic [2:0]  way;
+    logic [29:0] expected;
+    longint      request_edge;
+  endclass
+
+  pf_random     random;
+  pf_core_model model;
+  pf_core_side  side;
+
+  lookup_item   lookup_queue[$];
+  lookup_item   lookup_sent[$];
+  pf_line       core_line;
+  int           core_beat;
+  bit           core_waiting;
+  bit           core_holding;
+  pf_notice     core_notice;
+  bit           inject_next;
+  pf_line       accepted_lines[$];      // taken from the core, not yet sent, oldest first
+  sent_line     sent_lines[$];          // sent, done not yet given
+  sent_line     beat_due;               // line whose second beat is due
+  bit           entry_busy [32];
+  int           partition_credits;
+  diag_item     diag_queue[$];
+  diag_item     diag_sent[$];
+  longint       event_due [string][$];
+
+  // STIMULUS KNOBS
+  int  slice_ready_percent;
+  bit  slice_stalled [NUM_SLICES];
+  int  victim_gap_percent;
+  int  credit_delay;
+  int  done_delay;
+  int  done_least;
+  int  hold_delay;
+  bit  traffic_on;
+  bit  victims_on;
+  bit  lookups_on;
+  int  lookup_percent;
+  int  lookup_held_percent;
+  int  lookup_recent_percent;
+  bit  lookup_bank_only;
+  logic [1:0] lookup_bank;
+  bit  expect_no_stall;
+  bit  check_oldest;
+  int  inject_request;
+
+  // RUN STATE
+  longint edge_next;
+  int     errors;
+  bit     in_reset;
+  longint fall_edge;
+  longint release_edge;
+  int     reset_request;
+  longint busy_end_edge;
+  bit     busy_seen_low;
+  longint gap_until;
+  longint last_hold_edge;
+  logic [7:0] slice_ready_history [4];
+  int     credits_since_reset;
+  longint last_notice_edge;
+
+  // FIGURES AND COUNTS
+  longint count_lookups;
+  longint count_results;
+  longint count_probed;
+  longint count_lines;
+  longint count_beats;
+  longint count_notices;
+  longint count_holds;
+  longint count_injects;
+  longint count_cut;
+  longint window_start;
+  longint window_end;
+  longint window_lookups;
+  longint window_beats;
+  bit     window_open;
+  int     event_lag_worst [string];
+  longint hold_wait_first;
+
+  // CHECK REPORTING
+  function void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR edge %0d: %s", edge_next, text);
+  endfunction
+
+  // CLOCK
+  initial begin : clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    forever begin
+      @(posedge clk);
+      if (edge_next > 30000) begin
+        fail("watchdog: run did not finish in 30000 edges");
+        finish_run();
+      end
+    end
+  end
+
+  // EVENT PULSES
+  // Each pulse must follow its cause by at most EVENT_LAG edges, one pulse a cause.
+  // An injection shows when its notice enters the tag update, which may wait behind its bank.
+  function int event_lag(string name);
+    return name == "evt_inject" ? 80 : EVENT_LAG;
+  endfunction
+
+  function void expect_event(string name, longint at_edge);
+    event_due[name].push_back(at_edge);
+  endfunction
+
+  function void check_event(string name, bit pulse);
+    longint shown;
+    shown = edge_next - 1;
+    if (pulse) begin
+      if (!event_due.exists(name) || event_due[name].size() == 0 || event_due[name][0] > shown) begin
+        fail($sformatf("%s pulse without a cause", name));
+      end
+      else begin
+        int lag;
+        lag = int'(shown - event_due[name][0]);
+        if (!event_lag_worst.exists(name) || lag > event_lag_worst[name])
+          event_lag_worst[name] = lag;
+        void'(event_due[name].pop_front());
+      end
+    end
+    if (event_due.exists(name) && event_due[name].size() > 0 && shown - event_due[name][0] > event_lag(name)) begin
+      fail($sformatf("%s pulse missing for the cause at edge %0d", name, event_due[name][0]));
+      void'(event_due[name].pop_front());
+    end
+  endfunction
+
+  function void flush();
+    side.reset();
+    model.reset();
+    lookup_queue.delete();
+    lookup_sent.delete();
+    core_line = null;
+    core_beat = 0;
+    core_waiting = 0;
+    core_holding = 0;
+    core_notice = null;
+    inject_next = 0;
+    accepted_lines.delete();
+    sent_lines.delete();
+    beat_due = null;
+    foreach (entry_busy[i])
+      entry_busy[i] = 0;
+    partition_credits = XBAR_CREDITS;
+    diag_queue.delete();
+    diag_sent.delete();
+    event_due.delete();
+    credits_since_reset = 0;
+    busy_seen_low = 0;
+    gap_until = 0;
+    inject_request = 0;
+  endfunction
+
+  function bit lag_window();
+    return in_reset && edge_next < fall_edge + RESET_LAG;
+  endfunction
+
+  function bit quiet_window();
+    if (in_reset)
+      return edge_next >= fall_edge + RESET_LAG;
+    return edge_next < release_edge + 250;
+  endfunction
+
+  // DRIVE
+  function void drive_reset();
+    if (reset_request > 0) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        fall_edge = edge_next;
+        flush();
+      end
+      reset_request--;
+      rst_n = 1'b0;
+    end
+    else if (in_reset) begin
+      in_reset = 0;
+      release_edge = edge_next;
+      rst_n = 1'b1;
+    end
+  endfunction
+
+  function void drive_core();
+    vic_valid = 1'b0;
+    fill_valid = 1'b0;
+    core_notice = null;
+    if (!in_reset) begin
+      if (core_line == null && side.lines.size() > 0 && side.lines[0].not_before <= edge_next
+          && !random.chance(victim_gap_percent)) begin
+        core_line = side.lines.pop_front();
+        core_beat = 0;
+      end
+      if (core_line != null && (core_holding || core_beat == 0 || !random.chance(victim_gap_percent))) begin
+        vic_valid = 1'b1;
+        vic_addr = core_line.address;
+        vic_dirty = core_line.dirty;
+        vic_data = core_line.beats[core_beat];
+        if (core_beat == 0 && core_line.first_offer < 0) begin
+          core_line.first_offer = edge_next;
+          side.offered_serial = core_line.serial;
+        end
+      end
+      if (side.notices.size() > 0 && side.credits > 0 && side.notices[0].not_before <= edge_next
+          && (side.notices[0].after_line == 0 || side.offered_serial >= side.notices[0].after_line)) begin
+        core_notice = side.notices.pop_front();
+        side.credits--;
+        fill_valid = 1'b1;
+        fill_set = core_notice.set;
+        fill_way = core_notice.way;
+        fill_tag = core_notice.tag;
+        fill_install = core_notice.install;
+      end
+    end
+    if (!vic_valid) begin
+      vic_addr = random.address();
+      vic_data = {random.word(), random.word(), random.word(), random.word()};
+      vic_dirty = random.chance(50);
+    end
+    if (!fill_valid) begin
+      fill_set = 10'(random.word());
+      fill_way = 3'(random.word());
+      fill_tag = 28'(random.word());
+      fill_install = random.chance(50);
+    end
+  endfunction
+
+  // The top's arbiter: one lookup a cycle, two empty cycles after a hold
+  function void drive_lookup();
+    lk_valid = 1'b0;
+    lk_addr = random.address();
+    if (in_reset || edge_next <= gap_until)
+      return;
+    if (lookup_queue.size() > 0 && lookup_queue[0].not_before <= edge_next) begin
+      lk_valid = 1'b1;
+      lk_addr = lookup_queue[0].address;
+    end
+  endfunction
+
+  function void drive_crossbar();
+    l3v_credit = 1'b0;
+    l3v_done = 1'b0;
+    l3v_done_entry = 5'(random.word());
+    cfg_inject = 1'b0;
+    diag_valid = 1'b0;
+    diag_set = 10'(random.word());
+    diag_way = 3'(random.word());
+    for (int j = 0; j < NUM_SLICES; j++)
+      l3v_slice_ready[j] = !in_reset && !slice_stalled[j] && random.chance(slice_ready_percent);
+    if (in_reset)
+      return;
+
+    // one credit and one done a cycle, oldest first
+    foreach (sent_lines[i]) begin
+      if (!sent_lines[i].credited && sent_lines[i].credit_edge <= edge_next
+          && !slice_stalled[home_of(sent_lines[i].line.address)]) begin
+        sent_lines[i].credited = 1;
+        l3v_credit = 1'b1;
+        break;
+      end
+    end
+    foreach (sent_lines[i]) begin
+      if (sent_lines[i].credited && !l3v_credit && sent_lines[i].done_edge <= edge_next) begin
+        sent_lines[i].finished = 1;
+        l3v_done = 1'b1;
+        l3v_done_entry = 5'(sent_lines[i].entry);
+        model.victim_done(sent_lines[i].line.address, edge_next);
+        if (verbose)
+          $display("edge %0d: done of %h entry %0d", edge_next, sent_lines[i].line.address, sent_lines[i].entry);
+        entry_busy[sent_lines[i].entry] = 0;
+        sent_lines.delete(i);
+        break;
+      end
+    end
+
+    if (inject_request > 0) begin
+      cfg_inject = 1'b1;
+      inject_request--;
+    end
+    if (diag_queue.size() > 0) begin
+      diag_item item;
+      item = diag_queue.pop_front();
+      item.request_edge = edge_next;
+      diag_valid = 1'b1;
+      diag_set = item.set;
+      diag_way = item.way;
+      diag_sent.push_back(item);
+    end
+  endfunction
+
+  // SAMPLE
+  function void sample_core();
+    bit quiet;
+    quiet = quiet_window();
+    if (lag_window())
+      return;
+    if (quiet && vic_ready)
+      fail("vic_ready is 1 in reset or sweep");
+    if (quiet && fill_credit)
+      fail("fill_credit is 1 in reset or sweep");
+    if (in_reset)
+      return;
+    if (!init_busy && !busy_seen_low && edge_next > release_edge + 2) begin
+      busy_seen_low = 1;
+      busy_end_edge = edge_next - 1;
+      if (verbose)
+        $display("edge %0d: init_busy fell, R %0d", busy_end_edge, release_edge);
+      if (busy_end_edge < release_edge + 250 || busy_end_edge > release_edge + SWEEP_LIMIT)
+        fail($sformatf("init_busy fell at R+%0d", busy_end_edge - release_edge));
+    end
+    if (busy_seen_low && init_busy)
+      fail("init_busy rose again without a reset");
+    if (init_busy && (vic_ready || fill_credit))
+      fail("a port accepts while init_busy is 1");
+
+    core_waiting = 0;
+    core_holding = 0;
+    if (core_line != null && core_beat > 0 && !vic_ready)
+      fail("vic_ready fell inside a line");
+    if (expect_no_stall && !vic_ready)
+      fail("vic_ready fell with every slice ready");
+    if (vic_valid) begin
+      if (vic_ready) begin
+        core_line.beat_edges[core_beat] = edge_next;
+        if (core_beat == 0) begin
+          if (verbose)
+            $display("edge %0d: victim %h first beat", edge_next, core_line.address);
+          model.victim_first(core_line.address, edge_next);
+          accepted_lines.push_back(core_line);
+        end
+        count_beats++;
+        if (window_open)
+          window_beats++;
+        if (core_beat == 3) begin
+          count_lines++;
+          expect_event("evt_victim", edge_next);
+          core_line = null;
+          core_beat = 0;
+        end
+        else begin
+          core_beat++;
+        end
+      end
+      else begin
+        core_holding = 1;
+        core_waiting = core_beat == 0;
+      end
+    end
+
+    if (core_notice != null) begin
+      bit flip;
+      flip = 0;
+      if (core_notice.install && inject_next) begin
+        flip = 1;
+        inject_next = 0;
+        expect_event("evt_inject", edge_next);
+        count_injects++;
+      end
+      model.notice(core_notice.set, core_notice.way, core_notice.tag, core_notice.install, flip, edge_next,
+                   core_waiting);
+      if (verbose)
+        $display("edge %0d: notice set %03x way %0d tag %07x install %0d", edge_next, core_notice.set, core_notice.way,
+                 core_notice.tag, core_notice.install);
+      expect_event("evt_notice", edge_next);
+      count_notices++;
+      last_notice_edge = edge_next;
+    end
+
+    if (fill_credit) begin
+      side.credits++;
+      credits_since_reset++;
+      model.credit(edge_next);
+      if (side.credits > NUM_CREDITS)
+        fail($sformatf("core holds %0d credits", side.credits));
+    end
+  endfunction
+
+  function void sample_lookup();
+    if (lag_window())
+      return;
+    if (quiet_window() && (probe_valid || lk_probed || lk_inflight || lk_hold || diag_rvalid))
+      fail("a result, hold or diagnostic answer in reset or sweep");
+    if (in_reset)
+      return;
+
+    // lookups sampled at this edge
+    if (lk_valid) begin
+      lookup_item item;
+      item = lookup_queue.pop_front();
+      item.sample_edge = edge_next;
+      // The edge at which init_busy falls may count on either side of the sweep.
+      item.optional = init_busy;
+      lookup_sent.push_back(item);
+      if (!init_busy) begin
+        count_lookups++;
+        if (window_open)
+          window_lookups++;
+      end
+    end
+
+    // results shown from L+2
+    if (!probe_valid && (lk_probed || lk_inflight))
+      fail("lk_probed or lk_inflight without a result");
+    if (lookup_sent.size() > 0 && lookup_sent[0].optional && lookup_sent[0].sample_edge + RESULT_LATENCY == edge_next - 1
+        && !probe_valid)
+      void'(lookup_sent.pop_front());
+    while (lookup_sent.size() > 0 && lookup_sent[0].optional && lookup_sent[0].sample_edge + RESULT_LATENCY < edge_next - 1)
+      void'(lookup_sent.pop_front());
+    if (lookup_sent.size() > 0 && lookup_sent[0].sample_edge + RESULT_LATENCY < edge_next - 1) begin
+      fail($sformatf("no result for the lookup of %h sampled at %0d", lookup_sent[0].address,
+                     lookup_sent[0].sample_edge));
+      void'(lookup_sent.pop_front());
+    end
+    if (probe_valid) begin
+      if (lookup_sent.size() == 0 || lookup_sent[0].sample_edge + RESULT_LATENCY != edge_next - 1) begin
+        fail($sformatf("result for %h without a lookup two edges before", probe_addr));
+      end
+      else begin
+        lookup_item item;
+        pf_expect   outcome;
+        item = lookup_sent.pop_front();
+        if (item.optional && !(busy_seen_low && item.sample_edge == busy_end_edge))
+          fail($sformatf("result for the lookup of %h sampled in the sweep", item.address));
+        outcome = model.expect_lookup(item.address, item.sample_edge, 0, item.sample_edge);
+        count_results++;
+        if (verbose)
+          $display("edge %0d: lookup %h L %0d hit %0d perr %0d inflight %0d, model %s", edge_next - 1, item.address,
+                   item.sample_edge, probe_hit, probe_perr, probe_inflight, outcome.describe());
+        if (probe_addr != item.address)
+          fail($sformatf("result address %h for the lookup of %h", probe_addr, item.address));
+        if (!outcome.part_ok(probe_hit, probe_perr, probe_inflight))
+          fail($sformatf("lookup %h (L %0d): hit %0d perr %0d inflight %0d, model %s", item.address,
+                         item.sample_edge, probe_hit, probe_perr, probe_inflight, outcome.describe()));
+        if (lk_probed != ((probe_hit || probe_perr) && !probe_inflight) || lk_inflight != probe_inflight)
+          fail($sformatf("lookup %h: lk_probed %0d lk_inflight %0d disagree with the terms", item.address,
+                         lk_probed, lk_inflight));
+        if (lk_probed) begin
+          count_probed++;
+          expect_event("evt_probe", edge_next - 1);
+        end
+        if (probe_perr) begin
+          expect_event("evt_perr", edge_next - 1);
+          if (!outcome.ways_ok(evt_perr_ways) && evt_perr)
+            fail($sformatf("evt_perr_ways %02x, model %s", evt_perr_ways, outcome.describe()));
+          if (evt_perr && evt_perr_set != set_of(item.address))
+            fail($sformatf("evt_perr_set %03x for a lookup of set %03x", evt_perr_set, set_of(item.address)));
+        end
+      end
+    end
+
+    // hold requests
+    if (lk_hold) begin
+      count_holds++;
+      expect_event("evt_hold", edge_next - 1);
+      if (last_hold_edge > 0 && edge_next - 1 - last_hold_edge < HOLD_WAIT)
+        fail($sformatf("lk_hold again after %0d cycles", edge_next - 1 - last_hold_edge));
+      if (hold_wait_first < 0)
+        hold_wait_first = edge_next - 1 - last_notice_edge;
+      last_hold_edge = edge_next - 1;
+      gap_until = edge_next + hold_delay + 2;
+    end
+
+    // diagnostic answers
+    if (diag_rvalid) begin
+      if (diag_sent.size() == 0) begin
+        fail("diagnostic answer without a request");
+      end
+      else begin
+        diag_item item;
+        item = diag_sent.pop_front();
+        if (diag_rdata !== item.expected)
+          fail($sformatf("diagnostic read of set %03x way %0d gave %08x, expected %08x", item.set, item.way,
+                         diag_rdata, item.expected));
+        if (edge_next - 1 - item.request_edge > 64)
+          fail($sformatf("diagnostic read took %0d cycles", edge_next - 1 - item.request_edge));
+      end
+    end
+    else if (diag_sent.size() > 0 && edge_next - 1 - diag_sent[0].request_edge > 200) begin
+      fail("diagnostic read not answered");
+      void'(diag_sent.pop_front());
+    end
+
+    check_event("evt_probe", evt_probe);
+    check_event("evt_perr", evt_perr);
+    check_event("evt_hold", evt_hold);
+  endfunction
+
+  function void sample_crossbar();
+    if (lag_window())
+      return;
+    if (quiet_window() && l3v_valid)
+      fail("l3v_valid is 1 in reset or sweep");
+    if (in_reset)
+      return;
+    if (l3v_credit)
+      partition_credits++;
+
+    if (beat_due != null) begin
+      pf_line line;
+      line = beat_due.line;
+      if (!l3v_valid || !l3v_last)
+        fail($sformatf("second beat of %h not on the next cycle", line.address));
+      else if (l3v_addr != line.address || l3v_dirty != line.dirty || l3v_entry != 5'(beat_due.entry))
+        fail($sformatf("second beat %h entry %0d does not match %h entry %0d", l3v_addr, l3v_entry, line.address,
+                       beat_due.entry));
+      else if (!line.l3_beat_known(1, edge_next - 1))
+        fail($sformatf("line %h beat 1 leaves before its data came", line.address));
+      else if (l3v_data != line.l3_beat(1))
+        fail($sformatf("line %h beat 1 data differs", line.address));
+      beat_due = null;
+    end
+    else if (l3v_valid) begin
+      sent_line sent;
+      int       found;
+      int       home;
+      home = home_of(l3v_addr);
+      if (l3v_last)
+        fail("a line opens with last 1");
+      if (partition_credits == 0)
+        fail("line sent without a crossbar credit");
+      partition_credits--;
+      if (!slice_ready_history[1][home])
+        fail($sformatf("line %h sent for slice %0d, not ready at the last edge", l3v_addr, home));
+      if (entry_busy[l3v_entry])
+        fail($sformatf("entry %0d sent again before its done", l3v_entry));
+
+      // first undelivered line of that slice
+      found = -1;
+      foreach (accepted_lines[i]) begin
+        if (home_of(accepted_lines[i].address) == 3'(home)) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0 || accepted_lines[found].address != l3v_addr) begin
+        fail($sformatf("line %h sent, not the oldest of slice %0d", l3v_addr, home));
+        foreach (accepted_lines[i])
+          if (accepted_lines[i].address == l3v_addr)
+            found = i;
+      end
+      if (found >= 0) begin
+        if (check_oldest) begin
+          for (int i = 0; i < found; i++) begin
+            int other;
+            other = home_of(accepted_lines[i].address);
+            if (accepted_lines[i].beat_edges[3] >= 0 && accepted_lines[i].beat_edges[3] + 8 < edge_next
+                && slice_ready_history[1][other] && slice_ready_history[2][other] && slice_ready_history[3][other])
+              fail($sformatf("line %h sent ahead of older ready line %h", l3v_addr, accepted_lines[i].address));
+          end
+        end
+        sent = new();
+        sent.line = accepted_lines[found];
+        accepted_lines.delete(found);
+        sent.entry = l3v_entry;
+        sent.start_edge = edge_next - 1;
+        sent.credit_edge = edge_next + 1 + random.below(credit_delay + 1);
+        sent.done_edge = sent.credit_edge + 1 + done_least + random.below(done_delay + 1);
+        entry_busy[l3v_entry] = 1;
+        if (sent.line.beat_edges[3] < 0 || sent.line.beat_edges[3] + 2 >= edge_next - 1)
+          count_cut++;
+        if (sent.line.dirty != l3v_dirty)
+          fail($sformatf("line %h dirty %0d", l3v_addr, l3v_dirty));
+        if (!sent.line.l3_beat_known(0, edge_next - 1))
+          fail($sformatf("line %h beat 0 leaves before its data came", l3v_addr));
+        else if (l3v_data != sent.line.l3_beat(0))
+          fail($sformatf("line %h beat 0 data differs", l3v_addr));
+        sent_lines.push_back(sent);
+        beat_due = sent;
+        if (verbose)
+          $display("edge %0d: line %h entry %0d sent, slice %0d, beats taken %0d..%0d, ready history %b %b %b",
+                   edge_next - 1, l3v_addr, l3v_entry, home, sent.line.beat_edges[0], sent.line.beat_edges[3],
+                   slice_ready_history[1], slice_ready_history[2], slice_ready_history[3]);
+      end
+    end
+
+    for (int i = 3; i > 0; i--)
+      slice_ready_history[i] = slice_ready_history[i - 1];
+    slice_ready_history[0] = l3v_slice_ready;
+    if (partition_credits > XBAR_CREDITS)
+      fail("crossbar credits above two");
+  endfunction
+
+  function void sample_all();
+    sample_core();
+    sample_lookup();
+    sample_crossbar();
+    if (!lag_window() && !in_reset) begin
+      check_event("evt_victim", evt_victim);
+      check_event("evt_notice", evt_notice);
+      check_event("evt_inject", evt_inject);
+      model.commit(lookup_sent.size() > 0 ? lookup_sent[0].sample_edge : edge_next);
+    end
+    if (!in_reset && edge_next == release_edge + SWEEP_LIMIT + NUM_CREDITS + 2 && credits_since_reset < NUM_CREDITS)
+      fail($sformatf("%0d credits by R+%0d", credits_since_reset, SWEEP_LIMIT + NUM_CREDITS + 2));
+  endfunction
+
+  // MAIN LOOP
+  initial begin : cycle_loop
+    @(posedge clk);
+    forever begin
+      @(negedge clk);
+      drive_reset();
+      drive_core();
+      drive_lookup();
+      drive_crossbar();
+      #(period_ns * 0.3);
+      sample_all();
+      edge_next++;
+    end
+  end
+
+  // TRAFFIC
+  function addr_t pick_lookup_address();
+    int    choice;
+    addr_t address;
+    choice = random.below(100);
+    if (choice < lookup_held_percent && side.held.size() > 0)
+      address = side.any_held();
+    else if (choice < lookup_held_percent + lookup_recent_percent && side.recent.size() > 0)
+      address = side.any_recent();
+    else if (side.mode == ADDRESS_RANDOM && side.narrow_sets == 0)
+      address = random.address();
+    else
+      address = side.fresh_address();
+    if (lookup_bank_only) begin
+      address = random.address();
+      address[8:7] = address[4:3] ^ address[6:5] ^ lookup_bank;
+    end
+    return address;
+  endfunction
+
+  function void push_lookup(addr_t address, longint not_before);
+    lookup_item item;
+    item = new();
+    item.address = address;
+    item.not_before = not_before;
+    lookup_queue.push_back(item);
+  endfunction
+
+  function void traffic_step();
+    if (victims_on && side.lines.size() < 2 && side.notices.size() < 6) begin
+      if (side.held.size() < 8)
+        void'(side.fill_one());
+      else
+        side.replace_one('0, 0);
+    end
+    if (lookups_on && lookup_queue.size() < 2 && random.chance(lookup_percent))
+      push_lookup(pick_lookup_address(), 0);
+  endfunction
+
+  initial begin : traffic
+    forever begin
+      @(posedge clk);
+      if (traffic_on && !in_reset)
+        traffic_step();
+    end
+  end
+
+  // RUN HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function void all_ready();
+    slice_ready_percent = 100;
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 0;
+    victim_gap_percent = 0;
+    credit_delay = 2;
+    done_delay = 4;
+    done_least = 0;
+  endfunction
+
+  function bit idle();
+    return lookup_queue.size() == 0 && lookup_sent.size() == 0 && core_line == null && side.lines.size() == 0
+        && side.notices.size() == 0 && side.credits == NUM_CREDITS && accepted_lines.size() == 0
+        && sent_lines.size() == 0 && beat_due == null && diag_queue.size() == 0 && diag_sent.size() == 0;
+  endfunction
+
+  task automatic settle(int limit);
+    longint start;
+    traffic_on = 0;
+    all_ready();
+    start = edge_next;
+    while (!idle() && edge_next - start < limit)
+      @(posedge clk);
+    if (!idle())
+      fail($sformatf("traffic did not drain: lookups %0d/%0d lines %0d/%0d/%0d notices %0d credits %0d diag %0d",
+                     lookup_queue.size(), lookup_sent.size(), side.lines.size(), accepted_lines.size(),
+                     sent_lines.size(), side.notices.size(), side.credits, diag_sent.size()));
+    cycles(8);
+  endtask
+
+  task automatic reset_part(int length);
+    reset_request = length;
+    while (!in_reset)
+      @(posedge clk);
+    while (in_reset || reset_request > 0)
+      @(posedge clk);
+    while (edge_next <= release_edge + SWEEP_LIMIT + NUM_CREDITS + 4)
+      @(posedge clk);
+  endtask
+
+  task automatic warm_up(int lines);
+    int tries;
+    tries = 0;
+    while (side.held.size() < lines && tries < 4 * lines) begin
+      void'(side.fill_one());
+      tries++;
+    end
+    settle(400);
+  endtask
+
+  task automatic diag_check(logic [9:0] set, logic [2:0] way);
+    diag_item item;
+    item = new();
+    item.set = set;
+    item.way = way;
+    item.expected = model.way_now(set, way);
+    diag_queue.push_back(item);
+    while (diag_queue.size() > 0 || diag_sent.size() > 0)
+      @(posedge clk);
+  endtask
+
+  function void open_window();
+    window_open = 1;
+    window_start = edge_next;
+    window_lookups = 0;
+    window_beats = 0;
+  endfunction
+
+  function void close_window();
+    window_open = 0;
+    window_end = edge_next;
+  endfunction
+
+  function real window_rate(longint count);
+    return real'(count) / real'(window_end - window_start);
+  endfunction
+
+  task automatic finish_run();
+    string lags;
+    lags = "";
+    foreach (event_lag_worst[name])
+      lags = {lags, $sformatf(" %s:%0d", name, event_lag_worst[name])};
+    $display("event lags seen:%s", lags);
+    $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d results=%0d probed=%0d lines=%0d (%0d cut through) notices=%0d holds=%0d injections=%0d errors=%0d",
+             test_name, seed, edge_next, count_lookups, count_results, count_probed, count_lines, count_cut,
+             count_notices, count_holds, count_injects, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    real lookup_rate;
+    real victim_rate;
+    all_ready();
+    warm_up(32);
+    lookup_percent = 100;
+    lookup_held_percent = 45;
+    lookup_recent_percent = 15;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(60);
+    expect_no_stall = 1;
+    open_window();
+    cycles(1600);
+    close_window();
+    expect_no_stall = 0;
+    settle(600);
+    lookup_rate = window_rate(window_lookups);
+    victim_rate = window_rate(window_beats);
+    $display("FIGURE lookup_rate %0.3f", lookup_rate);
+    $display("FIGURE victim_rate %0.3f", victim_rate);
+    if (victim_rate < 0.999)
+      fail($sformatf("victim rate %0.3f", victim_rate));
+  endtask
+
+  // RUN: UPDATE ORDER AND BYPASS
+  // Victims, notices and lookups on two sets, so updates of one set follow each other closely.
+  task automatic run_ordering();
+    all_ready();
+    side.narrow_sets = 2;
+    side.invalidate_percent = 20;
+    warm_up(16);
+    lookup_percent = 100;
+    lookup_held_percent = 40;
+    lookup_recent_percent = 30;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(1200);
+
+    // removal and notice of one set at one edge
+    for (int round = 0; round < 16; round++) begin
+      addr_t    victim;
+      addr_t    fresh;
+      pf_line   line;
+      pf_notice notice;
+      longint   start;
+      settle(300);
+      victim = side.any_held();
+      fresh = random.address();
+      fresh[9:0] = victim[9:0];
+      start = edge_next + 4;
+      line = side.give_up(victim, 1);
+      line.not_before = start;
+      notice = side.take(fresh, side.way_of(victim) >= 0 ? side.way_of(victim) : side.free_way(set_of(fresh)), 0);
+      notice.not_before = start;
+      for (int i = 0; i < 12; i++) begin
+        push_lookup(i % 2 == 0 ? victim : fresh, start - 3 + i);
+      end
+      cycles(30);
+    end
+    settle(600);
+  endtask
+
+  // RUN: HOLD REQUEST
+  task automatic run_hold();
+    addr_t line;
+    all_ready();
+    hold_delay = 1;
+    for (int round = 0; round < 3; round++) begin
+      line = random.address();
+      lookup_bank = bank_of(line);
+      lookup_bank_only = 1;
+      lookup_percent = 100;
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(10);
+      hold_wait_first = -1;
+      for (int i = 0; i < 4; i++) begin
+        addr_t other;
+        other = random.address();
+        other[9:0] = line[9:0] ^ 10'(i);
+        void'(side.take(other, side.free_way(set_of(other)), 0));
+      end
+      cycles(120);
+      $display("round %0d: first hold %0d cycles after the last notice, %0d holds", round, hold_wait_first,
+               count_holds);
+      if (hold_wait_first < HOLD_WAIT - 4 || hold_wait_first > HOLD_WAIT + 8)
+        fail($sformatf("first hold %0d cycles after the notice", hold_wait_first));
+      lookups_on = 0;
+      settle(300);
+      lookup_bank_only = 0;
+    end
+    if (count_holds == 0)
+      fail("no hold request");
+    hold_delay = 0;
+  endtask
+
+  // RUN: CREDITS
+  task automatic run_credits();
+    int taken;
+    all_ready();
+
+    // eight notices in adjacent cycles
+    for (int round = 0; round < 4; round++) begin
+      longint start;
+      start = edge_next + 4;
+      for (int i = 0; i < NUM_CREDITS; i++) begin
+        pf_notice notice;
+        addr_t    line;
+        line = random.address();
+        notice = side.take(line, side.free_way(set_of(line)), 0);
+        notice.not_before = start;
+      end
+      settle(200);
+    end
+
+    // crossbar credits held back: lines wait in the partition
+    warm_up(48);
+    credit_delay = 60;
+    done_delay = 4;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(400);
+    victims_on = 0;
+    settle(2000);
+
+    // no done for a long time: the table fills and vic_ready falls between lines
+    warm_up(48);
+    credit_delay = 2;
+    done_least = 600;
+    taken = int'(count_lines);
+    victims_on = 1;
+    traffic_on = 1;
+    lookups_on = 1;
+    lookup_percent = 50;
+    lookup_held_percent = 30;
+    lookup_recent_percent = 60;
+    cycles(300);
+    taken = int'(count_lines) - taken + (core_line != null && core_beat > 0);
+    $display("%0d lines taken with no done returned", taken);
+    if (taken < 24 || taken > 32)
+      fail($sformatf("%0d lines taken with no done returned", taken));
+    victims_on = 0;
+    lookups_on = 0;
+    settle(3000);
+  endtask
+
+  // RUN: SWEEP AND RESET IN MID-TRAFFIC
+  task automatic run_sweep();
+    all_ready();
+    warm_up(24);
+    lookup_percent = 100;
+    lookup_held_percent = 45;
+    lookup_recent_percent = 15;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    for (int round = 0; round < 2; round++) begin
+      pf_line   first;
+      pf_notice notice;
+      cycles(200 + random.below(50));
+      reset_request = 5 + round;
+      while (!in_reset)
+        @(posedge clk);
+      traffic_on = 0;
+
+      // an access at the first accepting edge
+      first = side.give_up(random.address(), 1);
+      notice = side.take(random.address(), 3, 0);
+      for (int i = 0; i < 300; i++)
+        push_lookup(random.address(), 0);
+      while (in_reset || reset_request > 0)
+        @(posedge clk);
+      while (!busy_seen_low)
+        @(posedge clk);
+      cycles(20);
+      if (first.beat_edges[0] != busy_end_edge + 1 && first.beat_edges[0] != busy_end_edge + 2)
+        fail($sformatf("first victim beat after the sweep taken at %0d, sweep ended at %0d", first.beat_edges[0],
+                       busy_end_edge));
+      lookup_queue.delete();
+      settle(400);
+      warm_up(16);
+      traffic_on = 1;
+    end
+    settle(600);
+  endtask
+
+  // RUN: DIAGNOSTIC READS AND PARITY INJECTION
+  task automatic run_diag_inject();
+    addr_t line_x;
+    addr_t line_y;
+    addr_t other;
+    all_ready();
+    warm_up(24);
+    for (int i = 0; i < 8; i++) begin
+      addr_t line;
+      line = side.any_held();
+      diag_check(set_of(line), 3'(side.way_of(line)));
+      diag_check(set_of(line) ^ 10'h2aa, 3'(random.below(8)));
+    end
+
+    // a read queued behind updates of its bank
+    for (int round = 0; round < 4; round++) begin
+      addr_t    line;
+      diag_item item;
+      line = random.address();
+      void'(side.take(line, 4, 0));
+      for (int i = 1; i < 4; i++) begin
+        addr_t more;
+        more = random.address();
+        more[9:0] = line[9:0] ^ 10'(i);
+        void'(side.take(more, 4, 0));
+      end
+      while (side.notices.size() > 0)
+        @(posedge clk);
+      cycles(2);
+      item = new();
+      item.set = set_of(line);
+      item.way = 4;
+      item.expected = model.way_now(set_of(line), 4);
+      diag_queue.push_back(item);
+      settle(200);
+    end
+
+    // injection, armed twice, then a second install that stays clean
+    line_x = side.any_held();
+    inject_request = 2;
+    cycles(6);
+    line_y = random.address();
+    line_y[9:0] = line_x[9:0];
+    inject_next = 1;
+    void'(side.take(line_y, side.free_way(set_of(line_y)), 0));
+    settle(200);
+    other = random.address();
+    other[9:0] = line_x[9:0];
+    void'(side.take(other, side.free_way(set_of(other)), 0));
+    settle(200);
+    for (int w = 0; w < NUM_WAYS; w++)
+      diag_check(set_of(line_x), 3'(w));
+    for (int i = 0; i < 6; i++) begin
+      addr_t probe;
+      probe = random.address();
+      probe[9:0] = line_x[9:0];
+      push_lookup(i == 0 ? line_y : (i == 1 ? line_x : probe), 0);
+    end
+    settle(100);
+
+    // removals keep the bad way, a fill of it ends the error
+    void'(side.give_up(line_y, 1));
+    void'(side.give_up(line_x, 0));
+    for (int i = 0; i < 20; i++)
+      push_lookup(i % 2 == 0 ? line_y : line_x, edge_next + 2 + i);
+    settle(300);
+    other = random.address();
+    other[9:0] = line_x[9:0] ^ 10'h200;
+    void'(side.take(other, side.free_way(set_of(other)), 0));
+    settle(300);
+    push_lookup(line_y, 0);
+    push_lookup(line_x, 0);
+    settle(100);
+    for (int w = 0; w < NUM_WAYS; w++)
+      diag_check(set_of(line_x), 3'(w));
+    begin
+      int way;
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (way_bad(model.way_now(set_of(line_x), 3'(w))))
+          way = w;
+      other = random.address();
+      other[9:0] = line_x[9:0];
+      void'(side.take(other, way, 0));
+      settle(200);
+      push_lookup(other, 0);
+      push_lookup(line_y, 0);
+      settle(100);
+      diag_check(set_of(line_x), 3'(way));
+    end
+
+    // a read dropped by a reset
+    begin
+      diag_item item;
+      item = new();
+      item.set = 10'h3ff;
+      item.way = 7;
+      item.expected = '0;
+      diag_queue.push_back(item);
+      cycles(1);
+      reset_part(4);
+      if (diag_sent.size() > 0)
+        fail("diagnostic read survived a reset");
+    end
+    if (count_injects != 1)
+      fail($sformatf("%0d injections applied", count_injects));
+  endtask
+
+  // RUN: SLICE STALLS AND SEND ORDER
+  task automatic run_slice_stall(bit oldest_first);
+    all_ready();
+    warm_up(32);
+    victim_gap_percent = 20;
+    slice_ready_percent = 85;
+    check_oldest = oldest_first;
+    lookup_percent = 60;
+    lookup_held_percent = 30;
+    lookup_recent_percent = 50;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(400);
+    for (int round = 0; round < 3; round++) begin
+      int stalled;
+      stalled = random.below(NUM_SLICES);
+      slice_stalled[stalled] = 1;
+      cycles(150);
+      slice_stalled[stalled] = 0;
+      cycles(100);
+    end
+    check_oldest = 0;
+    settle(1000);
+  endtask
+
+  // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
+  task automatic run_victim_timing();
+    all_ready();
+    for (int offset = -3; offset <= 3; offset++) begin
+      for (int round = 0; round < 2; round++) begin
+        addr_t    line;
+        longint   start;
+        pf_line   victim;
+        pf_notice notice;
+        line = random.address();
+        void'(side.take(line, side.free_way(set_of(line)), 0));
+        settle(100);
+        start = edge_next + 6;
+        push_lookup(line, start);
+        victim = side.give_up(line, random.chance(50));
+        victim.not_before = start + offset;
+        line = random.address();
+        notice = side.take(line, side.free_way(set_of(line)), 0);
+        notice.not_before = start + offset;
+        push_lookup(line, start + 1);
+        cycles(20);
+        if (victim.beat_edges[0] != start + offset)
+          fail($sformatf("victim beat planned at %0d taken at %0d", start + offset, victim.beat_edges[0]));
+        settle(200);
+      end
+    end
+  endtask
+
+  // RUN SELECTION
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    random = new(longint'(seed));
+    model = new();
+    side = new(CORE, longint'(seed) * 7919 + 17);
+    edge_next = 2;
+    last_hold_edge = 0;
+    hold_wait_first = -1;
+    hold_delay = 0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    vic_valid = 1'b0;
+    vic_addr = '0;
+    vic_dirty = 1'b0;
+    vic_data = '0;
+    fill_valid = 1'b0;
+    fill_set = '0;
+    fill_way = '0;
+    fill_tag = '0;
+    fill_install = 1'b0;
+    lk_valid = 1'b0;
+    lk_addr = '0;
+    l3v_credit = 1'b0;
+    l3v_slice_ready = '0;
+    l3v_done = 1'b0;
+    l3v_done_entry = '0;
+    cfg_inject = 1'b0;
+    diag_valid = 1'b0;
+    diag_set = '0;
+    diag_way = '0;
+    all_ready();
+    lookup_percent = 100;
+    lookup_held_percent = 45;
+    lookup_recent_percent = 15;
+    reset_part(12);
+
+    case (test_name)
+      "workload":      run_workload();
+      "ordering":      run_ordering();
+      "hold":          run_hold();
+      "credits":       run_credits();
+      "sweep":         run_sweep();
+      "diag_inject":   run_diag_inject();
+      "slice_stall":   run_slice_stall(0);
+      "send_order":    run_slice_stall(1);
+      "victim_timing": run_victim_timing();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

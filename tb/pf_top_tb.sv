@@ -1,0 +1,2090 @@
+// Self-checking testbench of pf_top against the reference model.
+`timescale 1ns/1ps
+
+module pf_top_tb;
+  import pf_ref_pkg::*;
+  import pf_tb_pkg::*;
+
+  localparam int RESET_LAG     = 8;     // edges until a reset has reached every output
+  localparam int MAX_SLACK     = 24;    // extra response latency allowed behind hold gaps
+  localparam int LOOKUP_LATENCY = 6;
+  localparam int PROBE_BOUND   = 8;
+  localparam int ERROR_LIMIT   = 30;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_STATUS     = 12'h004;
+  localparam logic [11:0] REG_ERR_INJECT = 12'h008;
+  localparam logic [11:0] REG_ERR_LOG    = 12'h010;
+  localparam logic [11:0] REG_DIAG_SEL   = 12'h020;
+  localparam logic [11:0] REG_DIAG_DATA  = 12'h024;
+  localparam logic [11:0] REG_LOOKUPS    = 12'h040;
+  localparam logic [11:0] REG_HOLDS      = 12'h044;
+  localparam logic [31:0] ID_VALUE       = 32'h4950_4601;
+
+  function automatic logic [11:0] reg_victims(int core);
+    return 12'h100 + 12'(16 * core);
+  endfunction
+
+  // RUN SETTINGS
+  real    period_ns = 1.176;
+  string  test_name = "workload";
+  int     seed = 1;
+  logic   clk = 1'b0;
+
+  // PORTS
+  logic [7:0]   core_vic_valid;
+  logic [7:0]   core_vic_ready;
+  logic [37:0]  core_vic_addr [8];
+  logic [7:0]   core_vic_dirty;
+  logic [127:0] core_vic_data [8];
+  logic [7:0]   core_fill_valid;
+  logic [9:0]   core_fill_set [8];
+  logic [2:0]   core_fill_way [8];
+  logic [27:0]  core_fill_tag [8];
+  logic [7:0]   core_fill_install;
+  logic [7:0]   core_fill_credit;
+  logic [7:0]   core_bp_valid;
+  logic [7:0]   core_bp_ready;
+  logic [37:0]  core_bp_addr [8];
+  logic [7:0]   core_bp_perr;
+
+  logic [7:0]   slice_lk_valid;
+  logic [7:0]   slice_lk_ready;
+  logic [37:0]  slice_lk_addr [8];
+  logic [7:0]   slice_lk_id [8];
+  logic [7:0]   slice_lr_valid;
+  logic [7:0]   slice_lr_id [8];
+  logic [7:0]   slice_lr_probed [8];
+  logic [7:0]   slice_lr_inflight [8];
+  logic [7:0]   slice_vic_valid;
+  logic [7:0]   slice_vic_ready;
+  logic [37:0]  slice_vic_addr [8];
+  logic [7:0]   slice_vic_dirty;
+  logic [2:0]   slice_vic_src [8];
+  logic [255:0] slice_vic_data [8];
+  logic [7:0]   slice_vic_last;
+
+  logic         rst_n;
+  logic         reg_rst_n;
+  logic         reg_phase;
+  logic         scan_en;
+  logic         test_mode;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+
+  // DESIGN
+  pf_top dut (
+    .core0_vic_valid    (core_vic_valid[0]),
+    .core0_vic_ready    (core_vic_ready[0]),
+    .core0_vic_addr     (core_vic_addr[0]),
+    .core0_vic_dirty    (core_vic_dirty[0]),
+    .core0_vic_data     (core_vic_data[0]),
+    .core0_fill_valid   (core_fill_valid[0]),
+    .core0_fill_set     (core_fill_set[0]),
+    .core0_fill_way     (core_fill_way[0]),
+    .core0_fill_tag     (core_fill_tag[0]),
+    .core0_fill_install (core_fill_install[0]),
+    .core0_fill_credit  (core_fill_credit[0]),
+    .core0_bp_valid     (core_bp_valid[0]),
+    .core0_bp_ready     (core_bp_ready[0]),
+    .core0_bp_addr      (core_bp_addr[0]),
+    .core0_bp_perr      (core_bp_perr[0]),
+
+    .core1_vic_valid    (core_vic_valid[1]),
+    .core1_vic_ready    (core_vic_ready[1]),
+    .core1_vic_addr     (core_vic_addr[1]),
+    .core1_vic_dirty    (core_vic_dirty[1]),
+    .core1_vic_data     (core_vic_data[1]),
+    .core1_fill_valid   (core_fill_valid[1]),
+    .core1_fill_set     (core_fill_set[1]),
+    .core1_fill_way     (core_fill_way[1]),
+    .core1_fill_tag     (core_fill_tag[1]),
+    .core1_fill_install (core_fill_install[1]),
+    .core1_fill_credit  (core_fill_credit[1]),
+    .core1_bp_valid     (core_bp_valid[1]),
+    .core1_bp_ready     (core_bp_ready[1]),
+    .core1_bp_addr      (core_bp_addr[1]),
+    .core1_bp_perr      (core_bp_perr[1]),
+
+    .core2_vic_valid    (core_vic_valid[2]),
+    .core2_vic_ready    (core_vic_ready[2]),
+    .core2_vic_addr     (core_vic_addr[2]),
+    .core2_vic_dirty    (core_vic_dirty[2]),
+    .core2_vic_data     (core_vic_data[2]),
+    .core2_fill_valid   (core_fill_valid[2]),
+    .core2_fill_set     (core_fill_set[2]),
+    .core2_fill_way     (core_fill_way[2]),
+    .core2_fill_tag     (core_fill_tag[2]),
+    .core2_fill_install (core_fill_install[2]),
+    .core2_fill_credit  (core_fill_credit[2]),
+    .core2_bp_valid     (core_bp_valid[2]),
+    .core2_bp_ready     (core_bp_ready[2]),
+    .core2_bp_addr      (core_bp_addr[2]),
+    .core2_bp_perr      (core_bp_perr[2]),
+
+    .core3_vic_valid    (core_vic_valid[3]),
+    .core3_vic_ready    (core_vic_ready[3]),
+    .core3_vic_addr     (core_vic_addr[3]),
+    .core3_vic_dirty    (core_vic_dirty[3]),
+    .core3_vic_data     (core_vic_data[3]),
+    .core3_fill_valid   (core_fill_valid[3]),
+    .core3_fill_set     (core_fill_set[3]),
+    .core3_fill_way     (core_fill_way[3]),
+    .core3_fill_tag     (core_fill_tag[3]),
+    .core3_fill_install (core_fill_install[3]),
+    .core3_fill_credit  (core_fill_credit[3]),
+    .core3_bp_valid     (core_bp_valid[3]),
+    .core3_bp_ready     (core_bp_ready[3]),
+    .core3_bp_addr      (core_bp_addr[3]),
+    .core3_bp_perr      (core_bp_perr[3]),
+
+    .core4_vic_valid    (core_vic_valid[4]),
+    .core4_vic_ready    (core_vic_ready[4]),
+    .core4_vic_addr     (core_vic_addr[4]),
+    .core4_vic_dirty    (core_vic_dirty[4]),
+    .core4_vic_data     (core_vic_data[4]),
+    .core4_fill_valid   (core_fill_valid[4]),
+    .core4_fill_set     (core_fill_set[4]),
+    .core4_fill_way     (core_fill_way[4]),
+    .core4_fill_tag     (core_fill_tag[4]),
+    .core4_fill_install (core_fill_install[4]),
+    .core4_fill_credit  (core_fill_credit[4]),
+    .core4_bp_valid     (core_bp_valid[4]),
+    .core4_bp_ready     (core_bp_ready[4]),
+    .core4_bp_addr      (core_bp_addr[4]),
+    .core4_bp_perr      (core_bp_perr[4]),
+
+    .core5_vic_valid    (core_vic_valid[5]),
+    .core5_vic_ready    (core_vic_ready[5]),
+    .core5_vic_addr     (core_vic_addr[5]),
+    .core5_vic_dirty    (core_vic_dirty[5]),
+    .core5_vic_data     (core_vic_data[5]),
+    .core5_fill_valid   (core_fill_valid[5]),
+    .core5_fill_set     (core_fill_set[5]),
+    .core5_fill_way     (core_fill_way[5]),
+    .core5_fill_tag     (core_fill_tag[5]),
+    .core5_fill_install (core_fill_install[5]),
+    .core5_fill_credit  (core_fill_credit[5]),
+    .core5_bp_valid     (core_bp_valid[5]),
+    .core5_bp_ready     (core_bp_ready[5]),
+    .core5_bp_addr      (core_bp_addr[5]),
+    .core5_bp_perr      (core_bp_perr[5]),
+
+    .core6_vic_valid    (core_vic_valid[6]),
+    .core6_vic_ready    (core_vic_ready[6]),
+    .core6_vic_addr     (core_vic_addr[6]),
+    .core6_vic_dirty    (core_vic_dirty[6]),
+    .core6_vic_data     (core_vic_data[6]),
+    .core6_fill_valid   (core_fill_valid[6]),
+    .core6_fill_set     (core_fill_set[6]),
+    .core6_fill_way     (core_fill_way[6]),
+    .core6_fill_tag     (core_fill_tag[6]),
+    .core6_fill_install (core_fill_install[6]),
+    .core6_fill_credit  (core_fill_credit[6]),
+    .core6_bp_valid     (core_bp_valid[6]),
+    .core6_bp_ready     (core_bp_ready[6]),
+    .core6_bp_addr      (core_bp_addr[6]),
+    .core6_bp_perr      (core_bp_perr[6]),
+
+    .core7_vic_valid    (core_vic_valid[7]),
+    .core7_vic_ready    (core_vic_ready[7]),
+    .core7_vic_addr     (core_vic_addr[7]),
+    .core7_vic_dirty    (core_vic_dirty[7]),
+    .core7_vic_data     (core_vic_data[7]),
+    .core7_fill_valid   (core_fill_valid[7]),
+    .core7_fill_set     (core_fill_set[7]),
+    .core7_fill_way     (core_fill_way[7]),
+    .core7_fill_tag     (core_fill_tag[7]),
+    .core7_fill_install (core_fill_install[7]),
+    .core7_fill_credit  (core_fill_credit[7]),
+    .core7_bp_valid     (core_bp_valid[7]),
+    .core7_bp_ready     (core_bp_ready[7]),
+    .core7_bp_addr      (core_bp_addr[7]),
+    .core7_bp_perr      (core_bp_perr[7]),
+
+    .l3s0_lk_valid    (slice_lk_valid[0]),
+    .l3s0_lk_ready    (slice_lk_ready[0]),
+    .l3s0_lk_addr     (slice_lk_addr[0]),
+    .l3s0_lk_id       (slice_lk_id[0]),
+    .l3s0_lr_valid    (slice_lr_valid[0]),
+    .l3s0_lr_id       (slice_lr_id[0]),
+    .l3s0_lr_probed   (slice_lr_probed[0]),
+    .l3s0_lr_inflight (slice_lr_inflight[0]),
+    .l3s0_vic_valid   (slice_vic_valid[0]),
+    .l3s0_vic_ready   (slice_vic_ready[0]),
+    .l3s0_vic_addr    (slice_vic_addr[0]),
+    .l3s0_vic_dirty   (slice_vic_dirty[0]),
+    .l3s0_vic_src     (slice_vic_src[0]),
+    .l3s0_vic_data    (slice_vic_data[0]),
+    .l3s0_vic_last    (slice_vic_last[0]),
+
+    .l3s1_lk_valid    (slice_lk_valid[1]),
+    .l3s1_lk_ready    (slice_lk_ready[1]),
+    .l3s1_lk_addr     (slice_lk_addr[1]),
+    .l3s1_lk_id       (slice_lk_id[1]),
+    .l3s1_lr_valid    (slice_lr_valid[1]),
+    .l3s1_lr_id       (slice_lr_id[1]),
+    .l3s1_lr_probed   (slice_lr_probed[1]),
+    .l3s1_lr_inflight (slice_lr_inflight[1]),
+    .l3s1_vic_valid   (slice_vic_valid[1]),
+    .l3s1_vic_ready   (slice_vic_ready[1]),
+    .l3s1_vic_addr    (slice_vic_addr[1]),
+    .l3s1_vic_dirty   (slice_vic_dirty[1]),
+    .l3s1_vic_src     (slice_vic_src[1]),
+    .l3s1_vic_data    (slice_vic_data[1]),
+    .l3s1_vic_last    (slice_vic_last[1]),
+
+    .l3s2_lk_valid    (slice_lk_valid[2]),
+    .l3s2_lk_ready    (slice_lk_ready[2]),
+    .l3s2_lk_addr     (slice_lk_addr[2]),
+    .l3s2_lk_id       (slice_lk_id[2]),
+    .l3s2_lr_valid    (slice_lr_valid[2]),
+    .l3s2_lr_id       (slice_lr_id[2]),
+    .l3s2_lr_probed   (slice_lr_probed[2]),
+    .l3s2_lr_inflight (slice_lr_inflight[2]),
+    .l3s2_vic_valid   (slice_vic_valid[2]),
+    .l3s2_vic_ready   (slice_vic_ready[2]),
+    .l3s2_vic_addr    (slice_vic_addr[2]),
+    .l3s2_vic_dirty   (slice_vic_dirty[2]),
+    .l3s2_vic_src     (slice_vic_src[2]),
+    .l3s2_vic_data    (slice_vic_data[2]),
+    .l3s2_vic_last    (slice_vic_last[2]),
+
+    .l3s3_lk_valid    (slice_lk_valid[3]),
+    .l3s3_lk_ready    (slice_lk_ready[3]),
+    .l3s3_lk_addr     (slice_lk_addr[3]),
+    .l3s3_lk_id       (slice_lk_id[3]),
+    .l3s3_lr_valid    (slice_lr_valid[3]),
+    .l3s3_lr_id       (slice_lr_id[3]),
+    .l3s3_lr_probed   (slice_lr_probed[3]),
+    .l3s3_lr_inflight (slice_lr_inflight[3]),
+    .l3s3_vic_valid   (slice_vic_valid[3]),
+    .l3s3_vic_ready   (slice_vic_ready[3]),
+    .l3s3_vic_addr    (slice_vic_addr[3]),
+    .l3s3_vic_dirty   (slice_vic_dirty[3]),
+    .l3s3_vic_src     (slice_vic_src[3]),
+    .l3s3_vic_data    (slice_vic_data[3]),
+    .l3s3_vic_last    (slice_vic_last[3]),
+
+    .l3s4_lk_valid    (slice_lk_valid[4]),
+    .l3s4_lk_ready    (slice_lk_ready[4]),
+    .l3s4_lk_addr     (slice_lk_addr[4]),
+    .l3s4_lk_id       (slice_lk_id[4]),
+    .l3s4_lr_valid    (slice_lr_valid[4]),
+    .l3s4_lr_id       (slice_lr_id[4]),
+    .l3s4_lr_probed   (slice_lr_probed[4]),
+    .l3s4_lr_inflight (slice_lr_inflight[4]),
+    .l3s4_vic_valid   (slice_vic_valid[4]),
+    .l3s4_vic_ready   (slice_vic_ready[4]),
+    .l3s4_vic_addr    (slice_vic_addr[4]),
+    .l3s4_vic_dirty   (slice_vic_dirty[4]),
+    .l3s4_vic_src     (slice_vic_src[4]),
+    .l3s4_vic_data    (slice_vic_data[4]),
+    .l3s4_vic_last    (slice_vic_last[4]),
+
+    .l3s5_lk_valid    (slice_lk_valid[5]),
+    .l3s5_lk_ready    (slice_lk_ready[5]),
+    .l3s5_lk_addr     (slice_lk_addr[5]),
+    .l3s5_lk_id       (slice_lk_id[5]),
+    .l3s5_lr_valid    (slice_lr_valid[5]),
+    .l3s5_lr_id       (slice_lr_id[5]),
+    .l3s5_lr_probed   (slice_lr_probed[5]),
+    .l3s5_lr_inflight (slice_lr_inflight[5]),
+    .l3s5_vic_valid   (slice_vic_valid[5]),
+    .l3s5_vic_ready   (slice_vic_ready[5]),
+    .l3s5_vic_addr    (slice_vic_addr[5]),
+    .l3s5_vic_dirty   (slice_vic_dirty[5]),
+    .l3s5_vic_src     (slice_vic_src[5]),
+    .l3s5_vic_data    (slice_vic_data[5]),
+    .l3s5_vic_last    (slice_vic_last[5]),
+
+    .l3s6_lk_valid    (slice_lk_valid[6]),
+    .l3s6_lk_ready    (slice_lk_ready[6]),
+    .l3s6_lk_addr     (slice_lk_addr[6]),
+    .l3s6_lk_id       (slice_lk_id[6]),
+    .l3s6_lr_valid    (slice_lr_valid[6]),
+    .l3s6_lr_id       (slice_lr_id[6]),
+    .l3s6_lr_probed   (slice_lr_probed[6]),
+    .l3s6_lr_inflight (slice_lr_inflight[6]),
+    .l3s6_vic_valid   (slice_vic_valid[6]),
+    .l3s6_vic_ready   (slice_vic_ready[6]),
+    .l3s6_vic_addr    (slice_vic_addr[6]),
+    .l3s6_vic_dirty   (slice_vic_dirty[6]),
+    .l3s6_vic_src     (slice_vic_src[6]),
+    .l3s6_vic_data    (slice_vic_data[6]),
+    .l3s6_vic_last    (slice_vic_last[6]),
+
+    .l3s7_lk_valid    (slice_lk_valid[7]),
+    .l3s7_lk_ready    (slice_lk_ready[7]),
+    .l3s7_lk_addr     (slice_lk_addr[7]),
+    .l3s7_lk_id       (slice_lk_id[7]),
+    .l3s7_lr_valid    (slice_lr_valid[7]),
+    .l3s7_lr_id       (slice_lr_id[7]),
+    .l3s7_lr_probed   (slice_lr_probed[7]),
+    .l3s7_lr_inflight (slice_lr_inflight[7]),
+    .l3s7_vic_valid   (slice_vic_valid[7]),
+    .l3s7_vic_ready   (slice_vic_ready[7]),
+    .l3s7_vic_addr    (slice_vic_addr[7]),
+    .l3s7_vic_dirty   (slice_vic_dirty[7]),
+    .l3s7_vic_src     (slice_vic_src[7]),
+    .l3s7_vic_data    (slice_vic_data[7]),
+    .l3s7_vic_last    (slice_vic_last[7]),
+
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .reg_rst_n          (reg_rst_n),
+    .reg_phase          (reg_phase),
+    .s_axil_awvalid     (s_axil_awvalid),
+    .s_axil_awready     (s_axil_awready),
+    .s_axil_awaddr      (s_axil_awaddr),
+    .s_axil_wvalid      (s_axil_wvalid),
+    .s_axil_wready      (s_axil_wready),
+    .s_axil_wdata       (s_axil_wdata),
+    .s_axil_wstrb       (s_axil_wstrb),
+    .s_axil_bvalid      (s_axil_bvalid),
+    .s_axil_bready      (s_axil_bready),
+    .s_axil_bresp       (s_axil_bresp),
+    .s_axil_arvalid     (s_axil_arvalid),
+    .s_axil_arready     (s_axil_arready),
+    .s_axil_araddr      (s_axil_araddr),
+    .s_axil_rvalid      (s_axil_rvalid),
+    .s_axil_rready      (s_axil_rready),
+    .s_axil_rdata       (s_axil_rdata),
+    .s_axil_rresp       (s_axil_rresp),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // BOOKKEEPING
+  class lookup_item;
+    int         slice;
+    logic [7:0] id;
+    addr_t      address;
+    longint     not_before;
+    longint     accept_edge;
+    logic [7:0] must_cover;     // cores whose probed or in-flight bit must be 1
+  endclass
+
+  class probe_item;
+    addr_t    address;
+    pf_expect outcome;
+    longint   accept_edge;
+    longint   response_edge;
+    bit       timed;            // queue empty at the response, so the probe is due at once
+    bit       shown;
+  endclass
+
+  class axi_item;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [31:0] read_data;
+    logic [1:0]  response;
+    bit          address_done;
+    bit          data_done;
+    bit          done;
+    bit          aborted;
+    longint      start_edge;
+    longint      accept_edge;
+    longint      answer_edge;
+  endclass
+
+  pf_random     random;
+  pf_core_model model [NUM_CORES];
+  pf_core_side  side [NUM_CORES];
+
+  lookup_item   slice_queue [NUM_SLICES][$];
+  lookup_item   outstanding[$];
+  logic [7:0]   next_id [NUM_SLICES];
+  probe_item    probes [NUM_CORES][$];
+  pf_line       xbar_lines [NUM_CORES * NUM_SLICES][$];
+  pf_line       slice_line [NUM_SLICES];
+  pf_line       core_line [NUM_CORES];
+  int           core_beat [NUM_CORES];
+  bit           core_waiting [NUM_CORES];   // first beat offered and refused
+  bit           core_holding [NUM_CORES];   // a beat offered and refused
+  pf_notice     core_notice [NUM_CORES];
+  bit           inject_next [NUM_CORES];
+  bit           notice_flip [NUM_CORES];
+  axi_item      axi_queue[$];
+  axi_item      axi_now;
+
+  // STIMULUS KNOBS
+  int  slice_ready_percent [NUM_SLICES];
+  bit  slice_stalled [NUM_SLICES];
+  int  bp_ready_percent [NUM_CORES];
+  bit  bp_stalled [NUM_CORES];
+  int  victim_gap_percent;
+  int  axi_ready_percent;
+  bit  traffic_on;
+  bit  victims_on;
+  bit  lookups_on;
+  int  lookup_backlog;
+  int  lookup_held_percent;
+  int  lookup_recent_percent;
+  bit  expect_no_stall;
+  bit  watch_stable;
+  bit  stable_line [NUM_CORES][addr_t];
+
+  // RUN STATE
+  longint edge_next;
+  int     errors;
+  bit     core_in_reset;
+  longint core_fall_edge;
+  longint core_release_edge;
+  int     core_reset_request;
+  bit     reg_in_reset;
+  longint reg_fall_edge;
+  longint reg_release_edge;
+  int     reg_reset_request;
+  bit     reg_edge_behind;      // the edge just passed was a clk_reg edge
+  bit     axi_seen_valid;
+  logic [31:0] axi_last_outputs [2];
+
+  // FIGURES AND COUNTS
+  longint count_lookups;
+  longint count_victims [NUM_CORES];
+  longint count_notices [NUM_CORES];
+  longint count_probes [NUM_CORES];
+  longint count_perr_low [NUM_CORES];
+  longint count_perr_high [NUM_CORES];
+  longint count_lines_delivered;
+  longint count_responses;
+  longint count_bp;
+  longint count_slow_responses;
+  longint total_lookups;
+  longint total_probes;
+  longint total_lines;
+  longint total_notices;
+  int     credits_since_reset [NUM_CORES];
+  longint last_credit_edge [NUM_CORES];
+  longint last_bp_take [NUM_CORES];
+  int     worst_probe_latency;
+  longint window_start;
+  longint window_end;
+  longint window_lookups;
+  longint window_beats;
+  bit     window_open;
+  bit     bp_prev_valid [NUM_CORES];
+  bit     bp_prev_ready [NUM_CORES];
+  logic [38:0] bp_prev_value [NUM_CORES];
+  int     stall_accepted [NUM_SLICES];
+  int     waited_grants [NUM_SLICES];
+
+  // CHECK REPORTING
+  function void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR edge %0d: %s", edge_next, text);
+  endfunction
+
+  // CLOCK
+  initial begin : clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // WATCHDOG
+  longint watchdog_limit;
+  initial begin : watchdog
+    watchdog_limit = 40000;
+    forever begin
+      @(posedge clk);
+      if (edge_next > watchdog_limit) begin
+        fail($sformatf("watchdog: run did not finish in %0d edges", watchdog_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // RESET CONTROL
+  function bit core_quiet_window();
+    if (core_in_reset)
+      return edge_next >= core_fall_edge + RESET_LAG;
+    return edge_next < core_release_edge + 250;
+  endfunction
+
+  function bit core_lag_window();
+    return core_in_reset && edge_next < core_fall_edge + RESET_LAG;
+  endfunction
+
+  function bit reg_quiet_window();
+    return reg_in_reset && edge_next >= reg_fall_edge + RESET_LAG;
+  endfunction
+
+  function void flush_core_domain();
+    foreach (side[k]) begin
+      side[k].reset();
+      model[k].reset();
+      probes[k].delete();
+      core_line[k] = null;
+      core_beat[k] = 0;
+      core_waiting[k] = 0;
+      core_holding[k] = 0;
+      core_notice[k] = null;
+      inject_next[k] = 0;
+      count_victims[k] = 0;
+      count_notices[k] = 0;
+      count_probes[k] = 0;
+      count_perr_low[k] = 0;
+      count_perr_high[k] = 0;
+      credits_since_reset[k] = 0;
+      bp_prev_valid[k] = 0;
+      stable_line[k].delete();
+    end
+    foreach (slice_queue[j]) begin
+      slice_queue[j].delete();
+      slice_line[j] = null;
+    end
+    foreach (xbar_lines[i])
+      xbar_lines[i].delete();
+    outstanding.delete();
+    count_lookups = 0;
+  endfunction
+
+  // DRIVE
+  // Inputs change at the falling edge and are judged just before the next rising edge.
+  function void drive_resets();
+    if (core_reset_request > 0) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        core_fall_edge = edge_next;
+        flush_core_domain();
+        if (axi_now != null && !axi_now.write && axi_now.address == REG_DIAG_DATA && axi_now.address_done)
+          axi_now.strobe = 4'hf;       // marks a diagnostic read caught by the reset
+      end
+      core_reset_request--;
+      rst_n = 1'b0;
+    end
+    else if (core_in_reset) begin
+      core_in_reset = 0;
+      core_release_edge = edge_next;
+      rst_n = 1'b1;
+    end
+
+    if (reg_reset_request > 0) begin
+      if (!reg_in_reset) begin
+        reg_in_reset = 1;
+        reg_fall_edge = edge_next;
+        if (axi_now != null) begin
+          axi_now.aborted = 1;
+          axi_now = null;
+        end
+      end
+      reg_reset_request--;
+      reg_rst_n = 1'b0;
+    end
+    else if (reg_in_reset) begin
+      reg_in_reset = 0;
+      reg_release_edge = edge_next;
+      reg_rst_n = 1'b1;
+    end
+  endfunction
+
+  function void drive_cores();
+    for (int k = 0; k < NUM_CORES; k++) begin
+      core_vic_valid[k] = 1'b0;
+      core_fill_valid[k] = 1'b0;
+      core_notice[k] = null;
+      if (core_in_reset) begin
+        core_bp_ready[k] = 1'b0;
+        continue;
+      end
+
+      // victim beats
+      if (core_line[k] == null && side[k].lines.size() > 0 && side[k].lines[0].not_before <= edge_next
+          && !random.chance(victim_gap_percent)) begin
+        core_line[k] = side[k].lines.pop_front();
+        core_beat[k] = 0;
+      end
+      if (core_line[k] != null) begin
+        if (core_holding[k] || core_beat[k] == 0 || !random.chance(victim_gap_percent)) begin
+          core_vic_valid[k] = 1'b1;
+          core_vic_addr[k] = core_line[k].address;
+          core_vic_dirty[k] = core_line[k].dirty;
+          core_vic_data[k] = core_line[k].beats[core_beat[k]];
+          if (core_beat[k] == 0 && core_line[k].first_offer < 0) begin
+            core_line[k].first_offer = edge_next;
+            side[k].offered_serial = core_line[k].serial;
+          end
+        end
+      end
+      if (!core_vic_valid[k]) begin
+        core_vic_addr[k] = side[k].random.address();
+        core_vic_data[k] = {side[k].random.word(), side[k].random.word(), side[k].random.word(), side[k].random.word()};
+        core_vic_dirty[k] = side[k].random.chance(50);
+      end
+
+      // fill notices
+      if (side[k].notices.size() > 0 && side[k].credits > 0 && side[k].notices[0].not_before <= edge_next
+          && (side[k].notices[0].after_line == 0 || side[k].offered_serial >= side[k].notices[0].after_line)) begin
+        core_notice[k] = side[k].notices.pop_front();
+        side[k].credits--;
+        core_fill_valid[k] = 1'b1;
+        core_fill_set[k] = core_notice[k].set;
+        core_fill_way[k] = core_notice[k].way;
+        core_fill_tag[k] = core_notice[k].tag;
+        core_fill_install[k] = core_notice[k].install;
+      end
+      else begin
+        core_fill_set[k] = 10'(side[k].random.word());
+        core_fill_way[k] = 3'(side[k].random.word());
+        core_fill_tag[k] = 28'(side[k].random.word());
+        core_fill_install[k] = side[k].random.chance(50);
+      end
+
+      core_bp_ready[k] = !bp_stalled[k] && random.chance(bp_ready_percent[k]);
+    end
+  endfunction
+
+  function void drive_slices();
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      slice_lk_valid[j] = 1'b0;
+      slice_vic_ready[j] = 1'b0;
+      if (core_in_reset)
+        continue;
+      if (slice_queue[j].size() > 0 && slice_queue[j][0].not_before <= edge_next) begin
+        slice_lk_valid[j] = 1'b1;
+        slice_lk_addr[j] = slice_queue[j][0].address;
+        slice_lk_id[j] = slice_queue[j][0].id;
+      end
+      else begin
+        slice_lk_addr[j] = random.address();
+        slice_lk_id[j] = 8'(random.word());
+      end
+      slice_vic_ready[j] = !slice_stalled[j] && random.chance(slice_ready_percent[j]);
+    end
+  endfunction
+
+  // Register-side inputs change only right after a clk_reg edge.
+  function void drive_axi();
+    if (!reg_edge_behind)
+      return;
+    if (reg_in_reset) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      return;
+    end
+    if (axi_now == null && axi_queue.size() > 0) begin
+      axi_now = axi_queue.pop_front();
+      axi_now.start_edge = edge_next;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_awaddr = 12'(random.word());
+    s_axil_araddr = 12'(random.word());
+    s_axil_wdata = random.word();
+    s_axil_wstrb = 4'(random.word());
+    if (axi_now != null) begin
+      if (axi_now.write) begin
+        s_axil_awvalid = !axi_now.address_done;
+        s_axil_awaddr = axi_now.address;
+        s_axil_wvalid = !axi_now.data_done;
+        s_axil_wdata = axi_now.data;
+        s_axil_wstrb = axi_now.strobe;
+      end
+      else begin
+        s_axil_arvalid = !axi_now.address_done;
+        s_axil_araddr = axi_now.address;
+      end
+    end
+    s_axil_bready = random.chance(axi_ready_percent);
+    s_axil_rready = random.chance(axi_ready_percent);
+  endfunction
+
+  // SAMPLE: VICTIM INTAKE
+  function void sample_cores();
+    for (int k = 0; k < NUM_CORES; k++) begin
+      bit quiet;
+      quiet = core_quiet_window();
+      if (core_lag_window())
+        continue;
+      if (quiet && core_vic_ready[k])
+        fail($sformatf("core %0d vic_ready is 1 in reset or sweep", k));
+      if (quiet && core_fill_credit[k])
+        fail($sformatf("core %0d fill_credit is 1 in reset or sweep", k));
+      if (quiet && core_bp_valid[k])
+        fail($sformatf("core %0d bp_valid is 1 in reset or sweep", k));
+      if (core_in_reset)
+        continue;
+
+      core_waiting[k] = 0;
+      core_holding[k] = 0;
+      if (core_line[k] != null && core_beat[k] > 0 && !core_vic_ready[k])
+        fail($sformatf("core %0d vic_ready fell inside a line", k));
+      if (expect_no_stall && !core_vic_ready[k])
+        fail($sformatf("core %0d stalled while every slice is ready", k));
+      if (core_vic_valid[k]) begin
+        if (core_vic_ready[k]) begin
+          core_line[k].beat_edges[core_beat[k]] = edge_next;
+          if (core_beat[k] == 0) begin
+            model[k].victim_first(core_line[k].address, edge_next);
+            xbar_lines[k * NUM_SLICES + home_of(core_line[k].address)].push_back(core_line[k]);
+          end
+          if (window_open)
+            window_beats++;
+          if (core_beat[k] == 3) begin
+            count_victims[k]++;
+            total_lines++;
+            core_line[k] = null;
+            core_beat[k] = 0;
+          end
+          else begin
+            core_beat[k]++;
+          end
+        end
+        else begin
+          core_holding[k] = 1;
+          core_waiting[k] = core_beat[k] == 0;
+        end
+      end
+
+      // notices go after the victim of the same edge
+      if (core_notice[k] != null) begin
+        bit flip;
+        flip = 0;
+        if (core_notice[k].install && inject_next[k]) begin
+          flip = 1;
+          inject_next[k] = 0;
+        end
+        model[k].notice(core_notice[k].set, core_notice[k].way, core_notice[k].tag, core_notice[k].install,
+                        flip, edge_next, core_waiting[k]);
+        count_notices[k]++;
+        total_notices++;
+      end
+
+      if (core_fill_credit[k]) begin
+        side[k].credits++;
+        credits_since_reset[k]++;
+        last_credit_edge[k] = edge_next;
+        model[k].credit(edge_next);
+        if (side[k].credits > NUM_CREDITS)
+          fail($sformatf("core %0d holds %0d credits", k, side[k].credits));
+      end
+    end
+  endfunction
+
+  // SAMPLE: LOOKUPS AND RESPONSES
+  function void sample_lookups();
+    int accepted;
+    int responders;
+    bit quiet;
+    quiet = core_quiet_window();
+    if (core_lag_window())
+      return;
+    accepted = 0;
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      if (quiet && slice_lk_ready[j] && slice_lk_valid[j])
+        fail($sformatf("slice %0d lookup accepted in reset or sweep", j));
+      if (quiet && slice_lr_valid[j])
+        fail($sformatf("slice %0d lr_valid is 1 in reset or sweep", j));
+      if (core_in_reset)
+        continue;
+      if (slice_lk_valid[j] && slice_lk_ready[j]) begin
+        lookup_item item;
+        item = slice_queue[j].pop_front();
+        item.accept_edge = edge_next;
+        outstanding.push_back(item);
+        accepted++;
+        count_lookups++;
+        total_lookups++;
+        if (window_open)
+          window_lookups++;
+        waited_grants[j] = 0;
+      end
+    end
+    if (accepted > 1)
+      fail($sformatf("%0d lookups accepted at one edge", accepted));
+    if (accepted == 1) begin
+      for (int j = 0; j < NUM_SLICES; j++) begin
+        if (slice_lk_valid[j] && !slice_lk_ready[j]) begin
+          waited_grants[j]++;
+          if (waited_grants[j] > NUM_SLICES)
+            fail($sformatf("slice %0d passed over %0d times", j, waited_grants[j]));
+        end
+      end
+    end
+    if (core_in_reset)
+      return;
+    responders = 0;
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      lookup_item item;
+      int         latency;
+      int         found;
+      if (!slice_lr_valid[j])
+        continue;
+      responders++;
+      // responses of one slice come in the order of its lookups
+      found = -1;
+      foreach (outstanding[i]) begin
+        if (outstanding[i].slice == j) begin
+          found = i;
+          break;
+        end
+      end
+      if (found >= 0 && outstanding[found].id != slice_lr_id[j]) begin
+        fail($sformatf("slice %0d response id %02x, expected id %02x", j, slice_lr_id[j], outstanding[found].id));
+        found = -1;
+        foreach (outstanding[i])
+          if (outstanding[i].slice == j && outstanding[i].id == slice_lr_id[j] && found < 0)
+            found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("slice %0d response id %02x answers no lookup", j, slice_lr_id[j]));
+        continue;
+      end
+      item = outstanding[found];
+      outstanding.delete(found);
+      latency = int'(edge_next - 1 - item.accept_edge);
+      count_responses++;
+      if (latency != LOOKUP_LATENCY)
+        count_slow_responses++;
+      if (latency < LOOKUP_LATENCY || latency > LOOKUP_LATENCY + MAX_SLACK)
+        fail($sformatf("slice %0d response after %0d cycles", j, latency));
+      if (latency < LOOKUP_LATENCY)
+        latency = LOOKUP_LATENCY;
+      for (int k = 0; k < NUM_CORES; k++) begin
+        pf_expect outcome;
+        outcome = model[k].expect_lookup(item.address, item.accept_edge + 2, latency - LOOKUP_LATENCY,
+                                         item.accept_edge + latency - LOOKUP_LATENCY);
+        if (!outcome.top_ok(slice_lr_probed[j][k], slice_lr_inflight[j][k]))
+          fail($sformatf("lookup %h (E0 %0d) core %0d: probed %0d inflight %0d, model %s", item.address,
+                         item.accept_edge, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe()));
+        if (item.must_cover[k] && !slice_lr_probed[j][k] && !slice_lr_inflight[j][k])
+          fail($sformatf("lookup %h (E0 %0d): core %0d holds the line, neither probed nor in flight",
+                         item.address, item.accept_edge, k));
+        if (outcome.perr_ok(1)) begin
+          count_perr_high[k]++;
+          if (!outcome.perr_ok(0))
+            count_perr_low[k]++;
+        end
+        if (slice_lr_probed[j][k]) begin
+          probe_item probe;
+          probe = new();
+          probe.address = item.address;
+          probe.outcome = outcome;
+          probe.accept_edge = item.accept_edge;
+          probe.response_edge = edge_next - 1;
+          probe.timed = probes[k].size() == 0 && last_bp_take[k] <= edge_next - 3 && latency == LOOKUP_LATENCY;
+          probes[k].push_back(probe);
+          count_probes[k]++;
+          total_probes++;
+        end
+      end
+    end
+    if (responders > 1)
+      fail($sformatf("%0d responses in one cycle", responders));
+    if (outstanding.size() > 0 && edge_next - 1 - outstanding[0].accept_edge > LOOKUP_LATENCY + MAX_SLACK) begin
+      fail($sformatf("lookup %h of slice %0d (E0 %0d) has no response", outstanding[0].address,
+                     outstanding[0].slice, outstanding[0].accept_edge));
+      void'(outstanding.pop_front());
+    end
+  endfunction
+
+  // SAMPLE: BACK-PROBES
+  function void sample_probes();
+    if (core_lag_window() || core_in_reset)
+      return;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      if (core_bp_valid[k]) begin
+        if (bp_prev_valid[k] && !bp_prev_ready[k] && bp_prev_value[k] != {core_bp_perr[k], core_bp_addr[k]})
+          fail($sformatf("core %0d back-probe changed before it was taken", k));
+        if (probes[k].size() == 0) begin
+          fail($sformatf("core %0d extra back-probe %h", k, core_bp_addr[k]));
+        end
+        else begin
+          probe_item head;
+          head = probes[k][0];
+          if (head.address != core_bp_addr[k])
+            fail($sformatf("core %0d back-probe %h, expected %h", k, core_bp_addr[k], head.address));
+          else if (!head.outcome.perr_ok(core_bp_perr[k]))
+            fail($sformatf("core %0d back-probe %h perr %0d, model %s", k, core_bp_addr[k], core_bp_perr[k],
+                           head.outcome.describe()));
+          if (!head.shown) begin
+            int latency;
+            head.shown = 1;
+            latency = int'(edge_next - 1 - head.accept_edge);
+            if (head.timed && latency > worst_probe_latency)
+              worst_probe_latency = latency;
+          end
+          if (core_bp_ready[k]) begin
+            void'(probes[k].pop_front());
+            last_bp_take[k] = edge_next;
+            count_bp++;
+          end
+        end
+      end
+      else begin
+        if (bp_prev_valid[k] && !bp_prev_ready[k])
+          fail($sformatf("core %0d back-probe withdrawn before it was taken", k));
+        if (probes[k].size() > 0 && !probes[k][0].shown) begin
+          if (probes[k][0].timed && probes[k][0].response_edge == edge_next - 1)
+            fail($sformatf("core %0d back-probe %h not issued with its response", k, probes[k][0].address));
+          if (edge_next - 1 - probes[k][0].response_edge > 4 && edge_next - 1 - last_bp_take[k] > 4)
+            fail($sformatf("core %0d back-probe %h missing", k, probes[k][0].address));
+        end
+      end
+      bp_prev_valid[k] = core_bp_valid[k];
+      bp_prev_ready[k] = core_bp_ready[k];
+      bp_prev_value[k] = {core_bp_perr[k], core_bp_addr[k]};
+    end
+  endfunction
+
+  // SAMPLE: VICTIMS TO THE SLICES
+  function void sample_slices();
+    if (core_lag_window())
+      return;
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      if (core_quiet_window() && slice_vic_valid[j])
+        fail($sformatf("slice %0d vic_valid is 1 in reset or sweep", j));
+      if (core_in_reset)
+        continue;
+      if (slice_stalled[j] && slice_vic_valid[j])
+        stall_accepted[j]++;
+      if (!(slice_vic_valid[j] && slice_vic_ready[j]))
+        continue;
+      if (slice_line[j] == null) begin
+        int source;
+        source = slice_vic_src[j];
+        if (slice_vic_last[j])
+          fail($sformatf("slice %0d beat with last 1 opens a line", j));
+        if (home_of(slice_vic_addr[j]) != 3'(j))
+          fail($sformatf("slice %0d got line %h of another home", j, slice_vic_addr[j]));
+        if (xbar_lines[source * NUM_SLICES + j].size() == 0) begin
+          fail($sformatf("slice %0d extra line %h from core %0d", j, slice_vic_addr[j], source));
+          continue;
+        end
+        slice_line[j] = xbar_lines[source * NUM_SLICES + j][0];
+        if (slice_line[j].address != slice_vic_addr[j])
+          fail($sformatf("slice %0d line %h from core %0d, expected %h next", j, slice_vic_addr[j], source,
+                         slice_line[j].address));
+        if (slice_line[j].dirty != slice_vic_dirty[j])
+          fail($sformatf("slice %0d line %h dirty %0d", j, slice_vic_addr[j], slice_vic_dirty[j]));
+        if (!slice_line[j].l3_beat_known(0, edge_next))
+          fail($sformatf("slice %0d line %h beat 0 leaves before its data came", j, slice_vic_addr[j]));
+        else if (slice_line[j].l3_beat(0) != slice_vic_data[j])
+          fail($sformatf("slice %0d line %h beat 0 data differs", j, slice_vic_addr[j]));
+      end
+      else begin
+        pf_line line;
+        line = slice_line[j];
+        if (!slice_vic_last[j])
+          fail($sformatf("slice %0d second beat of %h without last", j, line.address));
+        if (slice_vic_addr[j] != line.address || slice_vic_src[j] != 3'(line.core) || slice_vic_dirty[j] != line.dirty)
+          fail($sformatf("slice %0d second beat %h src %0d does not match %h src %0d", j, slice_vic_addr[j],
+                         slice_vic_src[j], line.address, line.core));
+        if (!line.l3_beat_known(1, edge_next))
+          fail($sformatf("slice %0d line %h beat 1 leaves before its data came", j, line.address));
+        else if (line.l3_beat(1) != slice_vic_data[j])
+          fail($sformatf("slice %0d line %h beat 1 data differs", j, line.address));
+        void'(xbar_lines[line.core * NUM_SLICES + j].pop_front());
+        model[line.core].victim_done(line.address, edge_next);
+        slice_line[j] = null;
+        count_lines_delivered++;
+      end
+    end
+  endfunction
+
+  // SAMPLE: REGISTER PORT
+  function void sample_axi();
+    logic [31:0] outputs [2];
+    bit          quiet;
+    outputs[0] = {25'(0), s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid};
+    outputs[1] = s_axil_rdata ^ {30'(0), s_axil_rresp};
+    quiet = core_quiet_window() && !core_lag_window();
+
+    if (reg_quiet_window() && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail("register port ready while its reset is asserted");
+
+    if (reg_phase && axi_seen_valid && !reg_in_reset && !core_in_reset && edge_next > reg_release_edge + RESET_LAG
+        && (outputs[0] != axi_last_outputs[0] || outputs[1] != axi_last_outputs[1]))
+      fail("register port outputs changed between clk_reg edges");
+    axi_last_outputs = outputs;
+    axi_seen_valid = !reg_phase;
+
+    reg_edge_behind = reg_phase;
+    if (!reg_phase || reg_in_reset)
+      return;
+    if (quiet && ((s_axil_arvalid && s_axil_arready) || (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)))
+      fail("register request accepted in core reset or sweep");
+    if (axi_now == null) begin
+      if (s_axil_rvalid && s_axil_rready)
+        fail("read data without a request");
+      if (s_axil_bvalid && s_axil_bready)
+        fail("write response without a request");
+      return;
+    end
+    if (axi_now.write) begin
+      if (s_axil_awvalid && s_axil_awready) begin
+        axi_now.address_done = 1;
+        axi_now.accept_edge = edge_next;
+      end
+      if (s_axil_wvalid && s_axil_wready)
+        axi_now.data_done = 1;
+      if (s_axil_rvalid && s_axil_rready)
+        fail("read data during a write");
+      if (s_axil_bvalid && s_axil_bready) begin
+        if (!axi_now.address_done || !axi_now.data_done)
+          fail("write response before address and data");
+        axi_now.response = s_axil_bresp;
+        axi_now.answer_edge = edge_next;
+        axi_now.done = 1;
+        axi_now = null;
+      end
+    end
+    else begin
+      if (s_axil_arvalid && s_axil_arready) begin
+        axi_now.address_done = 1;
+        axi_now.accept_edge = edge_next;
+      end
+      if (s_axil_bvalid && s_axil_bready)
+        fail("write response during a read");
+      if (s_axil_rvalid && s_axil_rready) begin
+        if (!axi_now.address_done)
+          fail("read data before the address");
+        axi_now.read_data = s_axil_rdata;
+        axi_now.response = s_axil_rresp;
+        axi_now.answer_edge = edge_next;
+        axi_now.done = 1;
+        axi_now = null;
+      end
+    end
+  endfunction
+
+  // SAMPLE: CREDIT RETURN AFTER RESET
+  function void sample_sweep_end();
+    if (core_in_reset || edge_next != core_release_edge + SWEEP_LIMIT + NUM_CREDITS + 2)
+      return;
+    for (int k = 0; k < NUM_CORES; k++)
+      if (credits_since_reset[k] < NUM_CREDITS)
+        fail($sformatf("core %0d got %0d credits by R+%0d", k, credits_since_reset[k], SWEEP_LIMIT + NUM_CREDITS + 2));
+  endfunction
+
+  function void sample_all();
+    sample_axi();
+    sample_cores();
+    sample_lookups();
+    sample_probes();
+    sample_slices();
+    sample_sweep_end();
+    if (!core_in_reset) begin
+      longint cutoff;
+      cutoff = (outstanding.size() > 0 ? outstanding[0].accept_edge : edge_next) + 2;
+      foreach (model[k])
+        model[k].commit(cutoff);
+    end
+    if (!core_in_reset && edge_next == core_release_edge + SWEEP_LIMIT)
+      for (int k = 0; k < NUM_CORES; k++)
+        if (!core_vic_ready[k] && !core_lag_window())
+          fail($sformatf("core %0d vic_ready still 0 at R+%0d", k, SWEEP_LIMIT));
+  endfunction
+
+  // MAIN LOOP
+  initial begin : cycle_loop
+    @(posedge clk);
+    forever begin
+      @(negedge clk);
+      drive_resets();
+      drive_cores();
+      drive_slices();
+      drive_axi();
+      #(period_ns * 0.3);
+      sample_all();
+      edge_next++;
+    end
+  end
+
+  // LOOKUP TRAFFIC
+  function void push_lookup(addr_t address, longint not_before, logic [7:0] must_cover);
+    lookup_item item;
+    item = new();
+    item.slice = home_of(address);
+    item.id = next_id[item.slice];
+    next_id[item.slice]++;
+    item.address = address;
+    item.not_before = not_before;
+    item.must_cover = must_cover;
+    slice_queue[item.slice].push_back(item);
+  endfunction
+
+  function int queued_lookups();
+    int total;
+    total = 0;
+    foreach (slice_queue[j])
+      total += slice_queue[j].size();
+    return total;
+  endfunction
+
+  function addr_t pick_lookup_address(output logic [7:0] must_cover);
+    int choice;
+    int core;
+    must_cover = '0;
+    choice = random.below(100);
+    core = random.below(NUM_CORES);
+    if (choice < lookup_held_percent && side[core].held.size() > 0) begin
+      addr_t address;
+      address = side[core].any_held();
+      if (watch_stable)
+        for (int k = 0; k < NUM_CORES; k++)
+          if (stable_line[k].exists(address))
+            must_cover[k] = 1;
+      return address;
+    end
+    if (choice < lookup_held_percent + lookup_recent_percent && side[core].recent.size() > 0) begin
+      addr_t address;
+      address = side[core].any_recent();
+      if (watch_stable)
+        for (int k = 0; k < NUM_CORES; k++)
+          if (stable_line[k].exists(address))
+            must_cover[k] = 1;
+      return address;
+    end
+    if (side[core].mode == ADDRESS_RANDOM)
+      return random.address();
+    return side[core].fresh_address() ^ 38'(random.below(4) << 3);
+  endfunction
+
+  function void traffic_step();
+    if (victims_on)
+      for (int k = 0; k < NUM_CORES; k++)
+        if (side[k].lines.size() < 2 && side[k].notices.size() < 6) begin
+          if (side[k].held.size() < 8)
+            void'(side[k].fill_one());
+          else
+            side[k].replace_one('0, 0);
+        end
+    if (lookups_on)
+      while (queued_lookups() < lookup_backlog) begin
+        logic [7:0] must_cover;
+        addr_t      address;
+        address = pick_lookup_address(must_cover);
+        push_lookup(address, 0, must_cover);
+      end
+  endfunction
+
+  initial begin : traffic
+    forever begin
+      @(posedge clk);
+      if (traffic_on && !core_in_reset)
+        traffic_step();
+    end
+  end
+
+  // RUN HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function void all_ready();
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      slice_ready_percent[j] = 100;
+      slice_stalled[j] = 0;
+    end
+    for (int k = 0; k < NUM_CORES; k++) begin
+      bp_ready_percent[k] = 100;
+      bp_stalled[k] = 0;
+    end
+    victim_gap_percent = 0;
+  endfunction
+
+  function bit idle();
+    if (outstanding.size() > 0 || queued_lookups() > 0 || axi_now != null || axi_queue.size() > 0)
+      return 0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      if (probes[k].size() > 0 || core_line[k] != null || side[k].lines.size() > 0 || side[k].notices.size() > 0)
+        return 0;
+      if (side[k].credits != NUM_CREDITS)
+        return 0;
+    end
+    for (int j = 0; j < NUM_SLICES; j++)
+      if (slice_line[j] != null)
+        return 0;
+    foreach (xbar_lines[i])
+      if (xbar_lines[i].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function string busy_list();
+    string text;
+    text = $sformatf("lookups queued %0d outstanding %0d;", queued_lookups(), outstanding.size());
+    for (int k = 0; k < NUM_CORES; k++)
+      text = {text, $sformatf(" core %0d: probes %0d lines %0d notices %0d credits %0d;", k, probes[k].size(),
+                              side[k].lines.size() + (core_line[k] != null), side[k].notices.size(), side[k].credits)};
+    foreach (xbar_lines[i])
+      if (xbar_lines[i].size() > 0)
+        text = {text, $sformatf(" core %0d to slice %0d: %0d undelivered;", i / NUM_SLICES, i % NUM_SLICES,
+                                xbar_lines[i].size())};
+    return text;
+  endfunction
+
+  task automatic settle(int limit);
+    longint start;
+    traffic_on = 0;
+    all_ready();
+    start = edge_next;
+    while (!idle() && edge_next - start < limit)
+      @(posedge clk);
+    if (!idle())
+      fail({"traffic did not drain: ", busy_list()});
+    cycles(12);
+  endtask
+
+  task automatic wait_sweep();
+    while (core_in_reset || core_reset_request > 0)
+      @(posedge clk);
+    while (edge_next <= core_release_edge + SWEEP_LIMIT + NUM_CREDITS + 4)
+      @(posedge clk);
+  endtask
+
+  task automatic reset_core(int length);
+    core_reset_request = length;
+    while (!core_in_reset)
+      @(posedge clk);
+  endtask
+
+  task automatic reset_registers(int length);
+    reg_reset_request = length;
+    while (!reg_in_reset)
+      @(posedge clk);
+    while (reg_in_reset || reg_reset_request > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic start_up();
+    reset_core(16);
+    reg_reset_request = 16;
+    wait_sweep();
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            output axi_item item);
+    longint start;
+    item = new();
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.strobe = strobe;
+    axi_queue.push_back(item);
+    start = edge_next;
+    while (!item.done && !item.aborted && edge_next - start < 600)
+      @(posedge clk);
+    if (!item.done && !item.aborted) begin
+      fail($sformatf("register %s of %03x got no answer", write ? "write" : "read", address));
+      if (axi_now == item)
+        axi_now = null;
+      foreach (axi_queue[i])
+        if (axi_queue[i] == item)
+          axi_queue.delete(i);
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_item item;
+    reg_access(0, address, '0, 4'hf, item);
+    data = item.read_data;
+    response = item.done ? item.response : 2'bxx;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response);
+    axi_item item;
+    reg_access(1, address, data, 4'hf, item);
+    response = item.done ? item.response : 2'bxx;
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, logic [1:0] response,
+                            string what);
+    logic [31:0] data;
+    logic [1:0]  answer;
+    reg_read(address, data, answer);
+    if (answer !== response)
+      fail($sformatf("%s: read of %03x answered %b", what, address, answer));
+    else if (response == OKAY && (data & mask) !== (expected & mask))
+      fail($sformatf("%s: read of %03x gave %08x, expected %08x", what, address, data & mask, expected & mask));
+  endtask
+
+  task automatic reg_expect_write(logic [11:0] address, logic [31:0] data, logic [1:0] response, string what);
+    logic [1:0] answer;
+    reg_write(address, data, answer);
+    if (answer !== response)
+      fail($sformatf("%s: write of %03x answered %b", what, address, answer));
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    logic [1:0]  answer;
+    reg_expect(REG_LOOKUPS, 32'(count_lookups), '1, OKAY, {what, " LOOKUPS"});
+    for (int k = 0; k < NUM_CORES; k++) begin
+      reg_expect(reg_victims(k), 32'(count_victims[k]), '1, OKAY, $sformatf("%s VICTIMS_%0d", what, k));
+      reg_expect(reg_victims(k) + 12'h4, 32'(count_notices[k]), '1, OKAY, $sformatf("%s NOTICES_%0d", what, k));
+      reg_expect(reg_victims(k) + 12'h8, 32'(count_probes[k]), '1, OKAY, $sformatf("%s PROBES_%0d", what, k));
+      reg_read(reg_victims(k) + 12'hc, data, answer);
+      if (answer !== OKAY || data < 32'(count_perr_low[k]) || data > 32'(count_perr_high[k]))
+        fail($sformatf("%s PERRS_%0d read %0d, expected %0d to %0d", what, k, data, count_perr_low[k],
+                       count_perr_high[k]));
+    end
+  endtask
+
+  function void print_counts();
+    $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d responses=%0d (%0d later than %0d cycles) probes=%0d back-probes=%0d lines=%0d delivered=%0d notices=%0d errors=%0d",
+             test_name, seed, edge_next, total_lookups, count_responses, count_slow_responses, LOOKUP_LATENCY,
+             total_probes, count_bp, total_lines, count_lines_delivered, total_notices, errors);
+  endfunction
+
+  task automatic finish_run();
+    print_counts();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Lines that each core holds, installed and written before the run goes on
+  task automatic warm_up(int lines_per_core);
+    for (int k = 0; k < NUM_CORES; k++) begin
+      int tries;
+      tries = 0;
+      while (side[k].held.size() < lines_per_core && tries < 4 * lines_per_core) begin
+        void'(side[k].fill_one());
+        tries++;
+      end
+    end
+    settle(400);
+  endtask
+
+  function void open_window();
+    window_open = 1;
+    window_start = edge_next;
+    window_lookups = 0;
+    window_beats = 0;
+  endfunction
+
+  function void close_window();
+    window_open = 0;
+    window_end = edge_next;
+  endfunction
+
+  function real window_rate(longint count);
+    return real'(count) / real'(window_end - window_start);
+  endfunction
+
+  // RUN: WORKLOAD AND STRIDES
+  task automatic run_workload(address_mode_t mode, int length, bit figures);
+    real lookup_rate;
+    real victim_rate;
+    start_up();
+    for (int k = 0; k < NUM_CORES; k++)
+      side[k].mode = mode;
+    all_ready();
+    warm_up(24);
+    lookup_backlog = 3;
+    lookup_held_percent = 45;
+    lookup_recent_percent = 15;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(80);
+    expect_no_stall = 1;
+    open_window();
+    cycles(length);
+    close_window();
+    expect_no_stall = 0;
+    settle(800);
+    check_counters("after the workload");
+    lookup_rate = window_rate(window_lookups);
+    victim_rate = window_rate(window_beats);
+    $display("window of %0d cycles: %0d lookups, %0d victim beats", window_end - window_start, window_lookups,
+             window_beats);
+    if (figures) begin
+      $display("FIGURE lookup_rate %0.3f", lookup_rate);
+      $display("FIGURE victim_rate %0.3f", victim_rate);
+      $display("FIGURE probe_latency %0d", worst_probe_latency);
+    end
+    else begin
+      $display("stride lookup_rate %0.3f victim_rate %0.3f probe_latency %0d", lookup_rate, victim_rate,
+               worst_probe_latency);
+    end
+    if (lookup_rate < 0.99)
+      fail($sformatf("lookup rate %0.3f", lookup_rate));
+    if (victim_rate < 7.99)
+      fail($sformatf("victim rate %0.3f", victim_rate));
+    if (worst_probe_latency > PROBE_BOUND)
+      fail($sformatf("probe latency %0d", worst_probe_latency));
+  endtask
+
+  // RUN: ONE SLICE STALLED
+  task automatic run_slice_stall();
+    int stalled;
+    int others;
+    start_up();
+    all_ready();
+    warm_up(24);
+    lookup_backlog = 2;
+    lookup_held_percent = 40;
+    lookup_recent_percent = 20;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(60);
+    stalled = 3;
+    count_lines_delivered = 0;
+    slice_stalled[stalled] = 1;
+    expect_no_stall = 1;
+    open_window();
+    cycles(400);
+    close_window();
+    expect_no_stall = 0;
+    others = int'(count_lines_delivered);
+    $display("slice %0d stalled 400 cycles: %0d lines delivered to the others, victim rate %0.3f", stalled, others,
+             window_rate(window_beats));
+    if (window_rate(window_beats) < 7.99)
+      fail($sformatf("victim rate %0.3f with one slice stalled", window_rate(window_beats)));
+    if (others < 600)
+      fail($sformatf("only %0d lines reached the other slices", others));
+    slice_stalled[stalled] = 0;
+    cycles(100);
+    settle(800);
+    check_counters("after the slice stall");
+  endtask
+
+  // RUN: L3 STALLED WITH FULL TABLES
+  task automatic run_l3_stall();
+    int accepted [NUM_CORES];
+    start_up();
+    all_ready();
+    for (int k = 0; k < NUM_CORES; k++) begin
+      side[k].invalidate_percent = 0;
+      side[k].narrow_sets = 8;
+    end
+    warm_up(64);
+    for (int k = 0; k < NUM_CORES; k++)
+      foreach (side[k].held[i])
+        stable_line[k][side[k].held[i]] = 1;
+    watch_stable = 1;
+    for (int j = 0; j < NUM_SLICES; j++)
+      slice_stalled[j] = 1;
+    for (int k = 0; k < NUM_CORES; k++)
+      accepted[k] = int'(count_victims[k]);
+    lookup_backlog = 2;
+    lookup_held_percent = 60;
+    lookup_recent_percent = 40;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(500);
+    lookups_on = 0;
+    victims_on = 0;
+    cycles(40);
+    for (int k = 0; k < NUM_CORES; k++) begin
+      accepted[k] = int'(count_victims[k]) - accepted[k];
+      if (core_line[k] != null)
+        accepted[k] += core_beat[k] > 0;
+      $display("core %0d: %0d lines taken with the L3 stalled, %0d waiting", k, accepted[k], side[k].lines.size());
+      if (accepted[k] < 24 || accepted[k] > 32)
+        fail($sformatf("core %0d took %0d lines with the L3 stalled", k, accepted[k]));
+    end
+    watch_stable = 0;
+    settle(1500);
+    check_counters("after the L3 stall");
+  endtask
+
+  // RUN: INSTALL NOTICE VISIBILITY
+  // Lookups of Y in every cycle keep its bank busy while earlier updates of that bank wait.
+  task automatic notice_burst(int core, addr_t line, int lookups);
+    longint start;
+    int     sent;
+    sent = 0;
+    start = edge_next + 6;
+    for (int i = 0; i < 5; i++) begin
+      addr_t other;
+      int    way;
+      other = random.address();
+      other[9:0] = line[9:0] ^ 10'(i + 1);
+      way = side[core].free_way(set_of(other));
+      if (way >= 0) begin
+        pf_notice notice;
+        notice = side[core].take(other, way, 0);
+        notice.not_before = start;
+        sent++;
+      end
+    end
+    begin
+      pf_notice notice;
+      int       way;
+      way = side[core].free_way(set_of(line));
+      notice = side[core].take(line, way, 0);
+      notice.not_before = start + 2;
+    end
+    for (int i = 0; i < lookups; i++)
+      push_lookup(line, start - 4 + i, '0);
+    cycles(lookups + 20);
+  endtask
+
+  task automatic run_notice_visibility();
+    logic [31:0] holds;
+    logic [1:0]  answer;
+    addr_t       line;
+    start_up();
+    all_ready();
+    for (int round = 0; round < 3; round++) begin
+      line = random.address();
+      notice_burst(2, line, 48);
+      notice_burst(5, line, 48);
+      settle(400);
+
+      // invalidate of the same line, free until its credit returns
+      void'(side[2].drop(line));
+      side[2].notices[side[2].notices.size() - 1].not_before = edge_next + 8;
+      for (int i = 0; i < 40; i++)
+        push_lookup(line, edge_next + 4 + i, '0);
+      cycles(60);
+      settle(400);
+    end
+    reg_read(REG_HOLDS, holds, answer);
+    $display("HOLDS reads %0d", holds);
+    if (answer !== OKAY || holds == 0)
+      fail($sformatf("no hold gap counted with a bank kept busy (HOLDS %0d)", holds));
+    check_counters("after the notice bursts");
+  endtask
+
+  // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
+  task automatic run_victim_timing();
+    bit reached [int];
+    int offsets [NUM_CORES];
+    start_up();
+    all_ready();
+    for (int round = 0; round < 6; round++) begin
+      addr_t      line;
+      longint     start;
+      lookup_item item;
+      pf_line     victims [NUM_CORES];
+
+      // every core holds the line, written before the lookup
+      line = random.address();
+      for (int k = 0; k < NUM_CORES; k++)
+        void'(side[k].take(line, side[k].free_way(set_of(line)), 0));
+      settle(200);
+
+      for (int k = 0; k < NUM_CORES; k++)
+        offsets[k] = k - 1;
+      for (int k = NUM_CORES - 1; k > 0; k--) begin
+        int other;
+        int value;
+        other = random.below(k + 1);
+        value = offsets[k];
+        offsets[k] = offsets[other];
+        offsets[other] = value;
+      end
+      start = edge_next + 8;
+      push_lookup(line, start, '0);
+      item = slice_queue[home_of(line)][slice_queue[home_of(line)].size() - 1];
+      for (int k = 0; k < NUM_CORES; k++) begin
+        victims[k] = side[k].give_up(line, random.chance(50));
+        victims[k].not_before = start + offsets[k];
+      end
+      cycles(40);
+      for (int k = 0; k < NUM_CORES; k++) begin
+        int offset;
+        offset = int'(victims[k].beat_edges[0] - item.accept_edge);
+        reached[offset] = 1;
+      end
+      settle(300);
+    end
+
+    // install notices around the lookup
+    for (int round = 0; round < 4; round++) begin
+      addr_t      line;
+      longint     start;
+      lookup_item item;
+      pf_notice   notices [NUM_CORES];
+      line = random.address();
+      start = edge_next + 8;
+      push_lookup(line, start, '0);
+      for (int k = 0; k < NUM_CORES; k++) begin
+        notices[k] = side[k].take(line, side[k].free_way(set_of(line)), 0);
+        notices[k].not_before = start + k - 2;
+      end
+      cycles(40);
+      settle(300);
+    end
+
+    for (int offset = 1; offset <= 5; offset++)
+      if (!reached.exists(offset))
+        fail($sformatf("no victim's first beat came %0d cycles after its lookup", offset));
+    check_counters("after the timing rounds");
+  endtask
+
+  // DIAGNOSTIC READ
+  function logic [31:0] diag_select(int core, logic [9:0] set, int way);
+    return {13'd0, 3'(core), 1'b0, 3'(way), 2'b0, set};
+  endfunction
+
+  task automatic diag_expect(int core, logic [9:0] set, int way, string what);
+    axi_item     item;
+    logic [29:0] bits;
+    logic [31:0] expected;
+    reg_expect_write(REG_DIAG_SEL, diag_select(core, set, way), OKAY, {what, " DIAG_SEL"});
+    bits = model[core].way_now(set, 3'(way));
+    expected = {1'b0, way_bad(bits), bits};
+    reg_access(0, REG_DIAG_DATA, '0, 4'hf, item);
+    if (!item.done || item.response !== OKAY)
+      fail($sformatf("%s: diagnostic read of core %0d set %03x way %0d not answered OKAY", what, core, set, way));
+    else if (item.read_data[30:0] !== expected[30:0])
+      fail($sformatf("%s: diagnostic read of core %0d set %03x way %0d gave %08x, expected %08x", what, core, set,
+                     way, item.read_data, expected));
+    else if (item.answer_edge - item.accept_edge > 64 + 8)
+      fail($sformatf("%s: diagnostic read took %0d cycles", what, item.answer_edge - item.accept_edge));
+  endtask
+
+  function logic [31:0] error_log(int core, logic [7:0] ways, logic [9:0] set, bit again);
+    return {1'b1, again, 3'b0, 3'(core), ways, 6'b0, set};
+  endfunction
+
+  localparam logic [31:0] ERR_LOG_MASK = 32'hc7ff_03ff;
+
+  // RUN: PARITY ERRORS
+  task automatic run_parity();
+    int          core_a;
+    int          core_b;
+    addr_t       line_x;
+    addr_t       line_y;
+    addr_t       line_z;
+    addr_t       line_q;
+    addr_t       other;
+    logic [9:0]  set;
+    core_a = 3;
+    core_b = 6;
+    start_up();
+    all_ready();
+    line_x = random.address();
+    set = set_of(line_x);
+    void'(side[core_a].take(line_x, 0, 0));
+    settle(200);
+
+    // arming, twice for one core, and a write of 0
+    reg_expect_write(REG_ERR_INJECT, 32'((1 << core_a) | (1 << core_b)), OKAY, "arm");
+    reg_expect(REG_ERR_INJECT, 32'((1 << core_a) | (1 << core_b)), 32'hff, OKAY, "armed");
+    reg_expect_write(REG_ERR_INJECT, 32'(1 << core_a), OKAY, "arm again");
+    reg_expect_write(REG_ERR_INJECT, 32'h0, OKAY, "write of 0");
+    reg_expect(REG_ERR_INJECT, 32'((1 << core_a) | (1 << core_b)), 32'hff, OKAY, "still armed");
+
+    line_y = {random.word(), random.word()};
+    line_y[9:0] = set;
+    inject_next[core_a] = 1;
+    void'(side[core_a].take(line_y, 5, 0));
+    line_z = random.address();
+    inject_next[core_b] = 1;
+    void'(side[core_b].take(line_z, 1, 0));
+    settle(200);
+    reg_expect(REG_ERR_INJECT, 32'h0, 32'hff, OKAY, "injections applied");
+    other = {random.word(), random.word()};
+    other[9:0] = set;
+    void'(side[core_a].take(other, 6, 0));
+    settle(200);
+    diag_expect(core_a, set, 5, "injected way");
+    diag_expect(core_a, set, 6, "way written after the injection");
+
+    // first error, a second one, clear, and the other core
+    reg_expect(REG_ERR_LOG, 32'h0, '1, OKAY, "log before errors");
+    push_lookup(line_y, 0, '0);
+    settle(100);
+    reg_expect(REG_ERR_LOG, error_log(core_a, 8'h20, set, 0), ERR_LOG_MASK, OKAY, "first error");
+    other = {random.word(), random.word()};
+    other[9:0] = set;
+    push_lookup(other, 0, '0);
+    push_lookup(line_x, 0, '0);
+    settle(100);
+    reg_expect(REG_ERR_LOG, error_log(core_a, 8'h20, set, 1), ERR_LOG_MASK, OKAY, "second error");
+    reg_expect_write(REG_ERR_LOG, 32'h8000_0000, OKAY, "clear");
+    reg_expect(REG_ERR_LOG, 32'h0, ERR_LOG_MASK, OKAY, "log after clear");
+    push_lookup(line_z, 0, '0);
+    settle(100);
+    reg_expect(REG_ERR_LOG, error_log(core_b, 8'h02, set_of(line_z), 0), ERR_LOG_MASK, OKAY, "error of the other core");
+    reg_expect_write(REG_ERR_LOG, 32'h8000_0000, OKAY, "clear");
+
+    // removals in the set keep the bad way
+    void'(side[core_a].give_up(line_y, 1));
+    for (int i = 0; i < 12; i++)
+      push_lookup(line_y, edge_next + 2 + 2 * i, '0);
+    void'(side[core_a].give_up(line_x, 0));
+    settle(200);
+    other = random.address();
+    other[9:0] = set ^ 10'h200;
+    void'(side[core_a].take(other, side[core_a].free_way(set_of(other)), 0));
+    settle(200);
+    push_lookup(line_y, 0, '0);
+    push_lookup(line_x, 0, '0);
+    other = {random.word(), random.word()};
+    other[9:0] = set;
+    push_lookup(other, 0, '0);
+    settle(100);
+    diag_expect(core_a, set, 5, "bad way after its removal");
+    diag_expect(core_a, set, 0, "good way after its removal");
+
+    // a fill of the bad way ends the error
+    line_q = {random.word(), random.word()};
+    line_q[9:0] = set;
+    void'(side[core_a].take(line_q, 5, 0));
+    settle(200);
+    push_lookup(line_q, 0, '0);
+    push_lookup(line_y, 0, '0);
+    settle(100);
+    diag_expect(core_a, set, 5, "bad way rewritten");
+    check_counters("after the parity errors");
+  endtask
+
+  // RUN: RESETS OF EACH DOMAIN
+  task automatic first_accesses(output pf_line lines [NUM_CORES], output lookup_item lookup);
+    addr_t address;
+    address = random.address();
+    push_lookup(address, 0, '0);
+    lookup = slice_queue[home_of(address)][slice_queue[home_of(address)].size() - 1];
+    for (int k = 0; k < NUM_CORES; k++) begin
+      lines[k] = side[k].give_up(random.address(), 1);
+      void'(side[k].take(random.address(), 2, 0));
+    end
+  endtask
+
+  task automatic check_first_accesses(pf_line lines [NUM_CORES], lookup_item lookup, string what);
+    if (lookup.accept_edge == 0 || lookup.accept_edge > core_release_edge + SWEEP_LIMIT)
+      fail($sformatf("%s: first lookup accepted at R+%0d", what, lookup.accept_edge - core_release_edge));
+    for (int k = 0; k < NUM_CORES; k++)
+      if (lines[k].beat_edges[0] < 0 || lines[k].beat_edges[0] > core_release_edge + SWEEP_LIMIT)
+        fail($sformatf("%s: core %0d first victim beat taken at R+%0d", what, k,
+                       lines[k].beat_edges[0] - core_release_edge));
+  endtask
+
+  task automatic run_resets();
+    pf_line      lines [NUM_CORES];
+    lookup_item  lookup;
+    axi_item     item;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [1:0]  answer;
+    addr_t       line;
+    logic [1:0]  bank;
+
+    // the very first accesses after the first sweep
+    reset_core(16);
+    reg_reset_request = 16;
+    first_accesses(lines, lookup);
+    wait_sweep();
+    settle(300);
+    check_first_accesses(lines, lookup, "first sweep");
+
+    all_ready();
+    warm_up(16);
+    reg_expect_write(REG_DIAG_SEL, diag_select(5, 10'h123, 3), OKAY, "DIAG_SEL before the resets");
+    lookup_backlog = 2;
+    lookup_held_percent = 40;
+    lookup_recent_percent = 20;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(300);
+
+    // core reset alone, with a register read waiting through the sweep
+    reset_core(6);
+    first_accesses(lines, lookup);
+    fork
+      begin
+        axi_item status;
+        reg_access(0, REG_STATUS, '0, 4'hf, status);
+        if (!status.done || status.response !== OKAY || status.read_data[0] !== 1'b1)
+          fail("STATUS read across the sweep not answered 1");
+        else if (status.accept_edge < core_release_edge + 250)
+          fail($sformatf("register read accepted at R+%0d", status.accept_edge - core_release_edge));
+      end
+    join_none
+    wait_sweep();
+    cycles(100);
+    check_first_accesses(lines, lookup, "core reset");
+    settle(800);
+    check_counters("after the core reset");
+    reg_expect(REG_DIAG_SEL, diag_select(5, 10'h123, 3), 32'h0007_73ff, OKAY, "DIAG_SEL kept over a core reset");
+    reg_expect(REG_ERR_LOG, 32'h0, '1, OKAY, "ERR_LOG after a core reset");
+
+    // register reset alone in mid-traffic, with a read cut off
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(100);
+    reg_read(REG_LOOKUPS, count_before, answer);
+    fork
+      begin
+        axi_item cut;
+        reg_access(0, REG_DIAG_DATA, '0, 4'hf, cut);
+      end
+    join_none
+    cycles(2);
+    reset_registers(6);
+    reg_expect(REG_DIAG_SEL, 32'h0, 32'h0007_73ff, OKAY, "DIAG_SEL right after the register reset");
+    reg_read(REG_LOOKUPS, count_after, answer);
+    if (answer !== OKAY || count_after < count_before)
+      fail($sformatf("LOOKUPS went from %0d to %0d over a register reset", count_before, count_after));
+    cycles(100);
+    settle(800);
+    check_counters("after the register reset");
+
+    // diagnostic read across a core reset: updates of its bank wait behind lookups
+    line = random.address();
+    bank = bank_of(line);
+    for (int i = 0; i < 6; i++) begin
+      addr_t other;
+      other = random.address();
+      other[9:0] = line[9:0] ^ 10'(i + 1);
+      void'(side[4].take(other, side[4].free_way(set_of(other)), 0));
+    end
+    for (int i = 0; i < 80; i++) begin
+      addr_t other;
+      other = random.address();
+      other[9:0] = line[9:0] ^ 10'(random.below(8));
+      push_lookup(other, edge_next + 8, '0);
+    end
+    reg_expect_write(REG_DIAG_SEL, diag_select(4, set_of(line), 0), OKAY, "DIAG_SEL for the cut read");
+    cycles(12);
+    fork
+      begin
+        reg_access(0, REG_DIAG_DATA, '0, 4'hf, item);
+      end
+    join_none
+    while (item == null || !item.address_done)
+      @(posedge clk);
+    reset_core(6);
+    first_accesses(lines, lookup);
+    while (!item.done && !item.aborted && !core_in_reset)
+      @(posedge clk);
+    wait_sweep();
+    if (!item.done || item.response !== SLVERR || item.read_data !== 32'h0)
+      fail($sformatf("diagnostic read across a core reset ended %b with %08x", item.response, item.read_data));
+    cycles(40);
+    check_first_accesses(lines, lookup, "core reset after a diagnostic read");
+    settle(600);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, OKAY, "STATUS after the sweep");
+    check_counters("at the end");
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_regs();
+    logic [11:0] read_only [9];
+    logic [11:0] unmapped [12];
+    logic [31:0] value;
+    start_up();
+    all_ready();
+    axi_ready_percent = 70;
+    read_only = '{REG_ID, REG_STATUS, REG_DIAG_DATA, REG_LOOKUPS, REG_HOLDS, 12'h100, 12'h134, 12'h158, 12'h17c};
+    unmapped = '{12'h00c, 12'h014, 12'h018, 12'h01c, 12'h028, 12'h030, 12'h048, 12'h0fc, 12'h180, 12'h200,
+                 12'h7f0, 12'hffc};
+
+    reg_expect(REG_ID, ID_VALUE, '1, OKAY, "ID");
+    reg_expect(REG_STATUS, 32'h1, 32'h1, OKAY, "STATUS");
+    foreach (read_only[i])
+      reg_expect_write(read_only[i], random.word(), SLVERR, "write to a read-only register");
+    foreach (unmapped[i]) begin
+      reg_expect(unmapped[i], 32'h0, 32'h0, SLVERR, "read of an unmapped address");
+      reg_expect_write(unmapped[i], random.word(), SLVERR, "write to an unmapped address");
+    end
+    reg_expect(REG_ID, ID_VALUE, '1, OKAY, "ID after writes");
+    reg_expect(REG_LOOKUPS, 32'h0, '1, OKAY, "LOOKUPS after writes");
+    reg_expect(REG_ERR_INJECT, 32'h0, 32'hff, OKAY, "ERR_INJECT after writes");
+    reg_expect(REG_ERR_LOG, 32'h0, '1, OKAY, "ERR_LOG after writes");
+    reg_expect(REG_DIAG_SEL, 32'h0, 32'h0007_73ff, OKAY, "DIAG_SEL after writes");
+
+    // read-write registers
+    value = random.word();
+    reg_expect_write(REG_DIAG_SEL, value, OKAY, "DIAG_SEL");
+    reg_expect(REG_DIAG_SEL, value, 32'h0007_73ff, OKAY, "DIAG_SEL read back");
+    begin
+      axi_item item;
+      value = random.word();
+      reg_access(1, REG_DIAG_SEL, value, 4'h0, item);
+      if (!item.done || item.response !== OKAY)
+        fail("DIAG_SEL write without strobes not answered OKAY");
+      reg_expect(REG_DIAG_SEL, value, 32'h0007_73ff, OKAY, "DIAG_SEL written without strobes");
+    end
+    reg_expect_write(REG_ERR_INJECT, 32'h0, OKAY, "ERR_INJECT 0");
+    reg_expect(REG_ERR_INJECT, 32'h0, 32'hff, OKAY, "ERR_INJECT unarmed");
+    reg_expect_write(REG_ERR_LOG, 32'hffff_ffff, OKAY, "ERR_LOG clear");
+    reg_expect(REG_ERR_LOG, 32'h0, '1, OKAY, "ERR_LOG empty");
+
+    // diagnostic reads of held lines
+    warm_up(16);
+    for (int i = 0; i < 8; i++) begin
+      int    core;
+      addr_t line;
+      core = random.below(NUM_CORES);
+      line = side[core].any_held();
+      diag_expect(core, set_of(line), side[core].way_of(line), "held line");
+      diag_expect(core, set_of(line) ^ 10'h155, 7, "other set");
+    end
+
+    // events in adjacent cycles
+    begin
+      longint start;
+      start = edge_next + 10;
+      for (int i = 0; i < 48; i++) begin
+        int core;
+        core = random.below(NUM_CORES);
+        push_lookup(i % 2 == 0 ? side[core].any_held() : random.address(), start, '0);
+      end
+      for (int k = 0; k < NUM_CORES; k++) begin
+        for (int i = 0; i < 6; i++) begin
+          pf_line line;
+          line = side[k].give_up(side[k].any_held(), random.chance(50));
+          line.not_before = start;
+        end
+        for (int i = 0; i < 8; i++) begin
+          pf_notice notice;
+          addr_t    line;
+          line = random.address();
+          notice = side[k].take(line, side[k].free_way(set_of(line)), 0);
+          notice.not_before = start;
+        end
+      end
+      settle(600);
+    end
+    check_counters("after adjacent events");
+    axi_ready_percent = 100;
+  endtask
+
+  // RUN: BACK-PROBE BACK-PRESSURE
+  task automatic run_bp_backpressure();
+    longint accepted;
+    int     deepest;
+    start_up();
+    all_ready();
+    warm_up(24);
+    lookup_backlog = 3;
+    lookup_held_percent = 80;
+    lookup_recent_percent = 10;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    for (int k = 0; k < NUM_CORES; k++)
+      bp_ready_percent[k] = 50;
+    cycles(300);
+    bp_stalled[1] = 1;
+    accepted = total_lookups;
+    deepest = 0;
+    for (int i = 0; i < 300; i++) begin
+      cycles(1);
+      if (probes[1].size() > deepest)
+        deepest = probes[1].size();
+    end
+    accepted = total_lookups - accepted;
+    $display("core 1 stalled 300 cycles: %0d lookups accepted, %0d back-probes queued at most", accepted, deepest);
+    if (deepest == 0)
+      fail("no back-probe queued for the stalled core");
+    bp_stalled[1] = 0;
+    cycles(200);
+    settle(800);
+    check_counters("after back-pressure");
+  endtask
+
+  // RUN SELECTION
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed));
+    for (int k = 0; k < NUM_CORES; k++) begin
+      model[k] = new();
+      side[k] = new(k, longint'(seed) * 1009 + longint'(k) * 7919);
+      last_bp_take[k] = 0;
+    end
+    for (int j = 0; j < NUM_SLICES; j++)
+      next_id[j] = 8'(random.word());
+    edge_next = 2;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_vic_valid = '0;
+    core_fill_valid = '0;
+    core_bp_ready = '0;
+    slice_lk_valid = '0;
+    slice_vic_ready = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_araddr = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      core_vic_addr[k] = '0;
+      core_vic_data[k] = '0;
+      core_fill_set[k] = '0;
+      core_fill_way[k] = '0;
+      core_fill_tag[k] = '0;
+    end
+    core_vic_dirty = '0;
+    core_fill_install = '0;
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      slice_lk_addr[j] = '0;
+      slice_lk_id[j] = '0;
+    end
+    all_ready();
+    axi_ready_percent = 100;
+    lookup_backlog = 2;
+    lookup_held_percent = 45;
+    lookup_recent_percent = 15;
+
+    case (test_name)
+      "workload":        run_workload(ADDRESS_RANDOM, 1600, 1);
+      "stride2k":        run_workload(ADDRESS_STRIDE_2K, 800, 0);
+      "stride4k":        run_workload(ADDRESS_STRIDE_4K, 800, 0);
+      "slice_stall":     run_slice_stall();
+      "l3_stall":        run_l3_stall();
+      "notice_visibility": run_notice_visibility();
+      "victim_timing":   run_victim_timing();
+      "parity":          run_parity();
+      "resets":          run_resets();
+      "regs":            run_regs();
+      "bp_backpressure": run_bp_backpressure();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
