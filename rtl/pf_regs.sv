@@ -73,6 +73,7 @@ module pf_regs (
   logic        core_up;
   logic [31:0] count [COUNTERS];
   logic [3:0]  hold_sum;
+  logic [3:0]  step [COUNTERS];
   logic        log_valid;
   logic        log_more;
   logic [2:0]  log_core;
@@ -140,21 +141,27 @@ module pf_regs (
     for (int k = 0; k < 8; k++) begin
       hold_sum = hold_sum + 4'(hold_event[k]);
     end
+    step[0] = 4'(lookup_event);
+    step[1] = hold_sum;
+    for (int k = 0; k < 8; k++) begin
+      step[2 + 4*k] = 4'(victim_event[k]);
+      step[3 + 4*k] = 4'(notice_event[k]);
+      step[4 + 4*k] = 4'(probe_event[k]);
+      step[5 + 4*k] = 4'(perr_event[k]);
+    end
   end
 
+  // The upper half takes its increment by carry select, which keeps the
+  // 32-bit carry out of one long chain.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < COUNTERS; c++) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      logic [16:0] low_sum;
+      low_sum = {1'b0, count[c][15:0]} + 17'(step[c]);
+      if (!rst_n) begin
         count[c] <= '0;
-      end
-    end else begin
-      count[0] <= count[0] + 32'(lookup_event);
-      count[1] <= count[1] + 32'(hold_sum);
-      for (int k = 0; k < 8; k++) begin
-        count[2 + 4*k] <= count[2 + 4*k] + 32'(victim_event[k]);
-        count[3 + 4*k] <= count[3 + 4*k] + 32'(notice_event[k]);
-        count[4 + 4*k] <= count[4 + 4*k] + 32'(probe_event[k]);
-        count[5 + 4*k] <= count[5 + 4*k] + 32'(perr_event[k]);
+      end else begin
+        count[c][15:0] <= low_sum[15:0];
+        count[c][31:16] <= low_sum[16] ? count[c][31:16] + 16'd1 : count[c][31:16];
       end
     end
   end
