@@ -277,13 +277,7 @@ one credit each. A line is 2 beats and a partition must move 0.5 beats a
 cycle, one line every 4 cycles. A slot carries one line per turn of its
 credit loop: the partition sends, the line lands, it drains to the slice's
 output register, and the credit comes back through the partition's input
-register. The plan budgets about 4 cycles for that loop. One slot would
-then give at most 2 beats every 4 cycles, exactly the demand with no
-headroom, and two slots give twice that, which absorbs collisions of
-several partitions at one slice.
-
-Counted edge by edge, the first RTL takes 8 cycles for the loop, when the
-slice is free and ready.
+register. With a free and ready slice the loop takes 6 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -292,30 +286,33 @@ slice is free and ready.
      - step
    * - t
      - first beat in the partition's output register
-   * - t+1, t+2
-     - both beats land in the slot
+   * - t+1
+     - first beat lands in the slot and is granted its slice at once
    * - t+2
-     - slot granted to its slice
-   * - t+3, t+4
-     - beats in the slice's output register, slot finished at t+4
-   * - t+5
-     - slot free, ``l3v_credit`` register
-   * - t+6, t+7
+     - first beat in the slice's output register, second beat lands
+   * - t+3
+     - second beat in the slice's output register, slot free, ``l3v_credit``
+   * - t+4, t+5
      - partition's input register, then its credit count
-   * - t+8
+   * - t+6
      - next line from that slot can leave
 
-At 8 cycles two slots give exactly the demand and nothing for collisions at
-a slice, so the loop must come down towards 4 cycles, or a third slot be
-added, before the workload run can show the victim rate. This stands in the
-risks below.
+A slot itself is held only from t+1 to t+3. One slot would give 2 beats
+every 6 cycles, below the demand. Two give 4 beats every 6 cycles, 0.67
+against 0.5, and the third left over absorbs collisions of several
+partitions at one slice. The loop is short because a line requests its
+slice in the cycle its first beat lands and the slot is freed at the edge
+where its second beat moves on. Freeing it a cycle later, from a registered
+finish, made the loop 8 cycles, which left two slots exactly at the demand.
 
 The crossbar gives every partition a ready per slice. The ready of slice J
 is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
-while 2 or more slots hold lines for J. A partition starts a line only while
-its slice's ready is 1. A stalled slice then holds about two slots, plus a
-line that was already on its way when the ready fell, and the other slices
-keep draining (finding R5 of the design review).
+while 2 or more slots hold lines for J that are not yet granted. A
+partition starts a line only while its slice's ready is 1. A stalled slice
+then holds about two slots, plus a line that was already on its way when
+the ready fell, and the other slices keep draining (finding R5 of the
+design review). Lines already granted are not counted, because they leave
+at the port's rate.
 
 In-flight entries
 -----------------
@@ -653,18 +650,59 @@ free, and the top's channels carry only repeaters and jogs.
 Verification
 ============
 
+The specification and a reference model came before the RTL, and the
+benches check the RTL against both.
+
 * The self-checking top testbench is written from *Ikaria-PF ports,
-  registers and timing* alone, independently of the RTL. Its
-  workload run measures ``lookup_rate``, ``victim_rate`` and
-  ``probe_latency`` and gives the activity for power.
-* The partition has a testbench of its own for one core.
-* A reference model of the filter checks every probe, response and victim
-  the benches see.
-* Two Murphi models check the protocol before the RTL (``make model``): one
-  of the messages between core, filter and slice, and one of the partition
-  pipeline cycle by cycle with its tables, stalls and bypasses.
-* Each finding of the design review names the bench run that covers it, and
-  every such run is part of the testbench.
+  registers and timing* alone, independently of the RTL. It checks every
+  probe, response, victim and register read against the reference model of
+  the shadow tags (``make bench``).
+* The partition has a testbench of its own for one core (``make
+  bench-part``).
+* Two Murphi models check the protocol at the smallest size at which
+  requests collide (``make model``): one of the messages between cores,
+  partitions and a slice, and one of the partition pipeline cycle by cycle,
+  with its tables and only the stalls and bypasses stated here.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - bench
+     - run
+     - what it shows
+   * - top
+     - ``workload``
+     - one lookup a cycle and a victim every four cycles from every core,
+       random addresses; prints ``lookup_rate``, ``victim_rate`` and
+       ``probe_latency`` and gives the activity for power
+   * - top
+     - ``stride2k``, ``stride4k``
+     - the same rates with 2 KB and 4 KB strides (finding R4)
+   * - top
+     - ``slice_stall``, ``l3_stall``
+     - one slice stalled while the others drain, and a full table with
+       notices displacing waiting lines (R1, R5)
+   * - top
+     - ``notice_visibility``, ``victim_timing``
+     - install notices seen before their write, and a victim's first beat in
+       each cycle around a lookup (R2, R3)
+   * - top
+     - ``parity``
+     - injected parity errors, removals in a set with an error (R6)
+   * - top
+     - ``resets``, ``regs``
+     - each reset alone in mid-traffic, the first access after each reset,
+       registers and counters (R7, R8, R9)
+   * - top
+     - ``bp_backpressure``
+     - cores that hold ``bp_ready`` low, and the probe-queue rule
+   * - partition
+     - ``workload``, ``ordering``, ``hold``, ``credits``, ``sweep``,
+       ``diag_inject``, ``slice_stall``, ``victim_timing``
+     - the same rules at the partition's ports, the hold and the sweep
+
+The bench results and the design review's covering runs are kept in the
+run records.
 
 Risks
 =====
@@ -679,5 +717,3 @@ Risks
    and macros.
 #. IR drop over the macro rows.
 #. The crossbar's buses and the slice pins in the east column.
-#. The crossbar's credit loop, 8 cycles in the first RTL against the 4 that
-   two slots need for headroom.
