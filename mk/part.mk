@@ -61,7 +61,9 @@ floorplan-part: $(PART_INPUTS)
 
 # PLACEMENT
 # The report step times the placed design at both corners and writes the DEF
-# that sign-off's early run and the pictures read.
+# that sign-off's early run and the pictures read. A global route of the
+# placed design then shows how full the channels are, and a static drop of the
+# grid at the SRAMs' powers how well it feeds the cells.
 .PHONY: place-part
 place-part: $(PART_INPUTS)
 	$(PART_FLOW) place
@@ -69,7 +71,12 @@ place-part: $(PART_INPUTS)
 	  $(PART_FLOW) run PART_REPORT_MODE=$$mode RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report_$$mode || exit 1; \
 	done
+	$(PART_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/route_check.tcl RUN_LOG_NAME_STEM=3_route_check
 	grep -h '^PLACED' $(PART_REPORTS)/part_place_func.rpt $(PART_REPORTS)/part_place_shift.rpt
+	grep -h '^ROUTED' $(PART_REPORTS)/part_place_route.rpt
+	grep -h 'GRT-9010\|GRT-9011\|GRT-9012' $(PART_LOGS)/3_route_check.log || true
+	$(PART_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/grid_check.tcl RUN_LOG_NAME_STEM=3_grid_check
+	grep -h 'Net  \|Worstcase IR drop\|Percentage drop' $(PART_LOGS)/3_grid_check.log
 
 # VIEWS FOR THE TOP
 # LEF and Liberty of the placed partition, one session a corner.
@@ -112,7 +119,7 @@ PART_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF
 
 .PHONY: picture-part
 picture-part:
-	$(PART_PICTURE) PICTURE_MODE=cells PICTURE_WIDTH=1400 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_placed.png \
+	$(PART_PICTURE) PICTURE_MODE=cells PICTURE_WIDTH=800 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_placed.png \
 	  $(OPENROAD) -gui -exit flow/common/picture.tcl
-	$(PART_PICTURE) PICTURE_MODE=density PICTURE_WIDTH=1400 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_density.png \
+	$(PART_PICTURE) PICTURE_MODE=density PICTURE_WIDTH=800 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_density.png \
 	  $(OPENROAD) -gui -exit flow/common/picture.tcl

@@ -19,8 +19,9 @@ show "Nets/Clock" false
 show "Nets/Power" false
 show "Nets/Ground" false
 show "Instances/Physical/*" false
-show "Misc/Rows" false
 show "Tracks/*" false
+# Small pictures drop cells narrower than a pixel unless drawn in detail.
+show "Misc/Detailed view" true
 
 switch $::env(PICTURE_MODE) {
   cells {

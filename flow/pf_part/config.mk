@@ -31,10 +31,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_MACRO_LIBS)
 
 # FLOORPLAN
 # Height holds the 84 um tag macros with a routing strip above and below.
-# The width comes from the first synthesis at 52% utilization, macros included.
+# The width came from the first synthesis (16,236 um2 with the macros) at 52%
+# utilization, and stays fixed for the top; an empty width sizes the core from
+# the netlist again.
 export PART_UTILIZATION  ?= 52
 export PART_DIE_HEIGHT   ?= 91.8
-export PART_DIE_WIDTH    ?=
+export PART_DIE_WIDTH    ?= 345.384
 export PART_CORE_MARGIN_X = 0.54
 export PART_CORE_MARGIN_Y = 0.54
 export PRE_FLOORPLAN_TCL  = $(PART_FLOW_DIR)/size.tcl
@@ -51,9 +53,10 @@ export MACRO_ROWS_HALO_Y    = 1.0
 # TAPS AND GRID
 export TAPCELL_TCL = $(PART_FLOW_DIR)/tapcell.tcl
 export PDN_TCL     = $(PART_FLOW_DIR)/pdn.tcl
-export PART_PDN_PITCH     = 5.4
+export PART_PDN_M5_PITCH  ?= 2.7
+export PART_PDN_M6_PITCH  ?= 5.4
 export PART_PDN_M5_WIDTH  = 0.12
-export PART_PDN_M5_OFFSET = 0.3
+export PART_PDN_M5_OFFSET = 0.456
 export PART_PDN_M6_WIDTH  = 0.288
 export PART_PDN_M6_OFFSET = 0.513
 

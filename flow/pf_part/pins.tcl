@@ -5,7 +5,7 @@ suppress_message PPL 70
 
 # M6 carries the supply straps, so M6 pins sit between them.
 set m6_straps [strap_intervals $::plan(core_ly) $::env(PART_PDN_M6_OFFSET) \
-  $::env(PART_PDN_M6_WIDTH) 0.096 $::env(PART_PDN_PITCH) $::plan(core_uy)]
+  $::env(PART_PDN_M6_WIDTH) 0.096 $::env(PART_PDN_M6_PITCH) $::plan(core_uy)]
 set blocked [dict create M6 $m6_straps]
 
 # NORTH EDGE
