@@ -289,22 +289,31 @@ error.
 Lookups and back-probes
 -----------------------
 
-Each slice offers lookups on ``l3sJ_lk_*``. The top takes at most one lookup a
-cycle from all slices together, round robin over the slices, and each slice
-port can be accepted on consecutive edges. A lookup accepted at edge E0 is
-answered as follows when nothing else contends.
+Each slice offers lookups on ``l3sJ_lk_*``. Each slice port has a two-entry
+input buffer, so it can be accepted on consecutive edges, and
+``l3sJ_lk_ready`` is 1 while its buffer has room. The arbiter takes one
+lookup a cycle from the buffers of all slices together, round robin over the
+slices, and broadcasts it to the partitions. Lookups of one slice are
+answered in the order they were accepted. A lookup accepted at edge E0 that
+meets no other lookup, hold or full probe queue is answered as follows.
 
 * ``l3sJ_lr_valid`` is 1 for exactly one cycle, starting at edge E0+6, on the
   slice that sent it, with its id and the eight probed and in-flight bits.
-* For each core K with ``probed[K]`` 1, ``coreK_bp_valid`` rises at E0+6 with
-  the lookup's address. Back-probes of one core leave in lookup order. A
-  back-probe is held until the core takes it.
+* For each core K with ``probed[K]`` 1 and an empty probe queue,
+  ``coreK_bp_valid`` rises at E0+6 with the lookup's address. Back-probes of
+  one core leave in the order of the responses. A back-probe is held until
+  the core takes it.
 * A response always follows its lookup, whatever the cores do. Back-probes of
-  a core that holds ``coreK_bp_ready`` at 0 wait in the core's probe queue;
-  when the queue has no room for every lookup in flight, the top stops
-  accepting lookups.
+  a core that holds ``coreK_bp_ready`` at 0 wait in the core's probe queue.
+  When a queue has no room for every lookup in flight, the arbiter stops, the
+  input buffers fill and ``l3sJ_lk_ready`` falls.
 
-For core K and a lookup of address A accepted at E0:
+A lookup that waits in its input buffer is answered later. For every lookup,
+let Er be the edge at which its ``l3sJ_lr_valid`` rises and B = Er-6, the
+edge at which an uncontended lookup would have been accepted (B = E0 when
+nothing contends, and B > E0 otherwise). The rules below are stated from B.
+
+For core K and a lookup of address A:
 
 * ``hit`` is 1 if a valid way of the set of A holds the tag of A, as the
   shadow tags stand for this lookup.
@@ -316,21 +325,21 @@ For core K and a lookup of address A accepted at E0:
 Visibility
 ----------
 
-The shadow tags as they stand for a lookup accepted at E0 are the result of
-every removal and notice accepted at edges up to E0+2, and of none accepted
-later. In detail:
+The shadow tags as they stand for a lookup are the result of every removal
+and notice accepted at edges up to B+2, and of none accepted later. In
+detail:
 
-* An install notice accepted at an edge up to E0+2 is seen by the lookup,
+* An install notice accepted at an edge up to B+2 is seen by the lookup,
   whether or not its write is done.
-* A victim whose first beat was accepted at an edge up to E0+2 counts as in
-  flight for the lookup if its last beat reaches the slice after E0. If the
-  last beat reached the slice at E0 or before, ``inflight`` may be 0 or 1,
+* A victim whose first beat was accepted at an edge up to B+2 counts as in
+  flight for the lookup if its last beat reaches the slice after B. If the
+  last beat reached the slice at B or before, ``inflight`` may be 0 or 1,
   and ``probed`` is 0 for the line in either case unless ``perr`` is 1.
-* A victim whose first beat was accepted at E0+3 or later is not in flight
+* A victim whose first beat was accepted at B+3 or later is not in flight
   for the lookup, and its removal is not seen.
-* An invalidate notice accepted at an edge up to E0+2 may or may not be seen
-  by the lookup until the credit of that notice has returned: a lookup
-  accepted at or after the edge where the core samples that credit sees it.
+* An invalidate notice accepted at an edge up to B+2 may or may not be seen
+  by the lookup until the credit of that notice has returned: a lookup whose
+  B is at or after the edge where the core samples that credit sees it.
 
 The core's port rules make this enough. A core presents the victim of a valid
 line no later than the notice that displaces it. The top moves no notice to
@@ -502,12 +511,12 @@ both.
    * - case
      - outcome
    * - victim of A and lookup of A in neighbouring cycles
-     - by the visibility rules: first beat at or before E0+2 counts, from
-       E0+3 it does not
+     - by the visibility rules: first beat at or before B+2 counts, from
+       B+3 it does not
    * - removal and notice for one set accepted at one edge
      - removal first, then the notice
    * - install notice and lookup of its line
-     - seen from acceptance at or before E0+2, before its write
+     - seen from acceptance at or before B+2, before its write
    * - invalidate notice and lookup of its line
      - free until the notice's credit returns, then seen
    * - waiting victim and the notice that displaces it
@@ -516,7 +525,8 @@ both.
    * - line inside the crossbar
      - in flight until its last beat reaches the slice
    * - lookups from several slices in one cycle
-     - one accepted a cycle, round robin over slices; the others wait
+     - each is accepted into its slice's input buffer; one is broadcast a
+       cycle, round robin over slices, and the others wait
    * - two cores' lines for one slice
      - round robin per line; beats of a line stay together
    * - slice holds ``vic_ready`` at 0
@@ -679,8 +689,11 @@ The partition's edges are those of its own input registers.
   if the line's slice bit of ``l3v_slice_ready`` was 1 at the last edge. It
   holds two credits after reset, spends one a line, and gets one back with
   each ``l3v_credit``. The two beats of a line leave on consecutive cycles,
-  and the crossbar takes every beat offered. Among lines whose slice is
-  ready, the oldest goes first.
+  and the crossbar takes every beat offered. A line whose slice is ready
+  when its first word is paired, and for whose slice no older line waits,
+  goes out by cut-through ahead of older lines of other slices. Otherwise,
+  among lines whose slice is ready, the oldest goes first, so lines of one
+  slice always leave in acceptance order.
 * ``l3v_done`` comes once for every line sent, with its entry.
 * ``init_busy`` falls when the sweep ends. The partition accepts no victim,
   notice or lookup, and returns no credit, while it is 1. A lookup sampled
