@@ -82,15 +82,19 @@ report_memories > $out_dir/memories.txt
 report_self_check > $out_dir/self_check.txt
 
 # CELL COUNTS
-# Standard cells are all but the macros. Logic cells leave out buffers and
+# Standard cells are all but the macros and black boxes. Logic cells leave out buffers and
 # ties too, as sign-off's size check counts them.
-array set count {all 0 macros 0 gates 0 flops 0 buffers 0 inverters 0 ties 0 slvt 0 lvt 0 rvt 0}
+array set count {all 0 macros 0 blocks 0 gates 0 flops 0 buffers 0 inverters 0 ties 0 slvt 0 lvt 0 rvt 0}
 set standard_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
   set kind [get_property $cell ref_name]
   set area [get_property $cell area]
   incr count(all)
+  if {$area eq ""} {
+    incr count(blocks)
+    continue
+  }
   if {[string match fakeram* $kind]} {
     incr count(macros)
     set macro_area [expr {$macro_area + $area}]
@@ -114,7 +118,7 @@ foreach cell [get_cells *] {
     *_R  { incr count(rvt) }
   }
 }
-set standard [expr {$count(all) - $count(macros)}]
+set standard [expr {$count(all) - $count(macros) - $count(blocks)}]
 set logic [expr {$standard - $count(buffers) - $count(ties)}]
 
 set summary [open $out_dir/summary.txt w]
@@ -128,6 +132,7 @@ puts $summary "buffers          $count(buffers)"
 puts $summary "inverters        $count(inverters)"
 puts $summary "ties             $count(ties)"
 puts $summary "macros           $count(macros)"
+puts $summary "black_boxes      $count(blocks)"
 puts $summary [format "standard_area    %.1f" $standard_area]
 puts $summary [format "macro_area       %.1f" $macro_area]
 puts $summary [format "rvt_share        %.3f" [expr {double($count(rvt)) / $standard}]]
