@@ -38,8 +38,10 @@ set_output_delay {*}$outside -max $from_top_registers $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
 # SCAN PORTS
-# With scan_en at 0 no flop loads its scan input, and the specification leaves
-# scan_out undefined in functional operation, so the chain ends carry no
-# functional data. Shift mode times them.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chain ends are wired straight to the top's scan pins. They carry nothing
+# while scan_en is 0, but take the budget of the core pins all the same, so
+# that no exception is needed and shift mode sees the same wires.
+set_input_delay {*}$outside -max $from_core_pins [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $from_core_pins [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
