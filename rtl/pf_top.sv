@@ -1103,7 +1103,6 @@ module pf_top (
   pf_lk_arb u_lk_arb (
     .clk         (clk),
     .rst_n       (east_rst_n),
-    .scan_en     (scan_en),
     .lk_valid    (slice_lk_valid),
     .lk_ready    (slice_lk_ready),
     .lk_addr     (slice_lk_addr),
@@ -1146,6 +1145,7 @@ module pf_top (
     .clk             (clk),
     .rst_n           (east_rst_n),
     .scan_en         (scan_en),
+    .init_busy       (init_busy),
     .l3v_valid       (l3v_valid),
     .l3v_addr        (l3v_addr),
     .l3v_dirty       (l3v_dirty),

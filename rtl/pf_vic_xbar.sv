@@ -3,6 +3,7 @@ module pf_vic_xbar (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic [7:0]   init_busy,
 
   // PARTITION SIDE
   input  logic [7:0]   l3v_valid,
@@ -26,8 +27,10 @@ module pf_vic_xbar (
   output logic [7:0]   vic_last
 );
 
-  // Slot 2P+s is slot s of partition P.
-  localparam int SLOTS = 16;
+  // Slot DEPTH*P+s is slot s of partition P. The partition starts with two
+  // credits; the third slot's credit is sent once its sweep has ended.
+  localparam int DEPTH = 3;
+  localparam int SLOTS = 8 * DEPTH;
 
   // LINE SLOTS
   logic [SLOTS-1:0] slot_full;
@@ -38,7 +41,8 @@ module pf_vic_xbar (
   logic [255:0]     slot_beat0 [SLOTS];
   logic [255:0]     slot_beat1 [SLOTS];
   logic [SLOTS-1:0] landing;         // second beat comes next cycle
-  logic [7:0]       older_slot;      // slot 1 holds the older line
+  logic [SLOTS-1:0] earlier [SLOTS]; // line of slot a arrived before that of slot b
+  logic [7:0]       bonus_due;       // third credit not yet sent
   logic [1:0]       credit_owed [8];
 
   logic [SLOTS-1:0] target;
@@ -87,10 +91,13 @@ module pf_vic_xbar (
   // outputs leave little time before the first top register.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      target[2*p] = !slot_full[2*p];
-      target[2*p+1] = slot_full[2*p] && !slot_full[2*p+1];
-      write_first[2*p] = l3v_valid[p] && !l3v_last[p] && target[2*p];
-      write_first[2*p+1] = l3v_valid[p] && !l3v_last[p] && target[2*p+1];
+      logic lower_full;
+      lower_full = 1'b1;
+      for (int s = 0; s < DEPTH; s++) begin
+        target[DEPTH*p+s] = lower_full && !slot_full[DEPTH*p+s];
+        write_first[DEPTH*p+s] = l3v_valid[p] && !l3v_last[p] && target[DEPTH*p+s];
+        lower_full = lower_full && slot_full[DEPTH*p+s];
+      end
     end
   end
 
@@ -121,15 +128,15 @@ module pf_vic_xbar (
     logic [255:0] beat1;
 
     always_ff @(posedge first_clk) begin
-      slice <= l3v_addr[i/2][2:0];
-      addr <= l3v_addr[i/2];
-      dirty <= l3v_dirty[i/2];
-      entry <= l3v_entry[i/2];
-      beat0 <= l3v_data[i/2];
+      slice <= l3v_addr[i/DEPTH][2:0];
+      addr <= l3v_addr[i/DEPTH];
+      dirty <= l3v_dirty[i/DEPTH];
+      entry <= l3v_entry[i/DEPTH];
+      beat0 <= l3v_data[i/DEPTH];
     end
 
     always_ff @(posedge second_clk) begin
-      beat1 <= l3v_data[i/2];
+      beat1 <= l3v_data[i/DEPTH];
     end
 
     assign slot_slice[i] = slice;
@@ -140,10 +147,14 @@ module pf_vic_xbar (
     assign slot_beat1[i] = beat1;
   end
 
+  // A landing line is younger than every line its partition holds.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (l3v_valid[p] && !l3v_last[p]) begin
-        older_slot[p] <= !slot_full[2*p] && slot_full[2*p+1];
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int o = 0; o < SLOTS; o++) begin
+        if (o / DEPTH == i / DEPTH && o != i && write_first[i]) begin
+          earlier[o][i] <= 1'b1;
+          earlier[i][o] <= 1'b0;
+        end
       end
     end
   end
@@ -169,6 +180,7 @@ module pf_vic_xbar (
       slot_full <= '0;
       landing <= '0;
       l3v_credit <= '0;
+      bonus_due <= '1;
       for (int p = 0; p < 8; p++) begin
         credit_owed[p] <= '0;
       end
@@ -176,13 +188,23 @@ module pf_vic_xbar (
       slot_full <= (slot_full & ~slot_free) | write_first;
       landing <= write_first;
       for (int p = 0; p < 8; p++) begin
-        // Both slots of a partition can free at one edge; the second credit
-        // waits a cycle.
-        if (credit_owed[p] != 2'd0 || slot_free[2*p] || slot_free[2*p+1]) begin
+        logic [2:0] freed;
+        logic       bonus;
+        freed = '0;
+        for (int s = 0; s < DEPTH; s++) begin
+          freed = freed + 3'(slot_free[DEPTH*p+s]);
+        end
+        bonus = bonus_due[p] && !init_busy[p];
+        // Slots of a partition can free at one edge; the further credits
+        // follow one a cycle.
+        if (credit_owed[p] != 2'd0 || freed != 3'd0 || bonus) begin
           l3v_credit[p] <= 1'b1;
-          credit_owed[p] <= credit_owed[p] + 2'(slot_free[2*p]) + 2'(slot_free[2*p+1]) - 2'd1;
+          credit_owed[p] <= 2'(3'(credit_owed[p]) + freed + 3'(bonus) - 3'd1);
         end else begin
           l3v_credit[p] <= 1'b0;
+        end
+        if (bonus) begin
+          bonus_due[p] <= 1'b0;
         end
       end
     end
@@ -196,22 +218,24 @@ module pf_vic_xbar (
   // back soon enough for the partition's two credits.
   always_comb begin
     slot_waiting = slot_full & ~slot_taken;
-    for (int p = 0; p < 8; p++) begin
-      slot_request[2*p] = slot_waiting[2*p]
-                          && !(slot_waiting[2*p+1] && older_slot[p]
-                               && slot_slice[2*p+1] == slot_slice[2*p]);
-      slot_request[2*p+1] = slot_waiting[2*p+1]
-                            && !(slot_waiting[2*p] && !older_slot[p]
-                                 && slot_slice[2*p] == slot_slice[2*p+1]);
-      arrival_request[2*p] = write_first[2*p]
-                             && !(slot_waiting[2*p+1] && slot_slice[2*p+1] == l3v_addr[p][2:0]);
-      arrival_request[2*p+1] = write_first[2*p+1]
-                               && !(slot_waiting[2*p] && slot_slice[2*p] == l3v_addr[p][2:0]);
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_request[i] = slot_waiting[i];
+      arrival_request[i] = write_first[i];
+      for (int o = 0; o < SLOTS; o++) begin
+        if (o / DEPTH == i / DEPTH && o != i) begin
+          if (slot_waiting[o] && earlier[o][i] && slot_slice[o] == slot_slice[i]) begin
+            slot_request[i] = 1'b0;
+          end
+          if (slot_waiting[o] && slot_slice[o] == l3v_addr[i/DEPTH][2:0]) begin
+            arrival_request[i] = 1'b0;
+          end
+        end
+      end
     end
     for (int j = 0; j < 8; j++) begin
       for (int i = 0; i < SLOTS; i++) begin
         slice_request[j][i] = (slot_request[i] && slot_slice[i] == 3'(j))
-                              || (arrival_request[i] && l3v_addr[i/2][2:0] == 3'(j));
+                              || (arrival_request[i] && l3v_addr[i/DEPTH][2:0] == 3'(j));
       end
     end
   end
@@ -244,7 +268,7 @@ module pf_vic_xbar (
         mux_addr[j] = mux_addr[j] | (slot_addr[i] & {38{cur_slot[j][i]}});
         mux_dirty[j] = mux_dirty[j] | (slot_dirty[i] & cur_slot[j][i]);
         mux_entry[j] = mux_entry[j] | (slot_entry[i] & {5{cur_slot[j][i]}});
-        mux_src[j] = mux_src[j] | (3'(i / 2) & {3{cur_slot[j][i]}});
+        mux_src[j] = mux_src[j] | (3'(i / DEPTH) & {3{cur_slot[j][i]}});
       end
     end
   end
