@@ -196,19 +196,20 @@ module pf_regs (
     if (!rst_n) begin
       log_valid <= 1'b0;
       log_more <= 1'b0;
+      log_core <= '0;
+      log_ways <= '0;
+      log_set <= '0;
     end else if (perr_any && (!log_valid || log_clear)) begin
       log_valid <= 1'b1;
       log_more <= perr_several;
+      log_core <= perr_core;
+      log_ways <= perr_ways;
+      log_set <= perr_set;
     end else if (perr_any) begin
       log_more <= 1'b1;
     end else if (log_clear) begin
       log_valid <= 1'b0;
       log_more <= 1'b0;
-    end
-    if (perr_any && (!log_valid || log_clear)) begin
-      log_core <= perr_core;
-      log_ways <= perr_ways;
-      log_set <= perr_set;
     end
   end
 
