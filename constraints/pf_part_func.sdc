@@ -40,7 +40,7 @@ set_output_delay {*}$outside -min 0 $top_outputs
 # SCAN PORTS
 # The chain ends are wired straight to the top's scan pins. They carry nothing
 # while scan_en is 0, but take the budget of the core pins all the same, so
-# that no exception is needed and shift mode sees the same wires.
+# that no exception is needed.
 set_input_delay {*}$outside -max $from_core_pins [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $from_core_pins [get_ports scan_out*]

@@ -1,0 +1,57 @@
+{
+  "top": "pf_top",
+  "files": [
+    "rtl/pf_sram_256x128.sv",
+    "rtl/pf_sram_64x256.sv",
+    "rtl/pf_clock_gate.sv",
+    "rtl/pf_sync.sv",
+    "rtl/pf_vic_intake.sv",
+    "rtl/pf_inflight.sv",
+    "rtl/pf_vic_buffer.sv",
+    "rtl/pf_fill_queue.sv",
+    "rtl/pf_tag_update.sv",
+    "rtl/pf_tag_bank.sv",
+    "rtl/pf_lookup.sv",
+    "rtl/pf_part.sv",
+    "rtl/pf_reset.sv",
+    "rtl/pf_reg_clock.sv",
+    "rtl/pf_lk_arb.sv",
+    "rtl/pf_lk_bcast.sv",
+    "rtl/pf_probe_issue.sv",
+    "rtl/pf_resp_merge.sv",
+    "rtl/pf_vic_xbar.sv",
+    "rtl/pf_regs.sv",
+    "rtl/pf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pf_top_tb",
+    "files": ["model/pf_ref_pkg.sv", "tb/pf_tb_pkg.sv", "tb/pf_top_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stride2k +seed=2",
+      "+test=stride4k +seed=3",
+      "+test=slice_stall +seed=4",
+      "+test=l3_stall +seed=5",
+      "+test=notice_visibility +seed=6",
+      "+test=victim_timing +seed=7",
+      "+test=parity +seed=8",
+      "+test=resets +seed=9",
+      "+test=regs +seed=10",
+      "+test=bp_backpressure +seed=11"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pf_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "pf_part"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/pf_top_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

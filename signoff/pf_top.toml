@@ -1,0 +1,64 @@
+include = "signoff/pf_top.limits.toml"
+design = "designs/pf_top.json"
+
+[files]
+synth = "build/synth/pf_top/synth.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pf_top_shift.sdc"]
+
+# PORT BUDGETS
+# The specification gives the core, slice and register ports. reg_phase and
+# the scan ports take the core ports' budget in functional mode, and every
+# data port takes 40% of the 10 ns shift period.
+[[timing.port]]
+name = ["reg_phase", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# The partition's LEF, GDS and Liberty (slow, typical and fast) come from its
+# own layout and are named here once it is routed.
+[[macro]]
+name = "pf_part"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and reach only the two-flop synchronizers of pf_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer flops are links of a scan chain, and the reset pins are held still while shifting"
