@@ -28,7 +28,10 @@ module pf_vic_xbar (
 );
 
   // Slot DEPTH*P+s is slot s of partition P. The partition starts with two
-  // credits; the third slot's credit is sent once its sweep has ended.
+  // credits, and the third slot's credit is sent once its sweep has ended.
+  // With two slots a line every four cycles needs each slot back within
+  // about four cycles of its second beat, which a busy or stalled slice
+  // breaks; the third slot keeps the core at full rate meanwhile.
   localparam int DEPTH = 3;
   localparam int SLOTS = 8 * DEPTH;
 
@@ -162,8 +165,7 @@ module pf_vic_xbar (
   // SLOT STATE
   // A slot is freed at the edge where its second beat moves to the slice
   // output, and its credit leaves at once. This takes the slice's ready
-  // through to the slot flags, but a credit a cycle later would leave two
-  // slots too few for a line every four cycles.
+  // through to the slot flags, to keep the credit loop short.
   always_comb begin
     slot_free = '0;
     slot_taken = '0;
@@ -211,11 +213,11 @@ module pf_vic_xbar (
   end
 
   // REQUESTS
-  // A slot waits behind the older slot of its partition when both hold
-  // lines for one slice, so lines of a core to a slice leave in order. A
+  // A slot waits behind an older slot of its partition that holds a line
+  // for the same slice, so lines of a core to a slice leave in order. A
   // line requests already in the cycle its first beat lands, which lets its
-  // first beat leave the slot at the next edge and brings the slot's credit
-  // back soon enough for the partition's two credits.
+  // first beat leave the slot at the next edge and shortens the credit loop
+  // by a cycle.
   always_comb begin
     slot_waiting = slot_full & ~slot_taken;
     for (int i = 0; i < SLOTS; i++) begin
