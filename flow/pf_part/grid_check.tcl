@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
+# Each supply must be one connected grid that reaches every cell and macro.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 set corner [lindex $::env(CORNERS) 0]
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
   set_pdnsim_inst_power -inst [get_full_name $inst] -power 0.004 -corner $corner

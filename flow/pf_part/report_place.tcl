@@ -12,6 +12,17 @@ estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/part_place_$mode.rpt
 set block [ord::get_db_block]
 
+# GUARDS
+# The layout stops here on an unconstrained endpoint, a port without a delay,
+# a loop or an unclocked register, and on an illegal placement of a cell or
+# a macro.
+with_output_to_variable setup_text { check_setup -verbose }
+set setup_faults [regexp -all -line -inline {^Warning: There (?:is|are) \d+ .*$} $setup_text]
+if { [llength $setup_faults] > 0 } {
+  utl::error FLW 941 "Constraint faults in $mode mode: [join $setup_faults {; }]"
+}
+check_placement -verbose
+
 # SLACK AT EACH CORNER
 set summary {}
 foreach corner $::env(CORNERS) {
