@@ -122,6 +122,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
   -fields {slew capacitance fanout} -digits 1 >> $report
 report_check_types -scenes slow -violators -max_transition -max_capacitance -max_fanout >> $report
 
+# The placed DEF feeds sign-off's early run and the pictures; the netlist,
+# without taps, feeds the equivalence check of the placed design.
 if { $mode == "func" } {
   write_def $::env(RESULTS_DIR)/3_place.def
+  write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_LEC) $::env(RESULTS_DIR)/3_place.v
 }
