@@ -9,7 +9,7 @@ PART_REPORTS   = $(PART_WORK)/reports/asap7/pf_part/base
 PART_LOGS      = $(PART_WORK)/logs/asap7/pf_part/base
 PART_CONFIG    = $(PROJECT_ROOT)/flow/pf_part/config.mk
 
-PART_NETLIST  ?= $(abspath $(BUILD))/synth/pf_part/synth.v
+PART_NETLIST  ?= $(PART_SYNTH_DIR)/synth.v
 PART_SDC      ?= $(PROJECT_ROOT)/constraints/pf_part_func.sdc
 # The threshold flavours that synthesis maps to, RVT first for taps and fill.
 PART_VT       ?= RVT LVT SLVT
@@ -24,7 +24,7 @@ PART_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PART_CORES) \
 	ASAP7_USE_VT="$(PART_VT)" DONT_USE_CELLS="$(PART_DONT_USE)" \
-	PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_SDC) \
+	PART_NETLIST=$(abspath $(PART_NETLIST)) PART_SDC=$(abspath $(PART_SDC)) \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 .PHONY: part-tools
@@ -38,8 +38,9 @@ PART_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_part/* $(PROJECT_ROOT)/flow/co
 # The mode's SDC sources its neighbours from its own folder, so they travel with it.
 PART_SDC_FILES = $(PART_SDC) $(filter-out $(PART_SDC),$(wildcard $(dir $(PART_SDC))pf_part_*.sdc))
 
+# Synthesis makes the netlist if it is missing or older than the RTL.
 .PHONY: part-inputs
-part-inputs: part-tools
+part-inputs: part-tools $(PART_NETLIST)
 	@test -f $(PART_NETLIST) || { echo "No partition netlist at $(PART_NETLIST)"; exit 1; }
 	@test -f $(PART_SDC) || { echo "No partition constraints at $(PART_SDC)"; exit 1; }
 	mkdir -p $(PART_RESULTS)
