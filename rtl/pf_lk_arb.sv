@@ -1,7 +1,8 @@
-// Lookup arbiter: one slice port ready at a time, round robin over the slices.
+// Lookup arbiter: slice input buffers and a round robin over the slices.
 module pf_lk_arb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  lk_valid,
   output logic [7:0]  lk_ready,
@@ -12,17 +13,23 @@ module pf_lk_arb (
   input  logic [7:0]  lk_hold,
   input  logic [3:0]  probe_space [8],
 
-  output logic        issue_valid,     // slice input register, loaded at E0
+  output logic        issue_valid,
   output logic [37:0] issue_addr,
   output logic [7:0]  issue_id,
   output logic [2:0]  issue_slice
 );
 
+  // SLICE BUFFERS
+  logic [7:0]  head_valid;
+  logic [37:0] head_addr [8];
+  logic [7:0]  head_id [8];
+  logic [7:0]  spare_valid;
+
   // ISSUE CONDITIONS
   logic       busy;
   logic [1:0] hold_gap;
-  logic [5:0] accept_history;
-  logic [2:0] accepted_recently;
+  logic [3:0] space [8];
+  logic [5:0] issue_history;
   logic [2:0] in_flight;
   logic       space_ok;
   logic       run;
@@ -32,19 +39,16 @@ module pf_lk_arb (
   logic [7:0] request;
   logic [7:0] masked;
   logic [7:0] grant;
-  logic       accept;
+  logic [7:0] accept;
+  logic [7:0] advance;
+  logic [7:0] spare_next;
 
-  // Ready is registered, so a lookup accepted at edge x+1 was granted its
-  // ready at edge x. It is broadcast at x+2 and reaches the probe queues'
-  // space report at x+8. Against the report seen before edge x stand the
-  // lookups accepted at the six edges before x, the one that the current
-  // ready may bring at x, and the new one.
-  assign in_flight = accepted_recently + 3'(lk_ready != 8'd0);
-
+  // A lookup issued at an edge reaches the queues' space report six edges
+  // later, so the last six issues are counted against the reported space.
   always_comb begin
     space_ok = 1'b1;
     for (int k = 0; k < 8; k++) begin
-      if (probe_space[k] <= {1'b0, in_flight}) begin
+      if (space[k] <= {1'b0, in_flight}) begin
         space_ok = 1'b0;
       end
     end
@@ -52,10 +56,8 @@ module pf_lk_arb (
 
   assign run = !busy && hold_gap == 2'd0 && space_ok;
 
-  // Lowest requester above the last grant, else the lowest requester. A
-  // slice that is being accepted stays a requester, so a slice alone is
-  // granted on consecutive edges.
-  assign request = lk_valid & {8{run}};
+  // Lowest requester above the last grant, else the lowest requester
+  assign request = head_valid & {8{run}};
   assign masked = request & ~((last_grant << 1) - 8'd1);
 
   always_comb begin
@@ -66,20 +68,87 @@ module pf_lk_arb (
     end
   end
 
-  assign accept = (lk_valid & lk_ready) != 8'd0;
+  assign accept = lk_valid & lk_ready;
+  assign advance = grant | ~head_valid;
+  assign spare_next = (advance & spare_valid & accept) | (~advance & (spare_valid | accept));
 
-  // GRANT STATE
+  // ISSUE
+  always_comb begin
+    issue_addr = '0;
+    issue_id = '0;
+    issue_slice = '0;
+    for (int j = 0; j < 8; j++) begin
+      issue_addr = issue_addr | (head_addr[j] & {38{grant[j]}});
+      issue_id = issue_id | (head_id[j] & {8{grant[j]}});
+      issue_slice = issue_slice | (3'(j) & {3{grant[j]}});
+    end
+  end
+
+  assign issue_valid = grant != 8'd0;
+
+  // BUFFER UPDATE
+  // The head moves up from the spare, or takes the new lookup when the
+  // spare is empty. Ready is registered, so it falls once both entries hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid <= '0;
+      spare_valid <= '0;
       lk_ready <= '0;
+    end else begin
+      head_valid <= (head_valid & ~advance) | (advance & (spare_valid | accept));
+      spare_valid <= spare_next;
+      lk_ready <= {8{!busy}} & ~spare_next;
+    end
+  end
+
+  // The entries are clock gated by their enables.
+  for (genvar j = 0; j < 8; j++) begin : g_buffer
+    logic head_clk;
+    logic spare_clk;
+
+    pf_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (advance[j]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    pf_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (accept[j]),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    logic [37:0] head_address;
+    logic [7:0]  head_lookup_id;
+    logic [37:0] spare_address;
+    logic [7:0]  spare_lookup_id;
+
+    always_ff @(posedge head_clk) begin
+      head_address <= spare_valid[j] ? spare_address : lk_addr[j];
+      head_lookup_id <= spare_valid[j] ? spare_lookup_id : lk_id[j];
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_address <= lk_addr[j];
+      spare_lookup_id <= lk_id[j];
+    end
+
+    assign head_addr[j] = head_address;
+    assign head_id[j] = head_lookup_id;
+  end
+
+  // ISSUE STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       last_grant <= 8'd1;
       busy <= 1'b1;
       hold_gap <= 2'd0;
-      accept_history <= '0;
-      accepted_recently <= '0;
+      issue_history <= '0;
+      in_flight <= '0;
     end else begin
-      lk_ready <= grant;
-      if (grant != 8'd0) begin
+      if (issue_valid) begin
         last_grant <= grant;
       end
       busy <= init_busy != 8'd0;
@@ -88,37 +157,13 @@ module pf_lk_arb (
       end else if (hold_gap != 2'd0) begin
         hold_gap <= hold_gap - 2'd1;
       end
-      accept_history <= {accept_history[4:0], accept};
-      accepted_recently <= accepted_recently + 3'(accept) - 3'(accept_history[5]);
+      issue_history <= {issue_history[4:0], issue_valid};
+      in_flight <= in_flight + 3'(issue_valid) - 3'(issue_history[5]);
     end
   end
 
-  // SLICE INPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-    end else begin
-      issue_valid <= accept;
-    end
-  end
-
-  // Loaded on every cycle, since the address and id are read only with
-  // issue_valid.
-  always_ff @(posedge clk) begin
-    logic [37:0] addr;
-    logic [7:0]  id;
-    logic [2:0]  slice;
-    addr = '0;
-    id = '0;
-    slice = '0;
-    for (int j = 0; j < 8; j++) begin
-      addr = addr | (lk_addr[j] & {38{lk_ready[j]}});
-      id = id | (lk_id[j] & {8{lk_ready[j]}});
-      slice = slice | (3'(j) & {3{lk_ready[j]}});
-    end
-    issue_addr <= addr;
-    issue_id <= id;
-    issue_slice <= slice;
+    space <= probe_space;
   end
 
 endmodule

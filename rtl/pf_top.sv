@@ -1103,6 +1103,7 @@ module pf_top (
   pf_lk_arb u_lk_arb (
     .clk         (clk),
     .rst_n       (east_rst_n),
+    .scan_en     (scan_en),
     .lk_valid    (slice_lk_valid),
     .lk_ready    (slice_lk_ready),
     .lk_addr     (slice_lk_addr),

@@ -1,5 +1,7 @@
-// Victim crossbar: two line slots a partition, one output register a slice.
-module pf_vic_xbar (
+// Victim crossbar: line slots for each partition, one output register a slice.
+module pf_vic_xbar #(
+  parameter int DEPTH = 3            // line slots a partition, 2 or 3
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -28,11 +30,10 @@ module pf_vic_xbar (
 );
 
   // Slot DEPTH*P+s is slot s of partition P. The partition starts with two
-  // credits, and the third slot's credit is sent once its sweep has ended.
+  // credits, and a third slot's credit is sent once its sweep has ended.
   // With two slots a line every four cycles needs each slot back within
   // about four cycles of its second beat, which a busy or stalled slice
   // breaks; the third slot keeps the core at full rate meanwhile.
-  localparam int DEPTH = 3;
   localparam int SLOTS = 8 * DEPTH;
 
   // LINE SLOTS
@@ -182,7 +183,7 @@ module pf_vic_xbar (
       slot_full <= '0;
       landing <= '0;
       l3v_credit <= '0;
-      bonus_due <= '1;
+      bonus_due <= {8{DEPTH > 2}};
       for (int p = 0; p < 8; p++) begin
         credit_owed[p] <= '0;
       end
