@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+One row for each run that reached a stage, newest last. Slacks are setup at
+SS in the functional mode. Synthesis gives two setup figures: the estimate of
+the layout, which buffers wide nets, and the plain timing report, which does
+not. Hold is not timed before the clock tree. The records beside this file
+give the reports, the diagnosis and what was not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - cells
+     - cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+   * - part_synth_01a
+     - pf_part
+     - ca63e68
+     - synthesis
+     - 23,561
+     - 3,500.6
+     - +4.4 est., -180.9 rep.
+     - -34,051 rep.
+     - n.t.
+     - n.a.
+     - n.a.
+   * - part_synth_01b
+     - pf_part
+     - 3881fc3
+     - synthesis
+     - 22,991
+     - 3,477.1
+     - +4.0 est., -12.3 rep.
+     - -67 rep.
+     - n.t.
+     - n.a.
+     - n.a.
+   * - part_synth_01c
+     - pf_part
+     - 190744b
+     - synthesis, equivalence proved
+     - 23,059
+     - 3,444.4
+     - +3.0 est., +20.1 rep.
+     - 0
+     - n.t.
+     - n.a.
+     - n.a.
+   * - part_place_01
+     - pf_part
+     - 190744b
+     - detailed placement, global route
+     - 29,140 and 4,501 taps
+     - n.r.
+     - +83.4 placed, -32.8 on global route
+     - 0 placed, -74.5 on global route
+     - +23.0 SS, +7.6 FF, ideal clocks
+     - 20 gcell edges over derated capacity
+     - n.a.
+   * - top_synth_01
+     - pf_top
+     - 6c56fbe
+     - synthesis
+     - 56,610
+     - 10,196.1
+     - +3.0 est., -72.7 rep.
+     - -621 rep.
+     - n.t.
+     - n.a.
+     - n.a.
+
+Cells are logic cells without macros, buffers and ties, as sign-off's size
+check counts them, except for the placed run, which counts all standard cells
+and the taps. n.t. is not timed, n.a. not applicable at that stage, n.r. not
+recorded. The N_INFLIGHT trials of part_synth_01c are in its record.
