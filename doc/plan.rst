@@ -17,24 +17,33 @@ the ports and registers, with the edge of every result, is specified in
 *Ikaria-PF ports, registers and timing*. This note gives the structure, the
 floorplan and the clocking, and derives the main sizes and margins.
 
-.. list-table:: Planned size
+.. list-table:: Size
    :header-rows: 1
 
    * - level
-     - cells
+     - planned cells
+     - logic cells after synthesis
+     - cell area (um2)
      - macros
    * - ``pf_part``
-     - 22,000 (estimate)
+     - 22,000
+     - 23,059 (part_synth_01c, N_INFLIGHT 32)
+     - 3,444.4
      - eight fakeram_256x128, one fakeram7_64x256
    * - ``pf_top`` own logic
-     - 16,000 (estimate)
+     - 16,000
+     - 56,610 (top_synth_01, two slots a partition)
+     - 10,196.1
      - none
    * - whole block
-     - about 192,000 (estimate)
+     - about 192,000
+     - 241,082
+     - 37,751
      - 72
 
-The cell counts are the plan's estimates until the first synthesis, whose
-figures replace them in the sections below.
+Logic cells leave out buffers and ties, as the sign-off size check counts
+them. The top is 3.5 times its plan, and three quarters of it is the victim
+crossbar (41,883 cells in top_synth_01). That stands first among the risks.
 
 Structure
 =========
@@ -162,32 +171,38 @@ and notice matches all fall between E0+3 and E0+4. The merge also compares
 the lookup against the entry allocated and the notice accepted in cycle 3,
 which the cycle-3 match registers have not yet seen.
 
-.. list-table:: Cycle 4 budget at SS (estimates)
+The cycle is 1,176 ps less 35 ps of setup uncertainty, 1,141 ps. The SRAM's
+clock to output is 218 ps in its Liberty model, which is typical only, and we
+derate it by 10% to 240 ps. That leaves 901 ps for the wire from the macro
+to its channel logic, the bypass select, the compare, parity, the merge and
+the flight of the result to its register. The tag update has a path of the
+same kind, from a macro's read data through bypass, parity and the removal
+match back into the same macro's write data, where the SRAM's 50 ps setup
+also counts.
+
+.. list-table:: Worst paths at SS, placed with ideal clocks (part_place_01)
    :header-rows: 1
 
-   * - step
-     - ps
-   * - SRAM clock to output (218 ps typical, 10% derate)
-     - 240
-   * - macro pin to the logic in the pin channel
-     - 15
-   * - bypass select (SRAM word or pending modified word)
-     - 30
-   * - 28-bit compare of eight ways, with parity over 30 bits beside it
-     - 150
-   * - OR over eight ways, merge with the match terms
-     - 60
-   * - flight of the result bits to the register at the east edge
-     - 120
-   * - register setup
-     - 35
-   * - total
-     - 650
-   * - available: 1,176 ps less 35 ps setup uncertainty
-     - 1,141
+   * - path
+     - arrival (ps)
+     - required (ps)
+     - slack (ps)
+   * - read-modify-write into ``wd_in`` of bank 2
+     - 1,007.6
+     - 1,091.0
+     - +83.4
+   * - lookup result into ``u_lookup.evt_perr``
+     - 1,016.5
+     - 1,112.1
+     - +95.6
 
-The SRAM's Liberty model is typical only, so the derate is our own margin.
-Every figure in the budget is an estimate until the partition's timing run.
+On global-route wires the same run misses by up to 32.8 ps, on the
+diagnostic read data that runs across all four banks into registers at the
+west edge, which is an RTL path outside the lookup. In synthesis the parity
+of a way took four full-adder levels, about 350 ps of the
+read-modify-write path (part_synth_01). These figures rest on the
+typical-only SRAM model with its derate, and on ideal clocks, and are
+estimates until the routed partition is timed.
 
 Throughput
 ==========
@@ -272,12 +287,12 @@ margin for a core that misses a cycle.
 Crossbar slots
 --------------
 
-Each partition owns two line slots (landing registers) in the crossbar, with
-one credit each. A line is 2 beats and a partition must move 0.5 beats a
-cycle, one line every 4 cycles. A slot carries one line per turn of its
-credit loop: the partition sends, the line lands, it drains to the slice's
-output register, and the credit comes back through the partition's input
-register. With a free and ready slice the loop takes 6 cycles.
+Each partition owns line slots (landing registers) in the crossbar, with one
+credit each. A line is 2 beats and a partition must move 0.5 beats a cycle,
+one line every 4 cycles. A slot carries one line per turn of its credit
+loop: the partition sends, the line lands, it drains to the slice's output
+register, and the credit comes back through the partition's input register.
+With a free and ready slice the loop takes 6 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +312,22 @@ register. With a free and ready slice the loop takes 6 cycles.
    * - t+6
      - next line from that slot can leave
 
-A slot itself is held only from t+1 to t+3. One slot would give 2 beats
-every 6 cycles, below the demand. Two give 4 beats every 6 cycles, 0.67
-against 0.5, and the third left over absorbs collisions of several
-partitions at one slice. The loop is short because a line requests its
-slice in the cycle its first beat lands and the slot is freed at the edge
-where its second beat moves on. Freeing it a cycle later, from a registered
-finish, made the loop 8 cycles, which left two slots exactly at the demand.
+A slot itself is held from t+1 to t+3. One slot gives 2 beats every 6
+cycles, below the demand. Two give 4 beats every 6 cycles, 0.67 against 0.5,
+while every slice is free. When another partition's line holds the slice,
+or the slice stalls, a slot stays held longer, and two slots no longer keep
+a line every four cycles. The crossbar therefore has a parameter for the
+slots of a partition, three by default and two for the smaller build. With
+three, the top testbench's runs gave a victim rate of 8.000 core beats a
+cycle and no core stall with one slice stalled for 400 cycles (the bench
+runs of the RTL at commit 5cdfbb4, as its log records). Each slot holds both
+256-bit beats, so a third slot adds about 560 flops a partition, which the
+top's size can least afford.
+
+The loop is short because a line requests its slice in the cycle its first
+beat lands, and the slot is freed at the edge where its second beat moves
+on. Freeing it a cycle later, from a registered finish, made the loop 8
+cycles.
 
 The crossbar gives every partition a ready per slice. The ready of slice J
 is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
@@ -317,12 +341,38 @@ at the port's rate.
 In-flight entries
 -----------------
 
-The partition keeps N_INFLIGHT entries, 32 as planned, and the
-specification accepts 24 to 32 once synthesis gives the area. An entry is
-held from the first beat of a victim until the slice takes its last beat, so
-N_INFLIGHT sets the burst of victims that a core retires without a stall
-while its slices are slow (32 lines, 2 KB). The value is set after the first
-synthesis.
+The partition keeps N_INFLIGHT entries. An entry is held from the first
+beat of a victim until the slice takes its last beat, so N_INFLIGHT sets the
+burst of victims that a core retires without a stall while its slices are
+slow (32 lines, 2 KB, at the planned 32). The specification accepts 24 to 32
+once synthesis gives the area. Each entry costs about 265 cells (59 flops
+with their match and queue logic).
+
+.. list-table:: Partition size against N_INFLIGHT (part_synth_01c)
+   :header-rows: 1
+
+   * - N_INFLIGHT
+     - logic cells
+     - cell area (um2)
+   * - 32
+     - 23,059
+     - 3,444.4
+   * - 30
+     - 22,640
+     - 3,372.5
+   * - 28
+     - 21,971
+     - 3,289.5
+   * - 26
+     - 21,500
+     - 3,213.9
+   * - 24
+     - 20,948
+     - 3,137.5
+
+28 comes nearest to the planned 22,000 cells. The counts move by a few
+hundred cells from build to build, so the value is not yet set, and the
+RTL and the floorplan still use 32.
 
 Hold threshold
 ==============
@@ -462,6 +512,10 @@ Scan
 * 18 chains. Chains 2K and 2K+1 run through ``u_partK`` and reach top scan
   ports directly, and chains 16 and 17 hold the top's own flops. No chain
   crosses a partition edge.
+* A partition's two chains hold 2,667 flops each (part_place_01), about
+  27 us a load at 100 MHz. The top's 18,697 flops (top_synth_01) make its
+  two chains about 9,350 flops each, so the top's chains set the shift
+  time.
 * Clock gates take ``scan_en`` as their test enable.
 * After scan the core domain is reset, which sweeps the tags again.
 
@@ -473,25 +527,33 @@ Partition floorplan
 
 The partition is as tall as its macros allow and as wide as its area needs.
 
-* Height. The fakeram_256x128 is 16.72 x 84.0 um. With a 4 um band above
-  and below the macro row for routing, the partition is 92 um tall.
+* Height. The fakeram_256x128 is 16.72 x 84.0 um. The die is 91.8 um tall
+  (340 rows of 0.27 um), which leaves a strip of about 3.3 um above and
+  below the macro row inside the 0.54 um core margin.
 * Macro area. Eight tag macros of 1,404.5 um2 and one fakeram7_64x256 of
-  33.25 x 46.8 um (1,556.1 um2) give 12,791.9 um2.
+  33.25 x 46.8 um (1,556.1 um2) give 12,791.9 um2 from their LEF outlines.
+  Synthesis counts 12,524.9 um2 from their Liberty areas.
 * Core area. Utilization counts cells and macros over the core, as the flow
   and sign-off count it. At 52% the core is (cell area + 12,791.9) / 0.52.
-  With the planned 3,760 um2 of cells (22,000 cells at about 0.17 um2) this
-  gives 31,831 um2, or 346 um at 92 um high.
+  The plan assumed 3,760 um2 of cells, which gave about 346 x 92 um. The
+  first synthesis gave 3,444.4 um2 (part_synth_01c), so the core is
+  31,224 um2, or 344.304 x 90.72 um after rounding the width up to a step of
+  0.432 um that keeps sites and tracks in line, and the die 345.384 x 91.8
+  um (part_place_01). That width is now fixed, so that the top does not move
+  with every netlist.
 
-The eight tag macros stand in one row. Each bank's two macros face each
-other (MY and R0) across a 12 um pin channel that holds the bank's compare
-and update logic, so a bank pair is 45.44 um wide and the four pairs take
-182 um. The macros have their pins on one long edge on M4, and each pair
-puts 534 pins into its channel.
+The eight tag macros stand in one row at the west edge. Each bank's two
+macros face each other (MY and R0) across a 12 um pin channel, 12.008 um
+after snapping to sites, that holds the bank's compare and update logic. A
+bank pair is 45.45 um wide, and the four pairs stand back to back over the
+west 182 um. The macros have their pins on one long edge on M4, and each
+pair puts 534 pins into its channel.
 
-The victim SRAM and most of the logic lie toward the east edge, which
-carries the lookup and crossbar pins on M4 and M6. The core-facing pins (M5)
-are grouped on the north edge above the intake. The partitions in rows 4 to
-7 are mirrored (MX), so their core-facing pins are on the south edge.
+The victim SRAM stands in the south-east (MY), with a 20 um column of logic
+between it and the east edge. The in-flight table and the intake lie in the
+middle of the east logic. In part_place_01 the bank channels are 40 to 46%
+full, the victim column 55% and the rest of the east logic 22%, and the
+placed utilization with taps is 55.2%.
 
 .. list-table:: Partition pins by edge
    :header-rows: 1
@@ -500,14 +562,19 @@ are grouped on the north edge above the intake. The partitions in rows 4 to
      - ports
      - layers
    * - north (south when mirrored)
-     - ``vic_*``, ``fill_*``, ``probe_*``
+     - ``fill_*``, ``probe_*`` and ``vic_*`` over the east logic, west to
+       east, and ``clk`` where the tag row meets the east logic
      - M5
    * - east
-     - ``lk_*``, ``l3v_*``, ``diag_*``, ``evt_*``, ``cfg_*``, ``init_busy``
+     - ``l3v_*`` in the south beside the victim SRAM, ``lk_*`` above them
      - M4, M6
    * - west
-     - ``clk``, ``rst_n``, scan and test
-     - M4, M6
+     - ``rst_n``, scan and test, ``cfg_*``, ``diag_*``, ``evt_*``,
+       ``init_busy``
+     - M6
+
+The partitions in rows 4 to 7 are mirrored (MX), so their core-facing pins
+are on the south edge.
 
 Top outline
 -----------
@@ -525,7 +592,7 @@ column, and no victim or lookup wire crosses another partition.
      - size
      - contents
    * - partition column, rows 0 to 7 from the north
-     - 346 x 92 um each
+     - 345.384 x 91.8 um each
      - ``u_part0`` to ``u_part3`` (R0), then ``u_part7`` to ``u_part4`` (MX)
    * - east column
      - 60 um
@@ -540,9 +607,11 @@ column, and no victim or lookup wire crosses another partition.
      - 12 um
      - jogs of core traffic, clock and reset branches, repeaters
 
-The width is 16 + 346 + 60 = 422 um, and the height 12 + 8 x 92 + 7 x 12 +
-12 = 844 um. The specification's limit of 12 um on channels between
-partitions holds everywhere in the column.
+The width is 16 + 345.4 + 60 = 421.4 um, and the height 12 + 8 x 91.8 +
+7 x 12 + 12 = 842.4 um, a ratio of 2.0. The plan's 422 x 844 um came from
+the planned 346 x 92 um partition. The specification's limit of 12 um on
+channels between partitions holds everywhere in the column. These top
+figures are the plan's until the top's floorplan run gives its outline.
 
 A core's traffic runs straight down (or up) on M7 over the partitions nearer
 its edge, jogs in the channel next to its own partition, and enters that
@@ -564,26 +633,26 @@ Top pins
    * - north
      - cores 0 to 3, 254 each
      - 1,016
-     - 422
-     - 13,186 (M5, M7)
+     - 421
+     - 13,167 (M5, M7)
      - 13.0
    * - south
      - cores 4 to 7, 254 each
      - 1,016
-     - 422
-     - 13,186 (M5, M7)
+     - 421
+     - 13,167 (M5, M7)
      - 13.0
    * - east
      - slices 0 to 7, 374 each
      - 2,992
-     - 844
-     - 30,770 (M4, M6)
+     - 842
+     - 30,712 (M4, M6)
      - 10.3
    * - west
      - registers, clock, reset, scan and test
      - 148
-     - 844
-     - 30,770 (M4, M6)
+     - 842
+     - 30,712 (M4, M6)
      - 208
 
 A core's 254 pins are its victim port (169), notice port (44) and back-probe
@@ -602,7 +671,7 @@ M7 over the partitions
 ----------------------
 
 The chiplet's fabric keeps one M7 track in three over the whole outline.
-Over a partition's 346 um that leaves 3,604 of 5,406 tracks for the top.
+Over a partition's 345 um that leaves 3,597 of 5,396 tracks for the top.
 The heaviest crossing is over ``u_part0`` (and ``u_part4``), where the
 traffic of three cores passes, 765 wires with the probe results, or 21% of
 the free tracks. The top places M7 routing blockages over the reserved
@@ -622,12 +691,31 @@ channel logic.
 * Bumps. Power comes from the chiplet's micro-bumps on M9, each rail on a
   50 um grid with 16 um pads, about 128 pads a rail over the outline. They
   are given to sign-off as feed points over each pad.
-* Partition grid. M1/M2 rails, M5/M6 straps, and power pins on M6.
+* Partition grid. M1/M2 rails, M5 straps every 2.7 um, M6 straps every
+  5.4 um that are also the partition's power pins.
 * Top grid. M8/M9, joined to the partitions' M6 pins through M7 via stacks
   that keep clear of the reserved M7 tracks.
 
-The logic's own power comes from the workload run of the testbench, which
-gives the activity, and is not yet known.
+The M5 pitch is half the platform's. With straps every 5.4 um the
+partition's drop read 0.69% on VDD and 0.51% on VSS, over its 0.5% share,
+at a cluster of repeaters 2 to 3 um of 18 nm rail from the nearest strap.
+Halving the pitch quarters that run of rail.
+
+.. list-table:: Partition static drop (part_place_01, default activity, macros at 4 and 3 mW)
+   :header-rows: 1
+
+   * - M5 strap pitch
+     - VDD
+     - VSS
+   * - 5.4 um
+     - 0.69%
+     - 0.51%
+   * - 2.7 um
+     - 0.34%
+     - 0.23%
+
+The straps take 12% of the M5 tracks. The drop with the workload's activity,
+and the top's drop, are not yet measured, and neither is the logic's power.
 
 Late change B0
 ==============
@@ -643,9 +731,11 @@ script at each level on the routed A0 database, with no RTL change.
 * Its netlist is proved equal to A0's, and it keeps setup, the SLVT share
   and the hold-buffer area within the specification's limits.
 
-A0 is placed with room spread for those cells. The partition's 52%
-utilization leaves most of the area between the macro row and the edges
-free, and the top's channels carry only repeaters and jogs.
+A0 is placed with room spread for those cells. The partition is placed with
+a density cap of 60%, which leaves every bin at least 40% free for the clock
+tree, the hold buffers and the ECO (part_place_01). Hold buffers at the SRAM
+pins need the most room in the bank channels: 276 inputs a channel with
+room for five buffers each is about 120 um2, 13% of a channel.
 
 Verification
 ============
@@ -707,8 +797,12 @@ run records.
 Risks
 =====
 
-#. Cycle 4, with the bank macros up to about 300 um from the result
-   register at the east edge.
+#. The top's size. top_synth_01 gave 56,610 logic cells against 16,000
+   planned and the sign-off size check's 48,000, three quarters of them in
+   the crossbar's line slots and their 32-to-1 choice. A third slot a
+   partition adds to it.
+#. Cycle 4 and the tag update's read-modify-write, with the westmost bank
+   about 320 um from the result registers at the east edge.
 #. The victim SRAM's port under backlog, which is fully used while lines
    wait for their slices.
 #. Hold into the SRAMs (50 ps at every corner) against the specification's

@@ -6,7 +6,9 @@ TAG_MACRO = (16.72, 84.0)         # fakeram_256x128, um
 VICTIM_MACRO = (33.25, 46.8)      # fakeram7_64x256, um
 TAG_MACROS = 8
 UTILIZATION = 0.52
-PARTITION_HEIGHT = 92.0           # 84 um macro and a 4 um band above and below
+DIE_HEIGHT = 91.8                 # 340 rows: the 84 um macro and a strip above and below
+CORE_MARGIN = 0.54
+WIDTH_STEP = 0.432                # sites and M1, M3 and M5 tracks in step
 
 CHANNEL = 12.0
 EAST_COLUMN = 60.0
@@ -44,28 +46,30 @@ def west_pins():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cell-area", type=float, default=3760.0,
-                        help="standard-cell area of one partition in um2")
+    parser.add_argument("--cell-area", type=float, default=3444.4,
+                        help="standard-cell area of one partition in um2 (part_synth_01c)")
     args = parser.parse_args()
 
     # PARTITION
     macro_area = TAG_MACROS * TAG_MACRO[0] * TAG_MACRO[1] + VICTIM_MACRO[0] * VICTIM_MACRO[1]
     core_area = (args.cell_area + macro_area) / UTILIZATION
-    width = core_area / PARTITION_HEIGHT
+    core_height = DIE_HEIGHT - 2 * CORE_MARGIN
+    core_width = math.ceil(core_area / core_height / WIDTH_STEP - 1e-9) * WIDTH_STEP
+    width = core_width + 2 * CORE_MARGIN
     pair = 2 * TAG_MACRO[0] + CHANNEL
     print("partition")
-    print(f"  cell area          {args.cell_area:10.0f} um2")
+    print(f"  cell area          {args.cell_area:10.1f} um2")
     print(f"  macro area         {macro_area:10.1f} um2")
-    print(f"  core area at 52%   {core_area:10.0f} um2")
-    print(f"  width at 92 um     {width:10.1f} um")
+    print(f"  core area at 52%   {core_area:10.1f} um2")
+    print(f"  core               {core_width:.3f} x {core_height:.2f} um")
+    print(f"  die                {width:.3f} x {DIE_HEIGHT:.1f} um")
     print(f"  bank pair          {pair:10.2f} um, four pairs {4 * pair:.2f} um")
 
     # TOP OUTLINE
-    width = round(width)
     top_width = WEST_COLUMN + width + EAST_COLUMN
-    top_height = 2 * STRIP + ROWS * PARTITION_HEIGHT + (ROWS - 1) * CHANNEL
+    top_height = 2 * STRIP + ROWS * DIE_HEIGHT + (ROWS - 1) * CHANNEL
     print("top")
-    print(f"  outline            {top_width:.0f} x {top_height:.0f} um, ratio {top_height / top_width:.2f}")
+    print(f"  outline            {top_width:.1f} x {top_height:.1f} um, ratio {top_height / top_width:.3f}")
 
     # PINS BY EDGE
     edges = [
