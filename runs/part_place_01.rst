@@ -105,6 +105,31 @@ slack and left more gcell edges over capacity (59 against 15), so we kept
 hold buffers at the SRAM pins (276 inputs a channel, room for five buffers
 each is about 120 um2, 13% of a channel) and the 5% of the ECO.
 
+Of the 20 gcell edges over the derated capacity, 16 lie in the bank channels,
+each by one track, mostly in the lower half next to the read data pins. We
+tried a 45% density cap over the channels during global placement, to move
+that logic up toward the write data pins. It pushed a third of it out of the
+channels instead, and everything got worse, so no cap is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channels
+     - channel fill
+     - placed WNS
+     - edges over derated capacity
+     - WNS / TNS on global-route wires
+   * - free
+     - 40 to 46%
+     - +83.4 ps
+     - 20
+     - -32.8 / -74.5 ps
+   * - capped at 45%
+     - 28 to 29%
+     - +2.7 ps
+     - 956
+     - -92.1 / -1,028.5 ps
+
 Open points
 -----------
 
