@@ -135,8 +135,9 @@ Open points
 
 * On global-route wires five bits of ``u_update.diag_rdata`` miss by up to
   32.8 ps. The diagnostic way select runs across all four banks in one cycle
-  into registers at the west edge. This is an RTL path and is passed on to
-  the RTL authors with a suggested register stage; it is +107 ps placed.
+  into registers at the west edge. The fix belongs in the RTL: a register
+  on each bank's selected way, one cycle ahead of the bank mux, which the
+  specification's 64-cycle answer allows. The path is +107 ps placed.
 * The tightest routing spots (108% of what detailed routing can fill) lie in
   the bank channels and in the 3.3 um strips below the macro row, which carry
   the east-west wires under the macros.

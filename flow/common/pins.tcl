@@ -1,4 +1,4 @@
-# PIN PLACEMENT HELPERS
+# PIN PLACEMENT PROCEDURES
 # Ports are placed one by one on routing tracks along a stretch of a die
 # edge, in the order given, evenly spread and clear of supply straps.
 
