@@ -1,20 +1,16 @@
 # FLOORPLAN PLAN
 # Places of the tag row, the bank channels and the victim buffer, worked out
-# from the core box. The macro, tap, pin and blockage scripts all read them.
+# from the core box. The macro, pin and report scripts all read them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 
 set ::plan(core_lx) [expr {double([$core xMin]) / $dbu}]
 set ::plan(core_ly) [expr {double([$core yMin]) / $dbu}]
 set ::plan(core_ux) [expr {double([$core xMax]) / $dbu}]
 set ::plan(core_uy) [expr {double([$core yMax]) / $dbu}]
-set ::plan(die_ux) [expr {double([$die xMax]) / $dbu}]
-set ::plan(die_uy) [expr {double([$die yMax]) / $dbu}]
 
 set site_width 0.054
-set row_height 0.27
 proc snap_up { value step } {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
