@@ -1146,7 +1146,6 @@ module pf_top (
     .clk             (clk),
     .rst_n           (east_rst_n),
     .scan_en         (scan_en),
-    .init_busy       (init_busy),
     .l3v_valid       (l3v_valid),
     .l3v_addr        (l3v_addr),
     .l3v_dirty       (l3v_dirty),

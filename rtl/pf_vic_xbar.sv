@@ -1,11 +1,8 @@
-// Victim crossbar: line slots for each partition, one output register a slice.
-module pf_vic_xbar #(
-  parameter int DEPTH = 3            // line slots a partition, 2 or 3
-) (
+// Victim crossbar: two line slots and one head a partition, one output register a slice.
+module pf_vic_xbar (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [7:0]   init_busy,
 
   // PARTITION SIDE
   input  logic [7:0]   l3v_valid,
@@ -29,12 +26,8 @@ module pf_vic_xbar #(
   output logic [7:0]   vic_last
 );
 
-  // Slot DEPTH*P+s is slot s of partition P. The partition starts with two
-  // credits, and a third slot's credit is sent once its sweep has ended.
-  // With two slots a line every four cycles needs each slot back within
-  // about four cycles of its second beat, which a busy or stalled slice
-  // breaks; the third slot keeps the core at full rate meanwhile.
-  localparam int SLOTS = 8 * DEPTH;
+  // Slot 2P+s is slot s of partition P.
+  localparam int SLOTS = 16;
 
   // LINE SLOTS
   logic [SLOTS-1:0] slot_full;
@@ -45,23 +38,30 @@ module pf_vic_xbar #(
   logic [255:0]     slot_beat0 [SLOTS];
   logic [255:0]     slot_beat1 [SLOTS];
   logic [SLOTS-1:0] landing;         // second beat comes next cycle
-  logic [SLOTS-1:0] earlier [SLOTS]; // line of slot a arrived before that of slot b
-  logic [7:0]       bonus_due;       // third credit not yet sent
-  logic [1:0]       credit_owed [8];
+  logic [7:0]       older_slot;      // slot 1 holds the older line
 
   logic [SLOTS-1:0] target;
   logic [SLOTS-1:0] write_first;
   logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_taken;
-  logic [SLOTS-1:0] slot_read_beat1;
   logic [SLOTS-1:0] slot_waiting;
-  logic [SLOTS-1:0] slot_request;
-  logic [SLOTS-1:0] arrival_request;
-  logic [255:0]     slot_view [SLOTS];
+
+  // PARTITION HEADS
+  logic [7:0]       head_busy;       // the head's line is granted to a slice
+  logic [7:0]       head_slot;       // slot of the granted line
+  logic [7:0]       head_beat1;
+  logic [7:0]       offer_valid;
+  logic [7:0]       offer_slot;
+  logic [2:0]       offer_slice [8];
+  logic [7:0]       granted;
+  logic [7:0]       released;
+  logic [255:0]     head_data [8];
+  logic [37:0]      head_addr [8];
+  logic [7:0]       head_dirty;
+  logic [4:0]       head_entry [8];
 
   // SLICE STATE
   logic [7:0]       cur_active;
-  logic [SLOTS-1:0] cur_slot [8];    // one-hot, zero when idle
+  logic [7:0]       cur_src [8];     // one-hot partition, zero when idle
   logic [7:0]       cur_beat;
   logic [4:0]       out_entry [8];
   logic [7:0]       stalled;         // beat held one cycle already
@@ -69,10 +69,11 @@ module pf_vic_xbar #(
   logic [2:0]       done_src [8];
   logic [4:0]       done_entry [8];
 
-  logic [SLOTS-1:0] last_grant [8];
-  logic [SLOTS-1:0] slice_request [8];
-  logic [SLOTS-1:0] masked [8];
-  logic [SLOTS-1:0] grant [8];
+  logic [7:0]       slice_open;
+  logic [7:0]       last_grant [8];
+  logic [7:0]       slice_request [8];
+  logic [7:0]       masked [8];
+  logic [7:0]       grant [8];
   logic [7:0]       load_enable;
   logic [7:0]       beat1_ok;
   logic [7:0]       advance;
@@ -95,13 +96,10 @@ module pf_vic_xbar #(
   // outputs leave little time before the first top register.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic lower_full;
-      lower_full = 1'b1;
-      for (int s = 0; s < DEPTH; s++) begin
-        target[DEPTH*p+s] = lower_full && !slot_full[DEPTH*p+s];
-        write_first[DEPTH*p+s] = l3v_valid[p] && !l3v_last[p] && target[DEPTH*p+s];
-        lower_full = lower_full && slot_full[DEPTH*p+s];
-      end
+      target[2*p] = !slot_full[2*p];
+      target[2*p+1] = slot_full[2*p] && !slot_full[2*p+1];
+      write_first[2*p] = l3v_valid[p] && !l3v_last[p] && target[2*p];
+      write_first[2*p+1] = l3v_valid[p] && !l3v_last[p] && target[2*p+1];
     end
   end
 
@@ -132,15 +130,15 @@ module pf_vic_xbar #(
     logic [255:0] beat1;
 
     always_ff @(posedge first_clk) begin
-      slice <= l3v_addr[i/DEPTH][2:0];
-      addr <= l3v_addr[i/DEPTH];
-      dirty <= l3v_dirty[i/DEPTH];
-      entry <= l3v_entry[i/DEPTH];
-      beat0 <= l3v_data[i/DEPTH];
+      slice <= l3v_addr[i/2][2:0];
+      addr <= l3v_addr[i/2];
+      dirty <= l3v_dirty[i/2];
+      entry <= l3v_entry[i/2];
+      beat0 <= l3v_data[i/2];
     end
 
     always_ff @(posedge second_clk) begin
-      beat1 <= l3v_data[i/DEPTH];
+      beat1 <= l3v_data[i/2];
     end
 
     assign slot_slice[i] = slice;
@@ -151,14 +149,10 @@ module pf_vic_xbar #(
     assign slot_beat1[i] = beat1;
   end
 
-  // A landing line is younger than every line its partition holds.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int o = 0; o < SLOTS; o++) begin
-        if (o / DEPTH == i / DEPTH && o != i && write_first[i]) begin
-          earlier[o][i] <= 1'b1;
-          earlier[i][o] <= 1'b0;
-        end
+    for (int p = 0; p < 8; p++) begin
+      if (l3v_valid[p] && !l3v_last[p]) begin
+        older_slot[p] <= !slot_full[2*p] && slot_full[2*p+1];
       end
     end
   end
@@ -168,77 +162,69 @@ module pf_vic_xbar #(
   // output, and its credit leaves at once. This takes the slice's ready
   // through to the slot flags, to keep the credit loop short.
   always_comb begin
-    slot_free = '0;
-    slot_taken = '0;
-    slot_read_beat1 = '0;
-    for (int j = 0; j < 8; j++) begin
-      slot_free = slot_free | (cur_slot[j] & {SLOTS{finish[j]}});
-      slot_taken = slot_taken | cur_slot[j];
-      slot_read_beat1 = slot_read_beat1 | (cur_slot[j] & {SLOTS{cur_beat[j]}});
+    for (int p = 0; p < 8; p++) begin
+      slot_free[2*p] = released[p] && !head_slot[p];
+      slot_free[2*p+1] = released[p] && head_slot[p];
+      slot_waiting[2*p] = slot_full[2*p] && !(head_busy[p] && !head_slot[p]);
+      slot_waiting[2*p+1] = slot_full[2*p+1] && !(head_busy[p] && head_slot[p]);
     end
   end
 
+  // A partition's head releases at most one slot an edge, so its credit
+  // goes out at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;
       landing <= '0;
       l3v_credit <= '0;
-      bonus_due <= {8{DEPTH > 2}};
-      for (int p = 0; p < 8; p++) begin
-        credit_owed[p] <= '0;
-      end
     end else begin
       slot_full <= (slot_full & ~slot_free) | write_first;
       landing <= write_first;
-      for (int p = 0; p < 8; p++) begin
-        logic [2:0] freed;
-        logic       bonus;
-        freed = '0;
-        for (int s = 0; s < DEPTH; s++) begin
-          freed = freed + 3'(slot_free[DEPTH*p+s]);
-        end
-        bonus = bonus_due[p] && !init_busy[p];
-        // Slots of a partition can free at one edge; the further credits
-        // follow one a cycle.
-        if (credit_owed[p] != 2'd0 || freed != 3'd0 || bonus) begin
-          l3v_credit[p] <= 1'b1;
-          credit_owed[p] <= 2'(3'(credit_owed[p]) + freed + 3'(bonus) - 3'd1);
-        end else begin
-          l3v_credit[p] <= 1'b0;
-        end
-        if (bonus) begin
-          bonus_due[p] <= 1'b0;
-        end
-      end
+      l3v_credit <= released;
     end
   end
 
-  // REQUESTS
-  // A slot waits behind an older slot of its partition that holds a line
-  // for the same slice, so lines of a core to a slice leave in order. A
-  // line requests already in the cycle its first beat lands, which lets its
-  // first beat leave the slot at the next edge and shortens the credit loop
-  // by a cycle.
+  // HEAD OFFER
+  // Each partition offers one line at a time: its oldest landed line whose
+  // slice is open, that is not stalled and free or on the last beat of its
+  // line. A line waits behind the older slot of its partition when both
+  // hold lines for one slice, so lines of a core to a slice leave in order.
+  // A line is offered already in the cycle its first beat lands when no
+  // landed line is eligible, which lets its first beat leave at the next
+  // edge and shortens the credit loop by a cycle. The offer binds nothing
+  // until a slice takes it.
+  assign slice_open = ~stalled & (~cur_active | cur_beat);
+
   always_comb begin
-    slot_waiting = slot_full & ~slot_taken;
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_request[i] = slot_waiting[i];
-      arrival_request[i] = write_first[i];
-      for (int o = 0; o < SLOTS; o++) begin
-        if (o / DEPTH == i / DEPTH && o != i) begin
-          if (slot_waiting[o] && earlier[o][i] && slot_slice[o] == slot_slice[i]) begin
-            slot_request[i] = 1'b0;
-          end
-          if (slot_waiting[o] && slot_slice[o] == l3v_addr[i/DEPTH][2:0]) begin
-            arrival_request[i] = 1'b0;
-          end
-        end
+    for (int p = 0; p < 8; p++) begin
+      logic       eligible0;
+      logic       eligible1;
+      logic       eligible_new;
+      logic       arriving;
+      logic [2:0] arrival_slice;
+      logic       same_slice;
+      same_slice = slot_slice[2*p] == slot_slice[2*p+1];
+      eligible0 = slot_waiting[2*p] && slice_open[slot_slice[2*p]]
+                  && !(slot_waiting[2*p+1] && older_slot[p] && same_slice);
+      eligible1 = slot_waiting[2*p+1] && slice_open[slot_slice[2*p+1]]
+                  && !(slot_waiting[2*p] && !older_slot[p] && same_slice);
+      arriving = write_first[2*p] || write_first[2*p+1];
+      arrival_slice = l3v_addr[p][2:0];
+      eligible_new = arriving && slice_open[arrival_slice]
+                     && !(slot_waiting[2*p] && slot_slice[2*p] == arrival_slice)
+                     && !(slot_waiting[2*p+1] && slot_slice[2*p+1] == arrival_slice);
+      offer_valid[p] = !head_busy[p] && (eligible0 || eligible1 || eligible_new);
+      if (eligible0 || eligible1) begin
+        offer_slot[p] = older_slot[p] ? eligible1 : !eligible0;
+        offer_slice[p] = offer_slot[p] ? slot_slice[2*p+1] : slot_slice[2*p];
+      end else begin
+        offer_slot[p] = write_first[2*p+1];
+        offer_slice[p] = arrival_slice;
       end
     end
     for (int j = 0; j < 8; j++) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        slice_request[j][i] = (slot_request[i] && slot_slice[i] == 3'(j))
-                              || (arrival_request[i] && l3v_addr[i/DEPTH][2:0] == 3'(j));
+      for (int p = 0; p < 8; p++) begin
+        slice_request[j][p] = offer_valid[p] && offer_slice[p] == 3'(j);
       end
     end
   end
@@ -246,32 +232,72 @@ module pf_vic_xbar #(
   // ROUND ROBIN PER SLICE
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      masked[j] = slice_request[j] & ~((last_grant[j] << 1) - SLOTS'(1));
+      masked[j] = slice_request[j] & ~((last_grant[j] << 1) - 8'd1);
       if (masked[j] != '0) begin
-        grant[j] = masked[j] & (~masked[j] + SLOTS'(1));
+        grant[j] = masked[j] & (~masked[j] + 8'd1);
       end else begin
-        grant[j] = slice_request[j] & (~slice_request[j] + SLOTS'(1));
+        grant[j] = slice_request[j] & (~slice_request[j] + 8'd1);
       end
+    end
+  end
+
+  // HEAD STATE
+  // The head's slot stays fixed from the grant to the move of the second
+  // beat.
+  always_comb begin
+    granted = '0;
+    released = '0;
+    head_beat1 = '0;
+    for (int j = 0; j < 8; j++) begin
+      granted = granted | (grant[j] & {8{take[j]}});
+      released = released | (cur_src[j] & {8{finish[j]}});
+      head_beat1 = head_beat1 | (cur_src[j] & {8{cur_beat[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_busy <= '0;
+    end else begin
+      head_busy <= (head_busy & ~released) | granted;
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (granted[p]) begin
+        head_slot[p] <= offer_slot[p];
+      end
+    end
+  end
+
+  // HEAD DATA
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [3:0] pick;
+      pick[0] = !head_slot[p] && !head_beat1[p];
+      pick[1] = !head_slot[p] && head_beat1[p];
+      pick[2] = head_slot[p] && !head_beat1[p];
+      pick[3] = head_slot[p] && head_beat1[p];
+      head_data[p] = (slot_beat0[2*p] & {256{pick[0]}}) | (slot_beat1[2*p] & {256{pick[1]}})
+                     | (slot_beat0[2*p+1] & {256{pick[2]}}) | (slot_beat1[2*p+1] & {256{pick[3]}});
+      head_addr[p] = head_slot[p] ? slot_addr[2*p+1] : slot_addr[2*p];
+      head_dirty[p] = head_slot[p] ? slot_dirty[2*p+1] : slot_dirty[2*p];
+      head_entry[p] = head_slot[p] ? slot_entry[2*p+1] : slot_entry[2*p];
     end
   end
 
   // SLICE DATA SELECT
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_view[i] = slot_read_beat1[i] ? slot_beat1[i] : slot_beat0[i];
-    end
     for (int j = 0; j < 8; j++) begin
       mux_data[j] = '0;
       mux_addr[j] = '0;
       mux_dirty[j] = 1'b0;
       mux_entry[j] = '0;
       mux_src[j] = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        mux_data[j] = mux_data[j] | (slot_view[i] & {256{cur_slot[j][i]}});
-        mux_addr[j] = mux_addr[j] | (slot_addr[i] & {38{cur_slot[j][i]}});
-        mux_dirty[j] = mux_dirty[j] | (slot_dirty[i] & cur_slot[j][i]);
-        mux_entry[j] = mux_entry[j] | (slot_entry[i] & {5{cur_slot[j][i]}});
-        mux_src[j] = mux_src[j] | (3'(i / DEPTH) & {3{cur_slot[j][i]}});
+      for (int p = 0; p < 8; p++) begin
+        mux_data[j] = mux_data[j] | (head_data[p] & {256{cur_src[j][p]}});
+        mux_addr[j] = mux_addr[j] | (head_addr[p] & {38{cur_src[j][p]}});
+        mux_dirty[j] = mux_dirty[j] | (head_dirty[p] & cur_src[j][p]);
+        mux_entry[j] = mux_entry[j] | (head_entry[p] & {5{cur_src[j][p]}});
+        mux_src[j] = mux_src[j] | (3'(p) & {3{cur_src[j][p]}});
       end
     end
   end
@@ -307,15 +333,15 @@ module pf_vic_xbar #(
     for (int j = 0; j < 8; j++) begin
       if (!rst_n) begin
         cur_active[j] <= 1'b0;
-        cur_slot[j] <= '0;
+        cur_src[j] <= '0;
         cur_beat[j] <= 1'b0;
-        last_grant[j] <= SLOTS'(1);
+        last_grant[j] <= 8'd1;
         vic_valid[j] <= 1'b0;
         done_request[j] <= 1'b0;
       end else begin
         if (take[j]) begin
           cur_active[j] <= grant[j] != '0;
-          cur_slot[j] <= grant[j];
+          cur_src[j] <= grant[j];
           cur_beat[j] <= 1'b0;
           if (grant[j] != '0) begin
             last_grant[j] <= grant[j];
@@ -377,8 +403,9 @@ module pf_vic_xbar #(
 
   // DONE REGISTERS
   // The done register is loaded the edge after the slice took the last
-  // beat, so a lookup accepted before that edge still finds the line in
-  // flight.
+  // beat. A lookup broadcast at B+1 reaches the partition at B+2, and a line
+  // whose last beat reached the slice after B must still be in flight for
+  // it, so done must be sampled no earlier than two edges after acceptance.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (!rst_n) begin
@@ -407,10 +434,8 @@ module pf_vic_xbar #(
 
   // SLICE READY
   // A slice is closed to new lines while its port has stalled two cycles
-  // or two slots hold lines for it that are not yet granted, so a stalled
-  // slice cannot fill the slots of every partition. Lines already granted
-  // are not counted: they leave at the port's rate, and counting them held
-  // random traffic near 6.8 core beats a cycle against the 8 required.
+  // or two slots wait for it, so a stalled slice cannot fill the slots of
+  // every partition.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic seen;
