@@ -196,6 +196,8 @@ package pf_ref_pkg;
     tag_event_t  deferred[$];
     victim_t     victims[$];
     longint      credit_edges[$];
+    longint      known_done[$];             // edge by which each notice is known written, -1 before
+    int          drained;                   // notices with a known write
     int          notices;
 
     function new();
@@ -209,22 +211,26 @@ package pf_ref_pkg;
       deferred.delete();
       victims.delete();
       credit_edges.delete();
+      known_done.delete();
+      drained = 0;
       notices = 0;
     endfunction
 
-    // Notice S is seen for certain by a lookup accepted at E0 once its credit has come
-    // back by E0. Credits of different banks may return out of order, so the count of all
-    // credits stands in for the one of notice S.
+    // Credits of different banks return out of order and carry no name, so a notice counts
+    // as written only once every notice accepted up to then has its credit back.
     function bit credit_back(int serial, longint accept_edge);
-      int index;
-      index = NUM_CREDITS + serial - 1;
-      if (index >= credit_edges.size())
+      if (serial < 1 || serial > known_done.size())
         return 0;
-      return credit_edges[index] <= accept_edge;
+      return known_done[serial - 1] >= 0 && known_done[serial - 1] <= accept_edge;
     endfunction
 
     function void credit(longint at_edge);
       credit_edges.push_back(at_edge);
+      if (credit_edges.size() - NUM_CREDITS == notices)
+        while (drained < notices) begin
+          known_done[drained] = at_edge;
+          drained++;
+        end
     endfunction
 
     function int credits_returned();
@@ -255,6 +261,7 @@ package pf_ref_pkg;
                          bit flip, longint at_edge, bit victim_waiting);
       tag_event_t update;
       notices++;
+      known_done.push_back(-1);
       foreach (victims[i])
         if (victims[i].later_notice == 0 && bank_of(victims[i].address) == bank_of({28'd0, set}))
           victims[i].later_notice = notices;

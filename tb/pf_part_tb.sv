@@ -226,12 +226,22 @@ module pf_part_tb;
   bit     window_open;
   int     event_lag_worst [string];
   longint hold_wait_first;
+  int     deepest_notices;
 
   // CHECK REPORTING
+  // Every kind of failure is shown at least once, however many came before it.
+  bit error_kinds [string];
+
   function void fail(string text);
+    string kind;
+    kind = "";
+    for (int i = 0; i < text.len(); i++)
+      if (!(text[i] inside {["0":"9"], ["a":"f"]}))
+        kind = {kind, string'(text[i])};
     errors++;
-    if (errors <= ERROR_LIMIT)
+    if (errors <= ERROR_LIMIT || !error_kinds.exists(kind))
       $display("ERROR edge %0d: %s", edge_next, text);
+    error_kinds[kind] = 1;
   endfunction
 
   // CLOCK
@@ -797,7 +807,9 @@ module pf_part_tb;
   endfunction
 
   function void traffic_step();
-    if (victims_on && side.lines.size() < 2 && side.notices.size() < 6) begin
+    if (side.notices.size() > deepest_notices)
+      deepest_notices = side.notices.size();
+    if (victims_on && side.lines.size() < 2 && side.notices.size() < 24) begin
       if (side.held.size() < 8)
         void'(side.fill_one());
       else
@@ -903,9 +915,9 @@ module pf_part_tb;
     foreach (event_lag_worst[name])
       lags = {lags, $sformatf(" %s:%0d", name, event_lag_worst[name])};
     $display("event lags seen:%s", lags);
-    $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d results=%0d probed=%0d lines=%0d (%0d cut through) notices=%0d holds=%0d injections=%0d errors=%0d",
+    $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d results=%0d probed=%0d lines=%0d (%0d cut through) notices=%0d (%0d waiting at most) holds=%0d injections=%0d errors=%0d",
              test_name, seed, edge_next, count_lookups, count_results, count_probed, count_lines, count_cut,
-             count_notices, count_holds, count_injects, errors);
+             count_notices, deepest_notices, count_holds, count_injects, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
