@@ -402,6 +402,10 @@ AXI4-Lite transaction without a response. Core traffic goes on, the event
 counters keep counting, and an armed error injection stays armed in its
 partition. While it is asserted, ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are 0. The first request after it is served normally.
+While the synchronized ``reg_rst_n`` is asserted, ``clk_reg`` runs at the
+core clock's rate and ``reg_phase`` is 1, so that every register of the
+domain takes its synchronous reset. The register master ignores
+``reg_phase`` during its own reset.
 
 Registers
 =========
@@ -435,7 +439,8 @@ change nothing. Reads return OKAY unless stated.
      - RW
      - 0
      - bits 7:0: writing 1 to bit K arms core K; a bit reads 1 until the
-       injection is applied; writing 0 has no effect
+       injection is applied or a core-domain reset disarms the partition;
+       writing 0 has no effect
    * - 0x010
      - ``ERR_LOG``
      - RW
@@ -486,9 +491,10 @@ change nothing. Reads return OKAY unless stated.
      - lookups with a parity error in core K's set
 
 The counters count events on ``clk`` and wrap at 2^32. The register side
-reads a copy of all counters that is taken in every ``reg_phase`` cycle, so a
-read returns the count as it stood at most two core cycles before the read
-address was accepted. ``ERR_LOG`` keeps the first parity error after it was
+reads a copy of the addressed counter, taken on ``clk`` in a ``reg_phase``
+cycle after the read address was accepted. A read therefore returns the count
+as it stood at some edge between the acceptance of the read address and the
+read data, and the order of a read and the events in those cycles is free. ``ERR_LOG`` keeps the first parity error after it was
 cleared. Reset values of ``STATUS``, the counters and ``ERR_LOG`` follow the
 core domain; the others follow the register domain.
 
