@@ -66,7 +66,7 @@ give the reports, the diagnosis and what was not checked.
      - +23.0 SS, +7.6 FF, ideal clocks
      - 20 gcell edges over derated capacity
      - n.a.
-   * - top_synth_01
+   * - top_synth_01a
      - pf_top
      - 6c56fbe
      - synthesis
@@ -74,6 +74,17 @@ give the reports, the diagnosis and what was not checked.
      - 10,196.1
      - +3.0 est., -72.7 rep.
      - -621 rep.
+     - n.t.
+     - n.a.
+     - n.a.
+   * - top_synth_01b
+     - pf_top
+     - b44a3bf
+     - synthesis
+     - 50,121
+     - 8,894.8
+     - +8.9 est., -41.1 rep.
+     - -1,217 rep.
      - n.t.
      - n.a.
      - n.a.
