@@ -107,7 +107,8 @@ Top
      - slice response with the eight probed and in-flight bits
    * - ``pf_vic_xbar``
      - east column
-     - landing registers, round robin per slice, per-slice ready, ``l3v_done``
+     - two line slots and a head for each partition, round robin per slice,
+       per-slice ready, ``l3v_done``
    * - ``pf_regs``
      - west column
      - AXI4-Lite slave, event counters, error log, error injection,
@@ -287,8 +288,8 @@ margin for a core that misses a cycle.
 Crossbar slots
 --------------
 
-Each partition owns line slots (landing registers) in the crossbar, with one
-credit each. A line is 2 beats and a partition must move 0.5 beats a cycle,
+Each partition owns two line slots (landing registers) in the crossbar, with
+one credit each. A line is 2 beats and a partition must move 0.5 beats a cycle,
 one line every 4 cycles. A slot carries one line per turn of its credit
 loop: the partition sends, the line lands, it drains to the slice's output
 register, and the credit comes back through the partition's input register.
@@ -302,7 +303,8 @@ With a free and ready slice the loop takes 6 cycles.
    * - t
      - first beat in the partition's output register
    * - t+1
-     - first beat lands in the slot and is granted its slice at once
+     - first beat lands in the slot, offered by the head and granted its
+       slice at once
    * - t+2
      - first beat in the slice's output register, second beat lands
    * - t+3
@@ -314,20 +316,20 @@ With a free and ready slice the loop takes 6 cycles.
 
 A slot itself is held from t+1 to t+3. One slot gives 2 beats every 6
 cycles, below the demand. Two give 4 beats every 6 cycles, 0.67 against 0.5,
-while every slice is free. When another partition's line holds the slice,
-or the slice stalls, a slot stays held longer, and two slots no longer keep
-a line every four cycles. The crossbar therefore has a parameter for the
-slots of a partition, three by default and two for the smaller build. With
-three, the top testbench's runs gave a victim rate of 8.000 core beats a
-cycle and no core stall with one slice stalled for 400 cycles (the bench
-runs of the RTL at commit 5cdfbb4, as its log records). Each slot holds both
-256-bit beats, so a third slot adds about 560 flops a partition, which the
-top's size can least afford.
+and the third left over absorbs collisions of several partitions at one
+slice. The loop is this short because a line is offered to its slice in the
+cycle its first beat lands, and its slot is freed at the edge where its
+second beat moves on. Freeing it a cycle later, from a registered finish,
+made the loop 8 cycles and left two slots exactly at the demand.
 
-The loop is short because a line requests its slice in the cycle its first
-beat lands, and the slot is freed at the edge where its second beat moves
-on. Freeing it a cycle later, from a registered finish, made the loop 8
-cycles.
+Each partition offers one line at a time to the slices through a head, a
+four-to-one choice of slot and beat. The head offers the oldest landed line
+whose slice is open, and each slice takes one head round robin and holds it
+for both beats, so a slice chooses one of eight heads and not one of sixteen
+slots. A slot whose line waits for a stalled slice leaves its partition one
+slot, 2 beats every 6 cycles, until the slice resumes. The partition's
+victim SRAM and in-flight table take up the difference meanwhile, and the
+top bench's ``slice_stall`` run shows whether a core stalls.
 
 The crossbar gives every partition a ready per slice. The ready of slice J
 is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
@@ -799,8 +801,9 @@ Risks
 
 #. The top's size. top_synth_01 gave 56,610 logic cells against 16,000
    planned and the sign-off size check's 48,000, three quarters of them in
-   the crossbar's line slots and their 32-to-1 choice. A third slot a
-   partition adds to it.
+   the crossbar's line slots and their 32-to-1 choice of beat per slice. The
+   partition heads bring that choice down to eight-to-one, and a synthesis
+   run of the top on that RTL has not yet been recorded.
 #. Cycle 4 and the tag update's read-modify-write, with the westmost bank
    about 320 um from the result registers at the east edge.
 #. The victim SRAM's port under backlog, which is fully used while lines
