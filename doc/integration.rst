@@ -115,9 +115,16 @@ The AXI4-Lite port runs on ``clk_reg``, 425 MHz, which the block makes from
 ``clk`` by a clock gate enabled every other cycle. ``reg_phase`` is a
 ``clk`` output that is high in the core cycle that ends with a rising edge
 of ``clk_reg``. The register master derives its own 425 MHz clock from
-``clk`` and aligns it to ``reg_phase``, so that its rising edges fall on the
-same ``clk`` edges as the block's. ``reg_phase`` has the core ports' 470 ps
-budget, and the AXI4-Lite ports have 1,180 ps against ``clk_reg``.
+``clk`` and aligns it to ``reg_phase``: the ``clk`` edge at the end of a
+cycle with ``reg_phase`` high is a rising edge of both register clocks.
+``reg_phase`` has the core ports' 470 ps budget, and the AXI4-Lite ports
+have 1,180 ps against ``clk_reg``.
+
+While the synchronized ``reg_rst_n`` is asserted, ``reg_phase`` stays 1 and
+``clk_reg`` runs at the core clock's rate, so that every register of the
+domain takes its synchronous reset. The register master ignores
+``reg_phase`` during its own reset and aligns its divider once
+``reg_phase`` alternates.
 
 Scan
 ====
@@ -135,8 +142,10 @@ Scan
 Hand-off views
 ==============
 
-The Makefile builds the views below from the repository. None of them is
-committed.
+The Makefile is to build the views below from the repository, and none of
+them is committed. So far it builds the placed partition's LEF and its slow
+and fast Liberty for the top's own use (``make abstract-part``). Those are
+working views, not the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +155,19 @@ committed.
      - status
    * - GDS
      - merged layout of the top with its partitions
-     - not yet built
+     - not yet built, no target yet
    * - LEF
      - abstract of ``pf_top`` with the M7 reservation left free
-     - not yet built
+     - not yet built, no target yet
    * - Liberty
-     - timing models at SS, TT and FF
-     - not yet built
+     - timing models of ``pf_top`` at SS, TT and FF
+     - not yet built, no target yet
    * - netlist
      - routed Verilog netlist of both levels
-     - not yet built
+     - not yet built, no target yet
    * - SPEF
      - extracted parasitics of both levels
-     - not yet built
+     - not yet built, no target yet
    * - SDC
      - constraints by mode, functional and shift
-     - not yet built
+     - the sources are in the repository, the hand-off copy is not yet built
