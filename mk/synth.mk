@@ -38,14 +38,16 @@ eq-part: $(PART_SYNTH_DIR)/synth.v
 	$(EQUIV_RUN) pf_part $(PART_SYNTH_DIR) $(PART_SYNTH_DIR)/files.f $(PART_PARAMETERS)
 
 # SIGN-OFF ON THE NETLISTS
+SIGNOFF_CORES ?= 4
+
 early-part: $(PART_SYNTH_DIR)/synth.v
-	$(SIGNOFF) run signoff/pf_part.toml --early $< --out $(BUILD)/signoff/pf_part.early
+	$(SIGNOFF) run signoff/pf_part.toml --early $< --out $(BUILD)/signoff/pf_part.early -j $(SIGNOFF_CORES)
 
 early-top: $(TOP_SYNTH_DIR)/synth.v
-	$(SIGNOFF) run signoff/pf_top.toml --early $< --out $(BUILD)/signoff/pf_top.early
+	$(SIGNOFF) run signoff/pf_top.toml --early $< --out $(BUILD)/signoff/pf_top.early -j $(SIGNOFF_CORES)
 
 quick-part:
-	$(SIGNOFF) run signoff/pf_part.toml --only lock,design,bench --out $(BUILD)/signoff/part_quick
+	$(SIGNOFF) run signoff/pf_part.toml --only lock,design,bench --out $(BUILD)/signoff/part_quick -j $(SIGNOFF_CORES)
 
 quick-top:
-	$(SIGNOFF) run signoff/pf_top.toml --only lock,design,bench --out $(BUILD)/signoff/top_quick
+	$(SIGNOFF) run signoff/pf_top.toml --only lock,design,bench --out $(BUILD)/signoff/top_quick -j $(SIGNOFF_CORES)
