@@ -1,0 +1,76 @@
+# DESIGN
+export DESIGN_NAME     = pf_top
+export DESIGN_NICKNAME = pf_top
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW_DIR
+
+# NETLIST, CONSTRAINTS AND PARTITION VIEWS
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+export ADDITIONAL_LEFS    += $(PART_LEF)
+export ADDITIONAL_LIBS    += $(PART_LIB)
+
+# LIBRARIES
+export ASAP7_USE_VT ?= RVT
+export CORNER        = WC
+
+# FLOORPLAN
+# The outline is built from the partition's size: a column of eight
+# partitions between a west and an east column, with strips north and south
+# and channels between the rows. Strips and channels are whole rows.
+export TOP_WEST_COLUMN   = 16.0
+export TOP_EAST_COLUMN   = 60.0
+export TOP_STRIP_ROWS    = 44
+export TOP_CHANNEL_ROWS  = 44
+export TOP_CORE_MARGIN   = 1.08
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+
+# PINS
+# Pins are placed by edge and order from the generated pin list, so the
+# stock pin placer is skipped.
+export TOP_PIN_ORDER = $(TOP_PIN_LIST)
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# M7 RESERVATION AND SCAN SWAP
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export TOP_SCAN_SKIP      = *first_stage*
+
+# PARTITIONS AND REGIONS
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/partitions.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export MACRO_PLACE_HALO     = 1.08 1.08
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export TOP_PORT_LANE        = 2.16
+export TOP_REGION_DENSITY   = 0.5
+
+# POWER GRID
+# Bumps of the chiplet's micro-bump array land on M9: each rail on its own
+# 50 um grid with 16 um pads, VSS shifted by half a pitch in x and y.
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export TOP_PART_MASTER     = pf_part
+export TOP_BUMP_PITCH      = 50.0
+export TOP_BUMP_PAD        = 16.0
+export TOP_BUMP_VDD_ORIGIN = 25.0 25.0
+export TOP_BUMP_VSS_ORIGIN = 50.0 50.0
+
+# ROUTING LAYERS
+# M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+# Regions act as fences, so cells that the placer or repair add join the
+# group of their neighbours afterwards, and the placer keeps none of its own.
+# Feedthrough repeaters stand in the channels that the core wires cross.
+export PLACE_DENSITY ?= 0.55
+export GPL_KEEP_OVERFLOW      = 0
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/groups.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_detail_place.tcl
+export TOP_REPEATER_CELL      = BUFx6f_ASAP7_75t_L
+export TOP_REPEATER_PINS      = A Y
+export TOP_SCAN_CHAINS        = 16 17

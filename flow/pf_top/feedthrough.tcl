@@ -1,0 +1,146 @@
+source $::env(TOP_FLOW_DIR)/plan.tcl
+
+# PORT BUFFERS
+# Each port buffer stands at its pin, inside the port lane. The placer
+# leaves the buffer of a port that feeds a partition anywhere along the wire,
+# because a two-pin chain has no pull.
+set dbu $::plan(dbu)
+set inset [expr {round(($::plan(margin) + 0.5) * $dbu)}]
+set die [$block getDieArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 } {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$die xMin] + $inset, min([$die xMax] - $inset, $x))}]
+  set y [expr {max([$die yMin] + $inset, min([$die yMax] - $inset, $y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "Port buffers: $moved placed at their pins"
+
+# FEEDTHROUGH REPEATERS
+# A core's wires cross the partitions nearer its edge on M7 and jog in the
+# channel above (or below) their own partition. One repeater stands in every
+# channel that such a wire reaches, under the far end's x, so that no M7 run
+# is longer than a partition's height. Each run between channels is kept to M7.
+set repeater [[ord::get_db] findMaster $::env(TOP_REPEATER_CELL)]
+if { $repeater == "NULL" } {
+  utl::error FLW 851 "No repeater cell $::env(TOP_REPEATER_CELL)"
+}
+lassign $::env(TOP_REPEATER_PINS) repeater_in repeater_out
+
+proc channel_y { row } {
+  # Centre of the channel below partition row $row.
+  set next [expr {$row + 1}]
+  return [expr {($::plan(row_y,$row) + $::plan(row_y,$next) + $::plan(part_h)) / 2.0}]
+}
+
+set inserted 0
+set skipped {}
+set crossing_nets {}
+for {set row 0} {$row < 8} {incr row} {
+  set core [lindex $::plan(row_cores) $row]
+  set part [$block findInst $::plan(part_inst,$core)]
+  # Channels between the core's edge and the partition, far end first.
+  if { $row < 4 } {
+    set channels {}
+    for {set above 0} {$above < $row} {incr above} {
+      lappend channels [channel_y $above]
+    }
+  } else {
+    set channels {}
+    for {set below 6} {$below >= $row} {incr below -1} {
+      lappend channels [channel_y $below]
+    }
+  }
+  if { [llength $channels] == 0 } {
+    continue
+  }
+  foreach iterm [$part getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![regexp {^(vic|fill|probe)_} $pin] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if { $other != $iterm } {
+        lappend others $other
+      }
+    }
+    if { [llength $others] != 1 || [llength [$net getBTerms]] != 0 } {
+      lappend skipped "[$part getName]/$pin"
+      continue
+    }
+    set far [lindex $others 0]
+    lassign [[$far getInst] getLocation] far_x far_y
+    set into_partition [expr {[[$iterm getMTerm] getIoType] == "INPUT"}]
+
+    # Chain from the far end towards the partition.
+    set chain {}
+    set index 0
+    foreach y $channels {
+      set name [string map {[ _ ] {}} "feed_[$part getName]_${pin}_$index"]
+      set inst [odb::dbInst_create $block $repeater $name]
+      $inst setLocation $far_x [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      lappend chain $inst
+      incr index
+    }
+    if { $into_partition } {
+      # far driver -> chain -> partition pin
+      $iterm disconnect
+      [[lindex $chain 0] findITerm $repeater_in] connect $net
+      set previous [lindex $chain 0]
+      foreach inst [lrange $chain 1 end] {
+        set link [odb::dbNet_create $block "[$previous getName]_out"]
+        [$previous findITerm $repeater_out] connect $link
+        [$inst findITerm $repeater_in] connect $link
+        lappend crossing_nets $link
+        set previous $inst
+      }
+      set last [odb::dbNet_create $block "[$previous getName]_out"]
+      [$previous findITerm $repeater_out] connect $last
+      $iterm connect $last
+    } else {
+      # partition pin -> chain (reversed) -> far sink
+      $far disconnect
+      set reversed [lreverse $chain]
+      [[lindex $reversed 0] findITerm $repeater_in] connect $net
+      set previous [lindex $reversed 0]
+      foreach inst [lrange $reversed 1 end] {
+        set link [odb::dbNet_create $block "[$previous getName]_out"]
+        [$previous findITerm $repeater_out] connect $link
+        [$inst findITerm $repeater_in] connect $link
+        lappend crossing_nets $link
+        set previous $inst
+      }
+      set last [odb::dbNet_create $block "[$previous getName]_out"]
+      [$previous findITerm $repeater_out] connect $last
+      $far connect $last
+    }
+    lappend crossing_nets $net
+    incr inserted [llength $chain]
+  }
+}
+puts "Feedthrough repeaters: $inserted inserted, [llength $skipped] nets skipped [lrange $skipped 0 4]"
+if { [llength $crossing_nets] > 0 } {
+  set_net_routing -layers M7 [get_nets [lmap net $crossing_nets {$net getName}]]
+}

@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW_DIR)/m7_reserve.tcl
+source $::env(TOP_FLOW_DIR)/scan_swap.tcl

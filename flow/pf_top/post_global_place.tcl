@@ -1,0 +1,3 @@
+source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
+source $::env(TOP_FLOW_DIR)/feedthrough.tcl
+source $::env(TOP_FLOW_DIR)/groups.tcl
