@@ -99,7 +99,7 @@ the round-robin grant, 24 levels of logic, into the partition head
 the estimate), and the worst reported endpoint is the grant register
 ``u_vic_xbar.last_grant[5][4]`` (-41.1 ps unbuffered).
 
-The early sign-off run on the netlist of top_synth_01a passes lock, sdc,
+The early sign-off run on the netlists of both runs passes lock, sdc,
 constrained and exceptions in both modes. The partitions have no Liberty yet,
 so paths into and out of them were not judged, and the 16 scan outputs that
 the partitions drive have no driver in the netlist.
@@ -109,4 +109,3 @@ Not checked
 
 * Hold, and any path through the partitions.
 * No equivalence check was run at the top.
-* The early run was not repeated on top_synth_01b.
