@@ -24,12 +24,32 @@
     "rtl/pf_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pf_top_tb",
-    "files": ["model/pf_ref_pkg.sv", "tb/pf_tb_pkg.sv", "tb/pf_top_tb.sv"],
+    "files": [
+      "model/pf_ref_pkg.sv",
+      "tb/pf_tb_pkg.sv",
+      "tb/pf_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +69,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/pf_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "pf_part"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "pf_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/pf_top_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pf_top/config.mk",
+    "sdc": [
+      "constraints/pf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
