@@ -58,40 +58,62 @@ Resets
 Pin order
 =========
 
-Pins are grouped by interface in the order that the neighbours use.
+Pins are grouped by interface in the order that the neighbours use. Along
+every edge the pins are listed in the direction in which bus bits ascend,
+west to east on the north and south edges and south to north on the east
+and west edges.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - groups, in order
-     - bit order
+     - layer
+     - groups, in order along the edge
+     - span
    * - north
+     - M5
      - core 0 westmost, then cores 1, 2 and 3
-     - LSB west
+     - over the partition column
    * - south
+     - M5
      - core 4 westmost, then cores 5, 6 and 7
-     - LSB west
+     - over the partition column
    * - east
-     - slice 0 northmost, then slices 1 to 7
-     - LSB south
+     - M4, M6
+     - slice 7 southmost up to slice 0 northmost
+     - the whole edge
    * - west
-     - registers, clock and reset, scan and test
-     - LSB south
+     - M4
+     - scan and test, then clock and reset, then AXI4-Lite, from the south
+     - centred on the edge, 2 um apart
 
-Within a core's group the victim, notice and back-probe ports follow each
-other, and within a slice's group the lookup, response and victim ports.
-Each group keeps to the stretch of edge next to the logic it feeds: a
-core's pins lie over a quarter of the partition column, and a slice's lie
-beside its row of the column.
+Within a core's group the ports follow each other as ``vic_valid``,
+``vic_ready``, ``vic_addr``, ``vic_dirty``, ``vic_data``, ``fill_valid``,
+``fill_set``, ``fill_way``, ``fill_tag``, ``fill_install``,
+``fill_credit``, ``bp_valid``, ``bp_ready``, ``bp_addr`` and ``bp_perr``.
+Within a slice's group they follow as ``lk_valid``, ``lk_ready``,
+``lk_addr``, ``lk_id``, ``lr_valid``, ``lr_id``, ``lr_probed``,
+``lr_inflight``, ``vic_valid``, ``vic_ready``, ``vic_addr``, ``vic_dirty``,
+``vic_src``, ``vic_data`` and ``vic_last``. The west edge holds
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, then ``clk``,
+``rst_n``, ``reg_rst_n``, ``reg_phase``, then the write address, write
+data, write response, read address and read data channels. Each group
+shares its edge's span in proportion to its pins, with a 2 um gap between
+groups, and its pins are spread evenly over its share.
+
+The order is generated from the top's port list by
+``scripts/top_pin_order.py``, which also checks the pin count of each edge.
 
 Power and bumps
 ===============
 
-* Both rails come from the chiplet's micro-bumps on M9, each rail on a
-  50 um grid with 16 um pads, about 128 pads a rail over the outline.
-* The block's grid is M8/M9 at the top, joined to the partitions' M6 power
-  pins through M7 via stacks.
+* Both rails come from the chiplet's micro-bumps on M9, each rail on its own
+  50 um grid with 16 um pads. VDD pads are centred at (25 + 50i, 25 + 50j)
+  um from the outline's south-west corner and VSS pads at (50 + 50i,
+  50 + 50j) um, half a pitch away in both directions, about 130 pads a rail.
+* Under each pad the block has four M9 straps of its own net. M8 spreads the
+  current across the outline, and M7 straps between the reserved tracks
+  carry it down to the partitions' M6 power pins.
 * The static drop inside the block is at most 3% per rail, 0.5% inside a
   partition and 2.5% at the top, measured from the pads. The drop outside
   the pads belongs to the chiplet.
@@ -102,10 +124,14 @@ M7 reservation
 ==============
 
 The chiplet's core-to-core fabric keeps one M7 track in three over the
-whole outline. The block places M7 routing blockages on those tracks and
-routes no signal or via on them, and its abstract leaves them free for the
-fabric. The block's own M7 uses the other two tracks in three, mainly to
-carry core traffic north and south over the partitions. M8 and M9 carry
+whole outline. The block's reserved tracks are track 0 of its M7 grid and
+every third after it, centred at x = 0.016 + 0.192n um from the outline's
+west edge, since the grid starts at 0.016 um with a 0.064 um pitch. The
+chiplet must use the same phase. The block places a routing blockage one
+wire wide on each of those tracks over the full height, routes no signal,
+strap or via on them, and its abstract leaves them free for the fabric.
+The two tracks in between carry the block's own M7: core traffic north and
+south over the partitions, and single-width power straps. M8 and M9 carry
 power only.
 
 Register clock and reg_phase

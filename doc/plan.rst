@@ -629,45 +629,50 @@ Top pins
    * - edge
      - interfaces
      - pins
-     - edge length (um)
-     - free tracks
+     - span (um)
+     - layers
+     - tracks in the span
      - tracks a pin
    * - north
      - cores 0 to 3, 254 each
      - 1,016
-     - 421
-     - 13,167 (M5, M7)
-     - 13.0
+     - 345, over the partition column
+     - M5
+     - 7,195
+     - 7.1
    * - south
      - cores 4 to 7, 254 each
      - 1,016
-     - 421
-     - 13,167 (M5, M7)
-     - 13.0
+     - 345, over the partition column
+     - M5
+     - 7,195
+     - 7.1
    * - east
      - slices 0 to 7, 374 each
      - 2,992
-     - 842
-     - 30,712 (M4, M6)
-     - 10.3
+     - 840, the whole edge
+     - M4, M6
+     - 30,625
+     - 10.2
    * - west
      - registers, clock, reset, scan and test
      - 148
-     - 842
-     - 30,712 (M4, M6)
-     - 208
+     - 296, centred, 2 um apart
+     - M4
+     - 6,166
+     - 42
 
 A core's 254 pins are its victim port (169), notice port (44) and back-probe
 port (41). A slice's 374 are its lookup (48), response (25) and victim
 (301) ports. The west edge holds the AXI4-Lite port (12 + 12 address, 32 +
 32 data, 4 strobe, 2 + 2 response and 10 handshake pins), ``clk``,
 ``rst_n``, ``reg_rst_n``, ``reg_phase``, ``scan_en``, ``test_mode``,
-``scan_in[17:0]`` and ``scan_out[17:0]``, 148 in all. The tracks count M5
-and M6 at pitches of 0.048 and 0.064 um, M4 at 0.048 um, and M7 at 0.064 um
-with one track in three taken out. Every edge has ten or more tracks a pin,
-so each interface can keep to the stretch of edge next to the logic it
-feeds: a core's pins over a quarter of the partition column, a slice's next
-to its row.
+``scan_in[17:0]`` and ``scan_out[17:0]``, 148 in all. Tracks are counted at
+the pitches of 0.048 um (M4, M5) and 0.064 um (M6). The north and south
+pins stay over the partition column, so that each core's wires drop
+straight over the partitions, and they use M5 alone, which leaves M7 free
+for the wires themselves. Every edge has seven or more tracks a pin, and
+the groups share their edge in proportion to their pins.
 
 M7 over the partitions
 ----------------------
