@@ -359,6 +359,10 @@ package pf_ref_pkg;
       foreach (events[i])
         if (events[i].set == set && events[i].order_edge <= cutoff + slack && !event_sure(events[i], cutoff))
           open_count++;
+      foreach (deferred[i])
+        if (deferred[i].set == set && deferred[i].install && deferred[i].accept_edge > cutoff
+            && deferred[i].accept_edge <= cutoff + slack)
+          open_count++;
 
       for (int prefix = 0; prefix <= open_count; prefix++) begin
         variant_t variant;
@@ -385,9 +389,18 @@ package pf_ref_pkg;
           else if (!events[i].removal && events[i].install && events[i].accept_edge <= cutoff)
             work_pending.push_back(events[i].tag);
         end
-        foreach (deferred[i])
-          if (deferred[i].set == set && deferred[i].install && deferred[i].accept_edge <= cutoff)
+        foreach (deferred[i]) begin
+          if (deferred[i].set != set || !deferred[i].install)
+            continue;
+          if (deferred[i].accept_edge <= cutoff) begin
             work_pending.push_back(deferred[i].tag);
+          end
+          else if (deferred[i].accept_edge <= cutoff + slack) begin
+            if (taken < prefix)
+              work_pending.push_back(deferred[i].tag);
+            taken++;
+          end
+        end
 
         variant.hit = 0;
         variant.hit_any = 0;

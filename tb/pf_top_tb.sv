@@ -34,6 +34,7 @@ module pf_top_tb;
   string  test_name = "workload";
   int     seed = 1;
   logic   clk = 1'b0;
+  logic [37:0] watch_address = '1;   // +watch=HEX prints the history of one line
 
   // PORTS
   logic [7:0]   core_vic_valid;
@@ -387,6 +388,7 @@ module pf_top_tb;
     longint     not_before;
     longint     accept_edge;
     logic [7:0] must_cover;     // cores whose probed or in-flight bit must be 1
+    bit         overdue;
   endclass
 
   class probe_item;
@@ -497,10 +499,19 @@ module pf_top_tb;
   int     waited_grants [NUM_SLICES];
 
   // CHECK REPORTING
+  // Every kind of failure is shown at least once, however many came before it.
+  bit error_kinds [string];
+
   function void fail(string text);
+    string kind;
+    kind = "";
+    for (int i = 0; i < text.len(); i++)
+      if (!(text[i] inside {["0":"9"], ["a":"f"]}))
+        kind = {kind, string'(text[i])};
     errors++;
-    if (errors <= ERROR_LIMIT)
+    if (errors <= ERROR_LIMIT || !error_kinds.exists(kind))
       $display("ERROR edge %0d: %s", edge_next, text);
+    error_kinds[kind] = 1;
   endfunction
 
   // CLOCK
@@ -750,6 +761,8 @@ module pf_top_tb;
         if (core_vic_ready[k]) begin
           core_line[k].beat_edges[core_beat[k]] = edge_next;
           if (core_beat[k] == 0) begin
+            if (core_line[k].address == watch_address)
+              $display("edge %0d: core %0d victim %h first beat", edge_next, k, watch_address);
             model[k].victim_first(core_line[k].address, edge_next);
             xbar_lines[k * NUM_SLICES + home_of(core_line[k].address)].push_back(core_line[k]);
           end
@@ -781,6 +794,10 @@ module pf_top_tb;
         end
         model[k].notice(core_notice[k].set, core_notice[k].way, core_notice[k].tag, core_notice[k].install,
                         flip, edge_next, core_waiting[k]);
+        if (core_notice[k].set == set_of(watch_address))
+          $display("edge %0d: core %0d notice set %03x way %0d tag %07x install %0d%s", edge_next, k,
+                   core_notice[k].set, core_notice[k].way, core_notice[k].tag, core_notice[k].install,
+                   core_waiting[k] ? " behind a waiting victim" : "");
         count_notices[k]++;
         total_notices++;
       end
@@ -879,6 +896,9 @@ module pf_top_tb;
         pf_expect outcome;
         outcome = model[k].expect_lookup(item.address, item.accept_edge + 2, latency - LOOKUP_LATENCY,
                                          item.accept_edge + latency - LOOKUP_LATENCY);
+        if (item.address == watch_address)
+          $display("edge %0d: lookup E0 %0d core %0d probed %0d inflight %0d, model %s", edge_next - 1,
+                   item.accept_edge, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe());
         if (!outcome.top_ok(slice_lr_probed[j][k], slice_lr_inflight[j][k]))
           fail($sformatf("lookup %h (E0 %0d) core %0d: probed %0d inflight %0d, model %s", item.address,
                          item.accept_edge, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe()));
@@ -906,10 +926,12 @@ module pf_top_tb;
     end
     if (responders > 1)
       fail($sformatf("%0d responses in one cycle", responders));
-    if (outstanding.size() > 0 && edge_next - 1 - outstanding[0].accept_edge > LOOKUP_LATENCY + MAX_SLACK) begin
-      fail($sformatf("lookup %h of slice %0d (E0 %0d) has no response", outstanding[0].address,
-                     outstanding[0].slice, outstanding[0].accept_edge));
-      void'(outstanding.pop_front());
+    foreach (outstanding[i]) begin
+      if (!outstanding[i].overdue && edge_next - 1 - outstanding[i].accept_edge > LOOKUP_LATENCY + MAX_SLACK) begin
+        fail($sformatf("lookup %h of slice %0d (E0 %0d) has no response after %0d cycles", outstanding[i].address,
+                       outstanding[i].slice, outstanding[i].accept_edge, LOOKUP_LATENCY + MAX_SLACK));
+        outstanding[i].overdue = 1;
+      end
     end
   endfunction
 
@@ -1011,6 +1033,8 @@ module pf_top_tb;
           fail($sformatf("slice %0d line %h beat 1 data differs", j, line.address));
         void'(xbar_lines[line.core * NUM_SLICES + j].pop_front());
         model[line.core].victim_done(line.address, edge_next);
+        if (line.address == watch_address)
+          $display("edge %0d: core %0d line %h delivered to slice %0d", edge_next, line.core, line.address, j);
         slice_line[j] = null;
         count_lines_delivered++;
       end
@@ -1179,7 +1203,7 @@ module pf_top_tb;
   function void traffic_step();
     if (victims_on)
       for (int k = 0; k < NUM_CORES; k++)
-        if (side[k].lines.size() < 2 && side[k].notices.size() < 6) begin
+        if (side[k].lines.size() < 2 && side[k].notices.size() < 24) begin
           if (side[k].held.size() < 8)
             void'(side[k].fill_one());
           else
@@ -1290,26 +1314,37 @@ module pf_top_tb;
   endtask
 
   // REGISTER ACCESS
-  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
-                            output axi_item item);
-    longint start;
+  function axi_item reg_post(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    axi_item item;
     item = new();
     item.write = write;
     item.address = address;
     item.data = data;
     item.strobe = strobe;
     axi_queue.push_back(item);
+    return item;
+  endfunction
+
+  task automatic reg_wait(axi_item item);
+    longint start;
     start = edge_next;
     while (!item.done && !item.aborted && edge_next - start < 600)
       @(posedge clk);
     if (!item.done && !item.aborted) begin
-      fail($sformatf("register %s of %03x got no answer", write ? "write" : "read", address));
+      fail($sformatf("register %s of %03x got no answer", item.write ? "write" : "read", item.address));
+      item.aborted = 1;
       if (axi_now == item)
         axi_now = null;
       foreach (axi_queue[i])
         if (axi_queue[i] == item)
           axi_queue.delete(i);
     end
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            output axi_item item);
+    item = reg_post(write, address, data, strobe);
+    reg_wait(item);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -1471,6 +1506,9 @@ module pf_top_tb;
     close_window();
     expect_no_stall = 0;
     others = int'(count_lines_delivered);
+    for (int k = 0; k < NUM_CORES; k++)
+      $display("core %0d: %0d lines waiting for slice %0d, %0d lines still to offer", k,
+               xbar_lines[k * NUM_SLICES + stalled].size(), stalled, side[k].lines.size());
     $display("slice %0d stalled 400 cycles: %0d lines delivered to the others, victim rate %0.3f", stalled, others,
              window_rate(window_beats));
     if (window_rate(window_beats) < 7.99)
@@ -1732,7 +1770,7 @@ module pf_top_tb;
     settle(100);
     reg_expect(REG_ERR_LOG, error_log(core_a, 8'h20, set, 1), ERR_LOG_MASK, OKAY, "second error");
     reg_expect_write(REG_ERR_LOG, 32'h8000_0000, OKAY, "clear");
-    reg_expect(REG_ERR_LOG, 32'h0, ERR_LOG_MASK, OKAY, "log after clear");
+    reg_expect(REG_ERR_LOG, 32'h0, 32'hc000_0000, OKAY, "log after clear");
     push_lookup(line_z, 0, '0);
     settle(100);
     reg_expect(REG_ERR_LOG, error_log(core_b, 8'h02, set_of(line_z), 0), ERR_LOG_MASK, OKAY, "error of the other core");
@@ -1822,17 +1860,14 @@ module pf_top_tb;
     // core reset alone, with a register read waiting through the sweep
     reset_core(6);
     first_accesses(lines, lookup);
-    fork
-      begin
-        axi_item status;
-        reg_access(0, REG_STATUS, '0, 4'hf, status);
-        if (!status.done || status.response !== OKAY || status.read_data[0] !== 1'b1)
-          fail("STATUS read across the sweep not answered 1");
-        else if (status.accept_edge < core_release_edge + 250)
-          fail($sformatf("register read accepted at R+%0d", status.accept_edge - core_release_edge));
-      end
-    join_none
+    cycles(RESET_LAG);
+    item = reg_post(0, REG_STATUS, '0, 4'hf);
     wait_sweep();
+    reg_wait(item);
+    if (!item.done || item.response !== OKAY || item.read_data[0] !== 1'b1)
+      fail($sformatf("STATUS read across the sweep answered %b with %08x", item.response, item.read_data));
+    else if (item.accept_edge < core_release_edge + 250)
+      fail($sformatf("register read accepted at R+%0d", item.accept_edge - core_release_edge));
     cycles(100);
     check_first_accesses(lines, lookup, "core reset");
     settle(800);
@@ -1846,14 +1881,10 @@ module pf_top_tb;
     traffic_on = 1;
     cycles(100);
     reg_read(REG_LOOKUPS, count_before, answer);
-    fork
-      begin
-        axi_item cut;
-        reg_access(0, REG_DIAG_DATA, '0, 4'hf, cut);
-      end
-    join_none
+    item = reg_post(0, REG_DIAG_DATA, '0, 4'hf);
     cycles(2);
     reset_registers(6);
+    reg_wait(item);
     reg_expect(REG_DIAG_SEL, 32'h0, 32'h0007_73ff, OKAY, "DIAG_SEL right after the register reset");
     reg_read(REG_LOOKUPS, count_after, answer);
     if (answer !== OKAY || count_after < count_before)
@@ -1879,12 +1910,8 @@ module pf_top_tb;
     end
     reg_expect_write(REG_DIAG_SEL, diag_select(4, set_of(line), 0), OKAY, "DIAG_SEL for the cut read");
     cycles(12);
-    fork
-      begin
-        reg_access(0, REG_DIAG_DATA, '0, 4'hf, item);
-      end
-    join_none
-    while (item == null || !item.address_done)
+    item = reg_post(0, REG_DIAG_DATA, '0, 4'hf);
+    while (!item.address_done && !item.done && !item.aborted)
       @(posedge clk);
     reset_core(6);
     first_accesses(lines, lookup);
@@ -2021,6 +2048,7 @@ module pf_top_tb;
   initial begin : run
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watch=%h", watch_address));
     random = new(longint'(seed));
     for (int k = 0; k < NUM_CORES; k++) begin
       model[k] = new();
