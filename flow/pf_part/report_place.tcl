@@ -23,6 +23,20 @@ if { [llength $setup_faults] > 0 } {
 }
 check_placement -verbose
 
+# A constraint whose names match nothing is only a warning when it is read,
+# and the flow's own copy of the SDC drops it, so the mode's source file is
+# read again here and every such warning stops the layout.
+set source_sdc $sdc_file
+if { $mode == "func" } {
+  set source_sdc 1_2_yosys.sdc
+}
+with_output_to_variable sdc_text { read_sdc $::env(RESULTS_DIR)/$source_sdc }
+set unmatched [regexp -all -line -inline \
+  {^\[WARNING STA-(?:0349|0351|035[4-6]|0361|0363|0366|047[1-3])\].*$} $sdc_text]
+if { [llength $unmatched] > 0 } {
+  utl::error FLW 942 "Constraints that match nothing in $mode mode: [join $unmatched {; }]"
+}
+
 # SLACK AT EACH CORNER
 set summary {}
 foreach corner $::env(CORNERS) {
