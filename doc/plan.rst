@@ -32,18 +32,18 @@ floorplan and the clocking, and derives the main sizes and margins.
      - eight fakeram_256x128, one fakeram7_64x256
    * - ``pf_top`` own logic
      - 16,000
-     - 56,610 (top_synth_01, two slots a partition)
-     - 10,196.1
+     - 50,121 (top_synth_01b, crossbar with partition heads)
+     - 8,894.8
      - none
    * - whole block
      - about 192,000
-     - 241,082
-     - 37,751
+     - 234,593
+     - 36,450
      - 72
 
 Logic cells leave out buffers and ties, as the sign-off size check counts
-them. The top is 3.5 times its plan, and three quarters of it is the victim
-crossbar (41,883 cells in top_synth_01). That stands first among the risks.
+them. The top is three times its plan, and two thirds of it is the victim
+crossbar (34,106 cells in top_synth_01b). That stands first among the risks.
 
 Structure
 =========
@@ -515,9 +515,9 @@ Scan
   ports directly, and chains 16 and 17 hold the top's own flops. No chain
   crosses a partition edge.
 * A partition's two chains hold 2,667 flops each (part_place_01), about
-  27 us a load at 100 MHz. The top's 18,697 flops (top_synth_01) make its
-  two chains about 9,350 flops each, so the top's chains set the shift
-  time.
+  27 us a load at 100 MHz. The top's 18,569 flops (top_synth_01b) make its
+  two chains about 9,300 flops each, 93 us a load, so the top's chains set
+  the shift time.
 * Clock gates take ``scan_en`` as their test enable.
 * After scan the core domain is reset, which sweeps the tags again.
 
@@ -804,11 +804,12 @@ run records.
 Risks
 =====
 
-#. The top's size. top_synth_01 gave 56,610 logic cells against 16,000
-   planned and the sign-off size check's 48,000, three quarters of them in
-   the crossbar's line slots and their 32-to-1 choice of beat per slice. The
-   partition heads bring that choice down to eight-to-one, and a synthesis
-   run of the top on that RTL has not yet been recorded.
+#. The top's size. top_synth_01b gave 50,121 logic cells against 16,000
+   planned and the sign-off size check's 48,000. The partition heads took
+   the crossbar from 41,883 to 34,106 cells (top_synth_01a and 01b), but its
+   16 slots still hold both beats of a line, 8,192 flops of data. Only fewer
+   slots, or slots that hold one beat, bring the top under the bound, and
+   either changes the crossbar's credit loop derived above.
 #. Cycle 4 and the tag update's read-modify-write, with the westmost bank
    about 320 um from the result registers at the east edge.
 #. The victim SRAM's port under backlog, which is fully used while lines
