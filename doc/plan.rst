@@ -136,7 +136,7 @@ back-probes".
      - register
      - work in the cycle before it
    * - E0
-     - slice input register (``l3sJ_lk_valid`` and ``_ready``)
+     - slice input buffer (``l3sJ_lk_valid`` and ``_ready``)
      - the slice drives the port
    * - E0+1
      - broadcast register, east column
@@ -158,8 +158,10 @@ back-probes".
      - output registers
      - ``coreK_bp_valid`` and ``l3sJ_lr_valid`` rise
 
-The specification's bound is 8 cycles from lookup to back-probe without
-contention. We use 6 and keep two cycles for flight stages that placement
+A lookup that waits in its slice's two-entry input buffer leaves later, and
+the specification counts its results from B, the edge at which it would
+have been accepted without contention. The specification's bound is 8
+cycles from lookup to back-probe without contention. We use 6 and keep two cycles for flight stages that placement
 may need, in the broadcast or in the flight to the strips.
 
 Cycle 4
@@ -282,8 +284,8 @@ each report is larger than that count.
 A core that takes a probe every cycle keeps its queue empty and its output
 register full, so it reports 8 of its 9 places free. That is more than the
 6 counted, and lookups go on at one a cycle even when every lookup probes
-that core. A 7-entry queue would just do the same; the eighth entry is the
-margin for a core that misses a cycle.
+that core. A 7-entry queue would just do the same, and the eighth entry is
+the margin for a core that misses a cycle.
 
 Crossbar slots
 --------------
@@ -696,8 +698,9 @@ channel logic.
 * Static drop. The specification allows 3% per rail. The levels' drops add,
   so we give 0.5% to the partition and 2.5% to the top.
 * Bumps. Power comes from the chiplet's micro-bumps on M9, each rail on a
-  50 um grid with 16 um pads, about 128 pads a rail over the outline. They
-  are given to sign-off as feed points over each pad.
+  50 um grid with 16 um pads, VSS half a pitch from VDD in both directions,
+  about 130 pads a rail over the outline. They are given to sign-off as
+  feed points over each pad.
 * Partition grid. M1/M2 rails, M5 straps every 2.7 um, M6 straps every
   5.4 um that are also the partition's power pins.
 * Top grid. M8/M9, joined to the partitions' M6 pins through M7 via stacks
@@ -770,8 +773,8 @@ benches check the RTL against both.
    * - top
      - ``workload``
      - one lookup a cycle and a victim every four cycles from every core,
-       random addresses; prints ``lookup_rate``, ``victim_rate`` and
-       ``probe_latency`` and gives the activity for power
+       with random addresses, printing ``lookup_rate``, ``victim_rate`` and
+       ``probe_latency`` and giving the activity for power
    * - top
      - ``stride2k``, ``stride4k``
      - the same rates with 2 KB and 4 KB strides (finding R4)
@@ -798,8 +801,10 @@ benches check the RTL against both.
        ``diag_inject``, ``slice_stall``, ``victim_timing``
      - the same rules at the partition's ports, the hold and the sweep
 
-The bench results and the design review's covering runs are kept in the
-run records.
+No bench result is recorded yet. The top bench does not pass on the current
+RTL (8 of 11 runs failed in the last quick sign-off run, as the open items
+list it), and the message and pipeline models have no make target yet, so
+none of these runs has been counted here.
 
 Risks
 =====
