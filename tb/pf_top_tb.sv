@@ -466,6 +466,12 @@ module pf_top_tb;
   int     reg_reset_request;
   bit     reg_edge_behind;      // the edge just passed was a clk_reg edge
   bit     axi_seen_valid;
+  logic   reg_phase_before;
+  bit     read_held;
+  bit     write_held;
+  logic [31:0] held_rdata;
+  logic [1:0]  held_rresp;
+  logic [1:0]  held_bresp;
   logic [31:0] axi_last_outputs [2];
 
   // FIGURES AND COUNTS
@@ -605,6 +611,8 @@ module pf_top_tb;
       if (!reg_in_reset) begin
         reg_in_reset = 1;
         reg_fall_edge = edge_next;
+        read_held = 0;
+        write_held = 0;
         if (axi_now != null) begin
           axi_now.aborted = 1;
           axi_now = null;
@@ -755,8 +763,13 @@ module pf_top_tb;
       core_holding[k] = 0;
       if (core_line[k] != null && core_beat[k] > 0 && !core_vic_ready[k])
         fail($sformatf("core %0d vic_ready fell inside a line", k));
-      if (expect_no_stall && !core_vic_ready[k])
-        fail($sformatf("core %0d stalled while every slice is ready", k));
+      if (expect_no_stall && !core_vic_ready[k]) begin
+        int waiting;
+        waiting = 0;
+        for (int j = 0; j < NUM_SLICES; j++)
+          waiting += xbar_lines[k * NUM_SLICES + j].size();
+        fail($sformatf("core %0d stalled while every slice is ready, %0d of its lines undelivered", k, waiting));
+      end
       if (core_vic_valid[k]) begin
         if (core_vic_ready[k]) begin
           core_line[k].beat_edges[core_beat[k]] = edge_next;
@@ -1058,9 +1071,27 @@ module pf_top_tb;
     axi_last_outputs = outputs;
     axi_seen_valid = !reg_phase;
 
+    // clk_reg is clk divided by two, so reg_phase alternates
+    if (!core_in_reset && !reg_in_reset && edge_next > core_release_edge + 16 && edge_next > reg_release_edge + 16
+        && reg_phase === reg_phase_before)
+      fail("reg_phase did not alternate");
+    reg_phase_before = reg_phase;
+
     reg_edge_behind = reg_phase;
     if (!reg_phase || reg_in_reset)
       return;
+
+    // a response stays until it is taken
+    if (read_held && (!s_axil_rvalid || s_axil_rdata !== held_rdata || s_axil_rresp !== held_rresp))
+      fail("read response changed before it was taken");
+    if (write_held && (!s_axil_bvalid || s_axil_bresp !== held_bresp))
+      fail("write response changed before it was taken");
+    read_held = s_axil_rvalid && !s_axil_rready;
+    write_held = s_axil_bvalid && !s_axil_bready;
+    held_rdata = s_axil_rdata;
+    held_rresp = s_axil_rresp;
+    held_bresp = s_axil_bresp;
+
     if (quiet && ((s_axil_arvalid && s_axil_arready) || (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)))
       fail("register request accepted in core reset or sweep");
     if (axi_now == null) begin
