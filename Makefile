@@ -13,3 +13,4 @@ include mk/sim.mk
 include mk/synth.mk
 include mk/part.mk
 include mk/top.mk
+include mk/ci.mk
