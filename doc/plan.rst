@@ -798,7 +798,7 @@ benches check the RTL against both.
      - cores that hold ``bp_ready`` low, and the probe-queue rule
    * - partition
      - ``workload``, ``ordering``, ``hold``, ``credits``, ``sweep``,
-       ``diag_inject``, ``slice_stall``, ``victim_timing``
+       ``diag_inject``, ``slice_stall``, ``send_order``, ``victim_timing``
      - the same rules at the partition's ports, the hold and the sweep
 
 No bench result is recorded yet. The top bench does not pass on the current
