@@ -205,7 +205,7 @@ module pf_part_tb;
   bit     busy_seen_low;
   longint gap_until;
   longint last_hold_edge;
-  logic [7:0] slice_ready_history [4];
+  logic [7:0] slice_ready_history [8];
   int     credits_since_reset;
   longint last_notice_edge;
 
@@ -708,12 +708,18 @@ module pf_part_tb;
             found = i;
       end
       if (found >= 0) begin
-        if (check_oldest) begin
+        // A cut-through line, sent as soon as its words are paired, may pass older lines of other slices.
+        if (check_oldest && !(accepted_lines[found].beat_edges[3] >= 0 && accepted_lines[found].beat_edges[3] + 2 >= edge_next - 1)) begin
           for (int i = 0; i < found; i++) begin
             int other;
+            bit ready_throughout;
             other = home_of(accepted_lines[i].address);
-            if (accepted_lines[i].beat_edges[3] >= 0 && accepted_lines[i].beat_edges[3] + 8 < edge_next
-                && slice_ready_history[1][other] && slice_ready_history[2][other] && slice_ready_history[3][other])
+            ready_throughout = 1;
+            for (int h = 1; h < 8; h++)
+              ready_throughout &= slice_ready_history[h][other];
+            // The choice is made a few edges before the line leaves, while the buffer is read.
+            if (accepted_lines[i].beat_edges[3] >= 0 && accepted_lines[i].beat_edges[3] + 12 < edge_next
+                && ready_throughout)
               fail($sformatf("line %h sent ahead of older ready line %h", l3v_addr, accepted_lines[i].address));
           end
         end
@@ -742,7 +748,7 @@ module pf_part_tb;
       end
     end
 
-    for (int i = 3; i > 0; i--)
+    for (int i = 7; i > 0; i--)
       slice_ready_history[i] = slice_ready_history[i - 1];
     slice_ready_history[0] = l3v_slice_ready;
     if (partition_credits > XBAR_CREDITS)

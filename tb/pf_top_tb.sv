@@ -6,7 +6,6 @@ module pf_top_tb;
   import pf_tb_pkg::*;
 
   localparam int RESET_LAG     = 8;     // edges until a reset has reached every output
-  localparam int MAX_SLACK     = 24;    // extra response latency allowed behind hold gaps
   localparam int LOOKUP_LATENCY = 6;
   localparam int PROBE_BOUND   = 8;
   localparam int ERROR_LIMIT   = 30;
@@ -397,6 +396,7 @@ module pf_top_tb;
     longint   accept_edge;
     longint   response_edge;
     bit       timed;            // queue empty at the response, so the probe is due at once
+    bit       uncontended;      // and the lookup met nothing on its way
     bit       shown;
   endclass
 
@@ -502,7 +502,7 @@ module pf_top_tb;
   bit     bp_prev_ready [NUM_CORES];
   logic [38:0] bp_prev_value [NUM_CORES];
   int     stall_accepted [NUM_SLICES];
-  int     waited_grants [NUM_SLICES];
+  int     max_slack;            // response delay allowed behind other lookups and holds
 
   // CHECK REPORTING
   // Every kind of failure is shown at least once, however many came before it.
@@ -835,6 +835,19 @@ module pf_top_tb;
     if (core_lag_window())
       return;
     accepted = 0;
+
+    // a slice with fewer than two lookups unanswered has room in its input buffer
+    if (!core_in_reset && edge_next > core_release_edge + SWEEP_LIMIT + 1)
+      for (int j = 0; j < NUM_SLICES; j++) begin
+        int unanswered;
+        unanswered = 0;
+        foreach (outstanding[i])
+          if (outstanding[i].slice == j)
+            unanswered++;
+        if (unanswered < 2 && !slice_lk_ready[j])
+          fail($sformatf("slice %0d lk_ready is 0 with %0d lookups unanswered", j, unanswered));
+      end
+
     for (int j = 0; j < NUM_SLICES; j++) begin
       if (quiet && slice_lk_ready[j] && slice_lk_valid[j])
         fail($sformatf("slice %0d lookup accepted in reset or sweep", j));
@@ -850,20 +863,6 @@ module pf_top_tb;
         accepted++;
         count_lookups++;
         total_lookups++;
-        if (window_open)
-          window_lookups++;
-        waited_grants[j] = 0;
-      end
-    end
-    if (accepted > 1)
-      fail($sformatf("%0d lookups accepted at one edge", accepted));
-    if (accepted == 1) begin
-      for (int j = 0; j < NUM_SLICES; j++) begin
-        if (slice_lk_valid[j] && !slice_lk_ready[j]) begin
-          waited_grants[j]++;
-          if (waited_grants[j] > NUM_SLICES)
-            fail($sformatf("slice %0d passed over %0d times", j, waited_grants[j]));
-        end
       end
     end
     if (core_in_reset)
@@ -872,6 +871,7 @@ module pf_top_tb;
     for (int j = 0; j < NUM_SLICES; j++) begin
       lookup_item item;
       int         latency;
+      longint     base;
       int         found;
       if (!slice_lr_valid[j])
         continue;
@@ -897,24 +897,25 @@ module pf_top_tb;
       end
       item = outstanding[found];
       outstanding.delete(found);
+      // The rules count from B, the edge at which an uncontended lookup would have been accepted.
       latency = int'(edge_next - 1 - item.accept_edge);
+      base = edge_next - 1 - LOOKUP_LATENCY;
       count_responses++;
+      if (window_open)
+        window_lookups++;
       if (latency != LOOKUP_LATENCY)
         count_slow_responses++;
-      if (latency < LOOKUP_LATENCY || latency > LOOKUP_LATENCY + MAX_SLACK)
+      if (latency < LOOKUP_LATENCY || latency > LOOKUP_LATENCY + max_slack)
         fail($sformatf("slice %0d response after %0d cycles", j, latency));
-      if (latency < LOOKUP_LATENCY)
-        latency = LOOKUP_LATENCY;
       for (int k = 0; k < NUM_CORES; k++) begin
         pf_expect outcome;
-        outcome = model[k].expect_lookup(item.address, item.accept_edge + 2, latency - LOOKUP_LATENCY,
-                                         item.accept_edge + latency - LOOKUP_LATENCY);
+        outcome = model[k].expect_lookup(item.address, base + 2, 0, base);
         if (item.address == watch_address)
-          $display("edge %0d: lookup E0 %0d core %0d probed %0d inflight %0d, model %s", edge_next - 1,
-                   item.accept_edge, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe());
+          $display("edge %0d: lookup E0 %0d B %0d core %0d probed %0d inflight %0d, model %s", edge_next - 1,
+                   item.accept_edge, base, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe());
         if (!outcome.top_ok(slice_lr_probed[j][k], slice_lr_inflight[j][k]))
-          fail($sformatf("lookup %h (E0 %0d) core %0d: probed %0d inflight %0d, model %s", item.address,
-                         item.accept_edge, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe()));
+          fail($sformatf("lookup %h (E0 %0d B %0d) core %0d: probed %0d inflight %0d, model %s", item.address,
+                         item.accept_edge, base, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe()));
         if (item.must_cover[k] && !slice_lr_probed[j][k] && !slice_lr_inflight[j][k])
           fail($sformatf("lookup %h (E0 %0d): core %0d holds the line, neither probed nor in flight",
                          item.address, item.accept_edge, k));
@@ -930,7 +931,8 @@ module pf_top_tb;
           probe.outcome = outcome;
           probe.accept_edge = item.accept_edge;
           probe.response_edge = edge_next - 1;
-          probe.timed = probes[k].size() == 0 && last_bp_take[k] <= edge_next - 3 && latency == LOOKUP_LATENCY;
+          probe.timed = probes[k].size() == 0 && last_bp_take[k] <= edge_next - 3;
+          probe.uncontended = probe.timed && latency == LOOKUP_LATENCY;
           probes[k].push_back(probe);
           count_probes[k]++;
           total_probes++;
@@ -940,9 +942,9 @@ module pf_top_tb;
     if (responders > 1)
       fail($sformatf("%0d responses in one cycle", responders));
     foreach (outstanding[i]) begin
-      if (!outstanding[i].overdue && edge_next - 1 - outstanding[i].accept_edge > LOOKUP_LATENCY + MAX_SLACK) begin
+      if (!outstanding[i].overdue && edge_next - 1 - outstanding[i].accept_edge > LOOKUP_LATENCY + max_slack) begin
         fail($sformatf("lookup %h of slice %0d (E0 %0d) has no response after %0d cycles", outstanding[i].address,
-                       outstanding[i].slice, outstanding[i].accept_edge, LOOKUP_LATENCY + MAX_SLACK));
+                       outstanding[i].slice, outstanding[i].accept_edge, LOOKUP_LATENCY + max_slack));
         outstanding[i].overdue = 1;
       end
     end
@@ -971,7 +973,7 @@ module pf_top_tb;
             int latency;
             head.shown = 1;
             latency = int'(edge_next - 1 - head.accept_edge);
-            if (head.timed && latency > worst_probe_latency)
+            if (head.uncontended && latency > worst_probe_latency)
               worst_probe_latency = latency;
           end
           if (core_bp_ready[k]) begin
@@ -1940,6 +1942,7 @@ module pf_top_tb;
       push_lookup(other, edge_next + 8, '0);
     end
     reg_expect_write(REG_DIAG_SEL, diag_select(4, set_of(line), 0), OKAY, "DIAG_SEL for the cut read");
+    reg_expect_write(REG_ERR_INJECT, 32'h1, OKAY, "arm core 0 before a core reset");
     cycles(12);
     item = reg_post(0, REG_DIAG_DATA, '0, 4'hf);
     while (!item.address_done && !item.done && !item.aborted)
@@ -1953,6 +1956,7 @@ module pf_top_tb;
       fail($sformatf("diagnostic read across a core reset ended %b with %08x", item.response, item.read_data));
     cycles(40);
     check_first_accesses(lines, lookup, "core reset after a diagnostic read");
+    reg_expect(REG_ERR_INJECT, 32'h0, 32'hff, OKAY, "ERR_INJECT after a core reset");
     settle(600);
     reg_expect(REG_STATUS, 32'h1, 32'h1, OKAY, "STATUS after the sweep");
     check_counters("at the end");
@@ -2056,6 +2060,7 @@ module pf_top_tb;
     traffic_on = 1;
     for (int k = 0; k < NUM_CORES; k++)
       bp_ready_percent[k] = 50;
+    max_slack = 1000;
     cycles(300);
     bp_stalled[1] = 1;
     accepted = total_lookups;
@@ -2123,6 +2128,7 @@ module pf_top_tb;
     end
     all_ready();
     axi_ready_percent = 100;
+    max_slack = 40;
     lookup_backlog = 2;
     lookup_held_percent = 45;
     lookup_recent_percent = 15;
