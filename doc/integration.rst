@@ -2,7 +2,8 @@
 Ikaria-PF integration notes
 =============================
 
-Ikaria-PF is a hardened block of 422 x 844 um, taller than wide, that sits
+Ikaria-PF is a hardened block of about 421 x 842 um, taller than wide (the
+plan's figure until the top's floorplan run), that sits
 with the cores' L2 controllers to its north and south, the eight L3 slices
 to its east and the register master to its west. Cores 0 to 3 connect on
 the north edge, cores 4 to 7 on the south edge, the slices on the east edge,
@@ -37,8 +38,11 @@ Cores
 L3 slices
 ---------
 
-* Lookups use valid and ready. The block accepts at most one lookup a cycle
-  over all slices, and returns the lookup's id in the response.
+* Lookups use valid and ready. Each slice port has a two-entry input
+  buffer and holds ``l3sJ_lk_ready`` at 1 while it has room. The block
+  broadcasts one lookup a cycle over all slices, answers a slice's lookups
+  in the order they were accepted, and returns each lookup's id in its
+  response.
 * A response (``l3sJ_lr_valid``) has no ready. The slice takes it in any
   cycle, one for every lookup accepted.
 * A slice may hold ``l3sJ_vic_ready`` at 0 for any time. Only lines for
@@ -117,8 +121,8 @@ Power and bumps
 * The static drop inside the block is at most 3% per rail, 0.5% inside a
   partition and 2.5% at the top, measured from the pads. The drop outside
   the pads belongs to the chiplet.
-* The tag macros draw 4 mW each and the victim SRAMs 3 mW each, 280 mW in
-  all. The logic's power is not yet measured.
+* The specification assumes 4 mW for each tag macro and 3 mW for each
+  victim SRAM, 280 mW in all. The logic's power is not yet measured.
 
 M7 reservation
 ==============
@@ -159,7 +163,10 @@ Scan
   on the west edge. Shift runs at 100 MHz on ``clk``, with the register
   clock gate forced on.
 * Chains 2K and 2K+1 run through the partition of core K, and chains 16 and
-  17 through the top's own flops.
+  17 through the top's own flops. A partition chain holds 2,667 flops
+  (part_place_01). The top's chains will hold about 9,300 flops each, an
+  estimate from the flop count of top_synth_01b, so a load takes about
+  93 us at 100 MHz.
 * In functional operation ``scan_en`` and ``test_mode`` are 0 and
   ``scan_out`` is not defined.
 * After scan the core domain must be reset with ``rst_n``, which sweeps the
