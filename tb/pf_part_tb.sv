@@ -1219,10 +1219,22 @@ module pf_part_tb;
       item.way = 7;
       item.expected = '0;
       diag_queue.push_back(item);
+      inject_request = 1;
       cycles(1);
       reset_part(4);
       if (diag_sent.size() > 0)
         fail("diagnostic read survived a reset");
+    end
+
+    // the reset disarmed the injection
+    begin
+      addr_t line;
+      line = random.address();
+      void'(side.take(line, 1, 0));
+      settle(200);
+      push_lookup(line, 0);
+      settle(100);
+      diag_check(set_of(line), 1);
     end
     if (count_injects != 1)
       fail($sformatf("%0d injections applied", count_injects));
