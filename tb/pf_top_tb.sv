@@ -503,6 +503,7 @@ module pf_top_tb;
   logic [38:0] bp_prev_value [NUM_CORES];
   int     stall_accepted [NUM_SLICES];
   int     max_slack;            // response delay allowed behind other lookups and holds
+  longint broadcast_edges[$];   // edge at which each answered lookup was broadcast, since reset
 
   // CHECK REPORTING
   // Every kind of failure is shown at least once, however many came before it.
@@ -584,6 +585,7 @@ module pf_top_tb;
     foreach (xbar_lines[i])
       xbar_lines[i].delete();
     outstanding.delete();
+    broadcast_edges.delete();
     count_lookups = 0;
   endfunction
 
@@ -901,6 +903,7 @@ module pf_top_tb;
       latency = int'(edge_next - 1 - item.accept_edge);
       base = edge_next - 1 - LOOKUP_LATENCY;
       count_responses++;
+      broadcast_edges.push_back(base + 1);
       if (window_open)
         window_lookups++;
       if (latency != LOOKUP_LATENCY)
@@ -2042,6 +2045,37 @@ module pf_top_tb;
       settle(600);
     end
     check_counters("after adjacent events");
+
+    // counter reads in traffic: the count stands at some edge between address and data
+    lookup_backlog = 2;
+    lookup_held_percent = 30;
+    lookup_recent_percent = 10;
+    lookups_on = 1;
+    victims_on = 0;
+    traffic_on = 1;
+    cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      axi_item item;
+      longint  low;
+      longint  high;
+      item = reg_post(0, REG_LOOKUPS, '0, 4'hf);
+      reg_wait(item);
+      cycles(16);
+      low = 0;
+      high = 0;
+      foreach (broadcast_edges[n]) begin
+        if (broadcast_edges[n] < item.accept_edge - 4)
+          low++;
+        if (broadcast_edges[n] <= item.answer_edge)
+          high++;
+      end
+      if (!item.done || item.response !== OKAY || item.read_data < 32'(low) || item.read_data > 32'(high))
+        fail($sformatf("LOOKUPS read %0d in traffic, broadcasts between address and data %0d to %0d",
+                       item.read_data, low, high));
+      cycles(random.below(8));
+    end
+    settle(400);
+    check_counters("after reads in traffic");
     axi_ready_percent = 100;
   endtask
 
