@@ -50,16 +50,23 @@ module pf_vic_intake (
   logic [1:0] beat;
   logic [1:0] beat_next;
   logic       accept;
+  logic       transfer;
+  logic       open_if_transfer;
+  logic       open_if_idle;
   logic       ready_next;
 
   assign accept = valid_q & ready_shown;
   assign beat_next = beat + 2'(accept);
   assign victim_waiting = valid_q & ~ready_shown;
 
-  // Ready is forced high while beats 1 and 2 are due, so a line is never cut
-  // before its third beat. Before beat 3 it needs a free entry, because the
-  // next line can follow the last beat on the very next edge.
-  assign ready_next = init_done_next & ((beat_next == 2'd1) | (beat_next == 2'd2) | free_any);
+  // Ready may fall only once the line is complete, and the port register
+  // learns of a beat one edge late. The transfer at the coming edge is
+  // therefore taken from the port itself, through one gate and a mux ahead
+  // of the ready register, which fits the core pins' input budget.
+  assign transfer = vic_valid & vic_ready;
+  assign open_if_transfer = beat_next != 2'd3;
+  assign open_if_idle = beat_next != 2'd0;
+  assign ready_next = init_done_next & (free_any | (transfer ? open_if_transfer : open_if_idle));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
