@@ -833,7 +833,7 @@ module pf_part_tb;
     end
   end
 
-  // RUN HELPERS
+  // RUN TASKS
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask

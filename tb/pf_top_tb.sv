@@ -1262,7 +1262,7 @@ module pf_top_tb;
     end
   end
 
-  // RUN HELPERS
+  // RUN TASKS
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
