@@ -3,6 +3,8 @@ CI_BUILD := $(BUILD)/ci
 CHECK_PYTHON ?= python3
 
 # Checks in build order, so that a clean checkout makes what each one reads.
+# mutants-top stays out while the top's bench fails, because the mutant check
+# needs every run to pass with no mutant on.
 CHECKS = signoff-lock quick-part quick-top mutants-part \
 	synth-part place-part test-part-sdc eq-part-placed test-eq-part-placed \
 	early-part-placed check-part-floorplan test-part-floorplan \
