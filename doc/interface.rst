@@ -256,7 +256,11 @@ A core offers a line as four beats on ``coreK_vic_*``, with address and dirty
 held for all four. Beats of one line come in order, and a core does not
 interleave lines. It may leave gaps between beats. The partition accepts a
 beat whenever ``coreK_vic_ready`` is 1. The ready falls only between lines,
-when the partition has no free in-flight entry for the next one.
+when the partition has no free in-flight entry for the next one. Each
+partition holds 28 lines in flight (the parameter ``N_INFLIGHT``). An entry
+is taken by a line's first beat and freed once the line's last beat has
+reached its slice and the line's removal is written. So with every slice
+stalled from reset, a core can deliver exactly 28 lines and the 29th waits.
 
 For each line the top delivers to the home slice ``A[2:0]`` exactly one pair
 of beats on ``l3sJ_vic_*``: beat 0 with bytes 0 to 31 and ``last`` 0, then
