@@ -46,8 +46,9 @@ module pf_inflight #(
   output logic             queue_valid,
   output logic [4:0]       queue_entry,
   output logic [4:0]       queue_position,
-  output logic [2:0]       queue_slice_out,
+  output logic [7:0]       queue_slice_out,    // one-hot
   output logic [7:0]       queue_slices,       // slices with a line in the queue
+  output logic             queue_older,        // an older line than the hidden one is ready
   input  logic [4:0]       send_read_entry,
   output logic             send_read_ok,
 
@@ -207,6 +208,7 @@ module pf_inflight #(
   logic [4:0]            queue_line [N_INFLIGHT];
   logic [2:0]            queue_slice [N_INFLIGHT];
   logic [N_INFLIGHT-1:0] queue_ready;
+  logic [N_INFLIGHT-1:0] queue_below;
   logic [N_INFLIGHT-1:0] queue_shift;
   logic [N_INFLIGHT-1:0] queue_kept;
   logic [N_INFLIGHT-1:0] queue_fill;
@@ -217,56 +219,68 @@ module pf_inflight #(
     queue_slices = 8'd0;
     for (int p = 0; p < N_INFLIGHT; p++) begin
       queue_ready[p] = queue_used[p] & slice_ready[queue_slice[p]] & ~(queue_hide & (queue_hide_position == 5'(p)));
+      queue_below[p] = 5'(p) < queue_hide_position;
       if (queue_used[p])
         queue_slices[queue_slice[p]] = 1'b1;
     end
   end
 
-  // The oldest ready line is registered. A pop at the same edge moves it down
-  // by one place; it is never the popped line, which is hidden while in the
-  // output buffer.
-  logic       choice_valid;
-  logic [4:0] choice_entry;
-  logic [4:0] choice_position;
-  logic [2:0] choice_slice;
-  logic       popped;
-  logic [4:0] popped_position;
-  logic [4:0] queue_chosen;
+  // The oldest ready line is found in two steps: its place is registered
+  // one-hot, and its entry and slice are read in the next cycle. A pop at the
+  // edge between moves the place down by one. The popped line is never the
+  // one chosen, because it is hidden while the output buffer holds it.
+  logic [N_INFLIGHT-1:0] ready_below;
+  logic [N_INFLIGHT-1:0] chosen;
+  logic [N_INFLIGHT-1:0] chosen_now;
+  logic                  popped;
+  logic [4:0]            popped_position;
+  logic [2:0]            chosen_slice;
+  logic [4:0]            chosen_place;
 
   always_comb begin
-    choice_valid = 1'b0;
-    choice_entry = 5'd0;
-    choice_position = 5'd0;
-    choice_slice = 3'd0;
-    for (int p = N_INFLIGHT - 1; p >= 0; p--) begin
-      if (queue_ready[p]) begin
-        choice_valid = 1'b1;
-        choice_entry = queue_line[p];
-        choice_position = 5'(p);
-        choice_slice = queue_slice[p];
-      end
-    end
+    ready_below = queue_ready << 1;
+    for (int span = 1; span < N_INFLIGHT; span = span * 2)
+      ready_below = ready_below | (ready_below << span);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_valid <= 1'b0;
+      chosen <= '0;
+      queue_older <= 1'b0;
       popped <= 1'b0;
     end
     else begin
-      queue_valid <= choice_valid;
+      chosen <= queue_ready & ~ready_below;
+      queue_older <= queue_hide & (|(queue_ready & queue_below));
       popped <= queue_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_entry <= choice_entry;
-    queue_slice_out <= choice_slice;
     popped_position <= queue_pop_position;
-    queue_chosen <= choice_position;
   end
 
-  assign queue_position = queue_chosen - 5'(popped && queue_chosen > popped_position);
+  always_comb begin
+    for (int p = 0; p < N_INFLIGHT; p++) begin
+      if (popped && 5'(p) >= popped_position)
+        chosen_now[p] = (p + 1 < N_INFLIGHT) ? chosen[(p + 1) % N_INFLIGHT] : 1'b0;
+      else
+        chosen_now[p] = chosen[p];
+    end
+    queue_valid = |chosen;
+    queue_entry = 5'd0;
+    chosen_place = 5'd0;
+    chosen_slice = 3'd0;
+    for (int p = 0; p < N_INFLIGHT; p++) begin
+      queue_entry |= {5{chosen_now[p]}} & queue_line[p];
+      chosen_place |= {5{chosen[p]}} & 5'(p);
+      chosen_slice |= {3{chosen_now[p]}} & queue_slice[p];
+    end
+  end
+
+  assign queue_position = chosen_place - 5'(popped && chosen_place > popped_position);
+
+  assign queue_slice_out = 8'd1 << chosen_slice;
 
   // Positions at and above the popped one move down by one. A push goes to
   // the first empty position, or to the one below it when a line leaves.
@@ -278,8 +292,9 @@ module pf_inflight #(
       else
         queue_kept[p] = queue_used[p];
     end
-    for (int p = 0; p < N_INFLIGHT; p++) begin
+    for (int p = 0; p < N_INFLIGHT; p++)
       queue_tail[p] = ~queue_used[p] & ((p == 0) ? 1'b1 : queue_used[(p + N_INFLIGHT - 1) % N_INFLIGHT]);
+    for (int p = 0; p < N_INFLIGHT; p++) begin
       queue_tail_after_pop[p] = (p + 1 < N_INFLIGHT) ? queue_tail[(p + 1) % N_INFLIGHT] : 1'b0;
       queue_fill[p] = queue_push & (queue_pop ? queue_tail_after_pop[p] : queue_tail[p]);
     end

@@ -157,10 +157,11 @@ module pf_part #(
   logic             queue_hide;
   logic [4:0]       queue_hide_position;
   logic [7:0]       queue_slices;
+  logic             queue_older;
   logic             queue_valid;
   logic [4:0]       queue_entry;
   logic [4:0]       queue_position;
-  logic [2:0]       queue_slice;
+  logic [7:0]       queue_slice;
   logic [4:0]       send_read_entry;
   logic             send_read_ok;
   logic [37:0]      read_addr;
@@ -234,6 +235,7 @@ module pf_part #(
     .queue_position        (queue_position),
     .queue_slice_out       (queue_slice),
     .queue_slices          (queue_slices),
+    .queue_older           (queue_older),
     .send_read_entry       (send_read_entry),
     .send_read_ok          (send_read_ok),
     .read_addr             (read_addr),
@@ -273,6 +275,7 @@ module pf_part #(
     .queue_position     (queue_position),
     .queue_slice        (queue_slice),
     .queue_slices       (queue_slices),
+    .queue_older        (queue_older),
     .send_read_entry    (send_read_entry),
     .send_read_ok       (send_read_ok),
     .read_addr          (read_addr),

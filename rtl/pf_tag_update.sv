@@ -435,28 +435,45 @@ module pf_tag_update (
   end
 
   // DIAGNOSTIC ANSWER
+  // Each bank registers its way beside its macros; the four meet one cycle
+  // later, because the banks lie far apart along the macro row.
+  logic [3:0]  diag_bank_done;
+  logic [29:0] diag_bank_way [4];
   logic [29:0] diag_way_data;
 
   always_comb begin
     diag_done = 1'b0;
-    diag_way_data = 30'd0;
-    for (int b = 0; b < 4; b++) begin
-      if (merging[b] && op_kind[b] == KIND_DIAG) begin
-        diag_done = 1'b1;
-        diag_way_data = bank_ways[b][30*op_way[b] +: 30];
-      end
+    for (int b = 0; b < 4; b++)
+      diag_done |= merging[b] & (op_kind[b] == KIND_DIAG);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      diag_bank_done <= 4'd0;
+      diag_rvalid <= 1'b0;
+    end
+    else begin
+      for (int b = 0; b < 4; b++)
+        diag_bank_done[b] <= merging[b] & (op_kind[b] == KIND_DIAG);
+      diag_rvalid <= |diag_bank_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      diag_rvalid <= 1'b0;
-    else
-      diag_rvalid <= diag_done;
+    for (int b = 0; b < 4; b++)
+      if (merging[b] && op_kind[b] == KIND_DIAG)
+        diag_bank_way[b] <= bank_ways[b][30*op_way[b] +: 30];
+  end
+
+  always_comb begin
+    diag_way_data = 30'd0;
+    for (int b = 0; b < 4; b++)
+      if (diag_bank_done[b])
+        diag_way_data = diag_bank_way[b];
   end
 
   always_ff @(posedge clk) begin
-    if (diag_done)
+    if (|diag_bank_done)
       diag_rdata <= diag_way_data;
   end
 

@@ -36,8 +36,9 @@ module pf_vic_buffer (
   input  logic         queue_valid,
   input  logic [4:0]   queue_entry,
   input  logic [4:0]   queue_position,
-  input  logic [2:0]   queue_slice,
+  input  logic [7:0]   queue_slice,      // one-hot
   input  logic [7:0]   queue_slices,
+  input  logic         queue_older,
   output logic [4:0]   send_read_entry,
   input  logic         send_read_ok,
   input  logic [37:0]  read_addr,
@@ -96,7 +97,7 @@ module pf_vic_buffer (
   // BUFFERED LINES
   // The output buffer holds the oldest buffered line whose slice is ready.
   // It stays in the send queue until it starts, and gives up its place if
-  // the slice drops before that.
+  // the slice drops before that or an older line's slice becomes ready.
   logic       ob_busy;
   logic       ob_have0;
   logic       ob_have1;
@@ -113,12 +114,16 @@ module pf_vic_buffer (
   logic       ob_ready;
   logic       take;
   logic       abandon;
+  logic       ob_new;          // taken at the last edge, the older-line flag is not yet its own
+  logic       older_ready;
 
   assign ob_slice_ready = |(ob_slice & slice_ready);
   assign ob_ready = ob_have0 & (ob_have1 | (read_due & read_word));
-  assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & credit_ok & ~beat1_due & ~(cut_busy & line_tail);
-  assign take = (~ob_busy | buffer_start) & queue_valid;
-  assign abandon = ob_busy & ~ob_slice_ready & ~read_due;
+  assign older_ready = queue_older & ~ob_new;
+  assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & ~older_ready & credit_ok & ~beat1_due
+                        & ~(cut_busy & line_tail);
+  assign take = ~ob_busy & queue_valid;
+  assign abandon = ob_busy & (~ob_slice_ready | older_ready) & ~read_due;
 
   assign queue_pop = buffer_start;
   assign queue_pop_position = ob_position;
@@ -145,8 +150,10 @@ module pf_vic_buffer (
   assign ram_enable = write_intake | write_spill | read_now;
   assign ram_write = write_intake | write_spill;
 
+  // The address follows any intake word, written or not, since no read
+  // shares such a cycle.
   always_comb begin
-    if (write_intake)
+    if (word_valid)
       ram_address = {word_entry, word_index};
     else if (write_spill)
       ram_address = {spill_entry, 1'b0};
@@ -191,9 +198,11 @@ module pf_vic_buffer (
       ob_have1 <= 1'b0;
       ob_read <= 2'd0;
       ob_meta <= 1'b0;
+      ob_new <= 1'b0;
       read_due <= 1'b0;
     end
     else begin
+      ob_new <= take;
       if (word0)
         line_cut <= cut_ok;
       if (cut_now)
@@ -230,12 +239,11 @@ module pf_vic_buffer (
     end
   end
 
-  // A line taken as another starts has its place counted after the pop.
   always_ff @(posedge clk) begin
     if (take) begin
       ob_entry <= queue_entry;
-      ob_slice <= 8'd1 << queue_slice;
-      ob_position <= queue_position - 5'(buffer_start && queue_position > ob_position);
+      ob_slice <= queue_slice;
+      ob_position <= queue_position;
     end
     if (ob_busy && !ob_meta && send_read_ok) begin
       ob_addr <= read_addr;
