@@ -346,9 +346,9 @@ In-flight entries
 -----------------
 
 The partition keeps N_INFLIGHT entries. An entry is held from the first
-beat of a victim until the slice takes its last beat, so N_INFLIGHT sets the
-burst of victims that a core retires without a stall while its slices are
-slow (32 lines, 2 KB, at the planned 32). The specification accepts 24 to 32
+beat of a victim until the slice takes its last beat and the line's removal
+is written, so N_INFLIGHT sets the burst of victims that a core retires
+without a stall while its slices are slow. The requirements accept 24 to 32
 once synthesis gives the area. Each entry costs about 265 cells (59 flops
 with their match and queue logic).
 
@@ -374,9 +374,11 @@ with their match and queue logic).
      - 20,948
      - 3,137.5
 
-28 comes nearest to the planned 22,000 cells. The counts move by a few
-hundred cells from build to build, so the value is not yet set, and the
-RTL and the floorplan still use 32.
+28 comes nearest to the planned 22,000 cells, and the specification now
+sets 28 (section "Victims" of *Ikaria-PF ports, registers and timing*): a
+core can deliver 28 lines, 1.75 KB, with every slice stalled. The partition
+floorplan was sized from the netlist at 32 and keeps its width, so at 28
+the utilization falls to about 51.5%.
 
 Hold threshold
 ==============
@@ -760,9 +762,15 @@ benches check the RTL against both.
 * The partition has a testbench of its own for one core (``make
   bench-part``).
 * Two Murphi models check the protocol at the smallest size at which
-  requests collide (``make model``): one of the messages between cores,
-  partitions and a slice, and one of the partition pipeline cycle by cycle,
-  with its tables and only the stalls and bypasses stated here.
+  requests collide (``make model``, outside CI). One is of the messages
+  between cores, partitions and a slice. The other is of the partition's
+  lookup pipeline cycle by cycle, with its tables and only the stalls and
+  bypasses stated here. Each runs at two sizes, and a copy with each design
+  rule switched off must fail. Both shorten a victim to two beats and leave
+  out resets, registers and other sets. The pipeline model also leaves out
+  the crossbar, the probe queues and diagnostic reads, and holds after 3
+  cycles instead of 20 with a one-edge gap latency, which keeps the
+  threshold at the gap latency plus two.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -803,8 +811,8 @@ benches check the RTL against both.
 
 No bench result is recorded yet. The top bench does not pass on the current
 RTL (8 of 11 runs failed in the last quick sign-off run, as the open items
-list it), and the message and pipeline models have no make target yet, so
-none of these runs has been counted here.
+list it), and no model run is recorded yet, so none of these runs has been
+counted here.
 
 Risks
 =====
