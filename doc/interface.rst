@@ -342,8 +342,10 @@ detail:
 * A victim whose first beat was accepted at B+3 or later is not in flight
   for the lookup, and its removal is not seen.
 * An invalidate notice accepted at an edge up to B+2 may or may not be seen
-  by the lookup until the credit of that notice has returned: a lookup whose
-  B is at or after the edge where the core samples that credit sees it.
+  by the lookup until its write is done. Credits carry no name and banks
+  write in their own order, so the bench takes the write as done once the
+  core has sampled the credits of every notice accepted up to and including
+  this one. A lookup whose B is at or after that edge sees it.
 
 The core's port rules make this enough. A core presents the victim of a valid
 line no later than the notice that displaces it. The top moves no notice to
@@ -688,8 +690,9 @@ The partition's edges are those of its own input registers.
   separate registers, since ``probe_*`` leave by the core-facing edge and
   ``lk_*`` by the east edge. ``lk_probed`` and ``lk_inflight`` are 0 in
   cycles without a result.
-* The lookup sees every removal and notice sampled at edges up to L, and
-  none sampled later. A victim whose first beat was sampled up to L is in
+* The lookup sees every removal and install notice sampled at edges up to
+  L, and none sampled later. An invalidate notice is seen once its write is
+  done, as at the top. A victim whose first beat was sampled up to L is in
   flight for it until ``l3v_done`` for its entry is sampled at an edge after
   L; an entry is freed only once its done is sampled and its removal is
   written.
