@@ -9,6 +9,7 @@ EQUIV_RUN := tools/equiv.sh
 
 # SIMULATION
 SIM ?= poppy
+SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1 $(4)
 VERILATOR ?= verilator
 
 # PLACE AND ROUTE
