@@ -201,10 +201,23 @@ module pf_tag_update (
         diag_ready[b] <= diag_aged & ~diag_issued & (diag_bank == 2'(b)) & (diag_order == issue_count[b]);
   end
 
+  logic [3:0]      fetch_busy;      // bank whose operation is in the second stage
+  logic [3:0]      fetch_onehot;
+  logic [3:0][1:0] bank_kind;
+  logic [3:0][4:0] bank_index;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fetch_need[b] = ~op_valid[b] & ~(fetch_valid & fetch_bank == 2'(b));
+      fetch_need[b] = ~op_valid[b] & ~fetch_busy[b];
       fetch_request[b] = fetch_need[b] & (removal_ready[b] | notice_ready[b] | diag_ready[b]);
+      if (removal_ready[b]) begin
+        bank_kind[b] = KIND_REMOVAL;
+        bank_index[b] = removal_entry[b];
+      end
+      else begin
+        bank_kind[b] = notice_ready[b] ? KIND_NOTICE : KIND_DIAG;
+        bank_index[b] = {2'd0, notice_slot[b]};
+      end
     end
   end
 
@@ -217,24 +230,23 @@ module pf_tag_update (
         fetch_pick = fetch_turn + 2'(i);
       end
     end
-    if (removal_ready[fetch_pick])
-      fetch_pick_kind = KIND_REMOVAL;
-    else if (notice_ready[fetch_pick])
-      fetch_pick_kind = KIND_NOTICE;
-    else
-      fetch_pick_kind = KIND_DIAG;
+    fetch_onehot = {4{fetch_found}} & (4'd1 << fetch_pick);
+    fetch_pick_kind = 2'd0;
+    for (int b = 0; b < 4; b++)
+      fetch_pick_kind |= {2{fetch_onehot[b]}} & bank_kind[b];
   end
-
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
+      fetch_busy <= 4'd0;
       fetch_removal <= 1'b0;
       fetch_turn <= 2'd0;
     end
     else begin
       fetch_valid <= fetch_found;
-      fetch_removal <= fetch_found & (fetch_pick_kind == KIND_REMOVAL);
+      fetch_busy <= fetch_onehot;
+      fetch_removal <= |(fetch_onehot & removal_ready);
       if (fetch_found)
         fetch_turn <= fetch_pick + 2'd1;
     end
@@ -243,10 +255,10 @@ module pf_tag_update (
   always_ff @(posedge clk) begin
     fetch_bank <= fetch_pick;
     fetch_kind <= fetch_pick_kind;
-    if (fetch_pick_kind == KIND_REMOVAL)
-      fetch_index <= removal_entry[fetch_pick];
-    else
-      fetch_index <= {2'd0, notice_slot[fetch_pick]};
+    fetch_index <= 5'd0;
+    for (int b = 0; b < 4; b++)
+      if (fetch_onehot[b])
+        fetch_index <= bank_index[b];
   end
 
   // FETCH, SECOND STAGE

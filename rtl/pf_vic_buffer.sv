@@ -38,7 +38,7 @@ module pf_vic_buffer (
   input  logic [4:0]   queue_position,
   input  logic [7:0]   queue_slice,      // one-hot
   input  logic [7:0]   queue_slices,
-  input  logic         queue_older,
+  input  logic         queue_older,      // an older line's slice is ready
   output logic [4:0]   send_read_entry,
   input  logic         send_read_ok,
   input  logic [37:0]  read_addr,
@@ -114,16 +114,13 @@ module pf_vic_buffer (
   logic       ob_ready;
   logic       take;
   logic       abandon;
-  logic       ob_new;          // taken at the last edge, the older-line flag is not yet its own
-  logic       older_ready;
 
   assign ob_slice_ready = |(ob_slice & slice_ready);
   assign ob_ready = ob_have0 & (ob_have1 | (read_due & read_word));
-  assign older_ready = queue_older & ~ob_new;
-  assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & ~older_ready & credit_ok & ~beat1_due
+  assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & ~queue_older & credit_ok & ~beat1_due
                         & ~(cut_busy & line_tail);
   assign take = ~ob_busy & queue_valid;
-  assign abandon = ob_busy & (~ob_slice_ready | older_ready) & ~read_due;
+  assign abandon = ob_busy & (~ob_slice_ready | queue_older) & ~read_due;
 
   assign queue_pop = buffer_start;
   assign queue_pop_position = ob_position;
@@ -198,11 +195,9 @@ module pf_vic_buffer (
       ob_have1 <= 1'b0;
       ob_read <= 2'd0;
       ob_meta <= 1'b0;
-      ob_new <= 1'b0;
       read_due <= 1'b0;
     end
     else begin
-      ob_new <= take;
       if (word0)
         line_cut <= cut_ok;
       if (cut_now)
