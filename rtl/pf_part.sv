@@ -1,6 +1,6 @@
 // Hardened partition serving one core: shadow tags, victim path and lookups.
 module pf_part #(
-  parameter int N_INFLIGHT = 32
+  parameter int N_INFLIGHT = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
