@@ -357,8 +357,8 @@ Tag banks and hold
 
 Lookups have priority on their bank. An update (a removal or a notice) is a
 read of the whole set followed by a write, because the macros have no write
-mask. If the oldest update of a bank has waited 20 cycles, the partition asks
-the arbiter for a gap, and the arbiter leaves the next two broadcast cycles
+mask. If a bank has had 20 consecutive cycles with an update waiting and no
+access of its own, the partition asks the arbiter for a gap, and the arbiter leaves the next two broadcast cycles
 empty. Without such a gap, ``l3sJ_lk_ready`` is never held low for the tag
 update. The design plan derives the threshold.
 
@@ -563,7 +563,9 @@ both.
 Partition ports
 ===============
 
-``pf_part`` serves one core. Every input goes first to a register and every
+``pf_part`` serves one core. Every input goes first to a register, except
+``vic_valid``, which also reaches the ready register through one gate so
+that ready can fall exactly between lines. Every
 output comes from one. The top connects core K's ports straight to
 ``u_partK``, so the core-side ports below behave as the top's.
 
@@ -696,8 +698,10 @@ The partition's edges are those of its own input registers.
   flight for it until ``l3v_done`` for its entry is sampled at an edge after
   L; an entry is freed only once its done is sampled and its removal is
   written.
-* ``lk_hold`` is a one-cycle pulse when a bank's oldest update reaches 20
-  cycles of waiting. It pulses again only after another 20 cycles.
+* ``lk_hold`` is a one-cycle pulse when a bank has had 20 consecutive
+  cycles with work pending (an update or a diagnostic read) and no read or
+  write of its own. Every bank's count restarts on a pulse, so pulses are
+  at least 20 cycles apart.
 * The partition starts a line toward the crossbar only with a credit and only
   if the line's slice bit of ``l3v_slice_ready`` was 1 at the last edge. It
   holds two credits after reset, spends one a line, and gets one back with
@@ -708,15 +712,21 @@ The partition's edges are those of its own input registers.
   among lines whose slice is ready, the oldest goes first, so lines of one
   slice always leave in acceptance order.
 * ``l3v_done`` comes once for every line sent, with its entry.
-* ``init_busy`` falls when the sweep ends. The partition accepts no victim,
-  notice or lookup, and returns no credit, while it is 1. A lookup sampled
-  while ``init_busy`` is 1 has no result.
+* ``init_busy`` falls when the sweep ends, at edge S+256, where S is the
+  edge at which the partition samples ``rst_n`` as 1. ``vic_ready`` rises at
+  the same edge, and the eight fill credits follow one an edge from it. The
+  partition accepts no victim, notice or lookup, and returns no credit,
+  while ``init_busy`` is 1. A lookup sampled while it is 1 has no result; a
+  lookup sampled at the edge where it falls is served.
 * ``cfg_inject`` arms the partition; the next install notice that enters the
   tag update is written with its parity bit inverted, ``evt_inject`` pulses,
   and the partition disarms. Arming twice before use arms once.
 * A diagnostic read is queued with the bank's updates, reads both macros of
-  the set, and answers on ``diag_rvalid`` for one cycle. A core-domain reset
-  drops it.
+  the set, and answers on ``diag_rvalid`` for one cycle, two edges after the
+  bank's read. One is served at a time, and a request while one is pending
+  is dropped. A core-domain reset drops it.
+* An entry frees one edge after both its ``l3v_done`` has been sampled and
+  its removal has been written.
 * ``evt_victim`` pulses when a line's last beat is accepted, ``evt_notice``
   when a notice is accepted, ``evt_probe`` with each ``lk_probed``,
   ``evt_perr`` with each result that has ``perr``, and ``evt_hold`` with
