@@ -1,0 +1,275 @@
+=========================
+Ikaria-PF design review
+=========================
+
+Before design work started, the first plan was checked against the
+requirements by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults that could
+be shown with a failing case were kept. Each is a row below, with the fix
+now in the design plan and the test or run that covers it.
+
+Severity is one of four grades. A *function* fault gives a wrong result at
+a port, *sign-off* means a target or a sign-off check would fail,
+*milestone* means rework of the floorplan or the RTL late in the schedule,
+and *minor* is a wrong estimate with no effect on the result.
+
+Findings
+========
+
+Bench runs are those of the top testbench (``tb/pf_top_tb.sv``). The model
+runs are described under `Protocol models`_ below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Core 2's in-flight table is full, so victim X waits at the port. The
+       fill notice that replaces X's way is accepted on its credit and
+       overwrites X's tag. A lookup of X finds neither tag nor entry, and the
+       slice reads stale memory.
+     - function
+     - A core presents a victim no later than the notice that displaces it
+       (port rule). The partition moves no notice to the tag update while a
+       victim beat is presented and not accepted.
+     - bench ``l3_stall``: L3 stalled, table full, notices displacing the
+       waiting lines, and every lookup of those lines must probe. Models
+       ``messages_no_notice_hold`` and ``pipeline_no_notice_hold``.
+   * - R2
+     - Slice 5 hands line Y to core 2. Y's install notice waits behind the
+       updates of a busy bank, and a lookup of Y in that window reports Y
+       absent.
+     - function
+     - Lookups match the pending install notices (8 at most) as they match
+       in-flight entries. The install notice goes with the miss request
+       (port rule).
+     - bench ``notice_visibility``: lookups of Y in every cycle after its
+       notice, with the bank kept busy. Model ``messages_no_install_match``.
+   * - R3
+     - The in-flight match ran a cycle ahead of the merge, so a victim
+       allocated in the lookup's cycle 3 was missed. The core was probed for
+       a line it had handed over, and the slice got no in-flight bit.
+     - function
+     - Cycle 4 also compares the lookup with the entry allocated and the
+       notice accepted in cycle 3.
+     - bench ``victim_timing``: a victim's first beat in each cycle from the
+       lookup's cycle 1 to cycle 5. Model ``pipeline_no_cycle3_merge``.
+   * - R4
+     - With the bank taken from A[4:3], 2 KB and 4 KB strides put every
+       lookup on one bank. Lookups took every cycle, and updates waited 32
+       cycles for a hold, past the credit loop.
+     - milestone
+     - Bank A[4:3] ^ A[6:5] ^ A[8:7], so strides rotate over the banks, and
+       a hold after a bounded wait (now 20 cycles, see `Hold threshold`_).
+     - bench ``stride2k`` and ``stride4k``: lookup and victim rates. The
+       pipeline model checks that one hold gap always writes the oldest
+       update.
+   * - R5
+     - The victim path had no headroom. Every stage ran at 100% and lines
+       left oldest first, so head-of-line blocking held random traffic near
+       4.9 beats a cycle against 8, and one stalled slice stopped every core.
+     - sign-off
+     - 256-bit lines in two beats from partition to slice, the oldest line
+       whose slice is ready goes first, and cut-through from the intake.
+     - bench ``workload`` (``victim_rate`` at least 8) and ``slice_stall``
+       (one slice stalled for 400 cycles while the others drain).
+   * - R6
+     - A removal erased a parity error. A way whose upset tag equals the
+       removed tag was cleared and then read as clean.
+     - function
+     - Removals clear only ways whose parity checks.
+     - bench ``parity``: an injected error, then a removal in that set, and
+       lookups of the set still report the error. Model
+       ``pipeline_removal_clears_bad_way``.
+   * - R7
+     - The tag macros left reset with random contents, so almost every
+       lookup after reset reported a parity error, and gate-level simulation
+       from random memories failed.
+     - sign-off
+     - Every tag word is written to zero after each core-domain reset, and
+       no port accepts a transfer until the sweep ends.
+     - bench ``resets``: a lookup, a victim and a notice in the first cycle
+       after the sweep, and the same bench on the netlists at sign-off.
+   * - R8
+     - A core-domain reset alone stranded accepted transfers. A diagnostic
+       read never completed, and lookups were flushed without a response.
+     - function
+     - ``pf_regs`` accepts no request during that reset and the sweep, and
+       ends a waiting diagnostic read with SLVERR. ``rst_n`` is asserted
+       only with the cores' and slices' interface resets (port rule).
+     - bench ``resets`` (each reset alone in mid-traffic, an access in the
+       first cycle after each reset) and ``regs`` (a diagnostic read across
+       a core-domain reset).
+   * - R9
+     - Event counters on ``clk_reg`` missed one-cycle pulses on ``clk``.
+     - milestone
+     - The counters count on ``clk``. The register side reads a copy taken
+       in the ``reg_phase`` cycle.
+     - bench ``regs``: events in adjacent core cycles, counts checked
+       exactly.
+   * - R10
+     - The row of tag banks did not fit a 160 um partition. Two macros'
+       534 pins and about 243 um2 of bank logic had 6.6 um pin channels.
+     - sign-off
+     - One column of 346 x 92 um partitions, with the eight macros in one
+       row and 12 um channels between the facing pairs.
+     - partition floorplan and global route: no overflow at the pin
+       channels, and the floorplan script checks the channel widths.
+   * - R11
+     - The outline did not close (the rows summed to 800 um, not 780), and
+       the west column's wires crossed column 1 in corridors 98% full.
+     - milestone
+     - The partitions stand in one column against the east column, so no
+       victim or lookup wire crosses a partition, and the outline is
+       derived from the rows.
+     - top global route: overflow and channel usage.
+   * - R12
+     - The split of the drop left the top too little. The macro rows draw
+       2.4 W/mm2 locally, and point feeds at 50 um bumps give about 4%.
+     - milestone
+     - Bumps are given as points over 16 um pads, M8 and M9 are sized for
+       2.4 W/mm2, and the 3% is split as 0.5% in a partition and 2.5% at the
+       top.
+     - sign-off ``ir`` at both levels.
+   * - R13
+     - The 52% utilization assumed 0.118 um2 a cell, but the plan's own
+       registers and compares need about 3,100 um2.
+     - minor
+     - The partition core is sized from the cell area of the first
+       synthesis.
+     - utilization script at the floorplan.
+
+The same cases also confirmed parts of the plan: the pin counts against the
+edge lengths, the set, bank and word split, the 218 ps SRAM read, the
+probe latency, cycle 4 at about 650 ps against 1,141 ps, the M7 capacity
+over a partition after the reservation, and hold into the SRAMs with one
+buffer a pin.
+
+Hold threshold
+==============
+
+The fix of R4 first held after 8 cycles. We later raised the threshold to
+20 cycles, and worked the R4 case again with the new figure.
+
+The design plan derives the threshold from the bank occupancy. Lookups take
+25% of a bank's cycles on average and updates another 25%, and a
+read-modify-write takes two bank cycles. The hold threshold simulation of
+the design plan (2,000,000 cycles of random traffic, seed 1) raised a hold
+about once every 1,000 cycles per partition at 8 cycles (2,357 holds), and
+none at 20. Every hold costs two broadcast cycles and any of eight
+partitions can raise one, so 8 cycles would have cost about 2% of the
+lookup rate.
+
+The longer threshold still bounds the credit loop. The oldest update of a
+busy bank waits at most 20 cycles, the gap reaches the banks about 6 cycles
+after ``lk_hold``, and the update needs the two empty cycles, so its write
+is in the macros within about 28 cycles. Eight credits at one notice every
+four cycles cover 32. One gap must always be enough for the oldest update,
+which needs the threshold to be at least the gap's latency plus two cycles
+(8 here). The pipeline model checks this rule at a reduced scale.
+
+Protocol models
+===============
+
+The partition's shadow tags are a protocol, so two Murphi models check it
+at the smallest sizes at which requests collide (``make model``, outside
+CI). Each model runs at two sizes, and a copy with each design rule turned
+off must fail with a named message. The target needs the Debian package
+``rumur``, compiles each verifier with ``-O2 -mcx16``, runs it on two
+threads and fails on any error or on a run past five minutes.
+
+The message model (``model/murphi/pf_messages.m``) has cores with an L2 of
+one set, a slice with its lookups and misses, and the partitions with their
+tags, notice FIFO, ordered update queue and in-flight table, the crossbar's
+done and the back-probes. It checks that a line a core holds, or a victim
+on its way to the slice, is always seen by a lookup, that a lookup probes
+every core that holds the line, that the slice never reads memory while the
+line is on the chip, that lines of one core reach the slice in order, that
+credits are conserved, that the shadow tags equal the core's tags whenever
+a partition is quiet, and that everything can drain. It leaves out parity,
+the banks' timing and lookup priority, more than one set or slice, resets
+and registers.
+
+The pipeline model (``model/murphi/pf_pipeline.m``) is one partition cycle
+by cycle: input registers, the cycle-3 match against entries and pending
+notices, the bank read, the bypass of the word waiting for its write, the
+cycle-4 merge, the bank's ordered update queue with one read-modify-write
+at a time, lookup priority, the hold and its gap, and entries freed only
+after done and removal. Every lookup result is compared with the shadow
+tags as they stand for that lookup, kept beside the pipeline as the
+specification defines them, including parity and error injection. A quiet
+environment is also entered from every state, and the partition must then
+drain. The model leaves out other banks and sets, the crossbar and slices,
+the back-probe queues, diagnostic reads, resets and the sweep. It holds
+after 3 cycles instead of 20, with a gap latency of one edge instead of
+about six, which keeps the threshold at the gap latency plus two.
+
+Both models shorten a victim to two beats and stay far below the design's
+28 entries and 8 credits. Larger sizes did not finish within five minutes.
+
+.. list-table:: Model runs (``make model``, 2026-12-20 01:00, rumur 2025.02.02, two threads)
+   :header-rows: 1
+
+   * - run
+     - size
+     - states
+     - rules fired
+     - time (s)
+   * - ``messages_pair``
+     - 2 cores, 2 lines, 2 ways, 1 entry and 1 credit a core
+     - 886,395
+     - 4,439,851
+     - 58
+   * - ``messages_deep``
+     - 1 core, 2 lines, 2 ways, 3 entries, 3 credits
+     - 656,503
+     - 3,076,198
+     - 42
+   * - ``pipeline_entries``
+     - 2 lines, 2 ways, 2 entries, 1 credit
+     - 2,405,634
+     - 9,720,234
+     - 142
+   * - ``pipeline_credits``
+     - 2 lines, 2 ways, 1 entry, 2 credits
+     - 2,784,834
+     - 10,196,758
+     - 111
+
+All four passed with the design rules below in place, and all 13 copies
+with one rule turned off failed as expected, in 3 s or less each. The whole
+target took 7 min 41 s.
+
+The models pass only with these changes, which the specification and the
+RTL have not yet taken up:
+
+* An in-flight entry stops matching when its done is sampled. Until its
+  removal is written it masks the stale tag of its line, and allocating it
+  stops the match of older pending installs of the line. With the plan's
+  rule, in which an entry matches until it is freed, a core that has the
+  line again is reported in flight and is not probed
+  (``messages_entry_until_freed``, ``pipeline_entry_until_freed``).
+* Removals and notices of a bank are applied strictly in acceptance order,
+  and the notice FIFO moves one notice a cycle whenever no victim waits.
+  A removal that passes a held notice leaves a stale tag
+  (``messages_removal_passes_notice``), and a FIFO that can keep a notice
+  while every entry fills deadlocks the partition (``messages_slow_fifo``).
+* The specification's shadow tags need four corrections: a notice accepted
+  while a victim waits at the port takes effect when that victim is
+  accepted (``pipeline_spec_waiting_victim``), ``hit`` is free while the
+  line is in flight (``pipeline_spec_hit_in_flight``), an injected parity
+  error is seen from its write (``pipeline_spec_injected_install``), and a
+  way with a parity error that a notice rewrites may be seen until that
+  notice's credit returns (``pipeline_spec_bad_way_rewritten``).
+
+Until then the top bench's ``notice_visibility``, ``victim_timing`` and
+``parity`` runs should expect these outcomes. We also found that with these
+rules the bypass of the waiting word changes no permitted result: the
+pipeline model at the first size passed with the bypass removed (run by
+hand, 2026-12-20 01:09, 2,405,634 states, 123 s).
