@@ -338,9 +338,9 @@ is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
 while 2 or more slots hold lines for J that are not yet granted. A
 partition starts a line only while its slice's ready is 1. A stalled slice
 then holds about two slots, plus a line that was already on its way when
-the ready fell, and the other slices keep draining (finding R5 of the
-design review). Lines already granted are not counted, because they leave
-at the port's rate.
+the ready fell, and the other slices keep draining (finding R5 of
+*Ikaria-PF design review*). Lines already granted are not counted, because
+they leave at the port's rate.
 
 In-flight entries
 -----------------
@@ -383,65 +383,72 @@ the utilization falls to about 51.5%.
 Hold threshold
 ==============
 
-A bank's updates wait while lookups use the bank. When a bank has had an
-update waiting for 20 cycles, the partition raises ``lk_hold`` and the
-arbiter leaves the next two broadcast cycles empty. Those two cycles give
-every bank a read and a write.
+A bank's updates wait while lookups use the bank. When a bank has had 20
+consecutive cycles with an update waiting and no access of its own, the
+partition raises ``lk_hold`` and the arbiter leaves the next two broadcast
+cycles empty. Those two cycles give every bank a read and a write, and every
+bank's count restarts.
 
 We chose 20 from a random-traffic simulation of one partition's four banks:
 one lookup a cycle to a random bank, and a removal and a notice every four
 cycles to random banks. A lookup takes its bank for a cycle. An update reads
 in a free bank cycle and writes in the next free one. A hold empties two
 cycles that reach the banks 6 cycles after it is raised. The simulation is
-``scripts/hold_threshold.py`` with its default 2,000,000 cycles and seed 1.
-With the specification's rule, in which the oldest update's age since
-acceptance is counted, it gave these figures.
+``scripts/hold_threshold.py``, run with its default 2,000,000 cycles and
+seed 1, once counting the oldest update's age since acceptance
+(``--rule age``, the default) and once counting cycles without access as
+the RTL does (``--rule stall``). The age is never shorter than the count of
+cycles without access, so the age rule gives an upper bound on the holds.
 
-.. list-table:: Holds per cycle and partition (hold threshold simulation, age rule)
+.. list-table:: Holds in 2,000,000 cycles of one partition (hold threshold simulation, seed 1)
    :header-rows: 1
 
    * - threshold (cycles)
-     - holds in 2,000,000 cycles
-     - holds a cycle
-     - longest wait to write (cycles)
-     - lookups lost over eight partitions
+     - holds, age rule
+     - holds a cycle, age rule
+     - holds, cycles without access
+     - longest wait to write, age rule (cycles)
+     - lookups lost over eight partitions, age rule
    * - 8
      - 2,357
      - 1.2e-3
+     - 29
      - 18
      - 1.9%
    * - 12
      - 72
      - 3.6e-5
+     - 0
      - 16
      - 0.06%
    * - 16
      - 3
      - 1.5e-6
+     - 0
      - 17
      - below 0.01%
    * - 20
+     - 0
      - 0
      - 0
      - 17
      - 0
 
 Each hold costs two lookups, and any of eight partitions can raise one, so a
-threshold of 8 would cost about 2% of the lookup rate. At 20 no hold was
-seen, and the seeds 2 to 4 gave none either.
+threshold of 8 counted by age would cost about 2% of the lookup rate. At 20
+no hold was seen under either rule, and the seeds 2 to 4 gave none either.
 
-The RTL counts, for each bank, the cycles in a row in which work waits and
-the bank's port goes to a lookup, and restarts the count whenever the bank
-makes progress. That count never exceeds the oldest update's age, so the
-RTL raises no more holds than the table shows. With ``--rule stall`` the
-same simulation gives 29 holds in 2,000,000 cycles at a threshold of 8 and
-none at 12 and above.
+The threshold has a floor and a ceiling.
 
-The threshold also bounds the credit loop. While lookups keep a bank busy,
-its oldest notice waits at most 20 cycles, the gap reaches the bank about 6
-cycles later, and the update takes the two empty cycles, so the write is in
-the macros within about 28 cycles. That is inside the 32 cycles that 8
-credits cover at one notice every four cycles.
+* Floor. One gap must always be enough for the waiting update, so the
+  threshold must be at least the gap's latency plus the two cycles of the
+  update, 8 cycles here. The pipeline model checks this rule at a reduced
+  scale (*Ikaria-PF design review*, section "Hold threshold").
+* Ceiling. While lookups take every cycle of a bank, its oldest notice
+  waits 20 cycles, the gap reaches the bank about 6 cycles later, and the
+  update takes the two empty cycles, so the write is in the macros within
+  about 28 cycles. That is inside the 32 cycles that 8 credits cover at one
+  notice every four cycles.
 
 The simulation is the plan's own model of the banks, with uniform random
 banks and the stated rates. It is not a property of the RTL. The strided
@@ -769,8 +776,11 @@ benches check the RTL against both.
   rule switched off must fail. Both shorten a victim to two beats and leave
   out resets, registers and other sets. The pipeline model also leaves out
   the crossbar, the probe queues and diagnostic reads, and holds after 3
-  cycles instead of 20 with a one-edge gap latency, which keeps the
-  threshold at the gap latency plus two.
+  cycles instead of 20 with a one-edge gap latency. In the recorded run all
+  four sizes passed and all 13 copies with a rule switched off failed, with
+  the changes to the entry's match, the update order and four outcomes of
+  the specification that the models needed (*Ikaria-PF design review*,
+  section "Protocol models").
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -809,10 +819,10 @@ benches check the RTL against both.
        ``diag_inject``, ``slice_stall``, ``send_order``, ``victim_timing``
      - the same rules at the partition's ports, the hold and the sweep
 
-No bench result is recorded yet. The top bench does not pass on the current
-RTL (8 of 11 runs failed in the last quick sign-off run, as the open items
-list it), and no model run is recorded yet, so none of these runs has been
-counted here.
+No bench result is recorded in the run records yet. The top bench does not
+pass on the current RTL (8 of 11 runs failed in the last quick sign-off run,
+as the open items list it), so none of the bench runs has been counted
+here. The design review's table names the run that covers each finding.
 
 Risks
 =====
