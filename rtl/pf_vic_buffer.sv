@@ -115,11 +115,14 @@ module pf_vic_buffer (
   logic       take;
   logic       abandon;
 
+  // The next line is taken as the current one starts, so that buffered
+  // lines leave back to back. In the cycle after, the older-line flag still
+  // refers to the line that left; a line given up on it is taken again later.
   assign ob_slice_ready = |(ob_slice & slice_ready);
   assign ob_ready = ob_have0 & (ob_have1 | (read_due & read_word));
   assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & ~queue_older & credit_ok & ~beat1_due
                         & ~(cut_busy & line_tail);
-  assign take = ~ob_busy & queue_valid;
+  assign take = (~ob_busy | buffer_start) & queue_valid;
   assign abandon = ob_busy & (~ob_slice_ready | queue_older) & ~read_due;
 
   assign queue_pop = buffer_start;
@@ -234,11 +237,12 @@ module pf_vic_buffer (
     end
   end
 
+  // A line taken as another starts has its place counted after the pop.
   always_ff @(posedge clk) begin
     if (take) begin
       ob_entry <= queue_entry;
       ob_slice <= queue_slice;
-      ob_position <= queue_position;
+      ob_position <= queue_position - 5'(buffer_start && queue_position > ob_position);
     end
     if (ob_busy && !ob_meta && send_read_ok) begin
       ob_addr <= read_addr;
