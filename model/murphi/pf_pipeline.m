@@ -2,11 +2,10 @@
 -- Other banks and sets, so the bypass set compare is always true here, the
 -- crossbar and slices (a done may come at any edge after the last beat),
 -- back-probe queues, diagnostic reads, resets and the tag sweep.  A victim
--- is two beats.  The hold threshold is 3 cycles instead of 20, and the gap
--- reaches the lookup register one edge after lk_hold instead of about
--- three, which keeps the threshold at the gap latency plus two.  The make
--- target runs two sizes: two entries and one credit (below), and one entry
--- and two credits.
+-- is two beats.  The hold threshold is 3 cycles instead of 20, and the
+-- empty cycles reach the bank 2 edges after lk_hold instead of 6, so the
+-- threshold still exceeds the gap's latency.  The make target runs two
+-- sizes: two entries and one credit (below), and one entry and two credits.
 
 -- SWITCHES
 -- The make target builds copies with one switch turned off and expects each
@@ -474,6 +473,7 @@ ruleset lk : LineInput; vic : WayInput; fill : FillInput; dn : DoneInput do
   var looked : boolean;
   var port_busy : boolean;
   var completed : boolean;
+  var accessed : boolean;
   var placed : boolean;
   var u : Update;
   var victim_accepted : boolean;
@@ -544,9 +544,24 @@ ruleset lk : LineInput; vic : WayInput; fill : FillInput; dn : DoneInput do
       end;
     end;
 
+    -- FREE ENTRIES
+    -- An entry frees one edge after both its done is sampled and its
+    -- removal is written.
+    for e : Entry do
+      if entry[e].state != E_FREE then
+        if (entry[e].done | (done_in_valid & done_in_entry = e)) & entry[e].removed then
+          entry[e].state := E_FREE;
+          undefine entry[e].line;
+          undefine entry[e].done;
+          undefine entry[e].removed;
+        end;
+      end;
+    end;
+
     -- BANK PORT: LOOKUP READ FIRST, THEN THE UPDATE
     port_busy := lk_in_valid;
     completed := false;
+    accessed := false;
     if credit_pulse then
       credits := credits + 1;
       credit_pulse := false;
@@ -555,6 +570,7 @@ ruleset lk : LineInput; vic : WayInput; fill : FillInput; dn : DoneInput do
       if port_busy then
         rmw := R_WAIT;
       else
+        accessed := true;
         sram := apply_update(sram, rmw_update, REMOVAL_SKIPS_BAD_WAY);
         u := rmw_update;
         rmw := R_IDLE;
@@ -563,24 +579,17 @@ ruleset lk : LineInput; vic : WayInput; fill : FillInput; dn : DoneInput do
         completed := true;
       end;
     elsif !port_busy & head_ready() then
+      accessed := true;
       rmw := R_READ;
       rmw_update := update[0];
       pop_update();
     end;
 
     -- ENTRIES
-    for e : Entry do
-      if entry[e].state != E_FREE then
-        if entry[e].done & entry[e].removed then
-          entry[e].state := E_FREE;
-          undefine entry[e].line;
-          undefine entry[e].done;
-          undefine entry[e].removed;
-        end;
-      end;
-    end;
     if done_in_valid then
-      entry[done_in_entry].done := true;
+      if entry[done_in_entry].state != E_FREE then
+        entry[done_in_entry].done := true;
+      end;
     end;
 
     -- INTAKE AND NOTICE FIFO
@@ -703,14 +712,17 @@ ruleset lk : LineInput; vic : WayInput; fill : FillInput; dn : DoneInput do
     vic_ready := port = P_MID | entries_free() > (vic_in = B_FIRST ? 1 : 0);
 
     -- HOLD
-    -- The count runs while the oldest update is ready and unwritten, and
-    -- one gap must always be enough to write it.
+    -- The count runs while an update is ready and the bank has no read or
+    -- write of its own, and one gap must always be enough to write the
+    -- oldest update.
     if gap > 0 then
       gap := gap - 1;
     end;
     if completed then
-      hold_wait := 0;
       holds_for_oldest := 0;
+    end;
+    if accessed then
+      hold_wait := 0;
     elsif rmw != R_IDLE | head_ready() then
       if hold_wait + 1 = HOLD_AFTER then
         assert holds_for_oldest = 0 "oldest update still unwritten after a hold gap";
