@@ -27,8 +27,8 @@ floorplan and the clocking, and derives the main sizes and margins.
      - macros
    * - ``pf_part``
      - 22,000
-     - 23,059 (part_synth_01c, N_INFLIGHT 32)
-     - 3,444.4
+     - 21,971 (part_synth_01c, N_INFLIGHT 28)
+     - 3,289.5
      - eight fakeram_256x128, one fakeram7_64x256
    * - ``pf_top`` own logic
      - 16,000
@@ -37,8 +37,8 @@ floorplan and the clocking, and derives the main sizes and margins.
      - none
    * - whole block
      - about 192,000
-     - 234,593
-     - 36,450
+     - 225,889
+     - 35,211
      - 72
 
 Logic cells leave out buffers and ties, as the sign-off size check counts
@@ -374,8 +374,8 @@ with their match and queue logic).
      - 20,948
      - 3,137.5
 
-28 comes nearest to the planned 22,000 cells, and the specification now
-sets 28 (section "Victims" of *Ikaria-PF ports, registers and timing*): a
+28 comes nearest to the planned 22,000 cells, and the RTL and the
+specification now set 28 (section "Victims" of *Ikaria-PF ports, registers and timing*): a
 core can deliver 28 lines, 1.75 KB, with every slice stalled. The partition
 floorplan was sized from the netlist at 32 and keeps its width, so at 28
 the utilization falls to about 51.5%.
