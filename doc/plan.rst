@@ -375,8 +375,9 @@ with their match and queue logic).
      - 3,137.5
 
 28 comes nearest to the planned 22,000 cells, and the RTL and the
-specification now set 28 (section "Victims" of *Ikaria-PF ports, registers and timing*): a
-core can deliver 28 lines, 1.75 KB, with every slice stalled. The partition
+specification now set 28 (section "Victims" of *Ikaria-PF ports, registers
+and timing*). A core can deliver 28 lines, 1.75 KB, with every slice
+stalled. The partition
 floorplan was sized from the netlist at 32 and keeps its width, so at 28
 the utilization falls to about 51.5%.
 
