@@ -16,8 +16,10 @@ TIME_LIMIT = 300
 THREADS = 2
 
 # RUNS
-# (name, model, deadlock detection, constant overrides, expected failure)
-# An expected failure is the message that the run must stop with.
+# (name, model, deadlock detection, constant overrides, expected failures)
+# A run with a switch off must stop with one of its expected messages. The
+# verifier's threads race, so one fault can surface through either of two
+# checks.
 MESSAGES_DEEP = {"NCORE": "1", "NENTRY": "3", "NCREDIT": "3", "NUPDATE": "6"}
 MESSAGES_SMALL = {"NCORE": "1", "NENTRY": "1", "NCREDIT": "2", "NUPDATE": "3"}
 PIPELINE_CREDITS = {"NENTRY": "1", "NCREDIT": "2"}
@@ -31,43 +33,45 @@ RUNS = [
     # switches off, each must be caught
     ("messages_no_notice_hold", "pf_messages.m", "off",
      {**MESSAGES_SMALL, "HOLD_NOTICES_FOR_VICTIM": "false"},
-     'invariant "a held line is visible to a lookup" failed'),
+     ('invariant "a held line is visible to a lookup" failed',
+      "lookup does not probe a core that holds the line")),
     ("messages_no_install_match", "pf_messages.m", "off",
      {**MESSAGES_SMALL, "MATCH_PENDING_INSTALLS": "false"},
-     'invariant "a held line is visible to a lookup" failed'),
+     ('invariant "a held line is visible to a lookup" failed',
+      "lookup does not probe a core that holds the line")),
     ("messages_removal_passes_notice", "pf_messages.m", "off",
      {**MESSAGES_SMALL, "STRICT_UPDATE_ORDER": "false"},
-     "invariant \"quiet shadow equals the core's tags\" failed"),
+     ("invariant \"quiet shadow equals the core's tags\" failed",)),
     ("messages_slow_fifo", "pf_messages.m", "off",
      {**MESSAGES_SMALL, "FIFO_DRAINS_WITH_BEATS": "false"},
-     'liveness property "everything drains" violated'),
+     ('liveness property "everything drains" violated',)),
     ("messages_entry_until_freed", "pf_messages.m", "off",
      {"INFLIGHT_ENDS_AT_DONE": "false"},
-     "lookup does not probe a core that holds the line"),
+     ("lookup does not probe a core that holds the line",)),
     ("pipeline_no_cycle3_merge", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "MERGE_CYCLE3": "false"},
-     "lookup misses a tag"),
+     ("lookup misses a tag", "lookup misses a victim in flight")),
     ("pipeline_removal_clears_bad_way", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "REMOVAL_SKIPS_BAD_WAY": "false"},
-     "lookup misses a parity error"),
+     ("lookup misses a parity error", "lookup misses a tag")),
     ("pipeline_no_notice_hold", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "HOLD_NOTICES_FOR_VICTIM": "false"},
-     "lookup misses a tag"),
+     ("lookup misses a tag", "lookup misses a parity error")),
     ("pipeline_entry_until_freed", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "INFLIGHT_ENDS_AT_DONE": "false"},
-     "a hit is reported in flight instead of probed"),
+     ("a hit is reported in flight instead of probed", "lookup reports a tag that is gone")),
     ("pipeline_spec_waiting_victim", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "DEFER_FOR_WAITING_VICTIM": "false"},
-     "lookup reports a tag that is gone"),
+     ("lookup reports a tag that is gone",)),
     ("pipeline_spec_hit_in_flight", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "HIT_FREE_WHILE_INFLIGHT": "false"},
-     "lookup reports a tag that is gone"),
+     ("lookup reports a tag that is gone", "lookup misses a tag")),
     ("pipeline_spec_bad_way_rewritten", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "BAD_WAY_FREE_UNTIL_CREDIT": "false"},
-     "lookup reports a parity error that is gone"),
+     ("lookup reports a parity error that is gone", "lookup reports a tag that is gone")),
     ("pipeline_spec_injected_install", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "PERR_FREE_UNTIL_WRITE": "false"},
-     "lookup misses a parity error"),
+     ("lookup misses a parity error",)),
 ]
 
 
@@ -123,9 +127,9 @@ def run(name, expected, folder):
                           result.stdout)
         return "FAIL", found[0] if found else f"exit {result.returncode}"
     if clean:
-        return "FAIL", "expected failure not found: " + expected
-    if expected not in result.stdout:
-        return "FAIL", "failed, but not with: " + expected
+        return "FAIL", "expected failure not found: " + " or ".join(expected)
+    if not any(message in result.stdout for message in expected):
+        return "FAIL", "failed, but not with: " + " or ".join(expected)
     return "CAUGHT", figures
 
 
