@@ -7,8 +7,8 @@ slices. It keeps a shadow copy of every core's L2 tags, so that an L3 miss is
 answered by back-probing only the cores that hold the line, and it carries
 each core's L2 victims to the line's home slice. The shadow tags follow the
 duplicate tags of the OCTEON L2 controller (L2C_DUT, L2C_DUT_MAP and
-L2C_ERR_TTG in the OCTEON L2C CSR type definitions): every way of every set
-of every core is kept and all eight ways are checked on each lookup.
+L2C_ERR_TTG in the OCTEON L2C CSR type definitions). Every way of every set
+of every core is kept, and all eight ways are checked on each lookup.
 
 The block is built in ASAP7 for 850 MHz as eight identical hardened
 partitions ``pf_part`` (``u_part0`` to ``u_part7``, where ``u_partK`` serves
@@ -754,8 +754,9 @@ script at each level on the routed A0 database, with no RTL change.
 A0 is placed with room spread for those cells. The partition is placed with
 a density cap of 60%, which leaves every bin at least 40% free for the clock
 tree, the hold buffers and the ECO (part_place_01). Hold buffers at the SRAM
-pins need the most room in the bank channels: 276 inputs a channel with
-room for five buffers each is about 120 um2, 13% of a channel.
+pins need the most room in the bank channels. A channel has 276 macro
+inputs, and room for five buffers at each is about 120 um2, 13% of the
+channel.
 
 Verification
 ============
