@@ -21,12 +21,14 @@ TOP_CORES    ?= 4
 # command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*
 
+# TOP_PLACE_TOOL_TCL, from tools/tools.mk, may name a script of settings of
+# the place-and-route program that the placement's repair reads first.
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_CORES) \
 	ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PIN_LIST=$(TOP_PIN_LIST) \
-	PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) \
+	PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_PLACE_TOOL_TCL=$(TOP_PLACE_TOOL_TCL) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-inputs
@@ -40,9 +42,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
 	cp $< $@
 
+# The constraints source their common part by their own folder, so the flow
+# gets a file that sources them in place rather than a copy.
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
-	cp $< $@
+	echo "source $(abspath $<)" > $@
 
 # PIN ORDER
 # Generated at flow time from the netlist's port list.
@@ -58,6 +62,41 @@ floorplan-top: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sd
 place-top: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PIN_LIST)
 	$(TOP_FLOW) place
 	grep -h "Placed timing" $(TOP_LOGS)/3_5_place_dp.log
+
+# CHECKS AND REPORTS ON THE PLACED TOP
+# The placement's DEF comes from the detailed-placement hook.
+TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
+TOP_TRIAL      = $(abspath $(TOP_BUILD))/route_trial
+TOP_TECH_LEF   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEFS  = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: check-top-m7 route-trial-top channels-top pictures-top power-sources-top
+check-top-m7:
+	python3 scripts/top_m7_check.py $(TOP_PLACED_DEF) --lef $(TOP_TECH_LEF) | tee $(TOP_BUILD)/m7_check.txt
+
+# A global route of the placement, ahead of the clock tree, for congestion.
+route-trial-top:
+	mkdir -p $(TOP_TRIAL)
+	TOP_TRIAL_ODB=$(TOP_RESULTS)/3_place.odb TOP_TRIAL_DIR=$(TOP_TRIAL) \
+	  $(OPENROAD_EXE) -threads $(TOP_CORES) -exit flow/pf_top/route_trial.tcl > $(TOP_TRIAL)/route_trial.log 2>&1 \
+	  || { tail -n 20 $(TOP_TRIAL)/route_trial.log; exit 1; }
+
+channels-top:
+	python3 scripts/top_channel_usage.py $(TOP_PLACED_DEF) --lef $(TOP_CELL_LEFS) $(PART_LEF) \
+	  --guides $(TOP_TRIAL)/route.guide -o $(TOP_BUILD)/channels.rpt
+
+pictures-top:
+	mkdir -p $(TOP_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)" \
+	  PICTURE_DEF=$(abspath $(TOP_PLACED_DEF)) PICTURE_STEM=$(abspath $(TOP_BUILD))/pictures/pf_top \
+	  PICTURE_WIDTH_PX=300 PICTURE_GRID_AREA="340 400 380 440" $(OPENROAD) -gui -no_init -exit flow/pf_top/picture.tcl > $(TOP_BUILD)/pictures/picture.log 2>&1
+	test -s $(TOP_BUILD)/pictures/pf_top_place.png && test -s $(TOP_BUILD)/pictures/pf_top_grid.png
+
+# Sign-off's feed points for the static drop: points on the M9 straps under
+# every bump pad, generated from the placed DEF.
+power-sources-top:
+	python3 scripts/top_power_sources.py $(TOP_PLACED_DEF) --pitch 50 --pad 16 \
+	  --origin VDD=25,25 --origin VSS=50,50 -o flow/pf_top/power_sources.toml
 
 # Any stage of the stock flow on its own, such as top-step-do-3_3_place_gp.
 top-step-%: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PIN_LIST)

@@ -16,8 +16,12 @@ SLICE_SIGNALS = [
     "lr_valid", "lr_id", "lr_probed", "lr_inflight",
     "vic_valid", "vic_ready", "vic_addr", "vic_dirty", "vic_src", "vic_data", "vic_last",
 ]
+# Scan chains 2K and 2K+1 run through partition K. Their pins form a group
+# named after the partition, which the pin script places beside it; the
+# top's own chains 16 and 17 stay with the test controls.
+PARTITION_CHAINS = 8
 WEST_GROUPS = [
-    ("scan", ["scan_en", "test_mode", "scan_in", "scan_out"]),
+    ("scan", ["scan_en", "test_mode", "scan_in[16]", "scan_in[17]", "scan_out[16]", "scan_out[17]"]),
     ("clock", ["clk", "rst_n", "reg_rst_n", "reg_phase"]),
     ("axi", ["s_axil_awvalid", "s_axil_awready", "s_axil_awaddr",
              "s_axil_wvalid", "s_axil_wready", "s_axil_wdata", "s_axil_wstrb",
@@ -76,6 +80,15 @@ def order(ports):
         used.add(name)
         rows.extend((edge, group, bit) for bit in bits(name, ports[name]))
 
+    def take_bit(edge, group, bit):
+        name = bit.split("[")[0]
+        if name not in ports or bit not in bits(name, ports[name]):
+            sys.exit(f"error: port bit {bit} of group {group} is missing")
+        taken_bits.add(bit)
+        rows.append((edge, group, bit))
+
+    taken_bits = set()
+
     for edge, cores in (("N", range(0, 4)), ("S", range(4, 8))):
         for core in cores:
             for signal in CORE_SIGNALS:
@@ -83,9 +96,19 @@ def order(ports):
     for slice_index in range(7, -1, -1):
         for signal in SLICE_SIGNALS:
             take("E", f"l3s{slice_index}", f"l3s{slice_index}_{signal}")
+    for core in range(PARTITION_CHAINS):
+        for name in ("scan_in", "scan_out"):
+            for chain in (2 * core, 2 * core + 1):
+                take_bit("W", f"u_part{core}", f"{name}[{chain}]")
     for group, names in WEST_GROUPS:
         for name in names:
-            take("W", group, name)
+            if "[" in name:
+                take_bit("W", group, name)
+            else:
+                take("W", group, name)
+    for name in ("scan_in", "scan_out"):
+        if name in ports and all(bit in taken_bits for bit in bits(name, ports[name])):
+            used.add(name)
 
     left = sorted(set(ports) - used)
     if left:

@@ -32,6 +32,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 # stock pin placer is skipped.
 export TOP_PIN_ORDER = $(TOP_PIN_LIST)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export TOP_EAST_PIN_SHARE = 0.7
 
 # M7 RESERVATION AND SCAN SWAP
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
@@ -45,6 +46,9 @@ export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export TOP_PORT_LANE        = 2.16
 export TOP_REGION_DENSITY   = 0.5
+export TOP_EAST_DENSITY     = 0.5
+export TOP_SLICE_LANE       = 12.096
+export TOP_SLICE_CONE       = 6
 
 # POWER GRID
 # Bumps of the chiplet's micro-bump array land on M9: each rail on its own
@@ -69,7 +73,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY ?= 0.55
 export GPL_KEEP_OVERFLOW      = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
-export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/groups.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export TOP_REPEATER_CELL      = BUFx6f_ASAP7_75t_L
 export TOP_REPEATER_PINS      = A Y

@@ -36,7 +36,10 @@ puts "Port buffers: $moved placed at their pins"
 # A core's wires cross the partitions nearer its edge on M7 and jog in the
 # channel above (or below) their own partition. One repeater stands in every
 # channel that such a wire reaches, under the far end's x, so that no M7 run
-# is longer than a partition's height. Each run between channels is kept to M7.
+# is longer than a partition's height. Each run between channels is kept to
+# M7, and runs and repeaters are dont_touch: repair would otherwise split a
+# run by its wire length and have its buffers legalized off the partitions
+# into the east column, a detour of two partition widths' worth of delay.
 set repeater [[ord::get_db] findMaster $::env(TOP_REPEATER_CELL)]
 if { $repeater == "NULL" } {
   utl::error FLW 851 "No repeater cell $::env(TOP_REPEATER_CELL)"
@@ -79,19 +82,21 @@ for {set row 0} {$row < 8} {incr row} {
     if { $net == "NULL" } {
       continue
     }
+    # The far end is the one driver of a partition input, or every load of a
+    # partition output, which then lie together in the strip.
     set others {}
     foreach other [$net getITerms] {
       if { $other != $iterm } {
         lappend others $other
       }
     }
-    if { [llength $others] != 1 || [llength [$net getBTerms]] != 0 } {
+    set into_partition [expr {[[$iterm getMTerm] getIoType] == "INPUT"}]
+    if { [llength $others] == 0 || ($into_partition && [llength $others] != 1) || [llength [$net getBTerms]] != 0 } {
       lappend skipped "[$part getName]/$pin"
       continue
     }
     set far [lindex $others 0]
     lassign [[$far getInst] getLocation] far_x far_y
-    set into_partition [expr {[[$iterm getMTerm] getIoType] == "INPUT"}]
 
     # Chain from the far end towards the partition.
     set chain {}
@@ -104,6 +109,8 @@ for {set row 0} {$row < 8} {incr row} {
       lappend chain $inst
       incr index
     }
+    # The run from the far end to the first channel crosses partitions like
+    # the links between channels, and the last net is the jog to the pin.
     if { $into_partition } {
       # far driver -> chain -> partition pin
       $iterm disconnect
@@ -119,9 +126,12 @@ for {set row 0} {$row < 8} {incr row} {
       set last [odb::dbNet_create $block "[$previous getName]_out"]
       [$previous findITerm $repeater_out] connect $last
       $iterm connect $last
+      lappend crossing_nets $net
     } else {
-      # partition pin -> chain (reversed) -> far sink
-      $far disconnect
+      # partition pin -> chain (reversed) -> far loads
+      foreach other $others {
+        $other disconnect
+      }
       set reversed [lreverse $chain]
       [[lindex $reversed 0] findITerm $repeater_in] connect $net
       set previous [lindex $reversed 0]
@@ -134,13 +144,18 @@ for {set row 0} {$row < 8} {incr row} {
       }
       set last [odb::dbNet_create $block "[$previous getName]_out"]
       [$previous findITerm $repeater_out] connect $last
-      $far connect $last
+      foreach other $others {
+        $other connect $last
+      }
+      lappend crossing_nets $last
     }
-    lappend crossing_nets $net
     incr inserted [llength $chain]
   }
 }
 puts "Feedthrough repeaters: $inserted inserted, [llength $skipped] nets skipped [lrange $skipped 0 4]"
 if { [llength $crossing_nets] > 0 } {
-  set_net_routing -layers M7 [get_nets [lmap net $crossing_nets {$net getName}]]
+  set crossing [get_nets [lmap net $crossing_nets {$net getName}]]
+  set_net_routing -layers M7 $crossing
+  set_dont_touch $crossing
+  set_dont_touch [get_cells feed_*]
 }

@@ -28,13 +28,15 @@ gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 save_image -area $area -width $::env(PICTURE_WIDTH_PX) $::env(PICTURE_STEM)_place.png
 
-# Power grid: M7 straps, M8 and M9
+# Power grid: M7 straps, M8 and M9, in a window where a channel meets the
+# east column, with the reserved M7 tracks' blockages
 gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M7 M8 M9} {
+foreach layer {M6 M7 M8 M9} {
   gui::set_display_controls "Layers/$layer" visible true
 }
-save_image -area $area -width $::env(PICTURE_WIDTH_PX) $::env(PICTURE_STEM)_grid.png
+save_image -area $::env(PICTURE_GRID_AREA) -width $::env(PICTURE_WIDTH_PX) $::env(PICTURE_STEM)_grid.png

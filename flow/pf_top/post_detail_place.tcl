@@ -1,10 +1,16 @@
 # SECOND REPAIR
 # Legalizing moves repair's buffers off the partitions into the channels and
 # into their groups' regions, which lengthens some wires. A second repair
-# from the legal places, and a local legalization, mend them.
+# from the legal places mends them, setup repair follows, and the new cells
+# join their groups before a local legalization.
+if { [env_var_exists_and_non_empty TOP_PLACE_TOOL_TCL] } {
+  source $::env(TOP_PLACE_TOOL_TCL)
+}
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 source $::env(TOP_FLOW_DIR)/groups.tcl
+join_groups 10.0
 detailed_placement
 estimate_parasitics -placement
 

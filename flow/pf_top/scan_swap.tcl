@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net != "NULL" && [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+    if { $net != "NULL" && [lsearch -exact {POWER GROUND} [[$iterm getMTerm] getSigType]] < 0 } {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
@@ -44,6 +44,19 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Every scan flop must keep its clock and data.
+set open {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach pin {CLK D} {
+    if { [[$inst findITerm $pin] getNet] == "NULL" } {
+      lappend open "[$inst getName]/$pin"
+    }
+  }
+}
+
 # Flops of any other kind would be left out of the chains.
 set others {}
 foreach inst [$block getInsts] {
@@ -55,5 +68,8 @@ foreach inst [$block getInsts] {
 }
 if { [llength $others] > 0 } {
   utl::error FLW 823 "[llength $others] registers have no scan twin: [lrange $others 0 4]"
+}
+if { [llength $open] > 0 } {
+  utl::error FLW 824 "[llength $open] scan flop pins lost their nets: [lrange $open 0 4]"
 }
 puts "Scan swap: $swapped flops swapped, $kept synchronizer first stages kept"

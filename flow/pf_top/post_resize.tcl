@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW_DIR)/groups.tcl
+join_groups 10.0
