@@ -171,8 +171,8 @@ busy bank waits at most 20 cycles, the gap reaches the banks about 6 cycles
 after ``lk_hold``, and the update needs the two empty cycles, so its write
 is in the macros within about 28 cycles. Eight credits at one notice every
 four cycles cover 32. One gap must always be enough for the oldest update,
-which needs the threshold to be at least the gap's latency plus two cycles
-(8 here). The pipeline model checks this rule at a reduced scale.
+which needs a threshold longer than the 6 cycles that the gap takes to reach
+the banks. The pipeline model checks this rule at a reduced scale.
 
 Protocol models
 ===============
@@ -207,13 +207,13 @@ specification defines them, including parity and error injection. A quiet
 environment is also entered from every state, and the partition must then
 drain. The model leaves out other banks and sets, the crossbar and slices,
 the back-probe queues, diagnostic reads, resets and the sweep. It holds
-after 3 cycles instead of 20, with a gap latency of one edge instead of
-about six, which keeps the threshold at the gap latency plus two.
+after 3 cycles instead of 20, and its gap reaches the bank 2 cycles after
+``lk_hold`` instead of 6, so the threshold still exceeds the gap's latency.
 
 Both models shorten a victim to two beats and stay far below the design's
 28 entries and 8 credits. Larger sizes did not finish within five minutes.
 
-.. list-table:: Model runs (``make model``, 2026-12-20 01:00, rumur 2025.02.02, two threads)
+.. list-table:: Model runs (``make model``, 2026-12-20 01:29, rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - run
@@ -225,26 +225,26 @@ Both models shorten a victim to two beats and stay far below the design's
      - 2 cores, 2 lines, 2 ways, 1 entry and 1 credit a core
      - 886,395
      - 4,439,851
-     - 58
+     - 59
    * - ``messages_deep``
      - 1 core, 2 lines, 2 ways, 3 entries, 3 credits
      - 656,503
      - 3,076,198
-     - 42
+     - 46
    * - ``pipeline_entries``
      - 2 lines, 2 ways, 2 entries, 1 credit
-     - 2,405,634
-     - 9,720,234
-     - 142
+     - 1,935,672
+     - 8,668,886
+     - 106
    * - ``pipeline_credits``
      - 2 lines, 2 ways, 1 entry, 2 credits
-     - 2,784,834
-     - 10,196,758
-     - 111
+     - 2,779,332
+     - 10,784,388
+     - 106
 
 All four passed with the design rules below in place, and all 13 copies
-with one rule turned off failed as expected, in 3 s or less each. The whole
-target took 7 min 41 s.
+with one rule turned off failed as expected, in 9 s or less each. The whole
+target took 7 min 9 s.
 
 The models pass only with these changes, which the specification and the
 RTL have not yet taken up:
@@ -272,4 +272,5 @@ Until then the top bench's ``notice_visibility``, ``victim_timing`` and
 ``parity`` runs should expect these outcomes. We also found that with these
 rules the bypass of the waiting word changes no permitted result: the
 pipeline model at the first size passed with the bypass removed (run by
-hand, 2026-12-20 01:09, 2,405,634 states, 123 s).
+hand on a copy with the bypass switched off, 2026-12-20 01:36, 1,935,672
+states, 101 s).
