@@ -11,7 +11,7 @@ now in the design plan and the test or run that covers it.
 
 Severity is one of four grades. A *function* fault gives a wrong result at
 a port, *sign-off* means a target or a sign-off check would fail,
-*milestone* means rework of the floorplan or the RTL late in the schedule,
+*rework* means the floorplan or the RTL would have to be redone late in the schedule,
 and *minor* is a wrong estimate with no effect on the result.
 
 Findings
@@ -64,7 +64,7 @@ runs are described under `Protocol models`_ below.
      - With the bank taken from A[4:3], 2 KB and 4 KB strides put every
        lookup on one bank. Lookups took every cycle, and updates waited 32
        cycles for a hold, past the credit loop.
-     - milestone
+     - rework
      - Bank A[4:3] ^ A[6:5] ^ A[8:7], so strides rotate over the banks, and
        a hold after a bounded wait (now 20 cycles, see `Hold threshold`_).
      - bench ``stride2k`` and ``stride4k``: lookup and victim rates. The
@@ -108,7 +108,7 @@ runs are described under `Protocol models`_ below.
        a core-domain reset).
    * - R9
      - Event counters on ``clk_reg`` missed one-cycle pulses on ``clk``.
-     - milestone
+     - rework
      - The counters count on ``clk``. The register side reads a copy taken
        in the ``reg_phase`` cycle.
      - bench ``regs``: events in adjacent core cycles, counts checked
@@ -124,7 +124,7 @@ runs are described under `Protocol models`_ below.
    * - R11
      - The outline did not close (the rows summed to 800 um, not 780), and
        the west column's wires crossed column 1 in corridors 98% full.
-     - milestone
+     - rework
      - The partitions stand in one column against the east column, so no
        victim or lookup wire crosses a partition, and the outline is
        derived from the rows.
@@ -132,7 +132,7 @@ runs are described under `Protocol models`_ below.
    * - R12
      - The split of the drop left the top too little. The macro rows draw
        2.4 W/mm2 locally, and point feeds at 50 um bumps give about 4%.
-     - milestone
+     - rework
      - Bumps are given as points over 16 um pads, M8 and M9 are sized for
        2.4 W/mm2, and the 3% is split as 0.5% in a partition and 2.5% at the
        top.
