@@ -10,9 +10,9 @@ be shown with a failing case were kept. Each is a row below, with the fix
 now in the design plan and the test or run that covers it.
 
 Severity is one of four grades. A *function* fault gives a wrong result at
-a port, *sign-off* means a target or a sign-off check would fail,
-*rework* means the floorplan or the RTL would have to be redone late in the schedule,
-and *minor* is a wrong estimate with no effect on the result.
+a port, and *sign-off* means that a target or a sign-off check would fail.
+*Rework* means that the floorplan or the RTL would have to be redone late in
+the schedule, and *minor* is a wrong estimate with no effect on the result.
 
 Findings
 ========
