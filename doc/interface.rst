@@ -320,7 +320,8 @@ nothing contends, and B > E0 otherwise). The rules below are stated from B.
 For core K and a lookup of address A:
 
 * ``hit`` is 1 if a valid way of the set of A holds the tag of A, as the
-  shadow tags stand for this lookup.
+  shadow tags stand for this lookup. While ``inflight`` is 1, ``hit`` may be
+  0 or 1.
 * ``perr`` is 1 if any of the eight ways of the set fails parity.
 * ``inflight`` is 1 if a victim of A from core K is in flight (below).
 * ``probed[K]`` is ``(hit or perr) and not inflight``, and ``coreK_bp_perr``
@@ -330,22 +331,27 @@ Visibility
 ----------
 
 The shadow tags as they stand for a lookup are the result of every removal
-and notice accepted at edges up to B+2, and of none accepted later. In
-detail:
+and notice accepted at edges up to B+2, and of none accepted later, with the
+exceptions below. In detail:
 
 * An install notice accepted at an edge up to B+2 is seen by the lookup,
   whether or not its write is done.
-* A victim whose first beat was accepted at an edge up to B+2 counts as in
-  flight for the lookup if its last beat reaches the slice after B. If the
-  last beat reached the slice at B or before, ``inflight`` may be 0 or 1,
-  and ``probed`` is 0 for the line in either case unless ``perr`` is 1.
+* A victim whose first beat was accepted at an edge up to B+2 is in flight
+  for the lookup exactly when its last beat reaches the slice after B. Once
+  it is not in flight, its removal is seen, whether or not its write is done.
 * A victim whose first beat was accepted at B+3 or later is not in flight
   for the lookup, and its removal is not seen.
-* An invalidate notice accepted at an edge up to B+2 may or may not be seen
-  by the lookup until its write is done. Credits carry no name and banks
-  write in their own order, so the bench takes the write as done once the
-  core has sampled the credits of every notice accepted up to and including
-  this one. A lookup whose B is at or after that edge sees it.
+* A notice accepted while the same core has a victim beat presented and not
+  accepted takes effect when that victim's first beat is accepted, just
+  before the victim's removal. Until then the way it rewrites is seen as it
+  was, and an install is also seen from its acceptance as above.
+* Until a notice's write is done, a lookup may still see the way that the
+  notice rewrites as it was: the old tag of an invalidated way, or an invalid
+  way or a parity error under an install. A parity error written by the
+  injection may likewise be unseen until the write is done. Credits carry no
+  name and banks write in their own order, so the bench takes a write as done
+  once the core has sampled the credits of every notice accepted up to and
+  including this one. A lookup whose B is at or after that edge sees it.
 
 The core's port rules make this enough. A core presents the victim of a valid
 line no later than the notice that displaces it. The top moves no notice to
@@ -693,11 +699,15 @@ The partition's edges are those of its own input registers.
   ``lk_*`` by the east edge. ``lk_probed`` and ``lk_inflight`` are 0 in
   cycles without a result.
 * The lookup sees every removal and install notice sampled at edges up to
-  L, and none sampled later. An invalidate notice is seen once its write is
-  done, as at the top. A victim whose first beat was sampled up to L is in
-  flight for it until ``l3v_done`` for its entry is sampled at an edge after
-  L; an entry is freed only once its done is sampled and its removal is
-  written.
+  L, and none sampled later, with the exceptions of the top's visibility
+  rules (a notice held behind a waiting victim, and the way a notice
+  rewrites until its write is done). A victim whose first beat was sampled up
+  to L is in flight for it exactly while ``l3v_done`` for its entry has not
+  been sampled at an edge up to L. From the edge where done is sampled the
+  line's removal is seen by lookups: the partition no longer matches the
+  line's pending installs accepted before the victim, except an injected
+  one, and masks the line's tag in ways with good parity, until the removal
+  is written and the entry is freed.
 * ``lk_hold`` is a one-cycle pulse when a bank has had 20 consecutive
   cycles with work pending (an update or a diagnostic read) and no read or
   write of its own. Every bank's count restarts on a pulse, so pulses are
