@@ -114,7 +114,8 @@ Power and bumps
 * Both rails come from the chiplet's micro-bumps on M9, each rail on its own
   50 um grid with 16 um pads. VDD pads are centred at (25 + 50i, 25 + 50j)
   um from the outline's south-west corner and VSS pads at (50 + 50i,
-  50 + 50j) um, half a pitch away in both directions, about 130 pads a rail.
+  50 + 50j) um, half a pitch away in both directions. The outline holds 136
+  VDD and 128 VSS pads.
 * Under each pad the block has four M9 straps of its own net. M8 spreads the
   current across the outline, and M7 straps between the reserved tracks
   carry it down to the partitions' M6 power pins.

@@ -708,9 +708,11 @@ channel logic.
 * Static drop. The specification allows 3% per rail. The levels' drops add,
   so we give 0.5% to the partition and 2.5% to the top.
 * Bumps. Power comes from the chiplet's micro-bumps on M9, each rail on a
-  50 um grid with 16 um pads, VSS half a pitch from VDD in both directions,
-  about 130 pads a rail over the outline. They are given to sign-off as
-  feed points over each pad.
+  50 um grid with 16 um pads, VSS half a pitch from VDD in both directions.
+  The outline holds 136 VDD and 128 VSS pads. Each is given to sign-off as
+  16 feed points, four along each of the four M9 straps under the pad
+  (``flow/pf_top/power_sources.toml``, written from the top's placed
+  DEF).
 * Partition grid. M1/M2 rails, M5 straps every 2.7 um, M6 straps every
   5.4 um that are also the partition's power pins.
 * Top grid. M8/M9, joined to the partitions' M6 pins through M7 via stacks
