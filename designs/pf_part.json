@@ -44,7 +44,11 @@
       "+test=sweep +seed=5",
       "+test=diag_inject +seed=6",
       "+test=slice_stall +seed=7",
-      "+test=victim_timing +seed=8"
+      "+test=victim_timing +seed=8",
+      "+test=send_order +seed=9",
+      "+test=capacity +seed=10",
+      "+test=tag_ways +seed=11",
+      "+test=removals +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

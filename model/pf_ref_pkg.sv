@@ -7,6 +7,7 @@ package pf_ref_pkg;
   localparam int NUM_SETS      = 1024;
   localparam int NUM_WAYS      = 8;
   localparam int NUM_CREDITS   = 8;
+  localparam int N_INFLIGHT    = 28;    // lines a partition holds in flight
   localparam int SWEEP_LIMIT   = 264;   // edges from R until the ports accept at the latest
   localparam int SWEEP_WORDS   = 256;
   localparam int HOLD_WAIT     = 20;

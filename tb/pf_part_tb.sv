@@ -177,6 +177,9 @@ module pf_part_tb;
   // STIMULUS KNOBS
   int  slice_ready_percent;
   bit  slice_stalled [NUM_SLICES];
+  bit  slice_toggle;                    // each slice alternates ready and stalled stretches
+  bit  slice_state [NUM_SLICES];
+  longint slice_flip_edge [NUM_SLICES];
   int  victim_gap_percent;
   int  credit_delay;
   int  done_delay;
@@ -205,9 +208,12 @@ module pf_part_tb;
   bit     busy_seen_low;
   longint gap_until;
   longint last_hold_edge;
+  int     bank_notices [4];              // notices accepted per bank since reset
+  bit     hold_watch;
+  longint hold_update_edge;               // first update accepted while watching
+  longint hold_edges[$];
   logic [7:0] slice_ready_history [8];
   int     credits_since_reset;
-  longint last_notice_edge;
 
   // FIGURES AND COUNTS
   longint count_lookups;
@@ -219,13 +225,13 @@ module pf_part_tb;
   longint count_holds;
   longint count_injects;
   longint count_cut;
+  longint count_passed;      // older buffered lines passed while their slice was stalled
   longint window_start;
   longint window_end;
   longint window_lookups;
   longint window_beats;
   bit     window_open;
   int     event_lag_worst [string];
-  longint hold_wait_first;
   int     deepest_notices;
 
   // CHECK REPORTING
@@ -317,6 +323,8 @@ module pf_part_tb;
     diag_sent.delete();
     event_due.delete();
     credits_since_reset = 0;
+    foreach (bank_notices[b])
+      bank_notices[b] = 0;
     busy_seen_low = 0;
     gap_until = 0;
     inject_request = 0;
@@ -356,6 +364,7 @@ module pf_part_tb;
     core_notice = null;
     if (!in_reset) begin
       if (core_line == null && side.lines.size() > 0 && side.lines[0].not_before <= edge_next
+          && (side.lines[0].after_notice == null || side.lines[0].after_notice.sent)
           && !random.chance(victim_gap_percent)) begin
         core_line = side.lines.pop_front();
         core_beat = 0;
@@ -373,6 +382,7 @@ module pf_part_tb;
       if (side.notices.size() > 0 && side.credits > 0 && side.notices[0].not_before <= edge_next
           && (side.notices[0].after_line == 0 || side.offered_serial >= side.notices[0].after_line)) begin
         core_notice = side.notices.pop_front();
+        core_notice.sent = 1;
         side.credits--;
         fill_valid = 1'b1;
         fill_set = core_notice.set;
@@ -414,8 +424,14 @@ module pf_part_tb;
     diag_valid = 1'b0;
     diag_set = 10'(random.word());
     diag_way = 3'(random.word());
-    for (int j = 0; j < NUM_SLICES; j++)
-      l3v_slice_ready[j] = !in_reset && !slice_stalled[j] && random.chance(slice_ready_percent);
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      if (slice_toggle && edge_next >= slice_flip_edge[j]) begin
+        slice_state[j] = !slice_state[j];
+        slice_flip_edge[j] = edge_next + 2 + random.below(15);
+      end
+      l3v_slice_ready[j] = !in_reset && !slice_stalled[j] && random.chance(slice_ready_percent)
+                           && (!slice_toggle || slice_state[j]);
+    end
     if (in_reset)
       return;
 
@@ -494,6 +510,8 @@ module pf_part_tb;
         if (core_beat == 0) begin
           if (verbose)
             $display("edge %0d: victim %h first beat", edge_next, core_line.address);
+          if (hold_watch && hold_update_edge < 0)
+            hold_update_edge = edge_next;
           model.victim_first(core_line.address, edge_next);
           accepted_lines.push_back(core_line);
         end
@@ -532,7 +550,9 @@ module pf_part_tb;
                  core_notice.tag, core_notice.install);
       expect_event("evt_notice", edge_next);
       count_notices++;
-      last_notice_edge = edge_next;
+      bank_notices[bank_of({28'd0, core_notice.set})]++;
+      if (hold_watch && hold_update_edge < 0)
+        hold_update_edge = edge_next;
     end
 
     if (fill_credit) begin
@@ -623,8 +643,10 @@ module pf_part_tb;
       expect_event("evt_hold", edge_next - 1);
       if (last_hold_edge > 0 && edge_next - 1 - last_hold_edge < HOLD_WAIT)
         fail($sformatf("lk_hold again after %0d cycles", edge_next - 1 - last_hold_edge));
-      if (hold_wait_first < 0)
-        hold_wait_first = edge_next - 1 - last_notice_edge;
+      if (verbose)
+        $display("edge %0d: lk_hold", edge_next - 1);
+      if (hold_watch)
+        hold_edges.push_back(edge_next - 1);
       last_hold_edge = edge_next - 1;
       gap_until = edge_next + hold_delay + 2;
     end
@@ -721,6 +743,8 @@ module pf_part_tb;
             if (accepted_lines[i].beat_edges[3] >= 0 && accepted_lines[i].beat_edges[3] + 12 < edge_next
                 && ready_throughout)
               fail($sformatf("line %h sent ahead of older ready line %h", l3v_addr, accepted_lines[i].address));
+            else if (accepted_lines[i].beat_edges[3] >= 0)
+              count_passed++;
           end
         end
         sent = new();
@@ -804,6 +828,13 @@ module pf_part_tb;
     return address;
   endfunction
 
+  function addr_t address_in_bank(logic [1:0] bank);
+    addr_t address;
+    address = random.address();
+    address[8:7] = address[4:3] ^ address[6:5] ^ bank;
+    return address;
+  endfunction
+
   function void push_lookup(addr_t address, longint not_before);
     lookup_item item;
     item = new();
@@ -840,6 +871,7 @@ module pf_part_tb;
 
   function void all_ready();
     slice_ready_percent = 100;
+    slice_toggle = 0;
     foreach (slice_stalled[j])
       slice_stalled[j] = 0;
     victim_gap_percent = 0;
@@ -998,36 +1030,88 @@ module pf_part_tb;
   endtask
 
   // RUN: HOLD REQUEST
+  // Lookups of one bank in every cycle leave its updates only the gaps that a hold opens. Each bank
+  // is tried with notices and with a removal, and the hold must follow the oldest update by the same
+  // delay in every case, never by less than the threshold.
   task automatic run_hold();
-    addr_t line;
+    int delays[$];
+    int spacings[$];
+    int banks[4];
     all_ready();
     hold_delay = 1;
-    for (int round = 0; round < 3; round++) begin
-      line = random.address();
-      lookup_bank = bank_of(line);
+    foreach (banks[b])
+      banks[b] = b;
+    for (int b = 3; b > 0; b--) begin
+      int other;
+      int value;
+      other = random.below(b + 1);
+      value = banks[b];
+      banks[b] = banks[other];
+      banks[other] = value;
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      logic [1:0] bank;
+      bit         removal;
+      addr_t      line;
+      bank = 2'(banks[round % 4]);
+      removal = round >= 4;
+      line = address_in_bank(bank);
+      if (removal) begin
+        void'(side.take(line, side.free_way(set_of(line)), 0));
+        settle(200);
+      end
+      lookup_bank = bank;
       lookup_bank_only = 1;
       lookup_percent = 100;
       lookups_on = 1;
       traffic_on = 1;
       cycles(10);
-      hold_wait_first = -1;
-      for (int i = 0; i < 4; i++) begin
-        addr_t other;
-        other = random.address();
-        other[9:0] = line[9:0] ^ 10'(i);
-        void'(side.take(other, side.free_way(set_of(other)), 0));
+
+      hold_edges.delete();
+      hold_update_edge = -1;
+      hold_watch = 1;
+      if (removal) begin
+        void'(side.give_up(line, 1));
+      end
+      else begin
+        for (int i = 0; i < 3; i++) begin
+          addr_t other;
+          other = random.address();
+          other[9:0] = line[9:0] ^ 10'(i);
+          void'(side.take(other, side.free_way(set_of(other)), 0));
+        end
       end
       cycles(120);
-      $display("round %0d: first hold %0d cycles after the last notice, %0d holds", round, hold_wait_first,
-               count_holds);
-      if (hold_wait_first < HOLD_WAIT - 4 || hold_wait_first > HOLD_WAIT + 8)
-        fail($sformatf("first hold %0d cycles after the notice", hold_wait_first));
+      hold_watch = 0;
+
+      if (hold_edges.size() == 0 || hold_update_edge < 0) begin
+        fail($sformatf("no hold with bank %0d busy", bank));
+      end
+      else begin
+        int delay;
+        delay = int'(hold_edges[0] - hold_update_edge);
+        $display("bank %0d, %s: holds at %0d cycles after the oldest update, %0d in all", bank,
+                 removal ? "removal" : "notices", delay, hold_edges.size());
+        if (delay < HOLD_WAIT || delay > HOLD_WAIT + 8)
+          fail($sformatf("hold %0d cycles after the oldest update of bank %0d", delay, bank));
+        delays.push_back(delay);
+        for (int i = 1; i < hold_edges.size(); i++)
+          spacings.push_back(int'(hold_edges[i] - hold_edges[i - 1]));
+      end
       lookups_on = 0;
       settle(300);
       lookup_bank_only = 0;
     end
-    if (count_holds == 0)
-      fail("no hold request");
+
+    foreach (delays[i])
+      if (delays[i] != delays[0])
+        fail($sformatf("hold delays differ between banks or updates: %0d and %0d", delays[0], delays[i]));
+    if (spacings.size() == 0)
+      fail("never two holds in a row");
+    foreach (spacings[i])
+      if (spacings[i] != spacings[0])
+        fail($sformatf("hold spacings differ: %0d and %0d", spacings[0], spacings[i]));
     hold_delay = 0;
   endtask
 
@@ -1074,11 +1158,343 @@ module pf_part_tb;
     cycles(300);
     taken = int'(count_lines) - taken + (core_line != null && core_beat > 0);
     $display("%0d lines taken with no done returned", taken);
-    if (taken < 24 || taken > 32)
+    if (taken != N_INFLIGHT)
       fail($sformatf("%0d lines taken with no done returned", taken));
     victims_on = 0;
     lookups_on = 0;
     settle(3000);
+  endtask
+
+  // RUN: IN-FLIGHT CAPACITY
+  // With every slice stalled the core fills the table, and the line after the last one that fits
+  // waits while the notice that displaces it is sent. The slices then drain the table, and the next
+  // round must find the same room. Line I of round R lies in bank (I + R) mod 4, so every entry
+  // serves every bank.
+  task automatic run_capacity();
+    all_ready();
+    for (int round = 0; round < 6; round++) begin
+      addr_t    lines [N_INFLIGHT + 1];
+      int       ways [N_INFLIGHT + 1];
+      pf_line   victims [N_INFLIGHT + 1];
+      pf_notice displacing;
+      addr_t    fresh;
+      int       delivered;
+      longint   start;
+
+      // lines the core holds, written before the round
+      for (int i = 0; i <= N_INFLIGHT; i++) begin
+        bit taken;
+        do begin
+          lines[i] = address_in_bank(2'((i + round) % 4));
+          ways[i] = side.free_way(set_of(lines[i]));
+          taken = 0;
+          for (int k = 0; k < i; k++)
+            taken |= set_of(lines[k]) == set_of(lines[i]);
+        end while (taken || ways[i] < 0 || side.holds(lines[i]));
+        void'(side.take(lines[i], ways[i], 0));
+      end
+      settle(400);
+
+      // fill with every slice stalled
+      foreach (slice_stalled[j])
+        slice_stalled[j] = 1;
+      for (int i = 0; i <= N_INFLIGHT; i++)
+        victims[i] = side.give_up(lines[i], random.chance(50));
+      start = edge_next;
+      while (victims[N_INFLIGHT - 1].beat_edges[3] < 0 && edge_next - start < 400)
+        @(posedge clk);
+      cycles(6);
+
+      // the waiting line keeps its tag while its replacement is held back
+      fresh = random.address();
+      fresh[9:0] = lines[N_INFLIGHT][9:0];
+      displacing = side.take(fresh, ways[N_INFLIGHT], victims[N_INFLIGHT].serial);
+      for (int i = 0; i < 24; i++) begin
+        push_lookup(i % 3 == 0 ? fresh : lines[N_INFLIGHT], edge_next + 2 + i);
+        if (i % 2 == 0)
+          push_lookup(lines[random.below(N_INFLIGHT)], edge_next + 2 + i);
+      end
+      cycles(60);
+
+      delivered = 0;
+      for (int i = 0; i <= N_INFLIGHT; i++)
+        delivered += victims[i].beat_edges[3] >= 0;
+      $display("round %0d: %0d lines taken with every slice stalled", round, delivered);
+      if (delivered != N_INFLIGHT)
+        fail($sformatf("%0d lines taken with every slice stalled, round %0d", delivered, round));
+      if (victims[N_INFLIGHT].beat_edges[0] >= 0)
+        fail($sformatf("line %0d taken with every slice stalled", N_INFLIGHT + 1));
+      if (side.credits == NUM_CREDITS)
+        fail("the notice that displaces a waiting victim was written before it");
+
+      // drain, then one notice in each bank follows every removal
+      settle(1200);
+      for (int b = 0; b < 4; b++) begin
+        addr_t line;
+        line = address_in_bank(2'(b));
+        if (side.free_way(set_of(line)) >= 0 && !side.holds(line))
+          void'(side.take(line, side.free_way(set_of(line)), 0));
+      end
+      settle(200);
+      cycles(FREE_LAG);
+
+      // every removal is written and every entry free
+      for (int i = 0; i <= N_INFLIGHT; i++)
+        push_lookup(lines[i], 0);
+      push_lookup(fresh, 0);
+      settle(200);
+    end
+  endtask
+
+  // RUN: WAYS OF ONE SET
+  // One set in each bank gets all eight ways, which are then invalidated, installed again and given
+  // up one at a time. Lookups of the eight lines and diagnostic reads of the eight ways follow
+  // every step.
+  task automatic check_set(logic [9:0] set, addr_t lines [NUM_WAYS]);
+    for (int w = 0; w < NUM_WAYS; w++)
+      push_lookup(lines[w], 0);
+    settle(200);
+    for (int w = 0; w < NUM_WAYS; w++)
+      diag_check(set, 3'(w));
+  endtask
+
+  function void shuffle_ways(ref int order [NUM_WAYS]);
+    foreach (order[w])
+      order[w] = w;
+    for (int w = NUM_WAYS - 1; w > 0; w--) begin
+      int other;
+      int value;
+      other = random.below(w + 1);
+      value = order[w];
+      order[w] = order[other];
+      order[other] = value;
+    end
+  endfunction
+
+  function addr_t line_in_set(logic [9:0] set);
+    addr_t line;
+    do begin
+      line = random.address();
+      line[9:0] = set;
+    end while (side.holds(line));
+    return line;
+  endfunction
+
+  task automatic run_tag_ways();
+    all_ready();
+    for (int bank = 0; bank < 4; bank++) begin
+      addr_t      lines [NUM_WAYS];
+      int         order [NUM_WAYS];
+      logic [9:0] set;
+      do
+        set = set_of(address_in_bank(2'(bank)));
+      while (side.l2_valid[set] != 0);
+
+      // all eight ways
+      shuffle_ways(order);
+      for (int i = 0; i < NUM_WAYS; i++) begin
+        lines[order[i]] = line_in_set(set);
+        void'(side.take(lines[order[i]], order[i], 0));
+      end
+      settle(300);
+      check_set(set, lines);
+
+      // each way invalidated, then installed again
+      shuffle_ways(order);
+      for (int i = 0; i < NUM_WAYS; i++) begin
+        int way;
+        way = order[i];
+        void'(side.drop(lines[way]));
+        settle(200);
+        for (int w = 0; w < NUM_WAYS; w++)
+          push_lookup(lines[w], 0);
+        settle(200);
+        lines[way] = line_in_set(set);
+        void'(side.take(lines[way], way, 0));
+      end
+      settle(200);
+      check_set(set, lines);
+
+      // each way given up as a victim, its replacement installed after it
+      shuffle_ways(order);
+      for (int i = 0; i < NUM_WAYS; i++) begin
+        int     way;
+        pf_line victim;
+        way = order[i];
+        victim = side.give_up(lines[way], random.chance(50));
+        lines[way] = line_in_set(set);
+        void'(side.take(lines[way], way, victim.serial));
+        settle(300);
+      end
+      cycles(FREE_LAG);
+      check_set(set, lines);
+    end
+  endtask
+
+  // RUN: REMOVALS WAITING IN ONE BANK
+  // Quiet but for lines that wait for a stalled slice
+  function bit quiet_but_stalled();
+    if (lookup_queue.size() > 0 || lookup_sent.size() > 0 || core_line != null || side.lines.size() > 0
+        || side.notices.size() > 0 || side.credits != NUM_CREDITS || beat_due != null)
+      return 0;
+    foreach (accepted_lines[i])
+      if (!slice_stalled[home_of(accepted_lines[i].address)])
+        return 0;
+    foreach (sent_lines[i])
+      if (!slice_stalled[home_of(sent_lines[i].line.address)])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    longint start;
+    start = edge_next;
+    while (!quiet_but_stalled() && edge_next - start < limit)
+      @(posedge clk);
+    if (!quiet_but_stalled())
+      fail("traffic did not drain beside the stalled slice");
+  endtask
+
+  task automatic lone_removal(addr_t line, int way);
+    pf_line victim;
+    victim = side.give_up(line, random.chance(50));
+    void'(side.take(line, way, victim.serial));
+    wait_quiet(200);
+    cycles(FREE_LAG);
+    push_lookup(line, 0);
+    wait_quiet(20);
+  endtask
+
+  function addr_t quiet_slice_line(logic [1:0] bank);
+    addr_t line;
+    do begin
+      line = address_in_bank(bank);
+      line[2:0] = 3'(random.below(NUM_SLICES - 1));
+    end while (side.holds(line) || side.free_way(set_of(line)) < 0);
+    return line;
+  endfunction
+
+  // A line's removal alone in its bank, with the line installed again at the same edge, at every
+  // count of entries held by a stalled slice and in every bank. Other installs in the bank go first
+  // and bring its count of notices to 15 modulo 16 before the line's removal, and a line installed
+  // earlier is then given up at a count of 0 modulo 16, so the removal's place among the bank's
+  // notices is tried at both ends of the count.
+  task automatic lone_removals();
+    slice_stalled[NUM_SLICES - 1] = 1;
+    for (int count = 0; count < N_INFLIGHT; count++) begin
+      addr_t line;
+      for (int bank = 0; bank < 4; bank++) begin
+        addr_t early;
+        int    others;
+        others = (30 - bank_notices[bank] % 16) % 16;
+        if (others == 0)
+          others = 16;
+        for (int i = 0; i < others; i++) begin
+          early = quiet_slice_line(2'(bank));
+          void'(side.take(early, side.free_way(set_of(early)), 0));
+        end
+        line = quiet_slice_line(2'(bank));
+        void'(side.take(line, side.free_way(set_of(line)), 0));
+        wait_quiet(200);
+        lone_removal(line, side.way_of(line));
+        lone_removal(early, side.way_of(early));
+      end
+
+      // one more entry held by the stalled slice
+      do begin
+        line = random.address();
+        line[2:0] = 3'(NUM_SLICES - 1);
+      end while (side.holds(line) || side.free_way(set_of(line)) < 0);
+      void'(side.take(line, side.free_way(set_of(line)), 0));
+      wait_quiet(100);
+      void'(side.give_up(line, random.chance(50)));
+      wait_quiet(100);
+    end
+    settle(400);
+  endtask
+
+  // Lookups keep one bank busy while many entries wait to remove their lines from it. Some lines
+  // are installed again right after their victims, and some new lines are given up right after
+  // their install, so the bank must apply removals and notices in acceptance order.
+  task automatic run_removals();
+    all_ready();
+    lone_removals();
+    hold_delay = 1;
+    for (int round = 0; round < 4; round++) begin
+      addr_t  lines [$];
+      addr_t  again [$];
+      addr_t  passing [$];
+      pf_line victims [$];
+      longint start;
+      for (int i = 0; i < 16; i++) begin
+        addr_t line;
+        do
+          line = address_in_bank(2'(round));
+        while (side.holds(line) || side.free_way(set_of(line)) < 0);
+        void'(side.take(line, side.free_way(set_of(line)), 0));
+        lines.push_back(line);
+      end
+      settle(400);
+
+      foreach (slice_stalled[j])
+        slice_stalled[j] = 1;
+      lookup_bank = 2'(round);
+      lookup_bank_only = 1;
+      lookup_percent = 100;
+      lookups_on = 1;
+      traffic_on = 1;
+      foreach (lines[i]) begin
+        int     way;
+        pf_line victim;
+        way = side.way_of(lines[i]);
+        victim = side.give_up(lines[i], random.chance(50));
+        victims.push_back(victim);
+        if (i % 4 == 1) begin
+          void'(side.take(lines[i], way, victim.serial));
+          again.push_back(lines[i]);
+        end
+        if (i % 4 == 3) begin
+          addr_t    fresh;
+          pf_notice notice;
+          pf_line   follower;
+          fresh = line_in_set(set_of(lines[i]));
+          notice = side.take(fresh, way, victim.serial);
+          follower = side.give_up(fresh, random.chance(50));
+          follower.after_notice = notice;
+          victims.push_back(follower);
+          passing.push_back(fresh);
+        end
+      end
+      start = edge_next;
+      while (victims[victims.size() - 1].beat_edges[3] < 0 && edge_next - start < 2000)
+        @(posedge clk);
+
+      // the victims while their removals wait
+      foreach (lines[i])
+        push_lookup(lines[i], 0);
+      cycles(300);
+
+      // deliver, then one notice in each bank follows every removal
+      lookups_on = 0;
+      lookup_bank_only = 0;
+      settle(3000);
+      for (int b = 0; b < 4; b++) begin
+        addr_t line;
+        line = address_in_bank(2'(b));
+        if (side.free_way(set_of(line)) >= 0 && !side.holds(line))
+          void'(side.take(line, side.free_way(set_of(line)), 0));
+      end
+      settle(200);
+      cycles(FREE_LAG);
+      foreach (lines[i])
+        push_lookup(lines[i], 0);
+      foreach (passing[i])
+        push_lookup(passing[i], 0);
+      settle(200);
+      $display("bank %0d: %0d victims, %0d lines installed again, %0d given up after their install", round,
+               victims.size(), again.size(), passing.size());
+    end
+    hold_delay = 0;
   endtask
 
   // RUN: SWEEP AND RESET IN MID-TRAFFIC
@@ -1241,11 +1657,13 @@ module pf_part_tb;
   endtask
 
   // RUN: SLICE STALLS AND SEND ORDER
+  // For the send order each slice is ready and stalled in turn for stretches of a few lines.
   task automatic run_slice_stall(bit oldest_first);
     all_ready();
     warm_up(32);
     victim_gap_percent = 20;
-    slice_ready_percent = 85;
+    slice_ready_percent = oldest_first ? 100 : 85;
+    slice_toggle = oldest_first;
     check_oldest = oldest_first;
     lookup_percent = 60;
     lookup_held_percent = 30;
@@ -1264,6 +1682,8 @@ module pf_part_tb;
     end
     check_oldest = 0;
     settle(1000);
+    if (oldest_first)
+      $display("%0d older lines passed while their slices were stalled", count_passed);
   endtask
 
   // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
@@ -1304,7 +1724,6 @@ module pf_part_tb;
     side = new(CORE, longint'(seed) * 7919 + 17);
     edge_next = 2;
     last_hold_edge = 0;
-    hold_wait_first = -1;
     hold_delay = 0;
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1345,6 +1764,9 @@ module pf_part_tb;
       "slice_stall":   run_slice_stall(0);
       "send_order":    run_slice_stall(1);
       "victim_timing": run_victim_timing();
+      "capacity":      run_capacity();
+      "tag_ways":      run_tag_ways();
+      "removals":      run_removals();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -4,6 +4,28 @@ package pf_tb_pkg;
 
   typedef enum int {ADDRESS_RANDOM, ADDRESS_STRIDE_2K, ADDRESS_STRIDE_4K} address_mode_t;
 
+  // FILL NOTICE
+  class pf_notice;
+    logic [9:0]  set;
+    logic [2:0]  way;
+    logic [27:0] tag;
+    bit          install;
+    int          after_line;        // serial of the victim that must be offered first, 0 for none
+    longint      not_before;
+    bit          sent;
+
+    function void init(logic [9:0] notice_set, logic [2:0] notice_way, logic [27:0] notice_tag, bit notice_install,
+                       int wait_line);
+      set = notice_set;
+      way = notice_way;
+      tag = notice_tag;
+      install = notice_install;
+      after_line = wait_line;
+      not_before = 0;
+      sent = 0;
+    endfunction
+  endclass
+
   // VICTIM LINE
   class pf_line;
     int           serial;
@@ -14,6 +36,7 @@ package pf_tb_pkg;
     longint       beat_edges [4];   // edge at which each core beat was accepted, -1 before
     longint       not_before;       // first edge at which the core offers it
     longint       first_offer;      // first edge at which beat 0 was offered, -1 before
+    pf_notice     after_notice;     // install notice that must be sent first, null for none
 
     // Values are set here rather than through new(), whose arguments the simulator can mangle.
     function void init(int line_core, int line_serial, addr_t line_address, bit line_dirty, pf_random random);
@@ -27,6 +50,7 @@ package pf_tb_pkg;
       end
       not_before = 0;
       first_offer = -1;
+      after_notice = null;
     endfunction
 
     function logic [255:0] l3_beat(int index);
@@ -36,26 +60,6 @@ package pf_tb_pkg;
     function bit l3_beat_known(int index, longint at_edge);
       return beat_edges[2 * index] >= 0 && beat_edges[2 * index] < at_edge
           && beat_edges[2 * index + 1] >= 0 && beat_edges[2 * index + 1] < at_edge;
-    endfunction
-  endclass
-
-  // FILL NOTICE
-  class pf_notice;
-    logic [9:0]  set;
-    logic [2:0]  way;
-    logic [27:0] tag;
-    bit          install;
-    int          after_line;        // serial of the victim that must be offered first, 0 for none
-    longint      not_before;
-
-    function void init(logic [9:0] notice_set, logic [2:0] notice_way, logic [27:0] notice_tag, bit notice_install,
-                       int wait_line);
-      set = notice_set;
-      way = notice_way;
-      tag = notice_tag;
-      install = notice_install;
-      after_line = wait_line;
-      not_before = 0;
     endfunction
   endclass
 
