@@ -95,8 +95,8 @@ pictures-top:
 # Sign-off's feed points for the static drop: points on the M9 straps under
 # every bump pad, generated from the placed DEF.
 power-sources-top:
-	python3 scripts/top_power_sources.py $(TOP_PLACED_DEF) --pitch 50 --pad 16 \
-	  --origin VDD=25,25 --origin VSS=50,50 -o flow/pf_top/power_sources.toml
+	python3 scripts/top_power_sources.py $(TOP_PLACED_DEF) --config flow/pf_top/config.mk \
+	  -o flow/pf_top/power_sources.toml
 
 # Any stage of the stock flow on its own, such as top-step-do-3_3_place_gp.
 top-step-%: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PIN_LIST)

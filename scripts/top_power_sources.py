@@ -37,13 +37,18 @@ def straps(text, net, dbu):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--pitch", type=float, required=True, help="bump pitch of one rail in um")
-    parser.add_argument("--pad", type=float, required=True, help="pad side in um")
-    parser.add_argument("--origin", action="append", required=True, help="NET=x,y of the rail's first pad centre")
+    parser.add_argument("--config", required=True, help="the top's flow config, which holds the bump plan")
     parser.add_argument("--rows", type=int, default=4, help="points along each strap under a pad")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    settings = dict(re.findall(r"^export (TOP_BUMP_\w+)\s*=\s*(.*?)\s*$", open(args.config).read(), re.M))
+    try:
+        args.pitch = float(settings["TOP_BUMP_PITCH"])
+        args.pad = float(settings["TOP_BUMP_PAD"])
+        args.origin = [f"{net}={settings[f'TOP_BUMP_{net}_ORIGIN'].replace(' ', ',')}" for net in ("VDD", "VSS")]
+    except KeyError as missing:
+        fail(f"{args.config} lacks {missing}")
     text = open(args.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -54,10 +59,12 @@ def main():
              f"# {args.rows} points along every strap that a pad covers.",
              "[power]"]
     summary = []
+    nets = [entry.split("=")[0] for entry in args.origin]
     for entry in args.origin:
         net, place = entry.split("=")
         origin_x, origin_y = (float(v) for v in place.split(","))
         rail = straps(text, net, dbu)
+        others = [s for other in nets if other != net for s in straps(text, other, dbu)]
         points = []
         pads = 0
         x = origin_x
@@ -68,6 +75,11 @@ def main():
                          and s[2] <= y - half and s[3] >= y + half]
                 if not under:
                     fail(f"no {net} strap lies under the pad at ({x:g}, {y:g}) um")
+                # A pad is one net's metal, so no other rail's strap may run beneath it.
+                clash = [s for s in others if s[0] + s[1] > x - half and s[0] - s[1] < x + half
+                         and s[2] < y + half and s[3] > y - half]
+                if clash:
+                    fail(f"a strap of another rail at x {clash[0][0]:g} um runs under the {net} pad at ({x:g}, {y:g}) um")
                 for centre, _, _, _ in under:
                     for row in range(args.rows):
                         offset = -half + args.pad * (row + 0.5) / args.rows
