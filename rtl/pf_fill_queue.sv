@@ -14,6 +14,11 @@ module pf_fill_queue (
   output logic             fill_credit,
 
   input  logic             victim_waiting,   // a victim beat is presented and not accepted
+  input  logic             cfg_inject,
+
+  // victim allocation
+  input  logic             alloc_valid,
+  input  logic [37:0]      alloc_addr,
 
   // operation order
   output logic             notice_accept,
@@ -35,10 +40,12 @@ module pf_fill_queue (
   output logic [2:0]       notice_read_way,
   output logic [27:0]      notice_read_tag,
   output logic             notice_read_install,
+  output logic             notice_read_inject,
   input  logic [3:0]       notice_written,
   input  logic [3:0][2:0]  notice_written_slot,
 
-  output logic             evt_notice
+  output logic             evt_notice,
+  output logic             evt_inject
 );
 
   // PORT REGISTERS
@@ -59,6 +66,33 @@ module pf_fill_queue (
   assign notice_accept = valid_q & ~init_busy;
   assign notice_bank = set_q[4:3] ^ set_q[6:5] ^ set_q[8:7];
 
+  // ERROR INJECTION
+  // The first install accepted after arming carries the mark, so that a
+  // victim allocated later knows which of its line's installs the removal
+  // will leave in place.
+  logic inject_q;
+  logic inject_armed;
+  logic inject_now;
+  logic inject_take;
+
+  always_ff @(posedge clk) begin
+    inject_q <= cfg_inject;
+  end
+
+  assign inject_now = inject_armed | inject_q;
+  assign inject_take = notice_accept & install_q & inject_now;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inject_armed <= 1'b0;
+      evt_inject <= 1'b0;
+    end
+    else begin
+      inject_armed <= inject_now & ~inject_take;
+      evt_inject <= inject_take;
+    end
+  end
+
   // SLOTS
   // A notice holds its slot from acceptance until its write is in the macros.
   // It leaves for the tag update only once no victim is left waiting at the
@@ -71,6 +105,8 @@ module pf_fill_queue (
   logic [2:0] slot_way [8];
   logic [27:0] slot_tag [8];
   logic       slot_install [8];
+  logic       slot_inject [8];
+  logic [7:0] matching;      // install still seen by lookups
   logic [2:0] free_slot;
   logic [7:0] written;
 
@@ -90,13 +126,16 @@ module pf_fill_queue (
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic take;
+    logic superseded;
     logic slot_clk;
     logic [9:0] set_r;
     logic [2:0] way_r;
     logic [27:0] tag_r;
     logic install_r;
+    logic inject_r;
 
     assign take = notice_accept & (free_slot == 3'(s));
+    assign superseded = alloc_valid & ~inject_r & (set_r == alloc_addr[9:0]) & (tag_r == alloc_addr[37:10]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -116,6 +155,15 @@ module pf_fill_queue (
         order[s] <= accept_count[notice_bank];
     end
 
+    // A victim's removal comes after every install of its line already
+    // queued and will clear their ways, so its allocation ends their match.
+    always_ff @(posedge clk) begin
+      if (take)
+        matching[s] <= install_q;
+      else if (superseded)
+        matching[s] <= 1'b0;
+    end
+
     pf_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (take),
@@ -128,12 +176,14 @@ module pf_fill_queue (
       way_r <= way_q;
       tag_r <= tag_q;
       install_r <= install_q;
+      inject_r <= inject_take;
     end
 
     assign slot_set[s] = set_r;
     assign slot_way[s] = way_r;
     assign slot_tag[s] = tag_r;
     assign slot_install[s] = install_r;
+    assign slot_inject[s] = inject_r;
   end
 
   // HEAD OF EACH BANK
@@ -170,12 +220,13 @@ module pf_fill_queue (
   assign notice_read_way = slot_way[notice_read_slot];
   assign notice_read_tag = slot_tag[notice_read_slot];
   assign notice_read_install = slot_install[notice_read_slot];
+  assign notice_read_inject = slot_inject[notice_read_slot];
 
   // INSTALL MATCH
   always_comb begin
     lookup_match = notice_accept & install_q & (set_q == lookup_addr[9:0]) & (tag_q == lookup_addr[37:10]);
     for (int s = 0; s < 8; s++)
-      lookup_match |= used[s] & slot_install[s] & (slot_set[s] == lookup_addr[9:0]) & (slot_tag[s] == lookup_addr[37:10]);
+      lookup_match |= used[s] & matching[s] & (slot_set[s] == lookup_addr[9:0]) & (slot_tag[s] == lookup_addr[37:10]);
   end
 
   // CREDIT RETURN

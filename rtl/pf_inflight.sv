@@ -18,6 +18,7 @@ module pf_inflight #(
   // lookup match in cycle 3
   input  logic [37:0]      lookup_addr,
   output logic             lookup_match,
+  output logic             lookup_mask,     // hide the line's good ways until its removal is written
 
   // slice done
   input  logic             l3v_done,
@@ -75,6 +76,7 @@ module pf_inflight #(
   logic [37:0]           addr [N_INFLIGHT];
   logic                  dirty [N_INFLIGHT];
 
+  logic [N_INFLIGHT-1:0] done_seen;      // done sampled, at this edge included
   logic [1:0] alloc_bank;
   logic [1:0] entry_bank [N_INFLIGHT];
 
@@ -95,6 +97,7 @@ module pf_inflight #(
     assign issued = removal_issue & (removal_issue_entry == 5'(e));
     assign finished = done_q & (done_entry_q == 5'(e));
     assign release_entry = valid[e] & done[e] & ~removal_wait[e] & ~removal_busy[e];
+    assign done_seen[e] = done[e] | finished;
 
     always_comb begin
       written = 1'b0;
@@ -155,10 +158,19 @@ module pf_inflight #(
   end
 
   // LOOKUP MATCH
+  // A line is in flight until its done is sampled. From then until its
+  // removal is written, the tag macros may still hold the line in ways that
+  // the removal will clear, so the lookup is told to hide them.
+  logic [N_INFLIGHT-1:0] entry_equal;
+
   always_comb begin
     lookup_match = alloc_valid & (alloc_addr == lookup_addr);
-    for (int e = 0; e < N_INFLIGHT; e++)
-      lookup_match |= valid[e] & (addr[e] == lookup_addr);
+    lookup_mask = 1'b0;
+    for (int e = 0; e < N_INFLIGHT; e++) begin
+      entry_equal[e] = addr[e] == lookup_addr;
+      lookup_match |= entry_equal[e] & valid[e] & ~done_seen[e];
+      lookup_mask |= entry_equal[e] & done_seen[e] & (removal_wait[e] | removal_busy[e]);
+    end
   end
 
   // REMOVAL ORDER

@@ -14,6 +14,7 @@ module pf_lookup (
   output logic [37:0]      lookup_addr,
   output logic [27:0]      stage_tag,
   input  logic             inflight_match,
+  input  logic             removal_mask,
   input  logic             notice_match,
 
   // cycle 4
@@ -50,6 +51,7 @@ module pf_lookup (
   logic [1:0]  stage_bank;
   logic [37:0] stage_addr;
   logic        stage_inflight;
+  logic        stage_mask;
   logic        stage_notice;
 
   always_ff @(posedge clk) begin
@@ -63,6 +65,7 @@ module pf_lookup (
     stage_bank <= lookup_bank;
     stage_addr <= lookup_addr;
     stage_inflight <= inflight_match;
+    stage_mask <= removal_mask;
     stage_notice <= notice_match;
   end
 
@@ -70,15 +73,20 @@ module pf_lookup (
   assign stage_tag = stage_addr[37:10];
   logic [7:0] ways_hit;
   logic [7:0] ways_perr;
+  logic [7:0] ways_kept;
   logic       hit;
   logic       perr;
   logic       probed;
 
   assign ways_hit = bank_match[stage_bank];
   assign ways_perr = bank_perr[stage_bank];
-  assign hit = (|ways_hit) | stage_notice;
+  assign ways_kept = ways_hit & (ways_perr | {8{~stage_mask}});
+  assign hit = (|ways_kept) | stage_notice;
   assign perr = |ways_perr;
-  assign probed = (hit | perr) & ~stage_inflight;
+
+  // Any parity error probes by itself, so probed masks the whole hit and
+  // adds no gate behind the parity of each way.
+  assign probed = (((|ways_hit) & ~stage_mask) | stage_notice | perr) & ~stage_inflight;
 
   // RESULT REGISTERS
   assign evt_perr_set = probe_addr[9:0];

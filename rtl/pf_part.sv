@@ -106,6 +106,7 @@ module pf_part #(
   logic [37:0]      lookup_addr;
   logic [27:0]      stage_tag;
   logic             inflight_match;
+  logic             removal_mask;
   logic             notice_match;
 
   logic             notice_accept;
@@ -131,6 +132,7 @@ module pf_part #(
   logic [2:0]       notice_read_way;
   logic [27:0]      notice_read_tag;
   logic             notice_read_install;
+  logic             notice_read_inject;
   logic [3:0]       notice_written;
   logic [3:0][2:0]  notice_written_slot;
 
@@ -211,6 +213,7 @@ module pf_part #(
     .free_entry            (free_entry),
     .lookup_addr           (lookup_addr),
     .lookup_match          (inflight_match),
+    .lookup_mask           (removal_mask),
     .l3v_done              (l3v_done),
     .l3v_done_entry        (l3v_done_entry),
     .issue_count           (issue_count),
@@ -296,6 +299,9 @@ module pf_part #(
     .fill_install        (fill_install),
     .fill_credit         (fill_credit),
     .victim_waiting      (victim_waiting),
+    .cfg_inject          (cfg_inject),
+    .alloc_valid         (alloc_valid),
+    .alloc_addr          (alloc_addr),
     .notice_accept       (notice_accept),
     .notice_bank         (notice_bank),
     .accept_count        (accept_count),
@@ -311,9 +317,11 @@ module pf_part #(
     .notice_read_way     (notice_read_way),
     .notice_read_tag     (notice_read_tag),
     .notice_read_install (notice_read_install),
+    .notice_read_inject  (notice_read_inject),
     .notice_written      (notice_written),
     .notice_written_slot (notice_written_slot),
-    .evt_notice          (evt_notice)
+    .evt_notice          (evt_notice),
+    .evt_inject          (evt_inject)
   );
 
   // TAG UPDATE
@@ -321,7 +329,6 @@ module pf_part #(
     .clk                   (clk),
     .reset_n               (reset_n),
     .scan_en               (scan_en),
-    .cfg_inject            (cfg_inject),
     .diag_valid            (diag_valid),
     .diag_set              (diag_set),
     .diag_way              (diag_way),
@@ -355,6 +362,7 @@ module pf_part #(
     .notice_read_way       (notice_read_way),
     .notice_read_tag       (notice_read_tag),
     .notice_read_install   (notice_read_install),
+    .notice_read_inject    (notice_read_inject),
     .notice_written        (notice_written),
     .notice_written_slot   (notice_written_slot),
     .sweep                 (sweep),
@@ -371,8 +379,7 @@ module pf_part #(
     .bank_match            (bank_match),
     .bank_perr             (bank_perr),
     .lk_hold               (lk_hold),
-    .evt_hold              (evt_hold),
-    .evt_inject            (evt_inject)
+    .evt_hold              (evt_hold)
   );
 
   // TAG BANKS
@@ -411,6 +418,7 @@ module pf_part #(
     .lookup_addr    (lookup_addr),
     .stage_tag      (stage_tag),
     .inflight_match (inflight_match),
+    .removal_mask   (removal_mask),
     .notice_match   (notice_match),
     .bank_match     (bank_match),
     .bank_perr      (bank_perr),

@@ -4,7 +4,6 @@ module pf_tag_update (
   input  logic               reset_n,
   input  logic               scan_en,
 
-  input  logic               cfg_inject,
   input  logic               diag_valid,
   input  logic [9:0]         diag_set,
   input  logic [2:0]         diag_way,
@@ -47,6 +46,7 @@ module pf_tag_update (
   input  logic [2:0]         notice_read_way,
   input  logic [27:0]        notice_read_tag,
   input  logic               notice_read_install,
+  input  logic               notice_read_inject,
   output logic [3:0]         notice_written,
   output logic [3:0][2:0]    notice_written_slot,
 
@@ -66,8 +66,7 @@ module pf_tag_update (
   input  logic [3:0][7:0]    bank_perr,
 
   output logic               lk_hold,
-  output logic               evt_hold,
-  output logic               evt_inject
+  output logic               evt_hold
 );
 
   localparam logic [1:0] KIND_REMOVAL = 2'd0;
@@ -81,13 +80,11 @@ module pf_tag_update (
   localparam int HOLD_WAIT = 20;
 
   // PORT REGISTERS
-  logic       inject_q;
   logic       diag_q;
   logic [9:0] diag_set_q;
   logic [2:0] diag_way_q;
 
   always_ff @(posedge clk) begin
-    inject_q <= cfg_inject;
     diag_q <= diag_valid;
     diag_set_q <= diag_set;
     diag_way_q <= diag_way;
@@ -267,9 +264,6 @@ module pf_tag_update (
   logic [2:0]  fetch_way;
   logic        fetch_install;
   logic        fetch_parity;
-  logic        inject_armed;
-  logic        inject_now;
-  logic        inject_use;
 
   // The chosen operation is marked as issued from this stage on.
   assign removal_read = fetch_removal;
@@ -300,21 +294,7 @@ module pf_tag_update (
   assign fetch_way = (fetch_kind == KIND_NOTICE) ? notice_read_way : diag_way_r;
   assign fetch_install = notice_read_install;
 
-  // Injection applies to the next install notice that enters a bank.
-  assign inject_now = inject_armed | inject_q;
-  assign inject_use = fetch_valid & (fetch_kind == KIND_NOTICE) & notice_read_install & inject_now;
-  assign fetch_parity = ~(^notice_read_tag) ^ inject_use;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      inject_armed <= 1'b0;
-      evt_inject <= 1'b0;
-    end
-    else begin
-      inject_armed <= inject_now & ~inject_use;
-      evt_inject <= inject_use;
-    end
-  end
+  assign fetch_parity = ~(^notice_read_tag) ^ notice_read_inject;
 
   // BANK OPERATIONS
   logic [1:0]   op_phase [4];
