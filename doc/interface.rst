@@ -354,7 +354,8 @@ exceptions below. In detail:
   including this one. A lookup whose B is at or after that edge sees it.
 
 The core's port rules make this enough. A core presents the victim of a valid
-line no later than the notice that displaces it. The top moves no notice to
+line no later than the notice that displaces it, and sends no install notice
+of a line while its own victim of that line waits at the port. The top moves no notice to
 the tag update while that core has a victim beat presented and not accepted,
 so a notice never removes the tag of a victim still waiting at the port.
 
@@ -374,7 +375,7 @@ Parity
 A way whose 30 bits have odd parity is a parity error. A removal never clears
 a way with a parity error, and an update rewrites the other ways as read, so
 an error stays until a notice writes that way. The error-injection register
-arms one core: its next install notice that enters the tag update is written
+arms one core: its next install notice accepted after the arming is written
 with the parity bit inverted.
 
 Reset
@@ -728,9 +729,9 @@ The partition's edges are those of its own input registers.
   partition accepts no victim, notice or lookup, and returns no credit,
   while ``init_busy`` is 1. A lookup sampled while it is 1 has no result; a
   lookup sampled at the edge where it falls is served.
-* ``cfg_inject`` arms the partition; the next install notice that enters the
-  tag update is written with its parity bit inverted, ``evt_inject`` pulses,
-  and the partition disarms. Arming twice before use arms once.
+* ``cfg_inject`` arms the partition; the next install notice accepted after
+  it is written with its parity bit inverted, ``evt_inject`` pulses one edge
+  after that acceptance, and the partition disarms. Arming twice before use arms once.
 * A diagnostic read is queued with the bank's updates, reads both macros of
   the set, and answers on ``diag_rvalid`` for one cycle, two edges after the
   bank's read. One is served at a time, and a request while one is pending
