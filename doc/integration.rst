@@ -2,10 +2,10 @@
 Ikaria-PF integration notes
 =============================
 
-Ikaria-PF is a hardened block of about 421 x 842 um, taller than wide (the
-plan's figure until the top's floorplan run), that sits
-with the cores' L2 controllers to its north and south, the eight L3 slices
-to its east and the register master to its west. Cores 0 to 3 connect on
+Ikaria-PF is a hardened block of 421.416 x 841.320 um (top_place_01),
+taller than wide, that sits with the cores' L2 controllers to its north and
+south, the eight L3 slices to its east and the register master to its
+west. Cores 0 to 3 connect on
 the north edge, cores 4 to 7 on the south edge, the slices on the east edge,
 and the registers, clock, reset and scan on the west edge. Signals are
 described in *Ikaria-PF ports, registers and timing*, and the floorplan and
@@ -83,13 +83,13 @@ and west edges.
      - core 4 westmost, then cores 5, 6 and 7
      - over the partition column
    * - east
-     - M4, M6
+     - M4, M6 alternating
      - slice 7 southmost up to slice 0 northmost
-     - the whole edge
+     - the middle 70% of the edge
    * - west
      - M4
      - scan and test, then clock and reset, then AXI4-Lite, from the south
-     - centred on the edge, 2 um apart
+     - centred on the edge, 2 um apart, except the partitions' scan pins
 
 Within a core's group the ports follow each other as ``vic_valid``,
 ``vic_ready``, ``vic_addr``, ``vic_dirty``, ``vic_data``, ``fill_valid``,
@@ -104,6 +104,12 @@ Within a slice's group they follow as ``lk_valid``, ``lk_ready``,
 data, write response, read address and read data channels. Each group
 shares its edge's span in proportion to its pins, with a 2 um gap between
 groups, and its pins are spread evenly over its share.
+
+The 32 scan pins of the partitions' chains (``scan_in[15:0]`` and
+``scan_out[15:0]``) stand on the west edge beside their partition's row
+instead, because they carry the core ports' budget, and the other 116 west
+pins are centred. Mirrored partitions keep their M5 and M6 pins on the
+top's tracks, while their 180 M4 pins lie off the M4 tracks (top_place_01).
 
 The order is generated from the top's port list by
 ``scripts/top_pin_order.py``, which also checks the pin count of each edge.
@@ -132,7 +138,9 @@ The chiplet's core-to-core fabric keeps one M7 track in three over the
 whole outline. The block's reserved tracks are track 0 of its M7 grid and
 every third after it, centred at x = 0.016 + 0.192n um from the outline's
 west edge, since the grid starts at 0.016 um with a 0.064 um pitch. The
-chiplet must use the same phase. The block places a routing blockage one
+chiplet must use the same phase. In top_place_01 the blockages cover 2,195
+of the 6,585 M7 tracks, and ``make check-top-m7`` checks a placed DEF for
+them. The block places a routing blockage one
 wire wide on each of those tracks over the full height, routes no signal,
 strap or via on them, and its abstract leaves them free for the fabric.
 The two tracks in between carry the block's own M7: core traffic north and
@@ -165,9 +173,8 @@ Scan
   clock gate forced on.
 * Chains 2K and 2K+1 run through the partition of core K, and chains 16 and
   17 through the top's own flops. A partition chain holds 2,667 flops
-  (part_place_01). The top's chains will hold about 9,300 flops each, an
-  estimate from the flop count of top_synth_01b, so a load takes about
-  93 us at 100 MHz.
+  (part_place_01), and chains 16 and 17 hold 9,733 and 8,834 flops
+  (top_place_01), so a load takes about 97 us at 100 MHz.
 * In functional operation ``scan_en`` and ``test_mode`` are 0 and
   ``scan_out`` is not defined.
 * After scan the core domain must be reset with ``rst_n``, which sweeps the

@@ -527,9 +527,9 @@ Scan
   ports directly, and chains 16 and 17 hold the top's own flops. No chain
   crosses a partition edge.
 * A partition's two chains hold 2,667 flops each (part_place_01), about
-  27 us a load at 100 MHz. The top's 18,569 flops (top_synth_01b) make its
-  two chains about 9,300 flops each, 93 us a load, so the top's chains set
-  the shift time.
+  27 us a load at 100 MHz. The top's chains 16 and 17 hold 9,733 and 8,834
+  flops (top_place_01), 97 us a load, so they set the shift time. The two
+  synchronizer first stages stay plain flops.
 * Clock gates take ``scan_en`` as their test enable.
 * After scan the core domain is reset, which sweeps the tags again.
 
@@ -609,28 +609,33 @@ column, and no victim or lookup wire crosses another partition.
      - 345.384 x 91.8 um each
      - ``u_part0`` to ``u_part3`` (R0), then ``u_part7`` to ``u_part4`` (MX)
    * - east column
-     - 60 um
-     - arbiter, broadcast, response merge, crossbar, slice port registers
+     - 60.048 um
+     - arbiter, broadcast, response merge and crossbar at mid-height, slice
+       port registers in a 12 um lane beside each slice's pins
    * - west column
-     - 16 um
+     - 15.984 um
      - registers, clock gate, reset, scan ports
    * - north and south strips
-     - 12 um
+     - 12.048 and 11.848 um
      - probe queues of cores 0 to 3 and 4 to 7
    * - channels between partitions
-     - 12 um
+     - 11.880 um (11.744 um between ``u_part3`` and ``u_part7``)
      - jogs of core traffic, clock and reset branches, repeaters
 
-The width is 16 + 345.4 + 60 = 421.4 um, and the height 12 + 8 x 91.8 +
-7 x 12 + 12 = 842.4 um, a ratio of 2.0. The plan's 422 x 844 um came from
-the planned 346 x 92 um partition. The specification's limit of 12 um on
-channels between partitions holds everywhere in the column. These top
-figures are the plan's until the top's floorplan run gives its outline.
+The plan counted 16 + 346 + 60 = 422 um across and 12 + 8 x 92 + 7 x 12 +
+12 = 844 um down, a ratio of 2.0. With the partition of part_place_01 and
+strips and channels of 44 rows, the top's floorplan gives 421.416 x 841.320
+um (top_place_01), still 2.0. The mirrored rows are placed so that their M5
+and M6 pins stay on the top's tracks, which costs the one narrower channel.
+The specification's limit of 12 um on channels between partitions holds
+everywhere in the column.
 
 A core's traffic runs straight down (or up) on M7 over the partitions nearer
 its edge, jogs in the channel next to its own partition, and enters that
-partition's core-facing pins. The crossbar's buses run north to south in
-the east column, next to the slice pins they serve.
+partition's core-facing pins. Each such wire gets a repeater in every
+channel it crosses. The east units stand together at mid-height of the east
+column, because each of them joins every slice to every partition in one
+cycle, and the crossbar's buses run north and south from there.
 
 Top pins
 --------
@@ -662,16 +667,17 @@ Top pins
    * - east
      - slices 0 to 7, 374 each
      - 2,992
-     - 840, the whole edge
-     - M4, M6
-     - 30,625
-     - 10.2
+     - 589, the middle 70% of the edge
+     - M4, M6 alternating
+     - 21,471
+     - 7.2
    * - west
      - registers, clock, reset, scan and test
      - 148
-     - 296, centred, 2 um apart
+     - 232 for 116 pins centred, 2 um apart, and the 32 partition scan pins
+       beside their partitions
      - M4
-     - 6,166
+     - 4,833
      - 42
 
 A core's 254 pins are its victim port (169), notice port (44) and back-probe
@@ -683,18 +689,22 @@ port (41). A slice's 374 are its lookup (48), response (25) and victim
 the pitches of 0.048 um (M4, M5) and 0.064 um (M6). The north and south
 pins stay over the partition column, so that each core's wires drop
 straight over the partitions, and they use M5 alone, which leaves M7 free
-for the wires themselves. Every edge has seven or more tracks a pin, and
-the groups share their edge in proportion to their pins.
+for the wires themselves. The slice pins keep to the middle of the east
+edge so that their lanes stay near the east units at mid-height. Every edge
+has seven or more tracks a pin, and the groups share their span in
+proportion to their pins (top_place_01).
 
 M7 over the partitions
 ----------------------
 
 The chiplet's fabric keeps one M7 track in three over the whole outline.
-Over a partition's 345 um that leaves 3,597 of 5,396 tracks for the top.
-The heaviest crossing is over ``u_part0`` (and ``u_part4``), where the
-traffic of three cores passes, 765 wires with the probe results, or 21% of
-the free tracks. The top places M7 routing blockages over the reserved
-tracks, and its abstract leaves them free.
+The top's floorplan puts the blockage on 2,195 of 6,585 tracks and leaves
+4,390 (top_place_01). Over a partition's 345 um that leaves 3,597 of 5,396
+tracks for the top. The heaviest crossing is over ``u_part0`` (and
+``u_part4``), where the traffic of three cores passes, 765 wires with the
+probe results, or 21% of the free tracks. In the global route of
+top_place_01 the M7 demand over the partitions stays at 51% or less in the
+95th percentile, and reaches 168% only beside the east column.
 
 Power
 =====
@@ -715,8 +725,11 @@ channel logic.
   DEF).
 * Partition grid. M1/M2 rails, M5 straps every 2.7 um, M6 straps every
   5.4 um that are also the partition's power pins.
-* Top grid. M8/M9, joined to the partitions' M6 pins through M7 via stacks
-  that keep clear of the reserved M7 tracks.
+* Top grid. M1/M2 rails and M5/M6 straps over the top's own rows, M7
+  single-width straps every 5.76 um between reserved tracks, M8 straps of
+  1.6 um every 10.8 um, and four M9 straps of 1.6 um under each pad of
+  their own rail. The partitions' M6 pins take 1,020 via stacks a net from
+  the M7 straps (top_place_01).
 
 The M5 pitch is half the platform's. With straps every 5.4 um the
 partition's drop read 0.69% on VDD and 0.51% on VSS, over its 0.5% share,
@@ -837,6 +850,11 @@ Risks
    16 slots still hold both beats of a line, 8,192 flops of data. Only fewer
    slots, or slots that hold one beat, bring the top under the bound, and
    either changes the crossbar's credit loop derived above.
+#. The crossbar's single-cycle paths and wires. In top_place_01 the top
+   misses by 143.7 ps, from a slice's ready through the crossbar's control
+   to its slot and head state, and the vertical demand in the east column
+   reaches 241% at mid-height, where its 8 x 300 input and 8 x 300 output
+   wires meet in about 3,500 tracks.
 #. Cycle 4 and the tag update's read-modify-write, with the westmost bank
    about 320 um from the result registers at the east edge.
 #. The victim SRAM's port under backlog, which is fully used while lines
@@ -846,4 +864,3 @@ Risks
 #. Clock latency between the top's registers and the partitions' registers
    and macros.
 #. IR drop over the macro rows.
-#. The crossbar's buses and the slice pins in the east column.
