@@ -554,7 +554,8 @@ The partition is as tall as its macros allow and as wide as its area needs.
   31,224 um2, or 344.304 x 90.72 um after rounding the width up to a step of
   0.432 um that keeps sites and tracks in line, and the die 345.384 x 91.8
   um (part_place_01). That width is now fixed, so that the top does not move
-  with every netlist.
+  with every netlist. ``scripts/plan_figures.py`` repeats this arithmetic,
+  and the outline and pin counts below, for a given cell area.
 
 The eight tag macros stand in one row at the west edge. Each bank's two
 macros face each other (MY and R0) across a 12 um pin channel, 12.008 um
