@@ -24,6 +24,8 @@ Cores
 * A core presents the victim of a valid line no later than the fill notice
   that displaces that line. The block moves no notice to the tag update
   while the core has a victim beat presented and not accepted.
+* A core sends no install notice of a line while its own victim of that
+  line waits at the port.
 * A core sends a line's install notice with its miss request, before the L3
   can hand it the line.
 * A core sends a notice only while it holds a credit. After a core-domain
