@@ -404,7 +404,8 @@ interface with ``rst_n``, so they expect none of them.
 After R each partition writes zero to all 256 words of its eight tag macros,
 one word a cycle, all macros at once. The ports accept transfers again from
 edge R+264 at the latest: ``coreK_vic_ready`` and ``l3sJ_lk_ready`` rise, and
-the eight credits of each core return. The register values in
+the eight credits of each core return one an edge from the edge where
+``coreK_vic_ready`` rises. The register values in
 ``pf_regs`` survive; the event counters restart at zero.
 
 Register-domain reset (``reg_rst_n``)
