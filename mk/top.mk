@@ -101,3 +101,8 @@ power-sources-top:
 # Any stage of the stock flow on its own, such as top-step-do-3_3_place_gp.
 top-step-%: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PIN_LIST)
 	$(TOP_FLOW) $*
+
+# Sign-off's early run on the placed DEF, in a folder of its own.
+.PHONY: early-top-place
+early-top-place:
+	$(SIGNOFF) run signoff/pf_top.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/signoff/top_early

@@ -4,7 +4,7 @@ top_place_01: first placement of the top
 The top's netlist of run top_synth_01b (RTL b44a3bf, 50,748 standard cells,
 18,569 flops, the partitions as black boxes) was taken through floorplan,
 grid, pins, scan swap, global placement with scan stitching, repair and
-detailed placement (``make place-top``). The partition stands in by the
+detailed placement (``make place-top``). The partition is represented by the
 abstract and slow view of its placed layout (part_place_01), 345.384 x 91.8
 um. Timing is read at SS (0.63 V, 100 C) with the functional SDC: 35 ps
 setup uncertainty, 5% derates, ideal clocks, wires estimated from placement.
@@ -91,10 +91,11 @@ The failing endpoints, by start and end::
 The worst path takes a slice's ready from its pin to the crossbar's control
 at mid-height and through 11 more levels to the slot and head state; the
 second runs 28 levels from a slice's current source to the slot flags. Both
-are single-cycle paths of the crossbar, listed as RTL issues with a register
-on the slice's ready and a registered grant as remedies. The global route
-shows the same unit: its 8 x 300 input and 8 x 300 output wires meet in the
-east column at mid-height, where the column has about 3,500 vertical tracks.
+are single-cycle paths of the crossbar's RTL; a register on each slice's
+ready and a grant computed a cycle ahead would take them off the clock. The
+global route shows the same unit: its 8 x 300 input and 8 x 300 output
+wires meet in the east column at mid-height, where the column has about
+3,500 vertical tracks.
 
 The M7 reservation check (``make check-top-m7``) passes on the placed DEF and
 fails, as it must, on a copy without one blockage and on a copy with an M7
@@ -149,7 +150,7 @@ Not checked
 * The early sign-off run on the placed DEF (``signoff run signoff/pf_top.toml
   --early``) could not read the DEF: the configuration names no LEF for
   pf_part yet, so every check after lock failed with ODB-0158. With the
-  partition's LEF and slow view added in a scratch copy of the configuration,
+  partition's LEF and slow view added in a trial copy of the configuration,
   placement, exceptions and constrained passed, and sdc failed only because
   the partition then had a single (typical) view.
 * The partition's views come from its placement, not its routed layout.

@@ -19,9 +19,14 @@ export CORNER        = WC
 # FLOORPLAN
 # The outline is built from the partition's size: a column of eight
 # partitions between a west and an east column, with strips north and south
-# and channels between the rows. Strips and channels are whole rows.
+# and 12 um channels between the rows, 2:1 tall. The east column holds the
+# arbiter, the crossbar and the slice port registers, some 35,000 cells of
+# the top's 50,000 (the plan counted 16,000 in all). At 60 um its vertical
+# tracks ran out where the crossbar's buses meet at mid-height, so it is
+# 80 um, and the strips take the height that the 2:1 outline then adds.
 export TOP_WEST_COLUMN   = 16.0
-export TOP_EAST_COLUMN   = 60.0
+export TOP_EAST_COLUMN   = 80.0
+export TOP_ASPECT        = 2.0
 export TOP_STRIP_ROWS    = 44
 export TOP_CHANNEL_ROWS  = 44
 export TOP_CORE_MARGIN   = 1.08

@@ -49,12 +49,17 @@ foreach inst $part_insts {
 # Outline
 set ::plan(margin) $::env(TOP_CORE_MARGIN)
 set ::plan(west_w) [plan_snap_down $::env(TOP_WEST_COLUMN) $::plan(x_step)]
-set ::plan(strip_h) [expr {$::env(TOP_STRIP_ROWS) * $::plan(row)}]
 set ::plan(channel_h) [expr {$::env(TOP_CHANNEL_ROWS) * $::plan(row)}]
 set ::plan(part_x) $::plan(west_w)
 set ::plan(part_ux) [expr {$::plan(part_x) + $::plan(part_w)}]
 set ::plan(die_w) [plan_snap_up [expr {$::plan(part_ux) + $::env(TOP_EAST_COLUMN)}] $::plan(site)]
 set ::plan(east_w) [expr {$::plan(die_w) - $::plan(part_ux)}]
+
+# The strips take what the outline's aspect leaves of its height, and at
+# least their least number of rows.
+set rows_h [expr {8 * $::plan(part_h) + 7 * $::plan(channel_h)}]
+set strip_rows [expr {int(ceil(($::env(TOP_ASPECT) * $::plan(die_w) - $rows_h) / 2.0 / $::plan(row) - 1e-6))}]
+set ::plan(strip_h) [expr {max($strip_rows, $::env(TOP_STRIP_ROWS)) * $::plan(row)}]
 
 # Horizontal pin layer of the partition that holds most signal pins. A
 # mirrored copy can keep only one of M4 (pitch 0.048, offset 0.012) and M6
