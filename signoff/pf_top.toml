@@ -1,4 +1,4 @@
-include = "signoff/pf_top.limits.toml"
+include = ["signoff/pf_top.limits.toml", "flow/pf_top/power_sources.toml"]
 design = "designs/pf_top.json"
 
 [files]
