@@ -2,7 +2,7 @@
 Ikaria-PF integration notes
 =============================
 
-Ikaria-PF is a hardened block of 421.416 x 841.320 um (top_place_01),
+Ikaria-PF is a hardened block of about 441.4 x 882.9 um (top_place_02, an estimate until RTL freeze),
 taller than wide, that sits with the cores' L2 controllers to its north and
 south, the eight L3 slices to its east and the register master to its
 west. Cores 0 to 3 connect on

@@ -610,23 +610,30 @@ column, and no victim or lookup wire crosses another partition.
      - 345.384 x 91.8 um each
      - ``u_part0`` to ``u_part3`` (R0), then ``u_part7`` to ``u_part4`` (MX)
    * - east column
-     - 60.048 um
+     - 80.028 um
      - arbiter, broadcast, response merge and crossbar at mid-height, slice
        port registers in a 12 um lane beside each slice's pins
    * - west column
      - 15.984 um
      - registers, clock gate, reset, scan ports
    * - north and south strips
-     - 12.048 and 11.848 um
+     - 32.700 and 32.648 um
      - probe queues of cores 0 to 3 and 4 to 7
    * - channels between partitions
-     - 11.880 um (11.744 um between ``u_part3`` and ``u_part7``)
+     - 11.880 um (11.872 um between ``u_part3`` and ``u_part7``)
      - jogs of core traffic, clock and reset branches, repeaters
 
 The plan counted 16 + 346 + 60 = 422 um across and 12 + 8 x 92 + 7 x 12 +
 12 = 844 um down, a ratio of 2.0. With the partition of part_place_01 and
-strips and channels of 44 rows, the top's floorplan gives 421.416 x 841.320
-um (top_place_01), still 2.0. The mirrored rows are placed so that their M5
+strips and channels of 44 rows, the first top floorplan gave 421.416 x
+841.320 um (top_place_01). Its 60 um east column missed setup by 143.7 ps
+on the crossbar's slice-ready and grant paths, and the global route of the
+placed design asked for up to 241% of the column's vertical tracks. We
+widened the east column to 80 um and kept the ratio of 2.0 with taller
+strips: 15.984 + 345.384 + 80.028 = 441.396 um across and 32.700 + 8 x
+91.8 + 6 x 11.880 + 11.872 + 32.648 = 882.9 um down (top_place_02, placed
+WNS +66.2 ps at SS). The outline is an estimate until RTL freeze, when it
+joins the specification's limits. The mirrored rows are placed so that their M5
 and M6 pins stay on the top's tracks, which costs the one narrower channel.
 The specification's limit of 12 um on channels between partitions holds
 everywhere in the column.
