@@ -88,6 +88,28 @@ give the reports, the diagnosis and what was not checked.
      - n.t.
      - n.a.
      - n.a.
+   * - top_place_01
+     - pf_top
+     - b44a3bf
+     - placement
+     - 81,547 (all standard cells, taps apart)
+     - 13,804.6
+     - -143.7
+     - -2,780
+     - n.t.
+     - 58,762 gcell edges short (global route before the clock tree)
+     - n.a.
+   * - top_place_02
+     - pf_top
+     - b44a3bf
+     - placement
+     - 81,512 (all standard cells, taps apart)
+     - 14,180.2
+     - +66.2
+     - 0
+     - n.t.
+     - 5,470 gcell edges short (global route before the clock tree)
+     - n.a.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed run, which counts all standard cells

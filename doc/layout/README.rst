@@ -15,3 +15,9 @@ partition's DEF and committed with it. They show run part_place_01.
        of the east logic, the victim buffer in the south-east
    * - ``pf_part_density.png``
      - placement density of the same run, macros counted as full
+   * - ``pf_top_place.png``
+     - placed top of run top_place_02: the column of eight partitions, the
+       east units at mid-height of the 80 um east column, the probe queues
+       in the north and south strips
+   * - ``pf_top_grid.png``
+     - the top's power grid of the same run
