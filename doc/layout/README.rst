@@ -1,8 +1,9 @@
 Layout pictures
 ===============
 
-The pictures here are drawn by ``make picture-part`` from the placed
-partition's DEF and committed with it. They show run part_place_01.
+The pictures here are drawn by ``make picture-part`` and ``make
+pictures-top`` from the placed DEF of each level and committed with it. The
+partition's show run part_place_01 and the top's run top_place_02.
 
 .. list-table::
    :header-rows: 1
