@@ -56,6 +56,7 @@ module pf_regs (
     WRITE,
     WRITE_RESPONSE,
     READ,
+    COUNTER_READ,
     DIAG_WAIT,
     READ_RESPONSE
   } state_t;
@@ -90,7 +91,7 @@ module pf_regs (
   // REGISTER DOMAIN
   state_t      state;
   logic        prefer_read;
-  logic [31:0] copy [COUNTERS];
+  logic [5:0]  counter_index;   // counter named by the accepted read
   logic [9:0]  sel_set;
   logic [2:0]  sel_way;
   logic [2:0]  sel_core;
@@ -101,6 +102,8 @@ module pf_regs (
   logic [31:0] read_value;
   logic        read_mapped;
   logic        read_diag;
+  logic        read_counter;
+  logic [5:0]  read_index;
   logic        write_mapped;
   logic [31:0] log_word;
   logic        log_clear;
@@ -166,12 +169,6 @@ module pf_regs (
     end
   end
 
-  // The copy is taken at every clk_reg edge, which ends a reg_phase cycle,
-  // and the register side reads only the copy.
-  always_ff @(posedge clk_reg) begin
-    copy <= count;
-  end
-
   // ERROR LOG
   always_comb begin
     perr_any = perr_event != 8'd0;
@@ -216,13 +213,19 @@ module pf_regs (
   assign log_word = {log_valid, log_more, 3'd0, log_core, log_ways, 6'd0, log_set};
 
   // ERROR INJECTION
+  // A core-domain reset disarms the partitions, so the armed bits clear
+  // with it as well.
   always_ff @(posedge clk) begin
     if (!reg_rst_n) begin
       cfg_inject <= '0;
       inject_pending <= '0;
     end else begin
       cfg_inject <= inject_request & {8{reg_phase}};
-      inject_pending <= (inject_pending & ~evt_inject) | (inject_request & {8{reg_phase}});
+      if (!rst_n) begin
+        inject_pending <= '0;
+      end else begin
+        inject_pending <= (inject_pending & ~evt_inject) | (inject_request & {8{reg_phase}});
+      end
     end
   end
 
@@ -287,6 +290,8 @@ module pf_regs (
     read_value = '0;
     read_mapped = 1'b1;
     read_diag = 1'b0;
+    read_counter = 1'b0;
+    read_index = '0;
     case (s_axil_araddr)
       12'h000: read_value = BLOCK_ID;
       12'h004: read_value = {31'd0, core_up};
@@ -294,11 +299,15 @@ module pf_regs (
       12'h010: read_value = log_word;
       12'h020: read_value = {13'd0, sel_core, 1'b0, sel_way, 2'd0, sel_set};
       12'h024: read_diag = 1'b1;
-      12'h040: read_value = copy[0];
-      12'h044: read_value = copy[1];
+      12'h040: read_counter = 1'b1;
+      12'h044: begin
+        read_counter = 1'b1;
+        read_index = 6'd1;
+      end
       default: begin
         if (s_axil_araddr[11:7] == 5'b00010 && s_axil_araddr[1:0] == 2'b00) begin
-          read_value = copy[2 + {s_axil_araddr[6:4], s_axil_araddr[3:2]}];
+          read_counter = 1'b1;
+          read_index = 6'd2 + {1'b0, s_axil_araddr[6:4], s_axil_araddr[3:2]};
         end else begin
           read_mapped = 1'b0;
         end
@@ -317,7 +326,9 @@ module pf_regs (
 
   // AXI4-LITE PORT
   // Ready rises only once the request is seen, so a write and a read
-  // offered together are served one after the other.
+  // offered together are served one after the other. A counter read takes
+  // the count into the read data register at the clk_reg edge after the
+  // address was accepted, so no other copy of the counters is kept.
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_n) begin
       state <= IDLE;
@@ -377,12 +388,21 @@ module pf_regs (
           if (read_diag) begin
             diag_pending <= 1'b1;
             state <= DIAG_WAIT;
+          end else if (read_counter) begin
+            counter_index <= read_index;
+            state <= COUNTER_READ;
           end else begin
             s_axil_rvalid <= 1'b1;
             s_axil_rdata <= read_value;
             s_axil_rresp <= read_mapped ? OKAY : SLVERR;
             state <= READ_RESPONSE;
           end
+        end
+        COUNTER_READ: begin
+          s_axil_rvalid <= 1'b1;
+          s_axil_rdata <= count[counter_index];
+          s_axil_rresp <= OKAY;
+          state <= READ_RESPONSE;
         end
         DIAG_WAIT: begin
           if (diag_got || diag_fail) begin
