@@ -26,8 +26,10 @@ module pf_probe_issue (
   logic        arrive_perr;
 
   // QUEUE
-  logic [37:0]      entry_addr [DEPTH];
-  logic [DEPTH-1:0] entry_perr;
+  logic [37:0]      entry_addr_n [DEPTH];
+  logic [DEPTH-1:0] entry_perr_n;
+  logic [37:0]      bp_addr_n;
+  logic             bp_perr_n;
   logic [DEPTH-1:0] write_ptr;     // one-hot
   logic [DEPTH-1:0] read_ptr;      // one-hot
   logic [3:0]       count;
@@ -53,12 +55,15 @@ module pf_probe_issue (
   end
 
   // HEAD SELECT
+  // The entries and the output register hold the complement, so that each
+  // register takes the inverted output of the scan flop before it without
+  // an inverter.
   always_comb begin
     head_addr = '0;
     head_perr = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_addr = head_addr | (entry_addr[i] & {38{read_ptr[i]}});
-      head_perr = head_perr | (entry_perr[i] & read_ptr[i]);
+      head_addr = head_addr | (~entry_addr_n[i] & {38{read_ptr[i]}});
+      head_perr = head_perr | (~entry_perr_n[i] & read_ptr[i]);
     end
   end
 
@@ -80,10 +85,13 @@ module pf_probe_issue (
       bp_valid <= bp_valid_next;
     end
     if (out_free && (!queue_empty || arrive_valid)) begin
-      bp_addr <= queue_empty ? arrive_addr : head_addr;
-      bp_perr <= queue_empty ? arrive_perr : head_perr;
+      bp_addr_n <= queue_empty ? ~arrive_addr : ~head_addr;
+      bp_perr_n <= queue_empty ? ~arrive_perr : ~head_perr;
     end
   end
+
+  assign bp_addr = ~bp_addr_n;
+  assign bp_perr = ~bp_perr_n;
 
   // QUEUE STATE
   always_ff @(posedge clk) begin
@@ -117,16 +125,16 @@ module pf_probe_issue (
       .gated_clk   (entry_clk)
     );
 
-    logic [37:0] addr;
-    logic        perr;
+    logic [37:0] addr_n;
+    logic        perr_n;
 
     always_ff @(posedge entry_clk) begin
-      addr <= arrive_addr;
-      perr <= arrive_perr;
+      addr_n <= ~arrive_addr;
+      perr_n <= ~arrive_perr;
     end
 
-    assign entry_addr[i] = addr;
-    assign entry_perr[i] = perr;
+    assign entry_addr_n[i] = addr_n;
+    assign entry_perr_n[i] = perr_n;
   end
 
 endmodule
