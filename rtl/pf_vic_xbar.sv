@@ -1,4 +1,4 @@
-// Victim crossbar: two line slots and one head a partition, one output register a slice.
+// Victim crossbar: two line slots and a head a partition, an output register a slice.
 module pf_vic_xbar (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,69 +31,74 @@ module pf_vic_xbar (
 
   // LINE SLOTS
   logic [SLOTS-1:0] slot_full;
-  logic [2:0]       slot_slice [SLOTS];
+  logic [SLOTS-1:0] landing;         // second beat lands at the next edge
+  logic [SLOTS-1:0] started;         // first beat has left
+  logic [7:0]       older;           // slot 1 holds the older line
   logic [37:0]      slot_addr [SLOTS];
   logic [SLOTS-1:0] slot_dirty;
   logic [4:0]       slot_entry [SLOTS];
   logic [255:0]     slot_beat0 [SLOTS];
   logic [255:0]     slot_beat1 [SLOTS];
-  logic [SLOTS-1:0] landing;         // second beat comes next cycle
-  logic [7:0]       older_slot;      // slot 1 holds the older line
-
   logic [SLOTS-1:0] target;
   logic [SLOTS-1:0] write_first;
-  logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_waiting;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] start_slot;
+  logic [SLOTS-1:0] free_slot;
 
   // PARTITION HEADS
-  logic [7:0]       head_busy;       // the head's line is granted to a slice
-  logic [7:0]       head_slot;       // slot of the granted line
-  logic [7:0]       head_beat1;
+  logic [7:0]       second_request [8];  // by partition, one bit a slice
+  logic [7:0]       second_serve;
+  logic [7:0]       second_slice [8];    // one-hot
+  logic [7:0]       second_slot;
   logic [7:0]       offer_valid;
   logic [7:0]       offer_slot;
   logic [2:0]       offer_slice [8];
   logic [7:0]       granted;
-  logic [7:0]       released;
+  logic [7:0]       finished;
   logic [255:0]     head_data [8];
   logic [37:0]      head_addr [8];
   logic [7:0]       head_dirty;
   logic [4:0]       head_entry [8];
 
-  // SLICE STATE
-  logic [7:0]       cur_active;
-  logic [7:0]       cur_src [8];     // one-hot partition, zero when idle
-  logic [7:0]       cur_beat;
-  logic [4:0]       out_entry [8];
-  logic [7:0]       stalled;         // beat held one cycle already
-  logic [7:0]       done_request;
-  logic [2:0]       done_src [8];
-  logic [4:0]       done_entry [8];
-
-  logic [7:0]       slice_open;
+  // SLICE PORTS
+  logic [7:0]       owner [8];       // one-hot partition whose second beat is due
+  logic [7:0]       line_slot;       // its slot
+  logic [7:0]       second_due;
+  logic [7:0]       second_now;
+  logic [7:0]       room;
+  logic [7:0]       open;
   logic [7:0]       last_grant [8];
-  logic [7:0]       slice_request [8];
+  logic [7:0]       request [8];
   logic [7:0]       masked [8];
   logic [7:0]       grant [8];
-  logic [7:0]       load_enable;
-  logic [7:0]       beat1_ok;
-  logic [7:0]       advance;
-  logic [7:0]       finish;
   logic [7:0]       take;
+  logic [7:0]       pick [8];
+  logic [7:0]       load;
+  logic [255:0]     in_data [8];
+  logic [34:0]      in_addr [8];
+  logic [7:0]       in_dirty;
+  logic [4:0]       in_entry [8];
+  logic [2:0]       in_src [8];
+  logic [7:0]       accept;
   logic [7:0]       accept_last;
-  logic [7:0]       done_pick;
-  logic [7:0]       two_lines;
-  logic [255:0]     mux_data [8];
-  logic [37:0]      mux_addr [8];
-  logic [7:0]       mux_dirty;
-  logic [4:0]       mux_entry [8];
-  logic [2:0]       mux_src [8];
+  logic [4:0]       out_entry [8];
+  logic [7:0]       stalled;         // beat held one cycle already
+  logic [2:0]       held [8];        // cycles the beat has been held, to 7
+  logic [7:0]       last_shown;      // by partition: a slice shows its last beat
+
+  // DONE REPORTS
+  logic [7:0]       done_wait;
+  logic [7:0]       done_pick;       // the waiting report goes out this cycle
+  logic [2:0]       done_src [8];
+  logic [4:0]       done_entry [8];
+  logic [7:0]       wait_next;
+  logic [7:0]       pick_next;
+  logic [2:0]       src_next [8];
 
   // LANDING
-  // A line lands in the free slot, slot 0 first. The partition sends only on
-  // a credit, so one slot is always free at a first beat. The slot registers
-  // load on every cycle while the slot is the target or is landing, which
-  // keeps the partition's l3v_valid off their enables; the partition's
-  // outputs leave little time before the first top register.
+  // A line lands in a free slot, slot 0 first. The partition sends only on
+  // a credit, so a slot is free at every first beat. Only a few gates follow
+  // the partition's outputs, because they reach the top late in the cycle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       target[2*p] = !slot_full[2*p];
@@ -103,7 +108,8 @@ module pf_vic_xbar (
     end
   end
 
-  // The wide slot and output registers are clock gated by their enables.
+  // The slot registers load in every cycle in which the slot is the target
+  // or is landing, which keeps l3v_valid off their clock gates.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic first_clk;
     logic second_clk;
@@ -122,7 +128,6 @@ module pf_vic_xbar (
       .gated_clk   (second_clk)
     );
 
-    logic [2:0]   slice;
     logic [37:0]  addr;
     logic         dirty;
     logic [4:0]   entry;
@@ -130,7 +135,6 @@ module pf_vic_xbar (
     logic [255:0] beat1;
 
     always_ff @(posedge first_clk) begin
-      slice <= l3v_addr[i/2][2:0];
       addr <= l3v_addr[i/2];
       dirty <= l3v_dirty[i/2];
       entry <= l3v_entry[i/2];
@@ -141,7 +145,6 @@ module pf_vic_xbar (
       beat1 <= l3v_data[i/2];
     end
 
-    assign slot_slice[i] = slice;
     assign slot_addr[i] = addr;
     assign slot_dirty[i] = dirty;
     assign slot_entry[i] = entry;
@@ -149,82 +152,109 @@ module pf_vic_xbar (
     assign slot_beat1[i] = beat1;
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (l3v_valid[p] && !l3v_last[p]) begin
-        older_slot[p] <= !slot_full[2*p] && slot_full[2*p+1];
-      end
-    end
-  end
-
   // SLOT STATE
-  // A slot is freed at the edge where its second beat moves to the slice
-  // output, and its credit leaves at once. This takes the slice's ready
-  // through to the slot flags, to keep the credit loop short.
+  assign waiting = slot_full & ~started;
+
   always_comb begin
+    start_slot = '0;
+    free_slot = '0;
     for (int p = 0; p < 8; p++) begin
-      slot_free[2*p] = released[p] && !head_slot[p];
-      slot_free[2*p+1] = released[p] && head_slot[p];
-      slot_waiting[2*p] = slot_full[2*p] && !(head_busy[p] && !head_slot[p]);
-      slot_waiting[2*p+1] = slot_full[2*p+1] && !(head_busy[p] && head_slot[p]);
+      start_slot[2*p] = granted[p] && !offer_slot[p];
+      start_slot[2*p+1] = granted[p] && offer_slot[p];
+      free_slot[2*p] = finished[p] && !second_slot[p];
+      free_slot[2*p+1] = finished[p] && second_slot[p];
     end
   end
 
-  // A partition's head releases at most one slot an edge, so its credit
-  // goes out at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;
       landing <= '0;
-      l3v_credit <= '0;
+      started <= '0;
     end else begin
-      slot_full <= (slot_full & ~slot_free) | write_first;
+      slot_full <= (slot_full & ~free_slot) | write_first;
       landing <= write_first;
-      l3v_credit <= released;
+      started <= (started | start_slot) & ~free_slot;
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (l3v_valid[p] && !l3v_last[p]) begin
+        older[p] <= !slot_full[2*p] && slot_full[2*p+1];
+      end
+    end
+  end
+
+  // SECOND BEATS
+  // A slice whose first beat has left waits for the second from the same
+  // head. The head serves it when the slice's register is free or was not
+  // held at the last edge, and is free for other lines while the slice
+  // stalls, so a stalled slice holds up only its own lines. A head moves no
+  // second beat while another slice shows its partition's last beat, so that
+  // each done goes out one edge after its beat was taken. The rule gives way
+  // once that beat has been held seven cycles, to keep the stalled slice from
+  // holding the other one too. Two last beats of one partition may then be
+  // taken at one edge, and the report order below delays one done a cycle.
+  assign accept = vic_valid & vic_ready;
+  assign accept_last = accept & vic_last;
+
+  always_comb begin
+    last_shown = '0;
+    for (int j = 0; j < 8; j++) begin
+      second_due[j] = owner[j] != '0;
+      room[j] = (!vic_valid[j] || !stalled[j]) && (!done_wait[j] || done_pick[j]);
+      if (vic_valid[j] && vic_last[j] && held[j] != 3'd7) begin
+        last_shown = last_shown | (8'd1 << vic_src[j]);
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      logic found;
+      found = 1'b0;
+      second_slice[p] = '0;
+      second_slot[p] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        second_request[p][j] = owner[j][p] && room[j] && !last_shown[p];
+        if (second_request[p][j] && !found) begin
+          found = 1'b1;
+          second_slice[p][j] = 1'b1;
+          second_slot[p] = line_slot[j];
+        end
+      end
+      second_serve[p] = found;
+    end
+    for (int j = 0; j < 8; j++) begin
+      second_now[j] = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        second_now[j] = second_now[j] | (owner[j][p] && second_slice[p][j]);
+      end
     end
   end
 
   // HEAD OFFER
-  // Each partition offers one line at a time: its oldest landed line whose
-  // slice is open, that is not stalled and free or on the last beat of its
-  // line. A line waits behind the older slot of its partition when both
-  // hold lines for one slice, so lines of a core to a slice leave in order.
-  // A line is offered already in the cycle its first beat lands when no
-  // landed line is eligible, which lets its first beat leave at the next
-  // edge and shortens the credit loop by a cycle. The offer binds nothing
-  // until a slice takes it.
-  assign slice_open = ~stalled & (~cur_active | cur_beat);
-
+  // A head with no second beat to move offers the oldest waiting line of
+  // its partition whose slice is open. A line waits behind the other slot's
+  // line when that is older and for the same slice, so lines of a core to a
+  // slice keep their order.
   always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      open[j] = !second_due[j] && (!vic_valid[j] || !stalled[j]);
+    end
     for (int p = 0; p < 8; p++) begin
+      logic [2:0] slice0;
+      logic [2:0] slice1;
+      logic       same_slice;
       logic       eligible0;
       logic       eligible1;
-      logic       eligible_new;
-      logic       arriving;
-      logic [2:0] arrival_slice;
-      logic       same_slice;
-      same_slice = slot_slice[2*p] == slot_slice[2*p+1];
-      eligible0 = slot_waiting[2*p] && slice_open[slot_slice[2*p]]
-                  && !(slot_waiting[2*p+1] && older_slot[p] && same_slice);
-      eligible1 = slot_waiting[2*p+1] && slice_open[slot_slice[2*p+1]]
-                  && !(slot_waiting[2*p] && !older_slot[p] && same_slice);
-      arriving = write_first[2*p] || write_first[2*p+1];
-      arrival_slice = l3v_addr[p][2:0];
-      eligible_new = arriving && slice_open[arrival_slice]
-                     && !(slot_waiting[2*p] && slot_slice[2*p] == arrival_slice)
-                     && !(slot_waiting[2*p+1] && slot_slice[2*p+1] == arrival_slice);
-      offer_valid[p] = !head_busy[p] && (eligible0 || eligible1 || eligible_new);
-      if (eligible0 || eligible1) begin
-        offer_slot[p] = older_slot[p] ? eligible1 : !eligible0;
-        offer_slice[p] = offer_slot[p] ? slot_slice[2*p+1] : slot_slice[2*p];
-      end else begin
-        offer_slot[p] = write_first[2*p+1];
-        offer_slice[p] = arrival_slice;
-      end
+      slice0 = slot_addr[2*p][2:0];
+      slice1 = slot_addr[2*p+1][2:0];
+      same_slice = slice0 == slice1;
+      eligible0 = waiting[2*p] && open[slice0] && !(slot_full[2*p+1] && older[p] && same_slice);
+      eligible1 = waiting[2*p+1] && open[slice1] && !(slot_full[2*p] && !older[p] && same_slice);
+      offer_valid[p] = !second_serve[p] && (eligible0 || eligible1);
+      offer_slot[p] = older[p] ? eligible1 : !eligible0;
+      offer_slice[p] = offer_slot[p] ? slice1 : slice0;
     end
     for (int j = 0; j < 8; j++) begin
       for (int p = 0; p < 8; p++) begin
-        slice_request[j][p] = offer_valid[p] && offer_slice[p] == 3'(j);
+        request[j][p] = offer_valid[p] && offer_slice[p] == 3'(j);
       end
     end
   end
@@ -232,219 +262,149 @@ module pf_vic_xbar (
   // ROUND ROBIN PER SLICE
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      masked[j] = slice_request[j] & ~((last_grant[j] << 1) - 8'd1);
+      masked[j] = request[j] & ~((last_grant[j] << 1) - 8'd1);
       if (masked[j] != '0) begin
         grant[j] = masked[j] & (~masked[j] + 8'd1);
       end else begin
-        grant[j] = slice_request[j] & (~slice_request[j] + 8'd1);
+        grant[j] = request[j] & (~request[j] + 8'd1);
       end
+      take[j] = grant[j] != '0 && (!vic_valid[j] || vic_ready[j]);
     end
   end
 
-  // HEAD STATE
-  // The head's slot stays fixed from the grant to the move of the second
-  // beat.
   always_comb begin
     granted = '0;
-    released = '0;
-    head_beat1 = '0;
+    finished = '0;
     for (int j = 0; j < 8; j++) begin
       granted = granted | (grant[j] & {8{take[j]}});
-      released = released | (cur_src[j] & {8{finish[j]}});
-      head_beat1 = head_beat1 | (cur_src[j] & {8{cur_beat[j]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_busy <= '0;
-    end else begin
-      head_busy <= (head_busy & ~released) | granted;
-    end
-    for (int p = 0; p < 8; p++) begin
-      if (granted[p]) begin
-        head_slot[p] <= offer_slot[p];
-      end
+      finished = finished | (owner[j] & {8{second_now[j] && (!vic_valid[j] || vic_ready[j])}});
     end
   end
 
   // HEAD DATA
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic [3:0] pick;
-      pick[0] = !head_slot[p] && !head_beat1[p];
-      pick[1] = !head_slot[p] && head_beat1[p];
-      pick[2] = head_slot[p] && !head_beat1[p];
-      pick[3] = head_slot[p] && head_beat1[p];
-      head_data[p] = (slot_beat0[2*p] & {256{pick[0]}}) | (slot_beat1[2*p] & {256{pick[1]}})
-                     | (slot_beat0[2*p+1] & {256{pick[2]}}) | (slot_beat1[2*p+1] & {256{pick[3]}});
-      head_addr[p] = head_slot[p] ? slot_addr[2*p+1] : slot_addr[2*p];
-      head_dirty[p] = head_slot[p] ? slot_dirty[2*p+1] : slot_dirty[2*p];
-      head_entry[p] = head_slot[p] ? slot_entry[2*p+1] : slot_entry[2*p];
+      logic       slot;
+      logic [3:0] view;
+      slot = second_serve[p] ? second_slot[p] : offer_slot[p];
+      view[0] = !slot && !second_serve[p];
+      view[1] = !slot && second_serve[p];
+      view[2] = slot && !second_serve[p];
+      view[3] = slot && second_serve[p];
+      head_data[p] = (slot_beat0[2*p] & {256{view[0]}}) | (slot_beat1[2*p] & {256{view[1]}})
+                     | (slot_beat0[2*p+1] & {256{view[2]}}) | (slot_beat1[2*p+1] & {256{view[3]}});
+      head_addr[p] = slot ? slot_addr[2*p+1] : slot_addr[2*p];
+      head_dirty[p] = slot ? slot_dirty[2*p+1] : slot_dirty[2*p];
+      head_entry[p] = slot ? slot_entry[2*p+1] : slot_entry[2*p];
     end
   end
 
-  // SLICE DATA SELECT
+  // CREDITS
+  // A slot's credit leaves as its second beat moves to the slice register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l3v_credit <= '0;
+    end else begin
+      l3v_credit <= finished;
+    end
+  end
+
+  // SLICE CHOICE
+  // Each slice takes its beat from one head through an eight-to-one choice.
+  // The address bits of the home slice are known from the port.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      mux_data[j] = '0;
-      mux_addr[j] = '0;
-      mux_dirty[j] = 1'b0;
-      mux_entry[j] = '0;
-      mux_src[j] = '0;
+      pick[j] = second_due[j] ? owner[j] : grant[j];
+      load[j] = take[j] || (second_now[j] && (!vic_valid[j] || vic_ready[j]));
+      in_data[j] = '0;
+      in_addr[j] = '0;
+      in_dirty[j] = 1'b0;
+      in_entry[j] = '0;
+      in_src[j] = '0;
       for (int p = 0; p < 8; p++) begin
-        mux_data[j] = mux_data[j] | (head_data[p] & {256{cur_src[j][p]}});
-        mux_addr[j] = mux_addr[j] | (head_addr[p] & {38{cur_src[j][p]}});
-        mux_dirty[j] = mux_dirty[j] | (head_dirty[p] & cur_src[j][p]);
-        mux_entry[j] = mux_entry[j] | (head_entry[p] & {5{cur_src[j][p]}});
-        mux_src[j] = mux_src[j] | (3'(p) & {3{cur_src[j][p]}});
+        in_data[j] = in_data[j] | (head_data[p] & {256{pick[j][p]}});
+        in_addr[j] = in_addr[j] | (head_addr[p][37:3] & {35{pick[j][p]}});
+        in_dirty[j] = in_dirty[j] | (head_dirty[p] & pick[j][p]);
+        in_entry[j] = in_entry[j] | (head_entry[p] & {5{pick[j][p]}});
+        in_src[j] = in_src[j] | (3'(p) & {3{pick[j][p]}});
       end
-    end
-  end
-
-  // DONE SELECT
-  // Slices that took last beats of one partition at one edge report in
-  // slice order. A slice whose report still waits holds back its next
-  // second beat, so it never has two reports.
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      done_pick[j] = done_request[j];
-      for (int other = 0; other < j; other++) begin
-        if (done_request[other] && done_src[other] == done_src[j]) begin
-          done_pick[j] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // SLICE CONTROL
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      load_enable[j] = !vic_valid[j] || vic_ready[j];
-      beat1_ok[j] = !done_request[j] || done_pick[j];
-      advance[j] = load_enable[j] && cur_active[j] && (!cur_beat[j] || beat1_ok[j]);
-      finish[j] = advance[j] && cur_beat[j];
-      take[j] = !cur_active[j] || finish[j];
-      accept_last[j] = vic_valid[j] && vic_ready[j] && vic_last[j];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       if (!rst_n) begin
-        cur_active[j] <= 1'b0;
-        cur_src[j] <= '0;
-        cur_beat[j] <= 1'b0;
+        owner[j] <= '0;
         last_grant[j] <= 8'd1;
         vic_valid[j] <= 1'b0;
-        done_request[j] <= 1'b0;
       end else begin
         if (take[j]) begin
-          cur_active[j] <= grant[j] != '0;
-          cur_src[j] <= grant[j];
-          cur_beat[j] <= 1'b0;
-          if (grant[j] != '0) begin
-            last_grant[j] <= grant[j];
-          end
-        end else if (advance[j]) begin
-          cur_beat[j] <= 1'b1;
+          owner[j] <= grant[j];
+          last_grant[j] <= grant[j];
+        end else if (load[j]) begin
+          owner[j] <= '0;
         end
-        if (load_enable[j]) begin
-          vic_valid[j] <= advance[j];
-        end
-        if (accept_last[j]) begin
-          done_request[j] <= 1'b1;
-        end else if (done_pick[j]) begin
-          done_request[j] <= 1'b0;
-        end
+        vic_valid[j] <= load[j] || (vic_valid[j] && !vic_ready[j]);
       end
-
-      if (accept_last[j]) begin
-        done_src[j] <= vic_src[j];
-        done_entry[j] <= out_entry[j];
+      if (take[j]) begin
+        line_slot[j] <= |(grant[j] & offer_slot);
       end
     end
   end
 
-  // SLICE OUTPUT REGISTERS
+  // SLICE REGISTERS
+  // The registers hold the complement of the beat, so that the port takes
+  // the scan flop's inverted output without an inverter.
   for (genvar j = 0; j < 8; j++) begin : g_out
     logic out_clk;
 
     pf_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (advance[j]),
+      .enable      (load[j]),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
     );
 
-    logic [255:0] data;
-    logic [37:0]  addr;
-    logic         dirty;
-    logic [2:0]   src;
-    logic         last;
+    logic [255:0] data_n;
+    logic [34:0]  addr_n;
+    logic         dirty_n;
+    logic [2:0]   src_n;
+    logic         last_n;
     logic [4:0]   entry;
 
     always_ff @(posedge out_clk) begin
-      data <= mux_data[j];
-      addr <= mux_addr[j];
-      dirty <= mux_dirty[j];
-      src <= mux_src[j];
-      last <= cur_beat[j];
-      entry <= mux_entry[j];
+      data_n <= ~in_data[j];
+      addr_n <= ~in_addr[j];
+      dirty_n <= ~in_dirty[j];
+      src_n <= ~in_src[j];
+      last_n <= ~second_due[j];
+      entry <= in_entry[j];
     end
 
-    assign vic_data[j] = data;
-    assign vic_addr[j] = addr;
-    assign vic_dirty[j] = dirty;
-    assign vic_src[j] = src;
-    assign vic_last[j] = last;
+    assign vic_data[j] = ~data_n;
+    assign vic_addr[j] = {~addr_n, 3'(j)};
+    assign vic_dirty[j] = ~dirty_n;
+    assign vic_src[j] = ~src_n;
+    assign vic_last[j] = ~last_n;
     assign out_entry[j] = entry;
   end
 
-  // DONE REGISTERS
-  // The done register is loaded the edge after the slice took the last
-  // beat. A lookup broadcast at B+1 reaches the partition at B+2, and a line
-  // whose last beat reached the slice after B must still be in flight for
-  // it, so done must be sampled no earlier than two edges after acceptance.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (!rst_n) begin
-        l3v_done[p] <= 1'b0;
-      end else begin
-        l3v_done[p] <= 1'b0;
-        for (int j = 0; j < 8; j++) begin
-          if (done_pick[j] && done_src[j] == 3'(p)) begin
-            l3v_done[p] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      logic [4:0] entry;
-      entry = '0;
-      for (int j = 0; j < 8; j++) begin
-        entry = entry | (done_entry[j] & {5{done_pick[j] && done_src[j] == 3'(p)}});
-      end
-      l3v_done_entry[p] <= entry;
-    end
-  end
-
-  // SLICE READY
-  // A slice is closed to new lines while its port has stalled two cycles
-  // or two slots wait for it, so a stalled slice cannot fill the slots of
-  // every partition.
+  // DONE REPORTS
+  // Slices that took last beats of one partition report in slice order, one
+  // a cycle. The report goes out the edge after the slice took the beat, so
+  // a lookup sees the line in flight until its last beat is at the slice. A
+  // slice whose report waits moves no second beat. The order is settled a
+  // cycle ahead, which keeps the slices' ready off the second-beat choice.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic seen;
-      seen = 1'b0;
-      two_lines[j] = 1'b0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot_waiting[i] && slot_slice[i] == 3'(j)) begin
-          two_lines[j] = two_lines[j] | seen;
-          seen = 1'b1;
+      wait_next[j] = accept_last[j] || (done_wait[j] && !done_pick[j]);
+      src_next[j] = accept_last[j] ? vic_src[j] : done_src[j];
+    end
+    for (int j = 0; j < 8; j++) begin
+      pick_next[j] = wait_next[j];
+      for (int other = 0; other < j; other++) begin
+        if (wait_next[other] && src_next[other] == src_next[j]) begin
+          pick_next[j] = 1'b0;
         end
       end
     end
@@ -452,11 +412,57 @@ module pf_vic_xbar (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      done_wait <= '0;
+      done_pick <= '0;
+    end else begin
+      done_wait <= wait_next;
+      done_pick <= pick_next;
+    end
+    done_src <= src_next;
+    for (int j = 0; j < 8; j++) begin
+      if (accept_last[j]) begin
+        done_entry[j] <= out_entry[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      logic       done;
+      logic [4:0] entry;
+      done = 1'b0;
+      entry = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (done_pick[j] && done_src[j] == 3'(p)) begin
+          done = 1'b1;
+          entry = entry | done_entry[j];
+        end
+      end
+      if (!rst_n) begin
+        l3v_done[p] <= 1'b0;
+      end else begin
+        l3v_done[p] <= done;
+      end
+      l3v_done_entry[p] <= entry;
+    end
+  end
+
+  // SLICE READY
+  // A slice is closed to new lines once its port has held a beat two cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       stalled <= '0;
       l3v_slice_ready <= '0;
     end else begin
       stalled <= vic_valid & ~vic_ready;
-      l3v_slice_ready <= ~(vic_valid & ~vic_ready & stalled) & ~two_lines;
+      l3v_slice_ready <= ~(vic_valid & ~vic_ready & stalled);
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (!rst_n || !vic_valid[j] || vic_ready[j]) begin
+        held[j] <= '0;
+      end else if (held[j] != 3'd7) begin
+        held[j] <= held[j] + 3'd1;
+      end
     end
   end
 
