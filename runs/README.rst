@@ -110,6 +110,17 @@ give the reports, the diagnosis and what was not checked.
      - n.t.
      - 5,470 gcell edges short (global route before the clock tree)
      - n.a.
+   * - part_place_02
+     - pf_part
+     - f9c269f
+     - detailed placement, global route
+     - 28,798 and 4,501 taps
+     - 4,394.4
+     - +27.5 placed, -15.3 on global route
+     - 0 placed, -40.3 on global route
+     - +22.9 SS, +5.5 FF, ideal clocks
+     - 28 gcell edges over derated capacity
+     - n.a.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed run, which counts all standard cells
