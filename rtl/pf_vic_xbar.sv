@@ -67,7 +67,7 @@ module pf_vic_xbar (
   logic [7:0]       second_now;
   logic [7:0]       room;
   logic [7:0]       open;
-  logic [7:0]       last_grant [8];
+  logic [7:0]       above_last [8];  // partitions after the last grant
   logic [7:0]       request [8];
   logic [7:0]       masked [8];
   logic [7:0]       grant [8];
@@ -262,7 +262,7 @@ module pf_vic_xbar (
   // ROUND ROBIN PER SLICE
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      masked[j] = request[j] & ~((last_grant[j] << 1) - 8'd1);
+      masked[j] = request[j] & above_last[j];
       if (masked[j] != '0) begin
         grant[j] = masked[j] & (~masked[j] + 8'd1);
       end else begin
@@ -335,12 +335,12 @@ module pf_vic_xbar (
     for (int j = 0; j < 8; j++) begin
       if (!rst_n) begin
         owner[j] <= '0;
-        last_grant[j] <= 8'd1;
+        above_last[j] <= 8'b1111_1110;
         vic_valid[j] <= 1'b0;
       end else begin
         if (take[j]) begin
           owner[j] <= grant[j];
-          last_grant[j] <= grant[j];
+          above_last[j] <= ~((grant[j] << 1) - 8'd1);
         end else if (load[j]) begin
           owner[j] <= '0;
         end
