@@ -317,30 +317,40 @@ With a free and ready slice the loop takes 6 cycles.
      - next line from that slot can leave
 
 A slot itself is held from t+1 to t+3. One slot gives 2 beats every 6
-cycles, below the demand. Two give 4 beats every 6 cycles, 0.67 against 0.5,
-and the third left over absorbs collisions of several partitions at one
-slice. The loop is this short because a line is offered to its slice in the
-cycle its first beat lands, and its slot is freed at the edge where its
-second beat moves on. Freeing it a cycle later, from a registered finish,
-made the loop 8 cycles and left two slots exactly at the demand.
+cycles, below the demand of 0.5 beats a cycle. Two give 4 beats every 6
+cycles, 0.67 against 0.5. The loop stays at 6 cycles because a landed line
+is granted, and its first beat moved, in the cycle after it lands, and its
+slot is freed at the edge where its second beat moves on. Offering a line in
+its landing cycle would save a cycle, but the partition's outputs arrive
+too late in that cycle. Returning the credit when the first beat moves is
+not safe with two slots: a slice may stall between the beats, and a new
+line would overwrite the waiting second beat.
 
 Each partition offers one line at a time to the slices through a head, a
-four-to-one choice of slot and beat. The head offers the oldest landed line
-whose slice is open, and each slice takes one head round robin and holds it
-for both beats, so a slice chooses one of eight heads and not one of sixteen
-slots. A slot whose line waits for a stalled slice leaves its partition one
-slot, 2 beats every 6 cycles, until the slice resumes. The partition's
-victim SRAM and in-flight table take up the difference meanwhile, and the
-top bench's ``slice_stall`` run shows whether a core stalls.
+four-to-one choice of slot and beat taken from registered state. The head
+offers the oldest landed line whose slice is open, each slice takes one
+head round robin, and the head is free again between the two beats of a
+line, so a stalled slice does not hold its partition's other slot. A slice
+chooses one of eight heads and not one of sixteen slots.
 
 The crossbar gives every partition a ready per slice. The ready of slice J
-is 0 while J's port has held a beat unaccepted for 2 cycles or more, or
-while 2 or more slots hold lines for J that are not yet granted. A
-partition starts a line only while its slice's ready is 1. A stalled slice
-then holds about two slots, plus a line that was already on its way when
-the ready fell, and the other slices keep draining (finding R5 of
-*Ikaria-PF design review*). Lines already granted are not counted, because
-they leave at the port's rate.
+is 0 while J's port has held a beat unaccepted for 2 cycles or more. A
+partition starts a line only while its slice's ready is 1. An earlier rule
+that also closed a slice while two slots waited for it closed slices in most
+bursts of the random workload and held the victim rate at 7.657 beats a
+cycle against 8.0. Without it the workload run gives 8.000 (top bench, seeds
+1 to 4, RTL 5e93486).
+
+A slot whose line waits for a stalled slice leaves its partition one slot,
+2 beats every 6 cycles, until the slice resumes. In the top bench's
+``slice_stall`` run two or three partitions are caught that way. They carry
+0.167 lines a cycle against the 0.219 that their cores offer to the other
+slices, fill their 28 entries, and stall their cores: the run gives 7.64 to
+7.83 beats a cycle on seeds 1 to 4 against 8.0, and stays a listed miss
+(finding R5 of *Ikaria-PF design review*). Scratch runs reached 8.000 only
+with both a second output register for each slice (about 49,600 logic cells
+at the top, over the size limit of 48,000) and the partition spending a
+credit in the cycle it arrives. This is the first open item of the crossbar.
 
 In-flight entries
 -----------------
