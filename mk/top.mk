@@ -38,8 +38,13 @@ top-inputs:
 	@for file in $(TOP_NETLIST) $(TOP_SDC) $(PART_LEF) $(PART_LIB); do \
 	  test -f $$file || { echo "Missing top input $$file"; exit 1; }; done
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# The stock flow is called with its netlist marked old, so a new netlist, new
+# constraints or a changed hook clear every later stage here.
+TOP_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/* $(PROJECT_ROOT)/flow/common/*)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SCRIPTS)
 	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	cp $< $@
 
 # The constraints source their common part by their own folder, so the flow
