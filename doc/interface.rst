@@ -741,5 +741,5 @@ The partition's edges are those of its own input registers.
   its removal has been written.
 * ``evt_victim`` pulses when a line's last beat is accepted, ``evt_notice``
   when a notice is accepted, ``evt_probe`` with each ``lk_probed``,
-  ``evt_perr`` with each result that has ``perr``, and ``evt_hold`` with
-  ``lk_hold``.
+  ``evt_perr`` one edge after each result that has ``perr``, and
+  ``evt_hold`` with ``lk_hold``.

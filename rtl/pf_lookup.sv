@@ -12,7 +12,6 @@ module pf_lookup (
   output logic [1:0]       lookup_bank,
   output logic [7:0]       lookup_word,
   output logic [37:0]      lookup_addr,
-  output logic [27:0]      stage_tag,
   input  logic             inflight_match,
   input  logic             removal_mask,
   input  logic             notice_match,
@@ -20,6 +19,9 @@ module pf_lookup (
   // cycle 4
   input  logic [3:0][7:0]  bank_match,
   input  logic [3:0][7:0]  bank_perr,
+  input  logic [3:0]       bypass_select,    // registered: modified word replaces the read
+  input  logic [3:0][7:0]  bypass_match,
+  input  logic [3:0][7:0]  bypass_perr,
 
   output logic             lk_probed,
   output logic             lk_inflight,
@@ -70,18 +72,40 @@ module pf_lookup (
   end
 
   // CYCLE 4
-  assign stage_tag = stage_addr[37:10];
   logic [7:0] ways_hit;
   logic [7:0] ways_perr;
-  logic [7:0] ways_kept;
+  logic [3:0][7:0] read_kept;
+  logic [3:0][7:0] bypass_kept;
   logic       hit;
   logic       perr;
   logic       probed;
 
-  assign ways_hit = bank_match[stage_bank];
-  assign ways_perr = bank_perr[stage_bank];
-  assign ways_kept = ways_hit & (ways_perr | {8{~stage_mask}});
-  assign hit = (|ways_kept) | stage_notice;
+  // Bank and bypass select in one AND-OR, with selects from registers
+  logic [3:0] take_read;
+  logic [3:0] take_bypass;
+
+  assign take_read = ~bypass_select & (4'd1 << stage_bank);
+  assign take_bypass = bypass_select & (4'd1 << stage_bank);
+
+  always_comb begin
+    ways_hit = 8'd0;
+    ways_perr = 8'd0;
+    for (int b = 0; b < 4; b++) begin
+      ways_hit |= ({8{take_read[b]}} & bank_match[b]) | ({8{take_bypass[b]}} & bypass_match[b]);
+      ways_perr |= ({8{take_read[b]}} & bank_perr[b]) | ({8{take_bypass[b]}} & bypass_perr[b]);
+    end
+  end
+
+  // The mask is applied per bank before the bank select, which keeps each
+  // way's parity one gate from the final OR of the hit.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_kept[b] = {8{take_read[b]}} & bank_match[b] & (bank_perr[b] | {8{~stage_mask}});
+      bypass_kept[b] = {8{take_bypass[b]}} & bypass_match[b] & (bypass_perr[b] | {8{~stage_mask}});
+    end
+  end
+
+  assign hit = (|read_kept) | (|bypass_kept) | stage_notice;
   assign perr = |ways_perr;
 
   // Any parity error probes by itself, so probed masks the whole hit and
@@ -89,7 +113,7 @@ module pf_lookup (
   assign probed = (((|ways_hit) & ~stage_mask) | stage_notice | perr) & ~stage_inflight;
 
   // RESULT REGISTERS
-  assign evt_perr_set = probe_addr[9:0];
+  logic [7:0] result_perr_ways;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,14 +121,12 @@ module pf_lookup (
       lk_inflight <= 1'b0;
       probe_valid <= 1'b0;
       evt_probe <= 1'b0;
-      evt_perr <= 1'b0;
     end
     else begin
       lk_probed <= stage_valid & probed;
       lk_inflight <= stage_valid & stage_inflight;
       probe_valid <= stage_valid;
       evt_probe <= stage_valid & probed;
-      evt_perr <= stage_valid & perr;
     end
   end
 
@@ -113,7 +135,22 @@ module pf_lookup (
     probe_perr <= stage_valid & perr;
     probe_inflight <= stage_valid & stage_inflight;
     probe_addr <= stage_addr;
-    evt_perr_ways <= {8{stage_valid}} & ways_perr;
+    result_perr_ways <= {8{stage_valid}} & ways_perr;
+  end
+
+  // PARITY EVENT
+  // The parity event pulses one edge after its result, so that its
+  // registers load from the result registers and not from cycle 4.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      evt_perr <= 1'b0;
+    else
+      evt_perr <= probe_valid & probe_perr;    // probe_perr has no reset
+  end
+
+  always_ff @(posedge clk) begin
+    evt_perr_set <= probe_addr[9:0];
+    evt_perr_ways <= result_perr_ways;
   end
 
 endmodule

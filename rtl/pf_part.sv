@@ -104,7 +104,6 @@ module pf_part #(
   logic [1:0]       lookup_bank;
   logic [7:0]       lookup_word;
   logic [37:0]      lookup_addr;
-  logic [27:0]      stage_tag;
   logic             inflight_match;
   logic             removal_mask;
   logic             notice_match;
@@ -144,11 +143,13 @@ module pf_part #(
   logic [3:0][239:0] update_data;
   logic [3:0]       bypass_select;
   logic [3:0][239:0] bypass_data;
+  logic [3:0][7:0]  bypass_perr;
   logic [3:0]       compare_update;
   logic [3:0][27:0] compare_tag;
   logic [3:0][239:0] bank_ways;
   logic [3:0][7:0]  bank_match;
   logic [3:0][7:0]  bank_perr;
+  logic [3:0][7:0]  bank_bypass_match;
 
   logic [7:0]       slice_ready;
   logic             queue_push;
@@ -373,6 +374,7 @@ module pf_part #(
     .update_data           (update_data),
     .bypass_select         (bypass_select),
     .bypass_data           (bypass_data),
+    .bypass_perr           (bypass_perr),
     .compare_update        (compare_update),
     .compare_tag           (compare_tag),
     .bank_ways             (bank_ways),
@@ -390,18 +392,18 @@ module pf_part #(
       .sweep_addr     (sweep_addr),
       .lookup_read    (lookup_read && lookup_bank == 2'(b)),
       .lookup_word    (lookup_word),
-      .lookup_tag     (stage_tag),
+      .lookup_tag     (lookup_addr[37:10]),
       .update_read    (update_read[b]),
       .update_write   (update_write[b]),
       .update_word    (update_word[b]),
       .update_data    (update_data[b]),
-      .bypass_select  (bypass_select[b]),
       .bypass_data    (bypass_data[b]),
       .compare_update (compare_update[b]),
       .compare_tag    (compare_tag[b]),
       .ways           (bank_ways[b]),
       .way_match      (bank_match[b]),
-      .way_perr       (bank_perr[b])
+      .way_perr       (bank_perr[b]),
+      .bypass_match   (bank_bypass_match[b])
     );
   end
 
@@ -416,12 +418,14 @@ module pf_part #(
     .lookup_bank    (lookup_bank),
     .lookup_word    (lookup_word),
     .lookup_addr    (lookup_addr),
-    .stage_tag      (stage_tag),
     .inflight_match (inflight_match),
     .removal_mask   (removal_mask),
     .notice_match   (notice_match),
     .bank_match     (bank_match),
     .bank_perr      (bank_perr),
+    .bypass_select  (bypass_select),
+    .bypass_match   (bank_bypass_match),
+    .bypass_perr    (bypass_perr),
     .lk_probed      (lk_probed),
     .lk_inflight    (lk_inflight),
     .probe_valid    (probe_valid),

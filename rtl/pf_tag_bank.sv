@@ -7,21 +7,21 @@ module pf_tag_bank (
 
   input  logic         lookup_read,      // lookup owns the port at the next edge
   input  logic [7:0]   lookup_word,
-  input  logic [27:0]  lookup_tag,       // registered with the read
+  input  logic [27:0]  lookup_tag,       // with the read request
 
   input  logic         update_read,
   input  logic         update_write,
   input  logic [7:0]   update_word,
   input  logic [239:0] update_data,
 
-  input  logic         bypass_select,    // registered: modified word replaces the read
-  input  logic [239:0] bypass_data,
+  input  logic [239:0] bypass_data,      // modified word waiting for its write
   input  logic         compare_update,   // registered: the read data belongs to an update
   input  logic [27:0]  compare_tag,
 
   output logic [239:0] ways,
   output logic [7:0]   way_match,
-  output logic [7:0]   way_perr
+  output logic [7:0]   way_perr,
+  output logic [7:0]   bypass_match
 );
 
   // MACRO PORT
@@ -67,18 +67,28 @@ module pf_tag_bank (
     .read_data  (read_high)
   );
 
+  // LOOKUP TAG
+  // Each bank registers its own copy of the lookup tag, so that the compares
+  // do not wait for one register's tag to cross the macro row.
+  logic [27:0] stage_tag;
+
+  always_ff @(posedge clk) begin
+    stage_tag <= lookup_tag;
+  end
+
   // WAY COMPARE AND PARITY
   logic [27:0] tag;
 
-  assign ways = bypass_select ? bypass_data : {read_high[119:0], read_low[119:0]};
-  // The lookup tag comes from the lookup stage register; its flight to the
-  // bank overlaps the macro access.
-  assign tag = compare_update ? compare_tag : lookup_tag;
+  assign ways = {read_high[119:0], read_low[119:0]};
+  assign tag = compare_update ? compare_tag : stage_tag;
 
+  // The lookup chooses between the read and the modified word after the
+  // compare, so no mux stands between the macro outputs and the parity.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       way_match[i] = ways[30*i+28] & (ways[30*i +: 28] == tag);
       way_perr[i] = ^ways[30*i +: 30];
+      bypass_match[i] = bypass_data[30*i+28] & (bypass_data[30*i +: 28] == stage_tag);
     end
   end
 

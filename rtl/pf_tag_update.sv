@@ -59,6 +59,7 @@ module pf_tag_update (
   output logic [3:0][239:0]  update_data,
   output logic [3:0]         bypass_select,
   output logic [3:0][239:0]  bypass_data,
+  output logic [3:0][7:0]    bypass_perr,
   output logic [3:0]         compare_update,
   output logic [3:0][27:0]   compare_tag,
   input  logic [3:0][239:0]  bank_ways,
@@ -306,6 +307,7 @@ module pf_tag_update (
   logic         op_parity [4];
   logic [4:0]   op_index [4];
   logic [239:0] modified [4];
+  logic [7:0]   modified_perr [4];
 
   logic [3:0] lookup_here;
   logic [3:0] read_start;
@@ -314,6 +316,7 @@ module pf_tag_update (
   logic [3:0] finish;
   logic [3:0] load;
   logic [239:0] merged [4];
+  logic [7:0]   merged_perr [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic op_clk;
@@ -326,6 +329,7 @@ module pf_tag_update (
     logic         parity_r;
     logic [4:0]   index_r;
     logic [239:0] modified_r;
+    logic [7:0]   modified_perr_r;
 
     assign op_kind[b] = kind_r;
     assign op_word[b] = word_r;
@@ -335,6 +339,7 @@ module pf_tag_update (
     assign op_parity[b] = parity_r;
     assign op_index[b] = index_r;
     assign modified[b] = modified_r;
+    assign modified_perr[b] = modified_perr_r;
 
     assign load[b] = fetch_valid & (fetch_bank == 2'(b));
     assign lookup_here[b] = lookup_read & (lookup_bank == 2'(b));
@@ -358,11 +363,22 @@ module pf_tag_update (
       end
     end
 
+    // Parity of the merged ways for the bypass. A removal clears only ways
+    // with good parity, so only the notice's own way differs from the read.
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        merged_perr[b][i] = bank_perr[b][i];
+        if (op_kind[b] != KIND_REMOVAL && op_way[b] == 3'(i))
+          merged_perr[b][i] = op_install[b] & ~(^{op_parity[b], op_tag[b]});
+      end
+    end
+
     assign update_read[b] = read_start[b];
     assign update_write[b] = write_now[b];
     assign update_word[b] = op_word[b];
     assign update_data[b] = (op_phase[b] == PHASE_MERGE) ? merged[b] : modified[b];
     assign bypass_data[b] = modified[b];
+    assign bypass_perr[b] = modified_perr[b];
     assign compare_tag[b] = op_tag[b];
     assign removal_written[b] = write_now[b] & (op_kind[b] == KIND_REMOVAL);
     assign removal_written_entry[b] = op_index[b];
@@ -423,6 +439,7 @@ module pf_tag_update (
 
     always_ff @(posedge modified_clk) begin
       modified_r <= merged[b];
+      modified_perr_r <= merged_perr[b];
     end
   end
 
