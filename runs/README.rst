@@ -121,6 +121,28 @@ give the reports, the diagnosis and what was not checked.
      - +22.9 SS, +5.5 FF, ideal clocks
      - 28 gcell edges over derated capacity
      - n.a.
+   * - top_synth_02
+     - pf_top
+     - 5e93486
+     - synthesis
+     - 45,627
+     - 8,357.3
+     - +4.4 est., -112.9 rep.
+     - -556 rep.
+     - n.t.
+     - n.a.
+     - n.a.
+   * - top_place_03
+     - pf_top
+     - 5e93486
+     - placement
+     - n.r.
+     - n.r.
+     - -945.9
+     - -1,988,844
+     - n.t.
+     - n.r.
+     - n.a.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed run, which counts all standard cells
