@@ -48,11 +48,17 @@ slice's output register and on that slice's ``vic_ready``. With the lanes
 apart, that dependency crosses most of the column: the path has about 1.4
 ns of wire and buffers.
 
-Two ways out are open and neither was run: register the second-beat choice
-of each slice a cycle ahead, so that no slice reads another's state in the
-cycle it moves a beat, or keep the slices' output registers together at
-mid-height and give the ports' budgets to the wire. The second costs the
-slice inputs about 300 um of wire inside a 530 ps budget, since
-``l3sJ_vic_ready`` feeds the choice directly.
+Two ways out were considered. One keeps the crossbar's slice output
+registers (``u_vic_xbar.g_out*``) with the east units at mid-height instead
+of in the slice lanes. A trial placement of that (scratch, not kept) gave
+-861.1 ps: the worst path then ran from partition 0's landing register
+``u_vic_xbar.vic_valid[0]`` through the offer and grant logic to
+``g_out[5].data_n[247]``, again with most of its 1.9 ns in wire between the
+partition's slots at the north and the slice logic, and with cells of the
+netlist that the placement's repair left at 300 ps of slew. The floorplan
+alone does not close it. The other way, not run, is in the RTL: register
+the second-beat choice of each slice a cycle ahead, so that no slice reads
+another's state, or a partition's landing state, in the cycle it moves a
+beat. That is the next change of the crossbar.
 
 Not run: global route, clock tree, hold.
