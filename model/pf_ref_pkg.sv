@@ -12,10 +12,7 @@ package pf_ref_pkg;
   localparam int SWEEP_WORDS   = 256;
   localparam int HOLD_WAIT     = 20;
 
-  // A delivered line may count as in flight until its removal is known to be written, and
-  // for this many edges after that.
-  localparam int FREE_LAG      = 8;
-  localparam int DONE_WINDOW   = 64;
+  localparam int DONE_WINDOW   = 64;    // edges a delivered line is kept for lookups judged late
 
   typedef logic [37:0] addr_t;
 
@@ -114,7 +111,6 @@ package pf_ref_pkg;
     addr_t  address;
     longint first_edge;
     longint done_edge;           // -1 while on its way
-    int     later_notice;        // first notice of the same bank after the removal, 0 before it
   } victim_t;
 
   typedef struct {
@@ -238,24 +234,24 @@ package pf_ref_pkg;
       return credit_edges.size();
     endfunction
 
-    // Victim intake. A waiting first beat holds later notices back, so they follow its removal.
+    // Victim intake. A waiting first beat holds later notices back until it is taken, and they
+    // then go just ahead of its removal.
     function void victim_first(addr_t address, longint at_edge);
       victim_t    victim;
       tag_event_t removal;
       victim.address = address;
       victim.first_edge = at_edge;
       victim.done_edge = -1;
-      victim.later_notice = 0;
       victims.push_back(victim);
-      removal = '{accept_edge: at_edge, order_edge: at_edge, removal: 1, set: set_of(address),
-                  tag: tag_of(address), way: 0, install: 0, flip: 0, serial: 0};
-      events.push_back(removal);
       while (deferred.size() > 0) begin
         tag_event_t held;
         held = deferred.pop_front();
         held.order_edge = at_edge;
         events.push_back(held);
       end
+      removal = '{accept_edge: at_edge, order_edge: at_edge, removal: 1, set: set_of(address),
+                  tag: tag_of(address), way: 0, install: 0, flip: 0, serial: 0};
+      events.push_back(removal);
     endfunction
 
     function void notice(logic [9:0] set, logic [2:0] way, logic [27:0] tag, bit install,
@@ -263,9 +259,6 @@ package pf_ref_pkg;
       tag_event_t update;
       notices++;
       known_done.push_back(-1);
-      foreach (victims[i])
-        if (victims[i].later_notice == 0 && bank_of(victims[i].address) == bank_of({28'd0, set}))
-          victims[i].later_notice = notices;
       update = '{accept_edge: at_edge, order_edge: at_edge, removal: 0, set: set, tag: tag, way: way,
                  install: install, flip: flip, serial: notices};
       if (victim_waiting || deferred.size() > 0)
@@ -282,14 +275,6 @@ package pf_ref_pkg;
           return;
         end
       end
-    endfunction
-
-    // Updates of one bank are written in order, so a later notice of the bank whose credit
-    // is back proves the removal written.
-    function bit removal_written(victim_t victim, longint at_edge);
-      if (victim.later_notice == 0)
-        return 0;
-      return credit_back(victim.later_notice, at_edge);
     endfunction
 
     function bit event_sure(tag_event_t update, longint cutoff);
@@ -327,14 +312,13 @@ package pf_ref_pkg;
         tags[update.set] = work;
       end
       for (int i = victims.size() - 1; i >= 0; i--)
-        if (victims[i].done_edge >= 0 && victims[i].done_edge < cutoff - DONE_WINDOW
-            && removal_written(victims[i], cutoff - DONE_WINDOW))
+        if (victims[i].done_edge >= 0 && victims[i].done_edge < cutoff - DONE_WINDOW)
           victims.delete(i);
     endfunction
 
     // Lookup of address with the last at_edge whose updates it must see (cutoff), a number of
-    // later edges whose updates it may see (slack), and the last delivery at_edge that may
-    // still leave the line in flight (done_limit).
+    // later edges whose updates it may see (slack), and the last delivery at_edge that takes the
+    // line out of flight (done_limit).
     function pf_expect expect_lookup(addr_t address, longint cutoff, int slack, longint done_limit);
       pf_expect    result;
       logic [9:0]  set;
@@ -348,8 +332,6 @@ package pf_ref_pkg;
         if (victims[i].first_edge <= cutoff) begin
           if (victims[i].done_edge < 0 || victims[i].done_edge > done_limit)
             result.inflight_must = 1;
-          else if (!removal_written(victims[i], done_limit - FREE_LAG) || victims[i].done_edge > done_limit - FREE_LAG)
-            result.inflight_may = 1;
         end
         else if (victims[i].first_edge <= cutoff + slack) begin
           result.inflight_may = 1;

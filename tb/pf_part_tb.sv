@@ -173,6 +173,8 @@ module pf_part_tb;
   diag_item     diag_queue[$];
   diag_item     diag_sent[$];
   longint       event_due [string][$];
+  pf_expect     perr_outcomes[$];       // results with perr whose event is due
+  logic [9:0]   perr_sets[$];
 
   // STIMULUS KNOBS
   int  slice_ready_percent;
@@ -274,7 +276,7 @@ module pf_part_tb;
   // Each pulse must follow its cause by at most EVENT_LAG edges, one pulse a cause.
   // An injection shows when its notice enters the tag update, which may wait behind its bank.
   function int event_lag(string name);
-    return name == "evt_inject" ? 80 : EVENT_LAG;
+    return EVENT_LAG;
   endfunction
 
   function void expect_event(string name, longint at_edge);
@@ -322,6 +324,8 @@ module pf_part_tb;
     diag_queue.delete();
     diag_sent.delete();
     event_due.delete();
+    perr_outcomes.delete();
+    perr_sets.delete();
     credits_since_reset = 0;
     foreach (bank_notices[b])
       bank_notices[b] = 0;
@@ -490,8 +494,8 @@ module pf_part_tb;
       busy_end_edge = edge_next - 1;
       if (verbose)
         $display("edge %0d: init_busy fell, R %0d", busy_end_edge, release_edge);
-      if (busy_end_edge < release_edge + 250 || busy_end_edge > release_edge + SWEEP_LIMIT)
-        fail($sformatf("init_busy fell at R+%0d", busy_end_edge - release_edge));
+      if (busy_end_edge != release_edge + SWEEP_WORDS)
+        fail($sformatf("init_busy fell at S+%0d", busy_end_edge - release_edge));
     end
     if (busy_seen_low && init_busy)
       fail("init_busy rose again without a reset");
@@ -556,12 +560,22 @@ module pf_part_tb;
     end
 
     if (fill_credit) begin
+      if (credits_since_reset < NUM_CREDITS && edge_next - 1 != busy_end_edge + credits_since_reset)
+        fail($sformatf("credit %0d after reset at edge %0d, init_busy fell at %0d", credits_since_reset,
+                       edge_next - 1, busy_end_edge));
       side.credits++;
       credits_since_reset++;
       model.credit(edge_next);
       if (side.credits > NUM_CREDITS)
         fail($sformatf("core holds %0d credits", side.credits));
     end
+  endfunction
+
+  // A lookup sampled while init_busy is 1 has no result, but one sampled as it falls has.
+  function void drop_optional();
+    if (busy_seen_low && lookup_sent[0].sample_edge == busy_end_edge)
+      fail($sformatf("no result for the lookup of %h sampled as init_busy fell", lookup_sent[0].address));
+    void'(lookup_sent.pop_front());
   endfunction
 
   function void sample_lookup();
@@ -577,7 +591,6 @@ module pf_part_tb;
       lookup_item item;
       item = lookup_queue.pop_front();
       item.sample_edge = edge_next;
-      // The edge at which init_busy falls may count on either side of the sweep.
       item.optional = init_busy;
       lookup_sent.push_back(item);
       if (!init_busy) begin
@@ -592,9 +605,9 @@ module pf_part_tb;
       fail("lk_probed or lk_inflight without a result");
     if (lookup_sent.size() > 0 && lookup_sent[0].optional && lookup_sent[0].sample_edge + RESULT_LATENCY == edge_next - 1
         && !probe_valid)
-      void'(lookup_sent.pop_front());
+      drop_optional();
     while (lookup_sent.size() > 0 && lookup_sent[0].optional && lookup_sent[0].sample_edge + RESULT_LATENCY < edge_next - 1)
-      void'(lookup_sent.pop_front());
+      drop_optional();
     if (lookup_sent.size() > 0 && lookup_sent[0].sample_edge + RESULT_LATENCY < edge_next - 1) begin
       fail($sformatf("no result for the lookup of %h sampled at %0d", lookup_sent[0].address,
                      lookup_sent[0].sample_edge));
@@ -629,10 +642,8 @@ module pf_part_tb;
         end
         if (probe_perr) begin
           expect_event("evt_perr", edge_next - 1);
-          if (!outcome.ways_ok(evt_perr_ways) && evt_perr)
-            fail($sformatf("evt_perr_ways %02x, model %s", evt_perr_ways, outcome.describe()));
-          if (evt_perr && evt_perr_set != set_of(item.address))
-            fail($sformatf("evt_perr_set %03x for a lookup of set %03x", evt_perr_set, set_of(item.address)));
+          perr_outcomes.push_back(outcome);
+          perr_sets.push_back(set_of(item.address));
         end
       end
     end
@@ -672,6 +683,17 @@ module pf_part_tb;
     end
 
     check_event("evt_probe", evt_probe);
+    // set and ways of the oldest result with perr
+    if (evt_perr && perr_outcomes.size() > 0) begin
+      if (!perr_outcomes[0].ways_ok(evt_perr_ways))
+        fail($sformatf("evt_perr_ways %02x, model %s", evt_perr_ways, perr_outcomes[0].describe()));
+      if (evt_perr_set != perr_sets[0])
+        fail($sformatf("evt_perr_set %03x for a lookup of set %03x", evt_perr_set, perr_sets[0]));
+    end
+    if (perr_outcomes.size() > 0 && (evt_perr || edge_next - 1 - event_due["evt_perr"][0] > EVENT_LAG)) begin
+      void'(perr_outcomes.pop_front());
+      void'(perr_sets.pop_front());
+    end
     check_event("evt_perr", evt_perr);
     check_event("evt_hold", evt_hold);
   endfunction
@@ -1032,7 +1054,8 @@ module pf_part_tb;
   // RUN: HOLD REQUEST
   // Lookups of one bank in every cycle leave its updates only the gaps that a hold opens. Each bank
   // is tried with notices and with a removal, and the hold must follow the oldest update by the same
-  // delay in every case, never by less than the threshold.
+  // delay in every case, never by less than the threshold. The removed line is delivered long before
+  // its removal is written, and lookups of it follow all along.
   task automatic run_hold();
     int delays[$];
     int spacings[$];
@@ -1082,7 +1105,11 @@ module pf_part_tb;
           void'(side.take(other, side.free_way(set_of(other)), 0));
         end
       end
-      cycles(120);
+      for (int i = 0; i < 30; i++) begin
+        if (removal)
+          push_lookup(line, 0);
+        cycles(4);
+      end
       hold_watch = 0;
 
       if (hold_edges.size() == 0 || hold_update_edge < 0) begin
@@ -1236,7 +1263,6 @@ module pf_part_tb;
           void'(side.take(line, side.free_way(set_of(line)), 0));
       end
       settle(200);
-      cycles(FREE_LAG);
 
       // every removal is written and every entry free
       for (int i = 0; i <= N_INFLIGHT; i++)
@@ -1326,7 +1352,6 @@ module pf_part_tb;
         void'(side.take(lines[way], way, victim.serial));
         settle(300);
       end
-      cycles(FREE_LAG);
       check_set(set, lines);
     end
   endtask
@@ -1360,7 +1385,6 @@ module pf_part_tb;
     victim = side.give_up(line, random.chance(50));
     void'(side.take(line, way, victim.serial));
     wait_quiet(200);
-    cycles(FREE_LAG);
     push_lookup(line, 0);
     wait_quiet(20);
   endtask
@@ -1485,7 +1509,6 @@ module pf_part_tb;
           void'(side.take(line, side.free_way(set_of(line)), 0));
       end
       settle(200);
-      cycles(FREE_LAG);
       foreach (lines[i])
         push_lookup(lines[i], 0);
       foreach (passing[i])
@@ -1526,7 +1549,7 @@ module pf_part_tb;
       while (!busy_seen_low)
         @(posedge clk);
       cycles(20);
-      if (first.beat_edges[0] != busy_end_edge + 1 && first.beat_edges[0] != busy_end_edge + 2)
+      if (first.beat_edges[0] != busy_end_edge + 1)
         fail($sformatf("first victim beat after the sweep taken at %0d, sweep ended at %0d", first.beat_edges[0],
                        busy_end_edge));
       lookup_queue.delete();
