@@ -64,7 +64,8 @@
       "+test=parity +seed=8",
       "+test=resets +seed=9",
       "+test=regs +seed=10",
-      "+test=bp_backpressure +seed=11"
+      "+test=bp_backpressure +seed=11",
+      "+test=capacity +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

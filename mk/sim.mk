@@ -5,7 +5,7 @@ SIM_DIR := $(BUILD)/sim
 BENCH_SEED ?= 1
 CLK_PERIOD_NS ?= 1.176
 
-TOP_RUNS := workload stride2k stride4k slice_stall l3_stall notice_visibility victim_timing parity resets regs bp_backpressure
+TOP_RUNS := workload stride2k stride4k slice_stall l3_stall notice_visibility victim_timing parity resets regs bp_backpressure capacity
 PART_RUNS := workload ordering hold credits sweep diag_inject slice_stall victim_timing send_order capacity tag_ways removals
 
 # The clock gate's kit cell model is read from the platform, never copied here.

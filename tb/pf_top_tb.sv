@@ -439,6 +439,9 @@ module pf_top_tb;
   // STIMULUS KNOBS
   int  slice_ready_percent [NUM_SLICES];
   bit  slice_stalled [NUM_SLICES];
+  bit  slice_toggle;                    // each slice alternates ready and stalled stretches
+  bit  slice_state [NUM_SLICES];
+  longint slice_flip_edge [NUM_SLICES];
   int  bp_ready_percent [NUM_CORES];
   bit  bp_stalled [NUM_CORES];
   int  victim_gap_percent;
@@ -450,6 +453,8 @@ module pf_top_tb;
   int  lookup_held_percent;
   int  lookup_recent_percent;
   bit  expect_no_stall;
+  bit  lookup_bank_only;                // traffic lookups only in lookup_bank
+  logic [1:0] lookup_bank;
   bit  watch_stable;
   bit  stable_line [NUM_CORES][addr_t];
 
@@ -490,6 +495,7 @@ module pf_top_tb;
   longint total_lines;
   longint total_notices;
   int     credits_since_reset [NUM_CORES];
+  int     bank_notices [NUM_CORES][4];     // notices accepted per bank since reset
   longint last_credit_edge [NUM_CORES];
   longint last_bp_take [NUM_CORES];
   int     worst_probe_latency;
@@ -575,6 +581,8 @@ module pf_top_tb;
       count_perr_low[k] = 0;
       count_perr_high[k] = 0;
       credits_since_reset[k] = 0;
+      foreach (bank_notices[k][b])
+        bank_notices[k][b] = 0;
       bp_prev_valid[k] = 0;
       stable_line[k].delete();
     end
@@ -642,6 +650,7 @@ module pf_top_tb;
 
       // victim beats
       if (core_line[k] == null && side[k].lines.size() > 0 && side[k].lines[0].not_before <= edge_next
+          && (side[k].lines[0].after_notice == null || side[k].lines[0].after_notice.sent)
           && !random.chance(victim_gap_percent)) begin
         core_line[k] = side[k].lines.pop_front();
         core_beat[k] = 0;
@@ -668,6 +677,7 @@ module pf_top_tb;
       if (side[k].notices.size() > 0 && side[k].credits > 0 && side[k].notices[0].not_before <= edge_next
           && (side[k].notices[0].after_line == 0 || side[k].offered_serial >= side[k].notices[0].after_line)) begin
         core_notice[k] = side[k].notices.pop_front();
+        core_notice[k].sent = 1;
         side[k].credits--;
         core_fill_valid[k] = 1'b1;
         core_fill_set[k] = core_notice[k].set;
@@ -701,7 +711,12 @@ module pf_top_tb;
         slice_lk_addr[j] = random.address();
         slice_lk_id[j] = 8'(random.word());
       end
-      slice_vic_ready[j] = !slice_stalled[j] && random.chance(slice_ready_percent[j]);
+      if (slice_toggle && edge_next >= slice_flip_edge[j]) begin
+        slice_state[j] = !slice_state[j];
+        slice_flip_edge[j] = edge_next + 2 + random.below(15);
+      end
+      slice_vic_ready[j] = !slice_stalled[j] && random.chance(slice_ready_percent[j])
+                           && (!slice_toggle || slice_state[j]);
     end
   endfunction
 
@@ -766,11 +781,17 @@ module pf_top_tb;
       if (core_line[k] != null && core_beat[k] > 0 && !core_vic_ready[k])
         fail($sformatf("core %0d vic_ready fell inside a line", k));
       if (expect_no_stall && !core_vic_ready[k]) begin
-        int waiting;
+        int    waiting;
+        string stalled;
         waiting = 0;
-        for (int j = 0; j < NUM_SLICES; j++)
+        stalled = "";
+        for (int j = 0; j < NUM_SLICES; j++) begin
           waiting += xbar_lines[k * NUM_SLICES + j].size();
-        fail($sformatf("core %0d stalled while every slice is ready, %0d of its lines undelivered", k, waiting));
+          if (slice_stalled[j])
+            stalled = {stalled, $sformatf(" %0d", j)};
+        end
+        fail($sformatf("core %0d stalled, %0d of its lines undelivered, with %s", k, waiting,
+                       stalled == "" ? "every slice ready" : {"only these slices stalled:", stalled}));
       end
       if (core_vic_valid[k]) begin
         if (core_vic_ready[k]) begin
@@ -815,6 +836,7 @@ module pf_top_tb;
                    core_waiting[k] ? " behind a waiting victim" : "");
         count_notices[k]++;
         total_notices++;
+        bank_notices[k][bank_of({28'd0, core_notice[k].set})]++;
       end
 
       if (core_fill_credit[k]) begin
@@ -1187,6 +1209,13 @@ module pf_top_tb;
   end
 
   // LOOKUP TRAFFIC
+  function addr_t address_in_bank(logic [1:0] bank);
+    addr_t address;
+    address = random.address();
+    address[8:7] = address[4:3] ^ address[6:5] ^ bank;
+    return address;
+  endfunction
+
   function void push_lookup(addr_t address, longint not_before, logic [7:0] must_cover);
     lookup_item item;
     item = new();
@@ -1211,6 +1240,8 @@ module pf_top_tb;
     int choice;
     int core;
     must_cover = '0;
+    if (lookup_bank_only)
+      return address_in_bank(lookup_bank);
     choice = random.below(100);
     core = random.below(NUM_CORES);
     if (choice < lookup_held_percent && side[core].held.size() > 0) begin
@@ -1277,6 +1308,8 @@ module pf_top_tb;
       bp_stalled[k] = 0;
     end
     victim_gap_percent = 0;
+    lookup_bank_only = 0;
+    slice_toggle = 0;
   endfunction
 
   function bit idle();
@@ -1476,14 +1509,13 @@ module pf_top_tb;
   endfunction
 
   // RUN: WORKLOAD AND STRIDES
-  task automatic run_workload(address_mode_t mode, int length, bit figures);
-    real lookup_rate;
-    real victim_rate;
+  task automatic workload_phase(address_mode_t mode, int length, output real lookup_rate, output real victim_rate);
     start_up();
     for (int k = 0; k < NUM_CORES; k++)
       side[k].mode = mode;
     all_ready();
     warm_up(24);
+    worst_probe_latency = 0;
     lookup_backlog = 3;
     lookup_held_percent = 45;
     lookup_recent_percent = 15;
@@ -1502,21 +1534,33 @@ module pf_top_tb;
     victim_rate = window_rate(window_beats);
     $display("window of %0d cycles: %0d lookups, %0d victim beats", window_end - window_start, window_lookups,
              window_beats);
-    if (figures) begin
-      $display("FIGURE lookup_rate %0.3f", lookup_rate);
-      $display("FIGURE victim_rate %0.3f", victim_rate);
-      $display("FIGURE probe_latency %0d", worst_probe_latency);
-    end
-    else begin
-      $display("stride lookup_rate %0.3f victim_rate %0.3f probe_latency %0d", lookup_rate, victim_rate,
-               worst_probe_latency);
-    end
     if (lookup_rate < 0.99)
       fail($sformatf("lookup rate %0.3f", lookup_rate));
     if (victim_rate < 7.99)
       fail($sformatf("victim rate %0.3f", victim_rate));
     if (worst_probe_latency > PROBE_BOUND)
       fail($sformatf("probe latency %0d", worst_probe_latency));
+  endtask
+
+  // The workload run also repeats both strides, so that their rates are figures of the same run.
+  task automatic run_workload(address_mode_t mode, int length, bit figures);
+    real lookup_rate;
+    real victim_rate;
+    workload_phase(mode, length, lookup_rate, victim_rate);
+    if (!figures) begin
+      $display("stride lookup_rate %0.3f victim_rate %0.3f probe_latency %0d", lookup_rate, victim_rate,
+               worst_probe_latency);
+      return;
+    end
+    $display("FIGURE lookup_rate %0.3f", lookup_rate);
+    $display("FIGURE victim_rate %0.3f", victim_rate);
+    $display("FIGURE probe_latency %0d", worst_probe_latency);
+    workload_phase(ADDRESS_STRIDE_2K, 800, lookup_rate, victim_rate);
+    $display("FIGURE stride2k_lookup_rate %0.3f", lookup_rate);
+    $display("FIGURE stride2k_victim_rate %0.3f", victim_rate);
+    workload_phase(ADDRESS_STRIDE_4K, 800, lookup_rate, victim_rate);
+    $display("FIGURE stride4k_lookup_rate %0.3f", lookup_rate);
+    $display("FIGURE stride4k_victim_rate %0.3f", victim_rate);
   endtask
 
   // RUN: ONE SLICE STALLED
@@ -1590,12 +1634,255 @@ module pf_top_tb;
       if (core_line[k] != null)
         accepted[k] += core_beat[k] > 0;
       $display("core %0d: %0d lines taken with the L3 stalled, %0d waiting", k, accepted[k], side[k].lines.size());
-      if (accepted[k] < 24 || accepted[k] > 32)
+      if (accepted[k] != N_INFLIGHT)
         fail($sformatf("core %0d took %0d lines with the L3 stalled", k, accepted[k]));
     end
     watch_stable = 0;
+
+    // the cores go on while each slice is ready and stalled in turn
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 0;
+    slice_toggle = 1;
+    lookups_on = 1;
+    victims_on = 1;
+    cycles(500);
     settle(1500);
     check_counters("after the L3 stall");
+  endtask
+
+  // RUN: IN-FLIGHT CAPACITY
+  // With every slice stalled each core fills its partition's table, and the line after the last one
+  // that fits waits while the notice that displaces it is sent. The slices then drain the tables,
+  // and the next round must find the same room. Line I of core K in round R lies in bank
+  // (I + K + R) mod 4, so every entry serves every bank.
+  task automatic run_capacity();
+    start_up();
+    all_ready();
+    for (int round = 0; round < 4; round++) begin
+      addr_t    lines [NUM_CORES][N_INFLIGHT + 1];
+      int       ways [NUM_CORES][N_INFLIGHT + 1];
+      pf_line   victims [NUM_CORES][N_INFLIGHT + 1];
+      addr_t    fresh [NUM_CORES];
+      longint   start;
+      bit       filled;
+
+      // lines every core holds, written before the round
+      for (int k = 0; k < NUM_CORES; k++) begin
+        for (int i = 0; i <= N_INFLIGHT; i++) begin
+          bit taken;
+          do begin
+            lines[k][i] = address_in_bank(2'((i + k + round) % 4));
+            ways[k][i] = side[k].free_way(set_of(lines[k][i]));
+            taken = 0;
+            for (int other = 0; other < i; other++)
+              taken |= set_of(lines[k][other]) == set_of(lines[k][i]);
+          end while (taken || ways[k][i] < 0 || side[k].holds(lines[k][i]));
+          void'(side[k].take(lines[k][i], ways[k][i], 0));
+        end
+      end
+      settle(800);
+
+      // fill with every slice stalled
+      foreach (slice_stalled[j])
+        slice_stalled[j] = 1;
+      for (int k = 0; k < NUM_CORES; k++)
+        for (int i = 0; i <= N_INFLIGHT; i++)
+          victims[k][i] = side[k].give_up(lines[k][i], random.chance(50));
+      start = edge_next;
+      do begin
+        @(posedge clk);
+        filled = 1;
+        for (int k = 0; k < NUM_CORES; k++)
+          filled &= victims[k][N_INFLIGHT - 1].beat_edges[3] >= 0;
+      end while (!filled && edge_next - start < 600);
+      cycles(6);
+
+      // the waiting lines keep their tags while their replacements are held back
+      for (int k = 0; k < NUM_CORES; k++) begin
+        fresh[k] = random.address();
+        fresh[k][9:0] = lines[k][N_INFLIGHT][9:0];
+        void'(side[k].take(fresh[k], ways[k][N_INFLIGHT], victims[k][N_INFLIGHT].serial));
+      end
+      for (int i = 0; i < 24; i++) begin
+        int core;
+        core = random.below(NUM_CORES);
+        push_lookup(i % 3 == 0 ? fresh[core] : lines[core][N_INFLIGHT], edge_next + 2 + i, '0);
+        if (i % 2 == 0)
+          push_lookup(lines[core][random.below(N_INFLIGHT)], edge_next + 2 + i, '0);
+      end
+      cycles(80);
+
+      for (int k = 0; k < NUM_CORES; k++) begin
+        int delivered;
+        delivered = 0;
+        for (int i = 0; i <= N_INFLIGHT; i++)
+          delivered += victims[k][i].beat_edges[3] >= 0;
+        if (delivered != N_INFLIGHT)
+          fail($sformatf("core %0d: %0d lines taken with every slice stalled, round %0d", k, delivered, round));
+        if (victims[k][N_INFLIGHT].beat_edges[0] >= 0)
+          fail($sformatf("core %0d: line %0d taken with every slice stalled", k, N_INFLIGHT + 1));
+        if (side[k].credits == NUM_CREDITS)
+          fail($sformatf("core %0d: the notice that displaces a waiting victim was written before it", k));
+      end
+
+      // drain, in odd rounds with each slice ready and stalled in turn
+      if (round % 2 == 1) begin
+        foreach (slice_stalled[j])
+          slice_stalled[j] = 0;
+        slice_toggle = 1;
+        cycles(300);
+      end
+      settle(2000);
+
+      // one notice in each bank follows every removal
+      for (int k = 0; k < NUM_CORES; k++)
+        for (int b = 0; b < 4; b++) begin
+          addr_t line;
+          line = address_in_bank(2'(b));
+          if (side[k].free_way(set_of(line)) >= 0 && !side[k].holds(line))
+            void'(side[k].take(line, side[k].free_way(set_of(line)), 0));
+        end
+      settle(400);
+
+      // every removal is written and every entry free
+      for (int k = 0; k < NUM_CORES; k++) begin
+        for (int i = 0; i <= N_INFLIGHT; i++)
+          push_lookup(lines[k][i], 0, '0);
+        push_lookup(fresh[k], 0, '0);
+      end
+      settle(800);
+      $display("round %0d: every core took %0d lines with every slice stalled", round, N_INFLIGHT);
+    end
+    check_counters("after the capacity rounds");
+    entry_sweep();
+    check_counters("after the entry sweep");
+  endtask
+
+  // ENTRY SWEEP
+  // Lines for the last slice, which is stalled, hold a growing number of entries in every partition.
+  // At each count every core gives up a line while lookups keep its bank busy, so the line is
+  // delivered before its removal is written, and lines of the other banks follow it whose removals
+  // are written first. Then, in each bank, every core gives up lines and installs them again at the
+  // same edge: first with the bank's count of notices brought to 15 modulo 16, then at 0 modulo 16.
+  function bit quiet_but_stalled();
+    if (outstanding.size() > 0 || queued_lookups() > 0)
+      return 0;
+    for (int k = 0; k < NUM_CORES; k++)
+      if (probes[k].size() > 0 || core_line[k] != null || side[k].lines.size() > 0 || side[k].notices.size() > 0
+          || side[k].credits != NUM_CREDITS)
+        return 0;
+    for (int j = 0; j < NUM_SLICES; j++)
+      if (slice_line[j] != null && !slice_stalled[j])
+        return 0;
+    foreach (xbar_lines[i])
+      if (xbar_lines[i].size() > 0 && !slice_stalled[i % NUM_SLICES])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    longint start;
+    start = edge_next;
+    while (!quiet_but_stalled() && edge_next - start < limit)
+      @(posedge clk);
+    if (!quiet_but_stalled())
+      fail({"traffic did not drain beside the stalled slice: ", busy_list()});
+  endtask
+
+  function addr_t open_slice_line(int core, logic [1:0] bank);
+    addr_t line;
+    do begin
+      line = address_in_bank(bank);
+      line[2:0] = 3'(random.below(NUM_SLICES - 1));
+    end while (side[core].holds(line) || side[core].free_way(set_of(line)) < 0);
+    return line;
+  endfunction
+
+  task automatic removal_again(addr_t lines [NUM_CORES]);
+    for (int k = 0; k < NUM_CORES; k++) begin
+      int     way;
+      pf_line victim;
+      way = side[k].way_of(lines[k]);
+      victim = side[k].give_up(lines[k], random.chance(50));
+      void'(side[k].take(lines[k], way, victim.serial));
+    end
+    wait_quiet(400);
+    for (int k = 0; k < NUM_CORES; k++)
+      push_lookup(lines[k], 0, '0);
+    wait_quiet(100);
+  endtask
+
+  task automatic entry_sweep();
+    victims_on = 0;
+    slice_stalled[NUM_SLICES - 1] = 1;
+    for (int count = 0; count < N_INFLIGHT; count++) begin
+      addr_t lines [NUM_CORES];
+      addr_t quick [NUM_CORES][3];
+
+      // removal behind a busy bank, then removals in the other banks
+      for (int k = 0; k < NUM_CORES; k++) begin
+        lines[k] = open_slice_line(k, 2'(count % 4));
+        void'(side[k].take(lines[k], side[k].free_way(set_of(lines[k])), 0));
+        for (int other = 1; other < 4; other++) begin
+          quick[k][other - 1] = open_slice_line(k, 2'((count + other) % 4));
+          void'(side[k].take(quick[k][other - 1], side[k].free_way(set_of(quick[k][other - 1])), 0));
+        end
+      end
+      wait_quiet(200);
+      lookup_bank = 2'(count % 4);
+      lookup_bank_only = 1;
+      lookup_backlog = 2;
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(4);
+      for (int k = 0; k < NUM_CORES; k++) begin
+        void'(side[k].give_up(lines[k], random.chance(50)));
+        for (int other = 0; other < 3; other++)
+          void'(side[k].give_up(quick[k][other], random.chance(50)));
+      end
+      for (int i = 0; i < 48; i++) begin
+        push_lookup(lines[i % NUM_CORES], 0, '0);
+        cycles(1);
+      end
+      traffic_on = 0;
+      lookups_on = 0;
+      lookup_bank_only = 0;
+      wait_quiet(400);
+
+      // removal and install again at one edge
+      for (int bank = 0; bank < 4; bank++) begin
+        addr_t early [NUM_CORES];
+        for (int k = 0; k < NUM_CORES; k++) begin
+          int others;
+          others = (30 - bank_notices[k][bank] % 16) % 16;
+          if (others == 0)
+            others = 16;
+          for (int i = 0; i < others; i++) begin
+            early[k] = open_slice_line(k, 2'(bank));
+            void'(side[k].take(early[k], side[k].free_way(set_of(early[k])), 0));
+          end
+          lines[k] = open_slice_line(k, 2'(bank));
+          void'(side[k].take(lines[k], side[k].free_way(set_of(lines[k])), 0));
+        end
+        wait_quiet(400);
+        removal_again(lines);
+        removal_again(early);
+      end
+
+      // one more entry held in every partition
+      for (int k = 0; k < NUM_CORES; k++) begin
+        do begin
+          lines[k] = random.address();
+          lines[k][2:0] = 3'(NUM_SLICES - 1);
+        end while (side[k].holds(lines[k]) || side[k].free_way(set_of(lines[k])) < 0);
+        void'(side[k].take(lines[k], side[k].free_way(set_of(lines[k])), 0));
+      end
+      wait_quiet(200);
+      for (int k = 0; k < NUM_CORES; k++)
+        void'(side[k].give_up(lines[k], random.chance(50)));
+      wait_quiet(200);
+    end
+    settle(1500);
   endtask
 
   // RUN: INSTALL NOTICE VISIBILITY
@@ -1630,17 +1917,24 @@ module pf_top_tb;
     cycles(lookups + 20);
   endtask
 
+  // One round in each bank, and every round must add to HOLDS.
   task automatic run_notice_visibility();
     logic [31:0] holds;
+    logic [31:0] holds_before;
     logic [1:0]  answer;
     addr_t       line;
     start_up();
     all_ready();
-    for (int round = 0; round < 3; round++) begin
-      line = random.address();
+    holds_before = 0;
+    for (int round = 0; round < 4; round++) begin
+      line = address_in_bank(2'(round));
       notice_burst(2, line, 48);
       notice_burst(5, line, 48);
       settle(400);
+      reg_read(REG_HOLDS, holds, answer);
+      if (answer !== OKAY || holds <= holds_before)
+        fail($sformatf("HOLDS %0d after bank %0d was kept busy, %0d before", holds, round, holds_before));
+      holds_before = holds;
 
       // invalidate of the same line, free until its credit returns
       void'(side[2].drop(line));
@@ -1966,6 +2260,77 @@ module pf_top_tb;
   endtask
 
   // RUN: REGISTERS
+  // One set of a core gets all eight ways, which are then invalidated, installed again and given up
+  // one at a time, with lookups of the eight lines after each step and diagnostic reads of the
+  // eight ways at the ends.
+  function addr_t line_in_set(int core, logic [9:0] set);
+    addr_t line;
+    do begin
+      line = random.address();
+      line[9:0] = set;
+    end while (side[core].holds(line));
+    return line;
+  endfunction
+
+  task automatic set_lookups(addr_t lines [NUM_WAYS]);
+    for (int w = 0; w < NUM_WAYS; w++)
+      push_lookup(lines[w], 0, '0);
+    settle(300);
+  endtask
+
+  task automatic set_ways(int core, logic [1:0] bank);
+    addr_t      lines [NUM_WAYS];
+    int         order [NUM_WAYS];
+    logic [9:0] set;
+    do
+      set = set_of(address_in_bank(bank));
+    while (side[core].l2_valid[set] != 0);
+    foreach (order[w])
+      order[w] = w;
+    for (int w = NUM_WAYS - 1; w > 0; w--) begin
+      int other;
+      int value;
+      other = random.below(w + 1);
+      value = order[w];
+      order[w] = order[other];
+      order[other] = value;
+    end
+
+    for (int i = 0; i < NUM_WAYS; i++) begin
+      lines[order[i]] = line_in_set(core, set);
+      void'(side[core].take(lines[order[i]], order[i], 0));
+    end
+    settle(300);
+    set_lookups(lines);
+    for (int w = 0; w < NUM_WAYS; w++)
+      diag_expect(core, set, w, "set with eight ways");
+
+    for (int i = 0; i < NUM_WAYS; i++) begin
+      int way;
+      way = order[(i + 3) % NUM_WAYS];
+      void'(side[core].drop(lines[way]));
+      settle(300);
+      set_lookups(lines);
+      lines[way] = line_in_set(core, set);
+      void'(side[core].take(lines[way], way, 0));
+    end
+    settle(300);
+    set_lookups(lines);
+
+    for (int i = 0; i < NUM_WAYS; i++) begin
+      int     way;
+      pf_line victim;
+      way = order[(i + 5) % NUM_WAYS];
+      victim = side[core].give_up(lines[way], random.chance(50));
+      lines[way] = line_in_set(core, set);
+      void'(side[core].take(lines[way], way, victim.serial));
+      settle(300);
+    end
+    set_lookups(lines);
+    for (int w = 0; w < NUM_WAYS; w++)
+      diag_expect(core, set, w, "set after victims");
+  endtask
+
   task automatic run_regs();
     logic [11:0] read_only [9];
     logic [11:0] unmapped [12];
@@ -2018,6 +2383,10 @@ module pf_top_tb;
       diag_expect(core, set_of(line), side[core].way_of(line), "held line");
       diag_expect(core, set_of(line) ^ 10'h155, 7, "other set");
     end
+
+    // every way of one set in each bank
+    for (int bank = 0; bank < 4; bank++)
+      set_ways(random.below(NUM_CORES), 2'(bank));
 
     // events in adjacent cycles
     begin
@@ -2096,20 +2465,27 @@ module pf_top_tb;
       bp_ready_percent[k] = 50;
     max_slack = 1000;
     cycles(300);
-    bp_stalled[1] = 1;
-    accepted = total_lookups;
-    deepest = 0;
-    for (int i = 0; i < 300; i++) begin
-      cycles(1);
-      if (probes[1].size() > deepest)
-        deepest = probes[1].size();
+
+    // every core in turn takes no back-probe for a while
+    for (int round = 0; round < NUM_CORES; round++) begin
+      int core;
+      core = (round + 1) % NUM_CORES;
+      bp_stalled[core] = 1;
+      accepted = total_lookups;
+      deepest = 0;
+      for (int i = 0; i < 160; i++) begin
+        cycles(1);
+        if (probes[core].size() > deepest)
+          deepest = probes[core].size();
+      end
+      accepted = total_lookups - accepted;
+      $display("core %0d stalled 160 cycles: %0d lookups accepted, %0d back-probes queued at most", core, accepted,
+               deepest);
+      if (deepest == 0)
+        fail($sformatf("no back-probe queued for stalled core %0d", core));
+      bp_stalled[core] = 0;
+      cycles(60);
     end
-    accepted = total_lookups - accepted;
-    $display("core 1 stalled 300 cycles: %0d lookups accepted, %0d back-probes queued at most", accepted, deepest);
-    if (deepest == 0)
-      fail("no back-probe queued for the stalled core");
-    bp_stalled[1] = 0;
-    cycles(200);
     settle(800);
     check_counters("after back-pressure");
   endtask
@@ -2179,6 +2555,7 @@ module pf_top_tb;
       "resets":          run_resets();
       "regs":            run_regs();
       "bp_backpressure": run_bp_backpressure();
+      "capacity":        run_capacity();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
