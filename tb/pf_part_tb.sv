@@ -194,6 +194,8 @@ module pf_part_tb;
   int  lookup_held_percent;
   int  lookup_recent_percent;
   bit  lookup_bank_only;
+  addr_t lookup_list[$];                 // traffic lookups of these lines in turn
+  int  lookup_turn;
   logic [1:0] lookup_bank;
   bit  expect_no_stall;
   bit  check_oldest;
@@ -834,6 +836,10 @@ module pf_part_tb;
   function addr_t pick_lookup_address();
     int    choice;
     addr_t address;
+    if (lookup_list.size() > 0) begin
+      lookup_turn = (lookup_turn + 1) % lookup_list.size();
+      return lookup_list[lookup_turn];
+    end
     choice = random.below(100);
     if (choice < lookup_held_percent && side.held.size() > 0)
       address = side.any_held();
@@ -1274,8 +1280,8 @@ module pf_part_tb;
 
   // RUN: WAYS OF ONE SET
   // One set in each bank gets all eight ways, which are then invalidated, installed again and given
-  // up one at a time. Lookups of the eight lines and diagnostic reads of the eight ways follow
-  // every step.
+  // up one at a time, while lookups of the eight lines meet the modified word before its write.
+  // Lookups and diagnostic reads of the eight ways follow each phase.
   task automatic check_set(logic [9:0] set, addr_t lines [NUM_WAYS]);
     for (int w = 0; w < NUM_WAYS; w++)
       push_lookup(lines[w], 0);
@@ -1325,21 +1331,27 @@ module pf_part_tb;
       settle(300);
       check_set(set, lines);
 
-      // each way invalidated, then installed again
+      // each way invalidated, then installed with the complement of its tag. Lookups in most cycles
+      // leave single free cycles, in which an update reads its set and then waits to write it.
+      lookup_list.delete();
+      foreach (lines[w])
+        lookup_list.push_back(lines[w]);
+      lookup_percent = 70;
+      lookups_on = 1;
+      traffic_on = 1;
       shuffle_ways(order);
       for (int i = 0; i < NUM_WAYS; i++) begin
-        int way;
+        int    way;
+        addr_t other;
         way = order[i];
         void'(side.drop(lines[way]));
-        settle(200);
-        for (int w = 0; w < NUM_WAYS; w++)
-          push_lookup(lines[w], 0);
-        settle(200);
-        lines[way] = line_in_set(set);
+        wait_written(400);
+        other = {~tag_of(lines[way]), set};
+        lines[way] = side.holds(other) ? line_in_set(set) : other;
+        lookup_list[way] = lines[way];
         void'(side.take(lines[way], way, 0));
+        wait_written(400);
       end
-      settle(200);
-      check_set(set, lines);
 
       // each way given up as a victim, its replacement installed after it
       shuffle_ways(order);
@@ -1350,10 +1362,25 @@ module pf_part_tb;
         victim = side.give_up(lines[way], random.chance(50));
         lines[way] = line_in_set(set);
         void'(side.take(lines[way], way, victim.serial));
-        settle(300);
+        wait_written(400);
+        lookup_list[way] = lines[way];
       end
+      lookups_on = 0;
+      lookup_list.delete();
+      settle(300);
       check_set(set, lines);
     end
+  endtask
+
+  // Updates written and lines delivered, whatever the lookups do
+  task automatic wait_written(int limit);
+    longint start;
+    start = edge_next;
+    while (edge_next - start < limit && (side.notices.size() > 0 || side.credits != NUM_CREDITS || core_line != null
+           || side.lines.size() > 0 || accepted_lines.size() > 0 || sent_lines.size() > 0 || beat_due != null))
+      @(posedge clk);
+    if (edge_next - start >= limit)
+      fail("updates not written while lookups keep the bank busy");
   endtask
 
   // RUN: REMOVALS WAITING IN ONE BANK
@@ -1437,12 +1464,52 @@ module pf_part_tb;
     settle(400);
   endtask
 
+  // Installs wait in a busy bank while the core gives up another line of the same tag, which
+  // must not hide them.
+  task automatic neighbours();
+    for (int round = 0; round < 4; round++) begin
+      logic [27:0] tag;
+      addr_t       given;
+      tag = 28'(random.word());
+      do
+        given = {tag, set_of(address_in_bank(2'(round + 1)))};
+      while (side.holds(given) || side.free_way(set_of(given)) < 0);
+      void'(side.take(given, side.free_way(set_of(given)), 0));
+      settle(200);
+
+      lookup_list.delete();
+      for (int i = 0; i < NUM_CREDITS - 1; i++) begin
+        addr_t line;
+        do
+          line = {tag, set_of(address_in_bank(2'(round)))};
+        while (side.holds(line) || side.free_way(set_of(line)) < 0);
+        lookup_list.push_back(line);
+      end
+      lookup_percent = 100;
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(4);
+      foreach (lookup_list[i])
+        void'(side.take(lookup_list[i], side.free_way(set_of(lookup_list[i])), 0));
+      cycles(4);
+      void'(side.give_up(given, random.chance(50)));
+      wait_written(600);
+      lookups_on = 0;
+      settle(300);
+      foreach (lookup_list[i])
+        push_lookup(lookup_list[i], 0);
+      lookup_list.delete();
+      settle(200);
+    end
+  endtask
+
   // Lookups keep one bank busy while many entries wait to remove their lines from it. Some lines
   // are installed again right after their victims, and some new lines are given up right after
   // their install, so the bank must apply removals and notices in acceptance order.
   task automatic run_removals();
     all_ready();
     lone_removals();
+    neighbours();
     hold_delay = 1;
     for (int round = 0; round < 4; round++) begin
       addr_t  lines [$];
