@@ -1430,10 +1430,53 @@ module pf_part_tb;
   // and bring its count of notices to 15 modulo 16 before the line's removal, and a line installed
   // earlier is then given up at a count of 0 modulo 16, so the removal's place among the bank's
   // notices is tried at both ends of the count.
+  // In a bank kept busy by lookups: a removal that waits past its line's delivery, with removals
+  // of the other banks behind it, and a line given up right after its install
+  task automatic busy_removals(logic [1:0] bank);
+    addr_t    first;
+    addr_t    others [3];
+    addr_t    short_lived;
+    pf_notice notice;
+    pf_line   follower;
+    first = quiet_slice_line(bank);
+    void'(side.take(first, side.free_way(set_of(first)), 0));
+    foreach (others[i]) begin
+      others[i] = quiet_slice_line(bank + 2'(i + 1));
+      void'(side.take(others[i], side.free_way(set_of(others[i])), 0));
+    end
+    wait_quiet(200);
+
+    lookup_bank = bank;
+    lookup_bank_only = 1;
+    lookup_percent = 100;
+    lookups_on = 1;
+    traffic_on = 1;
+    cycles(4);
+    void'(side.give_up(first, random.chance(50)));
+    foreach (others[i])
+      void'(side.give_up(others[i], random.chance(50)));
+    short_lived = quiet_slice_line(bank);
+    notice = side.take(short_lived, side.free_way(set_of(short_lived)), 0);
+    follower = side.give_up(short_lived, random.chance(50));
+    follower.after_notice = notice;
+    for (int i = 0; i < 48; i++) begin
+      push_lookup(i % 2 == 0 ? first : short_lived, 0);
+      cycles(1);
+    end
+    lookups_on = 0;
+    traffic_on = 0;
+    lookup_bank_only = 0;
+    wait_quiet(800);
+    push_lookup(first, 0);
+    push_lookup(short_lived, 0);
+    wait_quiet(50);
+  endtask
+
   task automatic lone_removals();
     slice_stalled[NUM_SLICES - 1] = 1;
     for (int count = 0; count < N_INFLIGHT; count++) begin
       addr_t line;
+      busy_removals(2'(count % 4));
       for (int bank = 0; bank < 4; bank++) begin
         addr_t early;
         int    others;
@@ -1746,15 +1789,12 @@ module pf_part_tb;
       fail($sformatf("%0d injections applied", count_injects));
   endtask
 
-  // RUN: SLICE STALLS AND SEND ORDER
-  // For the send order each slice is ready and stalled in turn for stretches of a few lines.
-  task automatic run_slice_stall(bit oldest_first);
+  // RUN: SLICE STALLS
+  task automatic run_slice_stall();
     all_ready();
     warm_up(32);
     victim_gap_percent = 20;
-    slice_ready_percent = oldest_first ? 100 : 85;
-    slice_toggle = oldest_first;
-    check_oldest = oldest_first;
+    slice_ready_percent = 85;
     lookup_percent = 60;
     lookup_held_percent = 30;
     lookup_recent_percent = 50;
@@ -1770,10 +1810,42 @@ module pf_part_tb;
       slice_stalled[stalled] = 0;
       cycles(100);
     end
-    check_oldest = 0;
     settle(1000);
-    if (oldest_first)
-      $display("%0d older lines passed while their slices were stalled", count_passed);
+  endtask
+
+  // RUN: SEND ORDER
+  // Each slice is ready and stalled in turn for stretches of a few lines, and the crossbar returns
+  // its credits late, so lines queue in the buffer. In the second half the core's lines go to two
+  // slices only, so that lines of one slice queue behind each other.
+  task automatic send_phase();
+    victim_gap_percent = 20;
+    slice_toggle = 1;
+    credit_delay = 10;
+    check_oldest = 1;
+    lookup_percent = 60;
+    lookup_held_percent = 30;
+    lookup_recent_percent = 50;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(800);
+    check_oldest = 0;
+    lookups_on = 0;
+    victims_on = 0;
+    settle(1500);
+  endtask
+
+  task automatic run_send_order();
+    all_ready();
+    warm_up(32);
+    send_phase();
+    while (side.held.size() > 0)
+      void'(side.give_up(side.held[0], random.chance(50)));
+    settle(1500);
+    side.narrow_homes = 2;
+    warm_up(32);
+    send_phase();
+    $display("%0d older lines passed while their slices were stalled", count_passed);
   endtask
 
   // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
@@ -1851,8 +1923,8 @@ module pf_part_tb;
       "credits":       run_credits();
       "sweep":         run_sweep();
       "diag_inject":   run_diag_inject();
-      "slice_stall":   run_slice_stall(0);
-      "send_order":    run_slice_stall(1);
+      "slice_stall":   run_slice_stall();
+      "send_order":    run_send_order();
       "victim_timing": run_victim_timing();
       "capacity":      run_capacity();
       "tag_ways":      run_tag_ways();

@@ -83,6 +83,7 @@ package pf_tb_pkg;
     int            invalidate_percent;
     int            narrow_sets;       // fresh lines only in this many sets, 0 for all
     logic [9:0]    narrow_base;
+    int            narrow_homes;      // fresh lines only for this many slices, 0 for all
 
     function new(int core, longint unsigned seed);
       this.core = core;
@@ -92,6 +93,7 @@ package pf_tb_pkg;
       invalidate_percent = 8;
       narrow_sets = 0;
       narrow_base = 10'(random.word());
+      narrow_homes = 0;
       reset();
     endfunction
 
@@ -154,6 +156,8 @@ package pf_tb_pkg;
           address = random.address();
           if (narrow_sets > 0)
             address[9:0] = narrow_base + 10'(random.below(narrow_sets));
+          if (narrow_homes > 0)
+            address[2:0] = 3'(random.below(narrow_homes));
         end
       endcase
       return address;
