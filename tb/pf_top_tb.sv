@@ -455,6 +455,9 @@ module pf_top_tb;
   bit  expect_no_stall;
   bit  lookup_bank_only;                // traffic lookups only in lookup_bank
   logic [1:0] lookup_bank;
+  addr_t lookup_list[$];                 // traffic lookups of these lines in turn
+  int  lookup_turn;
+  int  lookup_chance;                   // percent of cycles in which traffic tops up the lookups
   bit  watch_stable;
   bit  stable_line [NUM_CORES][addr_t];
 
@@ -1240,6 +1243,10 @@ module pf_top_tb;
     int choice;
     int core;
     must_cover = '0;
+    if (lookup_list.size() > 0) begin
+      lookup_turn = (lookup_turn + 1) % lookup_list.size();
+      return lookup_list[lookup_turn];
+    end
     if (lookup_bank_only)
       return address_in_bank(lookup_bank);
     choice = random.below(100);
@@ -1276,7 +1283,7 @@ module pf_top_tb;
           else
             side[k].replace_one('0, 0);
         end
-    if (lookups_on)
+    if (lookups_on && (lookup_chance >= 100 || random.chance(lookup_chance)))
       while (queued_lookups() < lookup_backlog) begin
         logic [7:0] must_cover;
         addr_t      address;
@@ -1309,6 +1316,7 @@ module pf_top_tb;
     end
     victim_gap_percent = 0;
     lookup_bank_only = 0;
+    lookup_chance = 100;
     slice_toggle = 0;
   endfunction
 
@@ -1755,6 +1763,7 @@ module pf_top_tb;
     end
     check_counters("after the capacity rounds");
     entry_sweep();
+    neighbours();
     check_counters("after the entry sweep");
   endtask
 
@@ -1883,6 +1892,56 @@ module pf_top_tb;
       wait_quiet(200);
     end
     settle(1500);
+  endtask
+
+  // Installs wait in a busy bank while each core gives up another line of the same tag, which
+  // must not hide them.
+  task automatic neighbours();
+    for (int round = 0; round < 4; round++) begin
+      logic [27:0] tags [NUM_CORES];
+      addr_t       given [NUM_CORES];
+      bit          busy;
+      longint      start;
+      lookup_list.delete();
+      for (int k = 0; k < NUM_CORES; k++) begin
+        tags[k] = 28'(random.word());
+        do
+          given[k] = {tags[k], set_of(address_in_bank(2'(round + 1)))};
+        while (side[k].holds(given[k]) || side[k].free_way(set_of(given[k])) < 0);
+        void'(side[k].take(given[k], side[k].free_way(set_of(given[k])), 0));
+      end
+      settle(300);
+
+      for (int k = 0; k < NUM_CORES; k++)
+        for (int i = 0; i < NUM_CREDITS - 1; i++) begin
+          addr_t line;
+          do
+            line = {tags[k], set_of(address_in_bank(2'(round)))};
+          while (side[k].holds(line) || side[k].free_way(set_of(line)) < 0);
+          void'(side[k].take(line, side[k].free_way(set_of(line)), 0));
+          lookup_list.push_back(line);
+        end
+      lookup_backlog = 2;
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(4);
+      for (int k = 0; k < NUM_CORES; k++)
+        void'(side[k].give_up(given[k], random.chance(50)));
+      start = edge_next;
+      do begin
+        @(posedge clk);
+        busy = 0;
+        for (int k = 0; k < NUM_CORES; k++)
+          busy |= side[k].notices.size() > 0 || side[k].credits != NUM_CREDITS || side[k].lines.size() > 0
+                  || core_line[k] != null;
+      end while (busy && edge_next - start < 1500);
+      lookups_on = 0;
+      settle(600);
+      foreach (lookup_list[i])
+        push_lookup(lookup_list[i], 0, '0);
+      lookup_list.delete();
+      settle(600);
+    end
   endtask
 
   // RUN: INSTALL NOTICE VISIBILITY
@@ -2260,9 +2319,9 @@ module pf_top_tb;
   endtask
 
   // RUN: REGISTERS
-  // One set of a core gets all eight ways, which are then invalidated, installed again and given up
-  // one at a time, with lookups of the eight lines after each step and diagnostic reads of the
-  // eight ways at the ends.
+  // One set of a core gets all eight ways, which are then invalidated, installed again with the
+  // complements of their tags and given up one at a time, with lookups of the eight lines all along
+  // and diagnostic reads of the eight ways at the ends.
   function addr_t line_in_set(int core, logic [9:0] set);
     addr_t line;
     do begin
@@ -2305,17 +2364,26 @@ module pf_top_tb;
     for (int w = 0; w < NUM_WAYS; w++)
       diag_expect(core, set, w, "set with eight ways");
 
+    // Lookups of the eight lines in most cycles leave single free cycles, in which an update reads
+    // its set and then waits to write it while lookups take the modified word.
+    foreach (lines[w])
+      lookup_list.push_back(lines[w]);
+    lookup_backlog = 1;
+    lookup_chance = 70;
+    lookups_on = 1;
+    traffic_on = 1;
     for (int i = 0; i < NUM_WAYS; i++) begin
-      int way;
+      int    way;
+      addr_t other;
       way = order[(i + 3) % NUM_WAYS];
       void'(side[core].drop(lines[way]));
-      settle(300);
-      set_lookups(lines);
-      lines[way] = line_in_set(core, set);
+      wait_written(core, 400);
+      other = {~tag_of(lines[way]), set};
+      lines[way] = side[core].holds(other) ? line_in_set(core, set) : other;
+      lookup_list[way] = lines[way];
       void'(side[core].take(lines[way], way, 0));
+      wait_written(core, 400);
     end
-    settle(300);
-    set_lookups(lines);
 
     for (int i = 0; i < NUM_WAYS; i++) begin
       int     way;
@@ -2324,11 +2392,31 @@ module pf_top_tb;
       victim = side[core].give_up(lines[way], random.chance(50));
       lines[way] = line_in_set(core, set);
       void'(side[core].take(lines[way], way, victim.serial));
-      settle(300);
+      wait_written(core, 400);
+      lookup_list[way] = lines[way];
     end
+    lookups_on = 0;
+    lookup_list.delete();
+    settle(300);
     set_lookups(lines);
     for (int w = 0; w < NUM_WAYS; w++)
       diag_expect(core, set, w, "set after victims");
+  endtask
+
+  // Updates of one core written and its lines delivered, whatever the lookups do
+  task automatic wait_written(int core, int limit);
+    longint start;
+    bit     busy;
+    start = edge_next;
+    do begin
+      @(posedge clk);
+      busy = side[core].notices.size() > 0 || side[core].credits != NUM_CREDITS || core_line[core] != null
+             || side[core].lines.size() > 0;
+      for (int j = 0; j < NUM_SLICES; j++)
+        busy |= xbar_lines[core * NUM_SLICES + j].size() > 0;
+    end while (busy && edge_next - start < limit);
+    if (busy)
+      fail($sformatf("core %0d: updates not written while lookups keep the bank busy", core));
   endtask
 
   task automatic run_regs();
