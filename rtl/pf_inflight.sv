@@ -334,10 +334,14 @@ module pf_inflight #(
 
   // READ PORT
   logic [4:0] read_entry;
+  logic       read_valid_entry;
 
   assign send_read_ok = ~removal_read;
   assign read_entry = removal_read ? removal_read_entry : send_read_entry;
-  assign read_addr = addr[read_entry];
-  assign read_dirty = dirty[read_entry];
+  // Entry numbers past the table read as zero, so that no read is left
+  // undefined when N_INFLIGHT is not a power of two.
+  assign read_valid_entry = 32'(read_entry) < N_INFLIGHT;
+  assign read_addr = read_valid_entry ? addr[read_entry] : '0;
+  assign read_dirty = read_valid_entry & dirty[read_entry];
 
 endmodule
