@@ -131,6 +131,13 @@ budget_wall_s: $budget
 threads: $threads
 EOF
 
+# The partition registers its synchronous reset before use, so the reset is
+# held for a few ticks to bring both designs to one known state.
+cat >> "$work/job.yaml" <<EOF
+reset: {rst_n: 0}
+reset_cycles: ${EQUIV_RESET_CYCLES:-4}
+EOF
+
 # Held inputs, such as scan_en and test_mode in functional operation.
 if [ ${#holds[@]} -gt 0 ]; then
   hold_map=$(printf '%s: 0, ' "${holds[@]}")
