@@ -143,6 +143,17 @@ give the reports, the diagnosis and what was not checked.
      - n.t.
      - n.r.
      - n.a.
+   * - part_place_03
+     - pf_part
+     - 4b1655b
+     - detailed placement, global route, equivalence proved
+     - 30,498 and 4,501 taps
+     - 4,615.0
+     - +47.0 placed, +48.2 on global route
+     - 0
+     - +22.7 SS, +3.6 FF, ideal clocks
+     - 29 gcell edges over derated capacity
+     - n.a.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed run, which counts all standard cells
