@@ -50,7 +50,7 @@ the RTL of commit 4b1655b and placed with the settings of part_place_01
      - 29 edges over derated capacity, all with free tracks
    * - static drop VDD / VSS, default activity
      - 0.29% / 0.30%
-     - 0.32% / 0.33%
+     - 0.33% / 0.32%
    * - placed netlist against the RTL
      - not run
      - proved equal in seconds
