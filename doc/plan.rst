@@ -27,23 +27,28 @@ floorplan and the clocking, and derives the main sizes and margins.
      - macros
    * - ``pf_part``
      - 22,000
-     - 21,971 (part_synth_01c, N_INFLIGHT 28)
-     - 3,289.5
+     - 21,971 at the first synthesis with N_INFLIGHT 28 (part_synth_01c);
+       25,437 now (part_place_03)
+     - 3,670.3 now
      - eight fakeram_256x128, one fakeram7_64x256
    * - ``pf_top`` own logic
      - 16,000
-     - 50,121 (top_synth_01b, crossbar with partition heads)
-     - 8,894.8
+     - 45,627 (top_synth_02)
+     - 8,357.3
      - none
    * - whole block
      - about 192,000
-     - 225,889
-     - 35,211
+     - 249,123
+     - 37,720
      - 72
 
 Logic cells leave out buffers and ties, as the sign-off size check counts
-them. The top is three times its plan, and two thirds of it is the victim
-crossbar (34,106 cells in top_synth_01b). That stands first among the risks.
+them. N_INFLIGHT was set to 28 from the first synthesis, which brought the
+partition nearest its planned 22,000 cells; the fixes that followed (exact
+in-flight ending, the reworked cycle 4) added about 3,500. The top is almost
+three times its plan and under the size check's bound of 48,000. Nearly two
+thirds of it is the victim crossbar (28,667 cells in top_synth_02), which
+stands first among the risks.
 
 Structure
 =========
