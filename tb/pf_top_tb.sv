@@ -1647,14 +1647,30 @@ module pf_top_tb;
     end
     watch_stable = 0;
 
-    // the cores go on while each slice is ready and stalled in turn
-    foreach (slice_stalled[j])
-      slice_stalled[j] = 0;
-    slice_toggle = 1;
-    lookups_on = 1;
-    victims_on = 1;
-    cycles(500);
-    settle(1500);
+    // the cores go on while each slice is ready and stalled in turn, then with lines for two slices
+    // only, so that lines of one slice queue behind each other
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        for (int k = 0; k < NUM_CORES; k++)
+          while (side[k].held.size() > 0)
+            void'(side[k].give_up(side[k].held[0], random.chance(50)));
+        settle(2000);
+        for (int k = 0; k < NUM_CORES; k++)
+          side[k].narrow_homes = 2;
+        warm_up(16);
+      end
+      foreach (slice_stalled[j])
+        slice_stalled[j] = 0;
+      slice_toggle = 1;
+      victim_gap_percent = 20;
+      lookups_on = 1;
+      victims_on = 1;
+      traffic_on = 1;
+      cycles(500);
+      settle(1500);
+    end
+    for (int k = 0; k < NUM_CORES; k++)
+      side[k].narrow_homes = 0;
     check_counters("after the L3 stall");
   endtask
 
