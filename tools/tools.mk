@@ -12,6 +12,13 @@ SIM ?= poppy
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1 $(4)
 VERILATOR ?= verilator
 
+# Gate netlists run in four states without their cells' timing, so every flop
+# and macro word starts unknown. File lists take include folders and defines
+# in the simulator's own form.
+SIM_GATE_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads 1 -nospecify
+SIM_INCDIR = +incdir+$(1)
+SIM_DEFINE = +define+$(1)
+
 # PLACE AND ROUTE
 # The stock flow scripts run on this executable.
 OPENROAD_EXE ?= /usr/local/bin/laypnr
