@@ -13,4 +13,5 @@ include mk/sim.mk
 include mk/synth.mk
 include mk/part.mk
 include mk/top.mk
+include mk/dft.mk
 include mk/ci.mk
