@@ -15,7 +15,8 @@ DFT_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DFT_RVT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
                    SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(DFT_KIT_MODELS)/asap7sc7p5t_$(group).v)
 DFT_CELL_DIR   = $(DFT_DIR)/cells
-DFT_CELLS      = $(DFT_RVT_MODELS) \
+# Tap, fill and decap cells have empty models.
+DFT_CELLS      = $(DFT_RVT_MODELS) $(DFT_KIT_MODELS)/empty.v \
                  $(foreach model,$(DFT_RVT_MODELS),$(foreach vt,L SL,$(DFT_CELL_DIR)/$(basename $(notdir $(model)))_$(vt).v)) \
                  models/fakeram_256x128.sv models/fakeram7_64x256.sv
 
@@ -88,6 +89,21 @@ xreset-top: $(DFT_CELLS)
 	$(call dft_copy,$(DFT_PART_NETLIST),$(DFT_TOP)/part)
 	$(call dft_file_list,$(DFT_TOP),$(DFT_TOP)/netlist.v $(DFT_TOP)/part/netlist.v,pf_xreset_tb,DFT_TOP)
 	$(call dft_run,$(DFT_TOP),pf_xreset_tb,$(DFT_DIR)/xreset_top.log,XRESET PASS)
+
+# TOP NETLIST FROM THE PLACED DEF
+# The top's placement writes a DEF and no netlist. This target writes one from
+# the DEF, which the top's checks read when DFT_TOP_NETLIST names it.
+DFT_TOP_DEF_DIR = $(DFT_DIR)/top_def
+
+.PHONY: dft-top-netlist
+dft-top-netlist:
+	@test -f $(TOP_PLACED_DEF) || { echo "No placed top at $(TOP_PLACED_DEF)"; exit 1; }
+	mkdir -p $(DFT_TOP_DEF_DIR)
+	printf '%s\n' $(foreach lef,$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF),"read_lef $(lef)") \
+	  "read_def $(abspath $(TOP_PLACED_DEF))" "write_verilog $(abspath $(DFT_TOP_DEF_DIR))/netlist.v" \
+	  | $(OPENROAD) -no_init -threads 1 > $(DFT_TOP_DEF_DIR)/write.log 2>&1
+	test -s $(DFT_TOP_DEF_DIR)/netlist.v
+	sha1sum $(TOP_PLACED_DEF) | tee $(DFT_TOP_DEF_DIR)/def.sha1
 
 # TESTS OF THE CHECKS
 # Each case edits a copy of the partition's netlist. A scan case must fail
