@@ -165,8 +165,8 @@ Each case in ``tests/cases`` edits a copy of the partition netlist.
        inputs
      - fails (10 flops on no chain)
      - chain 1 known from cycle 2,700, 565 bits wrong
-   * - ``xreset_credit_reset``: the flop behind ``fill_credit`` takes its
-       own output as its next state
+   * - ``xreset_credit_reset``: the flop behind ``fill_credit`` loads its
+       own QN output
      - not run
      - ``fill_credit`` unknown throughout, readies or credits not 0 in reset
 
