@@ -49,7 +49,8 @@ endef
 # dft_run: folder, bench, log, verdict
 define dft_run
 	$(call SIM_GATE_RUN,$(1)/$(2).f,$(2)) > $(3) 2>&1 || true
-	grep -E '^(CHAIN|START|RESET|SWEEP|IDLE|X )' $(3) | head -n 60 || true
+	grep -E '^(CHAIN|START|RESET|SWEEP|IDLE)' $(3) || true
+	grep -E '^X ' $(3) | head -n 20 || true
 	@last=$$(grep -E '^(SCAN|XRESET) (PASS|FAIL)$$' $(3) | tail -n 1); \
 	echo "$(notdir $(3)): $${last:-no verdict}"; \
 	[ "$$last" = "$(4)" ]
@@ -58,37 +59,44 @@ endef
 .PHONY: scan-part scan-top xreset-part xreset-top test-scan-part test-xreset-part
 
 # PARTITION
-DFT_PART = $(DFT_DIR)/part
+# Logs go into the level's folder: chains.log, scan.log and xreset.log.
+DFT_PART ?= $(DFT_DIR)/part
 
 scan-part: $(DFT_CELLS)
 	$(call dft_copy,$(DFT_PART_NETLIST),$(DFT_PART))
+	rm -f $(DFT_PART)/scan_chains.svh
 	$(DFT_CHAINS) $(DFT_PART)/netlist.v --top pf_part --include $(DFT_PART)/scan_chains.svh \
-	  --report $(DFT_PART)/scan_chains.json | tee $(DFT_DIR)/scan_part_chains.log
+	  --report $(DFT_PART)/scan_chains.json > $(DFT_PART)/chains.log 2>&1 \
+	  || { cat $(DFT_PART)/chains.log; exit 1; }
+	cat $(DFT_PART)/chains.log
 	$(call dft_file_list,$(DFT_PART),$(DFT_PART)/netlist.v,pf_scan_tb,)
-	$(call dft_run,$(DFT_PART),pf_scan_tb,$(DFT_DIR)/scan_part.log,SCAN PASS)
+	$(call dft_run,$(DFT_PART),pf_scan_tb,$(DFT_PART)/scan.log,SCAN PASS)
 
 xreset-part: $(DFT_CELLS)
 	$(call dft_copy,$(DFT_PART_NETLIST),$(DFT_PART))
 	$(call dft_file_list,$(DFT_PART),$(DFT_PART)/netlist.v,pf_xreset_tb,)
-	$(call dft_run,$(DFT_PART),pf_xreset_tb,$(DFT_DIR)/xreset_part.log,XRESET PASS)
+	$(call dft_run,$(DFT_PART),pf_xreset_tb,$(DFT_PART)/xreset.log,XRESET PASS)
 
 # TOP
 # The top links the partition's netlist into its eight instances.
-DFT_TOP = $(DFT_DIR)/top
+DFT_TOP ?= $(DFT_DIR)/top
 
 scan-top: $(DFT_CELLS)
 	$(call dft_copy,$(DFT_TOP_NETLIST),$(DFT_TOP))
 	$(call dft_copy,$(DFT_PART_NETLIST),$(DFT_TOP)/part)
+	rm -f $(DFT_TOP)/scan_chains.svh
 	$(DFT_CHAINS) $(DFT_TOP)/netlist.v $(DFT_TOP)/part/netlist.v --top pf_top --include $(DFT_TOP)/scan_chains.svh \
-	  --report $(DFT_TOP)/scan_chains.json | tee $(DFT_DIR)/scan_top_chains.log
+	  --report $(DFT_TOP)/scan_chains.json > $(DFT_TOP)/chains.log 2>&1 \
+	  || { cat $(DFT_TOP)/chains.log; exit 1; }
+	cat $(DFT_TOP)/chains.log
 	$(call dft_file_list,$(DFT_TOP),$(DFT_TOP)/netlist.v $(DFT_TOP)/part/netlist.v,pf_scan_tb,DFT_TOP)
-	$(call dft_run,$(DFT_TOP),pf_scan_tb,$(DFT_DIR)/scan_top.log,SCAN PASS)
+	$(call dft_run,$(DFT_TOP),pf_scan_tb,$(DFT_TOP)/scan.log,SCAN PASS)
 
 xreset-top: $(DFT_CELLS)
 	$(call dft_copy,$(DFT_TOP_NETLIST),$(DFT_TOP))
 	$(call dft_copy,$(DFT_PART_NETLIST),$(DFT_TOP)/part)
 	$(call dft_file_list,$(DFT_TOP),$(DFT_TOP)/netlist.v $(DFT_TOP)/part/netlist.v,pf_xreset_tb,DFT_TOP)
-	$(call dft_run,$(DFT_TOP),pf_xreset_tb,$(DFT_DIR)/xreset_top.log,XRESET PASS)
+	$(call dft_run,$(DFT_TOP),pf_xreset_tb,$(DFT_TOP)/xreset.log,XRESET PASS)
 
 # TOP NETLIST FROM THE PLACED DEF
 # The top's placement writes a DEF and no netlist. This target writes one from
@@ -106,45 +114,47 @@ dft-top-netlist:
 	sha1sum $(TOP_PLACED_DEF) | tee $(DFT_TOP_DEF_DIR)/def.sha1
 
 # TESTS OF THE CHECKS
-# Each case edits a copy of the partition's netlist. A scan case must fail
-# twice: the chain trace of the edited netlist, and the shift through it
-# against the chains of the good one. A reset case must fail the reset bench
-# on the output that it names.
+# Each case edits a copy of the partition's netlist, and the level's target
+# runs on the edited copy in a folder of its own and must fail. A scan case
+# must also fail the shift against the chains of the good netlist, so that
+# the bench is seen to fail apart from the chain trace. A reset case must
+# name its output among the unknown ones.
 DFT_CASES = $(DFT_DIR)/cases
+DFT_EDIT = $(DFT_CHAINS) $(DFT_PART)/netlist.v --top pf_part --case $$case --edited $$folder/netlist.v \
+	  > $$folder/edit.log 2>&1 || { cat $$folder/edit.log; echo "$$name: the edit could not be made"; exit 1; }; \
+	  tail -n 1 $$folder/edit.log
 
 test-scan-part: scan-part
 	@for case in tests/cases/scan_*.json; do \
 	  name=$$(basename $$case .json); folder=$(DFT_CASES)/$$name; \
-	  mkdir -p $$folder; \
-	  $(DFT_CHAINS) $(DFT_PART)/netlist.v --top pf_part --case $$case --edited $$folder/netlist.v > $$folder/edit.log 2>&1 \
-	    || { cat $$folder/edit.log; echo "$$name: the edit could not be made"; exit 1; }; \
-	  tail -n 1 $$folder/edit.log; \
-	  if $(DFT_CHAINS) $$folder/netlist.v --top pf_part > $$folder/chains.log 2>&1; then \
-	    echo "$$name: the chain trace passed the edited netlist"; exit 1; fi; \
-	  grep '^ERROR' $$folder/chains.log; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  $(DFT_EDIT); \
+	  if $(MAKE) --no-print-directory scan-part DFT_PART_NETLIST=$$folder/netlist.v DFT_PART=$$folder/run \
+	      > $$folder/run.log 2>&1; then \
+	    echo "$$name: scan-part passed the edited netlist"; exit 1; fi; \
+	  grep -h '^ERROR' $$folder/run/chains.log; \
 	  cp $(DFT_PART)/scan_chains.svh $$folder/; \
 	  printf '%s\n' $(DFT_CELLS) $$folder/netlist.v $(call SIM_INCDIR,tb) $(call SIM_INCDIR,$$folder) \
 	    tb/pf_scan_tb.sv > $$folder/pf_scan_tb.f; \
 	  $(call SIM_GATE_RUN,$$folder/pf_scan_tb.f,pf_scan_tb) > $$folder/scan.log 2>&1; \
 	  grep '^CHAIN' $$folder/scan.log; \
 	  if ! grep -q '^SCAN FAIL$$' $$folder/scan.log; then \
-	    echo "$$name: the shift did not fail"; exit 1; fi; \
-	  echo "$$name: both checks fail, as they must"; \
+	    echo "$$name: the shift against the good chains did not fail"; exit 1; fi; \
+	  echo "$$name: scan-part and the shift fail, as they must"; \
 	done
 
 test-xreset-part: $(DFT_CELLS)
 	$(call dft_copy,$(DFT_PART_NETLIST),$(DFT_PART))
 	@for case in tests/cases/xreset_*.json; do \
 	  name=$$(basename $$case .json); folder=$(DFT_CASES)/$$name; \
-	  mkdir -p $$folder; \
-	  $(DFT_CHAINS) $(DFT_PART)/netlist.v --top pf_part --case $$case --edited $$folder/netlist.v > $$folder/edit.log 2>&1 \
-	    || { cat $$folder/edit.log; echo "$$name: the edit could not be made"; exit 1; }; \
-	  tail -n 1 $$folder/edit.log; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  $(DFT_EDIT); \
 	  output=$$($(DFT_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["edits"][0]["output"])' $$case); \
-	  printf '%s\n' $(DFT_CELLS) $$folder/netlist.v $(call SIM_INCDIR,tb) tb/pf_xreset_tb.sv > $$folder/pf_xreset_tb.f; \
-	  $(call SIM_GATE_RUN,$$folder/pf_xreset_tb.f,pf_xreset_tb) > $$folder/xreset.log 2>&1; \
-	  grep -E '^(START|RESET|SWEEP|IDLE)' $$folder/xreset.log; \
-	  if ! grep -q '^XRESET FAIL$$' $$folder/xreset.log || ! grep -q "^X .*: $$output is" $$folder/xreset.log; then \
-	    echo "$$name: the reset bench did not fail on $$output"; exit 1; fi; \
-	  echo "$$name: the reset bench fails on $$output, as it must"; \
+	  if $(MAKE) --no-print-directory xreset-part DFT_PART_NETLIST=$$folder/netlist.v DFT_PART=$$folder/run \
+	      > $$folder/run.log 2>&1; then \
+	    echo "$$name: xreset-part passed the edited netlist"; exit 1; fi; \
+	  grep -E '^(START|RESET|SWEEP|IDLE)' $$folder/run/xreset.log; \
+	  if ! grep -q "^X .*: $$output is" $$folder/run/xreset.log; then \
+	    echo "$$name: xreset-part failed, but not on $$output"; exit 1; fi; \
+	  echo "$$name: xreset-part fails on $$output, as it must"; \
 	done

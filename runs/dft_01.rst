@@ -18,7 +18,9 @@ Netlists
   written from its placed DEF (sha1 5a09f500) by ``make dft-top-netlist``.
   The DEF comes from the top's synthesis of the same RTL. The eight
   partition instances link the partition netlist above.
-* Benches and scripts as of commit 55c9c08.
+* The figures were taken with the benches of commit 55c9c08, and again
+  after the fixes described under the routed partition, with the same
+  results.
 
 Each target copies the netlist into ``build/dft`` and logs its checksum,
 because the layout may write the netlist again during a run.
@@ -146,10 +148,30 @@ The fix is to reset both to OKAY with the other register-domain outputs. The
 same four bits were unknown in a trial on the top's synthesized netlist.
 ``xreset_top`` stands in ``signoff/pending`` until then.
 
+Routed partition
+----------------
+
+A routed partition netlist (``6_final.v``, sha1 6de40edc) appeared during
+this work, from a layout run whose clock tree and routing scripts are not
+committed yet. Both benches pass on it with the figures of the placed
+partition: two chains of 2,710 flops, shifted exactly, and no unknown
+control output from the 8th edge of reset on.
+
+Its first trace stopped on chain 0 at a clock inverter (``CKINVDCx20``)
+that the repair had put on the chain's net, since the trace took only
+``INV*`` cells as inverters. It now takes ``CKINV*`` too. That first run
+also showed that ``scan-part`` passed although the trace had failed,
+because a pipe into ``tee`` hid the trace's exit status and the bench read
+the chain file of the previous netlist. The targets now delete that file
+before the trace and stop on its status, and the tests below run the whole
+target on each edited netlist.
+
 Tests of the checks
 -------------------
 
-Each case in ``tests/cases`` edits a copy of the partition netlist.
+Each case in ``tests/cases`` edits a copy of the placed partition netlist.
+``make test-scan-part`` and ``make test-xreset-part`` run the level's target
+on each edited copy and pass only when it fails.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +201,7 @@ Not checked
 * The top's own placed netlist, since the top's layout writes none yet. The
   DEF holds the same connections, but ``scan-top`` and ``xreset-top`` fail
   on the missing file until the layout writes it.
-* Routed netlists of either level: none exists yet.
+* A routed top: none exists yet.
 * Capture cycles, and any timing of the shift. The cells' timing is off, so
   shift timing rests on the static timing in the shift mode.
 * ``reg_rst_n`` alone, and reset in mid-traffic. The testbenches of both

@@ -215,7 +215,7 @@ def read_cell_outputs(paths):
 # TRACING
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_\w+$")
 
 
 class Design:
