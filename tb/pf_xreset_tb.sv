@@ -57,8 +57,9 @@ module pf_xreset_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    // Before the first edge every control output must still be unknown, or
-    // the simulator did not start the flops at X and the run proves nothing.
+    // Every control output comes from a flop, so all must be unknown before
+    // the first edge. Otherwise the simulator did not start the flops at X
+    // and the run proves nothing.
     #(PERIOD_NS / 4);
     unknown_at_start = unknown_controls("start", 0);
 
@@ -94,7 +95,7 @@ module pf_xreset_tb;
     end
 
     // RESULTS
-    failed = unknown_at_start == 0 || unknown_in_reset > 0 || open_in_reset > 0 || unknown_in_sweep > 0 || unknown_after > 0
+    failed = unknown_at_start != CONTROLS || unknown_in_reset > 0 || open_in_reset > 0 || unknown_in_sweep > 0 || unknown_after > 0
              || ready_edge < 0 || ready_edge > SWEEP_BOUND;
     $display("START: %0d of %0d control outputs unknown before the first edge", unknown_at_start, CONTROLS);
     $display("RESET %0d cycles: %0d unknown control outputs, %0d readies or credits not 0, from edge %0d on",
