@@ -23,6 +23,11 @@ SIM_DEFINE = +define+$(1)
 # The stock flow scripts run on this executable.
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
+# The partition's tree builder is held to 40 ps of skew in all, which keeps
+# the port registers near the mean arrival, and aims at 65 ps on the register
+# clock pins at the slow corner, which keeps the typical corner under 60 ps.
+PART_CTS_TOOL_ARGS ?= -max_skew 40 -max_slew 65
+
 # TIMING AND PICTURES
 OPENROAD ?= openroad
 STA ?= sta
