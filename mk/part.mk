@@ -25,6 +25,7 @@ PART_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PART_CORES) \
 	ASAP7_USE_VT="$(PART_VT)" DONT_USE_CELLS="$(PART_DONT_USE)" \
 	PART_NETLIST=$(abspath $(PART_NETLIST)) PART_SDC=$(abspath $(PART_SDC)) \
+	PART_CTS_TOOL_ARGS="$(PART_CTS_TOOL_ARGS)" \
 	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 .PHONY: part-tools
@@ -33,8 +34,12 @@ part-tools:
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 
 # The stock flow knows neither the hooks nor a changed netlist, so a change
-# to any input starts the layout again from the netlist.
-PART_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_part/* $(PROJECT_ROOT)/flow/common/*)
+# to any input starts the layout again from the netlist. The scripts of the
+# stages after placement are left out, because each of those stages starts
+# again from the database of the stage before.
+PART_LATE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/pf_part/,pre_cts.tcl post_cts.tcl shift_hold.tcl \
+	post_grt.tcl summary.tcl report_final.tcl views.tcl picture_routed.tcl)
+PART_SCRIPTS = $(filter-out $(PART_LATE_SCRIPTS),$(wildcard $(PROJECT_ROOT)/flow/pf_part/* $(PROJECT_ROOT)/flow/common/*))
 # The mode's SDC sources its neighbours from its own folder, so they travel with it.
 PART_SDC_FILES = $(PART_SDC) $(filter-out $(PART_SDC),$(wildcard $(dir $(PART_SDC))pf_part_*.sdc))
 
@@ -46,7 +51,7 @@ part-inputs: part-tools $(PART_NETLIST)
 	mkdir -p $(PART_RESULTS)
 	cat $(PART_NETLIST) $(PART_SDC_FILES) $(PART_SCRIPTS) | sha1sum > $(PART_RESULTS)/inputs.new
 	if ! cmp -s $(PART_RESULTS)/inputs.new $(PART_RESULTS)/inputs.sha1; then \
-	  rm -f $(PART_RESULTS)/1_* $(PART_RESULTS)/2_* $(PART_RESULTS)/3_*; \
+	  rm -f $(PART_RESULTS)/[1-6]_*; \
 	  cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v; \
 	  cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc; \
 	  for file in $(filter-out $(PART_SDC),$(PART_SDC_FILES)); do cp $$file $(PART_RESULTS)/; done; \
@@ -79,19 +84,79 @@ place-part: $(PART_INPUTS)
 	$(PART_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/grid_check.tcl RUN_LOG_NAME_STEM=3_grid_check
 	grep -h 'Net  \|Worstcase IR drop\|Percentage drop' $(PART_LOGS)/3_grid_check.log
 
+# CLOCK TREE
+# The flow's tree step builds the tree, hangs the SRAMs on it and repairs
+# timing in the functional mode; hold in shift mode is repaired after it.
+PART_RUN = $(PART_FLOW) run
+
+.PHONY: cts-part
+cts-part: part-tools
+	@test -f $(PART_RESULTS)/3_place.odb || { echo "No placed partition: run make place-part"; exit 1; }
+	rm -f $(PART_RESULTS)/4_* $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
+	$(PART_FLOW) do-4_1_cts
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	@test -f $(PART_RESULTS)/4_cts.odb || { echo "Shift-mode hold repair wrote no 4_cts.odb"; exit 1; }
+	grep -h '^SUMMARY' $(PART_REPORTS)/part_cts_func.rpt $(PART_REPORTS)/part_cts_shift.rpt
+
+# GLOBAL ROUTE
+# Repair on global-route wires follows in the same step.
+.PHONY: grt-part
+grt-part: part-tools
+	@test -f $(PART_RESULTS)/4_cts.odb || { echo "No clock tree: run make cts-part"; exit 1; }
+	rm -f $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
+	$(PART_FLOW) do-5_1_grt
+	grep -h '^SUMMARY' $(PART_REPORTS)/part_grt_func.rpt
+	grep -h 'GRT-9010\|GRT-9011' $(PART_LOGS)/5_1_grt.log || true
+
+# DETAILED ROUTE AND FILL
+.PHONY: route-part
+route-part: part-tools
+	@test -f $(PART_RESULTS)/5_1_grt.odb || { echo "No global route: run make grt-part"; exit 1; }
+	rm -f $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route* $(PART_RESULTS)/6_*
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h 'DRT-0199\|DRT-9910\|DRT-9916\|Total wire length =' $(PART_LOGS)/5_2_route.log | tail -4
+
+# FINAL REPORT AND GDS
+# The flow's final step writes the DEF, netlist and SPEF; the partition's own
+# report then times each mode with a SPEF read for each corner.
+.PHONY: final-part
+final-part: part-tools
+	@test -f $(PART_RESULTS)/5_route.odb || { echo "No routed partition: run make route-part"; exit 1; }
+	rm -f $(PART_RESULTS)/6_*
+	$(PART_FLOW) do-finish
+	$(PART_FLOW) do-gds
+	for mode in func shift; do \
+	  $(PART_RUN) PART_REPORT_MODE=$$mode RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/report_final.tcl \
+	    RUN_LOG_NAME_STEM=6_report_$$mode || exit 1; \
+	done
+	grep -h '^SUMMARY' $(PART_REPORTS)/part_final_func.rpt $(PART_REPORTS)/part_final_shift.rpt
+	grep -h '^SUMMARY ROUTED antenna' $(PART_LOGS)/6_report_func.log
+
+# Every stage after placement, one after the other.
+.PHONY: layout-part
+layout-part:
+	for stage in cts grt route final views; do $(MAKE) --no-print-directory $$stage-part || exit 1; done
+
 # VIEWS FOR THE TOP
-# LEF and Liberty of the placed partition, one session a corner.
+# LEF, Liberty at each corner and GDS of the routed partition. The top's flow
+# reads these files at any time, so each is written under a temporary name
+# and renamed.
 PART_VIEWS = $(abspath $(PART_BUILD))
 
-.PHONY: abstract-part
-abstract-part: part-tools
-	@test -f $(PART_RESULTS)/3_place.odb || { echo "No placed partition: run make place-part"; exit 1; }
-	grep -v '^set_driving_cell' $(PART_RESULTS)/3_place.sdc > $(PART_VIEWS)/pf_part_views.sdc
-	for corner in slow fast; do \
-	  $(PART_FLOW) run CORNERS=$$corner PART_VIEW_SDC=$(PART_VIEWS)/pf_part_views.sdc PART_VIEW_DIR=$(PART_VIEWS) \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+.PHONY: views-part abstract-part
+views-part abstract-part: part-tools
+	@test -f $(PART_RESULTS)/6_final.odb || { echo "No routed partition: run make final-part"; exit 1; }
+	@test -f $(PART_RESULTS)/6_final.gds || { echo "No GDS of the partition: run make final-part"; exit 1; }
+	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(PART_VIEWS)/pf_part_views.sdc
+	for corner in slow typical fast; do \
+	  $(PART_RUN) CORNERS=$$corner PART_VIEW_SDC=$(PART_VIEWS)/pf_part_views.sdc PART_VIEW_DIR=$(PART_VIEWS) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	ls -l $(PART_VIEWS)/pf_part.lef $(PART_VIEWS)/pf_part_slow.lib $(PART_VIEWS)/pf_part_fast.lib
+	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/pf_part.gds.new
+	mv $(PART_VIEWS)/pf_part.gds.new $(PART_VIEWS)/pf_part.gds
+	grep -h '^VIEW' $(PART_LOGS)/views_*.log
+	ls -l $(PART_VIEWS)/pf_part.lef $(PART_VIEWS)/pf_part_slow.lib $(PART_VIEWS)/pf_part_typical.lib \
+	  $(PART_VIEWS)/pf_part_fast.lib $(PART_VIEWS)/pf_part.gds
 
 # FLOORPLAN AND SCAN CHECK
 PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -124,3 +189,10 @@ picture-part:
 	  $(OPENROAD) -gui -exit flow/common/picture.tcl
 	$(PART_PICTURE) PICTURE_MODE=density PICTURE_WIDTH=800 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_density.png \
 	  $(OPENROAD) -gui -exit flow/common/picture.tcl
+
+# The routed partition, with its wires, drawn from the final DEF.
+.PHONY: picture-part-routed
+picture-part-routed:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/6_final.def \
+	  PICTURE_WIDTH=1200 PICTURE_PNG=$(PROJECT_ROOT)/doc/layout/pf_part_routed.png \
+	  $(OPENROAD) -gui -exit flow/pf_part/picture_routed.tcl

@@ -3,6 +3,8 @@ design = "designs/pf_part.json"
 
 [files]
 synth = "build/synth/pf_part/synth.v"
+def = "build/part/flow/results/asap7/pf_part/base/6_final.def"
+gds = "build/part/flow/results/asap7/pf_part/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -47,6 +49,15 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+
+# TEST PORTS
+# The clock gates take scan_en as their test enable, so test_mode reaches no
+# logic in the partition. The port stays so that every partition and the top
+# share one scan interface.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock gates use scan_en as test enable, and test_mode is kept only for the common scan interface"
 
 # SCAN
 [[inserted]]

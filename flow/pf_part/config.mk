@@ -25,9 +25,13 @@ PART_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export ADDITIONAL_LEFS += $(PART_MACRO_LEFS)
 export ADDITIONAL_LIBS += $(PART_MACRO_LIBS)
 
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_MACRO_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_MACRO_LIBS)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PART_MACRO_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PART_MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PART_MACRO_LIBS)
+
+# Clock wires are estimated on M5, where the tree's trunks run.
+export LAYER_PARASITICS_FILE = $(PART_FLOW_DIR)/wire_rc.tcl
 
 # FLOORPLAN
 # Height holds the 84 um tag macros with a routing strip above and below.
@@ -74,3 +78,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY ?= 0.60
 export PART_SCAN_CHAINS = 2
 export PART_SCAN_SYNC_FIRST_STAGE = *first_stage*
+
+# CLOCK TREE
+# Buffers alone, so that every net of the register tree carries the clock
+# upright and the SRAMs can join it anywhere. PART_CTS_TOOL_ARGS holds the
+# tree builder's own limits on skew and slew (tools/tools.mk).
+export CTS_BUF_LIST   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS       = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(PART_CTS_TOOL_ARGS)
+export PRE_CTS_TCL    = $(PART_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL   = $(PART_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# TIMING REPAIR
+# Hold is repaired to 6 ps past the 5 ps uncertainty, because flat timing at
+# the top reads hold inside a partition 4 to 6 ps worse than the partition
+# does alone.
+export HOLD_SLACK_MARGIN      = 6
+export PART_HOLD_BUFFER_NAMES = hold*
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/post_grt.tcl
+
+# FILL
+# Plain fillers in every gap. Decap cells placed after routing can break
+# spacing to the wires above them.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

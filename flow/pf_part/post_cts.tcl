@@ -1,0 +1,104 @@
+source $::env(PART_FLOW_DIR)/summary.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# REGISTER TREE
+# Walk the ungated part of the tree from the clock port and note each net
+# that reaches register clock pins, with the buffer that drives it and the
+# net that feeds that buffer. The tree is built of buffers alone, so every
+# net on the way carries the clock upright.
+set root [$block findNet [lindex $::part_sram_clocks 0 1]]
+set queue [list $root]
+set leaves {}
+while { [llength $queue] > 0 } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set reaches_registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if { [string match BUF* $name] } {
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if { $out != "NULL" } { lappend queue $out }
+    } elseif { [string match *INV* $name] } {
+      utl::error FLW 953 "Inverter [[$iterm getInst] getName] in the clock tree"
+    } elseif { [$master isSequential] && ![string match ICG* $name] } {
+      set reaches_registers 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if { $reaches_registers && $driver != "NULL" } {
+    set buffer [$driver getInst]
+    lappend leaves [list $buffer [[$buffer findITerm A] getNet]]
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 954 "No buffered leaf of the register tree under [$root getName]"
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer, so that its edge comes with the
+# registers around it. The buffer is the leaf's own cell, since the macro's
+# 25 fF clock pin loads it about as much as a leaf's cluster of flops.
+set index 0
+foreach entry $::part_sram_clocks {
+  set macro [$block findInst [lindex $entry 0]]
+  set clock_pin [$macro findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set best {}
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best leaf_buffer feed_net
+  set master [$leaf_buffer getMaster]
+
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+
+  # Beside the pin, on the channel side of the macro and clear of its halo.
+  set macro_box [$macro getBBox]
+  set halo [expr {round(1.2 * $dbu)}]
+  if { $pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x } {
+    set x [expr {[$macro_box xMax] + $halo}]
+  } else {
+    set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 955 [format "SRAM %s: clock from %s, %.1f um from leaf %s" [$macro getName] \
+    [$feed_net getName] [expr {double($best_distance) / $dbu}] [$leaf_buffer getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, which the SDC can find only
+# once the tree is built, so it is read again before timing repair.
+set ::clock_tree_built 1
+source $::env(PART_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+part_summary CTS func $::env(REPORTS_DIR)/part_cts_func.rpt
