@@ -33,5 +33,10 @@ OPENROAD ?= openroad
 STA ?= sta
 KLAYOUT ?= klayout
 
+# LAYOUT CHECKS
+# Flat timing and clock skew run in the place-and-route program, which links
+# from Liberty alone and times the flat design in well under a minute.
+CHECK_TIMER ?= $(OPENROAD_EXE) -threads 2 -no_splash -exit
+
 # SIGN-OFF
 SIGNOFF ?= signoff
