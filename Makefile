@@ -13,5 +13,6 @@ include mk/sim.mk
 include mk/synth.mk
 include mk/part.mk
 include mk/top.mk
+include mk/checks.mk
 include mk/dft.mk
 include mk/ci.mk

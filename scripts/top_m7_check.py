@@ -3,8 +3,9 @@
 
 Every third M7 track, from the given phase, must carry a routing blockage of
 one wire width over the whole die height, and no other M7 shape of the
-layout (supply and signal wires, via landings, pins) may come nearer to a
-reserved track than the layer's spacing.
+layout (supply and signal wires, via landings, patches, pins) may come nearer
+to a reserved track than the layer's spacing. With --abstract, the pins and
+obstructions of the top's abstract LEF are held to the same tracks.
 """
 import argparse
 import re
@@ -118,6 +119,8 @@ def m7_shapes(text, dbu, width, vias, lef_via_rects):
                     for a, b, c, d in lef_via_rects[name]]
         fail(f"via {name} has no definition")
 
+    number = int(LAYER[1:])
+    near = {f"M{number - 1}", LAYER, f"M{number + 1}"}
     keywords = {"SHAPE", "STRIPE", "MASK", "COREWIRE", "FOLLOWPIN", "RING", "BLOCKWIRE", "IOWIRE", "PADRING",
                 "BLOCKRING", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE", "DRCFILL", "FILLWIRE", "FILLWIREOPC"}
     for name in ("SPECIALNETS", "NETS"):
@@ -125,9 +128,10 @@ def m7_shapes(text, dbu, width, vias, lef_via_rects):
             parts = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b", statement)
             for part in parts[1:]:
                 part = re.split(r"\+ (?!SHAPE|MASK)", part)[0]
-                words = part.replace("(", " ( ").replace(")", " ) ").split()
-                if not words:
+                words = part.split(None, 1)
+                if not words or words[0] not in near:
                     continue
+                words = part.replace("(", " ( ").replace(")", " ) ").split()
                 layer = words[0]
                 position = 1
                 wire_width = None
@@ -137,6 +141,14 @@ def m7_shapes(text, dbu, width, vias, lef_via_rects):
                 points = []
                 while position < len(words):
                     word = words[position]
+                    if word == "RECT" and points:
+                        close = words.index(")", position)
+                        dx1, dy1, dx2, dy2 = (int(value) for value in words[position + 2:close])
+                        if layer == LAYER:
+                            x, y = points[-1]
+                            shapes.append((x + dx1, y + dy1, x + dx2, y + dy2))
+                        position = close + 1
+                        continue
                     if word == "(":
                         x_word, y_word = words[position + 1], words[position + 2]
                         x = points[-1][0] if x_word == "*" else int(x_word)
@@ -164,11 +176,54 @@ def m7_shapes(text, dbu, width, vias, lef_via_rects):
     return shapes
 
 
+def abstract_shapes(path, dbu, die):
+    """Size of the abstract and the M7 rectangles of its pins and obstructions, in DEF units."""
+    size = None
+    layer = None
+    shapes = []
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and size is None:
+                size = (round(float(words[1]) * dbu), round(float(words[3]) * dbu))
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("PIN", "OBS", "END"):
+                layer = None
+            elif words[0] in ("RECT", "POLYGON") and layer == LAYER:
+                values = words[3:] if words[1] == "MASK" else words[1:]
+                xs = [float(value) for value in values[0::2]]
+                ys = [float(value) for value in values[1::2]]
+                shapes.append((die[0] + round(min(xs) * dbu), die[1] + round(min(ys) * dbu),
+                               die[0] + round(max(xs) * dbu), die[1] + round(max(ys) * dbu)))
+    if size is None:
+        fail(f"{path} has no SIZE")
+    return size, shapes
+
+
+def clashes_with(shapes, origin, count, step, phase, reach):
+    """Shapes that come within reach of a reserved track's centre line."""
+    clashes = []
+    for x1, y1, x2, y2 in shapes:
+        first = (x1 - reach - origin) // step
+        last = (x2 + reach - origin) // step + 1
+        for track in range(max(first, 0), min(last, count - 1) + 1):
+            if (track - phase) % 3:
+                continue
+            centre = origin + track * step
+            if x1 < centre + reach and x2 > centre - reach:
+                clashes.append((track, x1, y1, x2, y2))
+    return clashes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--lef", required=True, help="technology LEF, for the layer's rules and fixed vias")
     parser.add_argument("--phase", type=int, default=0, help="first reserved track")
+    parser.add_argument("--abstract", help="abstract LEF of the layout, whose M7 pins and obstructions are checked too")
     args = parser.parse_args()
 
     lef_via_rects, width, spacing = lef_vias(args.lef)
@@ -199,16 +254,7 @@ def main():
 
     # Other M7 shapes against the reserved tracks
     shapes = m7_shapes(text, dbu, width, def_vias(text, args.lef), lef_via_rects)
-    clashes = []
-    for x1, y1, x2, y2 in shapes:
-        first = (x1 - half - gap - origin) // step
-        last = (x2 + half + gap - origin) // step + 1
-        for track in range(max(first, 0), min(last, count - 1) + 1):
-            if (track - args.phase) % 3:
-                continue
-            centre = origin + track * step
-            if x1 < centre + half + gap and x2 > centre - half - gap:
-                clashes.append((track, x1, y1, x2, y2))
+    clashes = clashes_with(shapes, origin, count, step, args.phase, half + gap)
     usable = count - len(list(reserved))
     print(f"{LAYER} tracks: {count}, pitch {step / dbu:.3f} um; reserved {len(list(reserved))} "
           f"(every third from track {args.phase}), blocked over the die height {(die_y2 - die_y1) / dbu:.3f} um")
@@ -220,6 +266,21 @@ def main():
              f"({x1 / dbu:.3f} {y1 / dbu:.3f}) ({x2 / dbu:.3f} {y2 / dbu:.3f}) um at track {track}")
     if not shapes:
         fail(f"no {LAYER} shape besides the blockages was found, so the grid's straps were not read")
+
+    # Abstract
+    # The abstract is placed with its origin on the die's corner.
+    if args.abstract:
+        size, obstructions = abstract_shapes(args.abstract, dbu, die)
+        if abs(size[0] - (die_x2 - die_x1)) > 1 or abs(size[1] - (die_y2 - die_y1)) > 1:
+            fail(f"the abstract is {size[0] / dbu:.3f} x {size[1] / dbu:.3f} um, not the die's size")
+        print(f"abstract {LAYER} pins and obstructions checked: {len(obstructions)}")
+        if not obstructions:
+            fail(f"the abstract has no {LAYER} shape, so it hides none of the block's own {LAYER} wires")
+        clashes = clashes_with(obstructions, origin, count, step, args.phase, half + gap)
+        if clashes:
+            track, x1, y1, x2, y2 = clashes[0]
+            fail(f"{len(clashes)} {LAYER} shapes of the abstract come within spacing of a reserved track, first "
+                 f"({x1 / dbu:.3f} {y1 / dbu:.3f}) ({x2 / dbu:.3f} {y2 / dbu:.3f}) um at track {track}")
     print("PASS")
 
 

@@ -1,0 +1,233 @@
+# LAYOUT CHECKS
+# What sign-off does not judge, on the routed levels and on the flat design.
+# The timing sessions read the final netlists and parasitics of the sign-off
+# runs, and the ratio checks the flow's routed DEFs.
+
+CHECKS_BUILD  ?= $(BUILD)/checks
+CHECK_PYTHON  ?= python3
+SIGNOFF_BUILD ?= $(BUILD)/signoff
+PART_SIGNOFF   = $(SIGNOFF_BUILD)/pf_part
+TOP_SIGNOFF    = $(SIGNOFF_BUILD)/pf_top
+PART_FINAL     = $(PART_SIGNOFF)/layout/final.v
+TOP_FINAL      = $(TOP_SIGNOFF)/layout/final.v
+PARTITIONS     = $(foreach row,0 1 2 3 4 5 6 7,u_part$(row))
+CHECK_CORNERS  = SS FF
+
+part_parasitics = $(PART_SIGNOFF)/parasitics/$(1).spef
+top_parasitics  = $(TOP_SIGNOFF)/parasitics/$(1).spef
+
+# The kit's Liberty of one corner in every threshold flavour, then the
+# SRAMs' typical-only views.
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_liberty = $(foreach vt,R L SL,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
+	$(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram7_64x256.lib
+
+# need_files: files, report. A missing input fails the check as not run.
+need_files = for file in $(1); do test -f $$file || \
+	{ echo "not run: missing $$file" | tee $(2); exit 1; }; done
+
+define newline
+
+
+endef
+
+.PHONY: layout-checks test-layout-checks flat-timing clock-skew-part clock-skew-top \
+	ratios-part ratios-top m7-top-routed test-flat-timing test-clock-skew-part \
+	test-clock-skew-top test-ratios-part test-ratios-top test-m7-top-routed
+
+LAYOUT_CHECKS = flat-timing clock-skew-part clock-skew-top ratios-part ratios-top m7-top-routed
+
+layout-checks:
+	CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/run_checks.py --logs $(CHECKS_BUILD)/logs $(LAYOUT_CHECKS)
+
+test-layout-checks:
+	CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/run_checks.py --logs $(CHECKS_BUILD)/logs $(addprefix test-,$(LAYOUT_CHECKS))
+
+# FLAT TIMING
+# One session a mode and corner: both netlists linked, each partition's
+# parasitics read at its instance, and the top's constraints of the mode.
+FLAT_BUILD    = $(CHECKS_BUILD)/flat
+FLAT_REPORT   = $(CHECKS_BUILD)/flat_timing.rpt
+FLAT_MODES    = func shift
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
+FLAT_INPUTS   = $(PART_FINAL) $(TOP_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_parasitics,$(corner)) $(call top_parasitics,$(corner)))
+
+# flat_session: mode, corner, partition parasitics, log
+flat_session = CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(PART_FINAL) $(TOP_FINAL)" \
+	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(call top_parasitics,$(2)) \
+	CHECK_PARTITION_SPEF=$(3) CHECK_SDC=constraints/pf_top_$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	$(CHECK_TIMER) scripts/flat_timing.tcl > $(4) 2>&1 || echo "session $(1) $(2) stopped, see $(4)"
+
+flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@rm -f $(FLAT_REPORT) $(FLAT_BUILD)/*.log
+	@$(call need_files,$(FLAT_INPUTS),$(FLAT_REPORT))
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(call part_parasitics,$(corner)),$(FLAT_BUILD)/$(mode)_$(corner).log)$(newline)))
+	$(CHECK_PYTHON) scripts/flat_timing.py --sessions $(FLAT_SESSIONS) --output $(FLAT_REPORT) \
+	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(subst :,_,$(session)).log)
+
+# A copy of the partition's slow parasitics with 2 pF on its lk_probed
+# output must fail setup at SS by over a nanosecond on a crossing path.
+FLAT_TEST = $(CHECKS_BUILD)/test_flat
+
+test-flat-timing:
+	@mkdir -p $(FLAT_TEST)
+	@$(call need_files,$(FLAT_INPUTS),$(FLAT_TEST)/flat_timing.rpt)
+	perl tests/cases/checks_flat_port_load.pl < $(call part_parasitics,SS) > $(FLAT_TEST)/part_SS.spef
+	@! cmp -s $(call part_parasitics,SS) $(FLAT_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call flat_session,func,SS,$(FLAT_TEST)/part_SS.spef,$(FLAT_TEST)/func_SS.log)
+	@if $(CHECK_PYTHON) scripts/flat_timing.py --sessions func:SS --output $(FLAT_TEST)/flat_timing.rpt \
+	    $(FLAT_TEST)/func_SS.log > /dev/null; then \
+	  echo "flat timing passed a partition output with 2 pF on it"; exit 1; fi
+	grep -E '^MISS func SS setup WNS -[0-9]{4,}' $(FLAT_TEST)/flat_timing.rpt
+	grep -m 1 -A 1 '^worst setup paths across' $(FLAT_TEST)/flat_timing.rpt | grep -E ' -[0-9]{4,}\.[0-9]+  u_part'
+	@echo "flat timing fails on the loaded partition output, as it must"
+
+# CLOCK SKEW
+# Arrival of the rising clock edge at every register and macro clock pin,
+# one session a corner: the partition alone, then the top with its
+# partitions in place.
+SKEW_BUILD = $(CHECKS_BUILD)/skew
+SKEW_PART_REPORT = $(CHECKS_BUILD)/clock_skew_part.rpt
+SKEW_TOP_REPORT = $(CHECKS_BUILD)/clock_skew_top.rpt
+SKEW_PART_INPUTS = $(PART_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_parasitics,$(corner)))
+
+# skew_session: corner, netlists, top module, partitions, own parasitics,
+# partition parasitics, SDC, output
+skew_session = CHECK_LIBERTY="$(call check_liberty,$(1))" CHECK_NETLISTS="$(2)" CHECK_TOP=$(3) \
+	CHECK_PARTITIONS="$(4)" CHECK_SPEF=$(5) CHECK_PARTITION_SPEF=$(6) CHECK_SDC=$(7) \
+	CHECK_CORNER=$(1) CHECK_MACROS="fakeram*" CHECK_OUTPUT=$(8).tsv \
+	$(CHECK_TIMER) scripts/clock_skew.tcl > $(8).log 2>&1 || echo "session $(1) stopped, see $(8).log"
+
+part_skew_session = $(call skew_session,$(1),$(2),pf_part,,$(call part_parasitics,$(1)),,constraints/pf_part_func.sdc,$(3))
+top_skew_session = $(call skew_session,$(1),$(PART_FINAL) $(TOP_FINAL),pf_top,$(PARTITIONS),$(call top_parasitics,$(1)),$(2),constraints/pf_top_func.sdc,$(3))
+
+clock-skew-part:
+	@mkdir -p $(SKEW_BUILD)
+	@rm -f $(SKEW_PART_REPORT) $(SKEW_BUILD)/part_*
+	@$(call need_files,$(SKEW_PART_INPUTS),$(SKEW_PART_REPORT))
+	$(foreach corner,$(CHECK_CORNERS),$(call part_skew_session,$(corner),$(PART_FINAL),$(SKEW_BUILD)/part_$(corner))$(newline))
+	$(CHECK_PYTHON) scripts/clock_skew.py --name pf_part --corners $(CHECK_CORNERS) --output $(SKEW_PART_REPORT) \
+	  $(foreach corner,$(CHECK_CORNERS),$(SKEW_BUILD)/part_$(corner).tsv)
+
+clock-skew-top:
+	@mkdir -p $(SKEW_BUILD)
+	@rm -f $(SKEW_TOP_REPORT) $(SKEW_BUILD)/top_*
+	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TOP_REPORT))
+	$(foreach corner,$(CHECK_CORNERS),$(call top_skew_session,$(corner),$(call part_parasitics,$(corner)),$(SKEW_BUILD)/top_$(corner))$(newline))
+	$(CHECK_PYTHON) scripts/clock_skew.py --name pf_top --partitions $(PARTITIONS) --corners $(CHECK_CORNERS) \
+	  --output $(SKEW_TOP_REPORT) $(foreach corner,$(CHECK_CORNERS),$(SKEW_BUILD)/top_$(corner).tsv)
+
+# The partition with its victim SRAM's clock pin tied to 0 must show exactly
+# one clock pin without a clock.
+SKEW_TEST = $(CHECKS_BUILD)/test_skew
+
+test-clock-skew-part:
+	@mkdir -p $(SKEW_TEST)
+	@$(call need_files,$(SKEW_PART_INPUTS),$(SKEW_TEST)/clock_skew_part.rpt)
+	perl tests/cases/checks_skew_macro_clock.pl < $(PART_FINAL) > $(SKEW_TEST)/part.v
+	@! cmp -s $(PART_FINAL) $(SKEW_TEST)/part.v || { echo "the case changed nothing"; exit 1; }
+	$(call part_skew_session,SS,$(SKEW_TEST)/part.v,$(SKEW_TEST)/part_SS)
+	@if $(CHECK_PYTHON) scripts/clock_skew.py --name pf_part --corners SS --output $(SKEW_TEST)/clock_skew_part.rpt \
+	    $(SKEW_TEST)/part_SS.tsv > /dev/null; then \
+	  echo "the skew check passed an SRAM without a clock"; exit 1; fi
+	grep '^MISS SS: 1 clock pins see no rising clock edge, first .*/clk$$' $(SKEW_TEST)/clock_skew_part.rpt
+	@echo "the skew check fails on the unclocked SRAM, as it must"
+
+# The partitions with 1 pF on their clock root must sit over 100 ps late
+# against the top's own registers.
+test-clock-skew-top:
+	@mkdir -p $(SKEW_TEST)
+	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TEST)/clock_skew_top.rpt)
+	perl tests/cases/checks_skew_partition_clock.pl < $(call part_parasitics,SS) > $(SKEW_TEST)/part_SS.spef
+	@! cmp -s $(call part_parasitics,SS) $(SKEW_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call top_skew_session,SS,$(SKEW_TEST)/part_SS.spef,$(SKEW_TEST)/top_SS)
+	@if $(CHECK_PYTHON) scripts/clock_skew.py --name pf_top --partitions $(PARTITIONS) --corners SS \
+	    --output $(SKEW_TEST)/clock_skew_top.rpt $(SKEW_TEST)/top_SS.tsv > /dev/null; then \
+	  echo "the skew check passed partitions with a loaded clock root"; exit 1; fi
+	grep -E '^MISS SS: u_part0 is clocked \+[0-9]{3,}' $(SKEW_TEST)/clock_skew_top.rpt
+	@echo "the skew check fails on the late partitions, as it must"
+
+# UTILIZATION, SLVT AND HOLD BUFFERS
+PART_ROUTED_DEF ?= $(PART_SIGNOFF)/layout/final.def
+TOP_ROUTED_DEF  ?= $(TOP_SIGNOFF)/layout/final.def
+CHECK_LEF_DIR    = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS       = $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeram7_64x256.lef
+RATIOS_PART_REPORT = $(CHECKS_BUILD)/ratios_part.rpt
+RATIOS_TOP_REPORT  = $(CHECKS_BUILD)/ratios_top.rpt
+
+ratios = $(CHECK_PYTHON) scripts/layout_ratios.py $(1) --name $(2) $(addprefix --lef ,$(CHECK_LEFS) $(3)) --output $(4)
+
+ratios-part:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call need_files,$(PART_ROUTED_DEF),$(RATIOS_PART_REPORT))
+	$(call ratios,$(PART_ROUTED_DEF),pf_part,,$(RATIOS_PART_REPORT))
+
+ratios-top:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call need_files,$(TOP_ROUTED_DEF) $(PART_LEF),$(RATIOS_TOP_REPORT))
+	$(call ratios,$(TOP_ROUTED_DEF),pf_top,$(PART_LEF),$(RATIOS_TOP_REPORT))
+
+# Two copies of the routed DEF: every cell swapped for its SLVT twin, and
+# every cell named as a hold buffer. Each must fail on its own share.
+RATIOS_TEST = $(CHECKS_BUILD)/test_ratios
+
+# ratios_cases: level, DEF, extra LEF
+define ratios_cases
+	@mkdir -p $(RATIOS_TEST)
+	@$(call need_files,$(2) $(3),$(RATIOS_TEST)/$(1).rpt)
+	for case in slvt hold; do \
+	  perl tests/cases/checks_ratios_$$case.pl < $(2) > $(RATIOS_TEST)/$(1)_$$case.def || exit 1; \
+	  if $(call ratios,$(RATIOS_TEST)/$(1)_$$case.def,$(1),$(3),$(RATIOS_TEST)/$(1)_$$case.rpt) > /dev/null; then \
+	    echo "the ratio check passed the $$case case"; exit 1; fi; \
+	done
+	grep '^MISS SLVT share 100.00%' $(RATIOS_TEST)/$(1)_slvt.rpt
+	grep '^MISS hold-buffer area 100.00%' $(RATIOS_TEST)/$(1)_hold.rpt
+	@echo "the ratio check fails on both cases, as it must"
+endef
+
+test-ratios-part:
+	$(call ratios_cases,pf_part,$(PART_ROUTED_DEF),)
+
+test-ratios-top:
+	$(call ratios_cases,pf_top,$(TOP_ROUTED_DEF),$(PART_LEF))
+
+# M7 RESERVATION OF THE ROUTED TOP
+# The routed DEF and the top's abstract, which must both leave the fabric's
+# tracks free.
+TOP_ABSTRACT_LEF ?= $(TOP_BUILD)/pf_top.lef
+M7_REPORT = $(CHECKS_BUILD)/m7_top_routed.rpt
+m7_check = $(CHECK_PYTHON) scripts/top_m7_check.py $(1) --lef $(TOP_TECH_LEF) --abstract $(2) > $(3) 2>&1
+
+m7-top-routed:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call need_files,$(TOP_ROUTED_DEF) $(TOP_ABSTRACT_LEF),$(M7_REPORT))
+	$(call m7_check,$(TOP_ROUTED_DEF),$(TOP_ABSTRACT_LEF),$(M7_REPORT)) || { cat $(M7_REPORT); exit 1; }
+	cat $(M7_REPORT)
+
+# A DEF without the blockage of one reserved track must fail on that track,
+# and an abstract with one more obstruction on a reserved track must show
+# exactly one more clash than the abstract as built.
+M7_TEST = $(CHECKS_BUILD)/test_m7
+m7_clashes = sed -n 's/^FAIL: \([0-9]*\) M7 shapes of the abstract come within.*/\1/p' $(1)
+
+test-m7-top-routed:
+	@mkdir -p $(M7_TEST)
+	@$(call need_files,$(TOP_ROUTED_DEF) $(TOP_ABSTRACT_LEF),$(M7_TEST)/def.rpt)
+	perl tests/cases/checks_m7_def_blockage.pl < $(TOP_ROUTED_DEF) > $(M7_TEST)/top.def
+	@if $(call m7_check,$(M7_TEST)/top.def,$(TOP_ABSTRACT_LEF),$(M7_TEST)/def.rpt); then \
+	  echo "the M7 check passed a reserved track without its blockage"; exit 1; fi
+	grep '^FAIL: 1 reserved tracks carry no blockage' $(M7_TEST)/def.rpt
+	perl tests/cases/checks_m7_abstract_obstruction.pl < $(TOP_ABSTRACT_LEF) > $(M7_TEST)/top.lef
+	$(call m7_check,$(TOP_ROUTED_DEF),$(TOP_ABSTRACT_LEF),$(M7_TEST)/built.rpt) || true
+	@if $(call m7_check,$(TOP_ROUTED_DEF),$(M7_TEST)/top.lef,$(M7_TEST)/lef.rpt); then \
+	  echo "the M7 check passed an abstract that obstructs a reserved track"; exit 1; fi
+	@built=$$($(call m7_clashes,$(M7_TEST)/built.rpt)); changed=$$($(call m7_clashes,$(M7_TEST)/lef.rpt)); \
+	if ! grep -q '^PASS' $(M7_TEST)/built.rpt && [ -z "$$built" ]; then \
+	  echo "the routed top fails before its abstract is read:"; cat $(M7_TEST)/built.rpt; exit 1; fi; \
+	[ "$$changed" = "$$(( $${built:-0} + 1 ))" ] || { echo "abstract clashes: built $${built:-0}, changed $${changed:-none}"; exit 1; }
+	@echo "the M7 check fails on both cases, as it must"

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# WORST SLACK AND TOTAL NEGATIVE SLACK
+puts "session mode $::env(CHECK_MODE) corner $::env(CHECK_CORNER)"
+puts "setup_wns [format %.2f [worst_slack -max]]"
+puts "setup_tns [format %.2f [total_negative_slack -max]]"
+puts "hold_wns [format %.2f [worst_slack -min]]"
+puts "hold_tns [format %.2f [total_negative_slack -min]]"
+
+# PATHS ACROSS PARTITION EDGES
+# A path crosses an edge when it passes a pin of a partition instance.
+set edges [get_pins -of_objects [get_cells $partitions]]
+puts "edge_pins [llength $edges]"
+foreach {delay check} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $delay -through $edges -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  puts "crossing_${check}_paths [llength $ends]"
+  foreach end $ends {
+    set slack [format %.2f [get_property $end slack]]
+    puts "crossing_$check $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+  }
+  report_checks -path_delay $delay -through $edges -format full_clock_expanded -fields {slew cap input_pin} -digits 1
+}
+
+# WORST PATHS OVERALL
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+}
+puts "session end"
