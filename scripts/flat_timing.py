@@ -11,7 +11,7 @@ class CheckError(Exception):
 
 
 def read_session(path):
-    session = {"crossing_setup": [], "crossing_hold": [], "complete": False}
+    session = {"crossing_setup": [], "crossing_hold": [], "levels": {}, "complete": False}
     with open(path, errors="replace") as handle:
         log = handle.read().splitlines()
     for line in log:
@@ -33,6 +33,9 @@ def read_session(path):
             session[words[0]] = int(words[1])
         elif words[0] in ("crossing_setup", "crossing_hold") and len(words) == 4:
             session[words[0]].append((float(words[1]), words[2], words[3]))
+        elif words[0] in ("level_setup", "level_hold") and len(words) == 3:
+            slack = None if words[2] == "none" else float(words[2])
+            session["levels"].setdefault(words[1], {})[words[0][6:]] = slack
         elif re.match(r"(Error|\[ERROR)", line):
             session.setdefault("errors", []).append(line)
     if "mode" not in session:
@@ -55,6 +58,12 @@ def judge(session, misses):
                           f"TNS {session[f'{check}_tns']:.2f} ps")
         if session[f"crossing_{check}_paths"] == 0:
             misses.append(f"{name} no {check} path crosses a partition edge, so the partitions are not timed in place")
+    if not session["levels"]:
+        misses.append(f"{name} no slack by level was written")
+    for level, slacks in session["levels"].items():
+        for check in ("setup", "hold"):
+            if slacks.get(check) is None:
+                misses.append(f"{name} {level} has no {check} check on its data pins")
     if session["edge_pins"] == 0:
         misses.append(f"{name} the partitions show no pins")
     if session["unannotated_loaded"]:
@@ -95,6 +104,13 @@ def main():
         judge(session, misses)
     lines.append("")
     lines.append("Slacks in ps. The last two columns are the worst paths through a partition's pins.")
+    for session in sessions:
+        lines.append("")
+        lines.append(f"worst slack at the data pins of each level, {session['mode']} {session['corner']}:")
+        for level, slacks in session["levels"].items():
+            text = "  ".join(f"{check} {slacks[check]:>8.2f}" if slacks.get(check) is not None else f"{check} {'none':>8}"
+                             for check in ("setup", "hold"))
+            lines.append(f"  {level:<8} {text}")
     for session in sessions:
         for check in ("setup", "hold"):
             lines.append("")

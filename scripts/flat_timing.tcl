@@ -21,6 +21,34 @@ foreach {delay check} {max setup min hold} {
   report_checks -path_delay $delay -through $edges -format full_clock_expanded -fields {slew cap input_pin} -digits 1
 }
 
+# WORST SLACK BY LEVEL
+# The worst slack of the register and macro data pins of each level, so that
+# a partition's own paths can be held against its sign-off run.
+set worst [dict create]
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  set level [lindex [split $name /] 0]
+  if {$level ni $partitions} {
+    set level top
+  }
+  foreach {property check} {slack_max setup slack_min hold} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+    if {![dict exists $worst $level $check] || $slack < [dict get $worst $level $check]} {
+      dict set worst $level $check $slack
+    }
+  }
+}
+foreach level [concat top $partitions] {
+  foreach check {setup hold} {
+    if {[dict exists $worst $level $check]} {
+      puts "level_$check $level [format %.2f [dict get $worst $level $check]]"
+    } else {
+      puts "level_$check $level none"
+    }
+  }
+}
+
 # WORST PATHS OVERALL
 foreach delay {max min} {
   report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
