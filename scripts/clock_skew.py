@@ -139,6 +139,9 @@ def main():
         if corner not in seen:
             misses.append(f"corner {corner} was not measured")
 
+    lines.append("Arrivals in ps from the clock port. min is the earliest early arrival and max the latest late one,")
+    lines.append("both derated; mean and spread are of each pin's midpoint between its early and late arrival.")
+    lines.append("")
     lines += [f"MISS {miss}" for miss in misses]
     lines.append(f"CLOCK SKEW {'FAIL' if misses else 'PASS'} {args.name}")
     text = "\n".join(lines) + "\n"
