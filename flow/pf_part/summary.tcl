@@ -63,6 +63,16 @@ proc part_summary { stage mode report } {
   }
   lappend lines [format "%s %s clock_pin_slew_max_ps %.1f at %s" $stage $mode $worst_slew $worst_pin]
 
+  # SLEW
+  # Sign-off reads slew on nets held by case analysis too, so the test
+  # controls are freed for the count and then held as the mode holds them.
+  set controls [get_ports {scan_en test_mode}]
+  set held [expr {$mode == "shift" ? 1 : 0}]
+  lappend lines [format "%s %s slew_violations %d" $stage $mode [sta::max_slew_violation_count]]
+  unset_case_analysis $controls
+  lappend lines [format "%s %s slew_violations_controls_free %d" $stage $mode [sta::max_slew_violation_count]]
+  set_case_analysis $held $controls
+
   set channel [open $report w]
   foreach line $lines {
     puts $channel "SUMMARY $line"
