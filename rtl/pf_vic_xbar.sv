@@ -1,4 +1,4 @@
-// Victim crossbar: two line slots and a head a partition, an output register a slice.
+// Victim crossbar: two line slots and a registered head offer a partition, an output register a slice.
 module pf_vic_xbar (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,6 +29,10 @@ module pf_vic_xbar (
   // Slot 2P+s is slot s of partition P.
   localparam int SLOTS = 16;
 
+  // A last beat held this many cycles no longer keeps other last beats of
+  // its partition off the slice ports.
+  localparam logic [2:0] HELD_LIMIT = 3'd7;
+
   // LINE SLOTS
   logic [SLOTS-1:0] slot_full;
   logic [SLOTS-1:0] landing;         // second beat lands at the next edge
@@ -41,38 +45,47 @@ module pf_vic_xbar (
   logic [255:0]     slot_beat1 [SLOTS];
   logic [SLOTS-1:0] target;
   logic [SLOTS-1:0] write_first;
-  logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] start_slot;
   logic [SLOTS-1:0] free_slot;
 
-  // PARTITION HEADS
-  logic [7:0]       second_request [8];  // by partition, one bit a slice
-  logic [7:0]       second_serve;
-  logic [7:0]       second_slice [8];    // one-hot
-  logic [7:0]       second_slot;
+  // HEAD OFFERS
   logic [7:0]       offer_valid;
+  logic [7:0]       offer_second;    // second beat of a started line
   logic [7:0]       offer_slot;
-  logic [2:0]       offer_slice [8];
-  logic [7:0]       granted;
-  logic [7:0]       finished;
+  logic [7:0]       offer_slice [8]; // one-hot
+  logic [3:0]       offer_view [8];  // one-hot: slot 0 beat 0, slot 0 beat 1, slot 1 beat 0, slot 1 beat 1
+  logic [7:0]       moved;           // the slice took the offered beat
+  logic [7:0]       open;
+  logic [7:0]       choice_valid [2];  // by outcome: nothing moved, or the offered second beat
+  logic [7:0]       choice_second [2];
+  logic [7:0]       choice_slot [2];
+  logic [7:0]       choice_slice [2][8];
+  logic [7:0]       moved_valid;       // next offer when the offered beat moved
+  logic [7:0]       moved_second;
+  logic [7:0]       moved_slot;
+  logic [7:0]       moved_slice [8];
+  logic [3:0]       moved_view [8];
+  logic [3:0]       still_view [8];
   logic [255:0]     head_data [8];
   logic [37:0]      head_addr [8];
   logic [7:0]       head_dirty;
   logic [4:0]       head_entry [8];
 
+  // PARTITION LAST BEATS
+  logic [7:0]       last_out;        // a slice shows the partition's last beat
+  logic [7:0]       last_out_next;
+
   // SLICE PORTS
-  logic [7:0]       owner [8];       // one-hot partition whose second beat is due
-  logic [7:0]       line_slot;       // its slot
-  logic [7:0]       second_due;
-  logic [7:0]       second_now;
-  logic [7:0]       room;
-  logic [7:0]       open;
+  logic [7:0]       second_due;      // the line's first beat has left, its second not
+  logic [7:0]       line_part [8];   // one-hot partition of the line at the port
   logic [7:0]       above_last [8];  // partitions after the last grant
   logic [7:0]       request [8];
   logic [7:0]       masked [8];
   logic [7:0]       grant [8];
-  logic [7:0]       take;
   logic [7:0]       pick [8];
+  logic [7:0]       drain;
+  logic [7:0]       take_first;
+  logic [7:0]       take_second;
   logic [7:0]       load;
   logic [255:0]     in_data [8];
   logic [34:0]      in_addr [8];
@@ -84,7 +97,6 @@ module pf_vic_xbar (
   logic [4:0]       out_entry [8];
   logic [7:0]       stalled;         // beat held one cycle already
   logic [2:0]       held [8];        // cycles the beat has been held, to 7
-  logic [7:0]       last_shown;      // by partition: a slice shows its last beat
 
   // DONE REPORTS
   logic [7:0]       done_wait;
@@ -96,9 +108,8 @@ module pf_vic_xbar (
   logic [2:0]       src_next [8];
 
   // LANDING
-  // A line lands in a free slot, slot 0 first. The partition sends only on
-  // a credit, so a slot is free at every first beat. Only a few gates follow
-  // the partition's outputs, because they reach the top late in the cycle.
+  // A line lands in a free slot, slot 0 first. Only a few gates follow the
+  // partition's outputs, because they reach the top late in the cycle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       target[2*p] = !slot_full[2*p];
@@ -153,16 +164,12 @@ module pf_vic_xbar (
   end
 
   // SLOT STATE
-  assign waiting = slot_full & ~started;
-
   always_comb begin
-    start_slot = '0;
-    free_slot = '0;
     for (int p = 0; p < 8; p++) begin
-      start_slot[2*p] = granted[p] && !offer_slot[p];
-      start_slot[2*p+1] = granted[p] && offer_slot[p];
-      free_slot[2*p] = finished[p] && !second_slot[p];
-      free_slot[2*p+1] = finished[p] && second_slot[p];
+      start_slot[2*p] = moved[p] && !offer_second[p] && !offer_slot[p];
+      start_slot[2*p+1] = moved[p] && !offer_second[p] && offer_slot[p];
+      free_slot[2*p] = moved[p] && offer_second[p] && !offer_slot[p];
+      free_slot[2*p+1] = moved[p] && offer_second[p] && offer_slot[p];
     end
   end
 
@@ -183,139 +190,204 @@ module pf_vic_xbar (
     end
   end
 
-  // SECOND BEATS
-  // A slice whose first beat has left waits for the second from the same
-  // head. The head serves it when the slice's register is free or was not
-  // held at the last edge, and is free for other lines while the slice
-  // stalls, so a stalled slice holds up only its own lines. A head moves no
-  // second beat while another slice shows its partition's last beat, so that
-  // each done goes out one edge after its beat was taken. The rule gives way
-  // once that beat has been held seven cycles, to keep the stalled slice from
-  // holding the other one too. Two last beats of one partition may then be
-  // taken at one edge, and the report order below delays one done a cycle.
-  assign accept = vic_valid & vic_ready;
-  assign accept_last = accept & vic_last;
-
-  always_comb begin
-    last_shown = '0;
-    for (int j = 0; j < 8; j++) begin
-      second_due[j] = owner[j] != '0;
-      room[j] = (!vic_valid[j] || !stalled[j]) && (!done_wait[j] || done_pick[j]);
-      if (vic_valid[j] && vic_last[j] && held[j] != 3'd7) begin
-        last_shown = last_shown | (8'd1 << vic_src[j]);
-      end
-    end
-    for (int p = 0; p < 8; p++) begin
-      logic found;
-      found = 1'b0;
-      second_slice[p] = '0;
-      second_slot[p] = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        second_request[p][j] = owner[j][p] && room[j] && !last_shown[p];
-        if (second_request[p][j] && !found) begin
-          found = 1'b1;
-          second_slice[p][j] = 1'b1;
-          second_slot[p] = line_slot[j];
-        end
-      end
-      second_serve[p] = found;
-    end
-    for (int j = 0; j < 8; j++) begin
-      second_now[j] = 1'b0;
-      for (int p = 0; p < 8; p++) begin
-        second_now[j] = second_now[j] | (owner[j][p] && second_slice[p][j]);
-      end
-    end
-  end
-
-  // HEAD OFFER
-  // A head with no second beat to move offers the oldest waiting line of
-  // its partition whose slice is open. A line waits behind the other slot's
-  // line when that is older and for the same slice, so lines of a core to a
-  // slice keep their order.
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      open[j] = !second_due[j] && (!vic_valid[j] || !stalled[j]);
-    end
-    for (int p = 0; p < 8; p++) begin
-      logic [2:0] slice0;
-      logic [2:0] slice1;
-      logic       same_slice;
-      logic       eligible0;
-      logic       eligible1;
-      slice0 = slot_addr[2*p][2:0];
-      slice1 = slot_addr[2*p+1][2:0];
-      same_slice = slice0 == slice1;
-      eligible0 = waiting[2*p] && open[slice0] && !(slot_full[2*p+1] && older[p] && same_slice);
-      eligible1 = waiting[2*p+1] && open[slice1] && !(slot_full[2*p] && !older[p] && same_slice);
-      offer_valid[p] = !second_serve[p] && (eligible0 || eligible1);
-      offer_slot[p] = older[p] ? eligible1 : !eligible0;
-      offer_slice[p] = offer_slot[p] ? slice1 : slice0;
-    end
-    for (int j = 0; j < 8; j++) begin
-      for (int p = 0; p < 8; p++) begin
-        request[j][p] = offer_valid[p] && offer_slice[p] == 3'(j);
-      end
-    end
-  end
-
-  // ROUND ROBIN PER SLICE
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      masked[j] = request[j] & above_last[j];
-      if (masked[j] != '0) begin
-        grant[j] = masked[j] & (~masked[j] + 8'd1);
-      end else begin
-        grant[j] = request[j] & (~request[j] + 8'd1);
-      end
-      take[j] = grant[j] != '0 && (!vic_valid[j] || vic_ready[j]);
-    end
-  end
-
-  always_comb begin
-    granted = '0;
-    finished = '0;
-    for (int j = 0; j < 8; j++) begin
-      granted = granted | (grant[j] & {8{take[j]}});
-      finished = finished | (owner[j] & {8{second_now[j] && (!vic_valid[j] || vic_ready[j])}});
-    end
-  end
-
-  // HEAD DATA
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      logic       slot;
-      logic [3:0] view;
-      slot = second_serve[p] ? second_slot[p] : offer_slot[p];
-      view[0] = !slot && !second_serve[p];
-      view[1] = !slot && second_serve[p];
-      view[2] = slot && !second_serve[p];
-      view[3] = slot && second_serve[p];
-      head_data[p] = (slot_beat0[2*p] & {256{view[0]}}) | (slot_beat1[2*p] & {256{view[1]}})
-                     | (slot_beat0[2*p+1] & {256{view[2]}}) | (slot_beat1[2*p+1] & {256{view[3]}});
-      head_addr[p] = slot ? slot_addr[2*p+1] : slot_addr[2*p];
-      head_dirty[p] = slot ? slot_dirty[2*p+1] : slot_dirty[2*p];
-      head_entry[p] = slot ? slot_entry[2*p+1] : slot_entry[2*p];
-    end
-  end
-
   // CREDITS
   // A slot's credit leaves as its second beat moves to the slice register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l3v_credit <= '0;
     end else begin
-      l3v_credit <= finished;
+      for (int p = 0; p < 8; p++) begin
+        l3v_credit[p] <= moved[p] && offer_second[p];
+      end
+    end
+  end
+
+  // HEAD CHOICE
+  // Each head registers its offer a cycle ahead: one beat, to one slice.
+  // Slices thus never read each other's state, or a landing slot, in the
+  // cycle they move a beat. After a first beat the head offers the line's
+  // second beat to the same slice. Otherwise it offers, in this order, a
+  // second beat owed to a port that is not held, the first beat of the
+  // oldest waiting line whose slice is open, or a second beat owed to a held
+  // port. The head is free between the beats of a line, so a stalled slice
+  // holds up only its own lines. A line waits behind an older line of its
+  // partition for the same slice whose first beat has not left.
+
+  // A slice counts as open next cycle if its port is not held and it takes
+  // its owed second beat now, or owes none and has no first beat on offer,
+  // because a first beat taken now leaves it owing the second.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [7:0] first_offer;
+      logic [7:0] second_offer;
+      for (int p = 0; p < 8; p++) begin
+        first_offer[p] = offer_valid[p] && !offer_second[p] && offer_slice[p][j];
+        second_offer[p] = offer_valid[p] && offer_second[p] && offer_slice[p][j];
+      end
+      if (second_due[j]) begin
+        open[j] = !stalled[j] && (line_part[j] & second_offer & ~last_out) != '0;
+      end else begin
+        open[j] = !stalled[j] && first_offer == '0;
+      end
+    end
+  end
+
+  // The partition's outputs come late in the cycle, so a line landing at
+  // this edge enters the choice last. Being the youngest line, it goes only
+  // when no landed line or second beat is ready.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic       waiting0;
+      logic       waiting1;
+      logic [2:0] slice0;
+      logic [2:0] slice1;
+      logic       eligible0;
+      logic       eligible1;
+      logic       landed_slot;
+      logic       arriving;
+      logic       arrival_slot;
+      logic [2:0] arrival_slice;
+      logic       arrival_ok;
+
+      waiting0 = slot_full[2*p] && !started[2*p];
+      waiting1 = slot_full[2*p+1] && !started[2*p+1];
+      slice0 = slot_addr[2*p][2:0];
+      slice1 = slot_addr[2*p+1][2:0];
+      eligible0 = waiting0 && open[slice0] && !(waiting1 && older[p] && slice0 == slice1);
+      eligible1 = waiting1 && open[slice1] && !(waiting0 && !older[p] && slice0 == slice1);
+      landed_slot = older[p] ? eligible1 : !eligible0;
+
+      arriving = l3v_valid[p] && !l3v_last[p] && !(slot_full[2*p] && slot_full[2*p+1]);
+      arrival_slot = slot_full[2*p];
+      arrival_slice = l3v_addr[p][2:0];
+      arrival_ok = arriving && open[arrival_slice] && !(waiting0 && slice0 == arrival_slice)
+                   && !(waiting1 && slice1 == arrival_slice);
+
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        logic owed0;
+        logic owed1;
+        logic ready0;
+        logic ready1;
+        owed0 = started[2*p] && !(outcome == 1 && !offer_slot[p]);
+        owed1 = started[2*p+1] && !(outcome == 1 && offer_slot[p]);
+        ready0 = owed0 && !stalled[slice0] && !last_out[p];
+        ready1 = owed1 && !stalled[slice1] && !last_out[p];
+        choice_valid[outcome][p] = 1'b1;
+        if (ready0 || ready1) begin
+          choice_second[outcome][p] = 1'b1;
+          choice_slot[outcome][p] = older[p] ? ready1 : !ready0;
+        end else if (eligible0 || eligible1) begin
+          choice_second[outcome][p] = 1'b0;
+          choice_slot[outcome][p] = landed_slot;
+        end else if (arrival_ok) begin
+          choice_second[outcome][p] = 1'b0;
+          choice_slot[outcome][p] = arrival_slot;
+        end else begin
+          choice_valid[outcome][p] = owed0 || owed1;
+          choice_second[outcome][p] = 1'b1;
+          choice_slot[outcome][p] = !owed0;
+        end
+        if (!(ready0 || ready1) && !(eligible0 || eligible1) && arrival_ok) begin
+          choice_slice[outcome][p] = 8'd1 << arrival_slice;
+        end else begin
+          choice_slice[outcome][p] = 8'd1 << (choice_slot[outcome][p] ? slice1 : slice0);
+        end
+      end
+    end
+  end
+
+  // The move is known last in the cycle, through the slice's ready, so both
+  // next offers are prepared without it and the move selects one.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      if (offer_second[p]) begin
+        moved_valid[p] = choice_valid[1][p];
+        moved_second[p] = choice_second[1][p];
+        moved_slot[p] = choice_slot[1][p];
+        moved_slice[p] = choice_slice[1][p];
+      end else begin
+        moved_valid[p] = 1'b1;
+        moved_second[p] = 1'b1;
+        moved_slot[p] = offer_slot[p];
+        moved_slice[p] = offer_slice[p];
+      end
+      moved_view[p] = {moved_slot[p] && moved_second[p], moved_slot[p] && !moved_second[p],
+                       !moved_slot[p] && moved_second[p], !moved_slot[p] && !moved_second[p]};
+      still_view[p] = {choice_slot[0][p] && choice_second[0][p], choice_slot[0][p] && !choice_second[0][p],
+                       !choice_slot[0][p] && choice_second[0][p], !choice_slot[0][p] && !choice_second[0][p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!rst_n) begin
+        offer_valid[p] <= 1'b0;
+        offer_second[p] <= 1'b0;
+      end else begin
+        offer_valid[p] <= moved[p] ? moved_valid[p] : choice_valid[0][p];
+        offer_second[p] <= moved[p] ? moved_second[p] : choice_second[0][p];
+      end
+      offer_slot[p] <= moved[p] ? moved_slot[p] : choice_slot[0][p];
+      offer_slice[p] <= moved[p] ? moved_slice[p] : choice_slice[0][p];
+      offer_view[p] <= moved[p] ? moved_view[p] : still_view[p];
+    end
+  end
+
+  // HEAD DATA
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      head_data[p] = (slot_beat0[2*p] & {256{offer_view[p][0]}}) | (slot_beat1[2*p] & {256{offer_view[p][1]}})
+                     | (slot_beat0[2*p+1] & {256{offer_view[p][2]}}) | (slot_beat1[2*p+1] & {256{offer_view[p][3]}});
+      head_addr[p] = offer_slot[p] ? slot_addr[2*p+1] : slot_addr[2*p];
+      head_dirty[p] = offer_slot[p] ? slot_dirty[2*p+1] : slot_dirty[2*p];
+      head_entry[p] = offer_slot[p] ? slot_entry[2*p+1] : slot_entry[2*p];
     end
   end
 
   // SLICE CHOICE
-  // Each slice takes its beat from one head through an eight-to-one choice.
+  // A slice reads its own registers and ready, and the partitions' offers
+  // and last-beat flags, all registered. It takes an owed second beat when
+  // its partition offers it, or else a first beat, round robin.
+  assign accept = vic_valid & vic_ready;
+  assign accept_last = accept & vic_last;
+  assign drain = ~vic_valid | vic_ready;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [7:0] second_offer;
+      for (int p = 0; p < 8; p++) begin
+        request[j][p] = offer_valid[p] && !offer_second[p] && offer_slice[p][j];
+        second_offer[p] = offer_valid[p] && offer_second[p] && offer_slice[p][j];
+      end
+      masked[j] = request[j] & above_last[j];
+      if (masked[j] != '0) begin
+        grant[j] = masked[j] & (~masked[j] + 8'd1);
+      end else begin
+        grant[j] = request[j] & (~request[j] + 8'd1);
+      end
+      take_second[j] = second_due[j] && drain[j] && (line_part[j] & second_offer & ~last_out) != '0;
+      take_first[j] = !second_due[j] && drain[j] && grant[j] != '0;
+      load[j] = take_first[j] || take_second[j];
+      pick[j] = second_due[j] ? line_part[j] : grant[j];
+    end
+  end
+
+  // Only the slice named in an offer can take it. The ready enters last.
+  always_comb begin
+    moved = '0;
+    for (int j = 0; j < 8; j++) begin
+      logic [7:0] wants;
+      for (int p = 0; p < 8; p++) begin
+        wants[p] = second_due[j] ? line_part[j][p] && offer_second[p] && !last_out[p] : grant[j][p];
+        wants[p] = wants[p] && offer_valid[p] && offer_slice[p][j];
+      end
+      moved = moved | (wants & {8{drain[j]}});
+    end
+  end
+
   // The address bits of the home slice are known from the port.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      pick[j] = second_due[j] ? owner[j] : grant[j];
-      load[j] = take[j] || (second_now[j] && (!vic_valid[j] || vic_ready[j]));
       in_data[j] = '0;
       in_addr[j] = '0;
       in_dirty[j] = 1'b0;
@@ -323,10 +395,10 @@ module pf_vic_xbar (
       in_src[j] = '0;
       for (int p = 0; p < 8; p++) begin
         in_data[j] = in_data[j] | (head_data[p] & {256{pick[j][p]}});
-        in_addr[j] = in_addr[j] | (head_addr[p][37:3] & {35{pick[j][p]}});
-        in_dirty[j] = in_dirty[j] | (head_dirty[p] & pick[j][p]);
-        in_entry[j] = in_entry[j] | (head_entry[p] & {5{pick[j][p]}});
-        in_src[j] = in_src[j] | (3'(p) & {3{pick[j][p]}});
+        in_addr[j] = in_addr[j] | (head_addr[p][37:3] & {35{grant[j][p]}});
+        in_dirty[j] = in_dirty[j] | (head_dirty[p] & grant[j][p]);
+        in_entry[j] = in_entry[j] | (head_entry[p] & {5{grant[j][p]}});
+        in_src[j] = in_src[j] | (3'(p) & {3{grant[j][p]}});
       end
     end
   end
@@ -334,20 +406,18 @@ module pf_vic_xbar (
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       if (!rst_n) begin
-        owner[j] <= '0;
+        second_due[j] <= 1'b0;
         above_last[j] <= 8'b1111_1110;
         vic_valid[j] <= 1'b0;
       end else begin
-        if (take[j]) begin
-          owner[j] <= grant[j];
+        second_due[j] <= take_first[j] || (second_due[j] && !take_second[j]);
+        if (take_first[j]) begin
           above_last[j] <= ~((grant[j] << 1) - 8'd1);
-        end else if (load[j]) begin
-          owner[j] <= '0;
         end
         vic_valid[j] <= load[j] || (vic_valid[j] && !vic_ready[j]);
       end
-      if (take[j]) begin
-        line_slot[j] <= |(grant[j] & offer_slot);
+      if (take_first[j]) begin
+        line_part[j] <= grant[j];
       end
     end
   end
@@ -357,12 +427,20 @@ module pf_vic_xbar (
   // the scan flop's inverted output without an inverter.
   for (genvar j = 0; j < 8; j++) begin : g_out
     logic out_clk;
+    logic line_clk;
 
     pf_clock_gate u_out_gate (
       .clk         (clk),
       .enable      (load[j]),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
+    );
+
+    pf_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (take_first[j]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
     );
 
     logic [255:0] data_n;
@@ -374,10 +452,13 @@ module pf_vic_xbar (
 
     always_ff @(posedge out_clk) begin
       data_n <= ~in_data[j];
+      last_n <= take_first[j];
+    end
+
+    always_ff @(posedge line_clk) begin
       addr_n <= ~in_addr[j];
       dirty_n <= ~in_dirty[j];
       src_n <= ~in_src[j];
-      last_n <= ~second_due[j];
       entry <= in_entry[j];
     end
 
@@ -389,12 +470,35 @@ module pf_vic_xbar (
     assign out_entry[j] = entry;
   end
 
+  // PARTITION LAST BEATS
+  // A slice takes a second beat only while no slice shows a last beat of
+  // that partition, and a head offers one second beat a cycle, so that each
+  // done goes out one edge after its beat was taken. A last beat held seven
+  // cycles stops counting, to keep a stalled slice from holding the other
+  // slices' lines too. Two last beats of one partition may then be taken at
+  // one edge, and the report order below delays one done a cycle.
+  always_comb begin
+    last_out_next = '0;
+    for (int j = 0; j < 8; j++) begin
+      logic shows;
+      shows = take_second[j] || (vic_valid[j] && vic_last[j] && !vic_ready[j] && held[j] < HELD_LIMIT - 3'd1);
+      last_out_next = last_out_next | (line_part[j] & {8{shows}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_out <= '0;
+    end else begin
+      last_out <= last_out_next;
+    end
+  end
+
   // DONE REPORTS
-  // Slices that took last beats of one partition report in slice order, one
-  // a cycle. The report goes out the edge after the slice took the beat, so
-  // a lookup sees the line in flight until its last beat is at the slice. A
-  // slice whose report waits moves no second beat. The order is settled a
-  // cycle ahead, which keeps the slices' ready off the second-beat choice.
+  // Slices that took last beats of one partition at one edge report in slice
+  // order, one a cycle. Otherwise the report goes out the edge after the
+  // slice took the beat, so a lookup sees the line in flight until its last
+  // beat is at the slice.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       wait_next[j] = accept_last[j] || (done_wait[j] && !done_pick[j]);
