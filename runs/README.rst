@@ -154,6 +154,17 @@ give the reports, the diagnosis and what was not checked.
      - +22.7 SS, +3.6 FF, ideal clocks
      - 29 gcell edges over derated capacity
      - n.a.
+   * - top_place_04
+     - pf_top
+     - 8f70381
+     - placement
+     - 76,561 (all standard cells, taps apart)
+     - 13,542.6
+     - +43.3
+     - 0
+     - n.t.
+     - n.r.
+     - n.a.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed run, which counts all standard cells
