@@ -33,13 +33,13 @@ floorplan and the clocking, and derives the main sizes and margins.
      - eight fakeram_256x128, one fakeram7_64x256
    * - ``pf_top`` own logic
      - 16,000
-     - 45,627 (top_synth_02)
-     - 8,357.3
+     - 45,445 (top_place_04)
+     - 8,456.2
      - none
    * - whole block
      - about 192,000
-     - 249,123
-     - 37,720
+     - 248,941
+     - 37,819
      - 72
 
 Logic cells leave out buffers and ties, as the sign-off size check counts
@@ -47,8 +47,8 @@ them. N_INFLIGHT was set to 28 from the first synthesis, which brought the
 partition nearest its planned 22,000 cells; the fixes that followed (exact
 in-flight ending, the reworked cycle 4) added about 3,500. The top is almost
 three times its plan and under the size check's bound of 48,000. Nearly two
-thirds of it is the victim crossbar (28,667 cells in top_synth_02), which
-stands first among the risks.
+thirds of it is the victim crossbar (29,782 cells when synthesized alone,
+top_place_04), which stands first among the risks.
 
 Structure
 =========
@@ -331,12 +331,21 @@ too late in that cycle. Returning the credit when the first beat moves is
 not safe with two slots: a slice may stall between the beats, and a new
 line would overwrite the waiting second beat.
 
-Each partition offers one line at a time to the slices through a head, a
-four-to-one choice of slot and beat taken from registered state. The head
-offers the oldest landed line whose slice is open, each slice takes one
-head round robin, and the head is free again between the two beats of a
-line, so a stalled slice does not hold its partition's other slot. A slice
-chooses one of eight heads and not one of sixteen slots.
+Each partition offers one beat at a time to the slices through a head, a
+four-to-one choice of slot and beat. The head's offer (the beat, its slot
+and the slice it is for) is a register, chosen a cycle ahead from the
+slots, the partition's outputs and the slices' registered state. A slice
+that moves a beat therefore reads only its own registers and ready and the
+registered offers, never another slice's state. The head offers a line's
+second beat in the cycle after its first beat moves, and otherwise the
+oldest waiting line whose slice is open, a line landing in that cycle
+included. It is free between the two beats of a line, so a stalled slice
+does not hold its partition's other slot. Each slice takes one first beat a
+cycle, round robin over the heads that offer to it, and chooses one of
+eight heads, not one of sixteen slots. An earlier crossbar chose the second
+beat from the other slices' output registers in the same cycle, and its
+placement failed by 945.9 ps (top_place_03). With registered offers the top
+places at +43.3 ps (top_place_04).
 
 The crossbar gives every partition a ready per slice. The ready of slice J
 is 0 while J's port has held a beat unaccepted for 2 cycles or more. A
@@ -346,16 +355,21 @@ bursts of the random workload and held the victim rate at 7.657 beats a
 cycle against 8.0. Without it the workload run gives 8.000 (top bench, seeds
 1 to 4, RTL 5e93486).
 
-A slot whose line waits for a stalled slice leaves its partition one slot,
-2 beats every 6 cycles, until the slice resumes. In the top bench's
-``slice_stall`` run two or three partitions are caught that way. They carry
-0.167 lines a cycle against the 0.219 that their cores offer to the other
-slices, fill their 28 entries, and stall their cores: the run gives 7.64 to
-7.83 beats a cycle on seeds 1 to 4 against 8.0, and stays a listed miss
-(finding R5 of *Ikaria-PF design review*). Scratch runs reached 8.000 only
-with both a second output register for each slice (about 49,600 logic cells
-at the top, over the size limit of 48,000) and the partition spending a
-credit in the cycle it arrives. This is the first open item of the crossbar.
+A line that waits for a stalled slice holds its slot until the slice
+resumes, and so does the second beat of the line whose first beat the
+stalled port holds. Each partition caught that way runs on one slot, 2 beats
+every 6 cycles. In the top bench's ``slice_stall`` run one to four
+partitions are caught on seeds 1 to 8. They carry 0.167 lines a cycle
+against the 0.219 that their cores offer to the other slices, fill their 28
+entries, and stall their cores: the run gives 7.64 to 7.83 beats a cycle on
+seeds 1 to 4 against 8.0 (top bench, RTL 8f70381), and stays a listed miss
+(finding R5 of *Ikaria-PF design review*). Freeing the caught slots takes
+storage beyond the two slots. Scratch runs reached 8.000 only with both a
+second output register for each slice (about 49,600 logic cells at the top)
+and the partition spending a credit in the cycle it arrives. One shared
+register for the held line's second beat frees only that line's slot and
+took the top to 49,911 cells (a trial recorded in top_place_04). Both are
+over the size limit of 48,000. This is the first open item of the crossbar.
 
 In-flight entries
 -----------------
@@ -873,11 +887,11 @@ Risks
    16 slots still hold both beats of a line, 8,192 flops of data. Only fewer
    slots, or slots that hold one beat, bring the top under the bound, and
    either changes the crossbar's credit loop derived above.
-#. The crossbar's single-cycle paths and wires. In top_place_01 the top
-   misses by 143.7 ps, from a slice's ready through the crossbar's control
-   to its slot and head state, and the vertical demand in the east column
-   reaches 241% at mid-height, where its 8 x 300 input and 8 x 300 output
-   wires meet in about 3,500 tracks.
+#. The crossbar's single-cycle paths and wires. Its worst placed paths run
+   from a slice's ready to registers at mid-height, the head offers and slot
+   state among them (+43.9 ps in top_place_04, ideal clocks). The vertical demand in the east
+   column reached 241% at mid-height in top_place_01, where its 8 x 300 input
+   and 8 x 300 output wires meet in about 3,500 tracks.
 #. Cycle 4 and the tag update's read-modify-write, with the westmost bank
    about 320 um from the result registers at the east edge.
 #. The victim SRAM's port under backlog, which is fully used while lines
