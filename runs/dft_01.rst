@@ -148,15 +148,35 @@ The fix is to reset both to OKAY with the other register-domain outputs. The
 same four bits were unknown in a trial on the top's synthesized netlist.
 ``xreset_top`` stands in ``signoff/pending`` until then.
 
+Later netlists
+--------------
+
+Netlists that appeared during this work were run the same way, with
+the same results. The routed partition comes from the layout of commit
+0c7cc38, and the top's second placement from the same synthesized netlist
+as the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists (sha1)
+     - scan shift
+     - reset
+   * - routed partition (``6_final.v``, 47e9367f)
+     - 2 chains of 2,710 flops, pass
+     - no control output unknown, ports at S+256, pass
+   * - top placed again (DEF 9132d43e), with the placed partition
+     - chains 16 and 17 of 8,413 (inverting) and 9,032 flops, all 18 pass
+     - the same four response bits unknown, fail
+   * - the same top with the routed partition
+     - all 18 chains pass
+     - the same four response bits unknown, fail
+
 Routed partition
 ----------------
 
-A routed partition netlist (``6_final.v``, sha1 6de40edc) appeared during
-this work, from a layout run whose clock tree and routing scripts are not
-committed yet. Both benches pass on it with the figures of the placed
-partition: two chains of 2,710 flops, shifted exactly, and no unknown
-control output from the 8th edge of reset on.
-
+An earlier routed partition (sha1 6de40edc), from a layout run whose scripts
+were not yet committed, also passed both benches, but only after two fixes.
 Its first trace stopped on chain 0 at a clock inverter (``CKINVDCx20``)
 that the repair had put on the chain's net, since the trace took only
 ``INV*`` cells as inverters. It now takes ``CKINV*`` too. That first run
