@@ -341,6 +341,12 @@ exceptions below. In detail:
   it is not in flight, its removal is seen, whether or not its write is done.
 * A victim whose first beat was accepted at B+3 or later is not in flight
   for the lookup, and its removal is not seen.
+* One case lengthens the flight. A slice port that has held a line's last
+  beat for seven cycles no longer keeps back the last beats of that core's
+  other lines, so two or more of them can reach their slices at one edge.
+  The crossbar then reports them one a cycle in slice order, and each later
+  line stays in flight for up to seven more cycles, with ``inflight`` 1 and
+  ``probed[K]`` 0 for lookups in that time.
 * A notice accepted while the same core has a victim beat presented and not
   accepted takes effect when that victim's first beat is accepted, just
   before the victim's removal. Until then the way it rewrites is seen as it
