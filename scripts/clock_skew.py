@@ -18,6 +18,8 @@ def read_sinks(path):
     corner = None
     sinks = []
     macros = {}
+    edges = []
+    unannotated = None
     complete = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -27,6 +29,12 @@ def read_sinks(path):
             elif line.startswith("# instances "):
                 _, _, pattern, count = line.split()
                 macros[pattern] = int(count)
+            elif line.startswith("# edge "):
+                _, _, partition, clock, pin, early, late = line.split()
+                edges.append({"partition": partition, "clock": clock, "pin": pin,
+                              "arrival": (float(early), float(late))})
+            elif line.startswith("# unannotated_loaded "):
+                unannotated = int(line.split()[2])
             elif line == "# end":
                 complete = True
             else:
@@ -36,11 +44,11 @@ def read_sinks(path):
                 clock, master, pin, early, late = fields
                 arrival = None if clock == "-" else (float(early), float(late))
                 sinks.append({"clock": clock, "master": master, "pin": pin, "arrival": arrival})
-    if corner is None or not complete:
+    if corner is None or not complete or unannotated is None:
         raise CheckError(f"{path} is incomplete: the session ended early")
     if not sinks:
         raise CheckError(f"{path} lists no clock pins")
-    return corner, sinks, macros
+    return corner, sinks, macros, edges, unannotated
 
 
 def level_of(pin, partitions, own):
@@ -62,8 +70,10 @@ def summary(sinks):
 
 
 def check_corner(path, partitions, own, lines, misses):
-    corner, sinks, macros = read_sinks(path)
+    corner, sinks, macros, edges, unannotated = read_sinks(path)
     patterns = list(macros)
+    if unannotated:
+        misses.append(f"{corner}: {unannotated} loaded nets have no parasitics")
 
     # Unclocked sinks
     unclocked = [sink["pin"] for sink in sinks if sink["arrival"] is None]
@@ -96,6 +106,20 @@ def check_corner(path, partitions, own, lines, misses):
         figure = figures[key]
         lines.append(f"{key[0]:<10} {key[1]:<10} {key[2]:<10} {figure['sinks']:>6} {figure['min']:>8.1f} "
                      f"{figure['max']:>8.1f} {figure['mean']:>8.1f} {figure['spread']:>9.1f}")
+
+    # Insertion at the partitions' clock pins
+    if partitions:
+        lines.append("")
+        lines.append(f"{'partition':<10} {'clock':<10} {'pins':>5} {'edge min':>9} {'edge max':>9}")
+    for partition in sorted(partitions):
+        found = [edge for edge in edges if edge["partition"] == partition]
+        if not found:
+            misses.append(f"{corner}: no clock reaches the clock pin of {partition}")
+            continue
+        for clock in sorted({edge["clock"] for edge in found}):
+            arrivals = [edge["arrival"] for edge in found if edge["clock"] == clock]
+            lines.append(f"{partition:<10} {clock:<10} {len(arrivals):>5} {min(a for a, _ in arrivals):>9.1f} "
+                         f"{max(b for _, b in arrivals):>9.1f}")
 
     # Skew between the levels
     if partitions:

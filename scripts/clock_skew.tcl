@@ -30,10 +30,23 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# PARTITION CLOCK PINS
+# The first cells on each partition's clock net give the top's insertion
+# delay at the partition's edge.
+foreach instance $partitions {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"] {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    foreach {line clock early late} [regexp -all -inline -line $pattern $text] {
+      puts $output "# edge $instance $clock [get_full_name $pin] $early $late"
+    }
+  }
+}
+
 # MACRO COUNT
 foreach pattern $::env(CHECK_MACROS) {
   set count [llength [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]]
   puts $output "# instances $pattern $count"
 }
+puts $output "# unannotated_loaded [llength $unannotated_loaded]"
 puts $output "# end"
 close $output
