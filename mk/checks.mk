@@ -49,14 +49,16 @@ test-layout-checks:
 # FLAT TIMING
 # One session a mode and corner: both netlists linked, each partition's
 # parasitics read at its instance, and the top's constraints of the mode.
+# The partition's netlist is read last, so that its module wins over any
+# stub of it in the top's netlist.
 FLAT_BUILD    = $(CHECKS_BUILD)/flat
 FLAT_REPORT   = $(CHECKS_BUILD)/flat_timing.rpt
 FLAT_MODES    = func shift
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
-FLAT_INPUTS   = $(PART_FINAL) $(TOP_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_parasitics,$(corner)) $(call top_parasitics,$(corner)))
+FLAT_INPUTS   = $(TOP_FINAL) $(PART_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_parasitics,$(corner)) $(call top_parasitics,$(corner)))
 
 # flat_session: mode, corner, partition parasitics, log
-flat_session = CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(PART_FINAL) $(TOP_FINAL)" \
+flat_session = CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(TOP_FINAL) $(PART_FINAL)" \
 	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(call top_parasitics,$(2)) \
 	CHECK_PARTITION_SPEF=$(3) CHECK_SDC=constraints/pf_top_$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	$(CHECK_TIMER) scripts/flat_timing.tcl > $(4) 2>&1 || echo "session $(1) $(2) stopped, see $(4)"
@@ -103,7 +105,7 @@ skew_session = CHECK_LIBERTY="$(call check_liberty,$(1))" CHECK_NETLISTS="$(2)" 
 	$(CHECK_TIMER) scripts/clock_skew.tcl > $(8).log 2>&1 || echo "session $(1) stopped, see $(8).log"
 
 part_skew_session = $(call skew_session,$(1),$(2),pf_part,,$(call part_parasitics,$(1)),,constraints/pf_part_func.sdc,$(3))
-top_skew_session = $(call skew_session,$(1),$(PART_FINAL) $(TOP_FINAL),pf_top,$(PARTITIONS),$(call top_parasitics,$(1)),$(2),constraints/pf_top_func.sdc,$(3))
+top_skew_session = $(call skew_session,$(1),$(TOP_FINAL) $(PART_FINAL),pf_top,$(PARTITIONS),$(call top_parasitics,$(1)),$(2),constraints/pf_top_func.sdc,$(3))
 
 clock-skew-part:
 	@mkdir -p $(SKEW_BUILD)
