@@ -11,8 +11,12 @@ TOP_CONFIG    = $(PROJECT_ROOT)/flow/pf_top/config.mk
 
 TOP_NETLIST  ?= $(abspath $(BUILD))/synth/pf_top/synth.v
 TOP_SDC      ?= $(PROJECT_ROOT)/constraints/pf_top_func.sdc
-PART_LEF     ?= $(abspath $(BUILD))/part/pf_part.lef
-PART_LIB     ?= $(abspath $(BUILD))/part/pf_part_slow.lib
+PART_VIEWS   ?= $(abspath $(BUILD))/part
+PART_LEF     ?= $(PART_VIEWS)/pf_part.lef
+PART_LIB     ?= $(PART_VIEWS)/pf_part_slow.lib
+PART_FAST_LIB    ?= $(PART_VIEWS)/pf_part_fast.lib
+PART_TYPICAL_LIB ?= $(PART_VIEWS)/pf_part_typical.lib
+PART_GDS     ?= $(PART_VIEWS)/pf_part.gds
 TOP_PIN_LIST  = $(abspath $(TOP_BUILD))/pin_order.txt
 TOP_VT       ?= RVT LVT SLVT
 TOP_CORES    ?= 4
@@ -28,19 +32,26 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_CORES) \
 	ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PIN_LIST=$(TOP_PIN_LIST) \
-	PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) TOP_PLACE_TOOL_TCL=$(TOP_PLACE_TOOL_TCL) \
+	PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_FAST_LIB=$(PART_FAST_LIB) PART_TYPICAL_LIB=$(PART_TYPICAL_LIB) PART_GDS=$(PART_GDS) \
+	TOP_PLACE_TOOL_TCL=$(TOP_PLACE_TOOL_TCL) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-inputs
 top-inputs:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1; }
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
-	@for file in $(TOP_NETLIST) $(TOP_SDC) $(PART_LEF) $(PART_LIB); do \
+	@for file in $(TOP_NETLIST) $(TOP_SDC) $(PART_LEF) $(PART_LIB) $(PART_FAST_LIB); do \
 	  test -f $$file || { echo "Missing top input $$file"; exit 1; }; done
 
 # The stock flow is called with its netlist marked old, so a new netlist, new
-# constraints or a changed hook clear every later stage here.
-TOP_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/* $(PROJECT_ROOT)/flow/common/*)
+# constraints or a changed placement hook clear every later stage here. The
+# settings and hooks of the later stages restart only their own stage.
+TOP_CTS_SCRIPTS   = $(wildcard $(PROJECT_ROOT)/flow/pf_top/cts* $(PROJECT_ROOT)/flow/pf_top/clock_*)
+TOP_ROUTE_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/route.mk $(PROJECT_ROOT)/flow/pf_top/route_pre.tcl)
+TOP_LATER_SCRIPTS = $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) \
+	$(wildcard $(PROJECT_ROOT)/flow/pf_top/final* $(PROJECT_ROOT)/flow/pf_top/abstract* \
+	  $(PROJECT_ROOT)/flow/pf_top/picture*.tcl $(PROJECT_ROOT)/flow/pf_top/power_sources.toml)
+TOP_SCRIPTS = $(filter-out $(TOP_LATER_SCRIPTS),$(wildcard $(PROJECT_ROOT)/flow/pf_top/* $(PROJECT_ROOT)/flow/common/*))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SCRIPTS)
 	mkdir -p $(dir $@)
@@ -67,6 +78,76 @@ floorplan-top: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sd
 place-top: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PIN_LIST)
 	$(TOP_FLOW) place
 	grep -h "Placed timing" $(TOP_LOGS)/3_5_place_dp.log
+
+# CLOCK TREE
+# Each later stage starts from the database that the stage before saved,
+# and runs again when that database, its own settings or the partition views
+# that it reads change.
+TOP_CTS_DB = $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_CTS_DB): $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(PART_LIB) $(PART_FAST_LIB)
+	$(TOP_FLOW) do-cts
+	grep -h "Clock balance\|Clock region\|Clock u_part\|Tree timing" $(TOP_LOGS)/4_1_cts.log
+
+.PHONY: cts-top
+cts-top: top-inputs $(TOP_CTS_DB)
+
+# GLOBAL ROUTE
+TOP_GRT_DB = $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_GRT_DB): $(TOP_CTS_DB) $(TOP_ROUTE_SCRIPTS)
+	$(TOP_FLOW) do-5_1_grt
+	grep -h "GRT-0096\|GRT-0018\|overflow" $(TOP_LOGS)/5_1_grt.log | tail -n 5
+
+.PHONY: grt-top
+grt-top: top-inputs $(TOP_GRT_DB)
+
+# DETAILED ROUTE AND FILLER CELLS
+TOP_ROUTE_DB = $(TOP_RESULTS)/5_route.odb
+
+$(TOP_ROUTE_DB): $(TOP_GRT_DB)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "DRT-0199\|Number of violations" $(TOP_LOGS)/5_2_route.log | tail -n 2
+
+.PHONY: route-top
+route-top: top-inputs $(TOP_ROUTE_DB)
+
+# FINAL REPORT, DEF AND NETLIST
+TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
+
+$(TOP_FINAL_DEF): $(TOP_ROUTE_DB)
+	$(TOP_FLOW) do-finish
+
+.PHONY: final-top
+final-top: top-inputs $(TOP_FINAL_DEF)
+
+# GDS
+# The partition's own GDS is merged into the top's, so the top's GDS waits
+# for a routed partition.
+TOP_GDS = $(TOP_RESULTS)/6_final.gds
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(PART_GDS)
+	$(TOP_FLOW) do-gds
+
+.PHONY: gds-top
+gds-top: top-inputs $(TOP_GDS)
+
+# VIEWS FOR THE CHIPLET
+# Liberty of the routed top at each corner, one session a corner, and its
+# abstract with the reserved M7 tracks left open. The views' constraints
+# drop the driving cells, which the models would count into every arc.
+TOP_VIEWS = $(abspath $(TOP_BUILD))/views
+
+.PHONY: views-top
+views-top: top-inputs $(TOP_FINAL_DEF)
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS)/pf_top_views.sdc
+	for corner in slow typical fast; do \
+	  $(TOP_FLOW) run CORNERS=$$corner TOP_VIEW_SDC=$(TOP_VIEWS)/pf_top_views.sdc TOP_VIEW_DIR=$(TOP_VIEWS) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	python3 scripts/top_abstract_m7.py $(TOP_VIEWS)/pf_top_blocked.lef --def $(TOP_FINAL_DEF) -o $(TOP_VIEWS)/pf_top.lef
+	ls -l $(TOP_VIEWS)/pf_top.lef $(TOP_VIEWS)/pf_top_slow.lib $(TOP_VIEWS)/pf_top_typical.lib $(TOP_VIEWS)/pf_top_fast.lib
 
 # CHECKS AND REPORTS ON THE PLACED TOP
 # The placement's DEF comes from the detailed-placement hook.
@@ -96,6 +177,15 @@ pictures-top:
 	  PICTURE_DEF=$(abspath $(TOP_PLACED_DEF)) PICTURE_STEM=$(abspath $(TOP_BUILD))/pictures/pf_top \
 	  PICTURE_WIDTH_PX=300 PICTURE_GRID_AREA="340 400 380 440" $(OPENROAD) -gui -no_init -exit flow/pf_top/picture.tcl > $(TOP_BUILD)/pictures/picture.log 2>&1
 	test -s $(TOP_BUILD)/pictures/pf_top_place.png && test -s $(TOP_BUILD)/pictures/pf_top_grid.png
+
+# Pictures of the routed top for doc/layout, drawn from the final DEF.
+.PHONY: pictures-top-routed
+pictures-top-routed:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)" \
+	  PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) PICTURE_STEM=$(PROJECT_ROOT)/doc/layout/pf_top \
+	  PICTURE_WIDTH_PX=600 PICTURE_DETAIL_AREA="330 380 441.4 500" \
+	  $(OPENROAD) -gui -no_init -exit flow/pf_top/picture_routed.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+	test -s doc/layout/pf_top_routed.png && test -s doc/layout/pf_top_routed_detail.png
 
 # Sign-off's feed points for the static drop: points on the M9 straps under
 # every bump pad, generated from the placed DEF.

@@ -1,8 +1,13 @@
 include = ["signoff/pf_top.limits.toml", "flow/pf_top/power_sources.toml"]
 design = "designs/pf_top.json"
 
+# Every tool's time-out is stretched for the top's size.
+patience = 4
+
 [files]
 synth = "build/synth/pf_top/synth.v"
+def = "build/top/flow/results/asap7/pf_top/base/6_final.def"
+gds = "build/top/flow/results/asap7/pf_top/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -38,10 +43,12 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
-# The partition's LEF, GDS and Liberty (slow, typical and fast) come from its
-# own layout and are named here once it is routed.
+# The partition's views come from its own routed layout.
 [[macro]]
 name = "pf_part"
+lef = "build/part/pf_part.lef"
+gds = "build/part/pf_part.gds"
+lib = { slow = "build/part/pf_part_slow.lib", typical = "build/part/pf_part_typical.lib", fast = "build/part/pf_part_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -11,10 +11,17 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
 export ADDITIONAL_LEFS    += $(PART_LEF)
 export ADDITIONAL_LIBS    += $(PART_LIB)
+export ADDITIONAL_GDS     += $(PART_GDS)
 
 # LIBRARIES
+# Setup is repaired at the slow corner and hold at the fast one, each with
+# the partition's view of that corner. The typical corner serves the views.
 export ASAP7_USE_VT ?= RVT
-export CORNER        = WC
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PART_TYPICAL_LIB)
 
 # FLOORPLAN
 # The outline is built from the partition's size: a column of eight
@@ -83,3 +90,7 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export TOP_REPEATER_CELL      = BUFx6f_ASAP7_75t_L
 export TOP_REPEATER_PINS      = A Y
 export TOP_SCAN_CHAINS        = 16 17
+
+# LATER STAGES
+include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

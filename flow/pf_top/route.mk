@@ -1,0 +1,7 @@
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_pre.tcl
+export TOP_ROUTE_ADJUSTMENT = M2 0.5 M3 0.3 M4-M7 0.1
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -verbose
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
