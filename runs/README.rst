@@ -165,8 +165,30 @@ give the reports, the diagnosis and what was not checked.
      - n.t.
      - n.r.
      - n.a.
+   * - part_route_01
+     - pf_part
+     - 4b1655b
+     - routed, GDS, views; sign-off failed (structure, electrical, record)
+     - 34,003 and 4,501 taps
+     - 4,871.2
+     - +127.1 sign-off
+     - 0
+     - +10.6 FF sign-off
+     - 18 gcell edges over derated capacity, none short
+     - 0 sign-off
+   * - part_route_02
+     - pf_part
+     - 4b1655b
+     - routed, GDS, views; SIGNOFF PASS
+     - 34,052 and 4,501 taps
+     - 4,875.1
+     - +125.7 sign-off
+     - 0
+     - +10.6 FF sign-off
+     - 9 gcell edges over derated capacity, none short
+     - 0 sign-off
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
-check counts them, except for the placed run, which counts all standard cells
-and the taps. n.t. is not timed, n.a. not applicable at that stage, n.r. not
-recorded. The N_INFLIGHT trials of part_synth_01c are in its record.
+check counts them, except for the placed and routed runs, which count all
+standard cells (fill aside) and the taps. n.t. is not timed, n.a. not
+applicable at that stage, n.r. not recorded. The N_INFLIGHT trials of part_synth_01c are in its record.
