@@ -50,6 +50,7 @@ def read_lef(paths):
 # its nets without being held in memory.
 def read_def(path):
     dbu = None
+    die = None
     rows = []
     components = []
     in_components = False
@@ -71,15 +72,17 @@ def read_def(path):
                 continue
             if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
                 dbu = int(words[3])
+            elif words[0] == "DIEAREA":
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
             elif words[0] == "ROW":
                 rows.append(parse_row(line))
             elif words[0] == "COMPONENTS":
                 in_components = True
     if not complete:
         raise CheckError(f"{path} has no complete COMPONENTS section")
-    if dbu is None or not rows:
-        raise CheckError(f"{path} has no units or no rows")
-    return dbu, rows, components
+    if dbu is None or die is None or len(die) != 4 or not rows:
+        raise CheckError(f"{path} has no units, no rectangular die area or no rows")
+    return dbu, die, rows, components
 
 
 def parse_row(line):
@@ -101,7 +104,7 @@ def parse_component(statement):
 # RATIOS
 def measure(def_path, lef_paths, hold_patterns):
     masters = read_lef(lef_paths)
-    dbu, rows, components = read_def(def_path)
+    dbu, die, rows, components = read_def(def_path)
     unknown = sorted({component["master"] for component in components if component["master"] not in masters})
     if unknown:
         raise CheckError(f"{len(unknown)} masters have no LEF, first {unknown[0]}")
@@ -109,8 +112,14 @@ def measure(def_path, lef_paths, hold_patterns):
     if unplaced:
         raise CheckError(f"{len(unplaced)} components are not placed, first {unplaced[0]}")
 
-    core = (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[3] for row in rows))
+    # The rows can stop short of the core's upper edge, so the core is taken
+    # as the die less the rows' lower-left margin on every side, as the
+    # floorplan draws it.
+    margin_x = min(row[0] for row in rows) - die[0]
+    margin_y = min(row[1] for row in rows) - die[1]
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    if max(row[2] for row in rows) > core[2] or max(row[3] for row in rows) > core[3]:
+        raise CheckError("the rows reach past a core with the same margin on every side")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
 
     groups = {"cells": [0, 0.0], "taps": [0, 0.0], "fill": [0, 0.0], "macros": [0, 0.0],
