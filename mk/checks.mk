@@ -201,7 +201,7 @@ test-ratios-top:
 # M7 RESERVATION OF THE ROUTED TOP
 # The routed DEF and the top's abstract, which must both leave the fabric's
 # tracks free.
-TOP_ABSTRACT_LEF ?= $(TOP_BUILD)/pf_top.lef
+TOP_ABSTRACT_LEF ?= $(TOP_VIEWS)/pf_top.lef
 M7_REPORT = $(CHECKS_BUILD)/m7_top_routed.rpt
 m7_check = $(CHECK_PYTHON) scripts/top_m7_check.py $(1) --lef $(TOP_TECH_LEF) --abstract $(2) > $(3) 2>&1
 
