@@ -5,8 +5,8 @@ Sign-off judges each level on its own and the top against the partition's
 Liberty view, so it sees neither the paths inside and across the blocks
 together nor several of the specification's targets. We wrote checks of our
 own for these (``make layout-checks``, reports in ``build/checks/``) and ran
-them on the first routed partition, commit 2e60ae1, as its sign-off run
-exported it (``build/signoff/pf_part``: ``layout/final.v``,
+them on the routed partition of part_route_02, as its passing sign-off
+run exported it (``build/signoff/pf_part``: ``layout/final.v``,
 ``layout/final.def`` and ``parasitics/SS.spef`` and ``FF.spef``). The top is
 not routed yet, so the checks that need it did not run.
 
@@ -31,8 +31,9 @@ How the checks work
   registers, the skew between the levels that the partition's port budgets
   allow.
 * ``ratios-part`` and ``ratios-top`` read the routed DEF with the cells'
-  LEFs. Utilization counts cells, taps and SRAMs over the rows' extent. The
-  SLVT share counts standard cells without taps, fill and decap. Hold
+  LEFs. Utilization counts cells, taps and SRAMs over the core, the die less
+  the rows' margin on every side. The SLVT share counts standard cells
+  without taps, fill and decap. Hold
   buffers are the cells named ``hold*``, as the router's hold repair names
   them, against the area of those standard cells. They fail over 35% SLVT,
   over 10% hold-buffer area, or when no cell carries a hold buffer's name.
@@ -58,17 +59,23 @@ Partition results
      - 5,429
      - 5,429
    * - insertion delay, all pins (ps)
-     - 194.2 to 259.3
-     - 116.5 to 156.6
+     - 193.5 to 258.9
+     - 116.4 to 155.6
    * - insertion delay, the nine SRAMs (ps)
-     - 205.3 to 259.3
-     - 124.0 to 153.6
+     - 206.2 to 258.9
+     - 124.8 to 153.3
+   * - mean arrival, registers / SRAMs (ps)
+     - 223.7 / 233.3
+     - 134.5 / 139.3
+   * - spread of arrivals, registers (ps)
+     - 27.8
+     - 19.9
    * - spread of arrivals, all pins (ps)
-     - 29.1
-     - 20.5
+     - 29.4
+     - 19.9
    * - spread of arrivals, SRAMs (ps)
-     - 20.8
-     - 10.7
+     - 19.5
+     - 9.6
 
 .. list-table::
    :header-rows: 1
@@ -77,25 +84,30 @@ Partition results
      - result
      - target
    * - standard cells, taps and fill apart
-     - 34,003, 4,871.2 um2
+     - 34,052, 4,875.1 um2
      -
-   * - utilization over the rows
-     - 57.14%
+   * - utilization
+     - 56.98%
      - none after routing
    * - SLVT share
-     - 0.12% (42 cells)
+     - 0.15% (50 cells)
      - at most 35%
    * - hold buffers
      - 3,712 cells, 319.1 um2, 6.55%
      - at most 10%
 
 Arrivals count from the partition's clock port, with the 5% derates. The
-SRAMs sit 9 ps later on average than the registers at SS. The cell count,
-the SLVT share and the hold-buffer area agree with the flow's own summary
-(``SUMMARY ROUTED cells 34003 cell_area_um2 4871.2 ... slvt_pct 0.1
-hold_buffers 3712 hold_area_pct 6.55``). The flow's utilization reads
-57.0%, because it divides by the floorplan's core, 90.72 um tall, where our
-check takes the rows, which stop one row short (90.45 um).
+SRAMs sit 9.6 ps later on average than the registers at SS and 4.8 ps at
+FF. Over the registers alone our figures agree with sign-off's, which
+leaves the SRAMs out: a mean arrival of 223.8 ps at SS and 134.5 ps at FF,
+and a skew of 27.7 ps. The cell area, the utilization (56.98%) and the
+hold-buffer area (6.55%) agree with the sign-off run and part_route_02. A
+first version of the ratio check divided by the rows' extent, which stops
+one row short of the core, and read 57.14%.
+
+On part_route_01, which failed sign-off on the scan enable's slew, the
+same checks passed with a spread of 29.1 ps at SS and 20.5 ps at FF, 34,003
+cells, 0.12% SLVT and the same 3,712 hold buffers.
 
 Tests
 -----
@@ -109,8 +121,8 @@ another, and the check failed with 100.00% in each.
 
 The flat and top tests were run only on a trial layout: the top's current
 placement with a clock tree of our own and no parasitics of its own, linked
-with the routed partition and its parasitics. Flat timing on it took 36 s and 1.8 GB a
-session on two threads. With 2 pF added on the partition's ``lk_probed``
+with the routed partition of part_route_01 and its parasitics. Flat timing
+on it took 36 s and 1.8 GB a session on two threads. With 2 pF added on the partition's ``lk_probed``
 output the check failed at SS with a crossing path from
 ``u_part3/u_lookup.lk_probed`` to ``u_resp_merge.probed[3]`` at -6,841 ps,
 and with 1 pF on the partition's clock root the skew check found
@@ -123,8 +135,13 @@ Also found
 * Flat parasitics join across the partition pins. On the trial layout
   200 fF and 2 kOhm put on a top net into ``u_part0/lk_valid`` and on the top
   net out of ``u_part0/lk_probed`` cut the slack of the two flat paths by
-  971 and 916 ps, and the top's driver saw the partition's own wire as well. The timer still warns that
-  it leaves out the partition's port nodes (STA-7714).
+  971 and 916 ps, and the top's driver saw the partition's own wire as
+  well. The timer still warns that it leaves out the partition's port nodes
+  (STA-7714), and that the loads of the 692 port nets are not joined to
+  their drivers by resistors (STA-3192), so the partition's wire from a pin
+  to its first cell counts as capacitance alone. Each of those nets reaches
+  one buffer, with a median of 0.4 fF and at most 7.2 fF of wire at SS, so
+  the resistance left out is worth well under a picosecond.
 * In a flat session the top's constraints choose their reference pin for
   the port budgets among all registers, the partitions' included, where
   sign-off of the top chooses among the top's own. Paths from the top's
@@ -132,8 +149,9 @@ Also found
   by the gap between the two means that ``clock-skew-top`` prints.
 * An abstract written with every used layer blocked covers M7 with one
   rectangle. On a trial abstract of the placed top the M7 check found all
-  2,299 reserved tracks obstructed, so the top's abstract must open them
-  again before hand-off.
+  2,299 reserved tracks obstructed. The top's views now open them again
+  with ``scripts/top_abstract_m7.py``, and ``m7-top-routed`` reads the
+  result.
 
 Not run
 -------
