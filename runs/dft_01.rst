@@ -154,7 +154,8 @@ Later netlists
 Netlists that appeared during this work were run the same way, with
 the same results. The routed partition comes from the layout of commit
 0c7cc38, and the top's second placement from the same synthesized netlist
-as the first.
+as the first. The third top was synthesized from the crossbar of commit
+8f70381.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,10 @@ as the first.
      - the same four response bits unknown, fail
    * - the same top with the routed partition
      - all 18 chains pass
+     - the same four response bits unknown, fail
+   * - top on the crossbar of commit 8f70381 (DEF 7c73c56f), with the
+       placed partition
+     - chains 16 and 17 of 8,346 and 9,227 (inverting) flops, all 18 pass
      - the same four response bits unknown, fail
 
 Routed partition
