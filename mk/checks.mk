@@ -16,6 +16,20 @@ CHECK_CORNERS  = SS FF
 part_parasitics = $(PART_SIGNOFF)/parasitics/$(1).spef
 top_parasitics  = $(TOP_SIGNOFF)/parasitics/$(1).spef
 
+# The extraction writes a few net names with bare brackets inside them
+# (scan_out[0]_chain). Read at a partition instance such a name finds no
+# net, so the sessions read copies of the parasitics with those brackets
+# escaped.
+SPEF_COPIES = $(CHECKS_BUILD)/parasitics
+spef_copy = $(SPEF_COPIES)/$(1)_$(2).spef
+copy_spef = sed -E 's/^(\*[0-9]+ [^ ]*)\[([0-9]+)\]([^ ]+)$$/\1\\[\2\\]\3/' $(1) > $(2)
+
+# copy_parasitics: levels
+copy_parasitics = mkdir -p $(SPEF_COPIES) $(foreach level,$(1),$(foreach corner,$(CHECK_CORNERS), \
+	&& $(call copy_spef,$($(level)_parasitics_of)/$(corner).spef,$(call spef_copy,$(level),$(corner)))))
+pf_part_parasitics_of = $(PART_SIGNOFF)/parasitics
+pf_top_parasitics_of  = $(TOP_SIGNOFF)/parasitics
+
 # The kit's Liberty of one corner in every threshold flavour, then the
 # SRAMs' typical-only views.
 CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -59,7 +73,7 @@ FLAT_INPUTS   = $(TOP_FINAL) $(PART_FINAL) $(foreach corner,$(CHECK_CORNERS),$(c
 
 # flat_session: mode, corner, partition parasitics, log
 flat_session = CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(TOP_FINAL) $(PART_FINAL)" \
-	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(call top_parasitics,$(2)) \
+	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(call spef_copy,pf_top,$(2)) \
 	CHECK_PARTITION_SPEF=$(3) CHECK_SDC=constraints/pf_top_$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	$(CHECK_TIMER) scripts/flat_timing.tcl > $(4) 2>&1 || echo "session $(1) $(2) stopped, see $(4)"
 
@@ -67,7 +81,8 @@ flat-timing:
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(FLAT_REPORT) $(FLAT_BUILD)/*.log
 	@$(call need_files,$(FLAT_INPUTS),$(FLAT_REPORT))
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(call part_parasitics,$(corner)),$(FLAT_BUILD)/$(mode)_$(corner).log)$(newline)))
+	$(call copy_parasitics,pf_part pf_top)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(call spef_copy,pf_part,$(corner)),$(FLAT_BUILD)/$(mode)_$(corner).log)$(newline)))
 	$(CHECK_PYTHON) scripts/flat_timing.py --sessions $(FLAT_SESSIONS) --output $(FLAT_REPORT) \
 	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(subst :,_,$(session)).log)
 
@@ -78,8 +93,9 @@ FLAT_TEST = $(CHECKS_BUILD)/test_flat
 test-flat-timing:
 	@mkdir -p $(FLAT_TEST)
 	@$(call need_files,$(FLAT_INPUTS),$(FLAT_TEST)/flat_timing.rpt)
-	perl tests/cases/checks_flat_port_load.pl < $(call part_parasitics,SS) > $(FLAT_TEST)/part_SS.spef
-	@! cmp -s $(call part_parasitics,SS) $(FLAT_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call copy_parasitics,pf_part pf_top)
+	perl tests/cases/checks_flat_port_load.pl < $(call spef_copy,pf_part,SS) > $(FLAT_TEST)/part_SS.spef
+	@! cmp -s $(call spef_copy,pf_part,SS) $(FLAT_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
 	$(call flat_session,func,SS,$(FLAT_TEST)/part_SS.spef,$(FLAT_TEST)/func_SS.log)
 	@if $(CHECK_PYTHON) scripts/flat_timing.py --sessions func:SS --output $(FLAT_TEST)/flat_timing.rpt \
 	    $(FLAT_TEST)/func_SS.log > /dev/null; then \
@@ -104,13 +120,14 @@ skew_session = CHECK_LIBERTY="$(call check_liberty,$(1))" CHECK_NETLISTS="$(2)" 
 	CHECK_CORNER=$(1) CHECK_MACROS="fakeram*" CHECK_OUTPUT=$(8).tsv \
 	$(CHECK_TIMER) scripts/clock_skew.tcl > $(8).log 2>&1 || echo "session $(1) stopped, see $(8).log"
 
-part_skew_session = $(call skew_session,$(1),$(2),pf_part,,$(call part_parasitics,$(1)),,constraints/pf_part_func.sdc,$(3))
-top_skew_session = $(call skew_session,$(1),$(TOP_FINAL) $(PART_FINAL),pf_top,$(PARTITIONS),$(call top_parasitics,$(1)),$(2),constraints/pf_top_func.sdc,$(3))
+part_skew_session = $(call skew_session,$(1),$(2),pf_part,,$(call spef_copy,pf_part,$(1)),,constraints/pf_part_func.sdc,$(3))
+top_skew_session = $(call skew_session,$(1),$(TOP_FINAL) $(PART_FINAL),pf_top,$(PARTITIONS),$(call spef_copy,pf_top,$(1)),$(2),constraints/pf_top_func.sdc,$(3))
 
 clock-skew-part:
 	@mkdir -p $(SKEW_BUILD)
 	@rm -f $(SKEW_PART_REPORT) $(SKEW_BUILD)/part_*
 	@$(call need_files,$(SKEW_PART_INPUTS),$(SKEW_PART_REPORT))
+	$(call copy_parasitics,pf_part)
 	$(foreach corner,$(CHECK_CORNERS),$(call part_skew_session,$(corner),$(PART_FINAL),$(SKEW_BUILD)/part_$(corner))$(newline))
 	$(CHECK_PYTHON) scripts/clock_skew.py --name pf_part --corners $(CHECK_CORNERS) --output $(SKEW_PART_REPORT) \
 	  $(foreach corner,$(CHECK_CORNERS),$(SKEW_BUILD)/part_$(corner).tsv)
@@ -119,7 +136,8 @@ clock-skew-top:
 	@mkdir -p $(SKEW_BUILD)
 	@rm -f $(SKEW_TOP_REPORT) $(SKEW_BUILD)/top_*
 	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TOP_REPORT))
-	$(foreach corner,$(CHECK_CORNERS),$(call top_skew_session,$(corner),$(call part_parasitics,$(corner)),$(SKEW_BUILD)/top_$(corner))$(newline))
+	$(call copy_parasitics,pf_part pf_top)
+	$(foreach corner,$(CHECK_CORNERS),$(call top_skew_session,$(corner),$(call spef_copy,pf_part,$(corner)),$(SKEW_BUILD)/top_$(corner))$(newline))
 	$(CHECK_PYTHON) scripts/clock_skew.py --name pf_top --partitions $(PARTITIONS) --corners $(CHECK_CORNERS) \
 	  --output $(SKEW_TOP_REPORT) $(foreach corner,$(CHECK_CORNERS),$(SKEW_BUILD)/top_$(corner).tsv)
 
@@ -130,6 +148,7 @@ SKEW_TEST = $(CHECKS_BUILD)/test_skew
 test-clock-skew-part:
 	@mkdir -p $(SKEW_TEST)
 	@$(call need_files,$(SKEW_PART_INPUTS),$(SKEW_TEST)/clock_skew_part.rpt)
+	$(call copy_parasitics,pf_part)
 	perl tests/cases/checks_skew_macro_clock.pl < $(PART_FINAL) > $(SKEW_TEST)/part.v
 	@! cmp -s $(PART_FINAL) $(SKEW_TEST)/part.v || { echo "the case changed nothing"; exit 1; }
 	$(call part_skew_session,SS,$(SKEW_TEST)/part.v,$(SKEW_TEST)/part_SS)
@@ -144,8 +163,9 @@ test-clock-skew-part:
 test-clock-skew-top:
 	@mkdir -p $(SKEW_TEST)
 	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TEST)/clock_skew_top.rpt)
-	perl tests/cases/checks_skew_partition_clock.pl < $(call part_parasitics,SS) > $(SKEW_TEST)/part_SS.spef
-	@! cmp -s $(call part_parasitics,SS) $(SKEW_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call copy_parasitics,pf_part pf_top)
+	perl tests/cases/checks_skew_partition_clock.pl < $(call spef_copy,pf_part,SS) > $(SKEW_TEST)/part_SS.spef
+	@! cmp -s $(call spef_copy,pf_part,SS) $(SKEW_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
 	$(call top_skew_session,SS,$(SKEW_TEST)/part_SS.spef,$(SKEW_TEST)/top_SS)
 	@if $(CHECK_PYTHON) scripts/clock_skew.py --name pf_top --partitions $(PARTITIONS) --corners SS \
 	    --output $(SKEW_TEST)/clock_skew_top.rpt $(SKEW_TEST)/top_SS.tsv > /dev/null; then \
