@@ -72,7 +72,7 @@ FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$
 FLAT_INPUTS   = $(TOP_FINAL) $(PART_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_parasitics,$(corner)) $(call top_parasitics,$(corner)))
 
 # flat_session: mode, corner, partition parasitics, log
-flat_session = CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(TOP_FINAL) $(PART_FINAL)" \
+flat_session = @echo "flat timing, $(1) at $(2)"; CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(TOP_FINAL) $(PART_FINAL)" \
 	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(call spef_copy,pf_top,$(2)) \
 	CHECK_PARTITION_SPEF=$(3) CHECK_SDC=constraints/pf_top_$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	$(CHECK_TIMER) scripts/flat_timing.tcl > $(4) 2>&1 || echo "session $(1) $(2) stopped, see $(4)"
@@ -115,7 +115,7 @@ SKEW_PART_INPUTS = $(PART_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_p
 
 # skew_session: corner, netlists, top module, partitions, own parasitics,
 # partition parasitics, SDC, output
-skew_session = CHECK_LIBERTY="$(call check_liberty,$(1))" CHECK_NETLISTS="$(2)" CHECK_TOP=$(3) \
+skew_session = @echo "clock arrivals of $(3) at $(1)"; CHECK_LIBERTY="$(call check_liberty,$(1))" CHECK_NETLISTS="$(2)" CHECK_TOP=$(3) \
 	CHECK_PARTITIONS="$(4)" CHECK_SPEF=$(5) CHECK_PARTITION_SPEF=$(6) CHECK_SDC=$(7) \
 	CHECK_CORNER=$(1) CHECK_MACROS="fakeram*" CHECK_OUTPUT=$(8).tsv \
 	$(CHECK_TIMER) scripts/clock_skew.tcl > $(8).log 2>&1 || echo "session $(1) stopped, see $(8).log"
