@@ -142,6 +142,14 @@ Also found
   to its first cell counts as capacitance alone. Each of those nets reaches
   one buffer, with a median of 0.4 fF and at most 7.2 fF of wire at SS, so
   the resistance left out is worth well under a picosecond.
+* A trial of ``clock-skew-top`` on the top's clock-tree database
+  (``4_cts.odb`` of the top's flow, with wires estimated from the
+  placement) and the routed partition of part_route_02 put every partition
+  53.0 to 63.9 ps late at SS and 31.0 to 46.1 ps late at FF against the mean
+  of the top's own 17,498 registers. That is over the 40 ps that the
+  partition's port budgets allow. The top's tree reaches the partitions'
+  clock pins at 319 to 380 ps at SS, and the partition adds its own mean of
+  224 ps. The routed top will show whether the gap stays.
 * In a flat session the top's constraints choose their reference pin for
   the port budgets among all registers, the partitions' included, where
   sign-off of the top chooses among the top's own. Paths from the top's
