@@ -84,6 +84,7 @@ flat-timing:
 	$(call copy_parasitics,pf_part pf_top)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(call spef_copy,pf_part,$(corner)),$(FLAT_BUILD)/$(mode)_$(corner).log)$(newline)))
 	$(CHECK_PYTHON) scripts/flat_timing.py --sessions $(FLAT_SESSIONS) --output $(FLAT_REPORT) \
+	  --partition-report $(PART_SIGNOFF)/report.json \
 	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(subst :,_,$(session)).log)
 
 # A copy of the partition's slow parasitics with 2 pF on its lk_probed

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -78,7 +79,16 @@ def main():
     parser.add_argument("logs", nargs="+", help="logs of flat_timing.tcl, one a mode and corner")
     parser.add_argument("--sessions", nargs="+", required=True, help="MODE:CORNER pairs that must be present")
     parser.add_argument("--output", help="report file")
+    parser.add_argument("--partition-report", help="report.json of the partition's own sign-off run, for comparison")
     args = parser.parse_args()
+
+    own = {}
+    if args.partition_report:
+        try:
+            with open(args.partition_report) as handle:
+                own = json.load(handle).get("figures", {})
+        except (OSError, ValueError) as error:
+            print(f"note: no figures of the partition's own run ({error})")
 
     sessions = []
     misses = []
@@ -111,6 +121,10 @@ def main():
             text = "  ".join(f"{check} {slacks[check]:>8.2f}" if slacks.get(check) is not None else f"{check} {'none':>8}"
                              for check in ("setup", "hold"))
             lines.append(f"  {level:<8} {text}")
+        figures = [own.get(f"{check}_slack_{session['mode']}_{session['corner']}_ns") for check in ("setup", "hold")]
+        if None not in figures:
+            lines.append(f"  {'alone':<8} setup {1000 * figures[0]:>8.2f}  hold {1000 * figures[1]:>8.2f}"
+                         "  (the partition's own sign-off run, ports against their budgets)")
     for session in sessions:
         for check in ("setup", "hold"):
             lines.append("")
