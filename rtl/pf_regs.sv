@@ -337,7 +337,9 @@ module pf_regs (
       s_axil_wready <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_bvalid <= 1'b0;
+      s_axil_bresp <= OKAY;
       s_axil_rvalid <= 1'b0;
+      s_axil_rresp <= OKAY;
       sel_set <= '0;
       sel_way <= '0;
       sel_core <= '0;
