@@ -20,6 +20,13 @@ PART_PYTHON   ?= python3
 # command line. DFFHQx4 has no scan twin, and the scan flops stay usable for sizing.
 PART_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*
 
+# The stages after placement also free the hold buffers HB1xp67 to HB4xp67,
+# which give about twice a BUFx2's delay for their area, and keep every other
+# small cell barred. Hold repair with them took 2.28% of the cell area at the
+# tree step, against 4.44% with plain buffers.
+PART_LATE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* H?xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*
+
 PART_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PART_CORES) \
@@ -89,6 +96,8 @@ place-part: $(PART_INPUTS)
 # timing in the functional mode; hold in shift mode is repaired after it.
 PART_RUN = $(PART_FLOW) run
 
+cts-part grt-part route-part final-part views-part: PART_DONT_USE = $(PART_LATE_DONT_USE)
+
 .PHONY: cts-part
 cts-part: part-tools
 	@test -f $(PART_RESULTS)/3_place.odb || { echo "No placed partition: run make place-part"; exit 1; }
@@ -106,7 +115,6 @@ grt-part: part-tools
 	rm -f $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
 	$(PART_FLOW) do-5_1_grt
 	grep -h '^SUMMARY' $(PART_REPORTS)/part_grt_func.rpt
-	grep -h 'GRT-9010\|GRT-9011' $(PART_LOGS)/5_1_grt.log || true
 
 # DETAILED ROUTE AND FILL
 .PHONY: route-part
@@ -114,7 +122,7 @@ route-part: part-tools
 	@test -f $(PART_RESULTS)/5_1_grt.odb || { echo "No global route: run make grt-part"; exit 1; }
 	rm -f $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route* $(PART_RESULTS)/6_*
 	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	grep -h 'DRT-0199\|DRT-9910\|DRT-9916\|Total wire length =' $(PART_LOGS)/5_2_route.log | tail -4
+	grep -h 'DRT-0199\|Total wire length =' $(PART_LOGS)/5_2_route.log | tail -2
 
 # FINAL REPORT AND GDS
 # The flow's final step writes the DEF, netlist and SPEF; the partition's own
