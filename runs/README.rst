@@ -187,6 +187,17 @@ give the reports, the diagnosis and what was not checked.
      - +10.6 FF sign-off
      - 9 gcell edges over derated capacity, none short
      - 0 sign-off
+   * - part_route_03
+     - pf_part
+     - 4b1655b
+     - routed, GDS, views; SIGNOFF PASS
+     - 33,059 and 4,501 taps
+     - 4,737.8
+     - +123.3 sign-off
+     - 0
+     - +10.0 FF sign-off
+     - 10 gcell edges over derated capacity, none short
+     - 0 sign-off
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
