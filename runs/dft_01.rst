@@ -4,10 +4,11 @@ dft_01: scan shift and reset from unknown state, partition and top
 Two benches run the placed netlists of both levels in the simulator, in
 four states and without the cells' timing, with the kit's cell models. The
 scan bench shifts through every chain and the reset bench resets the design
-from unknown state. The partition's chains shift exactly and its reset
-leaves no control output unknown. At the top every chain shifts exactly, but
-the AXI4-Lite write and read responses stay unknown after reset, so
-``xreset-top`` fails.
+from unknown state. Every chain of both levels shifts exactly, and the
+partition's reset leaves no control output unknown. The first top left the
+AXI4-Lite write and read responses unknown after reset. Once the register
+domain's reset cleared them (commit 42b9463), the top's reset bench passed
+too.
 
 Netlists
 --------
@@ -55,6 +56,8 @@ at the top.
 
 Scan shift
 ----------
+
+The tables below give the netlists named above. Later netlists follow.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +108,7 @@ Reset from unknown state
 
    * - figure
      - partition
-     - top
+     - first top
    * - control outputs checked
      - 15
      - 58
@@ -144,18 +147,17 @@ In ``pf_regs`` the register-domain reset clears ``s_axil_bvalid`` and
 ``s_axil_rvalid`` but not ``s_axil_bresp`` and ``s_axil_rresp``, which are
 loaded only with a response. A master that samples them only with their
 valid is not affected, but they stay unknown until the first write and read.
-The fix is to reset both to OKAY with the other register-domain outputs. The
-same four bits were unknown in a trial on the top's synthesized netlist.
-``xreset_top`` stands in ``signoff/pending`` until then.
+The fix was to reset both to OKAY with the other register-domain outputs
+(commit 42b9463). The same four bits had been unknown in a trial on the
+top's synthesized netlist.
 
 Later netlists
 --------------
 
-Netlists that appeared during this work were run the same way, with
-the same results. The routed partition comes from the layout of commit
+Netlists that appeared during this work were run the same way. The routed partition comes from the layout of commit
 0c7cc38, and the top's second placement from the same synthesized netlist
 as the first. The third top was synthesized from the crossbar of commit
-8f70381.
+8f70381, and the fourth from the RTL with the responses reset.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +178,13 @@ as the first. The third top was synthesized from the crossbar of commit
        placed partition
      - chains 16 and 17 of 8,346 and 9,227 (inverting) flops, all 18 pass
      - the same four response bits unknown, fail
+   * - top with the responses reset, RTL of commit 42b9463 (DEF 21ce4bac),
+       with the placed partition
+     - chains 16 and 17 of 8,757 (inverting) and 8,816 flops, all 18 pass
+     - no control output unknown, ports at R+261, pass
+   * - partition of sign-off's layout export (``final.v``, af28a5f1)
+     - 2 chains of 2,710 flops, pass
+     - no control output unknown, ports at S+256, pass
 
 Routed partition
 ----------------
@@ -225,7 +234,8 @@ Not checked
 
 * The top's own placed netlist, since the top's layout writes none yet. The
   DEF holds the same connections, but ``scan-top`` and ``xreset-top`` fail
-  on the missing file until the layout writes it.
+  on the missing file until the layout writes it, and ``dft_top`` stands in
+  ``signoff/pending`` until then.
 * A routed top: none exists yet.
 * Capture cycles, and any timing of the shift. The cells' timing is off, so
   shift timing rests on the static timing in the shift mode.
