@@ -202,4 +202,5 @@ give the reports, the diagnosis and what was not checked.
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
 standard cells (fill aside) and the taps. n.t. is not timed, n.a. not
-applicable at that stage, n.r. not recorded. The N_INFLIGHT trials of part_synth_01c are in its record.
+applicable at that stage, n.r. not recorded. The N_INFLIGHT trials of
+part_synth_01c are in its record.
