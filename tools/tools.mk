@@ -28,6 +28,16 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 # clock pins at the slow corner, which keeps the typical corner under 60 ps.
 PART_CTS_TOOL_ARGS ?= -max_skew 40 -max_slew 65
 
+# The top's tree builder aims at 50 ps on the register clock pins and holds
+# each tree below a region tap to 60 ps of skew. The top's layout hooks read
+# the router's own repair settings from a script of their own.
+TOP_CTS_TOOL_ARGS ?= -max_slew 50 -max_skew 60
+TOP_LAYOUT_TOOL_TCL ?= $(PROJECT_ROOT)/tools/top_layout.tcl
+
+# The top's detailed route stops after 75 minutes of wall time with whatever
+# violations are left, so that a run ends between working sessions.
+TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 4500
+
 # TIMING AND PICTURES
 OPENROAD ?= openroad
 STA ?= sta
