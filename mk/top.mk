@@ -25,15 +25,17 @@ TOP_CORES    ?= 4
 # command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*
 
-# TOP_PLACE_TOOL_TCL, from tools/tools.mk, may name a script of settings of
-# the place-and-route program that the placement's repair reads first.
+# TOP_LAYOUT_TOOL_TCL and TOP_CTS_TOOL_ARGS, from tools/tools.mk, hold the
+# place-and-route program's own settings, which the repairs and the tree
+# builder read.
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_CORES) \
 	ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PIN_LIST=$(TOP_PIN_LIST) \
 	PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_FAST_LIB=$(PART_FAST_LIB) PART_TYPICAL_LIB=$(PART_TYPICAL_LIB) PART_GDS=$(PART_GDS) \
-	TOP_PLACE_TOOL_TCL=$(TOP_PLACE_TOOL_TCL) \
+	TOP_LAYOUT_TOOL_TCL=$(TOP_LAYOUT_TOOL_TCL) TOP_CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+	TOP_DROUTE_TOOL_ARGS="$(TOP_DROUTE_TOOL_ARGS)" \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-inputs
@@ -114,8 +116,9 @@ route-top: top-inputs $(TOP_ROUTE_DB)
 
 # FINAL REPORT, DEF AND NETLIST
 TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
+TOP_FINAL_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/final*)
 
-$(TOP_FINAL_DEF): $(TOP_ROUTE_DB)
+$(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS)
 	$(TOP_FLOW) do-finish
 
 .PHONY: final-top

@@ -120,19 +120,19 @@ clock_drive $trunk_west [list $junction]
 clock_drive $trunk_east [list $region_tap(east)]
 
 # SPINE
-# Rows 0 to 3 face north with the clock pin on their north edge, rows 4 to 7
-# are mirrored with it on their south edge. A station stands in the channel
-# (or strip) that the pin faces, a partition tap beside it.
+# A partition's clock pin is on its north edge, or on its south edge when it
+# is mirrored. A station stands in the channel (or strip) that the pin
+# faces, a partition tap beside it.
 proc partition_tap_y { row } {
-  if { $row == 0 } {
-    return [expr {$::plan(row_y,0) + $::plan(part_h) + 2.0}]
+  if { $::plan(row_orient,$row) == "R0" } {
+    if { $row == 0 } {
+      return [expr {$::plan(row_y,0) + $::plan(part_h) + 2.0}]
+    }
+    set above [expr {$row - 1}]
+    return [expr {($::plan(row_y,$above) + $::plan(row_y,$row) + $::plan(part_h)) / 2.0}]
   }
   if { $row == 7 } {
     return [expr {$::plan(row_y,7) - 4.0}]
-  }
-  if { $row < 4 } {
-    set above [expr {$row - 1}]
-    return [expr {($::plan(row_y,$above) + $::plan(row_y,$row) + $::plan(part_h)) / 2.0}]
   }
   set below [expr {$row + 1}]
   return [expr {($::plan(row_y,$row) + $::plan(row_y,$below) + $::plan(part_h)) / 2.0}]

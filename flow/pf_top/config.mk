@@ -37,6 +37,7 @@ export TOP_ASPECT        = 2.0
 export TOP_STRIP_ROWS    = 44
 export TOP_CHANNEL_ROWS  = 44
 export TOP_CORE_MARGIN   = 1.08
+export TOP_MIRROR_LOWER_ROWS = 0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 
 # PINS
@@ -44,7 +45,13 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 # stock pin placer is skipped.
 export TOP_PIN_ORDER = $(TOP_PIN_LIST)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
-export TOP_EAST_PIN_SHARE = 0.7
+
+# The slice pins take the middle 35% of the east edge. Every partition's
+# head reaches every slice's output register, and with the pins over 70% of
+# the edge those buses ran up and down the east column to the far slice
+# lanes, which left 12,245 gcell edges short in the global route after the
+# tree. At 35% it was 837 (top_route_01).
+export TOP_EAST_PIN_SHARE = 0.35
 
 # M7 RESERVATION AND SCAN SWAP
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
@@ -94,3 +101,4 @@ export TOP_SCAN_CHAINS        = 16 17
 # LATER STAGES
 include $(TOP_FLOW_DIR)/cts.mk
 include $(TOP_FLOW_DIR)/route.mk
+include $(TOP_FLOW_DIR)/final.mk

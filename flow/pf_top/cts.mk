@@ -6,7 +6,7 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                                -max_slew 50 -max_skew 60
+                                $(TOP_CTS_TOOL_ARGS)
 export TOP_CLOCK_STATION_CELL = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_TAP_CELL     = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_PAD_CELL     = BUFx2_ASAP7_75t_L

@@ -7,6 +7,9 @@ detailed_placement
 # at the fast one.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+if { [env_var_exists_and_non_empty TOP_LAYOUT_TOOL_TCL] } {
+  source $::env(TOP_LAYOUT_TOOL_TCL)
+}
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup

@@ -65,8 +65,11 @@ for {set row 0} {$row < 8} {incr row} {
       lappend channels [channel_y $above]
     }
   } else {
+    # A mirrored partition takes its pins from the channel below it, an
+    # unmirrored one from the channel above it.
+    set last [expr {$::plan(row_orient,$row) == "MX" ? $row : $row - 1}]
     set channels {}
-    for {set below 6} {$below >= $row} {incr below -1} {
+    for {set below 6} {$below >= $last} {incr below -1} {
       lappend channels [channel_y $below]
     }
   }

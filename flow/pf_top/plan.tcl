@@ -36,8 +36,11 @@ set ::plan(part_master) [$part_master getName]
 set ::plan(part_w) [plan_um [$part_master getWidth]]
 set ::plan(part_h) [plan_um [$part_master getHeight]]
 
-# Rows from the north: cores 0 to 3 with their pins north, then 7 to 4 mirrored
-# so that their pins face south.
+# Rows from the north: cores 0 to 3, then 7 to 4. All rows stand unmirrored
+# with their core pins north, because a mirrored copy puts the partition's M4
+# pins 8 nm off the top's M4 tracks, and M4 takes wires on its tracks alone
+# (RIGHTWAYONGRIDONLY), so the router found no way into 720 of them. The
+# wires of cores 4 to 7 then cross their own partition as well.
 set ::plan(row_cores) {0 1 2 3 7 6 5 4}
 foreach inst $part_insts {
   if { ![regexp {(\d+)$} [$inst getName] -> core] } {
@@ -97,7 +100,7 @@ set mx_pitch $::plan(pitch,$::plan(mx_layer))
 set mx_rest [expr {2 * $::plan(offset,$::plan(mx_layer))}]
 set y $::plan(strip_h)
 for {set row 7} {$row >= 0} {incr row -1} {
-  if { $row >= 4 } {
+  if { $row >= 4 && $::env(TOP_MIRROR_LOWER_ROWS) } {
     set ::plan(row_orient,$row) MX
     set top [plan_snap_down [expr {$y + $::plan(part_h) - $mx_rest}] $mx_pitch]
     set ::plan(row_y,$row) [expr {$top + $mx_rest - $::plan(part_h)}]

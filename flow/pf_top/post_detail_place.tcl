@@ -3,8 +3,8 @@
 # into their groups' regions, which lengthens some wires. A second repair
 # from the legal places mends them, setup repair follows, and the new cells
 # join their groups before a local legalization.
-if { [env_var_exists_and_non_empty TOP_PLACE_TOOL_TCL] } {
-  source $::env(TOP_PLACE_TOOL_TCL)
+if { [env_var_exists_and_non_empty TOP_LAYOUT_TOOL_TCL] } {
+  source $::env(TOP_LAYOUT_TOOL_TCL)
 }
 estimate_parasitics -placement
 repair_design

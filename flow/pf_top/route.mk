@@ -1,7 +1,11 @@
 # GLOBAL ROUTE
+# The crossbar leaves a few hundred gcell edges over the derated capacity of
+# M3 at the east edge of its region, which the router's own estimate puts at
+# a dozen edges beyond what detailed routing can fill, so the global route
+# goes on with that overflow and detailed routing settles it.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_pre.tcl
-export TOP_ROUTE_ADJUSTMENT = M2 0.5 M3 0.3 M4-M7 0.1
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -verbose
+export TOP_ROUTE_ADJUSTMENT = M2 0.5 M3 0.2 M4-M7 0.1
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -allow_congestion -verbose
 
 # DETAILED ROUTE
-export DETAILED_ROUTE_END_ITERATION = 64
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 $(TOP_DROUTE_TOOL_ARGS)

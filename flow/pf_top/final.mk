@@ -1,0 +1,3 @@
+# FINAL REPORT
+# The drop analysis of the final report needs a resistance on M8 and M9.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
