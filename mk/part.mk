@@ -148,16 +148,21 @@ layout-part:
 # VIEWS FOR THE TOP
 # LEF, Liberty at each corner and GDS of the routed partition. The top's flow
 # reads these files at any time, so each is written under a temporary name
-# and renamed.
+# and renamed. The views read the mode's own constraints from a copy whose
+# common part has no driving cells, and so keep the specification's limits
+# where the layout's SDC carries the tighter one of its repairs.
 PART_VIEWS = $(abspath $(PART_BUILD))
+PART_VIEW_SDC_DIR = $(PART_VIEWS)/views_sdc
 
 .PHONY: views-part abstract-part
 views-part abstract-part: part-tools
 	@test -f $(PART_RESULTS)/6_final.odb || { echo "No routed partition: run make final-part"; exit 1; }
 	@test -f $(PART_RESULTS)/6_final.gds || { echo "No GDS of the partition: run make final-part"; exit 1; }
-	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(PART_VIEWS)/pf_part_views.sdc
+	mkdir -p $(PART_VIEW_SDC_DIR)
+	cp $(PART_SDC) $(PART_VIEW_SDC_DIR)/
+	grep -v '^set_driving_cell' $(dir $(PART_SDC))pf_part_common.sdc > $(PART_VIEW_SDC_DIR)/pf_part_common.sdc
 	for corner in slow typical fast; do \
-	  $(PART_RUN) CORNERS=$$corner PART_VIEW_SDC=$(PART_VIEWS)/pf_part_views.sdc PART_VIEW_DIR=$(PART_VIEWS) \
+	  $(PART_RUN) CORNERS=$$corner PART_VIEW_SDC=$(PART_VIEW_SDC_DIR)/$(notdir $(PART_SDC)) PART_VIEW_DIR=$(PART_VIEWS) \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/pf_part.gds.new

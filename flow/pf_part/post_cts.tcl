@@ -93,6 +93,14 @@ detailed_placement
 # once the tree is built, so it is read again before timing repair.
 set ::clock_tree_built 1
 source $::env(PART_SDC)
+
+# B0 ROOM
+# The repairs from here on work to the B0 change's 120 ps data transition,
+# 40 ps inside the specification's limit, so that its ECO finds few nets to
+# mend. Hold repair then uses the slow-edged delay cells only where their
+# edge stays inside it. The limit travels with the flow's SDC to the later
+# stages and into the views.
+set_max_transition 120 [current_design]
 estimate_parasitics -placement
 
 # TIMING REPAIR
