@@ -5,7 +5,7 @@ Sign-off judges each level on its own and the top against the partition's
 Liberty view, so it sees neither the paths inside and across the blocks
 together nor several of the specification's targets. We wrote checks of our
 own for these (``make layout-checks``, reports in ``build/checks/``) and ran
-them on the routed partition of part_route_02, as its passing sign-off
+them on the routed partition of part_route_03, as its passing sign-off
 run exported it (``build/signoff/pf_part``: ``layout/final.v``,
 ``layout/final.def`` and ``parasitics/SS.spef`` and ``FF.spef``). The top is
 not routed yet, so the checks that need it did not run.
@@ -59,23 +59,23 @@ Partition results
      - 5,429
      - 5,429
    * - insertion delay, all pins (ps)
-     - 193.5 to 258.9
-     - 116.4 to 155.6
+     - 193.5 to 257.7
+     - 115.8 to 154.4
    * - insertion delay, the nine SRAMs (ps)
-     - 206.2 to 258.9
-     - 124.8 to 153.3
+     - 205.3 to 257.7
+     - 124.0 to 152.8
    * - mean arrival, registers / SRAMs (ps)
-     - 223.7 / 233.3
-     - 134.5 / 139.3
+     - 223.4 / 232.5
+     - 134.2 / 138.9
    * - spread of arrivals, registers (ps)
-     - 27.8
-     - 19.9
+     - 24.6
+     - 19.1
    * - spread of arrivals, all pins (ps)
-     - 29.4
-     - 19.9
+     - 28.2
+     - 19.1
    * - spread of arrivals, SRAMs (ps)
-     - 19.5
-     - 9.6
+     - 19.2
+     - 9.9
 
 .. list-table::
    :header-rows: 1
@@ -84,30 +84,51 @@ Partition results
      - result
      - target
    * - standard cells, taps and fill apart
-     - 34,052, 4,875.1 um2
+     - 33,059, 4,737.8 um2
      -
    * - utilization
-     - 56.98%
+     - 56.54%
      - none after routing
    * - SLVT share
-     - 0.15% (50 cells)
+     - 1.44% (475 cells)
      - at most 35%
    * - hold buffers
-     - 3,712 cells, 319.1 um2, 6.55%
+     - 2,653 cells, 167.8 um2, 3.54%
      - at most 10%
 
 Arrivals count from the partition's clock port, with the 5% derates. The
-SRAMs sit 9.6 ps later on average than the registers at SS and 4.8 ps at
-FF. Over the registers alone our figures agree with sign-off's, which
-leaves the SRAMs out: a mean arrival of 223.8 ps at SS and 134.5 ps at FF,
-and a skew of 27.7 ps. The cell area, the utilization (56.98%) and the
-hold-buffer area (6.55%) agree with the sign-off run and part_route_02. A
+SRAMs sit 9.1 ps later on average than the registers at SS and 4.7 ps at
+FF, and widen the spread at SS from 24.6 to 28.2 ps. Over the registers
+alone our figures agree with sign-off's, which leaves the SRAMs out: a mean
+arrival of 223.4 ps at SS and 134.2 ps at FF, and a skew of 24.6 ps. The
+cell area, the utilization (56.54%) and the hold-buffer area (3.54%) agree
+with the sign-off run and part_route_03. The hold buffers are now the kit's
+delay cells (1,600 HB1xp67 in RVT and 406 in SLVT, 442 HB2xp67, 158
+HB3xp67 and 47 HB4xp67), and the SLVT ones make most of the SLVT share. A
 first version of the ratio check divided by the rows' extent, which stops
-one row short of the core, and read 57.14%.
+one row short of the core, and read 0.16 points high.
 
-On part_route_01, which failed sign-off on the scan enable's slew, the
-same checks passed with a spread of 29.1 ps at SS and 20.5 ps at FF, 34,003
-cells, 0.12% SLVT and the same 3,712 hold buffers.
+The same checks passed on the two earlier layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part_route_01
+     - part_route_02
+     - part_route_03
+   * - spread of arrivals, all pins, SS / FF (ps)
+     - 29.1 / 20.5
+     - 29.4 / 19.9
+     - 28.2 / 19.1
+   * - SLVT share
+     - 0.12%
+     - 0.15%
+     - 1.44%
+   * - hold buffers
+     - 3,712, 6.55%
+     - 3,712, 6.55%
+     - 2,653, 3.54%
 
 Tests
 -----
@@ -143,13 +164,16 @@ Also found
   one buffer, with a median of 0.4 fF and at most 7.2 fF of wire at SS, so
   the resistance left out is worth well under a picosecond.
 * A trial of ``clock-skew-top`` on the top's clock-tree database
-  (``4_cts.odb`` of the top's flow, with wires estimated from the
-  placement) and the routed partition of part_route_02 put every partition
-  53.0 to 63.9 ps late at SS and 31.0 to 46.1 ps late at FF against the mean
-  of the top's own 17,498 registers. That is over the 40 ps that the
-  partition's port budgets allow. The top's tree reaches the partitions'
-  clock pins at 319 to 380 ps at SS, and the partition adds its own mean of
-  224 ps. The routed top will show whether the gap stays.
+  (``4_cts.odb`` on RTL 8f70381, with wires estimated from the placement)
+  and the routed partition of part_route_03 put the partitions 37.2 to
+  54.9 ps late at SS and 19.5 to 37.3 ps late at FF against the mean of the
+  top's own 17,498 registers. Seven of them are over the 40 ps that the
+  partition's port budgets allow at SS. The top's balance sets each
+  partition pin early by the partition's insertion delay as its slow
+  Liberty gives it (the ``max_clock_tree_path`` arc, 167 to 190 ps over
+  the clock pin's slew), but the partition's registers sit 223.4 ps after
+  its clock pin on average, in our check and in sign-off alike. The routed
+  top will show whether the gap stays.
 * In a flat session the top's constraints choose their reference pin for
   the port budgets among all registers, the partitions' included, where
   sign-off of the top chooses among the top's own. Paths from the top's
