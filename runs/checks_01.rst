@@ -163,17 +163,20 @@ Also found
   to its first cell counts as capacitance alone. Each of those nets reaches
   one buffer, with a median of 0.4 fF and at most 7.2 fF of wire at SS, so
   the resistance left out is worth well under a picosecond.
-* A trial of ``clock-skew-top`` on the top's clock-tree database
-  (``4_cts.odb`` on RTL 8f70381, with wires estimated from the placement)
-  and the routed partition of part_route_03 put the partitions 37.2 to
-  54.9 ps late at SS and 19.5 to 37.3 ps late at FF against the mean of the
-  top's own 17,498 registers. Seven of them are over the 40 ps that the
-  partition's port budgets allow at SS. The top's balance sets each
-  partition pin early by the partition's insertion delay as its slow
-  Liberty gives it (the ``max_clock_tree_path`` arc, 167 to 190 ps over
-  the clock pin's slew), but the partition's registers sit 223.4 ps after
-  its clock pin on average, in our check and in sign-off alike. The routed
-  top will show whether the gap stays.
+* Two trials of ``clock-skew-top`` ran on the top's clock-tree and
+  global-route databases (RTL 8f70381) with the routed partition of
+  part_route_03, the top's wires estimated from the placement and from the
+  global routes. In the flat design a partition's registers sit 212.5 ps
+  after its clock pin at SS and 129.0 ps at FF on average, in every
+  partition and in both trials. The partition's slow Liberty gives 167 to
+  190 ps for that insertion (``max_clock_tree_path``), and the top's
+  balance aims at it. The 223.4 ps of the partition's own run include the
+  driving cell that its constraints put on the clock port. On placement
+  wires the partitions came out 37.2 to 54.9 ps late at SS against the mean
+  of the top's own 17,498 registers, seven of them over the 40 ps that the
+  partition's port budgets allow. On global-route wires they were within
+  13 ps, but the top's own registers then spread over 179 ps. The routed
+  top decides.
 * In a flat session the top's constraints choose their reference pin for
   the port budgets among all registers, the partitions' included, where
   sign-off of the top chooses among the top's own. Paths from the top's
