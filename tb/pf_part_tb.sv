@@ -748,7 +748,11 @@ module pf_part_tb;
         end
       end
       if (found < 0 || accepted_lines[found].address != l3v_addr) begin
-        fail($sformatf("line %h sent, not the oldest of slice %0d", l3v_addr, home));
+        if (found < 0)
+          fail($sformatf("line %h sent, not the oldest of slice %0d", l3v_addr, home));
+        else
+          fail($sformatf("line %h (entry %0d) starts at edge %0d ahead of the older line %h of slice %0d", l3v_addr,
+                         l3v_entry, edge_next - 1, accepted_lines[found].address, home));
         foreach (accepted_lines[i])
           if (accepted_lines[i].address == l3v_addr)
             found = i;
@@ -1845,6 +1849,22 @@ module pf_part_tb;
     side.narrow_homes = 2;
     warm_up(32);
     send_phase();
+
+    // Both slices are ready in two cycles of three, at random and each on its own, so the output
+    // buffer often gives up its line for an older one and takes another.
+    while (side.held.size() > 0)
+      void'(side.give_up(side.held[0], random.chance(50)));
+    settle(1500);
+    warm_up(32);
+    slice_ready_percent = 65;
+    lookup_percent = 60;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(6000);
+    lookups_on = 0;
+    victims_on = 0;
+    settle(1500);
     $display("%0d older lines passed while their slices were stalled", count_passed);
   endtask
 
