@@ -111,6 +111,7 @@ package pf_ref_pkg;
     addr_t  address;
     longint first_edge;
     longint done_edge;           // -1 while on its way
+    int     late;                // cycles after done_edge in which it may still be in flight
   } victim_t;
 
   typedef struct {
@@ -242,6 +243,7 @@ package pf_ref_pkg;
       victim.address = address;
       victim.first_edge = at_edge;
       victim.done_edge = -1;
+      victim.late = 0;
       victims.push_back(victim);
       while (deferred.size() > 0) begin
         tag_event_t held;
@@ -268,10 +270,11 @@ package pf_ref_pkg;
     endfunction
 
     // The oldest undelivered line of this address
-    function void victim_done(addr_t address, longint at_edge);
+    function void victim_done(addr_t address, longint at_edge, int late = 0);
       foreach (victims[i]) begin
         if (victims[i].address == address && victims[i].done_edge < 0) begin
           victims[i].done_edge = at_edge;
+          victims[i].late = late;
           return;
         end
       end
@@ -332,6 +335,8 @@ package pf_ref_pkg;
         if (victims[i].first_edge <= cutoff) begin
           if (victims[i].done_edge < 0 || victims[i].done_edge > done_limit)
             result.inflight_must = 1;
+          else if (victims[i].done_edge + victims[i].late > done_limit)
+            result.inflight_may = 1;
         end
         else if (victims[i].first_edge <= cutoff + slack) begin
           result.inflight_may = 1;

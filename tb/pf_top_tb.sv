@@ -8,6 +8,7 @@ module pf_top_tb;
   localparam int RESET_LAG     = 8;     // edges until a reset has reached every output
   localparam int LOOKUP_LATENCY = 6;
   localparam int PROBE_BOUND   = 8;
+  localparam int LATE_DONE     = 7;     // extra cycles in flight of a line delivered beside another
   localparam int ERROR_LIMIT   = 30;
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -1029,8 +1030,11 @@ module pf_top_tb;
 
   // SAMPLE: VICTIMS TO THE SLICES
   function void sample_slices();
+    int delivered [NUM_CORES];
     if (core_lag_window())
       return;
+    foreach (delivered[k])
+      delivered[k] = 0;
     for (int j = 0; j < NUM_SLICES; j++) begin
       if (core_quiet_window() && slice_vic_valid[j])
         fail($sformatf("slice %0d vic_valid is 1 in reset or sweep", j));
@@ -1075,7 +1079,10 @@ module pf_top_tb;
         else if (line.l3_beat(1) != slice_vic_data[j])
           fail($sformatf("slice %0d line %h beat 1 data differs", j, line.address));
         void'(xbar_lines[line.core * NUM_SLICES + j].pop_front());
-        model[line.core].victim_done(line.address, edge_next);
+        // Lines of one core that reach their slices at one edge are reported one a cycle in
+        // slice order, so each after the first may stay in flight a few cycles longer.
+        model[line.core].victim_done(line.address, edge_next, delivered[line.core] > 0 ? LATE_DONE : 0);
+        delivered[line.core]++;
         if (line.address == watch_address)
           $display("edge %0d: core %0d line %h delivered to slice %0d", edge_next, line.core, line.address, j);
         slice_line[j] = null;
