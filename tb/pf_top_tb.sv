@@ -8,6 +8,7 @@ module pf_top_tb;
   localparam int RESET_LAG     = 8;     // edges until a reset has reached every output
   localparam int LOOKUP_LATENCY = 6;
   localparam int PROBE_BOUND   = 8;
+  localparam int PROBE_PLACES  = 9;     // probe queue of 8 and the output register
   localparam int LATE_DONE     = 7;     // extra cycles in flight of a line delivered beside another
   localparam int ERROR_LIMIT   = 30;
 
@@ -514,6 +515,7 @@ module pf_top_tb;
   int     stall_accepted [NUM_SLICES];
   int     max_slack;            // response delay allowed behind other lookups and holds
   longint broadcast_edges[$];   // edge at which each answered lookup was broadcast, since reset
+  longint probed_edges [NUM_CORES][$];   // edges of responses with probed[K] 1
 
   // CHECK REPORTING
   // Every kind of failure is shown at least once, however many came before it.
@@ -963,6 +965,7 @@ module pf_top_tb;
           probe.timed = probes[k].size() == 0 && last_bp_take[k] <= edge_next - 3;
           probe.uncontended = probe.timed && latency == LOOKUP_LATENCY;
           probes[k].push_back(probe);
+          probed_edges[k].push_back(edge_next - 1);
           count_probes[k]++;
           total_probes++;
         end
@@ -1676,8 +1679,23 @@ module pf_top_tb;
       cycles(500);
       settle(1500);
     end
-    for (int k = 0; k < NUM_CORES; k++)
+
+    // then with every slice ready in most cycles at random, so that a partition's lines wait for
+    // their slice while later lines of the same slice come in
+    for (int k = 0; k < NUM_CORES; k++) begin
+      while (side[k].held.size() > 0)
+        void'(side[k].give_up(side[k].held[0], random.chance(50)));
       side[k].narrow_homes = 0;
+    end
+    settle(2000);
+    warm_up(16);
+    for (int j = 0; j < NUM_SLICES; j++)
+      slice_ready_percent[j] = 85;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(3000);
+    settle(2000);
     check_counters("after the L3 stall");
   endtask
 
@@ -2598,6 +2616,32 @@ module pf_top_tb;
       cycles(60);
     end
     settle(800);
+
+    // Every lookup probes the stalled core, which starts with an empty queue. The arbiter must go on
+    // at one lookup a cycle until the probe queue and output register have a probe for each place,
+    // so the responses come on consecutive cycles, and then stop.
+    victims_on = 0;
+    lookup_backlog = 16;
+    for (int core = 0; core < NUM_CORES; core++) begin
+      foreach (side[core].held[i])
+        lookup_list.push_back(side[core].held[i]);
+      bp_stalled[core] = 1;
+      probed_edges[core].delete();
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(80);
+      $display("core %0d stalled with every lookup probing it: %0d back-probes waiting", core, probes[core].size());
+      if (probes[core].size() != PROBE_PLACES)
+        fail($sformatf("core %0d stalled: %0d back-probes waiting, not %0d", core, probes[core].size(),
+                       PROBE_PLACES));
+      for (int i = 1; i < probed_edges[core].size(); i++)
+        if (probed_edges[core][i] != probed_edges[core][i - 1] + 1)
+          fail($sformatf("core %0d stalled: responses probing it at edges %0d and %0d, with room in its queue",
+                         core, probed_edges[core][i - 1], probed_edges[core][i]));
+      lookups_on = 0;
+      lookup_list.delete();
+      settle(400);
+    end
     check_counters("after back-pressure");
   endtask
 
