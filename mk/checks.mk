@@ -1,7 +1,7 @@
 # LAYOUT CHECKS
 # What sign-off does not judge, on the routed levels and on the flat design.
-# The timing sessions read the final netlists and parasitics of the sign-off
-# runs, and the ratio checks the flow's routed DEFs.
+# Every check reads what the levels' sign-off runs exported: final netlists,
+# parasitics and DEFs.
 
 CHECKS_BUILD  ?= $(BUILD)/checks
 CHECK_PYTHON  ?= python3
@@ -24,11 +24,9 @@ SPEF_COPIES = $(CHECKS_BUILD)/parasitics
 spef_copy = $(SPEF_COPIES)/$(1)_$(2).spef
 copy_spef = sed -E 's/^(\*[0-9]+ [^ ]*)\[([0-9]+)\]([^ ]+)$$/\1\\[\2\\]\3/' $(1) > $(2)
 
-# copy_parasitics: levels
+# copy_parasitics: levels (part, top)
 copy_parasitics = mkdir -p $(SPEF_COPIES) $(foreach level,$(1),$(foreach corner,$(CHECK_CORNERS), \
-	&& $(call copy_spef,$($(level)_parasitics_of)/$(corner).spef,$(call spef_copy,$(level),$(corner)))))
-pf_part_parasitics_of = $(PART_SIGNOFF)/parasitics
-pf_top_parasitics_of  = $(TOP_SIGNOFF)/parasitics
+	&& $(call copy_spef,$(call $(level)_parasitics,$(corner)),$(call spef_copy,pf_$(level),$(corner)))))
 
 # The kit's Liberty of one corner in every threshold flavour, then the
 # SRAMs' typical-only views.
@@ -81,7 +79,7 @@ flat-timing:
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(FLAT_REPORT) $(FLAT_BUILD)/*.log
 	@$(call need_files,$(FLAT_INPUTS),$(FLAT_REPORT))
-	$(call copy_parasitics,pf_part pf_top)
+	$(call copy_parasitics,part top)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner),$(call spef_copy,pf_part,$(corner)),$(FLAT_BUILD)/$(mode)_$(corner).log)$(newline)))
 	$(CHECK_PYTHON) scripts/flat_timing.py --sessions $(FLAT_SESSIONS) --output $(FLAT_REPORT) \
 	  --partition-report $(PART_SIGNOFF)/report.json \
@@ -94,7 +92,7 @@ FLAT_TEST = $(CHECKS_BUILD)/test_flat
 test-flat-timing:
 	@mkdir -p $(FLAT_TEST)
 	@$(call need_files,$(FLAT_INPUTS),$(FLAT_TEST)/flat_timing.rpt)
-	$(call copy_parasitics,pf_part pf_top)
+	$(call copy_parasitics,part top)
 	perl tests/cases/checks_flat_port_load.pl < $(call spef_copy,pf_part,SS) > $(FLAT_TEST)/part_SS.spef
 	@! cmp -s $(call spef_copy,pf_part,SS) $(FLAT_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
 	$(call flat_session,func,SS,$(FLAT_TEST)/part_SS.spef,$(FLAT_TEST)/func_SS.log)
@@ -128,7 +126,7 @@ clock-skew-part:
 	@mkdir -p $(SKEW_BUILD)
 	@rm -f $(SKEW_PART_REPORT) $(SKEW_BUILD)/part_*
 	@$(call need_files,$(SKEW_PART_INPUTS),$(SKEW_PART_REPORT))
-	$(call copy_parasitics,pf_part)
+	$(call copy_parasitics,part)
 	$(foreach corner,$(CHECK_CORNERS),$(call part_skew_session,$(corner),$(PART_FINAL),$(SKEW_BUILD)/part_$(corner))$(newline))
 	$(CHECK_PYTHON) scripts/clock_skew.py --name pf_part --corners $(CHECK_CORNERS) --output $(SKEW_PART_REPORT) \
 	  $(foreach corner,$(CHECK_CORNERS),$(SKEW_BUILD)/part_$(corner).tsv)
@@ -137,7 +135,7 @@ clock-skew-top:
 	@mkdir -p $(SKEW_BUILD)
 	@rm -f $(SKEW_TOP_REPORT) $(SKEW_BUILD)/top_*
 	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TOP_REPORT))
-	$(call copy_parasitics,pf_part pf_top)
+	$(call copy_parasitics,part top)
 	$(foreach corner,$(CHECK_CORNERS),$(call top_skew_session,$(corner),$(call spef_copy,pf_part,$(corner)),$(SKEW_BUILD)/top_$(corner))$(newline))
 	$(CHECK_PYTHON) scripts/clock_skew.py --name pf_top --partitions $(PARTITIONS) --corners $(CHECK_CORNERS) \
 	  --output $(SKEW_TOP_REPORT) $(foreach corner,$(CHECK_CORNERS),$(SKEW_BUILD)/top_$(corner).tsv)
@@ -149,7 +147,7 @@ SKEW_TEST = $(CHECKS_BUILD)/test_skew
 test-clock-skew-part:
 	@mkdir -p $(SKEW_TEST)
 	@$(call need_files,$(SKEW_PART_INPUTS),$(SKEW_TEST)/clock_skew_part.rpt)
-	$(call copy_parasitics,pf_part)
+	$(call copy_parasitics,part)
 	perl tests/cases/checks_skew_macro_clock.pl < $(PART_FINAL) > $(SKEW_TEST)/part.v
 	@! cmp -s $(PART_FINAL) $(SKEW_TEST)/part.v || { echo "the case changed nothing"; exit 1; }
 	$(call part_skew_session,SS,$(SKEW_TEST)/part.v,$(SKEW_TEST)/part_SS)
@@ -164,7 +162,7 @@ test-clock-skew-part:
 test-clock-skew-top:
 	@mkdir -p $(SKEW_TEST)
 	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TEST)/clock_skew_top.rpt)
-	$(call copy_parasitics,pf_part pf_top)
+	$(call copy_parasitics,part top)
 	perl tests/cases/checks_skew_partition_clock.pl < $(call spef_copy,pf_part,SS) > $(SKEW_TEST)/part_SS.spef
 	@! cmp -s $(call spef_copy,pf_part,SS) $(SKEW_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
 	$(call top_skew_session,SS,$(SKEW_TEST)/part_SS.spef,$(SKEW_TEST)/top_SS)
