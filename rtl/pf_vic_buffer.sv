@@ -114,6 +114,7 @@ module pf_vic_buffer (
   logic       ob_ready;
   logic       take;
   logic       abandon;
+  logic       abandoned;       // the choice of the next cycle still hid the line given up
 
   // The next line is taken as the current one starts, so that buffered
   // lines leave back to back. In the cycle after, the older-line flag still
@@ -122,7 +123,7 @@ module pf_vic_buffer (
   assign ob_ready = ob_have0 & (ob_have1 | (read_due & read_word));
   assign buffer_start = ob_busy & ob_meta & ob_ready & ob_slice_ready & ~queue_older & credit_ok & ~beat1_due
                         & ~(cut_busy & line_tail);
-  assign take = (~ob_busy | buffer_start) & queue_valid;
+  assign take = (~ob_busy | buffer_start) & queue_valid & ~abandoned;
   assign abandon = ob_busy & (~ob_slice_ready | queue_older) & ~read_due;
 
   assign queue_pop = buffer_start;
@@ -235,6 +236,16 @@ module pf_vic_buffer (
       end
       read_due <= read_now;
     end
+  end
+
+  // A line given up stays hidden from the choice registered at that edge,
+  // which may then hold a younger line of the same slice. No line is taken
+  // in the cycle after, so that the given-up line competes again.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      abandoned <= 1'b0;
+    else
+      abandoned <= abandon;
   end
 
   // A line taken as another starts has its place counted after the pop.
