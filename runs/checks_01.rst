@@ -130,6 +130,53 @@ The same checks passed on the two earlier layouts.
      - 3,712, 6.55%
      - 2,653, 3.54%
 
+Routed top, before sign-off
+---------------------------
+
+The top's first routed layout (flow of commit 1aab724, ``6_final.def`` in
+``build/top``) has no sign-off run yet, so we ran the ratio and M7 scripts
+on the flow's own DEF, outside their make targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - target
+   * - standard cells, taps and fill apart
+     - 96,136, 14,891.5 um2
+     -
+   * - utilization
+     - 63.67%
+     - none after routing
+   * - SLVT share
+     - 16.65% (16,006 cells, 12.78% of the area)
+     - at most 35%
+   * - hold buffers
+     - 10,344 cells, 851.3 um2, 5.72%
+     - at most 10%
+   * - reserved M7 tracks with a blockage in the DEF
+     - 0 of 2,403
+     - all
+
+The M7 check fails:
+
+::
+
+   FAIL: 2403 reserved tracks carry no blockage, first at x 0.016 um
+
+The stock final report deletes every routing obstruction before it writes
+``6_final.def``. The database ``6_final.odb`` still holds the 2,403
+obstructions, and the sign-off run's export of the DEF has none either. The
+routing itself keeps clear of the reserved tracks: none of the 174,964 M7
+shapes of the final DEF comes within spacing of one. The top's flow must
+put the blockages back into the DEF that sign-off and the hand-off read.
+
+``test-ratios-top`` failed the SLVT and hold cases with 100.00% each on
+the same DEF. Flat timing and the top's skew could not be measured on this
+layout. The router left 86,182 violations, and the extraction stops on
+13,425 faults of the layout (RCX-0577), so there are no parasitics.
+
 Tests
 -----
 
