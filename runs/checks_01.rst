@@ -238,7 +238,8 @@ Also found
 Not run
 -------
 
-``flat-timing``, ``clock-skew-top``, ``ratios-top``, ``m7-top-routed`` and
-their tests did not run on the design, because the top has no routed
-layout, sign-off run or abstract yet. The typical corner is not measured by
-these checks.
+``flat-timing`` and ``clock-skew-top`` and their tests did not run on the
+design, because the top has no sign-off run and its routed layout gives no
+parasitics yet. ``ratios-top`` and ``m7-top-routed`` ran only as scripts on
+the flow's DEF, and the top's abstract, which ``m7-top-routed`` also reads,
+is not built yet. The typical corner is not measured by these checks.
