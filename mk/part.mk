@@ -140,36 +140,54 @@ final-part: part-tools
 	grep -h '^SUMMARY' $(PART_REPORTS)/part_final_func.rpt $(PART_REPORTS)/part_final_shift.rpt
 	grep -h '^SUMMARY ROUTED antenna' $(PART_LOGS)/6_report_func.log
 
-# Every stage after placement, one after the other.
+# Every stage after placement, one after the other. The views follow the
+# partition's sign-off run.
 .PHONY: layout-part
 layout-part:
-	for stage in cts grt route final views; do $(MAKE) --no-print-directory $$stage-part || exit 1; done
+	for stage in cts grt route final; do $(MAKE) --no-print-directory $$stage-part || exit 1; done
 
 # VIEWS FOR THE TOP
-# LEF, Liberty at each corner and GDS of the routed partition. The top's flow
-# reads these files at any time, so each is written under a temporary name
-# and renamed. The views read the mode's own constraints from a copy whose
-# common part has no driving cells, and so keep the specification's limits
-# where the layout's SDC carries the tighter one of its repairs.
+# LEF, Liberty at each corner and GDS of the routed partition, made after
+# its sign-off run, whose parasitics the Liberty views read. The run must
+# have read this very DEF. The top's flow reads these files at any time, so
+# each is written under a temporary name and renamed. The views read the
+# mode's own constraints from a copy whose common part has no driving cells,
+# and so keep the specification's limits where the layout's SDC carries the
+# tighter one of its repairs.
 PART_VIEWS = $(abspath $(PART_BUILD))
 PART_VIEW_SDC_DIR = $(PART_VIEWS)/views_sdc
+PART_SIGNOFF_OUT = $(abspath $(BUILD))/signoff/pf_part
+PART_VIEW_GUARD = $(PART_PYTHON) -c 'import hashlib, json, sys; \
+	report = json.load(open(sys.argv[1])); \
+	digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	sys.exit(0 if digest in report["inputs"].values() else "The sign-off run in " + sys.argv[1] + " did not read " + sys.argv[2])'
 
 .PHONY: views-part abstract-part
 views-part abstract-part: part-tools
 	@test -f $(PART_RESULTS)/6_final.odb || { echo "No routed partition: run make final-part"; exit 1; }
 	@test -f $(PART_RESULTS)/6_final.gds || { echo "No GDS of the partition: run make final-part"; exit 1; }
+	$(PART_VIEW_GUARD) $(PART_SIGNOFF_OUT)/report.json $(PART_RESULTS)/6_final.def
 	mkdir -p $(PART_VIEW_SDC_DIR)
 	cp $(PART_SDC) $(PART_VIEW_SDC_DIR)/
 	grep -v '^set_driving_cell' $(dir $(PART_SDC))pf_part_common.sdc > $(PART_VIEW_SDC_DIR)/pf_part_common.sdc
-	for corner in slow typical fast; do \
-	  $(PART_RUN) CORNERS=$$corner PART_VIEW_SDC=$(PART_VIEW_SDC_DIR)/$(notdir $(PART_SDC)) PART_VIEW_DIR=$(PART_VIEWS) \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	for view in slow:SS typical:TT fast:FF; do \
+	  $(PART_RUN) CORNERS=$${view%:*} PART_VIEW_SPEF=$(PART_SIGNOFF_OUT)/parasitics/$${view#*:}.spef \
+	    PART_VIEW_SDC=$(PART_VIEW_SDC_DIR)/$(notdir $(PART_SDC)) PART_VIEW_DIR=$(PART_VIEWS) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_part/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*} || exit 1; \
 	done
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/pf_part.gds.new
 	mv $(PART_VIEWS)/pf_part.gds.new $(PART_VIEWS)/pf_part.gds
 	grep -h '^VIEW' $(PART_LOGS)/views_*.log
 	ls -l $(PART_VIEWS)/pf_part.lef $(PART_VIEWS)/pf_part_slow.lib $(PART_VIEWS)/pf_part_typical.lib \
 	  $(PART_VIEWS)/pf_part_fast.lib $(PART_VIEWS)/pf_part.gds
+
+# The guard must refuse a DEF that the sign-off run did not read.
+.PHONY: test-part-views
+test-part-views:
+	@test -f $(PART_SIGNOFF_OUT)/report.json || { echo "No sign-off run of the partition in $(PART_SIGNOFF_OUT)"; exit 1; }
+	if $(PART_VIEW_GUARD) $(PART_SIGNOFF_OUT)/report.json tests/cases/views_unread.def; then \
+	  echo "The views' guard took a DEF that sign-off did not read"; exit 1; fi
+	echo "The views' guard refused a DEF that sign-off did not read, as it must"
 
 # FLOORPLAN AND SCAN CHECK
 PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
