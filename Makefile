@@ -15,4 +15,5 @@ include mk/part.mk
 include mk/top.mk
 include mk/checks.mk
 include mk/dft.mk
+include mk/signoff.mk
 include mk/ci.mk
