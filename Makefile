@@ -5,7 +5,7 @@ BUILD ?= build
 PROJECT_ROOT := $(abspath .)
 
 .PHONY: all
-all: synth place
+all: signoff-build
 
 include tools/tools.mk
 include mk/model.mk
