@@ -5,8 +5,10 @@
 
 DFT_DIR          := $(BUILD)/dft
 DFT_PYTHON       ?= python3
-DFT_PART_NETLIST ?= $(PART_RESULTS)/3_place.v
-DFT_TOP_NETLIST  ?= $(TOP_RESULTS)/3_place.v
+# The routed netlists by default, as the whole sign-off reads them. A placed
+# netlist (3_place.v) can be named instead.
+DFT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
+DFT_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells behave alike, so

@@ -1,10 +1,10 @@
 dft_01: scan shift and reset from unknown state, partition and top
 ==================================================================
 
-Two benches run the placed netlists of both levels in the simulator, in
-four states and without the cells' timing, with the kit's cell models. The
-scan bench shifts through every chain and the reset bench resets the design
-from unknown state. Every chain of both levels shifts exactly, and the
+Two benches run the placed and routed netlists of both levels in the
+simulator, in four states and without the cells' timing, with the kit's cell
+models. The scan bench shifts through every chain and the reset bench resets
+the design from unknown state. Every chain of both levels shifts exactly, and the
 partition's reset leaves no control output unknown. The first top left the
 AXI4-Lite write and read responses unknown after reset. Once the register
 domain's reset cleared them (commit 42b9463), the top's reset bench passed
@@ -157,7 +157,10 @@ Later netlists
 Netlists that appeared during this work were run the same way. The routed partition comes from the layout of commit
 0c7cc38, and the top's second placement from the same synthesized netlist
 as the first. The third top was synthesized from the crossbar of commit
-8f70381, and the fourth from the RTL with the responses reset.
+8f70381, and the fourth from the RTL with the responses reset. The last
+two rows are the routed netlists that the targets now read by default, and
+the tests of the checks passed on that partition too. The top took 38 s for
+both benches.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +188,15 @@ as the first. The third top was synthesized from the crossbar of commit
    * - partition of sign-off's layout export (``final.v``, af28a5f1)
      - 2 chains of 2,710 flops, pass
      - no control output unknown, ports at S+256, pass
+   * - routed partition from the RTL of commit 00297a0 (``6_final.v``,
+       e6af1b25)
+     - chains of 2,710 and 2,711 flops, pass
+     - no control output unknown, ports at S+256, pass
+   * - routed top from the RTL of commit 42b9463 (``6_final.v``, 0f218edc),
+       with the routed partition above
+     - chains 16 and 17 of 8,548 and 9,025 (inverting) flops, all 18 pass
+       (60,941 scan flops)
+     - no control output unknown, ports at R+261, pass
 
 Routed partition
 ----------------
@@ -232,11 +244,8 @@ one, so the bench fails on its own, apart from the trace.
 Not checked
 -----------
 
-* The top's own placed netlist, since the top's layout writes none yet. The
-  DEF holds the same connections, but ``scan-top`` and ``xreset-top`` fail
-  on the missing file until the layout writes it, and ``dft_top`` stands in
-  ``signoff/pending`` until then.
-* A routed top: none exists yet.
+* The top's placed netlist, which its layout does not write. The routed
+  top was checked instead.
 * Capture cycles, and any timing of the shift. The cells' timing is off, so
   shift timing rests on the static timing in the shift mode.
 * ``reg_rst_n`` alone, and reset in mid-traffic. The testbenches of both
