@@ -4,11 +4,11 @@ dft_01: scan shift and reset from unknown state, partition and top
 Two benches run the placed and routed netlists of both levels in the
 simulator, in four states and without the cells' timing, with the kit's cell
 models. The scan bench shifts through every chain and the reset bench resets
-the design from unknown state. Every chain of both levels shifts exactly, and the
-partition's reset leaves no control output unknown. The first top left the
-AXI4-Lite write and read responses unknown after reset. Once the register
-domain's reset cleared them (commit 42b9463), the top's reset bench passed
-too.
+the design from unknown state. Every chain of both levels shifts exactly,
+and the partition's reset leaves no control output unknown. The first top
+left the AXI4-Lite write and read responses unknown after reset. Once the
+register domain's reset cleared them (commit 42b9463), the top's reset bench
+passed too.
 
 Netlists
 --------
@@ -154,9 +154,9 @@ top's synthesized netlist.
 Later netlists
 --------------
 
-Netlists that appeared during this work were run the same way. The routed partition comes from the layout of commit
-0c7cc38, and the top's second placement from the same synthesized netlist
-as the first. The third top was synthesized from the crossbar of commit
+Netlists that appeared during this work were run the same way. The first
+routed partition comes from the layout as of commit 0c7cc38, and the top's
+second placement from the same synthesized netlist as the first. The third top was synthesized from the crossbar of commit
 8f70381, and the fourth from the RTL with the responses reset. The last
 two rows are the routed netlists that the targets now read by default, and
 the tests of the checks passed on that partition too. The top took 38 s for
@@ -215,9 +215,11 @@ target on each edited netlist.
 Tests of the checks
 -------------------
 
-Each case in ``tests/cases`` edits a copy of the placed partition netlist.
-``make test-scan-part`` and ``make test-xreset-part`` run the level's target
-on each edited copy and pass only when it fails.
+Each case in ``tests/cases`` edits a copy of the partition netlist that the
+targets read. ``make test-scan-part`` and ``make test-xreset-part`` run the
+level's target on each edited copy and pass only when it fails. The table
+gives the placed partition. On the routed one of commit 00297a0 the cases
+fail the same way.
 
 .. list-table::
    :header-rows: 1
