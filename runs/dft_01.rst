@@ -156,11 +156,10 @@ Later netlists
 
 Netlists that appeared during this work were run the same way. The first
 routed partition comes from the layout as of commit 0c7cc38, and the top's
-second placement from the same synthesized netlist as the first. The third top was synthesized from the crossbar of commit
-8f70381, and the fourth from the RTL with the responses reset. The last
-two rows are the routed netlists that the targets now read by default, and
-the tests of the checks passed on that partition too. The top took 38 s for
-both benches.
+second placement from the same synthesized netlist as the first. The third
+top was synthesized from the crossbar of commit 8f70381, and the fourth from
+the RTL with the responses reset. The last two rows are the routed netlists
+that the targets now read by default. The top took 38 s for both benches.
 
 .. list-table::
    :header-rows: 1
