@@ -41,8 +41,10 @@ if { [llength $leaves] == 0 } {
 # SRAM CLOCKS
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
 # net that feeds the nearest leaf buffer, so that its edge comes with the
-# registers around it. The buffer is the leaf's own cell, since the macro's
-# 25 fF clock pin loads it about as much as a leaf's cluster of flops.
+# registers around it. The buffer is the strongest cell of the tree, because
+# a leaf's own cell drove the macro's 25 fF clock pin at 84 ps, over the
+# 80 ps clock limit.
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set index 0
 foreach entry $::part_sram_clocks {
   set macro [$block findInst [lindex $entry 0]]
@@ -62,7 +64,6 @@ foreach entry $::part_sram_clocks {
     }
   }
   lassign $best leaf_buffer feed_net
-  set master [$leaf_buffer getMaster]
 
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
