@@ -186,7 +186,7 @@ pictures-top:
 pictures-top-routed:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)" \
 	  PICTURE_DEF=$(abspath $(TOP_FINAL_DEF)) PICTURE_STEM=$(PROJECT_ROOT)/doc/layout/pf_top \
-	  PICTURE_WIDTH_PX=600 PICTURE_DETAIL_AREA="330 380 441.4 500" \
+	  PICTURE_WIDTH_PX=600 PICTURE_DETAIL_AREA="340 400 461.4 520" \
 	  $(OPENROAD) -gui -no_init -exit flow/pf_top/picture_routed.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
 	test -s doc/layout/pf_top_routed.png && test -s doc/layout/pf_top_routed_detail.png
 

@@ -29,10 +29,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PART_TYPICAL_LIB)
 # and 12 um channels between the rows, 2:1 tall. The east column holds the
 # arbiter, the crossbar and the slice port registers, some 35,000 cells of
 # the top's 50,000 (the plan counted 16,000 in all). At 60 um its vertical
-# tracks ran out where the crossbar's buses meet at mid-height, so it is
-# 80 um, and the strips take the height that the 2:1 outline then adds.
+# tracks ran out where the crossbar's buses meet at mid-height, and at 80 um
+# the global route after the tree still left 4,218 gcell edges short
+# (top_route_01), so it is 100 um, and the strips take the height that the
+# 2:1 outline then adds.
 export TOP_WEST_COLUMN   = 16.0
-export TOP_EAST_COLUMN   = 80.0
+export TOP_EAST_COLUMN   = 100.0
 export TOP_ASPECT        = 2.0
 export TOP_STRIP_ROWS    = 44
 export TOP_CHANNEL_ROWS  = 44
@@ -65,7 +67,10 @@ export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export TOP_PORT_LANE        = 2.16
 export TOP_REGION_DENSITY   = 0.5
-export TOP_EAST_DENSITY     = 0.5
+
+# The east units fill 30% of their region. At 50% the detailed router left
+# 86,182 violations over the crossbar and gave up (top_route_01).
+export TOP_EAST_DENSITY     = 0.3
 export TOP_SLICE_LANE       = 12.096
 export TOP_SLICE_CONE       = 6
 
@@ -90,6 +95,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # group of their neighbours afterwards, and the placer keeps none of its own.
 # Feedthrough repeaters stand in the channels that the core wires cross.
 export PLACE_DENSITY ?= 0.55
+
+# A free site on either side of every cell leaves the router a way into the
+# pins of the crossbar's dense muxes (top_route_01).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_KEEP_OVERFLOW      = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/post_resize.tcl

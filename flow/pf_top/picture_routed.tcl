@@ -2,7 +2,8 @@
 # Cells with the signal and clock wires of the final DEF, drawn by the GUI's
 # offscreen view: the whole top, and a window where the partitions' victim
 # buses enter the crossbar at mid-height. Supply straps are left out, since
-# they would cover the signal layers.
+# they would cover the signal layers, and the window leaves out M7 as well,
+# which covers the east column.
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
@@ -21,4 +22,5 @@ set die [$block getDieArea]
 set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
   [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 save_image -area $area -width $::env(PICTURE_WIDTH_PX) $::env(PICTURE_STEM)_routed.png
+gui::set_display_controls "Layers/M7" visible false
 save_image -area $::env(PICTURE_DETAIL_AREA) -width $::env(PICTURE_WIDTH_PX) $::env(PICTURE_STEM)_routed_detail.png
