@@ -1686,6 +1686,8 @@ module pf_top_tb;
       while (side[k].held.size() > 0)
         void'(side[k].give_up(side[k].held[0], random.chance(50)));
       side[k].narrow_homes = 0;
+      side[k].narrow_sets = 0;
+      side[k].invalidate_percent = 8;
     end
     settle(2000);
     warm_up(16);
