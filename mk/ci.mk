@@ -3,11 +3,12 @@ CI_BUILD := $(BUILD)/ci
 CHECK_PYTHON ?= python3
 
 # Checks in build order, so that a clean checkout makes what each one reads.
-# mutants-top stays out while the top's bench fails, because the mutant check
-# needs every run to pass with no mutant on.
-CHECKS = signoff-lock quick-part quick-top mutants-part \
+# The RTL is frozen, so the partition's coverage runs with its bench. The
+# top's coverage and mutants stay out while its bench has a failing run,
+# because both checks need every run to pass.
+CHECKS = signoff-lock function-part quick-top \
 	synth-part place-part test-part-sdc eq-part-placed test-eq-part-placed \
-	early-part-placed check-part-floorplan test-part-floorplan \
+	early-part-placed check-part-floorplan test-part-floorplan dft-part-placed \
 	synth-top early-top
 
 .PHONY: check signoff-lock mutants-part mutants-top
@@ -17,7 +18,16 @@ check:
 signoff-lock:
 	$(SIGNOFF) lock
 
-# MUTANTS
+# BENCH, COVERAGE AND MUTANTS
+.PHONY: function-part dft-part-placed
+function-part:
+	$(SIGNOFF) run signoff/pf_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/part_function -j $(SIGNOFF_CORES)
+
+# SCAN AND RESET ON THE PLACED PARTITION
+dft-part-placed:
+	$(MAKE) --no-print-directory scan-part xreset-part test-scan-part test-xreset-part \
+	  DFT_PART_NETLIST=$(abspath $(PART_RESULTS))/3_place.v
+
 mutants-part:
 	$(SIGNOFF) run signoff/pf_part.toml --only mutants --out $(BUILD)/signoff/part_mutants -j $(SIGNOFF_CORES)
 
