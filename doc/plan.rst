@@ -873,10 +873,32 @@ benches check the RTL against both.
        ``diag_inject``, ``slice_stall``, ``send_order``, ``victim_timing``
      - the same rules at the partition's ports, the hold and the sweep
 
-No bench result is recorded in the run records yet. The top bench does not
-pass on the current RTL (8 of 11 runs failed in the last quick sign-off run,
-as the open items list it), so none of the bench runs has been counted
-here. The design review's table names the run that covers each finding.
+On the frozen RTL every partition run passes, and the top passes every run
+but ``slice_stall`` (7.64 to 7.83 victim beats a cycle on seeds 1 to 4
+against 8.0, listed in ``signoff/pending``). The partition's coverage is
+100% of lines and 99.5% of branches, and its benches catch 29 of 30 drawn
+mutants and 20 of 20 in control logic (run function_01, on commit
+00297a0). The top's coverage and mutant checks need every run to pass, so
+they stay open with ``slice_stall``. The design review's table names the run
+that covers each finding.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 00297a0. The last changes before it came from
+the runs of the first full pass:
+
+* the crossbar's heads register their offers a cycle ahead, which took the
+  top's placed slack from -945.9 to +43.3 ps (top_place_04);
+* the AXI4-Lite responses reset with the register domain, since the reset
+  simulation found them unknown after reset (dft_01);
+* the victim buffer takes no line in the cycle after it gives one up, since
+  the partition bench's ``send_order`` run found a line of one slice leaving
+  ahead of an older one.
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and its run record names it. CI runs the partition's coverage
+with its bench.
 
 Risks
 =====
