@@ -198,6 +198,28 @@ give the reports, the diagnosis and what was not checked.
      - +10.0 FF sign-off
      - 10 gcell edges over derated capacity, none short
      - 0 sign-off
+   * - part_route_04
+     - pf_part
+     - 4b1655b
+     - routed, GDS, views; sign-off failed on the new send_order bench run
+     - 35,197 and 4,501 taps
+     - 4,962.2
+     - +136.1 sign-off
+     - 0
+     - +11.4 FF sign-off
+     - n.r.
+     - 0 sign-off
+   * - part_route_05
+     - pf_part
+     - 00297a0
+     - routed, GDS, views; SIGNOFF PASS
+     - 33,975 and 4,501 taps
+     - 4,844.3
+     - +110.1 sign-off
+     - 0
+     - +5.5 FF sign-off (+11.2 between registers)
+     - 20 gcell edges over derated capacity, none short
+     - 0 sign-off
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

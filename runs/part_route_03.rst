@@ -68,3 +68,6 @@ wrote the partition's new row of ``runs/signoff.csv``:
 Hold at FF keeps 10.0 ps past the 5 ps uncertainty, which covers the 4 to 6
 ps by which flat timing at the top reads a block's hold worse. The SRAM
 paths remain estimates on the macros' typical views.
+
+The delay cells' slow edges leave 770 data pins between 120 and 160 ps at
+SS, over the B0 change's limit, which part_route_04 mends.
