@@ -2,7 +2,7 @@
 # One session for each corner, with only that corner's libraries loaded, so
 # that no view takes delays of another corner. The parasitics are those of
 # the partition's sign-off run, because the top balances its tree to the
-# views' insertion delay, and the router's own extraction put the clock 70
+# views' insertion delay, and the router's own extraction put the clock 75
 # ps earlier at SS than sign-off's does. The constraints have no driving
 # cells, since the model would count the port's driver into every arc. Each
 # file is written under a temporary name and then renamed, because the top's
