@@ -100,7 +100,7 @@ source $::env(PART_SDC)
 # 40 ps inside the specification's limit, so that its ECO finds few nets to
 # mend. Hold repair then uses the slow-edged delay cells only where their
 # edge stays inside it. The limit travels with the flow's SDC to the later
-# stages and into the views.
+# stages; the routed reports and the views read the mode's own constraints.
 set_max_transition 120 [current_design]
 estimate_parasitics -placement
 
