@@ -5,7 +5,7 @@ Sign-off judges each level on its own and the top against the partition's
 Liberty view, so it sees neither the paths inside and across the blocks
 together nor several of the specification's targets. We wrote checks of our
 own for these (``make layout-checks``, reports in ``build/checks/``) and ran
-them on the routed partition of part_route_03, as its passing sign-off
+them on the routed partition of part_route_05, as its passing sign-off
 run exported it (``build/signoff/pf_part``: ``layout/final.v``,
 ``layout/final.def`` and ``parasitics/SS.spef`` and ``FF.spef``). The top is
 not routed yet, so the checks that need it did not run.
@@ -56,26 +56,26 @@ Partition results
      - SS
      - FF
    * - clock pins (registers and SRAMs)
-     - 5,429
-     - 5,429
+     - 5,430
+     - 5,430
    * - insertion delay, all pins (ps)
-     - 193.5 to 257.7
-     - 115.8 to 154.4
+     - 190.9 to 260.5
+     - 115.4 to 159.3
    * - insertion delay, the nine SRAMs (ps)
-     - 205.3 to 257.7
-     - 124.0 to 152.8
+     - 190.9 to 241.6
+     - 115.4 to 150.0
    * - mean arrival, registers / SRAMs (ps)
-     - 223.4 / 232.5
-     - 134.2 / 138.9
+     - 224.5 / 217.8
+     - 136.0 / 133.1
    * - spread of arrivals, registers (ps)
-     - 24.6
-     - 19.1
+     - 26.1
+     - 22.2
    * - spread of arrivals, all pins (ps)
-     - 28.2
-     - 19.1
+     - 35.7
+     - 24.5
    * - spread of arrivals, SRAMs (ps)
-     - 19.2
-     - 9.9
+     - 18.2
+     - 16.0
 
 .. list-table::
    :header-rows: 1
@@ -84,31 +84,32 @@ Partition results
      - result
      - target
    * - standard cells, taps and fill apart
-     - 33,059, 4,737.8 um2
+     - 33,975, 4,844.3 um2
      -
    * - utilization
-     - 56.54%
+     - 56.88%
      - none after routing
    * - SLVT share
-     - 1.44% (475 cells)
+     - 0.23% (78 cells)
      - at most 35%
    * - hold buffers
-     - 2,653 cells, 167.8 um2, 3.54%
+     - 2,465 cells, 151.2 um2, 3.12%
      - at most 10%
 
 Arrivals count from the partition's clock port, with the 5% derates. The
-SRAMs sit 9.1 ps later on average than the registers at SS and 4.7 ps at
-FF, and widen the spread at SS from 24.6 to 28.2 ps. Over the registers
-alone our figures agree with sign-off's, which leaves the SRAMs out: a mean
-arrival of 223.4 ps at SS and 134.2 ps at FF, and a skew of 24.6 ps. The
-cell area, the utilization (56.54%) and the hold-buffer area (3.54%) agree
-with the sign-off run and part_route_03. The hold buffers are now the kit's
-delay cells (1,600 HB1xp67 in RVT and 406 in SLVT, 442 HB2xp67, 158
-HB3xp67 and 47 HB4xp67), and the SLVT ones make most of the SLVT share. A
-first version of the ratio check divided by the rows' extent, which stops
-one row short of the core, and read 0.16 points high.
+SRAMs now have clock buffers of their own and sit 6.7 ps earlier on average
+than the registers at SS, which widens the spread from 26.1 ps over the
+registers to 35.7 ps over all clock pins. Over the registers alone our
+figures agree with sign-off's, which leaves the SRAMs out: a mean arrival
+of 224.5 ps at SS and 136.0 ps at FF (sign-off 224.6 and 136.0 ps), and a
+skew of 26.1 ps (sign-off 26.0 ps). The cell area,
+the utilization (56.88%) and the hold-buffer area agree with the sign-off
+run and part_route_05. The hold buffers are the kit's delay cells (2,074
+HB1xp67, 284 HB2xp67, 96 HB3xp67 and 11 HB4xp67). A first version of the
+ratio check divided by the rows' extent, which stops one row short of the
+core, and read 0.16 points high.
 
-The same checks passed on the two earlier layouts.
+The same checks passed on the earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -117,18 +118,22 @@ The same checks passed on the two earlier layouts.
      - part_route_01
      - part_route_02
      - part_route_03
+     - part_route_05
    * - spread of arrivals, all pins, SS / FF (ps)
      - 29.1 / 20.5
      - 29.4 / 19.9
      - 28.2 / 19.1
+     - 35.7 / 24.5
    * - SLVT share
      - 0.12%
      - 0.15%
      - 1.44%
+     - 0.23%
    * - hold buffers
      - 3,712, 6.55%
      - 3,712, 6.55%
      - 2,653, 3.54%
+     - 2,465, 3.12%
 
 Routed top, before sign-off
 ---------------------------
