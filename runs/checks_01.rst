@@ -97,8 +97,8 @@ Partition results
      - at most 10%
 
 Arrivals count from the partition's clock port, with the 5% derates. The
-SRAMs now have clock buffers of their own and sit 6.7 ps earlier on average
-than the registers at SS, which widens the spread from 26.1 ps over the
+SRAMs' own clock buffers are now the tree's strongest cell, and the SRAMs
+sit 6.7 ps earlier on average than the registers at SS, which widens the spread from 26.1 ps over the
 registers to 35.7 ps over all clock pins. Over the registers alone our
 figures agree with sign-off's, which leaves the SRAMs out: a mean arrival
 of 224.5 ps at SS and 136.0 ps at FF (sign-off 224.6 and 136.0 ps), and a
