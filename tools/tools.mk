@@ -34,9 +34,10 @@ PART_CTS_TOOL_ARGS ?= -max_skew 40 -max_slew 65
 TOP_CTS_TOOL_ARGS ?= -max_slew 50 -max_skew 60
 TOP_LAYOUT_TOOL_TCL ?= $(PROJECT_ROOT)/tools/top_layout.tcl
 
-# The top's detailed route stops after 75 minutes of wall time with whatever
+# The top's detailed route stops after 40 minutes of wall time, or once the
+# file stop_route appears in the top's build folder, with whatever
 # violations are left, so that a run ends between working sessions.
-TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 4500
+TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 2400 -droute_stop_file $(abspath $(TOP_BUILD))/stop_route
 
 # TIMING AND PICTURES
 OPENROAD ?= openroad
