@@ -49,7 +49,8 @@ top-inputs:
 # constraints or a changed placement hook clear every later stage here. The
 # settings and hooks of the later stages restart only their own stage.
 TOP_CTS_SCRIPTS   = $(wildcard $(PROJECT_ROOT)/flow/pf_top/cts* $(PROJECT_ROOT)/flow/pf_top/clock_*)
-TOP_ROUTE_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/route.mk $(PROJECT_ROOT)/flow/pf_top/route_pre.tcl)
+TOP_ROUTE_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/route.mk $(PROJECT_ROOT)/flow/pf_top/route_pre.tcl \
+	$(PROJECT_ROOT)/flow/pf_top/route_post.tcl)
 TOP_LATER_SCRIPTS = $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) \
 	$(wildcard $(PROJECT_ROOT)/flow/pf_top/final* $(PROJECT_ROOT)/flow/pf_top/abstract* \
 	  $(PROJECT_ROOT)/flow/pf_top/picture*.tcl $(PROJECT_ROOT)/flow/pf_top/power_sources.toml)

@@ -94,7 +94,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Regions act as fences, so cells that the placer or repair add join the
 # group of their neighbours afterwards, and the placer keeps none of its own.
 # Feedthrough repeaters stand in the channels that the core wires cross.
-export PLACE_DENSITY ?= 0.55
+# At a target density of 0.55 the crossbar's muxes and their repair buffers
+# gathered at 57% where the middle channel meets the east column, and 9,700
+# of the 11,458 violations that detailed routing left were there. At 0.40
+# detailed routing left 3,506 (top_route_01).
+export PLACE_DENSITY ?= 0.40
 
 # A free site on either side of every cell leaves the router a way into the
 # pins of the crossbar's dense muxes (top_route_01).

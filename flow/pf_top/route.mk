@@ -8,4 +8,5 @@ export TOP_ROUTE_ADJUSTMENT = M2 0.5 M3 0.2 M4-M7 0.1
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -allow_congestion -verbose
 
 # DETAILED ROUTE
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 $(TOP_DROUTE_TOOL_ARGS)
+export DETAILED_ROUTE_ARGS  = -droute_end_iter 64 -verbose 1 $(TOP_DROUTE_TOOL_ARGS)
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl

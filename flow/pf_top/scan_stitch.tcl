@@ -116,9 +116,13 @@ foreach chain [list $north_chain $south_chain] {
   set old_net [$scan_out getNet]
   if { $old_net != "NULL" } {
     $scan_out disconnect
+    # Synthesis gives all outputs of one constant a single tie net, so the
+    # tie stays while it drives another port (the slices' constant address
+    # bits share the scan outputs' tie-low).
+    set sole_load [expr {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0}]
     foreach iterm [$old_net getITerms] {
       set driver [$iterm getInst]
-      if { [string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1 } {
+      if { [string match TIE* [[$driver getMaster] getName]] && $sole_load } {
         odb::dbInst_destroy $driver
       }
     }
