@@ -1865,7 +1865,49 @@ module pf_part_tb;
     lookups_on = 0;
     victims_on = 0;
     settle(1500);
+    side.narrow_homes = 0;
+    lone_lines();
     $display("%0d older lines passed while their slices were stalled", count_passed);
+  endtask
+
+  // With every slice stalled, the buffer holds a number of lines for the first seven slices and
+  // then the only line of the last slice, so that line takes each place of the send queue in turn.
+  // The last slice then turns ready as one more of its lines comes in, which must not cut through.
+  task automatic lone_lines();
+    for (int count = 0; count <= N_INFLIGHT - 2; count++) begin
+      addr_t  lines [$];
+      pf_line queued;
+      pf_line extra;
+      longint start;
+      for (int i = 0; i < count + 2; i++) begin
+        addr_t line;
+        bit    taken;
+        do begin
+          line = random.address();
+          line[2:0] = i < count ? 3'(random.below(NUM_SLICES - 1)) : 3'(NUM_SLICES - 1);
+          taken = side.holds(line) || side.free_way(set_of(line)) < 0;
+          foreach (lines[k])
+            taken |= set_of(lines[k]) == set_of(line);
+        end while (taken);
+        void'(side.take(line, side.free_way(set_of(line)), 0));
+        lines.push_back(line);
+      end
+      settle(400);
+
+      foreach (slice_stalled[j])
+        slice_stalled[j] = 1;
+      for (int i = 0; i <= count; i++)
+        queued = side.give_up(lines[i], random.chance(50));
+      start = edge_next;
+      while (queued.beat_edges[3] < 0 && edge_next - start < 400)
+        @(posedge clk);
+      cycles(4);
+      extra = side.give_up(lines[count + 1], random.chance(50));
+      extra.not_before = edge_next + count % 3;
+      slice_stalled[NUM_SLICES - 1] = 0;
+      cycles(40);
+      settle(1000);
+    end
   endtask
 
   // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
