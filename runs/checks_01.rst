@@ -180,7 +180,7 @@ put the blockages back into the DEF that sign-off and the hand-off read.
 ``test-ratios-top`` failed the SLVT and hold cases with 100.00% each on
 the same DEF. Flat timing and the top's skew could not be measured on this
 layout. The router left 86,182 violations, and the extraction stops on
-13,425 faults of the layout (RCX-0577), so there are no parasitics.
+13,425 faults of the layout, so there are no parasitics.
 
 Tests
 -----
@@ -209,10 +209,10 @@ Also found
   200 fF and 2 kOhm put on a top net into ``u_part0/lk_valid`` and on the top
   net out of ``u_part0/lk_probed`` cut the slack of the two flat paths by
   971 and 916 ps, and the top's driver saw the partition's own wire as
-  well. The timer still warns that it leaves out the partition's port nodes
-  (STA-7714), and that the loads of the 692 port nets are not joined to
-  their drivers by resistors (STA-3192), so the partition's wire from a pin
-  to its first cell counts as capacitance alone. Each of those nets reaches
+  well. The timer still warns that it leaves out the partition's port
+  nodes, and that the loads of the 692 port nets are not joined to their
+  drivers by resistors, so the partition's wire from a pin to its first
+  cell counts as capacitance alone. Each of those nets reaches
   one buffer, with a median of 0.4 fF and at most 7.2 fF of wire at SS, so
   the resistance left out is worth well under a picosecond.
 * Two trials of ``clock-skew-top`` ran on the top's clock-tree and
