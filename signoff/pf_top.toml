@@ -57,6 +57,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# CONSTANTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["l3s0_vic_addr[0]", "l3s0_vic_addr[1]", "l3s0_vic_addr[2]", "l3s1_vic_addr[0]", "l3s1_vic_addr[1]", "l3s1_vic_addr[2]", "l3s2_vic_addr[0]", "l3s2_vic_addr[1]", "l3s2_vic_addr[2]", "l3s3_vic_addr[0]", "l3s3_vic_addr[1]", "l3s3_vic_addr[2]", "l3s4_vic_addr[0]", "l3s4_vic_addr[1]", "l3s4_vic_addr[2]", "l3s5_vic_addr[0]", "l3s5_vic_addr[1]", "l3s5_vic_addr[2]", "l3s6_vic_addr[0]", "l3s6_vic_addr[1]", "l3s6_vic_addr[2]", "l3s7_vic_addr[0]", "l3s7_vic_addr[1]", "l3s7_vic_addr[2]"]
+reason = "a line goes only to its home slice, address bits 2 to 0, so slice J's address bits 2 to 0 always hold J; the ports keep the full line address that the slices take"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[15]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the register map has no field in write data bits 10, 11, 15 and 19 to 30, and every write writes all 32 bits, so the strobes are not read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
