@@ -220,6 +220,28 @@ give the reports, the diagnosis and what was not checked.
      - +5.5 FF sign-off (+11.2 between registers)
      - 20 gcell edges over derated capacity, none short
      - 0 sign-off
+   * - top_cts_01
+     - pf_top
+     - 42b9463
+     - clock tree, timing repair at SS setup and FF hold
+     - n.r.
+     - n.r.
+     - +10.5
+     - 0
+     - +10.0 FF, 10 ps margin
+     - n.a.
+     - n.a.
+   * - top_route_01
+     - pf_top
+     - 42b9463
+     - routed, not closed; GDS with the partitions merged
+     - 115,465 and 22,320 taps
+     - 16,593.2
+     - -230.7 on global route
+     - -8,113 on global route
+     - +10.0 FF on global route
+     - 118 gcell edges over derated capacity, none short
+     - 4,827 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
