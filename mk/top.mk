@@ -137,12 +137,17 @@ $(TOP_GDS): $(TOP_FINAL_DEF) $(PART_GDS)
 gds-top: top-inputs $(TOP_GDS)
 
 # VIEWS FOR THE CHIPLET
-# Liberty of the routed top at each corner, one session a corner, and its
-# abstract with the reserved M7 tracks left open. The views' constraints
-# drop the driving cells, which the models would count into every arc.
+# The abstract leaves the reserved M7 tracks open. Liberty comes at each
+# corner, one session a corner, from constraints without the driving cells,
+# which the models would count into every arc.
 TOP_VIEWS = $(abspath $(TOP_BUILD))/views
 
-.PHONY: views-top
+.PHONY: abstract-top views-top
+abstract-top: top-inputs $(TOP_FINAL_DEF)
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_FLOW) run TOP_VIEW_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	python3 scripts/top_abstract_m7.py $(TOP_VIEWS)/pf_top_blocked.lef --def $(TOP_FINAL_DEF) -o $(TOP_VIEWS)/pf_top.lef
+
 views-top: top-inputs $(TOP_FINAL_DEF)
 	mkdir -p $(TOP_VIEWS)
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS)/pf_top_views.sdc
@@ -150,8 +155,7 @@ views-top: top-inputs $(TOP_FINAL_DEF)
 	  $(TOP_FLOW) run CORNERS=$$corner TOP_VIEW_SDC=$(TOP_VIEWS)/pf_top_views.sdc TOP_VIEW_DIR=$(TOP_VIEWS) \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	python3 scripts/top_abstract_m7.py $(TOP_VIEWS)/pf_top_blocked.lef --def $(TOP_FINAL_DEF) -o $(TOP_VIEWS)/pf_top.lef
-	ls -l $(TOP_VIEWS)/pf_top.lef $(TOP_VIEWS)/pf_top_slow.lib $(TOP_VIEWS)/pf_top_typical.lib $(TOP_VIEWS)/pf_top_fast.lib
+	ls -l $(TOP_VIEWS)/pf_top_slow.lib $(TOP_VIEWS)/pf_top_typical.lib $(TOP_VIEWS)/pf_top_fast.lib
 
 # CHECKS AND REPORTS ON THE PLACED TOP
 # The placement's DEF comes from the detailed-placement hook.

@@ -1,4 +1,4 @@
-# VIEWS OF THE ROUTED TOP
+# TIMING VIEWS OF THE ROUTED TOP
 # One session for each corner, with only that corner's libraries loaded, so
 # that no view takes delays of another corner. The constraints have no
 # driving cells, because the model would count the port's driver into every
@@ -16,9 +16,3 @@ set corner [lindex $::env(CORNERS) 0]
 set view $::env(TOP_VIEW_DIR)/pf_top_$corner.lib
 write_timing_model -library_name pf_top_$corner $view.new
 file rename -force $view.new $view
-
-# The abstract blocks every layer that the top uses; the reserved M7 tracks
-# are opened again afterwards.
-if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEW_DIR)/pf_top_blocked.lef
-}
