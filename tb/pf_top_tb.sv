@@ -1871,9 +1871,21 @@ module pf_top_tb;
       addr_t lines [NUM_CORES];
       addr_t quick [NUM_CORES][3];
 
-      // removal behind a busy bank, then removals in the other banks
+      // removal behind a busy bank, of one line that every core holds, then removals in the other
+      // banks
+      begin
+        addr_t shared;
+        bit    taken;
+        do begin
+          shared = open_slice_line(0, 2'(count % 4));
+          taken = 0;
+          for (int k = 1; k < NUM_CORES; k++)
+            taken |= side[k].holds(shared) || side[k].free_way(set_of(shared)) < 0;
+        end while (taken);
+        foreach (lines[k])
+          lines[k] = shared;
+      end
       for (int k = 0; k < NUM_CORES; k++) begin
-        lines[k] = open_slice_line(k, 2'(count % 4));
         void'(side[k].take(lines[k], side[k].free_way(set_of(lines[k])), 0));
         for (int other = 1; other < 4; other++) begin
           quick[k][other - 1] = open_slice_line(k, 2'((count + other) % 4));
