@@ -1,14 +1,16 @@
-checks_01: own layout checks on the first routed partition
-==========================================================
+checks_01: own layout checks on the routed partition and top
+============================================================
 
 Sign-off judges each level on its own and the top against the partition's
 Liberty view, so it sees neither the paths inside and across the blocks
 together nor several of the specification's targets. We wrote checks of our
 own for these (``make layout-checks``, reports in ``build/checks/``) and ran
-them on the routed partition of part_route_05, as its passing sign-off
-run exported it (``build/signoff/pf_part``: ``layout/final.v``,
-``layout/final.def`` and ``parasitics/SS.spef`` and ``FF.spef``). The top is
-not routed yet, so the checks that need it did not run.
+them on the routed partition of part_route_05 and the routed top of
+top_route_01, as their sign-off runs exported them (``layout/final.v``,
+``layout/final.def`` and ``parasitics/SS.spef`` and ``FF.spef`` under
+``build/signoff/pf_part`` and ``pf_top``). On the partition every check
+passes. On the top, flat timing, the hold-buffer area and the M7
+blockages of the DEF fail.
 
 How the checks work
 -------------------
@@ -135,72 +137,121 @@ The same checks passed on the earlier layouts.
      - 2,653, 3.54%
      - 2,465, 3.12%
 
-Routed top, before sign-off
----------------------------
+Top results
+-----------
 
-The top's first routed layout (flow of commit 1aab724, ``6_final.def`` in
-``build/top``) has no sign-off run yet, so we ran the ratio and M7 scripts
-on the flow's own DEF, outside their make targets.
+The routed top of top_route_01 was checked as its whole sign-off run
+exported it (``build/signoff/pf_top``), with the partition of part_route_05
+and the top's abstract from ``build/top/views``. A flat session took 40 to
+45 s on two threads, and the whole ``make layout-checks`` 5 min 7 s.
 
-.. list-table::
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - worst crossing setup / hold
+   * - func, SS
+     - -59.34 / -311.52
+     - -1.06 / -1.27
+     - -14.39 / +42.21
+   * - func, FF
+     - +225.77 / 0
+     - -9.72 / -103.30
+     - +317.95 / +16.58
+   * - shift, SS
+     - +540.97 / 0
+     - -1.06 / -1.27
+     - +5,352.99 / +42.21
+   * - shift, FF
+     - +572.24 / 0
+     - -9.72 / -103.30
+     - +5,611.95 / +16.58
+
+Flat timing fails. Both misses lie in the top's own crossbar:
+
+::
+
+   u_vic_xbar.g_out[3].data_n[240]$_DFF_P_/D   1672.5 1731.8  -59.3 (VIOLATED)   func SS setup
+   u_vic_xbar.done_entry[0][1]$_DFFE_PP_/D       377.8  368.0   -9.7 (VIOLATED)   func FF hold
+
+The worst crossing path runs from a partition's victim address into the
+crossbar and misses setup at SS by 14.4 ps:
+
+::
+
+   -14.39  u_part3/u_buffer.l3v_addr[1]$_DFF_P_/QN -> u_vic_xbar.offer_slice[3][0]$_DFFE_PP_/D
+
+In place the partitions meet timing with room: setup +110.08 ps at SS
+against +110.06 ps in their own run, and hold +11.14 ps at FF against
++5.54 ps, where their own run times the ports against the budgets. Every
+loaded net carries parasitics.
+
+The partitions sit 13.2 to 36.7 ps early at SS and 12.8 to 31.4 ps early
+at FF against the mean of the top's own 17,498 registers, inside the 40 ps
+of their port budgets, so ``clock-skew-top`` passes. The top's tree reaches
+the partitions' clock pins at 273.7 to 342.3 ps at SS. Its own registers
+spread over 140.2 ps at SS (432.1 to 647.6 ps) and 93.7 ps at FF, and the
+77 registers on ``clk_reg`` over 4.0 ps.
+
+.. list-table:: Ratios of the routed top
    :header-rows: 1
 
    * - figure
      - result
      - target
    * - standard cells, taps and fill apart
-     - 96,136, 14,891.5 um2
+     - 115,465, 16,593.2 um2
      -
    * - utilization
-     - 63.67%
+     - 64.07%
      - none after routing
    * - SLVT share
-     - 16.65% (16,006 cells, 12.78% of the area)
+     - 15.19% (17,544 cells, 11.61% of the area)
      - at most 35%
    * - hold buffers
-     - 10,344 cells, 851.3 um2, 5.72%
+     - 22,856 cells, 1,891.1 um2, 11.40%
      - at most 10%
-   * - reserved M7 tracks with a blockage in the DEF
-     - 0 of 2,403
-     - all
 
-The M7 check fails:
+The hold buffers miss their limit (``MISS hold-buffer area 11.40% over
+10%``), as top_route_01 also found.
+
+The M7 check fails on the DEF:
 
 ::
 
    FAIL: 2403 reserved tracks carry no blockage, first at x 0.016 um
 
-The stock final report deletes every routing obstruction before it writes
-``6_final.def``. The database ``6_final.odb`` still holds the 2,403
-obstructions, and the sign-off run's export of the DEF has none either. The
-routing itself keeps clear of the reserved tracks: none of the 174,964 M7
-shapes of the final DEF comes within spacing of one. The top's flow must
-put the blockages back into the DEF that sign-off and the hand-off read.
+The flow's final report stops at its own extraction, on 1,274 faults of
+the layout, before the hook that lays the blockages again, so the DEF that
+sign-off reads has none. The wiring and the abstract are clean: none of
+the 190,116 M7 shapes of the DEF and none of the 2,403 M7 obstructions of
+the abstract comes within spacing of a reserved track, which we found with
+the script's functions outside the target, since the target stops at the
+blockages.
 
-``test-ratios-top`` failed the SLVT and hold cases with 100.00% each on
-the same DEF. Flat timing and the top's skew could not be measured on this
-layout. The router left 86,182 violations, and the extraction stops on
-13,425 faults of the layout, so there are no parasitics.
+The first routed top of the morning (flow of commit 1aab724) gave 16.65%
+SLVT and 5.72% hold buffers, and the same missing blockages. It had no
+parasitics, since its router left 86,182 violations.
 
 Tests
 -----
 
-On the same inputs ``test-clock-skew-part`` tied the victim SRAM's clock
+On part_route_05 ``test-clock-skew-part`` tied the victim SRAM's clock
 pin to 0 in a copy of the netlist, and the check failed with
 ``MISS SS: 1 clock pins see no rising clock edge, first
 u_buffer.u_lines.u_macro/clk``. ``test-ratios-part`` swapped every cell for
 its SLVT twin in one copy of the DEF and named every cell ``hold_*`` in
 another, and the check failed with 100.00% in each.
 
-The flat and top tests were run only on a trial layout: the top's current
-placement with a clock tree of our own and no parasitics of its own, linked
-with the routed partition of part_route_01 and its parasitics. Flat timing
-on it took 36 s and 1.8 GB a session on two threads. With 2 pF added on the partition's ``lk_probed``
-output the check failed at SS with a crossing path from
-``u_part3/u_lookup.lk_probed`` to ``u_resp_merge.probed[3]`` at -6,841 ps,
-and with 1 pF on the partition's clock root the skew check found
-``u_part0`` 1,001 ps late against the top's registers. These trial figures
-show only that the checks react. They are not results of the design.
+On top_route_01 with part_route_05, 2 pF added on the partition's
+``lk_probed`` output failed flat timing at SS with a crossing path from
+``u_part6/u_lookup.lk_probed`` to ``u_resp_merge.probed[6]`` at
+-2,963.81 ps, and 1 pF on the partition's clock root put ``u_part0``
+1,161.4 ps late against the top's registers. ``test-ratios-top`` failed
+both cases with 100.00%. ``test-m7-top-routed`` could not run, because the
+DEF has no blockage for its case to remove, and it fails for that reason.
 
 Also found
 ----------
@@ -228,12 +279,17 @@ Also found
   of the top's own 17,498 registers, seven of them over the 40 ps that the
   partition's port budgets allow. On global-route wires they were within
   13 ps, but the top's own registers then spread over 179 ps. The routed
-  top decides.
+  top of top_route_01 aims at 235.9 ps, from views made on sign-off's
+  parasitics, and its partitions came out 13 to 37 ps early.
 * In a flat session the top's constraints choose their reference pin for
   the port budgets among all registers, the partitions' included, where
   sign-off of the top chooses among the top's own. Paths from the top's
-  ports into a partition are therefore timed against a later reference,
-  by the gap between the two means that ``clock-skew-top`` prints.
+  ports into a partition are timed against another reference, by the gap
+  between the two means that ``clock-skew-top`` prints. On top_route_01
+  at SS the mean over all registers is 527.3 ps against 545.7 ps over the
+  top's own, so in the flat run the ports' data comes 18.4 ps earlier than
+  in the top's sign-off, which makes the flat run that much optimistic for
+  setup and pessimistic for hold on port paths alone.
 * An abstract written with every used layer blocked covers M7 with one
   rectangle. On a trial abstract of the placed top the M7 check found all
   2,299 reserved tracks obstructed. The top's views now open them again
@@ -243,8 +299,7 @@ Also found
 Not run
 -------
 
-``flat-timing`` and ``clock-skew-top`` and their tests did not run on the
-design, because the top has no sign-off run and its routed layout gives no
-parasitics yet. ``ratios-top`` and ``m7-top-routed`` ran only as scripts on
-the flow's DEF, and the top's abstract, which ``m7-top-routed`` also reads,
-is not built yet. The typical corner is not measured by these checks.
+``test-m7-top-routed`` did not run, as said above. The top's abstract was
+checked only outside the target. The typical corner is not measured by
+these checks, and the top's own sign-off run had not finished when they
+ran, so its slack is not set beside the flat figures here.
