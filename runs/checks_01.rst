@@ -23,21 +23,27 @@ How the checks work
   typical-only views. It reports WNS and TNS, the worst paths through a pin
   of a partition instance, and the worst slack at the data pins of each
   level. It fails on negative slack, on a missing session, on a loaded net
-  without parasitics and when no path crosses a partition edge.
+  without parasitics and when no path crosses a partition edge. The
+  extraction writes the two scan-out nets of the partition with bare
+  brackets inside their names (``scan_out[0]_chain``), which find no net
+  when read at an instance, so every session reads copies of the
+  parasitics with those brackets escaped.
 * ``clock-skew-part`` and ``clock-skew-top`` take the early and late arrival
   of the rising clock edge at every clock pin of a register or SRAM, clock
   gates left out, in the functional mode at SS and FF. The partition is
-  measured alone, the top with its partitions in place. They fail on a pin
+  measured alone, the top with its partitions in place, which gives the
+  top's own registers, the insertion delay at each partition's clock pin
+  and every partition's registers in one session. They fail on a pin
   that no clock reaches, on an SRAM off the tree and, flat, on a partition
   whose mean arrival is more than 40 ps from the mean of the top's own
   registers, the skew between the levels that the partition's port budgets
   allow.
 * ``ratios-part`` and ``ratios-top`` read the routed DEF with the cells'
-  LEFs. Utilization counts cells, taps and SRAMs over the core, the die less
-  the rows' margin on every side. The SLVT share counts standard cells
-  without taps, fill and decap. Hold
-  buffers are the cells named ``hold*``, as the router's hold repair names
-  them, against the area of those standard cells. They fail over 35% SLVT,
+  LEFs. Utilization counts cells, taps, SRAMs and partitions over the core,
+  the die less the rows' margin on every side. The SLVT share counts
+  standard cells without taps, fill and decap. Hold buffers are the cells
+  named ``hold*``, as the router's hold repair names them, against the area
+  of those standard cells. They fail over 35% SLVT,
   over 10% hold-buffer area, or when no cell carries a hold buffer's name.
 * ``m7-top-routed`` holds the routed top's DEF and its abstract LEF to the
   fabric's reserved M7 tracks, with ``scripts/top_m7_check.py``, which now
