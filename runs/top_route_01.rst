@@ -23,7 +23,7 @@ between 300 and 550 um, mostly on M3::
     12245 gcell edges short of free tracks
     [WARNING GRT-1285] 7262 nets must cross the edge of the area from
     (360.2, 447.4) to (441.4, 515.9) um, but at these settings the router
-    counts 6983 tracks across it
+    counts 6749 tracks across it
 
 Every partition's head reaches every slice's output register, and those
 registers stand in lanes beside their slice's pins. With the pins spread
@@ -165,6 +165,18 @@ density of 0.40.
      - 4,827
    * - layout faults that stop extraction (RCX-0577)
      - 1,274
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/pf_top.toml -j 4``, out
+folder ``build/signoff/pf_top``) started on this layout at 11:30 and had
+passed lock, size, design, structure, crossings, equivalence, placement and
+the comparison with the RTL 44 minutes later (``runs/excerpts/pf_top_signoff.txt``).
+The final netlist is proved equal to the synthesized one and to the RTL
+once scan stitching keeps the tie cell of the slices' constant-low address
+bits, which it had removed with the scan outputs' tie in the run before.
+The remaining groups were still running when this record was written.
 
 Failed or not checked
 ---------------------
