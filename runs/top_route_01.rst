@@ -176,7 +176,9 @@ the comparison with the RTL 44 minutes later (``runs/excerpts/pf_top_signoff.txt
 The final netlist is proved equal to the synthesized one and to the RTL
 once scan stitching keeps the tie cell of the slices' constant-low address
 bits, which it had removed with the scan outputs' tie in the run before.
-The remaining groups were still running when this record was written.
+The run was stopped after 51 minutes, with function, macros, grid,
+routing, power, drop, the decks, timing and levels not yet judged, so this
+layout has no verdict of sign-off.
 
 Failed or not checked
 ---------------------
