@@ -158,7 +158,9 @@ for {set row 0} {$row < 8} {incr row} {
 puts "Feedthrough repeaters: $inserted inserted, [llength $skipped] nets skipped [lrange $skipped 0 4]"
 if { [llength $crossing_nets] > 0 } {
   set crossing [get_nets [lmap net $crossing_nets {$net getName}]]
-  set_net_routing -layers M7 $crossing
+  if { [env_var_exists_and_non_empty TOP_FEED_LAYER_TCL] } {
+    source $::env(TOP_FEED_LAYER_TCL)
+  }
   set_dont_touch $crossing
   set_dont_touch [get_cells feed_*]
 }
