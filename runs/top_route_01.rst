@@ -16,14 +16,11 @@ The slice pins
 With the floorplan of top_place_02 (80 um east column, slice pins over the
 middle 70% of the east edge), the global route after the tree left 12,245
 gcell edges short of what detailed routing can fill, all in the east column
-between 300 and 550 um, mostly on M3::
-
-    [WARNING GRT-9012] 3% of the die asks for more than detailed routing can
-    fill, up to 171% near (358.0, 523.3) um. With 120772 tracks over 115% and
-    12245 gcell edges short of free tracks
-    [WARNING GRT-1285] 7262 nets must cross the edge of the area from
-    (360.2, 447.4) to (441.4, 515.9) um, but at these settings the router
-    counts 6749 tracks across it
+between 300 and 550 um, mostly on M3. The router put 3% of the die over
+what detailed routing can fill, up to 171% near (358.0, 523.3) um, and
+counted 7,262 nets that must cross the edge of the area from (360.2, 447.4)
+to (441.4, 515.9) um against 6,749 tracks across it (the router's lines are
+in ``tools/excerpts/top_route.txt``).
 
 Every partition's head reaches every slice's output register, and those
 registers stand in lanes beside their slice's pins. With the pins spread
@@ -36,10 +33,8 @@ and 20%, and a lower density of the east units' region, were worse.
 Mirrored partitions
 -------------------
 
-Detailed routing then stopped before it began::
-
-    [ERROR DRT-0073] No access point for u_part4/lk_inflight (pf_part).
-    720 pins have none
+Detailed routing then stopped before it began, with no access point for
+720 partition pins, the first of them ``u_part4/lk_inflight``.
 
 The rows of cores 4 to 7 were mirrored so that their core pins faced south.
 A mirrored copy can keep only one of M4 and M6 on the top's tracks, and the
@@ -74,13 +69,8 @@ Density in the east column
 
 The global route is not the whole story. On the 100 um column the detailed
 router began at 196,717 violations, fell to 50,297, and gave up after nine
-rounds at 86,182, 50,000 of them in the east column between 400 and 500 um::
-
-    [WARNING DRT-9910] 86182 violations are left after 9 rounds; this layout
-    does not close.
-    [INFO DRT-9984] Why: the count falls too little from its peak (50297 to
-    100463 in 6 passes). Cure: more room at the places above: a lower
-    density or more padding, a larger die, or more layers.
+rounds at 86,182, 50,000 of them in the east column between 400 and 500 um,
+since the count had risen again from 50,297 to 100,463 in six passes.
 
 The crossbar is mostly muxes (OA222, OA332) whose select and data nets
 fan out to 20 to 30 of them, and whose pins lie close together. A free site
@@ -131,11 +121,8 @@ met setup by 10.5 ps and hold by 10.0 ps after the tree, and left 118 gcell
 edges over the derated capacity after the global route, with no warning of
 congestion beyond what detailed routing can fill. Detailed routing went from
 42,400 violations to 4,827 in 16 minutes and was stopped then, to leave time
-for sign-off::
-
-    [WARNING DRT-9910] 4827 violations are left after 3 rounds; the router
-    was stopped.
-    Error: detail_route.tcl, 79 Design has unrouted nets.
+for sign-off. The flow's detailed-route step then ended on the unrouted
+nets that the stopped router left.
 
 4,300 of the 4,383 markers in its report lie in the 20 x 20 um where the
 middle channel meets the east column, the same place as before. A trial with
