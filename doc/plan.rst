@@ -605,7 +605,7 @@ placed utilization with taps is 55.2%.
    * - edge
      - ports
      - layers
-   * - north (south when mirrored)
+   * - north
      - ``fill_*``, ``probe_*`` and ``vic_*`` over the east logic, west to
        east, and ``clk`` where the tag row meets the east logic
      - M5
@@ -617,8 +617,8 @@ placed utilization with taps is 55.2%.
        ``init_busy``
      - M6
 
-The partitions in rows 4 to 7 are mirrored (MX), so their core-facing pins
-are on the south edge.
+Every row of the top stands unmirrored (R0), so the core-facing pins are
+on the north edge in all eight rows (top_route_01).
 
 Top outline
 -----------
@@ -637,19 +637,19 @@ column, and no victim or lookup wire crosses another partition.
      - contents
    * - partition column, rows 0 to 7 from the north
      - 345.384 x 91.8 um each
-     - ``u_part0`` to ``u_part3`` (R0), then ``u_part7`` to ``u_part4`` (MX)
+     - ``u_part0`` to ``u_part3``, then ``u_part7`` to ``u_part4``, all R0
    * - east column
-     - 80.028 um
+     - 100.008 um
      - arbiter, broadcast, response merge and crossbar at mid-height, slice
        port registers in a 12 um lane beside each slice's pins
    * - west column
      - 15.984 um
      - registers, clock gate, reset, scan ports
    * - north and south strips
-     - 32.700 and 32.648 um
+     - 52.692 and 52.608 um
      - probe queues of cores 0 to 3 and 4 to 7
    * - channels between partitions
-     - 11.880 um (11.872 um between ``u_part3`` and ``u_part7``)
+     - 11.880 um
      - jogs of core traffic, clock and reset branches, repeaters
 
 The plan counted 16 + 346 + 60 = 422 um across and 12 + 8 x 92 + 7 x 12 +
@@ -661,16 +661,27 @@ placed design asked for up to 241% of the column's vertical tracks. We
 widened the east column to 80 um and kept the ratio of 2.0 with taller
 strips: 15.984 + 345.384 + 80.028 = 441.396 um across and 32.700 + 8 x
 91.8 + 6 x 11.880 + 11.872 + 32.648 = 882.9 um down (top_place_02, placed
-WNS +66.2 ps at SS). The outline is an estimate until RTL freeze, when it
-joins the specification's limits. The mirrored rows are placed so that their M5
-and M6 pins stay on the top's tracks, which costs the one narrower channel.
-The specification's limit of 12 um on channels between partitions holds
-everywhere in the column.
+WNS +66.2 ps at SS).
+
+Routing then changed the outline again (top_route_01). The mirrored rows of
+cores 4 to 7 left their 180 M4 pins 8 nm off the top's M4 tracks, where no
+wire may run, so every row now stands unmirrored, and the wires of cores 4
+to 7 cross their own partition too. The slice pins moved to the middle 35%
+of the east edge, level with the east units, which took the global route
+after the tree from 12,245 gcell edges short to 13. With 80 um the east
+column still left 4,218 edges short, and at 100 um, with the strips taking
+the height that keeps the ratio of 2.0, the global route closed: 15.984 +
+345.384 + 100.008 = 461.376 um across and 52.692 + 8 x 91.8 + 7 x 11.880 +
+52.608 = 922.86 um down. At RTL freeze this outline became a goal of the
+top's sign-off configuration (at most 425,786 um2), as 345.384 x 91.8 um
+did for the partition. The specification's limit of 12 um on channels
+between partitions holds everywhere in the column.
 
 A core's traffic runs straight down (or up) on M7 over the partitions nearer
-its edge, jogs in the channel next to its own partition, and enters that
-partition's core-facing pins. Each such wire gets a repeater in every
-channel it crosses. The east units stand together at mid-height of the east
+its edge, jogs in the channel north of its own partition, and enters that
+partition's core-facing pins. For cores 4 to 7 that path crosses their own
+partition as well. Each such wire gets a repeater in every channel it
+crosses (4,080 feedthrough repeaters in all). The east units stand together at mid-height of the east
 column, because each of them joins every slice to every partition in one
 cycle, and the crossbar's buses run north and south from there.
 
@@ -704,10 +715,10 @@ Top pins
    * - east
      - slices 0 to 7, 374 each
      - 2,992
-     - 589, the middle 70% of the edge
+     - 323, the middle 35% of the edge
      - M4, M6 alternating
-     - 21,471
-     - 7.2
+     - 11,776
+     - 3.9
    * - west
      - registers, clock, reset, scan and test
      - 148
@@ -727,9 +738,12 @@ the pitches of 0.048 um (M4, M5) and 0.064 um (M6). The north and south
 pins stay over the partition column, so that each core's wires drop
 straight over the partitions, and they use M5 alone, which leaves M7 free
 for the wires themselves. The slice pins keep to the middle of the east
-edge so that their lanes stay near the east units at mid-height. Every edge
-has seven or more tracks a pin, and the groups share their span in
-proportion to their pins (top_place_01).
+edge so that their lanes stay near the east units at mid-height. The groups
+share their span in proportion to their pins. The north, south and west
+edges have seven or more tracks a pin (top_place_01). The east edge had 7.2
+over the middle 70% of the edge, and has 3.9 since top_route_01 narrowed the
+span to the middle 35%, which cut the heads' buses that ran to the far
+lanes.
 
 M7 over the partitions
 ----------------------
@@ -741,7 +755,10 @@ tracks for the top. The heaviest crossing is over ``u_part0`` (and
 ``u_part4``), where the traffic of three cores passes, 765 wires with the
 probe results, or 21% of the free tracks. In the global route of
 top_place_01 the M7 demand over the partitions stays at 51% or less in the
-95th percentile, and reaches 168% only beside the east column.
+95th percentile, and reaches 168% only beside the east column. With the
+outline of top_route_01 the blockage covers 2,403 tracks. With every row
+unmirrored, the heaviest crossing is over ``u_part4``, where the traffic of
+all four southern cores passes, its own included.
 
 Power
 =====
