@@ -110,8 +110,9 @@ groups, and its pins are spread evenly over its share.
 The 32 scan pins of the partitions' chains (``scan_in[15:0]`` and
 ``scan_out[15:0]``) stand on the west edge beside their partition's row
 instead, because they carry the core ports' budget, and the other 116 west
-pins are centred. Mirrored partitions keep their M5 and M6 pins on the
-top's tracks, while their 180 M4 pins lie off the M4 tracks (top_place_01).
+pins are centred. Every partition row stands unmirrored, because a
+mirrored copy's 180 M4 pins lie 8 nm off the top's M4 tracks, where no wire
+may run (top_route_01).
 
 The order is generated from the top's port list by
 ``scripts/top_pin_order.py``, which also checks the pin count of each edge.
@@ -185,32 +186,41 @@ Scan
 Hand-off views
 ==============
 
-The Makefile is to build the views below from the repository, and none of
-them is committed. So far it builds the placed partition's LEF and its slow
-and fast Liberty for the top's own use (``make abstract-part``). Those are
-working views, not the hand-off.
+The Makefile builds the views below from the repository, and none of them
+is committed. The partition's are built from its signed-off layout; the
+top's come from a layout whose routing is not clean yet (top_route_01), so
+they are working views, not the hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - target and file
      - status
-   * - GDS
-     - merged layout of the top with its partitions
-     - not yet built, no target yet
-   * - LEF
-     - abstract of ``pf_top`` with the M7 reservation left free
-     - not yet built, no target yet
-   * - Liberty
-     - timing models of ``pf_top`` at SS, TT and FF
-     - not yet built, no target yet
-   * - netlist
-     - routed Verilog netlist of both levels
-     - not yet built, no target yet
-   * - SPEF
-     - extracted parasitics of both levels
-     - not yet built, no target yet
+   * - partition GDS, LEF
+     - ``make views-part``: ``build/part/pf_part.gds``, ``pf_part.lef``
+     - from part_route_05, SIGNOFF PASS
+   * - partition Liberty at SS, TT and FF
+     - ``make views-part``: ``build/part/pf_part_slow.lib``,
+       ``pf_part_typical.lib``, ``pf_part_fast.lib``, each written with one
+       corner loaded, from the sign-off parasitics and an SDC without
+       driving cells
+     - from part_route_05
+   * - top GDS with the partitions merged
+     - ``make gds-top``
+     - built from top_route_01, routing not clean
+   * - top LEF, the M7 reservation left free
+     - ``make abstract-top``: ``build/top/views/pf_top.lef``
+     - built from top_route_01; all 2,403 reserved tracks open
+       (checks_01)
+   * - top Liberty at SS, TT and FF
+     - ``make views-top``
+     - not built, since the top has no clean route
+   * - netlist and SPEF of both levels
+     - the whole sign-off run of each level writes ``layout/final.v`` and
+       ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef`` under
+       ``build/signoff/NAME``
+     - partition from part_route_05; top not yet
    * - SDC
-     - constraints by mode, functional and shift
-     - the sources are in the repository, the hand-off copy is not yet built
+     - ``constraints/``, by level and mode (functional and shift)
+     - in the repository

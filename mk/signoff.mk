@@ -11,7 +11,7 @@ SIGNOFF_WHOLE_CORES ?= 4
 # The partition's views read its sign-off run, so that run comes before
 # them, and the top's run reads the views.
 SIGNOFF_STEPS = synth-part place-part layout-part signoff-part views-part \
-	synth-top place-top cts-top grt-top route-top final-top gds-top views-top \
+	synth-top place-top cts-top grt-top route-top final-top gds-top abstract-top views-top \
 	signoff-top
 
 SIGNOFF_CHECKS = signoff-verdict-part signoff-verdict-top \
