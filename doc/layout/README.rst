@@ -1,9 +1,10 @@
 Layout pictures
 ===============
 
-The pictures here are drawn by ``make picture-part`` and ``make
-pictures-top`` from the placed DEF of each level and committed with it. The
-partition's show run part_place_01 and the top's run top_place_02.
+The pictures here are drawn from the DEF of each level and committed with
+it: ``make picture-part`` and ``make pictures-top`` from the placed DEF,
+``make picture-part-routed`` and ``make pictures-top-routed`` from the
+routed one. Each row names its run.
 
 .. list-table::
    :header-rows: 1
@@ -22,3 +23,12 @@ partition's show run part_place_01 and the top's run top_place_02.
        in the north and south strips
    * - ``pf_top_grid.png``
      - the top's power grid of the same run
+   * - ``pf_part_routed.png``
+     - routed partition of run part_route_05, the layout that passes its
+       whole sign-off run
+   * - ``pf_top_routed.png``
+     - routed top of run top_route_01 with the partitions as blocks and
+       their M7 crossings, routing not clean
+   * - ``pf_top_routed_detail.png``
+     - the east column of the same run at mid-height, where the router's
+       remaining violations lie
