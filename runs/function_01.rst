@@ -47,3 +47,10 @@ and ``probe_latency`` 6, and both stride runs 1.000 and 8.000. Its coverage
 check ended as an error on ``slice_stall`` seed 4 (24 minutes with the
 bench, on a loaded machine), so the top's coverage and mutant checks stay
 open until that run passes.
+
+The partition bench then gained a case for the send queue (commit
+a111828), in which the only line of a slice waits at each place of the
+queue while a later line of that slice comes in. The same checks in the CI
+rehearsal on commit 59b94dc (``make function-part``, 4 cores, 199 s) give
+100% of lines and 99.5% of branches again, and 30 of 30 mutants and 20 of
+20 in control logic.
