@@ -538,6 +538,27 @@ Clocks
 * In shift mode the gate is forced on, and every register shifts on ``clk``
   at 100 MHz.
 
+Clock trees
+-----------
+
+* Partition. One tree of LVT buffers from the ``clk`` pin, with its wires
+  estimated on M5. The SRAMs' clock pins are taken off before the tree is
+  built and hung on the register tree afterwards, each through a BUFx12f of
+  its own, so that no separate macro tree runs early. In part_route_05 the
+  registers see 26.1 ps of skew at SS and a mean insertion of 224.5 ps, and
+  the SRAMs sit 6.7 ps ahead of the registers (checks_01).
+* Top. A drawn trunk of BUFx16f stations runs from the west-edge ``clk``
+  pin along the channel between ``u_part3`` and ``u_part7`` to a spine
+  under the partitions' clock pins, with a tap for each partition and for
+  each register region (west column, strips, east units). The tree builder
+  makes only the trees below the region taps and the clock gates. A balance
+  step pads the taps until every region's registers arrive together and
+  each partition pin arrives earlier by the partition's insertion delay,
+  read from the slow Liberty view that its sign-off parasitics give
+  (235.9 ps, top_cts_01). The partitions' registers then sit 13 to 37 ps
+  ahead of the top's at SS in the flat design (checks_01), within the 40 ps
+  that the partitions' port budgets allow.
+
 Resets
 ------
 
