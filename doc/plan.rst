@@ -912,8 +912,9 @@ benches check the RTL against both.
      - the same rules at the partition's ports, the hold and the sweep
 
 On the frozen RTL every partition run passes, and the top passes every run
-but ``slice_stall`` (7.64 to 7.83 victim beats a cycle on seeds 1 to 4
-against 8.0, listed in ``signoff/pending``). The partition's coverage is
+but ``slice_stall`` (7.830 victim beats a cycle on its seed 4 against 8.0,
+and 7.64 to 7.83 on seeds 1 to 4 in top_place_04, listed in
+``signoff/pending``). The partition's coverage is
 100% of lines and 99.5% of branches, and its benches catch 29 of 30 drawn
 mutants and 20 of 20 in control logic (run function_01, on commit
 00297a0). The top's coverage and mutant checks need every run to pass, so

@@ -21,7 +21,8 @@ Sign-off's function checks were run on commit 00297a0 with ``--only``:
      - top
    * - bench runs
      - 12 of 12 pass, ``send_order`` seeds 1 to 13 too
-     - 11 of 12 pass, ``slice_stall`` fails (7.64 to 7.83 beats a cycle)
+     - 11 of 12 pass, ``slice_stall`` fails (7.830 beats a cycle on its
+       seed 4)
    * - lines covered
      - 582 of 582 (100%)
      - not measured: the check stops on the failing run
