@@ -130,6 +130,10 @@ L3-slice ports
      - in
      - 8
      - tag of the lookup, returned in the response
+   * - ``l3sJ_lk_src``
+     - in
+     - 3
+     - core whose miss the lookup serves
    * - ``l3sJ_lr_valid``
      - out
      - 1
@@ -324,8 +328,14 @@ For core K and a lookup of address A:
   0 or 1.
 * ``perr`` is 1 if any of the eight ways of the set fails parity.
 * ``inflight`` is 1 if a victim of A from core K is in flight (below).
-* ``probed[K]`` is ``(hit or perr) and not inflight``, and ``coreK_bp_perr``
-  is ``perr``.
+* ``probed[K]`` is ``(hit or perr) and not inflight`` for every core except
+  the lookup's ``src``, and 0 for ``src``. ``coreK_bp_perr`` is ``perr``.
+
+The core named by ``src`` is waiting for the line, so its own lookup never
+probes it. Its install notice goes with its miss request, so its tag or
+notice would match, and a parity error in its set concerns no line that it
+holds. Its ``inflight`` bit is still reported, because a victim of the line
+from that core can still be on its way to the L3.
 
 Visibility
 ----------
@@ -364,6 +374,34 @@ line no later than the notice that displaces it, and sends no install notice
 of a line while its own victim of that line waits at the port. The top moves no notice to
 the tag update while that core has a victim beat presented and not accepted,
 so a notice never removes the tag of a victim still waiting at the port.
+
+Rules for slices and cores
+--------------------------
+
+The in-flight bits cover a victim only while the lookup can still miss it
+in the L3. Two races are closed by the slices and cores themselves, so they
+must keep these rules.
+
+* A slice sets ``l3sJ_lk_src`` to the core whose miss the lookup serves.
+* From its tag miss on line A until the response to its lookup of A, a
+  slice compares every victim that it accepts with A. A victim of A accepted
+  in that time overrides the response, and the slice uses its data. A
+  victim whose last beat reaches the slice before B (while the lookup waits
+  in its input buffer) is neither in flight nor in the shadow tags for the
+  lookup, so it is seen only this way.
+* A core that has given up line A answers a back-probe of A with "not held"
+  only after the first beat of its victim of A has been accepted. A victim
+  whose first beat is accepted at B+3 or later is not in flight for the
+  lookup, and its core is probed for a line that it no longer holds.
+* When every probed core answers "not held", no ``inflight`` bit is set and
+  no victim of A has arrived, the slice repeats the lookup once. It reads
+  memory only if the second response has no ``inflight`` bit and no victim
+  of A has arrived by then. The second lookup is accepted after the
+  victim's first beat, so the victim is in flight for it or has already
+  reached the slice. A false parity hit gives the same answers twice, and
+  the slice then reads memory.
+* A core sends a fill notice only with a credit, and holds none after a
+  core-domain reset until the top returns them (see Reset).
 
 Tag banks and hold
 ------------------
@@ -622,10 +660,14 @@ output comes from one. The top connects core K's ports straight to
      - in
      - 38
      - line address of the lookup
+   * - ``lk_own``
+     - in
+     - 1
+     - the lookup serves this partition's core's own miss
    * - ``lk_probed``
      - out
      - 1
-     - result: ``(hit or perr) and not inflight``
+     - result: ``(hit or perr) and not inflight and not own``
    * - ``lk_inflight``
      - out
      - 1
@@ -641,7 +683,7 @@ output comes from one. The top connects core K's ports straight to
    * - ``probe_hit``, ``probe_perr``, ``probe_inflight``
      - out
      - 1
-     - the three terms of the result
+     - the three terms of the result; hit and perr are 0 for an own lookup
    * - ``probe_addr``
      - out
      - 38
@@ -700,6 +742,10 @@ Partition timing
 
 The partition's edges are those of its own input registers.
 
+* ``lk_own`` is sampled with ``lk_valid`` and ``lk_addr``. An own lookup
+  probes nothing (``lk_probed`` 0, ``probe_hit`` and ``probe_perr`` 0) and
+  still reports ``lk_inflight``, and a parity error that it finds still
+  gives ``evt_perr``.
 * A lookup sampled at edge L (``lk_valid`` 1) gives its result on the
   outputs from L+2 for one cycle: ``probe_valid`` 1 with the terms and
   address, and ``lk_probed`` and ``lk_inflight``. Both groups come from
@@ -747,5 +793,5 @@ The partition's edges are those of its own input registers.
   its removal has been written.
 * ``evt_victim`` pulses when a line's last beat is accepted, ``evt_notice``
   when a notice is accepted, ``evt_probe`` with each ``lk_probed``,
-  ``evt_perr`` one edge after each result that has ``perr``, and
+  ``evt_perr`` one edge after each result that finds a parity error, and
   ``evt_hold`` with ``lk_hold``.
