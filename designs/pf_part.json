@@ -44,9 +44,9 @@
       "+test=sweep +seed=5",
       "+test=diag_inject +seed=6",
       "+test=slice_stall +seed=7",
-      "+test=victim_timing +seed=8",
+      "+test=victim_timing,own_lookups +seed=8",
       "+test=send_order +seed=9",
-      "+test=capacity +seed=10",
+      "+test=capacity,done_order +seed=10",
       "+test=tag_ways +seed=11",
       "+test=removals +seed=12"
     ]

@@ -132,10 +132,13 @@ package pf_ref_pkg;
       return !inflight_must;
     endfunction
 
-    // Top view: probed and in-flight bits of one core
-    function bit top_ok(bit probed, bit inflight);
+    // Top view: probed and in-flight bits of one core. The core that asked for the line is never
+    // probed by its own lookup, whatever its tags hold.
+    function bit top_ok(bit probed, bit inflight, bit own = 0);
       if (!inflight_ok(inflight))
         return 0;
+      if (own)
+        return !probed;
       if (inflight)
         return !probed;
       foreach (variants[i]) begin
@@ -156,15 +159,25 @@ package pf_ref_pkg;
     endfunction
 
     // Partition view: all three terms. The hit term is free while the line is in flight.
-    function bit part_ok(bit hit, bit perr, bit inflight);
+    function bit part_ok(bit hit, bit perr, bit inflight, bit own = 0);
       if (!inflight_ok(inflight))
         return 0;
+      if (own)
+        return !hit && !perr;
       foreach (variants[i]) begin
         if ((variants[i].bad_ways != 0) != perr)
           continue;
         if (inflight || hit == variants[i].hit || hit == variants[i].hit_any)
           return 1;
       end
+      return 0;
+    endfunction
+
+    // Whether the set may show a parity error, for results that do not carry the flag
+    function bit perr_can(bit perr);
+      foreach (variants[i])
+        if ((variants[i].bad_ways != 0) == perr)
+          return 1;
       return 0;
     endfunction
 

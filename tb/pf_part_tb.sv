@@ -38,6 +38,7 @@ module pf_part_tb;
   logic         fill_credit;
   logic         lk_valid;
   logic [37:0]  lk_addr;
+  logic         lk_own;
   logic         lk_probed;
   logic         lk_inflight;
   logic         lk_hold;
@@ -93,6 +94,7 @@ module pf_part_tb;
     .fill_credit     (fill_credit),
     .lk_valid        (lk_valid),
     .lk_addr         (lk_addr),
+    .lk_own          (lk_own),
     .lk_probed       (lk_probed),
     .lk_inflight     (lk_inflight),
     .lk_hold         (lk_hold),
@@ -131,6 +133,8 @@ module pf_part_tb;
   // BOOKKEEPING
   class lookup_item;
     addr_t  address;
+    bit     own;             // serves this partition's core
+    int     expect_inflight; // 0 or 1 where a directed case fixes it, -1 otherwise
     longint not_before;
     longint sample_edge;
     bit     optional;        // sampled in the cycle init_busy falls
@@ -143,7 +147,6 @@ module pf_part_tb;
     longint credit_edge;     // edge of the credit pulse back to the partition
     longint done_edge;       // edge of the done pulse
     bit     credited;
-    bit     finished;
   endclass
 
   class diag_item;
@@ -154,6 +157,7 @@ module pf_part_tb;
   endclass
 
   pf_random     random;
+  pf_random     own_random;
   pf_core_model model;
   pf_core_side  side;
 
@@ -175,6 +179,9 @@ module pf_part_tb;
   longint       event_due [string][$];
   pf_expect     perr_outcomes[$];       // results with perr whose event is due
   logic [9:0]   perr_sets[$];
+  pf_expect     perr_maybe[$];          // own results whose parity error is not known
+  logic [9:0]   perr_maybe_sets[$];
+  longint       perr_maybe_edges[$];
 
   // STIMULUS KNOBS
   int  slice_ready_percent;
@@ -191,6 +198,8 @@ module pf_part_tb;
   bit  victims_on;
   bit  lookups_on;
   int  lookup_percent;
+  int  own_percent;
+  bit  done_shuffle;                    // done for any finished line, not the oldest
   int  lookup_held_percent;
   int  lookup_recent_percent;
   bit  lookup_bank_only;
@@ -218,6 +227,9 @@ module pf_part_tb;
   longint hold_edges[$];
   logic [7:0] slice_ready_history [8];
   int     credits_since_reset;
+  int     notices_since_reset;
+  int     port_credits;                   // credits held, counted at the port alone
+  longint ready_rise_edge;                // first edge with vic_ready 1 after a reset, -1 before
 
   // FIGURES AND COUNTS
   longint count_lookups;
@@ -230,6 +242,11 @@ module pf_part_tb;
   longint count_injects;
   longint count_cut;
   longint count_passed;      // older buffered lines passed while their slice was stalled
+  longint count_own;
+  longint count_own_hit;     // own lookups that another core's lookup would have probed
+  longint count_own_perr;
+  longint count_own_inflight;
+  longint count_done_passed; // dones given ahead of an older line still in flight
   longint window_start;
   longint window_end;
   longint window_lookups;
@@ -328,7 +345,13 @@ module pf_part_tb;
     event_due.delete();
     perr_outcomes.delete();
     perr_sets.delete();
+    perr_maybe.delete();
+    perr_maybe_sets.delete();
+    perr_maybe_edges.delete();
     credits_since_reset = 0;
+    notices_since_reset = 0;
+    port_credits = 0;
+    ready_rise_edge = -1;
     foreach (bank_notices[b])
       bank_notices[b] = 0;
     busy_seen_low = 0;
@@ -414,11 +437,13 @@ module pf_part_tb;
   function void drive_lookup();
     lk_valid = 1'b0;
     lk_addr = random.address();
+    lk_own = own_random.chance(50);
     if (in_reset || edge_next <= gap_until)
       return;
     if (lookup_queue.size() > 0 && lookup_queue[0].not_before <= edge_next) begin
       lk_valid = 1'b1;
       lk_addr = lookup_queue[0].address;
+      lk_own = lookup_queue[0].own;
     end
   endfunction
 
@@ -441,7 +466,7 @@ module pf_part_tb;
     if (in_reset)
       return;
 
-    // one credit and one done a cycle, oldest first
+    // one credit and one done a cycle, oldest first unless shuffled
     foreach (sent_lines[i]) begin
       if (!sent_lines[i].credited && sent_lines[i].credit_edge <= edge_next
           && !slice_stalled[home_of(sent_lines[i].line.address)]) begin
@@ -450,17 +475,25 @@ module pf_part_tb;
         break;
       end
     end
-    foreach (sent_lines[i]) begin
-      if (sent_lines[i].credited && !l3v_credit && sent_lines[i].done_edge <= edge_next) begin
-        sent_lines[i].finished = 1;
+    if (!l3v_credit) begin
+      int due[$];
+      due.delete();
+      foreach (sent_lines[i])
+        if (sent_lines[i].credited && sent_lines[i].done_edge <= edge_next)
+          due.push_back(i);
+      if (due.size() > 0) begin
+        int pick;
+        pick = done_shuffle ? due[random.below(due.size())] : due[0];
+        if (pick > 0)
+          count_done_passed++;
         l3v_done = 1'b1;
-        l3v_done_entry = 5'(sent_lines[i].entry);
-        model.victim_done(sent_lines[i].line.address, edge_next);
+        l3v_done_entry = 5'(sent_lines[pick].entry);
+        model.victim_done(sent_lines[pick].line.address, edge_next);
         if (verbose)
-          $display("edge %0d: done of %h entry %0d", edge_next, sent_lines[i].line.address, sent_lines[i].entry);
-        entry_busy[sent_lines[i].entry] = 0;
-        sent_lines.delete(i);
-        break;
+          $display("edge %0d: done of %h entry %0d", edge_next, sent_lines[pick].line.address,
+                   sent_lines[pick].entry);
+        entry_busy[sent_lines[pick].entry] = 0;
+        sent_lines.delete(pick);
       end
     end
 
@@ -503,6 +536,15 @@ module pf_part_tb;
       fail("init_busy rose again without a reset");
     if (init_busy && (vic_ready || fill_credit))
       fail("a port accepts while init_busy is 1");
+    if (vic_ready && ready_rise_edge < 0)
+      ready_rise_edge = edge_next - 1;
+    if (fill_credit && ready_rise_edge < 0)
+      fail("fill_credit before vic_ready rose after the reset");
+
+    // The core sends a notice only on a credit that it already holds.
+    notice_on_credit: assert (!fill_valid || port_credits > 0)
+      else fail("the core sent a notice without a credit");
+    port_credits += int'(fill_credit) - int'(fill_valid);
 
     core_waiting = 0;
     core_holding = 0;
@@ -556,6 +598,7 @@ module pf_part_tb;
                  core_notice.tag, core_notice.install);
       expect_event("evt_notice", edge_next);
       count_notices++;
+      notices_since_reset++;
       bank_notices[bank_of({28'd0, core_notice.set})]++;
       if (hold_watch && hold_update_edge < 0)
         hold_update_edge = edge_next;
@@ -570,6 +613,9 @@ module pf_part_tb;
       model.credit(edge_next);
       if (side.credits > NUM_CREDITS)
         fail($sformatf("core holds %0d credits", side.credits));
+      if (credits_since_reset > NUM_CREDITS + notices_since_reset)
+        fail($sformatf("%0d credits returned since the reset for %0d notices", credits_since_reset,
+                       notices_since_reset));
     end
   endfunction
 
@@ -628,13 +674,29 @@ module pf_part_tb;
         outcome = model.expect_lookup(item.address, item.sample_edge, 0, item.sample_edge);
         count_results++;
         if (verbose)
-          $display("edge %0d: lookup %h L %0d hit %0d perr %0d inflight %0d, model %s", edge_next - 1, item.address,
-                   item.sample_edge, probe_hit, probe_perr, probe_inflight, outcome.describe());
+          $display("edge %0d: lookup %h L %0d own %0d hit %0d perr %0d inflight %0d, model %s", edge_next - 1,
+                   item.address, item.sample_edge, item.own, probe_hit, probe_perr, probe_inflight,
+                   outcome.describe());
         if (probe_addr != item.address)
           fail($sformatf("result address %h for the lookup of %h", probe_addr, item.address));
-        if (!outcome.part_ok(probe_hit, probe_perr, probe_inflight))
-          fail($sformatf("lookup %h (L %0d): hit %0d perr %0d inflight %0d, model %s", item.address,
-                         item.sample_edge, probe_hit, probe_perr, probe_inflight, outcome.describe()));
+        if (item.own && (probe_hit || probe_perr || lk_probed))
+          fail($sformatf("own lookup %h (L %0d) probes its own core: hit %0d perr %0d probed %0d inflight %0d",
+                         item.address, item.sample_edge, probe_hit, probe_perr, lk_probed, probe_inflight));
+        else if (!outcome.part_ok(probe_hit, probe_perr, probe_inflight, item.own))
+          fail($sformatf("lookup %h (L %0d, own %0d): hit %0d perr %0d inflight %0d, model %s", item.address,
+                         item.sample_edge, item.own, probe_hit, probe_perr, probe_inflight, outcome.describe()));
+        if (item.expect_inflight >= 0 && probe_inflight != item.expect_inflight[0])
+          fail($sformatf("lookup %h (L %0d): inflight %0d, the line is %s", item.address, item.sample_edge,
+                         probe_inflight, item.expect_inflight ? "still on its way" : "delivered"));
+        if (item.own) begin
+          count_own++;
+          if (outcome.inflight_must)
+            count_own_inflight++;
+          else if (!outcome.part_ok(0, 0, 0))
+            count_own_hit++;
+          if (!outcome.perr_can(0))
+            count_own_perr++;
+        end
         if (lk_probed != ((probe_hit || probe_perr) && !probe_inflight) || lk_inflight != probe_inflight)
           fail($sformatf("lookup %h: lk_probed %0d lk_inflight %0d disagree with the terms", item.address,
                          lk_probed, lk_inflight));
@@ -642,10 +704,16 @@ module pf_part_tb;
           count_probed++;
           expect_event("evt_probe", edge_next - 1);
         end
-        if (probe_perr) begin
+        // An own result carries no parity flag, but its parity event still comes.
+        if (probe_perr || (item.own && !outcome.perr_can(0))) begin
           expect_event("evt_perr", edge_next - 1);
           perr_outcomes.push_back(outcome);
           perr_sets.push_back(set_of(item.address));
+        end
+        else if (item.own && outcome.perr_can(1)) begin
+          perr_maybe.push_back(outcome);
+          perr_maybe_sets.push_back(set_of(item.address));
+          perr_maybe_edges.push_back(edge_next - 1);
         end
       end
     end
@@ -685,7 +753,33 @@ module pf_part_tb;
     end
 
     check_event("evt_probe", evt_probe);
-    // set and ways of the oldest result with perr
+
+    // an own result that may or may not meet a parity error not yet written, with its event one edge later
+    while (perr_maybe.size() > 0 && perr_maybe_edges[0] < edge_next - 2) begin
+      void'(perr_maybe.pop_front());
+      void'(perr_maybe_sets.pop_front());
+      void'(perr_maybe_edges.pop_front());
+    end
+    if (evt_perr && perr_maybe.size() > 0 && perr_maybe_edges[0] == edge_next - 2
+        && (!event_due.exists("evt_perr") || event_due["evt_perr"].size() == 0
+            || event_due["evt_perr"][0] > perr_maybe_edges[0])) begin
+      if (!perr_maybe[0].ways_ok(evt_perr_ways))
+        fail($sformatf("evt_perr_ways %02x, model %s", evt_perr_ways, perr_maybe[0].describe()));
+      if (evt_perr_set != perr_maybe_sets[0])
+        fail($sformatf("evt_perr_set %03x for a lookup of set %03x", evt_perr_set, perr_maybe_sets[0]));
+      void'(perr_maybe.pop_front());
+      void'(perr_maybe_sets.pop_front());
+      void'(perr_maybe_edges.pop_front());
+      check_event("evt_perr", 0);
+    end
+    else begin
+      perr_checks();
+    end
+    check_event("evt_hold", evt_hold);
+  endfunction
+
+  // set and ways of the oldest result with perr
+  function void perr_checks();
     if (evt_perr && perr_outcomes.size() > 0) begin
       if (!perr_outcomes[0].ways_ok(evt_perr_ways))
         fail($sformatf("evt_perr_ways %02x, model %s", evt_perr_ways, perr_outcomes[0].describe()));
@@ -697,7 +791,6 @@ module pf_part_tb;
       void'(perr_sets.pop_front());
     end
     check_event("evt_perr", evt_perr);
-    check_event("evt_hold", evt_hold);
   endfunction
 
   function void sample_crossbar();
@@ -867,11 +960,14 @@ module pf_part_tb;
     return address;
   endfunction
 
-  function void push_lookup(addr_t address, longint not_before);
+  // Own lookups are drawn from a generator of their own, so the rest of the traffic stays as it was.
+  function void push_lookup(addr_t address, longint not_before, int own = -1);
     lookup_item item;
     item = new();
     item.address = address;
     item.not_before = not_before;
+    item.own = own < 0 ? own_random.chance(own_percent) : own[0];
+    item.expect_inflight = -1;
     lookup_queue.push_back(item);
   endfunction
 
@@ -985,9 +1081,9 @@ module pf_part_tb;
     foreach (event_lag_worst[name])
       lags = {lags, $sformatf(" %s:%0d", name, event_lag_worst[name])};
     $display("event lags seen:%s", lags);
-    $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d results=%0d probed=%0d lines=%0d (%0d cut through) notices=%0d (%0d waiting at most) holds=%0d injections=%0d errors=%0d",
+    $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d results=%0d probed=%0d lines=%0d (%0d cut through) notices=%0d (%0d waiting at most) holds=%0d injections=%0d own=%0d errors=%0d",
              test_name, seed, edge_next, count_lookups, count_results, count_probed, count_lines, count_cut,
-             count_notices, deepest_notices, count_holds, count_injects, errors);
+             count_notices, deepest_notices, count_holds, count_injects, count_own, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1938,12 +2034,240 @@ module pf_part_tb;
     end
   endtask
 
+  // RUN: LOOKUPS OF THE CORE'S OWN MISSES
+  // The core's install notice goes with its miss, so its own lookup finds the notice or the tag,
+  // and must not probe it. A parity error in its set still counts, and its own earlier victim of
+  // the line is still reported in flight. Other lookups of the same lines are mixed in.
+  function void expect_next(int inflight);
+    lookup_queue[lookup_queue.size() - 1].expect_inflight = inflight;
+  endfunction
+
+  task automatic run_own_lookups();
+    all_ready();
+    count_own = 0;
+    count_own_hit = 0;
+    count_own_perr = 0;
+    count_own_inflight = 0;
+    warm_up(16);
+
+    // own notice before its write, then its tag
+    for (int round = 0; round < 4; round++) begin
+      addr_t    line;
+      pf_notice notice;
+      longint   start;
+      line = address_in_bank(2'(round));
+      start = edge_next + 6;
+      notice = side.take(line, side.free_way(set_of(line)), 0);
+      notice.not_before = start;
+      for (int i = 0; i < 12; i++)
+        push_lookup(line, start - 2 + i, i % 3 != 2);
+      cycles(30);
+      settle(200);
+      push_lookup(line, 0, 1);
+      push_lookup(line, 0, 0);
+      settle(100);
+    end
+
+    // parity error in the set, looked up around the injected notice and after its write
+    for (int round = 0; round < 2; round++) begin
+      addr_t    bad;
+      addr_t    other;
+      pf_notice notice;
+      longint   start;
+      inject_request = 1;
+      cycles(6);
+      bad = random.address();
+      start = edge_next + 6;
+      inject_next = 1;
+      notice = side.take(bad, side.free_way(set_of(bad)), 0);
+      notice.not_before = start;
+      for (int i = 0; i < 10; i++)
+        push_lookup(bad, start - 2 + i, i % 4 != 3);
+      cycles(30);
+      settle(200);
+      other = random.address();
+      other[9:0] = bad[9:0];
+      push_lookup(bad, 0, 1);
+      push_lookup(other, 0, 1);
+      push_lookup(bad, 0, 0);
+      push_lookup(other, 0, 0);
+      settle(100);
+    end
+
+    // own victim of the line on its way, before and after the line comes back
+    for (int round = 0; round < 4; round++) begin
+      addr_t  line;
+      int     way;
+      pf_line victim;
+      longint start;
+      line = side.any_held();
+      way = side.way_of(line);
+      slice_stalled[home_of(line)] = 1;
+      victim = side.give_up(line, random.chance(50));
+      start = edge_next;
+      while (victim.beat_edges[3] < 0 && edge_next - start < 100)
+        @(posedge clk);
+      push_lookup(line, 0, 1);
+      expect_next(1);
+      push_lookup(line, 0, 0);
+      expect_next(1);
+      void'(side.take(line, way, victim.serial));
+      cycles(2);
+      for (int i = 0; i < 8; i++) begin
+        push_lookup(line, edge_next + i, i % 2);
+        expect_next(1);
+      end
+      cycles(30);
+      slice_stalled[home_of(line)] = 0;
+      settle(300);
+      push_lookup(line, 0, 1);
+      expect_next(0);
+      settle(100);
+    end
+
+    $display("own lookups: %0d, %0d finding the line, %0d a parity error, %0d its own victim in flight", count_own,
+             count_own_hit, count_own_perr, count_own_inflight);
+    if (count_own_hit == 0 || count_own_perr == 0 || count_own_inflight == 0)
+      fail("an own lookup case was not reached");
+  endtask
+
+  // RUN: DONE FOR EACH LINE
+  // Line X waits for a stalled slice while line Y of a ready slice is done ahead of it. Then dones
+  // come in random order for many lines, and the table must still take exactly its 28 lines.
+  function bit line_finished(pf_line line);
+    if (line.beat_edges[3] < 0 || (beat_due != null && beat_due.line == line))
+      return 0;
+    foreach (accepted_lines[i])
+      if (accepted_lines[i] == line)
+        return 0;
+    foreach (sent_lines[i])
+      if (sent_lines[i].line == line)
+        return 0;
+    return 1;
+  endfunction
+
+  function addr_t line_for_slice(int slice);
+    addr_t line;
+    do begin
+      line = random.address();
+      line[2:0] = 3'(slice);
+    end while (side.holds(line) || side.free_way(set_of(line)) < 0);
+    return line;
+  endfunction
+
+  task automatic table_room(string what);
+    addr_t  lines [N_INFLIGHT + 1];
+    pf_line victims [N_INFLIGHT + 1];
+    int     taken;
+    longint start;
+    foreach (lines[i]) begin
+      lines[i] = line_for_slice(random.below(NUM_SLICES));
+      void'(side.take(lines[i], side.free_way(set_of(lines[i])), 0));
+    end
+    settle(400);
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 1;
+    foreach (lines[i])
+      victims[i] = side.give_up(lines[i], random.chance(50));
+    start = edge_next;
+    while (victims[N_INFLIGHT - 1].beat_edges[3] < 0 && edge_next - start < 400)
+      @(posedge clk);
+    cycles(20);
+    taken = 0;
+    foreach (victims[i])
+      taken += victims[i].beat_edges[0] >= 0;
+    $display("%s: %0d lines taken with every slice stalled", what, taken);
+    if (taken != N_INFLIGHT)
+      fail($sformatf("%s: %0d lines taken with every slice stalled, not %0d", what, taken, N_INFLIGHT));
+    settle(1500);
+  endtask
+
+  task automatic run_done_order();
+    all_ready();
+    for (int round = 0; round < 8; round++) begin
+      addr_t  line_x;
+      addr_t  line_y;
+      pf_line victim_x;
+      pf_line victim_y;
+      longint start;
+      line_x = line_for_slice(round % 4);
+      void'(side.take(line_x, side.free_way(set_of(line_x)), 0));
+      line_y = line_for_slice(4 + round % 4);
+      void'(side.take(line_y, side.free_way(set_of(line_y)), 0));
+      settle(200);
+
+      slice_stalled[home_of(line_x)] = 1;
+      victim_x = side.give_up(line_x, random.chance(50));
+      victim_y = side.give_up(line_y, random.chance(50));
+      start = edge_next;
+      while (!line_finished(victim_y) && edge_next - start < 200)
+        @(posedge clk);
+      if (!line_finished(victim_y))
+        fail($sformatf("line %h got no done while line %h waits", line_y, line_x));
+      for (int i = 0; i < 6; i++) begin
+        push_lookup(line_x, edge_next + i);
+        expect_next(1);
+        push_lookup(line_y, edge_next + i);
+        expect_next(0);
+      end
+      cycles(30);
+      slice_stalled[home_of(line_x)] = 0;
+      settle(300);
+    end
+
+    done_shuffle = 1;
+    for (int round = 0; round < 3; round++) begin
+      warm_up(32);
+      slice_ready_percent = 80;
+      done_delay = 16;
+      lookup_percent = 60;
+      lookup_held_percent = 20;
+      lookup_recent_percent = 60;
+      lookups_on = 1;
+      victims_on = 1;
+      traffic_on = 1;
+      cycles(400);
+      victims_on = 0;
+      lookups_on = 0;
+      settle(1500);
+      table_room($sformatf("after random dones, round %0d", round));
+    end
+    done_shuffle = 0;
+    $display("%0d dones given ahead of an older line", count_done_passed);
+    if (count_done_passed == 0)
+      fail("no done came ahead of an older line");
+  endtask
+
   // RUN SELECTION
+  // A run may name several tests, separated by commas, with a reset between them.
+  task automatic run_test(string name);
+    case (name)
+      "workload":      run_workload();
+      "ordering":      run_ordering();
+      "hold":          run_hold();
+      "credits":       run_credits();
+      "sweep":         run_sweep();
+      "diag_inject":   run_diag_inject();
+      "slice_stall":   run_slice_stall();
+      "send_order":    run_send_order();
+      "victim_timing": run_victim_timing();
+      "capacity":      run_capacity();
+      "tag_ways":      run_tag_ways();
+      "removals":      run_removals();
+      "own_lookups":   run_own_lookups();
+      "done_order":    run_done_order();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : run
+    string names[$];
+    int    from;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     random = new(longint'(seed));
+    own_random = new(longint'(seed) * 131 + 7);
     model = new();
     side = new(CORE, longint'(seed) * 7919 + 17);
     edge_next = 2;
@@ -1964,6 +2288,7 @@ module pf_part_tb;
     fill_install = 1'b0;
     lk_valid = 1'b0;
     lk_addr = '0;
+    lk_own = 1'b0;
     l3v_credit = 1'b0;
     l3v_slice_ready = '0;
     l3v_done = 1'b0;
@@ -1976,23 +2301,20 @@ module pf_part_tb;
     lookup_percent = 100;
     lookup_held_percent = 45;
     lookup_recent_percent = 15;
-    reset_part(12);
+    own_percent = 25;
 
-    case (test_name)
-      "workload":      run_workload();
-      "ordering":      run_ordering();
-      "hold":          run_hold();
-      "credits":       run_credits();
-      "sweep":         run_sweep();
-      "diag_inject":   run_diag_inject();
-      "slice_stall":   run_slice_stall();
-      "send_order":    run_send_order();
-      "victim_timing": run_victim_timing();
-      "capacity":      run_capacity();
-      "tag_ways":      run_tag_ways();
-      "removals":      run_removals();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0)
+        settle(2000);
+      reset_part(12);
+      run_test(names[n]);
+    end
     finish_run();
   end
 
