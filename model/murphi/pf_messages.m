@@ -1,8 +1,11 @@
 -- LEFT OUT
 -- Parity, the tag banks' timing and lookup priority (the pipeline model has
 -- them), more than one set or slice, resets and registers.  A victim is two
--- beats.  The make target runs two sizes: two cores with one entry and one
--- credit each (below), and one core with three of each.
+-- beats.  A lookup sees the tags and entries as they stand at one step, its
+-- B, and its response comes with that step.  A slice serves one miss of a
+-- line at a time and ends it only once every back-probe of it is answered.
+-- The make target runs two sizes: two cores with one entry and one credit
+-- each (below), and one core with three of each.
 
 -- SWITCHES
 -- The make target also builds copies with one switch turned off and expects
@@ -13,6 +16,11 @@ const
   STRICT_UPDATE_ORDER : true;
   INFLIGHT_ENDS_AT_DONE : true;
   FIFO_DRAINS_WITH_BEATS : true;
+  NEVER_PROBE_REQUESTER : true;         -- lk_own
+  OWN_INFLIGHT_COUNTS : true;           -- lk_own
+  MATCH_VICTIMS_UNTIL_RESPONSE : true;  -- slice rule
+  NOT_HELD_AFTER_ACCEPT : true;         -- core rule
+  REPEAT_EMPTY_LOOKUP : true;           -- slice rule
 
 -- SIZES
 const
@@ -41,7 +49,8 @@ type
   PortState : enum { P_IDLE, P_PRESENT, P_MID };
   EntryState : enum { E_FREE, E_OPEN, E_FULL, E_SENT, E_ACKED, E_DONE };
   UpdateKind : enum { U_REMOVE, U_INSTALL, U_INVALIDATE };
-  MissState : enum { M_NONE, M_NEW, M_WAIT };
+  MissState : enum { M_NONE, M_NEW, M_LOOKUP, M_ANSWER };
+  Round : 1..2;
 
   CoreWay : record
     state : WayState;
@@ -88,6 +97,12 @@ type
   Miss : record
     state : MissState;
     requester : Core;
+    round : Round;
+    arrived : boolean;                  -- a victim of the line reached the slice
+    waiting : array [Core] of boolean;  -- back-probe answers still due
+    probed : boolean;
+    inflight : boolean;
+    given : boolean;                    -- a probed core sent its victim
   end;
 
 var
@@ -101,6 +116,18 @@ function core_holds(c : Core; l : Line) : boolean;
 begin
   for w : Way do
     if core[c].way[w].state = W_VALID then
+      if core[c].way[w].line = l then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function core_waits_for(c : Core; l : Line) : boolean;
+begin
+  for w : Way do
+    if core[c].way[w].state = W_PENDING then
       if core[c].way[w].line = l then
         return true;
       end;
@@ -255,6 +282,16 @@ begin
     end;
   end;
   return n;
+end;
+
+function answers_due(l : Line) : boolean;
+begin
+  for c : Core do
+    if miss[l].waiting[c] then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function quiet(p : Core) : boolean;
@@ -417,8 +454,21 @@ begin
     end;
   end;
   assert found "fill for a line that the core did not request";
+  undefine miss[l];
   miss[l].state := M_NONE;
-  undefine miss[l].requester;
+end;
+
+procedure send_lookup(l : Line; r : Round);
+begin
+  miss[l].state := M_LOOKUP;
+  miss[l].round := r;
+  if r = 1 then
+    miss[l].arrived := false;
+  end;
+  undefine miss[l].waiting;
+  undefine miss[l].probed;
+  undefine miss[l].inflight;
+  undefine miss[l].given;
 end;
 
 startstate "reset"
@@ -447,8 +497,8 @@ begin
   end;
   for l : Line do
     l3_has[l] := true;
+    undefine miss[l];
     miss[l].state := M_NONE;
-    undefine miss[l].requester;
   end;
 end;
 
@@ -493,22 +543,36 @@ end;
 
 ruleset c : Core do
 
-  -- A probed core gives the line up as an ordinary victim.  A probe for a
-  -- line it does not hold is dropped.
+  -- A probed core gives the line up as an ordinary victim, or else answers
+  -- "not held".  It keeps a probe of a line that it is still waiting for
+  -- until the fill comes.
   rule "core takes back-probe"
-    core[c].probes > 0 & !(core_holds(c, core[c].probe[0]) & core[c].port != P_IDLE)
+    core[c].probes > 0
+    & !(core_holds(c, core[c].probe[0]) & core[c].port != P_IDLE)
+    & !core_waits_for(c, core[c].probe[0])
+    & !(NOT_HELD_AFTER_ACCEPT & at_port(c, core[c].probe[0]) & core[c].port = P_PRESENT)
   ==>
   var l : Line;
+  var gave : boolean;
   begin
     l := core[c].probe[0];
+    gave := false;
     for w : Way do
       if core[c].way[w].state = W_VALID & core[c].port = P_IDLE then
         if core[c].way[w].line = l then
           present_victim(c, w);
+          gave := true;
         end;
       end;
     end;
     pop_probe(c);
+
+    assert miss[l].state = M_ANSWER "back-probe answer that the slice does not expect";
+    assert miss[l].waiting[c] "back-probe answer that the slice does not expect";
+    miss[l].waiting[c] := false;
+    if gave then
+      miss[l].given := true;
+    end;
   end;
 
 end;
@@ -564,14 +628,20 @@ ruleset p : Core; e : Entry do
   end;
 
   -- The slice hands the line on only after the done has reached the
-  -- partition.
+  -- partition.  Before the response only the victim compare sees the line
+  -- arrive, and after it the slice is waiting for the line anyway.
   rule "crossbar done"
     part[p].entry[e].state = E_ACKED
   ==>
+  var l : Line;
   begin
-    assert !l3_has[part[p].entry[e].line] "slice receives a line it already holds";
-    l3_has[part[p].entry[e].line] := true;
+    l := part[p].entry[e].line;
+    assert !l3_has[l] "slice receives a line it already holds";
+    l3_has[l] := true;
     part[p].entry[e].state := E_DONE;
+    if miss[l].state = M_ANSWER | (miss[l].state = M_LOOKUP & MATCH_VICTIMS_UNTIL_RESPONSE) then
+      miss[l].arrived := true;
+    end;
   end;
 
   rule "entry freed"
@@ -647,46 +717,88 @@ end;
 ruleset l : Line do
 
   rule "slice hands line from L3"
-    miss[l].state != M_NONE & l3_has[l]
+    miss[l].state = M_NEW & l3_has[l]
   ==>
   begin
     l3_has[l] := false;
     give_line(miss[l].requester, l);
   end;
 
-  -- The slice learns nothing from a probe of the requester, whose own
-  -- install notice is pending.
-  rule "slice lookup"
-    miss[l].state != M_NONE & !l3_has[l]
+  rule "slice tag miss"
+    miss[l].state = M_NEW & !l3_has[l]
+  ==>
+  begin
+    send_lookup(l, 1);
+  end;
+
+  -- The arbiter stops while a probe queue is full.
+  rule "lookup reaches partitions"
+    miss[l].state = M_LOOKUP
     & forall c : Core do core[c].probes = 0 end
   ==>
-  var wait : boolean;
   var hit : boolean;
   var inflight : boolean;
+  var own : boolean;
   begin
-    wait := false;
+    miss[l].state := M_ANSWER;
+    miss[l].probed := false;
+    miss[l].inflight := false;
+    miss[l].given := false;
     for c : Core do
+      own := NEVER_PROBE_REQUESTER & c = miss[l].requester;
       hit := lookup_hit(c, l);
-      inflight := lookup_inflight(c, l);
+      inflight := lookup_inflight(c, l) & (OWN_INFLIGHT_COUNTS | !own);
       if core_holds(c, l) | (at_port(c, l) & core[c].port = P_PRESENT) then
-        assert hit & !inflight "lookup does not probe a core that holds the line";
+        assert hit & !inflight & !own "lookup does not probe a core that holds the line";
       end;
       if on_way_to_l3(c, l) then
         assert inflight "lookup misses a victim on its way to the L3";
       end;
-      if hit & !inflight then
+      miss[l].waiting[c] := hit & !inflight & !own;
+      if miss[l].waiting[c] then
         probe(c, l);
+        miss[l].probed := true;
       end;
-      if inflight | (hit & c != miss[l].requester) then
-        wait := true;
+      if inflight then
+        miss[l].inflight := true;
       end;
     end;
-    if wait then
-      miss[l].state := M_WAIT;
-    else
+
+    -- Without a probe to answer, and after a repeat, the response alone
+    -- decides on memory, so the line must be gone from the chip here.
+    if !miss[l].inflight & !miss[l].arrived & (!miss[l].probed | miss[l].round = 2) then
       assert copies(l) = 0 "slice reads memory while the line is on the chip";
-      give_line(miss[l].requester, l);
     end;
+  end;
+
+  rule "slice takes arrived victim"
+    miss[l].state = M_ANSWER & miss[l].arrived & !answers_due(l)
+  ==>
+  begin
+    assert l3_has[l] "arrived victim is not in the L3";
+    l3_has[l] := false;
+    give_line(miss[l].requester, l);
+  end;
+
+  -- Cores that answered "not held" may have lost the line to a victim that
+  -- the lookup could not see, so the lookup goes once more.
+  rule "slice repeats lookup"
+    miss[l].state = M_ANSWER & !miss[l].arrived & !answers_due(l)
+    & !miss[l].inflight & !miss[l].given & miss[l].probed & miss[l].round = 1
+    & REPEAT_EMPTY_LOOKUP
+  ==>
+  begin
+    send_lookup(l, 2);
+  end;
+
+  rule "slice reads memory"
+    miss[l].state = M_ANSWER & !miss[l].arrived & !answers_due(l)
+    & !miss[l].inflight & !miss[l].given
+    & (!miss[l].probed | miss[l].round = 2 | !REPEAT_EMPTY_LOOKUP)
+  ==>
+  begin
+    assert copies(l) = 0 "slice reads memory while the line is on the chip";
+    give_line(miss[l].requester, l);
   end;
 
   rule "slice evicts to memory"
