@@ -185,16 +185,44 @@ off must fail with a named message. The target needs the Debian package
 threads and fails on any error or on a run past five minutes.
 
 The message model (``model/murphi/pf_messages.m``) has cores with an L2 of
-one set, a slice with its lookups and misses, and the partitions with their
-tags, notice FIFO, ordered update queue and in-flight table, the crossbar's
-done and the back-probes. It checks that a line a core holds, or a victim
-on its way to the slice, is always seen by a lookup, that a lookup probes
-every core that holds the line, that the slice never reads memory while the
-line is on the chip, that lines of one core reach the slice in order, that
-credits are conserved, that the shadow tags equal the core's tags whenever
-a partition is quiet, and that everything can drain. It leaves out parity,
-the banks' timing and lookup priority, more than one set or slice, resets
-and registers.
+one set, one slice, and the partitions with their tags, notice FIFO,
+ordered update queue and in-flight table, the crossbar's done and the
+back-probes. The slice serves a miss from the L3 when it holds the line.
+Otherwise it sends a lookup that names the requester. The lookup sees the
+tags and entries as they stand at one step, its B, and its response comes
+with that step. It probes every core that hits without an in-flight bit,
+except the requester. A probed core either gives the line up as a victim or
+answers "not held". The slice waits for a victim that is in flight or given
+up, repeats the lookup once when every probed core answered "not held", and
+otherwise reads memory. From its tag miss on, it compares every victim that
+reaches it with the missed line.
+
+The model checks that a line a core holds, or a victim on its way to the
+slice, is always seen by a lookup, and that a lookup probes every core that
+holds the line. The slice must never read memory while the line is on the
+chip. This is checked where the slice decides: at the response when no
+core was probed or after the repeat, and otherwise once the answers are in.
+The model also checks that a core answers only back-probes that the slice
+waits for, that lines of one core reach the slice in order, that credits
+are conserved, that the shadow tags equal the core's tags whenever a
+partition is quiet, and that everything can drain.
+
+The message model leaves out:
+
+* parity, the banks' timing and lookup priority, more than one set or
+  slice, resets and registers
+* the six cycles from a lookup's B to its response, and the edges up to
+  B+2 that the specification gives a lookup (the pipeline model has them)
+* a false parity hit, which a repeated lookup reports again
+* the slices' input buffers and the depth of the probe queues, because a
+  lookup goes only while every probe queue is empty
+* a flight lengthened by a last beat held for seven cycles, which needs two
+  slices
+
+Two behaviours of the model are not in the specification. A core keeps a
+back-probe of a line that it is still waiting for until the fill arrives.
+A slice serves one miss of a line at a time and ends it only once every
+back-probe of it has been answered, so that no probe outlives its miss.
 
 The pipeline model (``model/murphi/pf_pipeline.m``) is one partition cycle
 by cycle: input registers, the cycle-3 match against entries and pending
@@ -209,11 +237,14 @@ drain. The model leaves out other banks and sets, the crossbar and slices,
 the back-probe queues, diagnostic reads, resets and the sweep. It holds
 after 3 cycles instead of 20, and its gap reaches the bank 2 cycles after
 ``lk_hold`` instead of 6, so the threshold still exceeds the gap's latency.
+It has no ``lk_own``, because an own lookup only clears the probe terms of
+the result, and the races around the requester lie between the slice, the
+cores and the partition.
 
 Both models shorten a victim to two beats and stay far below the design's
 28 entries and 8 credits. Larger sizes did not finish within five minutes.
 
-.. list-table:: Model runs (``make model``, 2026-12-20 01:29, rumur 2025.02.02, two threads)
+.. list-table:: Model runs (``make model``, 2026-12-20 13:26, rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - run
@@ -223,54 +254,77 @@ Both models shorten a victim to two beats and stay far below the design's
      - time (s)
    * - ``messages_pair``
      - 2 cores, 2 lines, 2 ways, 1 entry and 1 credit a core
-     - 886,395
-     - 4,439,851
-     - 59
+     - 1,376,442
+     - 6,295,805
+     - 68
    * - ``messages_deep``
      - 1 core, 2 lines, 2 ways, 3 entries, 3 credits
-     - 656,503
-     - 3,076,198
-     - 46
+     - 614,607
+     - 2,782,678
+     - 33
    * - ``pipeline_entries``
      - 2 lines, 2 ways, 2 entries, 1 credit
      - 1,935,672
      - 8,668,886
-     - 106
+     - 78
    * - ``pipeline_credits``
      - 2 lines, 2 ways, 1 entry, 2 credits
      - 2,779,332
      - 10,784,388
-     - 106
+     - 85
 
-All four passed with the design rules below in place, and all 13 copies
-with one rule turned off failed as expected, in 9 s or less each. The whole
-target took 7 min 9 s.
+All four passed with the design rules below in place, and all 18 copies
+with one rule turned off failed as expected, in 3 s or less each. The whole
+target took 6 min 21 s.
 
-The models pass only with these changes, which the specification and the
-RTL have not yet taken up:
+The models pass only with these rules of the partition:
 
 * An in-flight entry stops matching when its done is sampled. Until its
   removal is written it masks the stale tag of its line, and allocating it
   stops the match of older pending installs of the line. With the plan's
-  rule, in which an entry matches until it is freed, a core that has the
-  line again is reported in flight and is not probed
+  first rule, in which an entry matches until it is freed, a core that has
+  the line again is reported in flight and is not probed
   (``messages_entry_until_freed``, ``pipeline_entry_until_freed``).
 * Removals and notices of a bank are applied strictly in acceptance order,
   and the notice FIFO moves one notice a cycle whenever no victim waits.
   A removal that passes a held notice leaves a stale tag
   (``messages_removal_passes_notice``), and a FIFO that can keep a notice
   while every entry fills deadlocks the partition (``messages_slow_fifo``).
-* The specification's shadow tags need four corrections: a notice accepted
-  while a victim waits at the port takes effect when that victim is
-  accepted (``pipeline_spec_waiting_victim``), ``hit`` is free while the
-  line is in flight (``pipeline_spec_hit_in_flight``), an injected parity
-  error is seen from its write (``pipeline_spec_injected_install``), and a
-  way with a parity error that a notice rewrites may be seen until that
-  notice's credit returns (``pipeline_spec_bad_way_rewritten``).
+* The shadow tags as the specification defines them need four details: a
+  notice accepted while a victim waits at the port takes effect when that
+  victim is accepted (``pipeline_spec_waiting_victim``), ``hit`` is free
+  while the line is in flight (``pipeline_spec_hit_in_flight``), an
+  injected parity error is seen from its write
+  (``pipeline_spec_injected_install``), and a way with a parity error that
+  a notice rewrites may be seen until that notice's credit returns
+  (``pipeline_spec_bad_way_rewritten``).
 
-Until then the top bench's ``notice_visibility``, ``victim_timing`` and
-``parity`` runs should expect these outcomes. We also found that with these
-rules the bypass of the waiting word changes no permitted result: the
-pipeline model at the first size passed with the bypass removed (run by
-hand on a copy with the bypass switched off, 2026-12-20 01:36, 1,935,672
-states, 101 s).
+The message model needs these rules of the lookup, the slices and the cores
+as well. Each copy with one of them off fails at the sizes given.
+
+* A lookup never probes its requester, whose install notice or tag it
+  finds. The requester keeps such a probe until its fill, and the slice
+  waits for the answer, so the miss never ends
+  (``messages_probes_requester``, one core, found by the drain check).
+* The requester's in-flight bit still counts. Without it a lookup misses
+  the requester's own victim of the line on its way to the slice
+  (``messages_own_inflight_ignored``, one core).
+* From its tag miss until the response the slice compares every victim it
+  receives with the missed line. A victim that reaches the slice while the
+  lookup waits is neither in flight nor in the tags, so the response is
+  empty and the slice reads memory while the L3 holds the line
+  (``messages_no_victim_match``, one core).
+* A core answers "not held" only after its victim's first beat is
+  accepted. A core that answers while its victim waits at the port still
+  has its tag, so the repeated lookup probes it again, it answers the same,
+  and the slice reads memory (``messages_early_not_held``, two cores).
+* When every probed core answers "not held" with no in-flight bit and no
+  victim arrived, the slice repeats the lookup once. Without the repeat, a
+  victim accepted after the lookup's step is neither in flight nor seen,
+  and the slice reads memory while the line is on its way
+  (``messages_no_repeat_lookup``, two cores).
+
+We also found that with these rules the bypass of the waiting word changes
+no permitted result: the pipeline model at the first size passed with the
+bypass removed (run by hand on a copy with the bypass switched off,
+2026-12-20 01:36, 1,935,672 states, 101 s).
