@@ -8,6 +8,7 @@ module pf_lk_arb (
   output logic [7:0]  lk_ready,
   input  logic [37:0] lk_addr [8],
   input  logic [7:0]  lk_id [8],
+  input  logic [2:0]  lk_src [8],
 
   input  logic [7:0]  init_busy,
   input  logic [7:0]  lk_hold,
@@ -16,6 +17,7 @@ module pf_lk_arb (
   output logic        issue_valid,
   output logic [37:0] issue_addr,
   output logic [7:0]  issue_id,
+  output logic [2:0]  issue_src,
   output logic [2:0]  issue_slice
 );
 
@@ -23,6 +25,7 @@ module pf_lk_arb (
   logic [7:0]  head_valid;
   logic [37:0] head_addr [8];
   logic [7:0]  head_id [8];
+  logic [2:0]  head_src [8];
   logic [7:0]  spare_valid;
 
   // ISSUE CONDITIONS
@@ -76,10 +79,12 @@ module pf_lk_arb (
   always_comb begin
     issue_addr = '0;
     issue_id = '0;
+    issue_src = '0;
     issue_slice = '0;
     for (int j = 0; j < 8; j++) begin
       issue_addr = issue_addr | (head_addr[j] & {38{grant[j]}});
       issue_id = issue_id | (head_id[j] & {8{grant[j]}});
+      issue_src = issue_src | (head_src[j] & {3{grant[j]}});
       issue_slice = issue_slice | (3'(j) & {3{grant[j]}});
     end
   end
@@ -122,21 +127,26 @@ module pf_lk_arb (
 
     logic [37:0] head_address;
     logic [7:0]  head_lookup_id;
+    logic [2:0]  head_source;
     logic [37:0] spare_address;
     logic [7:0]  spare_lookup_id;
+    logic [2:0]  spare_source;
 
     always_ff @(posedge head_clk) begin
       head_address <= spare_valid[j] ? spare_address : lk_addr[j];
       head_lookup_id <= spare_valid[j] ? spare_lookup_id : lk_id[j];
+      head_source <= spare_valid[j] ? spare_source : lk_src[j];
     end
 
     always_ff @(posedge spare_clk) begin
       spare_address <= lk_addr[j];
       spare_lookup_id <= lk_id[j];
+      spare_source <= lk_src[j];
     end
 
     assign head_addr[j] = head_address;
     assign head_id[j] = head_lookup_id;
+    assign head_src[j] = head_source;
   end
 
   // ISSUE STATE

@@ -6,6 +6,7 @@ module pf_lookup (
 
   input  logic             lk_valid,
   input  logic [37:0]      lk_addr,
+  input  logic             lk_own,
 
   // cycle 3
   output logic             lookup_read,
@@ -38,10 +39,12 @@ module pf_lookup (
 
   // PORT REGISTERS
   logic lk_valid_q;
+  logic lookup_own;
 
   always_ff @(posedge clk) begin
     lk_valid_q <= lk_valid;
     lookup_addr <= lk_addr;
+    lookup_own <= lk_own;
   end
 
   // CYCLE 3
@@ -50,17 +53,25 @@ module pf_lookup (
   assign lookup_word = {lookup_addr[9:5], lookup_addr[2:0]};
 
   logic        stage_valid;
+  logic        stage_foreign;
   logic [1:0]  stage_bank;
   logic [37:0] stage_addr;
   logic        stage_inflight;
   logic        stage_mask;
   logic        stage_notice;
 
+  // A lookup for this core's own miss reports its in-flight bit and parity
+  // event but probes nothing, so only a foreign lookup may give the probe
+  // terms. The qualifier is settled here to keep it out of cycle 4.
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       stage_valid <= 1'b0;
-    else
+      stage_foreign <= 1'b0;
+    end
+    else begin
       stage_valid <= lookup_read;
+      stage_foreign <= lookup_read & ~lookup_own;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -113,6 +124,7 @@ module pf_lookup (
   assign probed = (((|ways_hit) & ~stage_mask) | stage_notice | perr) & ~stage_inflight;
 
   // RESULT REGISTERS
+  logic       result_perr;
   logic [7:0] result_perr_ways;
 
   always_ff @(posedge clk) begin
@@ -123,29 +135,31 @@ module pf_lookup (
       evt_probe <= 1'b0;
     end
     else begin
-      lk_probed <= stage_valid & probed;
+      lk_probed <= stage_foreign & probed;
       lk_inflight <= stage_valid & stage_inflight;
       probe_valid <= stage_valid;
-      evt_probe <= stage_valid & probed;
+      evt_probe <= stage_foreign & probed;
     end
   end
 
   always_ff @(posedge clk) begin
-    probe_hit <= stage_valid & hit;
-    probe_perr <= stage_valid & perr;
+    probe_hit <= stage_foreign & hit;
+    probe_perr <= stage_foreign & perr;
     probe_inflight <= stage_valid & stage_inflight;
     probe_addr <= stage_addr;
+    result_perr <= stage_valid & perr;
     result_perr_ways <= {8{stage_valid}} & ways_perr;
   end
 
   // PARITY EVENT
   // The parity event pulses one edge after its result, so that its
-  // registers load from the result registers and not from cycle 4.
+  // registers load from the result registers and not from cycle 4. It reads
+  // the unmasked parity, since an own lookup still logs its error.
   always_ff @(posedge clk) begin
     if (!reset_n)
       evt_perr <= 1'b0;
     else
-      evt_perr <= probe_valid & probe_perr;    // probe_perr has no reset
+      evt_perr <= probe_valid & result_perr;    // result_perr has no reset
   end
 
   always_ff @(posedge clk) begin

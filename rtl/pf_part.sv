@@ -27,6 +27,7 @@ module pf_part #(
   // broadcast lookup
   input  logic         lk_valid,
   input  logic [37:0]  lk_addr,
+  input  logic         lk_own,          // lookup serves this core's own miss
   output logic         lk_probed,
   output logic         lk_inflight,
   output logic         lk_hold,
@@ -414,6 +415,7 @@ module pf_part #(
     .init_busy      (init_busy),
     .lk_valid       (lk_valid),
     .lk_addr        (lk_addr),
+    .lk_own         (lk_own),
     .lookup_read    (lookup_read),
     .lookup_bank    (lookup_bank),
     .lookup_word    (lookup_word),

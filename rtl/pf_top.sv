@@ -172,6 +172,7 @@ module pf_top (
   output logic          l3s0_lk_ready,
   input  logic [37:0]   l3s0_lk_addr,
   input  logic [7:0]    l3s0_lk_id,
+  input  logic [2:0]    l3s0_lk_src,
   output logic          l3s0_lr_valid,
   output logic [7:0]    l3s0_lr_id,
   output logic [7:0]    l3s0_lr_probed,
@@ -189,6 +190,7 @@ module pf_top (
   output logic          l3s1_lk_ready,
   input  logic [37:0]   l3s1_lk_addr,
   input  logic [7:0]    l3s1_lk_id,
+  input  logic [2:0]    l3s1_lk_src,
   output logic          l3s1_lr_valid,
   output logic [7:0]    l3s1_lr_id,
   output logic [7:0]    l3s1_lr_probed,
@@ -206,6 +208,7 @@ module pf_top (
   output logic          l3s2_lk_ready,
   input  logic [37:0]   l3s2_lk_addr,
   input  logic [7:0]    l3s2_lk_id,
+  input  logic [2:0]    l3s2_lk_src,
   output logic          l3s2_lr_valid,
   output logic [7:0]    l3s2_lr_id,
   output logic [7:0]    l3s2_lr_probed,
@@ -223,6 +226,7 @@ module pf_top (
   output logic          l3s3_lk_ready,
   input  logic [37:0]   l3s3_lk_addr,
   input  logic [7:0]    l3s3_lk_id,
+  input  logic [2:0]    l3s3_lk_src,
   output logic          l3s3_lr_valid,
   output logic [7:0]    l3s3_lr_id,
   output logic [7:0]    l3s3_lr_probed,
@@ -240,6 +244,7 @@ module pf_top (
   output logic          l3s4_lk_ready,
   input  logic [37:0]   l3s4_lk_addr,
   input  logic [7:0]    l3s4_lk_id,
+  input  logic [2:0]    l3s4_lk_src,
   output logic          l3s4_lr_valid,
   output logic [7:0]    l3s4_lr_id,
   output logic [7:0]    l3s4_lr_probed,
@@ -257,6 +262,7 @@ module pf_top (
   output logic          l3s5_lk_ready,
   input  logic [37:0]   l3s5_lk_addr,
   input  logic [7:0]    l3s5_lk_id,
+  input  logic [2:0]    l3s5_lk_src,
   output logic          l3s5_lr_valid,
   output logic [7:0]    l3s5_lr_id,
   output logic [7:0]    l3s5_lr_probed,
@@ -274,6 +280,7 @@ module pf_top (
   output logic          l3s6_lk_ready,
   input  logic [37:0]   l3s6_lk_addr,
   input  logic [7:0]    l3s6_lk_id,
+  input  logic [2:0]    l3s6_lk_src,
   output logic          l3s6_lr_valid,
   output logic [7:0]    l3s6_lr_id,
   output logic [7:0]    l3s6_lr_probed,
@@ -291,6 +298,7 @@ module pf_top (
   output logic          l3s7_lk_ready,
   input  logic [37:0]   l3s7_lk_addr,
   input  logic [7:0]    l3s7_lk_id,
+  input  logic [2:0]    l3s7_lk_src,
   output logic          l3s7_lr_valid,
   output logic [7:0]    l3s7_lr_id,
   output logic [7:0]    l3s7_lr_probed,
@@ -318,6 +326,7 @@ module pf_top (
   logic [7:0]   slice_lk_ready;
   logic [37:0]  slice_lk_addr [8];
   logic [7:0]   slice_lk_id [8];
+  logic [2:0]   slice_lk_src [8];
   logic [7:0]   slice_lr_valid;
   logic [7:0]   slice_lr_id [8];
   logic [7:0]   slice_lr_probed [8];
@@ -334,9 +343,11 @@ module pf_top (
   logic         issue_valid;
   logic [37:0]  issue_addr;
   logic [7:0]   issue_id;
+  logic [2:0]   issue_src;
   logic [2:0]   issue_slice;
   logic [7:0]   bcast_valid;
   logic [37:0]  bcast_addr [8];
+  logic [7:0]   bcast_own;
   logic         lookup_event;
   logic [7:0]   part_lk_probed;
   logic [7:0]   part_lk_inflight;
@@ -404,6 +415,7 @@ module pf_top (
   assign slice_lk_valid[0] = l3s0_lk_valid;
   assign slice_lk_addr[0] = l3s0_lk_addr;
   assign slice_lk_id[0] = l3s0_lk_id;
+  assign slice_lk_src[0] = l3s0_lk_src;
   assign slice_vic_ready[0] = l3s0_vic_ready;
   assign l3s0_lk_ready = slice_lk_ready[0];
   assign l3s0_lr_valid = slice_lr_valid[0];
@@ -420,6 +432,7 @@ module pf_top (
   assign slice_lk_valid[1] = l3s1_lk_valid;
   assign slice_lk_addr[1] = l3s1_lk_addr;
   assign slice_lk_id[1] = l3s1_lk_id;
+  assign slice_lk_src[1] = l3s1_lk_src;
   assign slice_vic_ready[1] = l3s1_vic_ready;
   assign l3s1_lk_ready = slice_lk_ready[1];
   assign l3s1_lr_valid = slice_lr_valid[1];
@@ -436,6 +449,7 @@ module pf_top (
   assign slice_lk_valid[2] = l3s2_lk_valid;
   assign slice_lk_addr[2] = l3s2_lk_addr;
   assign slice_lk_id[2] = l3s2_lk_id;
+  assign slice_lk_src[2] = l3s2_lk_src;
   assign slice_vic_ready[2] = l3s2_vic_ready;
   assign l3s2_lk_ready = slice_lk_ready[2];
   assign l3s2_lr_valid = slice_lr_valid[2];
@@ -452,6 +466,7 @@ module pf_top (
   assign slice_lk_valid[3] = l3s3_lk_valid;
   assign slice_lk_addr[3] = l3s3_lk_addr;
   assign slice_lk_id[3] = l3s3_lk_id;
+  assign slice_lk_src[3] = l3s3_lk_src;
   assign slice_vic_ready[3] = l3s3_vic_ready;
   assign l3s3_lk_ready = slice_lk_ready[3];
   assign l3s3_lr_valid = slice_lr_valid[3];
@@ -468,6 +483,7 @@ module pf_top (
   assign slice_lk_valid[4] = l3s4_lk_valid;
   assign slice_lk_addr[4] = l3s4_lk_addr;
   assign slice_lk_id[4] = l3s4_lk_id;
+  assign slice_lk_src[4] = l3s4_lk_src;
   assign slice_vic_ready[4] = l3s4_vic_ready;
   assign l3s4_lk_ready = slice_lk_ready[4];
   assign l3s4_lr_valid = slice_lr_valid[4];
@@ -484,6 +500,7 @@ module pf_top (
   assign slice_lk_valid[5] = l3s5_lk_valid;
   assign slice_lk_addr[5] = l3s5_lk_addr;
   assign slice_lk_id[5] = l3s5_lk_id;
+  assign slice_lk_src[5] = l3s5_lk_src;
   assign slice_vic_ready[5] = l3s5_vic_ready;
   assign l3s5_lk_ready = slice_lk_ready[5];
   assign l3s5_lr_valid = slice_lr_valid[5];
@@ -500,6 +517,7 @@ module pf_top (
   assign slice_lk_valid[6] = l3s6_lk_valid;
   assign slice_lk_addr[6] = l3s6_lk_addr;
   assign slice_lk_id[6] = l3s6_lk_id;
+  assign slice_lk_src[6] = l3s6_lk_src;
   assign slice_vic_ready[6] = l3s6_vic_ready;
   assign l3s6_lk_ready = slice_lk_ready[6];
   assign l3s6_lr_valid = slice_lr_valid[6];
@@ -516,6 +534,7 @@ module pf_top (
   assign slice_lk_valid[7] = l3s7_lk_valid;
   assign slice_lk_addr[7] = l3s7_lk_addr;
   assign slice_lk_id[7] = l3s7_lk_id;
+  assign slice_lk_src[7] = l3s7_lk_src;
   assign slice_vic_ready[7] = l3s7_vic_ready;
   assign l3s7_lk_ready = slice_lk_ready[7];
   assign l3s7_lr_valid = slice_lr_valid[7];
@@ -550,6 +569,7 @@ module pf_top (
     .fill_credit     (core0_fill_credit),
     .lk_valid        (bcast_valid[0]),
     .lk_addr         (bcast_addr[0]),
+    .lk_own          (bcast_own[0]),
     .lk_probed       (part_lk_probed[0]),
     .lk_inflight     (part_lk_inflight[0]),
     .lk_hold         (part_lk_hold[0]),
@@ -605,6 +625,7 @@ module pf_top (
     .fill_credit     (core1_fill_credit),
     .lk_valid        (bcast_valid[1]),
     .lk_addr         (bcast_addr[1]),
+    .lk_own          (bcast_own[1]),
     .lk_probed       (part_lk_probed[1]),
     .lk_inflight     (part_lk_inflight[1]),
     .lk_hold         (part_lk_hold[1]),
@@ -660,6 +681,7 @@ module pf_top (
     .fill_credit     (core2_fill_credit),
     .lk_valid        (bcast_valid[2]),
     .lk_addr         (bcast_addr[2]),
+    .lk_own          (bcast_own[2]),
     .lk_probed       (part_lk_probed[2]),
     .lk_inflight     (part_lk_inflight[2]),
     .lk_hold         (part_lk_hold[2]),
@@ -715,6 +737,7 @@ module pf_top (
     .fill_credit     (core3_fill_credit),
     .lk_valid        (bcast_valid[3]),
     .lk_addr         (bcast_addr[3]),
+    .lk_own          (bcast_own[3]),
     .lk_probed       (part_lk_probed[3]),
     .lk_inflight     (part_lk_inflight[3]),
     .lk_hold         (part_lk_hold[3]),
@@ -770,6 +793,7 @@ module pf_top (
     .fill_credit     (core4_fill_credit),
     .lk_valid        (bcast_valid[4]),
     .lk_addr         (bcast_addr[4]),
+    .lk_own          (bcast_own[4]),
     .lk_probed       (part_lk_probed[4]),
     .lk_inflight     (part_lk_inflight[4]),
     .lk_hold         (part_lk_hold[4]),
@@ -825,6 +849,7 @@ module pf_top (
     .fill_credit     (core5_fill_credit),
     .lk_valid        (bcast_valid[5]),
     .lk_addr         (bcast_addr[5]),
+    .lk_own          (bcast_own[5]),
     .lk_probed       (part_lk_probed[5]),
     .lk_inflight     (part_lk_inflight[5]),
     .lk_hold         (part_lk_hold[5]),
@@ -880,6 +905,7 @@ module pf_top (
     .fill_credit     (core6_fill_credit),
     .lk_valid        (bcast_valid[6]),
     .lk_addr         (bcast_addr[6]),
+    .lk_own          (bcast_own[6]),
     .lk_probed       (part_lk_probed[6]),
     .lk_inflight     (part_lk_inflight[6]),
     .lk_hold         (part_lk_hold[6]),
@@ -935,6 +961,7 @@ module pf_top (
     .fill_credit     (core7_fill_credit),
     .lk_valid        (bcast_valid[7]),
     .lk_addr         (bcast_addr[7]),
+    .lk_own          (bcast_own[7]),
     .lk_probed       (part_lk_probed[7]),
     .lk_inflight     (part_lk_inflight[7]),
     .lk_hold         (part_lk_hold[7]),
@@ -1108,12 +1135,14 @@ module pf_top (
     .lk_ready    (slice_lk_ready),
     .lk_addr     (slice_lk_addr),
     .lk_id       (slice_lk_id),
+    .lk_src      (slice_lk_src),
     .init_busy   (init_busy),
     .lk_hold     (part_lk_hold),
     .probe_space (probe_space),
     .issue_valid (issue_valid),
     .issue_addr  (issue_addr),
     .issue_id    (issue_id),
+    .issue_src   (issue_src),
     .issue_slice (issue_slice)
   );
 
@@ -1122,8 +1151,10 @@ module pf_top (
     .rst_n        (east_rst_n),
     .issue_valid  (issue_valid),
     .issue_addr   (issue_addr),
+    .issue_src    (issue_src),
     .lk_valid     (bcast_valid),
     .lk_addr      (bcast_addr),
+    .lk_own       (bcast_own),
     .lookup_event (lookup_event)
   );
 
