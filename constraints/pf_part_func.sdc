@@ -29,7 +29,7 @@ set_output_delay {*}$outside -max $from_core_pins [get_ports {vic_ready fill_cre
 set_output_delay {*}$outside -min 0 [get_ports {vic_ready fill_credit}]
 
 # LOOKUP, CROSSBAR, REGISTER AND RESET PORTS
-set top_inputs [get_ports {rst_n lk_valid lk_addr* l3v_credit l3v_slice_ready* l3v_done l3v_done_entry* cfg_inject diag_valid diag_set* diag_way*}]
+set top_inputs [get_ports {rst_n lk_valid lk_addr* lk_own l3v_credit l3v_slice_ready* l3v_done l3v_done_entry* cfg_inject diag_valid diag_set* diag_way*}]
 set_input_delay {*}$outside -max $from_top_registers $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 

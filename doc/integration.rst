@@ -45,6 +45,9 @@ L3 slices
   broadcasts one lookup a cycle over all slices, answers a slice's lookups
   in the order they were accepted, and returns each lookup's id in its
   response.
+* A slice names in ``l3sJ_lk_src`` the core whose miss the lookup serves.
+  That core is never back-probed by the lookup, and its in-flight bit is
+  still reported.
 * A response (``l3sJ_lr_valid``) has no ready. The slice takes it in any
   cycle, one for every lookup accepted.
 * A slice may hold ``l3sJ_vic_ready`` at 0 for any time. Only lines for
@@ -98,7 +101,7 @@ Within a core's group the ports follow each other as ``vic_valid``,
 ``fill_set``, ``fill_way``, ``fill_tag``, ``fill_install``,
 ``fill_credit``, ``bp_valid``, ``bp_ready``, ``bp_addr`` and ``bp_perr``.
 Within a slice's group they follow as ``lk_valid``, ``lk_ready``,
-``lk_addr``, ``lk_id``, ``lr_valid``, ``lr_id``, ``lr_probed``,
+``lk_addr``, ``lk_id``, ``lk_src``, ``lr_valid``, ``lr_id``, ``lr_probed``,
 ``lr_inflight``, ``vic_valid``, ``vic_ready``, ``vic_addr``, ``vic_dirty``,
 ``vic_src``, ``vic_data`` and ``vic_last``. The west edge holds
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, then ``clk``,

@@ -103,7 +103,8 @@ Top
        stops for probe-queue space, ``lk_hold`` and reset
    * - ``pf_lk_bcast``
      - east column
-     - broadcast registers, equal depth to all eight partitions
+     - broadcast registers, equal depth to all eight partitions, with the
+       requester decoded to one ``lk_own`` bit for each partition
    * - ``pf_probe_issue`` (eight)
      - north or south strip, beside core K's pins
      - probe queue and output register to ``coreK_bp_*``
@@ -734,8 +735,8 @@ Top pins
      - 7,195
      - 7.1
    * - east
-     - slices 0 to 7, 374 each
-     - 2,992
+     - slices 0 to 7, 377 each
+     - 3,016
      - 323, the middle 35% of the edge
      - M4, M6 alternating
      - 11,776
@@ -750,7 +751,7 @@ Top pins
      - 42
 
 A core's 254 pins are its victim port (169), notice port (44) and back-probe
-port (41). A slice's 374 are its lookup (48), response (25) and victim
+port (41). A slice's 377 are its lookup (51), response (25) and victim
 (301) ports. The west edge holds the AXI4-Lite port (12 + 12 address, 32 +
 32 data, 4 strobe, 2 + 2 response and 10 handshake pins), ``clk``,
 ``rst_n``, ``reg_rst_n``, ``reg_phase``, ``scan_en``, ``test_mode``,

@@ -31,7 +31,7 @@ def core_pins():
 
 
 def slice_pins():
-    lookup = 1 + 1 + 38 + 8
+    lookup = 1 + 1 + 38 + 8 + 3
     response = 1 + 8 + 8 + 8
     victim = 1 + 1 + 38 + 1 + 3 + 256 + 1
     return lookup + response + victim

@@ -12,7 +12,7 @@ CORE_SIGNALS = [
     "bp_valid", "bp_ready", "bp_addr", "bp_perr",
 ]
 SLICE_SIGNALS = [
-    "lk_valid", "lk_ready", "lk_addr", "lk_id",
+    "lk_valid", "lk_ready", "lk_addr", "lk_id", "lk_src",
     "lr_valid", "lr_id", "lr_probed", "lr_inflight",
     "vic_valid", "vic_ready", "vic_addr", "vic_dirty", "vic_src", "vic_data", "vic_last",
 ]
@@ -29,7 +29,7 @@ WEST_GROUPS = [
              "s_axil_arvalid", "s_axil_arready", "s_axil_araddr",
              "s_axil_rvalid", "s_axil_rready", "s_axil_rdata", "s_axil_rresp"]),
 ]
-EXPECTED = {"N": 1016, "S": 1016, "E": 2992, "W": 148}
+EXPECTED = {"N": 1016, "S": 1016, "E": 3016, "W": 148}
 
 DECLARATION = re.compile(r"\b(input|output|inout)\b\s*(?:(?:wire|logic|reg)\b)?\s*(?:signed\b\s*)?"
                          r"(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]*)")

@@ -33,7 +33,7 @@ set east_ports [ports_in_order {
   l3v_data* l3v_addr* l3v_dirty l3v_entry* l3v_last l3v_valid
   l3v_credit l3v_slice_ready* l3v_done l3v_done_entry*
 }]
-set lookup_ports [ports_in_order {lk_valid lk_addr* lk_probed lk_inflight lk_hold}]
+set lookup_ports [ports_in_order {lk_valid lk_addr* lk_own lk_probed lk_inflight lk_hold}]
 set east_span [expr {$::plan(core_uy) - $::plan(core_ly) - 2.0}]
 set east_split [expr {$::plan(core_ly) + 1.0 + $east_span * [llength $east_ports] / ([llength $east_ports] + [llength $lookup_ports])}]
 place_edge_pins $east_ports east {M4 M6} [expr {$::plan(core_ly) + 1.0}] $east_split $blocked
