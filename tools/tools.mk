@@ -6,6 +6,8 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # EQUIVALENCE
 EQUIV ?= eqcheck
 EQUIV_RUN := tools/equiv.sh
+# Two netlists of one level, such as the B0 ECO's against A0's.
+EQUIV_NETLISTS := tools/netlist_equiv.sh
 
 # SIMULATION
 SIM ?= poppy
