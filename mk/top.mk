@@ -116,11 +116,15 @@ $(TOP_ROUTE_DB): $(TOP_GRT_DB)
 route-top: top-inputs $(TOP_ROUTE_DB)
 
 # FINAL REPORT, DEF AND NETLIST
+# The DEF is written again after the report, whether or not the report's
+# extraction passed, so that it carries the reserved M7 tracks.
 TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
 TOP_FINAL_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/final*)
 
 $(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS)
-	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-finish; status=$$?; \
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/final_def.tcl RUN_LOG_NAME_STEM=6_final_def \
+	  && grep -h "M7 reservation" $(TOP_LOGS)/6_final_def.log && exit $$status
 
 .PHONY: final-top
 final-top: top-inputs $(TOP_FINAL_DEF)
