@@ -37,10 +37,11 @@ TOP_CTS_TOOL_ARGS ?= -max_slew 50 -max_skew 60
 TOP_LAYOUT_TOOL_TCL ?= $(PROJECT_ROOT)/tools/top_layout.tcl
 TOP_FEED_LAYER_TCL ?= $(PROJECT_ROOT)/tools/top_feed_layers.tcl
 
-# The top's detailed route stops after 40 minutes of wall time, or once the
+# The top's detailed route stops after two hours of wall time, or once the
 # file stop_route appears in the top's build folder, with whatever
-# violations are left, so that a run ends between working sessions.
-TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 2400 -droute_stop_file $(abspath $(TOP_BUILD))/stop_route
+# violations are left. On 8 cores a route that converges ends well inside
+# that, and one that does not still ends with its database.
+TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 7200 -droute_stop_file $(abspath $(TOP_BUILD))/stop_route
 
 # TIMING AND PICTURES
 OPENROAD ?= openroad
