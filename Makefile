@@ -16,4 +16,5 @@ include mk/top.mk
 include mk/checks.mk
 include mk/dft.mk
 include mk/signoff.mk
+include mk/eco.mk
 include mk/ci.mk

@@ -1,6 +1,7 @@
 # WHOLE SIGN-OFF
 # Every level from the RTL to GDS, then the sign-off command on each level
-# and the project's own checks. A layout step that fails stops the build,
+# and the project's own checks. Each level's B0 ECO follows its A0 sign-off
+# run, whose parasitics it reads. A layout step that fails stops the build,
 # since every later step reads its result. The checks all run, and the
 # target fails if any of them fails.
 
@@ -9,13 +10,18 @@ SIGNOFF_LOGS   = $(BUILD)/signoff_logs
 SIGNOFF_WHOLE_CORES ?= 4
 
 # The partition's views read its sign-off run, so that run comes before
-# them, and the top's run reads the views.
+# them, and the top's run reads the views. The B0 top reads the B0
+# partition's views in the same way.
 SIGNOFF_STEPS = synth-part place-part layout-part signoff-part views-part \
+	eco-part signoff-part-b0 views-part-b0 \
 	synth-top place-top cts-top grt-top route-top final-top gds-top abstract-top views-top \
-	signoff-top
+	signoff-top eco-top gds-top-b0 signoff-top-b0
 
 SIGNOFF_CHECKS = signoff-verdict-part signoff-verdict-top \
-	scan-part xreset-part scan-top xreset-top layout-checks
+	scan-part xreset-part scan-top xreset-top layout-checks \
+	signoff-verdict-part-b0 signoff-verdict-top-b0 \
+	scan-part-b0 xreset-part-b0 scan-top-b0 xreset-top-b0 \
+	ratios-part-b0 ratios-top-b0 grid-part-b0 grid-top-b0
 
 .PHONY: signoff signoff-build signoff-part signoff-top signoff-verdict-part signoff-verdict-top
 

@@ -1,0 +1,195 @@
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set results $::env(ECO_RESULTS)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set added_limit_pct $::env(ECO_ADDED_LIMIT_PCT)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+
+# START DATABASE
+read_db $::env(ECO_START_ODB)
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+proc fill_cell { master } {
+  set name [$master getName]
+  return [expr {[string match CORE_SPACER* [$master getType]] || [string match *FILLER* $name] || [string match DECAP* $name]}]
+}
+
+# Every cell of the start with its master and place, fill and decap aside.
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [fill_cell [$inst getMaster]] } { continue }
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set start_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![fill_cell $master] && [$master getType] != "CORE_WELLTAP" } { incr start_count }
+}
+set added_limit [expr {int(floor($start_count * $added_limit_pct / 100.0))}]
+puts [format "ECO start cells %d, at most %d added (%.1f%%)" $start_count $added_limit $added_limit_pct]
+
+# PARASITICS AND CONSTRAINTS
+# Sign-off's parasitics of the start are read before the constraints,
+# because the port budgets count from the mean clock arrival that the SDC
+# works out as it is read. Nets that the ECO makes have none, which leaves
+# the new buffers' short wires out of the repair's timing. Without sign-off's
+# parasitics the router's own extraction stands in, whose clock arrives
+# earlier than sign-off's.
+set spef_dir $::env(ECO_SPEF_DIR)
+if { $spef_dir != "" } {
+  foreach {corner spef} {slow SS.spef fast FF.spef} {
+    read_spef -corner $corner $spef_dir/$spef
+  }
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_summary { stage } {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  puts [format "ECO %s slew_violations %d" $stage [sta::max_slew_violation_count]]
+}
+eco_summary start
+report_checks -path_delay min -scenes fast -format end -group_path_count 20 -digits 1
+
+# FROZEN CLOCK TREE
+# The repairs must leave every cell and net of the clock network alone.
+# Macros and taps are fixed already.
+set clock_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } { continue }
+  incr clock_nets
+  $net setDoNotTouch 1
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    [$driver getInst] setDoNotTouch 1
+  }
+}
+puts "ECO clock nets held $clock_nets"
+
+# REPAIRS
+remove_fillers
+if { [env_var_exists_and_non_empty ECO_ROUTE_TCL] } {
+  source $::env(ECO_ROUTE_TCL)
+} elseif { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+
+# Repair skips nets under case analysis, and the scan enable reaches every
+# flop, so the test controls are free while transition is repaired.
+set controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $controls
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 $controls
+
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -skip_cell_moves -skip_size_down -hold_missed_only -max_buffer_percent $added_limit_pct
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_cell_moves
+eco_summary repaired
+
+# LEGALIZATION
+# Cells of the start that kept their master are locked, so that only new
+# and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_cells $name] } { continue }
+  if { [$inst getPlacementStatus] != "PLACED" } { continue }
+  if { [lindex [dict get $start_cells $name] 0] != [[$inst getMaster] getName] } { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+set added {}
+set resized {}
+set moved {}
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [fill_cell [$inst getMaster]] } { continue }
+  if { ![dict exists $start_cells $name] } {
+    lappend added $name
+  } else {
+    lassign [dict get $start_cells $name] start_master x y
+    if { $start_master != $master } { lappend resized $name }
+    if { [list $x $y] != [$inst getLocation] } { lappend moved $name }
+    if { $start_master == $master && [list $x $y] == [$inst getLocation] } { continue }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+set removed {}
+foreach name [dict keys $start_cells] {
+  if { [$block findInst $name] == "NULL" } { lappend removed $name }
+}
+
+set changes [open $results/eco_changes.txt w]
+foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
+  foreach name $names { puts $changes "$kind $name" }
+}
+close $changes
+puts [format "ECO cells added %d resized %d moved %d removed %d nets_rerouted %d" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $touched_nets]]
+
+if { [llength $added] > $added_limit } {
+  utl::error FLW 960 "The ECO added [llength $added] cells, over its limit of $added_limit"
+}
+if { [llength $removed] > 0 } {
+  utl::error FLW 961 "The ECO removed [llength $removed] cells of the start, first [lindex $removed 0]"
+}
+
+# ROUTING
+# Wires of every net whose pins changed or moved are taken up, and the
+# router lays them again from the incremental global route.
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+set route_args {-droute_end_iter 64 -verbose 1}
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+detailed_route -output_drc $results/eco_route_drc.rpt {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULTS
+orfs_write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $results/6_final.v
+write_sdc -no_timestamp $results/6_final.sdc
