@@ -43,6 +43,13 @@ TOP_FEED_LAYER_TCL ?= $(PROJECT_ROOT)/tools/top_feed_layers.tcl
 # that, and one that does not still ends with its database.
 TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 7200 -droute_stop_file $(abspath $(TOP_BUILD))/stop_route
 
+# The B0 ECO's hold repair pads only the ends under its margin, and neither
+# of its repairs moves a cell of the start for timing, so that legalization
+# moves only new and resized cells. Without the first, the partition's ECO
+# added 859 hold buffers to pad ends that met the margin (part_eco_01).
+ECO_HOLD_TOOL_ARGS ?= -hold_missed_only -skip_cell_moves
+ECO_SETUP_TOOL_ARGS ?= -skip_cell_moves
+
 # TIMING AND PICTURES
 OPENROAD ?= openroad
 STA ?= sta
