@@ -102,9 +102,15 @@ unset_case_analysis $controls
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 $controls
 
+# The router's own options, from the tools' settings, keep hold repair to
+# the ends under the margin and keep cells of the start where they are.
+set hold_tool_args {}
+set setup_tool_args {}
+if { [env_var_exists_and_non_empty ECO_HOLD_TOOL_ARGS] } { set hold_tool_args $::env(ECO_HOLD_TOOL_ARGS) }
+if { [env_var_exists_and_non_empty ECO_SETUP_TOOL_ARGS] } { set setup_tool_args $::env(ECO_SETUP_TOOL_ARGS) }
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -skip_last_gasp -skip_cell_moves -skip_size_down -hold_missed_only -max_buffer_percent $added_limit_pct
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_cell_moves
+  -skip_last_gasp -skip_size_down -max_buffer_percent $added_limit_pct {*}$hold_tool_args
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp {*}$setup_tool_args
 eco_summary repaired
 
 # LEGALIZATION
