@@ -242,6 +242,17 @@ give the reports, the diagnosis and what was not checked.
      - +10.0 FF on global route
      - 118 gcell edges over derated capacity, none short
      - 4,827 router violations
+   * - part_eco_01
+     - pf_part
+     - 00297a0
+     - B0 ECO on part_route_05; sign-off timing, logic, layout and decks
+     - 33,976 and 4,501 taps
+     - 4,844.3
+     - +110.1 sign-off
+     - 0
+     - +6.1 FF sign-off, 10 ps uncertainty
+     - n.r.
+     - 0 sign-off
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
