@@ -60,12 +60,12 @@
       "+test=slice_stall +seed=4",
       "+test=l3_stall +seed=5",
       "+test=notice_visibility +seed=6",
-      "+test=victim_timing +seed=7",
-      "+test=parity +seed=8",
+      "+test=victim_timing,probe_crossing +seed=7",
+      "+test=parity,own_lookups +seed=8",
       "+test=resets +seed=9",
       "+test=regs +seed=10",
-      "+test=bp_backpressure +seed=11",
-      "+test=capacity +seed=12"
+      "+test=bp_backpressure,waiting_lookup +seed=11",
+      "+test=capacity,done_per_line +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

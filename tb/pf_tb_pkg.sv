@@ -6,6 +6,7 @@ package pf_tb_pkg;
 
   // FILL NOTICE
   class pf_notice;
+    addr_t       line;              // line installed or invalidated
     logic [9:0]  set;
     logic [2:0]  way;
     logic [27:0] tag;
@@ -36,6 +37,7 @@ package pf_tb_pkg;
     longint       beat_edges [4];   // edge at which each core beat was accepted, -1 before
     longint       not_before;       // first edge at which the core offers it
     longint       first_offer;      // first edge at which beat 0 was offered, -1 before
+    longint       delivered_edge;   // edge at which the slice took its last beat, -1 before
     pf_notice     after_notice;     // install notice that must be sent first, null for none
 
     // Values are set here rather than through new(), whose arguments the simulator can mangle.
@@ -50,6 +52,7 @@ package pf_tb_pkg;
       end
       not_before = 0;
       first_offer = -1;
+      delivered_edge = -1;
       after_notice = null;
     endfunction
 
@@ -76,6 +79,7 @@ package pf_tb_pkg;
     pf_notice      notices[$];
     int            line_serial;
     int            offered_serial;    // last line whose first beat was offered
+    int            freed_by [int];    // victim that emptied a way, by set * 8 + way
     int            credits;
     address_mode_t mode;
     longint        stride_index;
@@ -104,6 +108,7 @@ package pf_tb_pkg;
       recent.delete();
       lines.delete();
       notices.delete();
+      freed_by.delete();
       line_serial = 0;
       offered_serial = 0;
       credits = 0;
@@ -170,6 +175,9 @@ package pf_tb_pkg;
       way = way_of(address);
       if (way >= 0)
         l2_valid[set_of(address)][way] = 0;
+      line_serial++;
+      if (way >= 0)
+        freed_by[int'(set_of(address)) * NUM_WAYS + way] = line_serial;
       foreach (held[i]) begin
         if (held[i] == address) begin
           held.delete(i);
@@ -179,20 +187,34 @@ package pf_tb_pkg;
       recent.push_back(address);
       if (recent.size() > 16)
         void'(recent.pop_front());
-      line_serial++;
       line = new();
       line.init(core, line_serial, address, dirty, random);
+
+      // a line goes out only after its own install notice
+      foreach (notices[i])
+        if (notices[i].install && notices[i].line == address)
+          line.after_notice = notices[i];
       lines.push_back(line);
       return line;
     endfunction
 
+    // A notice into a way that a victim emptied goes only once that victim is offered, even when
+    // the caller did not name it, so the core never displaces a line it has not yet presented.
     function pf_notice take(addr_t address, int way, int after_line);
       pf_notice notice;
+      int       key;
+      key = int'(set_of(address)) * NUM_WAYS + way;
+      if (freed_by.exists(key)) begin
+        if (freed_by[key] > offered_serial && freed_by[key] > after_line)
+          after_line = freed_by[key];
+        freed_by.delete(key);
+      end
       l2_valid[set_of(address)][way] = 1;
       l2_tag[set_of(address)][way] = tag_of(address);
       held.push_back(address);
       notice = new();
       notice.init(set_of(address), 3'(way), tag_of(address), 1, after_line);
+      notice.line = address;
       notices.push_back(notice);
       return notice;
     endfunction
@@ -210,6 +232,7 @@ package pf_tb_pkg;
       end
       notice = new();
       notice.init(set_of(address), 3'(way), '0, 0, 0);
+      notice.line = address;
       notices.push_back(notice);
       return notice;
     endfunction

@@ -58,6 +58,7 @@ module pf_top_tb;
   logic [7:0]   slice_lk_ready;
   logic [37:0]  slice_lk_addr [8];
   logic [7:0]   slice_lk_id [8];
+  logic [2:0]   slice_lk_src [8];
   logic [7:0]   slice_lr_valid;
   logic [7:0]   slice_lr_id [8];
   logic [7:0]   slice_lr_probed [8];
@@ -230,6 +231,7 @@ module pf_top_tb;
     .l3s0_lk_ready    (slice_lk_ready[0]),
     .l3s0_lk_addr     (slice_lk_addr[0]),
     .l3s0_lk_id       (slice_lk_id[0]),
+    .l3s0_lk_src      (slice_lk_src[0]),
     .l3s0_lr_valid    (slice_lr_valid[0]),
     .l3s0_lr_id       (slice_lr_id[0]),
     .l3s0_lr_probed   (slice_lr_probed[0]),
@@ -246,6 +248,7 @@ module pf_top_tb;
     .l3s1_lk_ready    (slice_lk_ready[1]),
     .l3s1_lk_addr     (slice_lk_addr[1]),
     .l3s1_lk_id       (slice_lk_id[1]),
+    .l3s1_lk_src      (slice_lk_src[1]),
     .l3s1_lr_valid    (slice_lr_valid[1]),
     .l3s1_lr_id       (slice_lr_id[1]),
     .l3s1_lr_probed   (slice_lr_probed[1]),
@@ -262,6 +265,7 @@ module pf_top_tb;
     .l3s2_lk_ready    (slice_lk_ready[2]),
     .l3s2_lk_addr     (slice_lk_addr[2]),
     .l3s2_lk_id       (slice_lk_id[2]),
+    .l3s2_lk_src      (slice_lk_src[2]),
     .l3s2_lr_valid    (slice_lr_valid[2]),
     .l3s2_lr_id       (slice_lr_id[2]),
     .l3s2_lr_probed   (slice_lr_probed[2]),
@@ -278,6 +282,7 @@ module pf_top_tb;
     .l3s3_lk_ready    (slice_lk_ready[3]),
     .l3s3_lk_addr     (slice_lk_addr[3]),
     .l3s3_lk_id       (slice_lk_id[3]),
+    .l3s3_lk_src      (slice_lk_src[3]),
     .l3s3_lr_valid    (slice_lr_valid[3]),
     .l3s3_lr_id       (slice_lr_id[3]),
     .l3s3_lr_probed   (slice_lr_probed[3]),
@@ -294,6 +299,7 @@ module pf_top_tb;
     .l3s4_lk_ready    (slice_lk_ready[4]),
     .l3s4_lk_addr     (slice_lk_addr[4]),
     .l3s4_lk_id       (slice_lk_id[4]),
+    .l3s4_lk_src      (slice_lk_src[4]),
     .l3s4_lr_valid    (slice_lr_valid[4]),
     .l3s4_lr_id       (slice_lr_id[4]),
     .l3s4_lr_probed   (slice_lr_probed[4]),
@@ -310,6 +316,7 @@ module pf_top_tb;
     .l3s5_lk_ready    (slice_lk_ready[5]),
     .l3s5_lk_addr     (slice_lk_addr[5]),
     .l3s5_lk_id       (slice_lk_id[5]),
+    .l3s5_lk_src      (slice_lk_src[5]),
     .l3s5_lr_valid    (slice_lr_valid[5]),
     .l3s5_lr_id       (slice_lr_id[5]),
     .l3s5_lr_probed   (slice_lr_probed[5]),
@@ -326,6 +333,7 @@ module pf_top_tb;
     .l3s6_lk_ready    (slice_lk_ready[6]),
     .l3s6_lk_addr     (slice_lk_addr[6]),
     .l3s6_lk_id       (slice_lk_id[6]),
+    .l3s6_lk_src      (slice_lk_src[6]),
     .l3s6_lr_valid    (slice_lr_valid[6]),
     .l3s6_lr_id       (slice_lr_id[6]),
     .l3s6_lr_probed   (slice_lr_probed[6]),
@@ -342,6 +350,7 @@ module pf_top_tb;
     .l3s7_lk_ready    (slice_lk_ready[7]),
     .l3s7_lk_addr     (slice_lk_addr[7]),
     .l3s7_lk_id       (slice_lk_id[7]),
+    .l3s7_lk_src      (slice_lk_src[7]),
     .l3s7_lr_valid    (slice_lr_valid[7]),
     .l3s7_lr_id       (slice_lr_id[7]),
     .l3s7_lr_probed   (slice_lr_probed[7]),
@@ -382,18 +391,46 @@ module pf_top_tb;
   );
 
   // BOOKKEEPING
+  // A slice's miss of one line, from the tag miss until the slice has the data
+  typedef enum int {MISS_OPEN, MISS_CORE, MISS_INFLIGHT, MISS_VICTIM, MISS_MEMORY} miss_end_t;
+
+  class miss_item;
+    addr_t      address;
+    int         slice;
+    int         src;
+    longint     miss_edge;
+    int         responses;
+    longint     base;           // B of the latest response
+    logic [7:0] arrived;        // cores whose victim of the line reached the slice since the miss
+    logic [7:0] crossing;       // probed cores that gave the line up after the first lookup's B+2
+    int         answers_due;
+    bit         held;           // a probed core answered with the line
+    miss_end_t  finish;
+  endclass
+
   class lookup_item;
     int         slice;
     logic [7:0] id;
     addr_t      address;
+    int         src;            // core whose miss the lookup serves
     longint     not_before;
     longint     accept_edge;
     logic [7:0] must_cover;     // cores whose probed or in-flight bit must be 1
+    logic [7:0] must_probe;     // directed cases: cores that must be probed
+    logic [7:0] must_inflight;
+    logic [7:0] must_settle;    // directed cases: cores with neither bit
+    miss_item   miss;
     bit         overdue;
+  endclass
+
+  class answer_item;
+    miss_item miss;
+    addr_t    address;
   endclass
 
   class probe_item;
     addr_t    address;
+    miss_item miss;
     pf_expect outcome;
     longint   accept_edge;
     longint   response_edge;
@@ -419,6 +456,7 @@ module pf_top_tb;
   endclass
 
   pf_random     random;
+  pf_random     src_random;
   pf_core_model model [NUM_CORES];
   pf_core_side  side [NUM_CORES];
 
@@ -437,10 +475,19 @@ module pf_top_tb;
   bit           notice_flip [NUM_CORES];
   axi_item      axi_queue[$];
   axi_item      axi_now;
+  miss_item     misses[$];                     // misses still open
+  pf_line       slice_delivered [NUM_SLICES][$];  // lines lately delivered, oldest first
+  longint       held_since [NUM_CORES][addr_t]; // acceptance of the install of a line the core holds
+  longint       given_up_edge [NUM_CORES][addr_t]; // first beat of the core's latest victim of a line
+  answer_item   answers_waiting [NUM_CORES][$]; // back-probes of lines whose victim waits at the port
 
   // STIMULUS KNOBS
   int  slice_ready_percent [NUM_SLICES];
   bit  slice_stalled [NUM_SLICES];
+  bit  slice_hold_last [NUM_SLICES];    // the slice refuses last beats
+  int  last_held [NUM_SLICES];          // cycles for which the slice has refused the last beat shown
+  int  join_slice;                     // held slices let go when this one shows a last beat, -1 for none
+  int  join_core;                      // of this core
   bit  slice_toggle;                    // each slice alternates ready and stalled stretches
   bit  slice_state [NUM_SLICES];
   longint slice_flip_edge [NUM_SLICES];
@@ -459,6 +506,7 @@ module pf_top_tb;
   logic [1:0] lookup_bank;
   addr_t lookup_list[$];                 // traffic lookups of these lines in turn
   int  lookup_turn;
+  int  lookup_not_src;                  // traffic lookups serve any core but this one
   int  lookup_chance;                   // percent of cycles in which traffic tops up the lookups
   bit  watch_stable;
   bit  stable_line [NUM_CORES][addr_t];
@@ -500,6 +548,17 @@ module pf_top_tb;
   longint total_lines;
   longint total_notices;
   int     credits_since_reset [NUM_CORES];
+  int     notices_since_reset [NUM_CORES];
+  int     port_credits [NUM_CORES];        // credits held, counted at the port alone
+  longint ready_rise_edge [NUM_CORES];     // first edge with vic_ready 1 after a reset, -1 before
+  longint count_own;                       // own lookups that another core's lookup would have probed
+  longint count_own_perr;
+  longint count_own_inflight;
+  longint count_miss_ends [5];            // by miss_end_t
+  longint count_repeats;
+  longint count_slice_rule;                // empty responses whose line had reached the slice
+  longint count_crossings;
+  longint count_false_hits;                // memory read after two responses that probed
   int     bank_notices [NUM_CORES][4];     // notices accepted per bank since reset
   longint last_credit_edge [NUM_CORES];
   longint last_bp_take [NUM_CORES];
@@ -587,6 +646,12 @@ module pf_top_tb;
       count_perr_low[k] = 0;
       count_perr_high[k] = 0;
       credits_since_reset[k] = 0;
+      notices_since_reset[k] = 0;
+      port_credits[k] = 0;
+      ready_rise_edge[k] = -1;
+      held_since[k].delete();
+      given_up_edge[k].delete();
+      answers_waiting[k].delete();
       foreach (bank_notices[k][b])
         bank_notices[k][b] = 0;
       bp_prev_valid[k] = 0;
@@ -594,11 +659,13 @@ module pf_top_tb;
     end
     foreach (slice_queue[j]) begin
       slice_queue[j].delete();
+      slice_delivered[j].delete();
       slice_line[j] = null;
     end
     foreach (xbar_lines[i])
       xbar_lines[i].delete();
     outstanding.delete();
+    misses.delete();
     broadcast_edges.delete();
     count_lookups = 0;
   endfunction
@@ -703,6 +770,12 @@ module pf_top_tb;
   endfunction
 
   function void drive_slices();
+    if (join_slice >= 0 && slice_vic_valid[join_slice] && slice_vic_last[join_slice]
+        && slice_vic_src[join_slice] == 3'(join_core)) begin
+      foreach (slice_hold_last[j])
+        slice_hold_last[j] = 0;
+      join_slice = -1;
+    end
     for (int j = 0; j < NUM_SLICES; j++) begin
       slice_lk_valid[j] = 1'b0;
       slice_vic_ready[j] = 1'b0;
@@ -712,17 +785,20 @@ module pf_top_tb;
         slice_lk_valid[j] = 1'b1;
         slice_lk_addr[j] = slice_queue[j][0].address;
         slice_lk_id[j] = slice_queue[j][0].id;
+        slice_lk_src[j] = 3'(slice_queue[j][0].src);
       end
       else begin
         slice_lk_addr[j] = random.address();
         slice_lk_id[j] = 8'(random.word());
+        slice_lk_src[j] = 3'(src_random.word());
       end
       if (slice_toggle && edge_next >= slice_flip_edge[j]) begin
         slice_state[j] = !slice_state[j];
         slice_flip_edge[j] = edge_next + 2 + random.below(15);
       end
       slice_vic_ready[j] = !slice_stalled[j] && random.chance(slice_ready_percent[j])
-                           && (!slice_toggle || slice_state[j]);
+                           && (!slice_toggle || slice_state[j])
+                           && !(slice_hold_last[j] && slice_vic_valid[j] && slice_vic_last[j]);
     end
   endfunction
 
@@ -781,6 +857,15 @@ module pf_top_tb;
         fail($sformatf("core %0d bp_valid is 1 in reset or sweep", k));
       if (core_in_reset)
         continue;
+      if (core_vic_ready[k] && ready_rise_edge[k] < 0)
+        ready_rise_edge[k] = edge_next - 1;
+      if (core_fill_credit[k] && ready_rise_edge[k] < 0)
+        fail($sformatf("core %0d fill_credit before vic_ready rose after the reset", k));
+
+      // The core sends a notice only on a credit that it already holds.
+      notice_on_credit: assert (!core_fill_valid[k] || port_credits[k] > 0)
+        else fail($sformatf("core %0d sent a notice without a credit", k));
+      port_credits[k] += int'(core_fill_credit[k]) - int'(core_fill_valid[k]);
 
       core_waiting[k] = 0;
       core_holding[k] = 0;
@@ -807,6 +892,7 @@ module pf_top_tb;
               $display("edge %0d: core %0d victim %h first beat", edge_next, k, watch_address);
             model[k].victim_first(core_line[k].address, edge_next);
             xbar_lines[k * NUM_SLICES + home_of(core_line[k].address)].push_back(core_line[k]);
+            victim_taken(k, core_line[k].address);
           end
           if (window_open)
             window_beats++;
@@ -840,7 +926,12 @@ module pf_top_tb;
           $display("edge %0d: core %0d notice set %03x way %0d tag %07x install %0d%s", edge_next, k,
                    core_notice[k].set, core_notice[k].way, core_notice[k].tag, core_notice[k].install,
                    core_waiting[k] ? " behind a waiting victim" : "");
+        if (core_notice[k].install)
+          held_since[k][core_notice[k].line] = edge_next;
+        else
+          held_since[k].delete(core_notice[k].line);
         count_notices[k]++;
+        notices_since_reset[k]++;
         total_notices++;
         bank_notices[k][bank_of({28'd0, core_notice[k].set})]++;
       end
@@ -852,15 +943,26 @@ module pf_top_tb;
         model[k].credit(edge_next);
         if (side[k].credits > NUM_CREDITS)
           fail($sformatf("core %0d holds %0d credits", k, side[k].credits));
+        if (credits_since_reset[k] > NUM_CREDITS + notices_since_reset[k])
+          fail($sformatf("core %0d got %0d credits since the reset for %0d notices", k, credits_since_reset[k],
+                         notices_since_reset[k]));
       end
     end
   endfunction
 
   // SAMPLE: LOOKUPS AND RESPONSES
   function void sample_lookups();
-    int accepted;
-    int responders;
-    bit quiet;
+    int         accepted;
+    int         responders;
+    bit         quiet;
+    lookup_item answered[$];
+    logic [7:0] answered_probed[$];
+    logic [7:0] answered_inflight[$];
+    longint     answered_base[$];
+    answered.delete();
+    answered_probed.delete();
+    answered_inflight.delete();
+    answered_base.delete();
     quiet = core_quiet_window();
     if (core_lag_window())
       return;
@@ -927,6 +1029,15 @@ module pf_top_tb;
       end
       item = outstanding[found];
       outstanding.delete(found);
+      if ((item.must_probe & ~slice_lr_probed[j]) != 0 || (item.must_inflight & ~slice_lr_inflight[j]) != 0
+          || (item.must_settle & (slice_lr_probed[j] | slice_lr_inflight[j])) != 0)
+        fail($sformatf("lookup %h (E0 %0d) probed %02x inflight %02x, the case needs probed %02x, in flight %02x and neither %02x",
+                       item.address, item.accept_edge, slice_lr_probed[j], slice_lr_inflight[j], item.must_probe,
+                       item.must_inflight, item.must_settle));
+      answered.push_back(item);
+      answered_probed.push_back(slice_lr_probed[j]);
+      answered_inflight.push_back(slice_lr_inflight[j]);
+      answered_base.push_back(edge_next - 1 - LOOKUP_LATENCY);
       // The rules count from B, the edge at which an uncontended lookup would have been accepted.
       latency = int'(edge_next - 1 - item.accept_edge);
       base = edge_next - 1 - LOOKUP_LATENCY;
@@ -940,25 +1051,40 @@ module pf_top_tb;
         fail($sformatf("slice %0d response after %0d cycles", j, latency));
       for (int k = 0; k < NUM_CORES; k++) begin
         pf_expect outcome;
+        bit       own;
+        own = k == item.src;
         outcome = model[k].expect_lookup(item.address, base + 2, 0, base);
         if (item.address == watch_address)
-          $display("edge %0d: lookup E0 %0d B %0d core %0d probed %0d inflight %0d, model %s", edge_next - 1,
-                   item.accept_edge, base, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe());
-        if (!outcome.top_ok(slice_lr_probed[j][k], slice_lr_inflight[j][k]))
+          $display("edge %0d: lookup E0 %0d B %0d src %0d core %0d probed %0d inflight %0d, model %s", edge_next - 1,
+                   item.accept_edge, base, item.src, k, slice_lr_probed[j][k], slice_lr_inflight[j][k],
+                   outcome.describe());
+        if (own && slice_lr_probed[j][k])
+          fail($sformatf("lookup %h (E0 %0d B %0d) probes core %0d, the core that asked for it", item.address,
+                         item.accept_edge, base, k));
+        else if (!outcome.top_ok(slice_lr_probed[j][k], slice_lr_inflight[j][k], own))
           fail($sformatf("lookup %h (E0 %0d B %0d) core %0d: probed %0d inflight %0d, model %s", item.address,
                          item.accept_edge, base, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe()));
-        if (item.must_cover[k] && !slice_lr_probed[j][k] && !slice_lr_inflight[j][k])
+        if (item.must_cover[k] && !own && !slice_lr_probed[j][k] && !slice_lr_inflight[j][k])
           fail($sformatf("lookup %h (E0 %0d): core %0d holds the line, neither probed nor in flight",
                          item.address, item.accept_edge, k));
-        if (outcome.perr_ok(1)) begin
+        if (own) begin
+          if (outcome.inflight_must)
+            count_own_inflight++;
+          else if (!outcome.top_ok(0, 0))
+            count_own++;
+          if (!outcome.perr_can(0))
+            count_own_perr++;
+        end
+        if (outcome.perr_can(1)) begin
           count_perr_high[k]++;
-          if (!outcome.perr_ok(0))
+          if (!outcome.perr_can(0))
             count_perr_low[k]++;
         end
         if (slice_lr_probed[j][k]) begin
           probe_item probe;
           probe = new();
           probe.address = item.address;
+          probe.miss = item.miss;
           probe.outcome = outcome;
           probe.accept_edge = item.accept_edge;
           probe.response_edge = edge_next - 1;
@@ -973,6 +1099,8 @@ module pf_top_tb;
     end
     if (responders > 1)
       fail($sformatf("%0d responses in one cycle", responders));
+    foreach (answered[i])
+      slice_response(answered[i], answered_probed[i], answered_inflight[i], answered_base[i]);
     foreach (outstanding[i]) begin
       if (!outstanding[i].overdue && edge_next - 1 - outstanding[i].accept_edge > LOOKUP_LATENCY + max_slack) begin
         fail($sformatf("lookup %h of slice %0d (E0 %0d) has no response after %0d cycles", outstanding[i].address,
@@ -1012,6 +1140,7 @@ module pf_top_tb;
             void'(probes[k].pop_front());
             last_bp_take[k] = edge_next;
             count_bp++;
+            core_answer(k, head);
           end
         end
       end
@@ -1045,6 +1174,7 @@ module pf_top_tb;
         continue;
       if (slice_stalled[j] && slice_vic_valid[j])
         stall_accepted[j]++;
+      last_held[j] = slice_vic_valid[j] && slice_vic_last[j] && !slice_vic_ready[j] ? last_held[j] + 1 : 0;
       if (!(slice_vic_valid[j] && slice_vic_ready[j]))
         continue;
       if (slice_line[j] == null) begin
@@ -1086,6 +1216,20 @@ module pf_top_tb;
         // slice order, so each after the first may stay in flight a few cycles longer.
         model[line.core].victim_done(line.address, edge_next, delivered[line.core] > 0 ? LATE_DONE : 0);
         delivered[line.core]++;
+        line.delivered_edge = edge_next;
+        slice_delivered[j].push_back(line);
+        if (slice_delivered[j].size() > 64) begin
+          longint oldest;
+          oldest = edge_next;
+          foreach (misses[i])
+            if (misses[i].miss_edge < oldest)
+              oldest = misses[i].miss_edge;
+          while (slice_delivered[j][0].delivered_edge < oldest)
+            void'(slice_delivered[j].pop_front());
+        end
+        foreach (misses[i])
+          if (misses[i].slice == j && misses[i].address == line.address && misses[i].miss_edge <= edge_next)
+            misses[i].arrived[line.core] = 1;
         if (line.address == watch_address)
           $display("edge %0d: core %0d line %h delivered to slice %0d", edge_next, line.core, line.address, j);
         slice_line[j] = null;
@@ -1178,6 +1322,157 @@ module pf_top_tb;
     end
   endfunction
 
+  // SLICE AND CORE MODELS
+  // Each lookup serves a miss of its slice. The slice takes the line from a probed core that holds
+  // it, from a victim in flight or one that reached it since the miss, and else repeats the lookup
+  // once after every probed core answered "not held". Memory is read only when no core and no
+  // victim has the line, which the bench checks against what the cores have done.
+  localparam int MISS_LIMIT = 3000;
+
+  function bit victim_waiting(int core, addr_t address);
+    if (core_line[core] != null && core_line[core].address == address && core_line[core].beat_edges[0] < 0)
+      return 1;
+    foreach (side[core].lines[i])
+      if (side[core].lines[i].address == address)
+        return 1;
+    return 0;
+  endfunction
+
+  function void miss_end(miss_item miss, miss_end_t how);
+    miss.finish = how;
+    count_miss_ends[int'(how)]++;
+    foreach (misses[i])
+      if (misses[i] == miss) begin
+        misses.delete(i);
+        break;
+      end
+    if (how != MISS_MEMORY)
+      return;
+
+    // memory is stale if another core has held the line since before the miss, or a victim of the
+    // line is still on its way or has reached the slice since the miss
+    foreach (slice_delivered[miss.slice][i])
+      if (slice_delivered[miss.slice][i].address == miss.address
+          && slice_delivered[miss.slice][i].delivered_edge >= miss.miss_edge)
+        fail($sformatf("slice %0d reads stale memory for %h (miss at %0d): the victim of core %0d reached it at %0d",
+                       miss.slice, miss.address, miss.miss_edge, slice_delivered[miss.slice][i].core,
+                       slice_delivered[miss.slice][i].delivered_edge));
+    for (int k = 0; k < NUM_CORES; k++) begin
+      if (k != miss.src && held_since[k].exists(miss.address) && held_since[k][miss.address] <= miss.miss_edge)
+        fail($sformatf("slice %0d reads memory for %h (miss at %0d), which core %0d holds", miss.slice,
+                       miss.address, miss.miss_edge, k));
+      foreach (xbar_lines[k * NUM_SLICES + miss.slice][i]) begin
+        pf_line line;
+        line = xbar_lines[k * NUM_SLICES + miss.slice][i];
+        if (line.address == miss.address && (k != miss.src || line.beat_edges[0] <= miss.miss_edge))
+          fail($sformatf("slice %0d reads stale memory for %h (miss at %0d): the victim of core %0d is on its way",
+                         miss.slice, miss.address, miss.miss_edge, k));
+      end
+    end
+  endfunction
+
+  function void slice_response(lookup_item item, logic [7:0] probed, logic [7:0] inflight, longint base);
+    miss_item miss;
+    miss = item.miss;
+    if (miss == null || miss.finish != MISS_OPEN)
+      return;
+    miss.responses++;
+    miss.base = base;
+
+    // a victim that crossed the first lookup is in flight for the second, or has arrived
+    if (miss.responses == 2)
+      for (int k = 0; k < NUM_CORES; k++)
+        if (miss.crossing[k] && !inflight[k] && !miss.arrived[k])
+          fail($sformatf("repeated lookup of %h (B %0d) sees the victim of core %0d neither in flight nor arrived",
+                         miss.address, base, k));
+
+    if (miss.arrived != 0) begin
+      if (probed == 0 && inflight == 0)
+        count_slice_rule++;
+      miss_end(miss, MISS_VICTIM);
+    end
+    else if (inflight != 0) begin
+      miss_end(miss, MISS_INFLIGHT);
+    end
+    else if (probed != 0) begin
+      miss.answers_due = $countones(probed);
+      miss.held = 0;
+    end
+    else begin
+      miss_end(miss, MISS_MEMORY);
+    end
+  endfunction
+
+  function void miss_answer(miss_item miss, bit held);
+    if (miss == null || miss.finish != MISS_OPEN)
+      return;
+    miss.held |= held;
+    miss.answers_due--;
+    if (miss.answers_due > 0)
+      return;
+    if (miss.held) begin
+      miss_end(miss, MISS_CORE);
+    end
+    else if (miss.arrived != 0) begin
+      miss_end(miss, MISS_VICTIM);
+    end
+    else if (miss.responses == 1) begin
+      count_repeats++;
+      push_lookup(miss.address, edge_next + 1, '0, miss.src, miss);
+    end
+    else begin
+      count_false_hits++;
+      miss_end(miss, MISS_MEMORY);
+    end
+  endfunction
+
+  // A core answers "not held" for a line it gave up only once the first beat of its victim is taken.
+  function void core_answer(int core, probe_item probe);
+    answer_item answer;
+    if (probe.miss == null)
+      return;
+    if (victim_waiting(core, probe.address)) begin
+      answer = new();
+      answer.miss = probe.miss;
+      answer.address = probe.address;
+      answers_waiting[core].push_back(answer);
+      return;
+    end
+    if (held_since[core].exists(probe.address)) begin
+      miss_answer(probe.miss, 1);
+      return;
+    end
+    if (given_up_edge[core].exists(probe.address) && given_up_edge[core][probe.address] > probe.miss.base + 2) begin
+      probe.miss.crossing[core] = 1;
+      count_crossings++;
+    end
+    miss_answer(probe.miss, 0);
+  endfunction
+
+  function void victim_taken(int core, addr_t address);
+    held_since[core].delete(address);
+    given_up_edge[core][address] = edge_next;
+    for (int i = answers_waiting[core].size() - 1; i >= 0; i--) begin
+      answer_item answer;
+      answer = answers_waiting[core][i];
+      if (answer.address != address)
+        continue;
+      answers_waiting[core].delete(i);
+      if (edge_next > answer.miss.base + 2) begin
+        answer.miss.crossing[core] = 1;
+        count_crossings++;
+      end
+      miss_answer(answer.miss, 0);
+    end
+  endfunction
+
+  function void check_misses();
+    foreach (misses[i])
+      if (misses[i].finish == MISS_OPEN && edge_next - misses[i].miss_edge == MISS_LIMIT)
+        fail($sformatf("miss of %h at slice %0d (at edge %0d) still open after %0d cycles", misses[i].address,
+                       misses[i].slice, misses[i].miss_edge, MISS_LIMIT));
+  endfunction
+
   // SAMPLE: CREDIT RETURN AFTER RESET
   function void sample_sweep_end();
     if (core_in_reset || edge_next != core_release_edge + SWEEP_LIMIT + NUM_CREDITS + 2)
@@ -1194,6 +1489,7 @@ module pf_top_tb;
     sample_probes();
     sample_slices();
     sample_sweep_end();
+    check_misses();
     if (!core_in_reset) begin
       longint cutoff;
       cutoff = (outstanding.size() > 0 ? outstanding[0].accept_edge : edge_next) + 2;
@@ -1229,16 +1525,36 @@ module pf_top_tb;
     return address;
   endfunction
 
-  function void push_lookup(addr_t address, longint not_before, logic [7:0] must_cover);
+  // The requester is drawn from a generator of its own, so the rest of the traffic stays as it was.
+  function void push_lookup(addr_t address, longint not_before, logic [7:0] must_cover, int src = -1,
+                            miss_item miss = null);
     lookup_item item;
     item = new();
     item.slice = home_of(address);
     item.id = next_id[item.slice];
     next_id[item.slice]++;
     item.address = address;
+    item.src = src < 0 ? src_random.below(NUM_CORES) : src;
     item.not_before = not_before;
     item.must_cover = must_cover;
+    item.must_probe = '0;
+    item.must_inflight = '0;
+    item.must_settle = '0;
+    if (miss == null) begin
+      miss = new();
+      miss.address = address;
+      miss.slice = item.slice;
+      miss.src = item.src;
+      miss.miss_edge = not_before > edge_next ? not_before : edge_next;
+      miss.finish = MISS_OPEN;
+      misses.push_back(miss);
+    end
+    item.miss = miss;
     slice_queue[item.slice].push_back(item);
+  endfunction
+
+  function lookup_item last_lookup(addr_t address);
+    return slice_queue[home_of(address)][slice_queue[home_of(address)].size() - 1];
   endfunction
 
   function int queued_lookups();
@@ -1249,10 +1565,13 @@ module pf_top_tb;
     return total;
   endfunction
 
-  function addr_t pick_lookup_address(output logic [7:0] must_cover);
+  // A lookup of a line that a core holds serves that core's miss in about half the cases, so that
+  // both own and other cores' tags are found.
+  function addr_t pick_lookup_address(output logic [7:0] must_cover, output int src);
     int choice;
     int core;
     must_cover = '0;
+    src = src_random.below(NUM_CORES);
     if (lookup_list.size() > 0) begin
       lookup_turn = (lookup_turn + 1) % lookup_list.size();
       return lookup_list[lookup_turn];
@@ -1261,6 +1580,8 @@ module pf_top_tb;
       return address_in_bank(lookup_bank);
     choice = random.below(100);
     core = random.below(NUM_CORES);
+    if (src_random.chance(50))
+      src = core;
     if (choice < lookup_held_percent && side[core].held.size() > 0) begin
       addr_t address;
       address = side[core].any_held();
@@ -1297,8 +1618,11 @@ module pf_top_tb;
       while (queued_lookups() < lookup_backlog) begin
         logic [7:0] must_cover;
         addr_t      address;
-        address = pick_lookup_address(must_cover);
-        push_lookup(address, 0, must_cover);
+        int         src;
+        address = pick_lookup_address(must_cover, src);
+        if (src == lookup_not_src)
+          src = (src + 1) % NUM_CORES;
+        push_lookup(address, 0, must_cover, src);
       end
   endfunction
 
@@ -1484,6 +1808,10 @@ module pf_top_tb;
     $display("SUMMARY test=%s seed=%0d edges=%0d lookups=%0d responses=%0d (%0d later than %0d cycles) probes=%0d back-probes=%0d lines=%0d delivered=%0d notices=%0d errors=%0d",
              test_name, seed, edge_next, total_lookups, count_responses, count_slow_responses, LOOKUP_LATENCY,
              total_probes, count_bp, total_lines, count_lines_delivered, total_notices, errors);
+    $display("MISSES from a core %0d, in flight %0d, from a victim %0d (%0d on an empty response), from memory %0d (%0d after a false hit); %0d repeated, %0d crossed back-probes, %0d open; %0d own lookups spared a probe",
+             count_miss_ends[MISS_CORE], count_miss_ends[MISS_INFLIGHT], count_miss_ends[MISS_VICTIM], count_slice_rule,
+             count_miss_ends[MISS_MEMORY], count_false_hits, count_repeats, count_crossings, misses.size(),
+             count_own);
   endfunction
 
   task automatic finish_run();
@@ -2639,6 +2967,7 @@ module pf_top_tb;
     for (int core = 0; core < NUM_CORES; core++) begin
       foreach (side[core].held[i])
         lookup_list.push_back(side[core].held[i]);
+      lookup_not_src = core;
       bp_stalled[core] = 1;
       probed_edges[core].delete();
       lookups_on = 1;
@@ -2654,17 +2983,456 @@ module pf_top_tb;
                          core, probed_edges[core][i - 1], probed_edges[core][i]));
       lookups_on = 0;
       lookup_list.delete();
+      lookup_not_src = -1;
       settle(400);
     end
     check_counters("after back-pressure");
   endtask
 
+  // RUN: LOOKUPS OF THE REQUESTER'S OWN MISSES
+  // The requester's install notice goes with its miss, so its lookup finds the notice or the tag,
+  // and must not probe it, while another core holding the line is probed. A parity error in the
+  // requester's set probes nothing but is counted and logged, and the requester's own earlier
+  // victim of the line is still reported in flight.
+  task automatic run_own_lookups();
+    int requester;
+    int other;
+    requester = 2;
+    other = 5;
+    start_up();
+    all_ready();
+    warm_up(8);
+    count_own = 0;
+    count_own_perr = 0;
+    count_own_inflight = 0;
+
+    // notice with the miss, from B-2 to B+2, then the written tag and a second holder
+    for (int round = 0; round < 5; round++) begin
+      addr_t    line;
+      pf_notice notice;
+      longint   start;
+      line = random.address();
+      start = edge_next + 8;
+      notice = side[requester].take(line, side[requester].free_way(set_of(line)), 0);
+      notice.not_before = start + round - 2;
+      push_lookup(line, start, '0, requester);
+      last_lookup(line).must_settle[requester] = 1;
+      cycles(30);
+      settle(300);
+
+      push_lookup(line, 0, '0, requester);
+      last_lookup(line).must_settle[requester] = 1;
+      settle(100);
+      void'(side[other].take(line, side[other].free_way(set_of(line)), 0));
+      settle(300);
+      push_lookup(line, 0, '0, requester);
+      last_lookup(line).must_settle[requester] = 1;
+      last_lookup(line).must_probe[other] = 1;
+      push_lookup(line, 0, '0, other);
+      last_lookup(line).must_probe[requester] = 1;
+      last_lookup(line).must_settle[other] = 1;
+      settle(200);
+    end
+
+    // parity error in the requester's set
+    begin
+      addr_t line;
+      addr_t bad;
+      int    bad_way;
+      line = random.address();
+      void'(side[requester].take(line, side[requester].free_way(set_of(line)), 0));
+      settle(200);
+      reg_expect_write(REG_ERR_INJECT, 32'(1 << requester), OKAY, "arm the requester");
+      bad = random.address();
+      bad[9:0] = line[9:0];
+      bad_way = side[requester].free_way(set_of(bad));
+      inject_next[requester] = 1;
+      void'(side[requester].take(bad, bad_way, 0));
+      settle(200);
+      reg_expect_write(REG_ERR_LOG, 32'h8000_0000, OKAY, "clear the log");
+      push_lookup(line, 0, '0, requester);
+      last_lookup(line).must_settle[requester] = 1;
+      settle(100);
+      reg_expect(REG_ERR_LOG, error_log(requester, 8'(1 << bad_way), set_of(line), 0), ERR_LOG_MASK, OKAY,
+                 "parity error found by an own lookup");
+      push_lookup(bad, 0, '0, requester);
+      last_lookup(bad).must_settle[requester] = 1;
+      push_lookup(line, 0, '0, other);
+      last_lookup(line).must_probe[requester] = 1;
+      settle(100);
+      check_counters("after the own parity errors");
+      reg_expect_write(REG_ERR_LOG, 32'h8000_0000, OKAY, "clear the log");
+      void'(side[requester].drop(bad));
+      settle(200);
+    end
+
+    // the requester's own victim of the line still on its way when it misses the line again
+    for (int round = 0; round < 3; round++) begin
+      addr_t  line;
+      int     way;
+      pf_line victim;
+      longint start;
+      line = random.address();
+      way = side[requester].free_way(set_of(line));
+      void'(side[requester].take(line, way, 0));
+      settle(200);
+      slice_stalled[home_of(line)] = 1;
+      victim = side[requester].give_up(line, random.chance(50));
+      start = edge_next;
+      while (victim.beat_edges[3] < 0 && edge_next - start < 100)
+        @(posedge clk);
+      void'(side[requester].take(line, way, 0));
+      push_lookup(line, edge_next + 2, '0, requester);
+      last_lookup(line).must_inflight[requester] = 1;
+      push_lookup(line, edge_next + 20, '0, other);
+      last_lookup(line).must_inflight[requester] = 1;
+      cycles(40);
+      slice_stalled[home_of(line)] = 0;
+      settle(300);
+    end
+
+    $display("own lookups that would have probed the requester: %0d finding the line, %0d a parity error, %0d with its own victim in flight",
+             count_own, count_own_perr, count_own_inflight);
+    if (count_own == 0 || count_own_perr == 0 || count_own_inflight == 0)
+      fail("an own lookup case was not reached");
+    check_counters("after the own lookups");
+  endtask
+
+  // RUN: A LOOKUP WAITING WHILE ITS LINE REACHES THE SLICE
+  // A full probe queue of one core stops the arbiter, so the lookup of a line waits in its input
+  // buffer behind the lookups of the other slices. Meanwhile the core that holds the line gives it
+  // up, and the victim's last beat reaches the slice. The response is then empty, and only the
+  // slice's own compare of the victims it takes finds the line.
+  task automatic run_waiting_lookup();
+    int blocker;
+    int holder;
+    int requester;
+    blocker = 0;
+    holder = 5;
+    requester = 1;
+    start_up();
+    all_ready();
+    warm_up(16);
+    max_slack = 1000;
+    count_slice_rule = 0;
+    for (int round = 0; round < 4; round++) begin
+      addr_t      line;
+      int         slice;
+      int         blocking;
+      pf_line     victim;
+      lookup_item item;
+      longint     start;
+      line = random.address();
+      slice = home_of(line);
+      void'(side[holder].take(line, side[holder].free_way(set_of(line)), 0));
+      settle(300);
+
+      bp_stalled[blocker] = 1;
+      blocking = 0;
+      foreach (side[blocker].held[i])
+        if (home_of(side[blocker].held[i]) != slice && blocking < 2 * PROBE_PLACES) begin
+          push_lookup(side[blocker].held[i], 0, '0, requester);
+          blocking++;
+        end
+      cycles(40);
+
+      // in odd rounds the victim's first beat is taken before the lookup is offered
+      if (round % 2 == 1) begin
+        victim = side[holder].give_up(line, random.chance(50));
+        cycles(2);
+      end
+      push_lookup(line, 0, '0, requester);
+      item = last_lookup(line);
+      item.must_settle[holder] = 1;
+      cycles(4);
+      if (round % 2 == 0)
+        victim = side[holder].give_up(line, random.chance(50));
+      start = edge_next;
+      while (victim.delivered_edge < 0 && edge_next - start < 200)
+        @(posedge clk);
+      cycles(4);
+      if (item.accept_edge == 0 || item.miss.responses > 0)
+        fail($sformatf("lookup of %h did not wait in its input buffer (accepted at %0d)", line, item.accept_edge));
+      bp_stalled[blocker] = 0;
+      settle(800);
+      $display("round %0d: lookup of %h accepted at %0d, victim delivered at %0d, miss ended %s", round, line,
+               item.accept_edge, victim.delivered_edge, item.miss.finish.name());
+      if (item.miss.finish != MISS_VICTIM)
+        fail($sformatf("lookup of %h: the slice did not take the victim that reached it while the lookup waited",
+                       line));
+    end
+    if (count_slice_rule < 4)
+      fail($sformatf("%0d empty responses were saved by the slice's compare, not 4", count_slice_rule));
+    max_slack = 40;
+    check_counters("after the waiting lookups");
+  endtask
+
+  // RUN: A BACK-PROBE CROSSING A VICTIM
+  // A lookup finds core 3's tag, and core 3's victim of the line has its first beat taken from B+3
+  // to B+6, so the core is probed for a line it no longer holds. It answers "not held", and the
+  // repeated lookup must find the victim in flight or arrived. Then a false parity hit gives the
+  // same answer twice, and the slice reads memory.
+  task automatic run_probe_crossing();
+    int holder;
+    int requester;
+    int flagged;
+    holder = 3;
+    requester = 0;
+    flagged = 6;
+    start_up();
+    all_ready();
+    count_crossings = 0;
+    count_repeats = 0;
+    for (int round = 0; round < 8; round++) begin
+      addr_t      line;
+      int         offset;
+      bit         stalled;
+      pf_line     victim;
+      lookup_item item;
+      longint     start;
+      offset = 3 + round % 4;
+      stalled = round >= 4;
+      line = random.address();
+      void'(side[holder].take(line, side[holder].free_way(set_of(line)), 0));
+      settle(200);
+      slice_stalled[home_of(line)] = stalled;
+      start = edge_next + 8;
+      push_lookup(line, start, '0, requester);
+      item = last_lookup(line);
+      item.must_probe[holder] = 1;
+      victim = side[holder].give_up(line, random.chance(50));
+      victim.not_before = start + offset;
+      cycles(60);
+      if (item.accept_edge != start || victim.beat_edges[0] != start + offset)
+        fail($sformatf("lookup planned at %0d taken at %0d, victim planned at B+%0d taken at %0d", start,
+                       item.accept_edge, offset, victim.beat_edges[0]));
+      if (!item.miss.crossing[holder])
+        fail($sformatf("core %0d did not answer the crossed back-probe of %h as not held", holder, line));
+      if (stalled && (item.miss.responses != 2 || item.miss.finish != MISS_INFLIGHT))
+        fail($sformatf("lookup of %h with its slice stalled: %0d responses, miss ended %s", line,
+                       item.miss.responses, item.miss.finish.name()));
+      slice_stalled[home_of(line)] = 0;
+      settle(400);
+      $display("victim at B+%0d, slice %s: %0d responses, miss ended %s", offset, stalled ? "stalled" : "ready",
+               item.miss.responses, item.miss.finish.name());
+    end
+
+    // false parity hit
+    for (int round = 0; round < 2; round++) begin
+      addr_t      line;
+      addr_t      bad;
+      lookup_item item;
+      reg_expect_write(REG_ERR_INJECT, 32'(1 << flagged), OKAY, "arm a core for a false hit");
+      bad = random.address();
+      inject_next[flagged] = 1;
+      void'(side[flagged].take(bad, side[flagged].free_way(set_of(bad)), 0));
+      settle(200);
+      line = random.address();
+      line[9:0] = bad[9:0];
+      push_lookup(line, 0, '0, requester);
+      item = last_lookup(line);
+      item.must_probe[flagged] = 1;
+      settle(400);
+      if (item.miss.finish != MISS_MEMORY || item.miss.responses != 2)
+        fail($sformatf("false parity hit on %h: %0d responses, miss ended %s", line, item.miss.responses,
+                       item.miss.finish.name()));
+      void'(side[flagged].drop(bad));
+      settle(200);
+    end
+    $display("%0d crossed back-probes, %0d repeated lookups, %0d reads after a false hit", count_crossings,
+             count_repeats, count_false_hits);
+    if (count_crossings < 8)
+      fail($sformatf("%0d crossed back-probes, not 8", count_crossings));
+    check_counters("after the crossings");
+  endtask
+
+  // RUN: DONE FOR EACH LINE
+  // Partition 0 sends X to stalled slice 0 and then Y to ready slice 1, and Y must leave flight
+  // while X stays in it. Then pairs of lines have their last beats taken by slices 0 and 1 at one
+  // edge, for more lines than the table holds, and the table must still take exactly 28 lines.
+  function addr_t line_for_slice(int core, int slice);
+    addr_t line;
+    do begin
+      line = random.address();
+      line[2:0] = 3'(slice);
+    end while (side[core].holds(line) || side[core].free_way(set_of(line)) < 0);
+    return line;
+  endfunction
+
+  task automatic run_done_per_line();
+    int core;
+    int together;
+    core = 0;
+    start_up();
+    all_ready();
+    for (int round = 0; round < 6; round++) begin
+      addr_t  line_x;
+      addr_t  line_y;
+      pf_line victim_x;
+      pf_line victim_y;
+      longint start;
+      line_x = line_for_slice(core, 0);
+      void'(side[core].take(line_x, side[core].free_way(set_of(line_x)), 0));
+      line_y = line_for_slice(core, 1);
+      void'(side[core].take(line_y, side[core].free_way(set_of(line_y)), 0));
+      settle(300);
+      slice_stalled[0] = 1;
+      victim_x = side[core].give_up(line_x, random.chance(50));
+      victim_y = side[core].give_up(line_y, random.chance(50));
+      start = edge_next;
+      while (victim_y.delivered_edge < 0 && edge_next - start < 200)
+        @(posedge clk);
+      if (victim_y.delivered_edge < 0)
+        fail($sformatf("line %h for slice 1 waits behind line %h for stalled slice 0", line_y, line_x));
+      for (int i = 0; i < 4; i++) begin
+        push_lookup(line_x, edge_next + 2 * i, '0, 4);
+        last_lookup(line_x).must_inflight[core] = 1;
+        push_lookup(line_y, edge_next + 2 * i, '0, 4);
+        last_lookup(line_y).must_settle[core] = 1;
+      end
+      cycles(30);
+      slice_stalled[0] = 0;
+      settle(300);
+    end
+
+    // Two to four slices take last beats of core 0 at one edge. In pairs both slices hold the last
+    // beats and take them together. In larger groups all but the highest slice hold theirs past
+    // seven cycles, and they take them as the highest slice takes core 0's last beat, with a line
+    // of core 5 right behind it. That slice reports last, and takes core 5's last beat while its
+    // report of core 0's line still waits its turn.
+    together = 0;
+    for (int group = 0; group < 18; group++) begin
+      int     count;
+      int     slices [4];
+      addr_t  lines [4];
+      addr_t  behind;
+      pf_line victims [4];
+      pf_line follower;
+      longint start;
+      bit     shown;
+      count = group < 10 ? 2 : (group < 14 ? 3 : 4);
+      for (int s = 0; s < count; s++)
+        slices[s] = group < 10 ? (2 * s + group) % NUM_SLICES : s + group % 4;
+      for (int s = 0; s < count; s++) begin
+        lines[s] = line_for_slice(core, slices[s]);
+        void'(side[core].take(lines[s], side[core].free_way(set_of(lines[s])), 0));
+      end
+      behind = line_for_slice(5, slices[count - 1]);
+      void'(side[5].take(behind, side[5].free_way(set_of(behind)), 0));
+      settle(300);
+
+      for (int s = 0; s < (count == 2 ? 2 : count - 1); s++) begin
+        slice_hold_last[slices[s]] = 1;
+        victims[s] = side[core].give_up(lines[s], random.chance(50));
+      end
+      start = edge_next;
+      do begin
+        @(posedge clk);
+        shown = 1;
+        for (int s = 0; s < (count == 2 ? 2 : count - 1); s++)
+          shown &= last_held[slices[s]] > (count == 2 ? 1 : 8);
+      end while (!shown && edge_next - start < 100);
+      for (int s = 0; s < count; s++) begin
+        push_lookup(lines[s], 0, '0, 4);
+        last_lookup(lines[s]).must_inflight[core] = 1;
+      end
+      if (count == 2) begin
+        cycles(8);
+        foreach (slice_hold_last[j])
+          slice_hold_last[j] = 0;
+      end
+      else begin
+        join_slice = slices[count - 1];
+        join_core = core;
+        victims[count - 1] = side[core].give_up(lines[count - 1], random.chance(50));
+        follower = side[5].give_up(behind, random.chance(50));
+        follower.not_before = edge_next + 2;
+      end
+      settle(300);
+      if (count == 2)
+        void'(side[5].give_up(behind, random.chance(50)));
+      shown = 1;
+      for (int s = 1; s < count; s++)
+        shown &= victims[s].delivered_edge >= 0 && victims[s].delivered_edge == victims[0].delivered_edge;
+      if (shown)
+        together += count;
+      else
+        fail($sformatf("last beats of %0d lines of core %0d not taken at one edge", count, core));
+
+      // every line out of flight once the reports are through
+      for (int s = 0; s < count; s++) begin
+        push_lookup(lines[s], 0, '0, 4);
+        last_lookup(lines[s]).must_settle[core] = 1;
+      end
+      settle(200);
+    end
+    $display("%0d lines of core %0d reached their slices two to four at one edge", together, core);
+    table_room(core, "after the groups");
+    check_counters("after the dones");
+  endtask
+
+  // With every slice stalled the core gives up one line more than the table holds.
+  task automatic table_room(int core, string what);
+    addr_t  lines [N_INFLIGHT + 1];
+    pf_line victims [N_INFLIGHT + 1];
+    int     taken;
+    longint start;
+    foreach (lines[i]) begin
+      lines[i] = line_for_slice(core, random.below(NUM_SLICES));
+      void'(side[core].take(lines[i], side[core].free_way(set_of(lines[i])), 0));
+    end
+    settle(400);
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 1;
+    foreach (lines[i])
+      victims[i] = side[core].give_up(lines[i], random.chance(50));
+    start = edge_next;
+    while (victims[N_INFLIGHT - 1].beat_edges[3] < 0 && edge_next - start < 400)
+      @(posedge clk);
+    cycles(20);
+    taken = 0;
+    foreach (victims[i])
+      taken += victims[i].beat_edges[0] >= 0;
+    $display("%s: core %0d took %0d lines with every slice stalled", what, core, taken);
+    if (taken != N_INFLIGHT)
+      fail($sformatf("%s: core %0d took %0d lines with every slice stalled, not %0d", what, core, taken, N_INFLIGHT));
+    settle(1500);
+  endtask
+
   // RUN SELECTION
+  // A run may name several tests, separated by commas. Each starts with its own reset.
+  task automatic run_test(string name);
+    case (name)
+      "workload":        run_workload(ADDRESS_RANDOM, 1600, 1);
+      "stride2k":        run_workload(ADDRESS_STRIDE_2K, 800, 0);
+      "stride4k":        run_workload(ADDRESS_STRIDE_4K, 800, 0);
+      "slice_stall":     run_slice_stall();
+      "l3_stall":        run_l3_stall();
+      "notice_visibility": run_notice_visibility();
+      "victim_timing":   run_victim_timing();
+      "parity":          run_parity();
+      "resets":          run_resets();
+      "regs":            run_regs();
+      "bp_backpressure": run_bp_backpressure();
+      "capacity":        run_capacity();
+      "own_lookups":     run_own_lookups();
+      "waiting_lookup":  run_waiting_lookup();
+      "probe_crossing":  run_probe_crossing();
+      "done_per_line":   run_done_per_line();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : run
+    string names[$];
+    int    from;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watch=%h", watch_address));
     random = new(longint'(seed));
+    src_random = new(longint'(seed) * 131 + 7);
+    lookup_not_src = -1;
+    join_slice = -1;
     for (int k = 0; k < NUM_CORES; k++) begin
       model[k] = new();
       side[k] = new(k, longint'(seed) * 1009 + longint'(k) * 7919);
@@ -2704,6 +3472,8 @@ module pf_top_tb;
     for (int j = 0; j < NUM_SLICES; j++) begin
       slice_lk_addr[j] = '0;
       slice_lk_id[j] = '0;
+      slice_lk_src[j] = '0;
+      slice_hold_last[j] = 0;
     end
     all_ready();
     axi_ready_percent = 100;
@@ -2712,23 +3482,22 @@ module pf_top_tb;
     lookup_held_percent = 45;
     lookup_recent_percent = 15;
 
-    case (test_name)
-      "workload":        run_workload(ADDRESS_RANDOM, 1600, 1);
-      "stride2k":        run_workload(ADDRESS_STRIDE_2K, 800, 0);
-      "stride4k":        run_workload(ADDRESS_STRIDE_4K, 800, 0);
-      "slice_stall":     run_slice_stall();
-      "l3_stall":        run_l3_stall();
-      "notice_visibility": run_notice_visibility();
-      "victim_timing":   run_victim_timing();
-      "parity":          run_parity();
-      "resets":          run_resets();
-      "regs":            run_regs();
-      "bp_backpressure": run_bp_backpressure();
-      "capacity":        run_capacity();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
       end
-    endcase
+    foreach (names[n]) begin
+      if (n > 0) begin
+        settle(2000);
+        max_slack = 40;
+        lookup_backlog = 2;
+        lookup_held_percent = 45;
+        lookup_recent_percent = 15;
+      end
+      run_test(names[n]);
+    end
     finish_run();
   end
 
