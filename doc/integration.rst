@@ -202,13 +202,13 @@ they are working views, not the hand-off.
      - status
    * - partition GDS, LEF
      - ``make views-part``: ``build/part/pf_part.gds``, ``pf_part.lef``
-     - from part_route_05, SIGNOFF PASS
+     - from part_route_06, SIGNOFF PASS
    * - partition Liberty at SS, TT and FF
      - ``make views-part``: ``build/part/pf_part_slow.lib``,
        ``pf_part_typical.lib``, ``pf_part_fast.lib``, each written with one
        corner loaded, from the sign-off parasitics and an SDC without
        driving cells
-     - from part_route_05
+     - from part_route_06
    * - top GDS with the partitions merged
      - ``make gds-top``
      - built from top_route_01, routing not clean
@@ -223,7 +223,7 @@ they are working views, not the hand-off.
      - the whole sign-off run of each level writes ``layout/final.v`` and
        ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef`` under
        ``build/signoff/NAME``
-     - partition from part_route_05; top not yet
+     - partition from part_route_06; top not yet
    * - SDC
      - ``constraints/``, by level and mode (functional and shift)
      - in the repository

@@ -253,6 +253,17 @@ give the reports, the diagnosis and what was not checked.
      - +6.1 FF sign-off, 10 ps uncertainty
      - n.r.
      - 0 sign-off
+   * - part_route_06
+     - pf_part
+     - c953d17
+     - routed, GDS, views; SIGNOFF PASS
+     - 34,595 and 4,501 taps
+     - 4,890.5
+     - +107.1 sign-off
+     - 0
+     - +3.2 FF sign-off (+11.5 between registers)
+     - 7 gcell edges over derated capacity, none short
+     - 0 sign-off
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
