@@ -71,6 +71,15 @@ export TOP_REGION_DENSITY   = 0.5
 # The east units fill 30% of their region. At 50% the detailed router left
 # 86,182 violations over the crossbar and gave up (top_route_01).
 export TOP_EAST_DENSITY     = 0.3
+
+# The east units' region starts 6.5 um east of the partitions. Each
+# partition brings 360 pins to its east edge on M4 and M6, and their wires
+# turn there onto the vertical layers, which over 6.5 um give about 380
+# free tracks on M3, M5 and M7. With the crossbar's cells against the
+# partitions, those turns met the crossbar's own wiring where the middle
+# channel joins the column, and the global route left 5,184 tracks over the
+# derated capacity there; with the strip, 49 (top_route_02).
+export TOP_EAST_GAP         = 6.5
 export TOP_SLICE_LANE       = 12.096
 export TOP_SLICE_CONE       = 6
 

@@ -59,7 +59,9 @@ set halo $::env(MACRO_ROWS_HALO_X)
 set lane $::env(TOP_PORT_LANE)
 set core_ux [expr {$::plan(die_w) - $margin}]
 set core_uy [expr {$::plan(die_h) - $margin}]
-set east_lx [expr {$::plan(part_ux) + $halo}]
+# The east units keep a strip clear beside the partitions' east pins, where
+# those pins' wires turn towards the crossbar.
+set east_lx [plan_snap_up [expr {$::plan(part_ux) + max($halo, $::env(TOP_EAST_GAP))}] $::plan(site)]
 set east_ux [expr {$core_ux - $lane}]
 set east [make_group east $east_units]
 set west [make_group west $west_units]
