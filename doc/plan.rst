@@ -940,6 +940,14 @@ From here on an RTL change needs a reason from a report, a review or a
 failing test, and its run record names it. CI runs the partition's coverage
 with its bench.
 
+One change has been made since the freeze, at commit c953d17. A second
+review of the plan found that every L3 miss lookup back-probed the core
+that had asked for the line, since that core's install notice goes with
+its miss request, and the slice and the core then wait on each other. Each
+lookup now names its requester (``l3sJ_lk_src``), which the broadcast
+carries to the partitions as ``lk_own``, and an own lookup probes nothing.
+The partition was signed off again on this RTL (part_route_06).
+
 Risks
 =====
 
