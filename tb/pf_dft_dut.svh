@@ -52,6 +52,7 @@
   logic         l3s``J``_lk_ready; \
   logic [37:0]  l3s``J``_lk_addr; \
   logic [7:0]   l3s``J``_lk_id; \
+  logic [2:0]   l3s``J``_lk_src; \
   logic         l3s``J``_lr_valid; \
   logic [7:0]   l3s``J``_lr_id; \
   logic [7:0]   l3s``J``_lr_probed; \
@@ -66,6 +67,7 @@
   assign l3s``J``_lk_valid  = 1'b0; \
   assign l3s``J``_lk_addr   = '0; \
   assign l3s``J``_lk_id     = '0; \
+  assign l3s``J``_lk_src    = '0; \
   assign l3s``J``_vic_ready = 1'b1; \
   assign control[24 + 3 * J]     = l3s``J``_lk_ready; \
   assign control[24 + 3 * J + 1] = l3s``J``_lr_valid; \
@@ -178,6 +180,7 @@
   logic         fill_credit;
   logic         lk_valid;
   logic [37:0]  lk_addr;
+  logic         lk_own;
   logic         lk_probed;
   logic         lk_inflight;
   logic         lk_hold;
@@ -223,6 +226,7 @@
   assign fill_install    = 1'b0;
   assign lk_valid        = 1'b0;
   assign lk_addr         = '0;
+  assign lk_own          = 1'b0;
   assign l3v_credit      = 1'b0;
   assign l3v_slice_ready = '1;
   assign l3v_done        = 1'b0;
