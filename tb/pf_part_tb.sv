@@ -680,7 +680,7 @@ module pf_part_tb;
         if (probe_addr != item.address)
           fail($sformatf("result address %h for the lookup of %h", probe_addr, item.address));
         if (item.own && (probe_hit || probe_perr || lk_probed))
-          fail($sformatf("own lookup %h (L %0d) probes its own core: hit %0d perr %0d probed %0d inflight %0d",
+          fail($sformatf("own lookup %h (L %0d) must neither hit nor probe: hit %0d perr %0d probed %0d inflight %0d",
                          item.address, item.sample_edge, probe_hit, probe_perr, lk_probed, probe_inflight));
         else if (!outcome.part_ok(probe_hit, probe_perr, probe_inflight, item.own))
           fail($sformatf("lookup %h (L %0d, own %0d): hit %0d perr %0d inflight %0d, model %s", item.address,
