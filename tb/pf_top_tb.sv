@@ -1546,6 +1546,8 @@ module pf_top_tb;
       miss.slice = item.slice;
       miss.src = item.src;
       miss.miss_edge = not_before > edge_next ? not_before : edge_next;
+      miss.arrived = '0;
+      miss.crossing = '0;
       miss.finish = MISS_OPEN;
       misses.push_back(miss);
     end
