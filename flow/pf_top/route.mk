@@ -10,3 +10,6 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -allow_congestion -verb
 # DETAILED ROUTE
 export DETAILED_ROUTE_ARGS  = -droute_end_iter 64 -verbose 1 $(TOP_DROUTE_TOOL_ARGS)
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
+
+# Extra hold, in ps, that the repair on extracted wires gives the inputs.
+export TOP_PORT_HOLD_MARGIN = 15
