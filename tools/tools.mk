@@ -48,8 +48,10 @@ TOP_DROUTE_TOOL_ARGS ?= -droute_time_limit 7200 -droute_stop_file $(abspath $(TO
 # of its repairs moves a cell of the start for timing, so that legalization
 # moves only new and resized cells. Without the first, the partition's ECO
 # added 859 hold buffers to pad ends that met the margin (part_eco_01).
+# Setup repair, where the other repairs break setup, changes only cells of the
+# failing paths.
 ECO_HOLD_TOOL_ARGS ?= -hold_missed_only -skip_cell_moves
-ECO_SETUP_TOOL_ARGS ?= -skip_cell_moves
+ECO_SETUP_TOOL_ARGS ?= -skip_cell_moves -few_cells
 
 # TIMING AND PICTURES
 OPENROAD ?= openroad
