@@ -48,7 +48,8 @@ puts [format "ECO start cells %d, at most %d added (%.1f%%)" $start_count $added
 # works out as it is read. Nets that the ECO makes have none, which leaves
 # the new buffers' short wires out of the repair's timing. Without sign-off's
 # parasitics the router's own extraction stands in, whose clock arrives
-# earlier than sign-off's.
+# earlier than sign-off's. It is read back as SPEF, since the incremental
+# global route replaces parasitics that were only extracted in the session.
 set spef_dir $::env(ECO_SPEF_DIR)
 if { $spef_dir != "" } {
   foreach {corner spef} {slow SS.spef fast FF.spef} {
@@ -56,6 +57,10 @@ if { $spef_dir != "" } {
   }
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/eco_start.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/eco_start.spef
+  }
 }
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -95,40 +100,75 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_TCL] } {
 }
 global_route -start_incremental
 
-# Repair skips nets under case analysis, and the scan enable reaches every
-# flop, so the test controls are free while transition is repaired.
-set controls [get_ports -quiet {scan_en test_mode}]
-unset_case_analysis $controls
-repair_design -slew_margin $slew_margin
-set_case_analysis 0 $controls
-
 # The router's own options, from the tools' settings, keep hold repair to
 # the ends under the margin and keep cells of the start where they are.
+set controls [get_ports -quiet {scan_en test_mode}]
 set hold_tool_args {}
 set setup_tool_args {}
 if { [env_var_exists_and_non_empty ECO_HOLD_TOOL_ARGS] } { set hold_tool_args $::env(ECO_HOLD_TOOL_ARGS) }
 if { [env_var_exists_and_non_empty ECO_SETUP_TOOL_ARGS] } { set setup_tool_args $::env(ECO_SETUP_TOOL_ARGS) }
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -skip_last_gasp -skip_size_down -max_buffer_percent $added_limit_pct {*}$hold_tool_args
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp {*}$setup_tool_args
-eco_summary repaired
+
+# Repair skips nets under case analysis, and the scan enable reaches every
+# flop, so the test controls are free while transition is repaired. Setup
+# is repaired only where the other repairs broke it, because called with
+# nothing failing the repair still sizes cells across the whole block.
+proc eco_repairs { } {
+  global controls slew_margin hold_margin added_limit_pct hold_tool_args setup_tool_args
+  unset_case_analysis $controls
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 $controls
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_last_gasp -skip_size_down -max_buffer_percent $added_limit_pct {*}$hold_tool_args
+  if { [worst_slack -max] < 0 } {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp {*}$setup_tool_args
+  }
+}
+
+# Cells of the start are locked while the others are legalized: those that
+# kept their master, or all of them.
+proc legalize { resized_move } {
+  global block start_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $start_cells $name] || [$inst getPlacementStatus] != "PLACED" } { continue }
+    if { $resized_move && [lindex [dict get $start_cells $name] 0] != [[$inst getMaster] getName] } { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # LEGALIZATION
-# Cells of the start that kept their master are locked, so that only new
-# and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $start_cells $name] } { continue }
-  if { [$inst getPlacementStatus] != "PLACED" } { continue }
-  if { [lindex [dict get $start_cells $name] 0] != [[$inst getMaster] getName] } { continue }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# No cell of the start may move, so a resized cell that legalization had to
+# move gets its first master and place back and is held as it is. The
+# repairs then run again, so that buffers stand in for the resize.
+set reverted {}
+for {set round 1} {$round <= 3} {incr round} {
+  eco_repairs
+  legalize 1
+  set moved_back 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $start_cells $name] } { continue }
+    lassign [dict get $start_cells $name] start_master x y
+    if { [list $x $y] == [$inst getLocation] } { continue }
+    $inst swapMaster [[ord::get_db] findMaster $start_master]
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    lappend reverted $name
+    incr moved_back
+  }
+  puts "ECO round $round: $moved_back resized cells of the start put back"
+  if { $moved_back == 0 } { break }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if { $moved_back > 0 } {
+  legalize 0
 }
+eco_summary repaired
 check_placement -verbose
 
 # CHANGES
@@ -146,7 +186,9 @@ foreach inst [$block getInsts] {
     lassign [dict get $start_cells $name] start_master x y
     if { $start_master != $master } { lappend resized $name }
     if { [list $x $y] != [$inst getLocation] } { lappend moved $name }
-    if { $start_master == $master && [list $x $y] == [$inst getLocation] } { continue }
+    if { $start_master == $master && [list $x $y] == [$inst getLocation] && [lsearch -exact $reverted $name] < 0 } {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -165,11 +207,14 @@ foreach {kind names} [list added $added resized $resized moved $moved removed $r
   foreach name $names { puts $changes "$kind $name" }
 }
 close $changes
-puts [format "ECO cells added %d resized %d moved %d removed %d nets_rerouted %d" \
-  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $touched_nets]]
+puts [format "ECO cells added %d resized %d moved %d removed %d put_back %d nets_rerouted %d" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $reverted] [dict size $touched_nets]]
 
 if { [llength $added] > $added_limit } {
   utl::error FLW 960 "The ECO added [llength $added] cells, over its limit of $added_limit"
+}
+if { [llength $moved] > 0 } {
+  utl::error FLW 962 "The ECO moved [llength $moved] cells of the start, first [lindex $moved 0]"
 }
 if { [llength $removed] > 0 } {
   utl::error FLW 961 "The ECO removed [llength $removed] cells of the start, first [lindex $removed 0]"
