@@ -139,7 +139,10 @@ views-part-b0: part-tools
 
 # TOP
 # The top's ECO reads the B0 partition's views, and runs only on a routed
-# A0 top whose detailed route ended without violations.
+# A0 top whose detailed route ended without violations. Its sign-off
+# compares B0 with the netlist that A0 was laid out from, because the routed
+# A0 netlist is over the size check's bound, and equiv-top-b0 proves B0
+# equal to the routed A0 netlist.
 ECO_TOP_BUILD    ?= $(BUILD)/eco_top
 ECO_TOP_WORK      = $(abspath $(ECO_TOP_BUILD))/flow
 ECO_TOP_RESULTS   = $(ECO_TOP_WORK)/results/asap7/pf_top/base
@@ -167,6 +170,7 @@ eco-top: top-inputs
 	@count=$$(grep -h 'DRT-0199' $(TOP_LOGS)/5_2_route.log 2>/dev/null | tail -n 1 | sed -n 's/.*= *\([0-9]*\)\..*/\1/p'); \
 	  [ "$$count" = 0 ] || { echo "The A0 top's detailed route is not clean ($${count:-no count} violations)"; exit 1; }
 	$(call eco_start,$(TOP_RESULTS),$(ECO_TOP_START),pf_top)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(ECO_TOP_START)/pf_top_synth.v
 	rm -rf $(ECO_TOP_WORK)
 	mkdir -p $(ECO_TOP_RESULTS)
 	$(call eco_run,$(ECO_TOP_FLOW),$(ECO_TOP_START),pf_top,$(ECO_TOP_SDC),$(ECO_SIGNOFF_RUNS)/pf_top,$(ECO_TOP_RESULTS))
