@@ -45,23 +45,27 @@ puts [format "ECO start cells %d, at most %d added (%.1f%%)" $start_count $added
 # PARASITICS AND CONSTRAINTS
 # Sign-off's parasitics of the start are read before the constraints,
 # because the port budgets count from the mean clock arrival that the SDC
-# works out as it is read. Nets that the ECO makes have none, which leaves
-# the new buffers' short wires out of the repair's timing. Without sign-off's
-# parasitics the router's own extraction stands in, whose clock arrives
-# earlier than sign-off's. It is read back as SPEF, since the incremental
-# global route replaces parasitics that were only extracted in the session.
-set spef_dir $::env(ECO_SPEF_DIR)
-if { $spef_dir != "" } {
-  foreach {corner spef} {slow SS.spef fast FF.spef} {
-    read_spef -corner $corner $spef_dir/$spef
-  }
+# works out as it is read. Without sign-off's parasitics the router's own
+# extraction stands in, whose clock arrives earlier than sign-off's, read
+# back as SPEF.
+set spef_files [dict create]
+if { $::env(ECO_SPEF_DIR) != "" } {
+  dict set spef_files slow $::env(ECO_SPEF_DIR)/SS.spef
+  dict set spef_files fast $::env(ECO_SPEF_DIR)/FF.spef
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $results/eco_start.spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/eco_start.spef
+    dict set spef_files $corner $results/eco_start.spef
   }
 }
+proc read_parasitics { } {
+  global spef_files
+  dict for {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
@@ -99,6 +103,13 @@ if { [env_var_exists_and_non_empty ECO_ROUTE_TCL] } {
   source $::env(FASTROUTE_TCL)
 }
 global_route -start_incremental
+
+# Nets that the repairs make or change take the global route's estimate,
+# and every other net keeps the parasitics read above. With none at all, the
+# top's repair buffers left input nets that met the limit in the session and
+# read up to 278 ps at sign-off.
+estimate_parasitics -global_routing
+read_parasitics
 
 # The router's own options, from the tools' settings, keep hold repair to
 # the ends under the margin and keep cells of the start where they are.
