@@ -244,15 +244,26 @@ give the reports, the diagnosis and what was not checked.
      - 4,827 router violations
    * - part_eco_01
      - pf_part
-     - 00297a0
-     - B0 ECO on part_route_05; sign-off timing, logic, layout and decks
-     - 33,976 and 4,501 taps
-     - 4,844.3
-     - +110.1 sign-off
+     - c953d17
+     - B0 ECO on part_route_06; SIGNOFF PASS
+     - 34,622 and 4,501 taps
+     - 4,892.1
+     - +107.1 sign-off
      - 0
-     - +6.1 FF sign-off, 10 ps uncertainty
+     - +6.0 FF sign-off, 10 ps uncertainty
      - n.r.
      - 0 sign-off
+   * - part_eco_01
+     - pf_top
+     - c953d17
+     - B0 ECO on top_route_02; sign-off timing, electrical failed
+     - 103,974 (all standard cells, taps apart)
+     - n.r.
+     - +14.0 sign-off
+     - 0
+     - +0.3 FF sign-off, 10 ps uncertainty
+     - n.r.
+     - n.t.
    * - part_route_06
      - pf_part
      - c953d17
