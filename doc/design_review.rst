@@ -144,6 +144,61 @@ runs are described under `Protocol models`_ below.
      - The partition core is sized from the cell area of the first
        synthesis.
      - utilization script at the floorplan.
+   * - R14
+     - Core 2 misses on A, which no cache holds, and sends A's install
+       notice with its miss request. The slice's lookup of A finds core 2's
+       notice or tag and back-probes core 2, which is waiting for the line.
+     - function
+     - Each lookup carries the core whose miss it serves
+       (``l3sJ_lk_src``, ``lk_own`` at the partition). That core is never
+       probed by it, but its in-flight bit is still reported and a parity
+       error in its set still counts.
+     - bench ``own_lookups`` at both levels (partition run
+       ``victim_timing,own_lookups``, top run ``parity,own_lookups``), and
+       a requester on every lookup of the random traffic.
+   * - R15
+     - A lookup of A waits in its input buffer behind other slices, and a
+       victim of A reaches the slice meanwhile. By the visibility rules the
+       response is empty, so the slice would read stale memory.
+     - function
+     - The slice compares every victim it accepts with A from its tag
+       miss until the response (slice port rule).
+     - bench ``waiting_lookup`` (run ``bp_backpressure,waiting_lookup``),
+       and the top bench's check that no slice reads stale memory, in every
+       run.
+   * - R16
+     - A lookup hits core 3's tag, and core 3's victim of A has its first
+       beat accepted at B+3. Core 3 is probed for a line it no longer
+       holds, no in-flight bit is set, and the slice reads memory while the
+       victim is on its way.
+     - function
+     - A core answers "not held" only after its victim's first beat is
+       accepted. The slice then repeats the lookup once, and reads memory
+       only if the repeat shows no victim in flight or arrived.
+     - bench ``probe_crossing`` (run ``victim_timing,probe_crossing``),
+       with a false parity hit that must end in a memory read.
+   * - R17
+     - With the credits back at their reset count on both sides after a
+       core-domain reset, a core sends notices during the tag sweep, which
+       the partition does not accept. The lines stay without tags.
+     - function
+     - Already in the specification before this review: a core holds no
+       credit after reset, and the top returns eight per core once the
+       sweep ends.
+     - every run of both benches checks that no credit comes before
+       ``coreK_vic_ready`` rises and that no notice goes without one; run
+       ``resets`` at the top and ``sweep`` at the partition.
+   * - R18
+     - Partition 0 sends X to stalled slice 0 and then Y to ready slice 1.
+       A done that names no entry frees the oldest line, so Y stays in
+       flight until X is delivered, and last beats taken by two slices at
+       one edge free only one entry.
+     - function
+     - Already in the specification before this review: ``l3v_done``
+       carries ``l3v_done_entry``, and the crossbar reports dones that
+       come together one a cycle.
+     - bench ``done_per_line`` (run ``capacity,done_per_line``) and
+       ``done_order`` at the partition (run ``capacity,done_order``).
 
 The same cases also confirmed parts of the plan: the pin counts against the
 edge lengths, the set, bank and word split, the 218 ps SRAM read, the
