@@ -198,7 +198,9 @@ runs are described under `Protocol models`_ below.
        carries ``l3v_done_entry``, and the crossbar reports dones that
        come together one a cycle.
      - bench ``done_per_line`` (run ``capacity,done_per_line``) and
-       ``done_order`` at the partition (run ``capacity,done_order``).
+       ``done_order`` at the partition (run ``capacity,done_order``). The
+       top run still fails when three or four slices take last beats at
+       one edge (function_02).
 
 The same cases also confirmed parts of the plan: the pin counts against the
 edge lengths, the set, bank and word split, the 218 ps SRAM read, the
