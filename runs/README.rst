@@ -275,6 +275,18 @@ give the reports, the diagnosis and what was not checked.
      - +3.2 FF sign-off (+11.5 between registers)
      - 7 gcell edges over derated capacity, none short
      - 0 sign-off
+   * - top_route_02
+     - pf_top
+     - c953d17
+     - routed clean, repaired on extracted wires; GDS with the partitions
+       merged, abstract
+     - 102,118 and 22,320 taps
+     - 15,373.6
+     - +49.3 sign-off (+7.7 on global route)
+     - 0
+     - +9.75 FF sign-off, 10 ps margin
+     - 175 tracks over derated capacity after the tree, none short
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
