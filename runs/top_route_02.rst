@@ -280,6 +280,9 @@ Failed or not checked
 ---------------------
 
 * Sign-off's electrical check fails on the 13 constant outputs above.
+* Sign-off's routing and clock checks had not given a verdict when this was
+  written. The router's own check and the final report's extraction found
+  no violation, open or short.
 * The repair on global routes is not stable. On the same netlist, a
   placement changed only by 22 tie cells took its end from +7.7 ps to
   -34.1 ps, so the +7.7 ps of this run is no margin against such changes.
