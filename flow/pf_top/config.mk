@@ -78,7 +78,7 @@ export TOP_EAST_DENSITY     = 0.3
 # free tracks on M3, M5 and M7. With the crossbar's cells against the
 # partitions, those turns met the crossbar's own wiring where the middle
 # channel joins the column, and the global route left 5,184 tracks over the
-# derated capacity there; with the strip, 49 (top_route_02).
+# derated capacity (top_route_01). With the strip it left 175 (top_route_02).
 export TOP_EAST_GAP         = 6.5
 export TOP_SLICE_LANE       = 12.096
 export TOP_SLICE_CONE       = 6
