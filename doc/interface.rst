@@ -382,15 +382,22 @@ The in-flight bits cover a victim only while the lookup can still miss it
 in the L3. Two races are closed by the slices and cores themselves, so they
 must keep these rules.
 
-* A slice sets ``l3sJ_lk_src`` to the core whose miss the lookup serves.
-* From its tag miss on line A until the response to its lookup of A, a
-  slice compares every victim that it accepts with A. A victim of A accepted
+* Every lookup serves the miss of one core, and the slice sets
+  ``l3sJ_lk_src`` to that core. A slice has at most one miss of a line open,
+  and ends it only once every back-probe of it has been answered.
+* From its tag miss on line A until it has the line's data or reads memory,
+  a slice compares every victim that it accepts with A. A victim of A accepted
   in that time overrides the response, and the slice uses its data. A
   victim whose last beat reaches the slice before B (while the lookup waits
   in its input buffer) is neither in flight nor in the shadow tags for the
   lookup, so it is seen only this way.
 * A core that has given up line A answers a back-probe of A with "not held"
-  only after the first beat of its victim of A has been accepted. A victim
+  only after the first beat of its victim of A has been accepted. A slice
+  therefore keeps taking victims whatever misses it has open, because a
+  victim can wait for room in the in-flight table, and that room for slices
+  to take lines.
+* A core gives up a line only after its own install notice of that line has
+  been sent. A victim
   whose first beat is accepted at B+3 or later is not in flight for the
   lookup, and its core is probed for a line that it no longer holds.
 * When every probed core answers "not held", no ``inflight`` bit is set and
@@ -745,7 +752,7 @@ The partition's edges are those of its own input registers.
 * ``lk_own`` is sampled with ``lk_valid`` and ``lk_addr``. An own lookup
   probes nothing (``lk_probed`` 0, ``probe_hit`` and ``probe_perr`` 0) and
   still reports ``lk_inflight``, and a parity error that it finds still
-  gives ``evt_perr``.
+  gives ``evt_perr``, so it is counted and logged like any other.
 * A lookup sampled at edge L (``lk_valid`` 1) gives its result on the
   outputs from L+2 for one cycle: ``probe_valid`` 1 with the terms and
   address, and ``lk_probed`` and ``lk_inflight``. Both groups come from
