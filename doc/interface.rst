@@ -356,7 +356,9 @@ exceptions below. In detail:
   other lines, so two or more of them can reach their slices at one edge.
   The crossbar then reports them one a cycle in slice order, and each later
   line stays in flight for up to seven more cycles, with ``inflight`` 1 and
-  ``probed[K]`` 0 for lookups in that time.
+  ``probed[K]`` 0 for lookups in that time. While its report waits, that
+  slice port holds back the last beat of its next line, also for up to
+  seven cycles.
 * A notice accepted while the same core has a victim beat presented and not
   accepted takes effect when that victim's first beat is accepted, just
   before the victim's removal. Until then the way it rewrites is seen as it

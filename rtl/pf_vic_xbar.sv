@@ -101,6 +101,7 @@ module pf_vic_xbar (
   // DONE REPORTS
   logic [7:0]       done_wait;
   logic [7:0]       done_pick;       // the waiting report goes out this cycle
+  logic [7:0]       report_waits;    // a report stays for another cycle
   logic [2:0]       done_src [8];
   logic [4:0]       done_entry [8];
   logic [7:0]       wait_next;
@@ -365,7 +366,8 @@ module pf_vic_xbar (
       end else begin
         grant[j] = request[j] & (~request[j] + 8'd1);
       end
-      take_second[j] = second_due[j] && drain[j] && (line_part[j] & second_offer & ~last_out) != '0;
+      take_second[j] = second_due[j] && drain[j] && !report_waits[j]
+                       && (line_part[j] & second_offer & ~last_out) != '0;
       take_first[j] = !second_due[j] && drain[j] && grant[j] != '0;
       load[j] = take_first[j] || take_second[j];
       pick[j] = second_due[j] ? line_part[j] : grant[j];
@@ -378,7 +380,8 @@ module pf_vic_xbar (
     for (int j = 0; j < 8; j++) begin
       logic [7:0] wants;
       for (int p = 0; p < 8; p++) begin
-        wants[p] = second_due[j] ? line_part[j][p] && offer_second[p] && !last_out[p] : grant[j][p];
+        wants[p] = second_due[j] ? line_part[j][p] && offer_second[p] && !last_out[p] && !report_waits[j]
+                                 : grant[j][p];
         wants[p] = wants[p] && offer_valid[p] && offer_slice[p][j];
       end
       moved = moved | (wants & {8{drain[j]}});
@@ -499,6 +502,11 @@ module pf_vic_xbar (
   // order, one a cycle. Otherwise the report goes out the edge after the
   // slice took the beat, so a lookup sees the line in flight until its last
   // beat is at the slice.
+  // A port keeps one report. While it waits, the port takes no second beat,
+  // because the next last beat would load over the waiting report and its
+  // done would be lost.
+  assign report_waits = done_wait & ~done_pick;
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       wait_next[j] = accept_last[j] || (done_wait[j] && !done_pick[j]);
