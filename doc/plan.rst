@@ -707,6 +707,16 @@ crosses (4,080 feedthrough repeaters in all). The east units stand together at m
 column, because each of them joins every slice to every partition in one
 cycle, and the crossbar's buses run north and south from there.
 
+The east units' region starts 6.5 um east of the partitions and holds
+about 243 um of the column's height at 30% density. The strip between them
+holds no cell. There each partition's 360 east pins turn onto the vertical
+layers, and with the crossbar's cells standing against the pins the global
+router took the turning wires round the jam, up to 350 um for a 38 um net,
+and the clock trunk's run to the east tap with them. The strip gives some
+380 vertical tracks on M3, M5 and M7, about one for each east pin, and took
+the top from 5,184 tracks over the derated capacity to 175 and from
+-230.7 ps to +7.7 ps of setup on the global routes (top_route_02).
+
 Top pins
 --------
 
