@@ -287,6 +287,17 @@ give the reports, the diagnosis and what was not checked.
      - +9.75 FF sign-off, 10 ps margin
      - 175 tracks over derated capacity after the tree, none short
      - 0 router violations
+   * - top_synth_03b
+     - pf_top
+     - d5f61d0
+     - synthesis
+     - 45,669
+     - 8,482.6
+     - +2.2 est., -132.1 rep.
+     - -2,507 rep.
+     - n.t.
+     - n.a.
+     - n.a.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
