@@ -196,11 +196,14 @@ runs are described under `Protocol models`_ below.
      - function
      - Already in the specification before this review: ``l3v_done``
        carries ``l3v_done_entry``, and the crossbar reports dones that
-       come together one a cycle.
+       come together one a cycle. The directed run then found a report
+       lost when three or four slices took last beats of one partition at
+       one edge. A slice port now takes no new last beat while its report
+       waits (d5f61d0).
      - bench ``done_per_line`` (run ``capacity,done_per_line``) and
-       ``done_order`` at the partition (run ``capacity,done_order``). The
-       top run still fails when three or four slices take last beats at
-       one edge (function_02).
+       ``done_order`` at the partition (run ``capacity,done_order``); the
+       top run failed on c953d17 (function_02) and passes on d5f61d0
+       (top_synth_03).
 
 The same cases also confirmed parts of the plan: the pin counts against the
 edge lengths, the set, bank and word split, the 218 ps SRAM read, the
