@@ -298,6 +298,18 @@ give the reports, the diagnosis and what was not checked.
      - n.t.
      - n.a.
      - n.a.
+   * - top_route_03
+     - pf_top
+     - d5f61d0
+     - routed clean, repaired on extracted wires; GDS with the partitions
+       merged
+     - 104,518 and 22,320 taps
+     - 15,630.5
+     - +20.6 final report (-42.2 on global route)
+     - 0
+     - +10.13 FF final report, 10 ps margin
+     - n.r.
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
