@@ -950,13 +950,18 @@ From here on an RTL change needs a reason from a report, a review or a
 failing test, and its run record names it. CI runs the partition's coverage
 with its bench.
 
-One change has been made since the freeze, at commit c953d17. A second
+Two changes have been made since the freeze. At commit c953d17, a second
 review of the plan found that every L3 miss lookup back-probed the core
 that had asked for the line, since that core's install notice goes with
 its miss request, and the slice and the core then wait on each other. Each
 lookup now names its requester (``l3sJ_lk_src``), which the broadcast
 carries to the partitions as ``lk_own``, and an own lookup probes nothing.
-The partition was signed off again on this RTL (part_route_06).
+The partition was signed off again on this RTL (part_route_06). At commit
+d5f61d0, the directed top run for that review's done case found a done
+report lost when three or four slices took last beats of one partition at
+one edge, so an in-flight entry never freed. A slice port now takes no new
+last beat while its own report waits (top_synth_03). The top was laid out
+again on this RTL (top_route_03).
 
 Risks
 =====
