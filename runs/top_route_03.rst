@@ -50,7 +50,58 @@ heads 48 ps worse in its plain report (top_synth_03), so the margin of the
 global-route stage is gone, and the flow relies on the repair after the
 route. Its result becomes the top's layout in ``build/top``.
 
-Not checked here: sign-off's own timing and electrical checks on this
-layout (a whole run was started on it, see the README for its state),
-flat timing, clock skew and the M7 check on sign-off's copies, and the
-scan and reset simulations of this netlist.
+Whole sign-off run
+------------------
+
+``signoff run signoff/pf_top.toml -j 8 --record`` started at 18:09 on
+copies of this layout's files. An earlier whole run on this layout and one
+on top_route_02 had been stopped when the build disk filled, which made
+the DRC step fail to write its windows. The new run had judged these
+checks by 20:10 (``runs/excerpts/pf_top_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, crossings, placement, rtl,
+       grid, macros, power, parasitics, corners, lvs
+     - pass
+   * - slack
+     - pass, 36 of 36: setup +56.9 ps at SS, hold +10.1 ps at FF in the
+       functional mode, port budgets included
+   * - bench, coverage, mutants
+     - open, on ``slice_stall`` alone (listed)
+   * - gatesim
+     - fail: the synthesized and final netlists fail ``slice_stall`` as
+       the RTL does, and pass the other 11 runs; now listed
+   * - electrical
+     - open: 13 constant ``l3sJ_vic_addr`` outputs over 160 ps at SS,
+       worst 204.8 ps (listed)
+   * - ir
+     - fail: static drop 7.08% on VDD (49.5 mV over ``u_part1``) and
+       7.12% on VSS (49.8 mV over ``u_part4``) from the 2,592 bump points,
+       against 2.5%; now listed
+
+DRC had checked 223 of its 875 windows by 20:10, at about five a minute,
+and routing, clocks and levels were still to come, so this run gives no
+verdict within the session. The drop is the new finding. Both worst points
+lie over partitions, where the top's grid feeds each partition's straps,
+and its cause has not been looked into yet.
+
+The B0 ECO on this layout
+-------------------------
+
+``make eco-top`` ran on this layout with the parasitics of the run above.
+It added 313 cells and resized 316 (0.25% of the instances, against 5%),
+moved none, routed with no violation, and the B0 netlist was proved equal
+to the A0 netlist (``make equiv-top-b0``). Sign-off's parasitics, slack and
+electrical checks of ``signoff/pf_top_b0.toml`` (out folder
+``build/signoff/top_b0_03``) then gave setup +27.5 ps at SS and hold +5.6 ps
+at FF under 10 ps hold uncertainty, and 127 pins over the 120 ps transition
+limit at SS (78 at TT, 64 at FF), worst 209.8 ps at ``l3s6_vic_addr[0]``,
+the constant outputs of the A0 miss among them. On top_route_02 with the
+router's own extraction it had left 215.
+
+Not checked here: the scan and reset simulations of this netlist, and the
+B0 top's other sign-off checks.
