@@ -6,14 +6,20 @@ CHECK_PYTHON ?= python3
 # The RTL is frozen, so the partition's coverage runs with its bench. The
 # top's coverage and mutants stay out while its bench has a failing run,
 # because both checks need every run to pass.
-CHECKS = signoff-lock function-part quick-top \
+# The bench runs read only the RTL and the benches, so they go beside the
+# rest, and the top's bench, the longest check, gets six cores.
+CHECKS = signoff-lock \
 	synth-part place-part test-part-sdc eq-part-placed test-eq-part-placed \
 	early-part-placed check-part-floorplan test-part-floorplan dft-part-placed \
 	synth-top early-top
+SIDE_CHECKS = function-part quick-top
 
 .PHONY: check signoff-lock mutants-part mutants-top
 check:
-	CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/run_checks.py --logs $(CI_BUILD)/logs $(CHECKS)
+	CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/run_checks.py --logs $(CI_BUILD)/logs \
+	  $(addprefix --side ,$(SIDE_CHECKS)) $(CHECKS)
+
+quick-top: SIGNOFF_CORES = 6
 
 signoff-lock:
 	$(SIGNOFF) lock

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import concurrent.futures
 import os
 import subprocess
 import sys
@@ -32,11 +33,13 @@ def tail(path, count):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", default="build/checks", help="folder for one log a check")
+    parser.add_argument("--side", action="append", default=[],
+                        help="a check that reads nothing the others build, run beside them")
     parser.add_argument("targets", nargs="*")
     arguments = parser.parse_args()
 
     # An empty list fails, so that a broken call can never read as a pass.
-    if not arguments.targets:
+    if not arguments.targets and not arguments.side:
         print("no checks given")
         print("0 passed, 1 failed")
         return 1
@@ -46,8 +49,15 @@ def main():
     passed = 0
     failed = []
     total_start = time.monotonic()
-    for target in arguments.targets:
-        status, seconds, log_path = run_check(target, arguments.logs, make)
+    side_runs = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(arguments.side)))
+    side_results = [(target, side_runs.submit(run_check, target, arguments.logs, make))
+                    for target in arguments.side]
+    in_order = [(target, None) for target in arguments.targets] + side_results
+    for target, future in in_order:
+        if future is None:
+            status, seconds, log_path = run_check(target, arguments.logs, make)
+        else:
+            status, seconds, log_path = future.result()
         if status == 0:
             passed += 1
             print(f"PASS {target} ({seconds:.0f} s)", flush=True)
