@@ -22,6 +22,47 @@ file rename -force $view.new $view
 puts [format "VIEW %s register_clock_arrival_mean_ps %.1f" $corner [mean_clock_arrival clk]]
 
 if { $corner == "slow" } {
+  # The top's static drop analysis hangs a block's whole current on the
+  # centre of each pin shape. Whole M6 straps put the 95 mA of a partition on
+  # 17 points and read 7.1% at the top (top_route_03), where the partition
+  # really draws it at every M5 strap. Each M6 strap is therefore written in
+  # pieces of the M5 pitch, and neighbours overlap by 0.2 um, so that every
+  # M7 strap of the top crosses one piece whole. The union is unchanged.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set piece [expr {round($::env(PART_PDN_M5_PITCH) * $dbu)}]
+  set overlap [expr {round(0.1 * $dbu)}]
+  foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set pieces 0
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus FIRM
+      if { $x1 - $x0 >= $y1 - $y0 } {
+        for {set x $x0} {$x < $x1} {incr x $piece} {
+          odb::dbBox_create $bpin $layer [expr {max($x0, $x - $overlap)}] $y0 \
+            [expr {min($x1, $x + $piece + $overlap)}] $y1
+          incr pieces
+        }
+      } else {
+        for {set y $y0} {$y < $y1} {incr y $piece} {
+          odb::dbBox_create $bpin $layer $x0 [expr {max($y0, $y - $overlap)}] \
+            $x1 [expr {min($y1, $y + $piece + $overlap)}]
+          incr pieces
+        }
+      }
+    }
+    puts [format "VIEW %s pin %s straps %d pieces %d" $corner $supply [llength $boxes] $pieces]
+  }
+
   set abstract $::env(PART_VIEW_DIR)/pf_part.lef
   write_abstract_lef -bloat_occupied_layers $abstract.new
   file rename -force $abstract.new $abstract
