@@ -101,6 +101,19 @@ for {set row 0} {$row < 8} {incr row} {
     set far [lindex $others 0]
     lassign [[$far getInst] getLocation] far_x far_y
 
+    # The channels lead towards the core's edge. A far end on the other side
+    # of the partition's outer edge, such as the probe logic in the middle
+    # channel, is reached without them; chained, probe_inflight of u_part7
+    # ran 306 um back from the lowest channel and broke the slew limit
+    # (top_route_04).
+    set far_um [expr {double($far_y) / $dbu}]
+    set part_low $::plan(row_y,$row)
+    set part_high [expr {$part_low + $::plan(part_h)}]
+    if { ($row < 4 && $far_um < $part_high) || ($row >= 4 && $far_um > $part_low) } {
+      lappend skipped "[$part getName]/$pin"
+      continue
+    }
+
     # Chain from the far end towards the partition.
     set chain {}
     set index 0
