@@ -201,7 +201,9 @@ they are working views, not the hand-off.
      - target and file
      - status
    * - partition GDS, LEF
-     - ``make views-part``: ``build/part/pf_part.gds``, ``pf_part.lef``
+     - ``make views-part``: ``build/part/pf_part.gds``, ``pf_part.lef``;
+       the LEF gives each M6 supply strap in pieces of 2.7 um, so that a
+       drop analysis spreads the partition's current along it
      - from part_route_06, SIGNOFF PASS
    * - partition Liberty at SS, TT and FF
      - ``make views-part``: ``build/part/pf_part_slow.lib``,
@@ -211,14 +213,15 @@ they are working views, not the hand-off.
      - from part_route_06
    * - top GDS with the partitions merged
      - ``make gds-top``
-     - built from top_route_01, routing not clean
+     - from top_route_05, routed with no router violation
    * - top LEF, the M7 reservation left free
      - ``make abstract-top``: ``build/top/views/pf_top.lef``
-     - built from top_route_01; all 2,403 reserved tracks open
-       (checks_01)
+     - from top_route_05; all 2,403 reserved tracks open
    * - top Liberty at SS, TT and FF
-     - ``make views-top``
-     - not built, since the top has no clean route
+     - ``make views-top``: ``build/top/views/pf_top_slow.lib``,
+       ``pf_top_typical.lib``, ``pf_top_fast.lib``, each with one corner
+       loaded, from the router's own extraction
+     - from top_route_05; not yet from sign-off's parasitics
    * - netlist and SPEF of both levels
      - the whole sign-off run of each level writes ``layout/final.v`` and
        ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef`` under

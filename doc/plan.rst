@@ -703,7 +703,10 @@ A core's traffic runs straight down (or up) on M7 over the partitions nearer
 its edge, jogs in the channel north of its own partition, and enters that
 partition's core-facing pins. For cores 4 to 7 that path crosses their own
 partition as well. Each such wire gets a repeater in every channel it
-crosses (4,080 feedthrough repeaters in all). The east units stand together at mid-height of the east
+crosses (4,064 feedthrough repeaters in all). A probe net whose top logic
+lies on the other side of its partition, in the middle channel, gets none,
+because a chain towards the core's edge would double back. The east units
+stand together at mid-height of the east
 column, because each of them joins every slice to every partition in one
 cycle, and the crossbar's buses run north and south from there.
 
@@ -835,8 +838,15 @@ Halving the pitch quarters that run of rail.
      - 0.34%
      - 0.23%
 
-The straps take 12% of the M5 tracks. The drop with the workload's activity,
-and the top's drop, are not yet measured, and neither is the logic's power.
+The straps take 12% of the M5 tracks. With the workload's activity the
+routed partition drops 0.22% at 66.2 mW (part_route_06).
+
+The drop analysis hangs a hardened block's current on the centres of its
+pin shapes. The partition's abstract therefore gives each M6 strap in
+pieces of the M5 pitch, where its cells take their current, and not as one
+shape. With whole straps the top read 7.1%, nearly all of it along the
+partitions' own M6 straps to their centres; with the pieces it reads 0.68%
+on each rail (top_route_04).
 
 Late change B0
 ==============

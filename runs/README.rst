@@ -310,6 +310,30 @@ give the reports, the diagnosis and what was not checked.
      - +10.13 FF final report, 10 ps margin
      - n.r.
      - 0 router violations
+   * - top_route_04
+     - pf_top
+     - d5f61d0
+     - routed clean, GDS; a tie cell for each constant output, partition
+       supply straps in pieces in its abstract
+     - 100,434 and 22,320 taps
+     - 15,246.4
+     - +50.16 final report (-2.9 on global route)
+     - 0
+     - +11.24 FF final report, 10 ps margin
+     - n.r.
+     - 0 router violations
+   * - top_route_05
+     - pf_top
+     - d5f61d0
+     - routed clean, GDS; probe nets that lead away from the core's edge
+       left out of the feedthrough chains
+     - 101,350 and 22,320 taps
+     - 15,247.2
+     - +53.32 final report (+1.7 on global route)
+     - 0
+     - +10.35 FF final report, 10 ps margin
+     - n.r.
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

@@ -1,0 +1,117 @@
+top_route_05: the top's drop, constant outputs and probe feedthroughs
+=====================================================================
+
+The top was laid out twice more on RTL d5f61d0 (the synthesis of
+top_synth_03), from the floorplan to GDS on 8 cores, about 15 minutes each,
+with the partition of part_route_06. top_route_04 took two fixes for the
+misses of top_route_03's whole sign-off run, and top_route_05 a third for a
+miss that top_route_04 showed.
+
+Static drop (top_route_04)
+--------------------------
+
+On top_route_03 the drop read 7.08% on VDD and 7.12% on VSS, both at the
+centre of a partition. The analysis hangs a hardened block's whole current
+on the centres of its pin shapes, and each partition's supply pins were 17
+whole M6 straps, 345 um long. The 95 mA of a partition so ran along its own
+straps to 17 points. The M6 segments next to each centre carried 3 to
+4.7 mA, and the nearest M6-M7 vias about 3 mA each from the single-width M7
+straps, while a partition's cells really draw their current at every M5
+strap of its own grid.
+
+The abstract now gives each M6 strap in 128 pieces of the M5 strap pitch
+(2.7 um), which overlap by 0.2 um so that every M7 strap of the top
+crosses one piece whole (e3f5030). The union of the pieces is the strap,
+the Liberty views came out byte for byte the same, and the top's grid got
+the same 26,940 M6-M7 via arrays as before. The partition's own analysis
+feeds it over its whole M6 pins, so the two levels still add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop from the bump points
+     - top_route_03 (whole run)
+     - top_route_04 (top_checks04)
+   * - VDD
+     - 7.08%, 49.5 mV at ``u_part1``
+     - 0.68%, 4.74 mV at a channel cell (155.4, 149.9 um)
+   * - VSS
+     - 7.12%, 49.8 mV at ``u_part4``
+     - 0.68%, 4.75 mV
+
+Constant outputs (top_route_04)
+-------------------------------
+
+Synthesis drove the 24 constant slice address bits and two scan outputs
+from one tie cell of each value, through a buffer at each port, so that
+one tie net ran along the east edge, and 13 outputs were over the 160 ps
+slew limit. The floorplan hook now gives each such port buffer a tie cell
+of its own (7c094ea, 26 ports), with instance and net names that differ.
+Sign-off's electrical check on top_route_04 found none of them over the
+limit. On the global routes, the repair ended at -2.9 ps against -42.2 ps
+on top_route_03, and the final report gave +50.16 ps setup and +11.24 ps
+hold.
+
+Probe feedthroughs (top_route_05)
+---------------------------------
+
+top_route_04 had one pin over the slew limit, ``_073948_/A`` at 195.4 ps
+(SS), on ``probe_inflight`` of ``u_part7``. The feedthrough hook had chained
+it through the channels towards the core's edge (south), while its load
+sat in the middle channel to the north, so the last link ran 306 um back
+up from the lowest channel, held by dont_touch. The hook now leaves a
+partition pin unchained when its far end lies on the other side of the
+partition's outer edge (83d3eb4). Nine probe nets of ``u_part5`` and
+``u_part7`` are now unchained, and 4,064 repeaters stay (4,080 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_03
+     - top_route_04
+     - top_route_05
+   * - setup at SS on global routes, after their repair (ps)
+     - -42.2
+     - -2.9
+     - +1.7
+   * - setup at SS / hold at FF in the final report (ps)
+     - +20.60 / +10.13
+     - +50.16 / +11.24
+     - +53.32 / +10.35
+   * - data pins over 160 ps in the final report
+     - 13
+     - 1
+     - 0
+   * - standard cells / cell area (um2)
+     - 104,518 / 15,630.5
+     - 100,434 / 15,246.4
+     - 101,350 / 15,247.2
+   * - hold buffers, share of the cell area
+     - 6.40%
+     - 6.42%
+     - 6.89%
+   * - SLVT share of cells
+     - 14.89%
+     - 13.19%
+     - 13.57%
+   * - utilization of the core
+     - 63.84%
+     - 63.75%
+     - 63.75%
+
+Cell figures come from ``scripts/layout_ratios.py`` on each flow's final
+DEF (RATIOS PASS). The router's own extraction puts up to 15 clock buffer
+inputs of the east and west taps at 80 to 93 ps in the final reports of
+both runs, while sign-off's extraction judges them.
+
+Checks of top_route_04
+----------------------
+
+``signoff run --only`` on copies of top_route_04 (out folder
+``top_checks04``, 4 threads) passed lock, size, structure, placement, grid,
+power, macros, parasitics, corners and slack (36 of 36), and gave the drop
+above. Electrical failed only on ``_073948_/A`` (195.4 ps at SS, 183.3 at
+TT, 178.0 at FF). Its ir check failed on the pending row of the old drop,
+under which nothing failed any more. The run was stopped before routing,
+clocks and lvs, since top_route_05 replaced the layout.
