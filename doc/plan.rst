@@ -845,8 +845,9 @@ The drop analysis hangs a hardened block's current on the centres of its
 pin shapes. The partition's abstract therefore gives each M6 strap in
 pieces of the M5 pitch, where its cells take their current, and not as one
 shape. With whole straps the top read 7.1%, nearly all of it along the
-partitions' own M6 straps to their centres; with the pieces it reads 0.68%
-on each rail (top_route_04).
+partitions' own M6 straps to their centres. With the pieces it reads 0.65%
+on VDD and 0.68% on VSS at 579 mW (top_route_05), so the two levels add to
+under 1%.
 
 Late change B0
 ==============

@@ -28,3 +28,23 @@ pf_part_b0,setup_slack_ns,0.107058
 pf_part_b0,synth_cells,34595
 pf_part_b0,timed_endpoints,25218
 pf_part_b0,wire_length_um,310296
+pf_top,bench_lookup_rate,1
+pf_top,bench_probe_latency,6
+pf_top,bench_stride2k_lookup_rate,1
+pf_top,bench_stride2k_victim_rate,8
+pf_top,bench_stride4k_lookup_rate,1
+pf_top,bench_stride4k_victim_rate,8
+pf_top,bench_victim_rate,8
+pf_top,cell_area_um2,15247.2
+pf_top,core_area_um2,422800
+pf_top,die_area_um2,425785
+pf_top,excepted_endpoints,8
+pf_top,exceptions,8
+pf_top,hold_slack_ns,0.009373
+pf_top,max_delays_ns,0.6
+pf_top,period_ns,1.176
+pf_top,power_mw,578.6
+pf_top,setup_slack_ns,0.058452
+pf_top,synth_cells,45865
+pf_top,timed_endpoints,81262
+pf_top,wire_length_um,2.58625e+06

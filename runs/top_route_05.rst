@@ -115,3 +115,50 @@ above. Electrical failed only on ``_073948_/A`` (195.4 ps at SS, 183.3 at
 TT, 178.0 at FF). Its ir check failed on the pending row of the old drop,
 under which nothing failed any more. The run was stopped before routing,
 clocks and lvs, since top_route_05 replaced the layout.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pf_top.toml -j 12 --record`` ran from 22:03 to 00:02
+on copies of this layout's files, with the partition views of
+part_route_06, on commit f610d65 (``runs/excerpts/pf_top_signoff.txt``).
+It is the top's first whole run to reach a verdict: SIGNOFF FAIL, on drc
+alone. Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, crossings, placement, rtl,
+       grid, macros, power, parasitics, corners, lvs, clocks, constrained,
+       sdc, routing, levels, goals
+     - pass
+   * - slack
+     - pass, 36 of 36: setup +58.5 ps at SS and hold +9.4 ps at FF in the
+       functional mode, port budgets included; shift mode +552.1 ps and
+       +9.4 ps
+   * - electrical
+     - pass, 13 of 13: no pin over 160 ps at any corner
+   * - ir
+     - pass: 0.65% on VDD (4.52 mV) and 0.68% on VSS (4.79 mV) at
+       578.6 mW from the 2,592 bump points, against 2.5%
+   * - bench, coverage, mutants, gatesim
+     - open, on ``slice_stall`` alone (listed; see function_03)
+   * - drc
+     - fail, 131 markers in two rules that stock blocks do not break, on
+       875 of the die's 4,371 windows: 82 of M4.S.2 (M4 spacing, 40 nm)
+       and 49 of V7.M7.EN.1 (V7 end enclosure by M7, 11 nm); 408,327
+       markers in 13 stock rules are not judged
+
+The 82 spacing markers lie at x 33.18 to 33.22 um, 17.2 um into each of the
+eight partitions, in steps of 2.3 um on the pin edge of the first tag SRAM
+(``g_bank[0]`` ways_high, flipped). They belong to the partition's own
+layout, whose whole run drew 70 of its 350 windows and met none of them.
+The 49 enclosure markers lie at y 921.84 um along the north edge. The top
+grid's M7 straps end at 921.88 um, the north edge of the core, where the
+last M8 strap (920.28 to 921.88 um) ends too, so the top row of M7-M8 vias
+has no end enclosure on M7. Both are listed and neither is fixed yet.
+
+The project's own checks of this run's copies are in checks_03, and its
+scan and reset simulations in dft_03.
