@@ -162,3 +162,39 @@ has no end enclosure on M7. Both are listed and neither is fixed yet.
 
 The project's own checks of this run's copies are in checks_03, and its
 scan and reset simulations in dft_03.
+
+The B0 ECO on this layout
+-------------------------
+
+``make eco-top`` ran on this layout with the parasitics of the whole run
+above, after the B0 partition's views had been written again with the
+pieced supply pins (``make views-part-b0``). It added 111 cells and resized
+123 (0.11% of the instances, against 5%), moved none, and routed with no
+violation; the B0 netlist was proved equal to the A0 netlist (``make
+equiv-top-b0``). ``signoff run signoff/pf_top_b0.toml --only
+lock,frozen,placement,parasitics,slack,electrical,routing`` (out folder
+``top_b0_05``) and ``--only equiv`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, parasitics, equiv
+     - pass
+   * - frozen
+     - 7 of 8 items pass; the eighth was the open item of the earlier tie
+       names, under which nothing fails any more (the row is gone)
+   * - slack
+     - pass, 36 of 36: setup +38.9 ps at SS, hold +6.2 ps at FF under 10 ps
+       hold uncertainty
+   * - electrical
+     - open: 67 pins over 120 ps at SS (47 at TT, 43 at FF), worst 143.7 ps
+       at ``feed_u_part5_vic_data_25_0/A``
+
+All but two of the pins over the limit are inputs of feedthrough
+repeaters. Their runs are dont_touch in A0, so the ECO neither resizes
+their drivers nor splits the runs; the next round has to free them for
+sizing. A first ECO run, started before the whole run had written its
+report, extracted its own parasitics (140 cells added) and was replaced.
+The B0 top's DRC, LVS, drop and function checks were not run.
