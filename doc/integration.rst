@@ -226,7 +226,7 @@ they are working views, not the hand-off.
      - the whole sign-off run of each level writes ``layout/final.v`` and
        ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef`` under
        ``build/signoff/NAME``
-     - partition from part_route_06; top not yet
+     - partition from part_route_06; top from top_route_05
    * - SDC
      - ``constraints/``, by level and mode (functional and shift)
      - in the repository
