@@ -37,3 +37,7 @@ min = 1.0
 [[goal]]
 figure = "bench_victim_rate"      # victim beats a cycle accepted from the core in the workload run
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"           # 345.384 x 91.8 um at 52% utilization
+max = 31706.3

@@ -65,9 +65,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
-
-# OUTLINE
-# Fixed at RTL freeze, because the top is built around this outline.
-[[goal]]
-figure = "die_area_um2"
-max = 31706.3                     # 345.384 x 91.8 um

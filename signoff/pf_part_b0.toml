@@ -76,11 +76,6 @@ reason = "the A0 netlist that the ECO starts from is already stitched, so the ch
 start = "build/eco_part/a0/pf_part.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
-# OUTLINE
-[[goal]]
-figure = "die_area_um2"
-max = 31706.3                     # 345.384 x 91.8 um
-
 # ECO SIZE
 # At most 5% more cells than the A0 start, counted without fill, decap and taps.
 [[goal]]

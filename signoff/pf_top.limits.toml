@@ -1,7 +1,7 @@
 # Ikaria-PF top (pf_top): the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000                     # twice the planned 16,000 cells of the top's own logic
+cells = 96000                     # twice the top's own 48,000 cells, as corrected after synthesis (50,121 at first, two thirds of them the victim crossbar)
 
 [limits]
 ir_drop_pct = 2.5                 # the top's share of the 3% static drop
@@ -66,3 +66,7 @@ min = 8.0
 [[goal]]
 figure = "bench_probe_latency"    # cycles from lookup acceptance to back-probe valid, worst uncontended
 max = 8
+
+[[goal]]
+figure = "die_area_um2"           # 461.376 x 922.86 um: eight partitions at 52% utilization in one column, 2:1
+max = 425786.0

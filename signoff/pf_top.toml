@@ -80,9 +80,3 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift mode the synchronizer flops are links of a scan chain, and the reset pins are held still while shifting"
-
-# OUTLINE
-# Fixed at RTL freeze with the 100 um east column of top_route_01.
-[[goal]]
-figure = "die_area_um2"
-max = 425786.0                    # 461.376 x 922.86 um

@@ -95,11 +95,6 @@ reason = "in shift mode the synchronizer flops are links of a scan chain, and th
 start = "build/eco_top/a0/pf_top.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
-# OUTLINE
-[[goal]]
-figure = "die_area_um2"
-max = 425786.0                    # 461.376 x 922.86 um
-
 # ECO SIZE
 # At most 5% more cells than the A0 start, counted without fill, decap and taps.
 [[goal]]
