@@ -57,6 +57,7 @@ export MACRO_ROWS_HALO_Y    = 1.0
 # TAPS AND GRID
 export TAPCELL_TCL = $(PART_FLOW_DIR)/tapcell.tcl
 export PDN_TCL     = $(PART_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PART_FLOW_DIR)/post_pdn.tcl
 export PART_PDN_M5_PITCH  ?= 2.7
 export PART_PDN_M6_PITCH  ?= 5.4
 export PART_PDN_M5_WIDTH  = 0.12
@@ -90,10 +91,11 @@ export POST_CTS_TCL   = $(PART_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # TIMING REPAIR
-# Hold is repaired to 6 ps past the 5 ps uncertainty, because flat timing at
-# the top reads hold inside a partition 4 to 6 ps worse than the partition
-# does alone.
-export HOLD_SLACK_MARGIN      = 6
+# Hold is repaired to 12 ps past the 5 ps uncertainty. Flat timing at the
+# top reads hold inside a partition 4 to 6 ps worse than the partition does
+# alone, sign-off's extraction read a port path 3 ps below the flow's at 6 ps
+# (part_route_06), and B0 adds another 5 ps of uncertainty.
+export HOLD_SLACK_MARGIN      = 12
 export PART_HOLD_BUFFER_NAMES = hold*
 
 # ROUTING

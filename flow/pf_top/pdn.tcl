@@ -35,8 +35,12 @@ set m7_offset [expr {$reserved_x + $m7_group / 2.0 - $core_lx}]
 add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 
-# M8 spreads the bump current across the outline.
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0} \
+# M8 spreads the bump current across the outline. At an offset of 2.0 um
+# the last strap ended flush with the core's north edge, where the M7 straps
+# end too, so the top row of V7 cuts had no M7 end enclosure (V7.M7.EN.1,
+# top_route_05). At 1.8 um it ends 0.2 um inside the edge. M8 carries no
+# signal wires, so the placement and the routing resources stay as they were.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {1.8} \
   -starts_with POWER
 
 # M9 straps lie only under the bump pads of their own net: each rail's pads
