@@ -113,8 +113,8 @@ Top
      - slice response with the eight probed and in-flight bits
    * - ``pf_vic_xbar``
      - east column
-     - two line slots and a head for each partition, round robin per slice,
-       per-slice ready, ``l3v_done``
+     - five line slots and a head for each partition, round robin per
+       slice, a ready per slice for each partition, ``l3v_done``
    * - ``pf_regs``
      - west column
      - AXI4-Lite slave, event counters, error log, error injection,
@@ -296,12 +296,22 @@ the margin for a core that misses a cycle.
 Crossbar slots
 --------------
 
-Each partition owns two line slots (landing registers) in the crossbar, with
-one credit each. A line is 2 beats and a partition must move 0.5 beats a cycle,
-one line every 4 cycles. A slot carries one line per turn of its credit
-loop: the partition sends, the line lands, it drains to the slice's output
-register, and the credit comes back through the partition's input register.
-With a free and ready slice the loop takes 6 cycles.
+Each partition has five line slots (landing registers) in the crossbar and
+keeps its two credits. A line is 2 beats, and a partition must move one line
+every 4 cycles. The crossbar counts the credits that the partition holds,
+those on their way to it included, in a two-bit counter per partition. The
+count falls by one for each line that lands and rises by one for each
+``l3v_credit``. The crossbar returns a credit in every cycle in which, after
+that cycle's landing and freed slot, the count is below two and below the
+number of free slots. The partition therefore holds two credits whenever
+two slots are free, and never more credits than free slots, so a landing
+line always finds a slot. One credit a cycle is enough, because at most one
+line lands and one slot frees in a cycle. The partition is unchanged. It
+still starts with two credits, spends one a line and gets one back with each
+pulse.
+
+In normal traffic the slots are not the limit, and a credit comes back in the
+cycle its line lands. Each credit then turns over every 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -311,66 +321,226 @@ With a free and ready slice the loop takes 6 cycles.
    * - t
      - first beat in the partition's output register
    * - t+1
-     - first beat lands in the slot, offered by the head and granted its
-       slice at once
+     - first beat lands in a free slot, offered by the head and granted its
+       slice at once, ``l3v_credit``
    * - t+2
-     - first beat in the slice's output register, second beat lands
+     - first beat in the slice's output register, second beat lands,
+       partition's input register
    * - t+3
-     - second beat in the slice's output register, slot free, ``l3v_credit``
-   * - t+4, t+5
-     - partition's input register, then its credit count
-   * - t+6
-     - next line from that slot can leave
+     - second beat in the slice's output register, slot free, partition's
+       credit count
+   * - t+4
+     - next line on that credit can leave
 
-A slot itself is held from t+1 to t+3. One slot gives 2 beats every 6
-cycles, below the demand of 0.5 beats a cycle. Two give 4 beats every 6
-cycles, 0.67 against 0.5. The loop stays at 6 cycles because a landed line
-is granted, and its first beat moved, in the cycle after it lands, and its
-slot is freed at the edge where its second beat moves on. Offering a line in
-its landing cycle would save a cycle, but the partition's outputs arrive
-too late in that cycle. Returning the credit when the first beat moves is
-not safe with two slots: a slice may stall between the beats, and a new
-line would overwrite the waiting second beat.
+Two credits carry 2 lines every 4 cycles, which is the partition's own limit
+of one beat a cycle and twice what its core needs. A slot is held from t+1
+to t+3. When only two slots are free, the partition holds a credit for each,
+and a credit returns only when a slot frees at t+3. The loop is then the
+6 cycles of the earlier two-slot crossbar, and two credits carry 2 lines
+every 6 cycles, 0.33 lines a cycle against the core's 0.25.
 
 Each partition offers one beat at a time to the slices through a head, a
-four-to-one choice of slot and beat. The head's offer (the beat, its slot
-and the slice it is for) is a register, chosen a cycle ahead from the
-slots, the partition's outputs and the slices' registered state. A slice
-that moves a beat therefore reads only its own registers and ready and the
-registered offers, never another slice's state. The head offers a line's
-second beat in the cycle after its first beat moves, and otherwise the
-oldest waiting line whose slice is open, a line landing in that cycle
-included. It is free between the two beats of a line, so a stalled slice
-does not hold its partition's other slot. Each slice takes one first beat a
-cycle, round robin over the heads that offer to it, and chooses one of
-eight heads, not one of sixteen slots. An earlier crossbar chose the second
-beat from the other slices' output registers in the same cycle, and its
-placement failed by 945.9 ps (top_place_03). With registered offers the top
-places at +43.3 ps (top_place_04).
+ten-to-one choice of slot and beat. The head's offer (the beat, its slot and
+the slice it is for) is a register, chosen a cycle ahead from the slots, the
+partition's outputs and the slices' registered state. A slice that moves a
+beat therefore reads only its own registers and ready and the registered
+offers, never another slice's state. The head offers a line's second beat in
+the cycle after its first beat moves. Otherwise it offers, oldest first, a
+second beat owed to a port that is not held, then the first beat of the
+oldest waiting line whose slice is open and which has no older waiting line
+for the same slice, then a line landing in that cycle, and last a second
+beat owed to a held port. The age of the five slots is kept as a 10-bit
+order per partition. The head is free between the two beats of a line, so a
+stalled slice holds only the slots of its own lines. Each slice takes one
+first beat a cycle, round robin over the heads that offer to it, and chooses
+one of eight heads, not one of forty slots. An earlier crossbar chose the
+second beat from the other slices' output registers in the same cycle, and
+its placement failed by 945.9 ps (top_place_03). With registered offers the
+top places at +43.3 ps (top_place_04).
 
-The crossbar gives every partition a ready per slice. The ready of slice J
-is 0 while J's port has held a beat unaccepted for 2 cycles or more. A
-partition starts a line only while its slice's ready is 1. An earlier rule
-that also closed a slice while two slots waited for it closed slices in most
-bursts of the random workload and held the victim rate at 7.657 beats a
-cycle against 8.0. Without it the workload run gives 8.000 (top bench, seeds
-1 to 4, RTL 5e93486).
+Slice ready
+~~~~~~~~~~~
 
-A line that waits for a stalled slice holds its slot until the slice
-resumes, and so does the second beat of the line whose first beat the
-stalled port holds. Each partition caught that way runs on one slot, 2 beats
-every 6 cycles. In the top bench's ``slice_stall`` run one to four
-partitions are caught on seeds 1 to 8. They carry 0.167 lines a cycle
-against the 0.219 that their cores offer to the other slices, fill their 28
-entries, and stall their cores: the run gives 7.64 to 7.83 beats a cycle on
-seeds 1 to 4 against 8.0 (top bench, RTL 8f70381), and stays a listed miss
-(finding R5 of *Ikaria-PF design review*). Freeing the caught slots takes
-storage beyond the two slots. Scratch runs reached 8.000 only with both a
-second output register for each slice (about 49,600 logic cells at the top)
-and the partition spending a credit in the cycle it arrives. One shared
-register for the held line's second beat frees only that line's slot and
-took the top to 49,911 cells (a trial recorded in top_place_04). Both are
-over the size limit of 48,000. This is the first open item of the crossbar.
+The crossbar gives each partition its own ready per slice, from a register.
+Bit J of partition P is 0 while J's port has held a beat unaccepted for
+2 cycles or more, or while two or more of P's slots hold lines for J. A
+partition starts a line only while its slice's bit is 1. The first term is
+unchanged. The second bounds the lines that a slice can catch. The bit
+reaches the partition's choice through the crossbar's register and the
+partition's input register, so a line that leaves the partition at edge x
+was allowed by the slots as they stood after edge x-4. At that point P had
+at most one line for J, and lines leave at most one every 2 cycles, so at
+most two more land at edges x-3 to x. Partition P thus never holds more than
+three lines for slice J.
+
+The limit is two lines and not one because a single line already closes its
+slice to its partition for a few cycles. The partition's cut-through then
+finds the slice closed and writes the next line for that slice to its victim
+buffer, and lines of one slice queue behind it. A core whose lines all go to
+one slice fell to 3.690 beats a cycle on the 2 KB stride with a limit of one
+line (scratch run on 1b2699b, four slots). With two it stays at 8.000.
+
+Stalled slices
+~~~~~~~~~~~~~~
+
+When slice J stalls, every line for J in P's slots is caught: the line whose
+first beat J's port holds, whose second beat stays in its slot, and the
+lines waiting for J. That is three slots at most. The two others keep the
+6-cycle loop above, 0.33 lines a cycle against the 0.219 that the core
+offers to the seven running slices, so the partition keeps its core's rate
+for as long as the lines for J fit in its 28 in-flight entries. With one
+line for J every 32 cycles that is about 900 cycles.
+
+Two stalled slices can catch three slots each. Five slots are then not
+enough, and a partition can lose all of them and stop until one slice
+resumes. Covering that case would take eight slots, another 24 in all. We do
+not add them, because with two slices stalled a core's lines for them fill
+its in-flight entries within about 450 cycles whatever the crossbar does. In
+scratch runs on 1b2699b of ``slice_stall`` with slices 3 and 5 stalled, five, six and
+eight slots give the same rates on seeds 1 to 8 (7.258 to 7.900 beats a
+cycle, against 6.013 to 7.455 with two slots), and every core that stalls
+has 25 or 26 lines undelivered. The rule of *Ikaria-PF ports, registers and
+timing*, section "Victims", is stated for one stalled slice.
+
+.. list-table:: ``slice_stall`` victim rate (beats a cycle), seeds 1 to 8
+   :header-rows: 1
+
+   * - crossbar
+     - lowest
+     - runs at 8.000
+   * - two slots, credit when the slot frees (RTL d5f61d0)
+     - 7.365
+     - 0 of 8
+   * - three slots, one credit lent
+     - 6.545
+     - 7 of 8
+   * - four slots, two credits lent
+     - 7.075
+     - 7 of 8
+   * - four slots, credits kept at free slots
+     - 8.000
+     - 8 of 8
+   * - five slots, credits kept at free slots, two lines per slice
+     - 8.000
+     - 8 of 8
+
+The lent credits in the second and third rows return a credit as a line
+lands while fewer than L are lent and withhold the credit of a freed slot
+while any are lent. With L lines caught, a freed slot repays a loan and
+leaves the partition one working credit, which turns over every 4 cycles,
+0.25 lines a cycle and no margin. On seed 7 two partitions had two lines
+caught each. Keeping the credits at the free slots avoids that, and four
+slots passed every seed, but four slots hold no margin against the worst
+case of three caught lines. The five-slot crossbar passes all 12 top bench
+runs in the scratch copy, with the workload and both strides at 8.000.
+
+Options
+~~~~~~~
+
+We compared four ways to keep a partition at its core's rate with one slice
+stalled. Figures for cells and area are estimates from flop counts, not
+synthesis. The crossbar today has 29,782 logic cells, and the top 45,669
+(top_synth_03).
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - partition
+     - worst case, one stalled slice
+     - top logic cells
+     - east column
+     - slice-ready paths
+   * - third slot, three credits
+     - new credit count, bench model, synthesis and review
+     - all three slots can hold lines for the stalled slice
+     - about 55,000
+     - about 2,000 um2 more
+     - as today
+   * - slot that starts its next line a cycle earlier
+     - unchanged
+     - one slot at a 5-cycle loop, 0.2 lines a cycle, below 0.219
+     - about 51,000
+     - about 1,600 um2 more
+     - a third beat register on the move's select
+   * - waiting lines handed back to the send queue
+     - new hand-back, every paired word kept in the victim SRAM
+     - none caught, for any number of stalled slices
+     - below today
+     - less
+     - as today
+   * - five slots, credits kept at free slots (chosen)
+     - unchanged
+     - three caught, two working slots at 0.33 lines a cycle
+     - about 71,000
+     - about 6,000 um2 more
+     - one more buffer level on the move
+
+The hand-back is the only option that keeps the rule for any number of
+stalled slices. It changes the partition, which would need a new partition
+bench model, synthesis, layout and sign-off, and its own review. It also
+writes every cut-through line to the victim SRAM, whose single port is
+already fully used under backlog. The third slot changes the partition's
+credit count and still has no bound on caught slots. A slot that starts
+early still leaves a caught partition below its rate. We chose five slots
+with the credits kept at the free slots, because it keeps the partition and
+its abstract as signed off and has a worst case that meets the rate.
+
+The added 24 slots hold 13,344 flops of data (556 a slot: two beats,
+address, dirty and entry), about 4,900 um2 as scan flops. The heads become
+ten-to-one multiplexers, about 10,000 cells, and the choice, age order,
+credit counts and 64 ready registers about 2,000. The top then has about
+71,000 logic cells and 14,500 um2 of cell area, under the size check's
+bound of 144,000 (1.5 times the locked 96,000). The east units' region holds
+about 243 um of the column's height at 30% density today. It grows to about
+450 um at that density. The slot data see only the partition's outputs and
+the registered head choice, so they can spread north and south of the
+heads. The heads, the slice registers and the ready logic stay together at
+mid-height.
+
+The move from a slice's ready selects between two offers prepared from
+registered state, as now. It now also drives the state of five slots per
+partition instead of two, and the credit register selects among four
+prepared values instead of one AND, so we expect one more buffer level on
+the worst path (+43.9 ps placed in top_place_04). The per-partition ready
+registers take the slice's ready through one gate, as the shared ones did.
+The top is laid out again from its floorplan. The partitions, their pins
+and their abstracts do not change, and each partition's eight ready pins
+get their own nets from the crossbar instead of one shared bus.
+
+Done reports
+~~~~~~~~~~~~
+
+A slice takes a second beat only while no slice shows a last beat of the
+same partition, so that each done goes out one edge after its beat was
+taken. A last beat held seven cycles no longer counts, to keep a stalled
+slice from holding the other slices' lines. Several last beats of one
+partition can then be taken at one edge. Each slice port keeps one report,
+and the reports of one partition go out one a cycle, lowest slice first.
+
+*Ikaria-PF ports, registers and timing*, section "Visibility", bounds the
+wait of such a report at seven cycles, one for each other port. The crossbar
+at d5f61d0 does not keep that bound. A port whose report has gone may take
+another last beat of the same partition while a higher slice's report still
+waits, and its new report goes ahead again. Take slices 1 to 7, each holding
+a last beat of partition P for seven cycles or more, which all take them at
+edge E, while slice 0 takes the last beat of another line of P in the cycle
+before E. Slice 1 reports first and slice 0 second. Slice 0 then takes the
+line waiting in P's other slot and reports again two cycles later, ahead of
+slice 3, and the line that P sends on the returned credit goes ahead of
+slice 6. Slice 7's report goes out nine cycles late instead of seven. With
+five slots and credits back at landing, P can feed slice 0 a line every
+2 cycles, and in the same case slice 7's report goes out 12 cycles late.
+
+We therefore add one rule. While any report of partition P waits, no slice
+takes a last beat of P. The rule reads only registered state (the waiting
+reports and their sources) and joins the existing term for a shown last
+beat. Each port then puts at most one report ahead of a waiting one, so the
+seven-cycle bound holds. A second beat that a slice takes in the cycle the
+reports are made is the one report that can still join, and it counts
+among the seven. The rule acts only after a last beat has been held seven
+cycles, so it costs nothing in normal traffic. All 12 top bench runs pass
+with it in the scratch copy.
 
 In-flight entries
 -----------------
