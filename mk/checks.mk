@@ -69,9 +69,10 @@ FLAT_MODES    = func shift
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
 FLAT_INPUTS   = $(TOP_FINAL) $(PART_FINAL) $(foreach corner,$(CHECK_CORNERS),$(call part_parasitics,$(corner)) $(call top_parasitics,$(corner)))
 
-# flat_session: mode, corner, partition parasitics, log
+# flat_session: mode, corner, partition parasitics, log, top parasitics
+# (the corner's copy unless given)
 flat_session = @echo "flat timing, $(1) at $(2)"; CHECK_LIBERTY="$(call check_liberty,$(2))" CHECK_NETLISTS="$(TOP_FINAL) $(PART_FINAL)" \
-	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(call spef_copy,pf_top,$(2)) \
+	CHECK_TOP=pf_top CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF=$(or $(5),$(call spef_copy,pf_top,$(2))) \
 	CHECK_PARTITION_SPEF=$(3) CHECK_SDC=constraints/pf_top_$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 	$(CHECK_TIMER) scripts/flat_timing.tcl > $(4) 2>&1 || echo "session $(1) $(2) stopped, see $(4)"
 
@@ -86,7 +87,10 @@ flat-timing:
 	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(subst :,_,$(session)).log)
 
 # A copy of the partition's slow parasitics with 2 pF on its lk_probed
-# output must fail setup at SS by over a nanosecond on a crossing path.
+# output must fail setup at SS by over a nanosecond on a crossing path, and
+# a copy of the top's with 2 pF on the input core6_bp_ready on that port's
+# path. The log of the first session, with the core clock's port budgets
+# referred to a partition's register, must fail as well.
 FLAT_TEST = $(CHECKS_BUILD)/test_flat
 
 test-flat-timing:
@@ -102,6 +106,21 @@ test-flat-timing:
 	grep -E '^MISS func SS setup WNS -[0-9]{4,}' $(FLAT_TEST)/flat_timing.rpt
 	grep -m 1 -A 1 '^worst setup paths across' $(FLAT_TEST)/flat_timing.rpt | grep -E ' -[0-9]{4,}\.[0-9]+  u_part'
 	@echo "flat timing fails on the loaded partition output, as it must"
+	perl tests/cases/checks_flat_port_path.pl < $(call spef_copy,pf_top,SS) > $(FLAT_TEST)/top_SS.spef
+	@! cmp -s $(call spef_copy,pf_top,SS) $(FLAT_TEST)/top_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call flat_session,func,SS,$(call spef_copy,pf_part,SS),$(FLAT_TEST)/port_SS.log,$(FLAT_TEST)/top_SS.spef)
+	@if $(CHECK_PYTHON) scripts/flat_timing.py --sessions func:SS --output $(FLAT_TEST)/flat_timing_port.rpt \
+	    $(FLAT_TEST)/port_SS.log > /dev/null; then \
+	  echo "flat timing passed an input port with 2 pF on it"; exit 1; fi
+	grep -E '^MISS func SS setup WNS -[0-9]{4,}' $(FLAT_TEST)/flat_timing_port.rpt
+	grep -m 1 -A 1 '^worst setup paths from and to ports' $(FLAT_TEST)/flat_timing_port.rpt | grep -E ' -[0-9]{4,}\.[0-9]+  core6_bp_ready -> '
+	@echo "flat timing fails on the loaded input port, as it must"
+	perl tests/cases/checks_flat_port_reference.pl < $(FLAT_TEST)/func_SS.log > $(FLAT_TEST)/reference_SS.log
+	@if $(CHECK_PYTHON) scripts/flat_timing.py --sessions func:SS --output $(FLAT_TEST)/flat_timing_reference.rpt \
+	    $(FLAT_TEST)/reference_SS.log > /dev/null; then \
+	  echo "flat timing passed port budgets referred to a partition's register"; exit 1; fi
+	grep -E '^MISS func SS the port budgets of clk are referred to u_part6/.*, inside a partition$$' $(FLAT_TEST)/flat_timing_reference.rpt
+	@echo "flat timing fails on port budgets referred to a partition's register, as it must"
 
 # CLOCK SKEW
 # Arrival of the rising clock edge at every register and macro clock pin,
@@ -158,7 +177,8 @@ test-clock-skew-part:
 	@echo "the skew check fails on the unclocked SRAM, as it must"
 
 # The partitions with 1 pF on their clock root must sit over 100 ps late
-# against the top's own registers.
+# against the top's own registers. The same session's sink list without the
+# arbiter's pairs and the trunk's branches must fail too.
 test-clock-skew-top:
 	@mkdir -p $(SKEW_TEST)
 	@$(call need_files,$(FLAT_INPUTS),$(SKEW_TEST)/clock_skew_top.rpt)
@@ -171,6 +191,13 @@ test-clock-skew-top:
 	  echo "the skew check passed partitions with a loaded clock root"; exit 1; fi
 	grep -E '^MISS SS: u_part0 is clocked \+[0-9]{3,}' $(SKEW_TEST)/clock_skew_top.rpt
 	@echo "the skew check fails on the late partitions, as it must"
+	perl tests/cases/checks_skew_pairs_missing.pl < $(SKEW_TEST)/top_SS.tsv > $(SKEW_TEST)/top_pairs_SS.tsv
+	@if $(CHECK_PYTHON) scripts/clock_skew.py --name pf_top --partitions $(PARTITIONS) --corners SS \
+	    --output $(SKEW_TEST)/clock_skew_pairs.rpt $(SKEW_TEST)/top_pairs_SS.tsv > /dev/null; then \
+	  echo "the skew check passed without the arbiter's pairs and the trunk's branches"; exit 1; fi
+	grep '^MISS SS: no setup path found for the register pairs arbiter_broadcast$$' $(SKEW_TEST)/clock_skew_pairs.rpt
+	grep '^MISS SS: no sink of the top was traced to a tap of the clock trunk$$' $(SKEW_TEST)/clock_skew_pairs.rpt
+	@echo "the skew check fails without register pairs or branches, as it must"
 
 # UTILIZATION, SLVT AND HOLD BUFFERS
 PART_ROUTED_DEF ?= $(PART_SIGNOFF)/layout/final.def

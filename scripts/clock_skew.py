@@ -9,6 +9,12 @@ import sys
 LEVEL_SKEW_PS = 40.0
 LEVEL_CLOCK = "clk"
 
+# Launching and capturing groups written by clock_skew.tcl. A port's side is
+# the reference register of its budget.
+PAIR_GROUPS = ("core_north_in", "core_north_out", "core_south_in", "core_south_out", "slice_east_in",
+               "slice_east_out", "register_west_in", "register_west_out", "crossbar_slice", "arbiter_broadcast",
+               "broadcast_partition")
+
 
 class CheckError(Exception):
     pass
@@ -19,6 +25,8 @@ def read_sinks(path):
     sinks = []
     macros = {}
     edges = []
+    branches = {}
+    pairs = []
     unannotated = None
     complete = False
     with open(path) as handle:
@@ -33,6 +41,13 @@ def read_sinks(path):
                 _, _, partition, clock, pin, early, late = line.split()
                 edges.append({"partition": partition, "clock": clock, "pin": pin,
                               "arrival": (float(early), float(late))})
+            elif line.startswith("# branch "):
+                _, _, tap, pin = line.split()
+                branches[pin] = tap
+            elif line.startswith("# pair "):
+                _, _, group, check, slack, start, end, launch, capture = line.split()
+                pairs.append({"group": group, "check": check, "slack": float(slack), "start": start, "end": end,
+                              "launch": launch, "capture": capture})
             elif line.startswith("# unannotated_loaded "):
                 unannotated = int(line.split()[2])
             elif line == "# end":
@@ -48,7 +63,7 @@ def read_sinks(path):
         raise CheckError(f"{path} is incomplete: the session ended early")
     if not sinks:
         raise CheckError(f"{path} lists no clock pins")
-    return corner, sinks, macros, edges, unannotated
+    return corner, sinks, macros, edges, branches, pairs, unannotated
 
 
 def level_of(pin, partitions, own):
@@ -69,8 +84,52 @@ def summary(sinks):
     }
 
 
+def report_branches(corner, clocked, branches, partitions, lines, misses):
+    taps = {}
+    for sink in clocked:
+        if sink["clock"] == LEVEL_CLOCK and sink["pin"].split("/", 1)[0] not in partitions:
+            taps.setdefault(branches.get(sink["pin"], "none"), []).append(sink)
+    if not branches:
+        misses.append(f"{corner}: no sink of the top was traced to a tap of the clock trunk")
+        return
+    lines.append("")
+    lines.append(f"{'top branch':<18} {'sinks':>6} {'min ps':>8} {'max ps':>8} {'mean ps':>8} {'spread ps':>9} "
+                 f"{'5% ps':>7} {'95% ps':>7}")
+    for tap in sorted(taps):
+        figure = summary(taps[tap])
+        middle = sorted((sink["arrival"][0] + sink["arrival"][1]) / 2 for sink in taps[tap])
+        low = middle[int(0.05 * (len(middle) - 1))]
+        high = middle[int(0.95 * (len(middle) - 1))]
+        lines.append(f"{tap:<18} {figure['sinks']:>6} {figure['min']:>8.1f} {figure['max']:>8.1f} "
+                     f"{figure['mean']:>8.1f} {figure['spread']:>9.1f} {low:>7.1f} {high:>7.1f}")
+
+
+def report_pairs(corner, clocked, pairs, lines, misses):
+    middle = {sink["pin"]: (sink["arrival"][0] + sink["arrival"][1]) / 2 for sink in clocked}
+    found = {}
+    for pair in pairs:
+        if pair["launch"] not in middle or pair["capture"] not in middle:
+            continue
+        skew = middle[pair["capture"]] - middle[pair["launch"]]
+        found.setdefault((pair["group"], pair["check"]), []).append((skew, pair))
+    lines.append("")
+    lines.append(f"{'register pairs':<20} {'check':<6} {'pairs':>6} {'skew min':>9} {'skew max':>9} "
+                 f"{'skew mean':>9} {'slack':>8}  worst path")
+    for group in PAIR_GROUPS:
+        for check in ("setup", "hold"):
+            rows = found.get((group, check))
+            if not rows:
+                misses.append(f"{corner}: no {check} path found for the register pairs {group}")
+                continue
+            skews = [skew for skew, _ in rows]
+            skew, worst = min(rows, key=lambda row: row[1]["slack"])
+            lines.append(f"{group:<20} {check:<6} {len(rows):>6} {min(skews):>+9.1f} {max(skews):>+9.1f} "
+                         f"{sum(skews) / len(skews):>+9.1f} {worst['slack']:>8.1f}  {worst['start']} -> "
+                         f"{worst['end']} (skew {skew:+.1f})")
+
+
 def check_corner(path, partitions, own, lines, misses):
-    corner, sinks, macros, edges, unannotated = read_sinks(path)
+    corner, sinks, macros, edges, branches, pairs, unannotated = read_sinks(path)
     patterns = list(macros)
     if unannotated:
         misses.append(f"{corner}: {unannotated} loaded nets have no parasitics")
@@ -138,6 +197,9 @@ def check_corner(path, partitions, own, lines, misses):
             if abs(gap) > LEVEL_SKEW_PS:
                 misses.append(f"{corner}: {partition} is clocked {gap:+.1f} ps from the top's registers, "
                               f"beyond {LEVEL_SKEW_PS:.0f} ps")
+    if partitions:
+        report_branches(corner, clocked, branches, partitions, lines, misses)
+        report_pairs(corner, clocked, pairs, lines, misses)
     lines.append("")
     return corner
 
@@ -165,6 +227,8 @@ def main():
 
     lines.append("Arrivals in ps from the clock port. min is the earliest early arrival and max the latest late one,")
     lines.append("both derated; mean and spread are of each pin's midpoint between its early and late arrival.")
+    lines.append("A pair's skew is its capturing clock pin's midpoint less its launching one's, so a positive skew")
+    lines.append("gives setup time and takes hold time; its slack is the worst path into its capturing register.")
     lines.append("")
     lines += [f"MISS {miss}" for miss in misses]
     lines.append(f"CLOCK SKEW {'FAIL' if misses else 'PASS'} {args.name}")

@@ -21,6 +21,19 @@ foreach {delay check} {max setup min hold} {
   report_checks -path_delay $delay -through $edges -format full_clock_expanded -fields {slew cap input_pin} -digits 1
 }
 
+# PORT PATHS
+foreach {delay check} {max setup min hold} {
+  set ends [concat \
+    [find_timing_paths -path_delay $delay -from [all_inputs -no_clocks] -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] \
+    [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]]
+  puts "port_${check}_paths [llength $ends]"
+  foreach end $ends {
+    set slack [format %.2f [get_property $end slack]]
+    puts "port_$check $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+  }
+  report_checks -path_delay $delay -from [all_inputs -no_clocks] -format full_clock_expanded -digits 1
+}
+
 # WORST SLACK BY LEVEL
 # The worst slack of the register and macro data pins of each level, so that
 # a partition's own paths can be held against its sign-off run.
