@@ -32,15 +32,14 @@ set m7_pitch [expr {30 * $m7_group}]
 set first_group [expr {int(ceil(($core_lx * $dbu - $m7_origin) / double(3 * $m7_step)))}]
 set reserved_x [expr {double($m7_origin + 3 * $first_group * $m7_step) / $dbu}]
 set m7_offset [expr {$reserved_x + $m7_group / 2.0 - $core_lx}]
+# The straps run on to the die's edge. Ended at the core, they stopped flush
+# with the last M8 strap, and the top row of V7 cuts had 4 nm of M7 beyond
+# it (V7.M7.EN.1 wants 11, top_route_05).
 add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
-  -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+  -pitch $m7_pitch -offset $m7_offset -starts_with POWER -extend_to_boundary
 
-# M8 spreads the bump current across the outline. At an offset of 2.0 um
-# the last strap ended flush with the core's north edge, where the M7 straps
-# end too, so the top row of V7 cuts had no M7 end enclosure (V7.M7.EN.1,
-# top_route_05). At 1.8 um it ends 0.2 um inside the edge. M8 carries no
-# signal wires, so the placement and the routing resources stay as they were.
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {1.8} \
+# M8 spreads the bump current across the outline.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.8} -pitch {10.8} -offset {2.0} \
   -starts_with POWER
 
 # M9 straps lie only under the bump pads of their own net: each rail's pads
