@@ -95,6 +95,31 @@ foreach net [$block getNets] {
 }
 puts "ECO clock nets held $clock_nets"
 
+# FREED CELLS
+# The A0 layout holds some cells and their nets as dont_touch, such as the
+# top's feedthrough repeaters, whose M7 runs the A0 repairs would otherwise
+# have split. B0's transition limit is missed at their inputs, so the ECO
+# frees them and the nets on their pins for sizing and buffering. They still
+# keep their places like every other cell of the start.
+set freed_cells 0
+set freed_nets [dict create]
+if { [env_var_exists_and_non_empty ECO_FREED_CELLS] } {
+  foreach pattern $::env(ECO_FREED_CELLS) {
+    foreach inst [$block getInsts] {
+      if { ![string match $pattern [$inst getName]] } { continue }
+      $inst setDoNotTouch 0
+      incr freed_cells
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" } { continue }
+        $net setDoNotTouch 0
+        dict set freed_nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO freed cells $freed_cells nets [dict size $freed_nets]"
+
 # REPAIRS
 remove_fillers
 if { [env_var_exists_and_non_empty ECO_ROUTE_TCL] } {
@@ -136,20 +161,38 @@ proc eco_repairs { } {
 }
 
 # Cells of the start are locked while the others are legalized: those that
-# kept their master, or all of them.
+# kept their master, or all of them. The largest distance that legalization
+# moves a cell is kept, new cells from where the repairs put them.
+set largest_move 0.0
+set largest_move_cell ""
 proc legalize { resized_move } {
-  global block start_cells
+  global block start_cells largest_move largest_move_cell
   set locked {}
+  set free {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $start_cells $name] || [$inst getPlacementStatus] != "PLACED" } { continue }
-    if { $resized_move && [lindex [dict get $start_cells $name] 0] != [[$inst getMaster] getName] } { continue }
+    if { [$inst getPlacementStatus] != "PLACED" } { continue }
+    if { ![dict exists $start_cells $name]
+         || ($resized_move && [lindex [dict get $start_cells $name] 0] != [[$inst getMaster] getName]) } {
+      lappend free [list $inst {*}[$inst getLocation]]
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $free {
+    lassign $entry inst x y
+    lassign [$inst getLocation] new_x new_y
+    set move [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+    if { $move > $largest_move } {
+      set largest_move $move
+      set largest_move_cell [$inst getName]
+    }
   }
 }
 
@@ -220,6 +263,23 @@ foreach {kind names} [list added $added resized $resized moved $moved removed $r
 close $changes
 puts [format "ECO cells added %d resized %d moved %d removed %d put_back %d nets_rerouted %d" \
   [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $reverted] [dict size $touched_nets]]
+puts [format "ECO instances added %d (%.2f%% of %d, limit %.1f%%) resized %d" [llength $added] \
+  [expr {100.0 * [llength $added] / $start_count}] $start_count $added_limit_pct [llength $resized]]
+puts [format "ECO largest legalization move %.3f um at %s" $largest_move \
+  [expr {$largest_move_cell == "" ? "none" : $largest_move_cell}]]
+if { [dict size $freed_nets] > 0 } {
+  set freed_resized 0
+  foreach name $resized {
+    foreach pattern $::env(ECO_FREED_CELLS) {
+      if { [string match $pattern $name] } { incr freed_resized; break }
+    }
+  }
+  set freed_buffered 0
+  dict for {name net} $freed_nets {
+    if { [$block findNet $name] == "NULL" || [dict exists $touched_nets $name] } { incr freed_buffered }
+  }
+  puts "ECO freed cells resized $freed_resized, freed nets changed $freed_buffered"
+}
 
 if { [llength $added] > $added_limit } {
   utl::error FLW 960 "The ECO added [llength $added] cells, over its limit of $added_limit"

@@ -13,7 +13,7 @@ ECO_SLEW_MARGIN     ?= 5
 ECO_ADDED_LIMIT_PCT  = 5
 ECO_CORES           ?= 4
 ECO_PYTHON          ?= python3
-ECO_SIGNOFF_RUNS     = $(abspath $(BUILD))/signoff
+ECO_SIGNOFF_RUNS    ?= $(abspath $(BUILD))/signoff
 
 # The A0 sign-off run's parasitics are used only if that run read this very
 # DEF. Otherwise the folder is left empty and the ECO extracts its own.
@@ -24,13 +24,14 @@ eco_parasitics = $(ECO_PYTHON) -c 'import hashlib, json, os, sys; \
 	fresh = os.path.exists(report) and digest in json.load(open(report))["inputs"].values(); \
 	print(os.path.join(sys.argv[1], "parasitics") if fresh else "")' $(1) $(2)
 
-# eco_run: flow command, start folder, level, SDC, A0 sign-off run, results
+# eco_run: flow command, start folder, level, SDC, A0 sign-off run, results,
+# cells freed from dont_touch
 define eco_run
 	spef_dir=$$($(call eco_parasitics,$(5),$(2)/$(3).def)); \
 	echo "ECO parasitics: $${spef_dir:-extracted in the ECO session}"; \
 	$(1) run ECO_START_ODB=$(2)/$(3).odb ECO_SDC=$(4) ECO_SPEF_DIR=$$spef_dir ECO_RESULTS=$(6) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_ADDED_LIMIT_PCT=$(ECO_ADDED_LIMIT_PCT) \
+	  ECO_ADDED_LIMIT_PCT=$(ECO_ADDED_LIMIT_PCT) ECO_FREED_CELLS="$(7)" \
 	  ECO_HOLD_TOOL_ARGS="$(ECO_HOLD_TOOL_ARGS)" ECO_SETUP_TOOL_ARGS="$(ECO_SETUP_TOOL_ARGS)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
 endef
@@ -46,6 +47,31 @@ endef
 
 # eco_equivalence: level, start folder, results, work folder, libraries
 eco_equivalence = $(EQUIV_NETLISTS) --work $(4) $(addprefix --lib ,$(5)) $(1) $(2)/$(1).v $(3)/6_final.v
+
+# SIGN-OFF FOLDER
+# The B0 configurations name their files under build/, counted from the
+# folder that sign-off runs in. Where an ECO folder or the sign-off runs lie
+# elsewhere, sign-off runs in a folder of links instead: the repository's own
+# entries, and a build/ whose eco_part, eco_top and signoff lead to
+# ECO_PART_BUILD, ECO_TOP_BUILD and ECO_SIGNOFF_RUNS.
+ECO_SIGNOFF_ONLY ?=
+ECO_DEFAULT_FOLDERS = $(addprefix $(PROJECT_ROOT)/build/,eco_part eco_top signoff)
+ECO_FOLDERS = $(abspath $(ECO_PART_BUILD) $(ECO_TOP_BUILD) $(ECO_SIGNOFF_RUNS))
+ECO_ROOT_ENTRIES = $(filter-out build,$(notdir $(wildcard $(PROJECT_ROOT)/*)))
+
+# eco_signoff: configuration, out folder, folder of links
+define eco_signoff
+	@if [ -n "$(filter-out $(ECO_DEFAULT_FOLDERS),$(ECO_FOLDERS))" ]; then \
+	  rm -rf $(3) && mkdir -p $(3)/build && \
+	  for entry in $(ECO_ROOT_ENTRIES); do ln -s $(PROJECT_ROOT)/$$entry $(3)/$$entry; done && \
+	  ln -s $(abspath $(ECO_PART_BUILD)) $(3)/build/eco_part && \
+	  ln -s $(abspath $(ECO_TOP_BUILD)) $(3)/build/eco_top && \
+	  ln -s $(abspath $(ECO_SIGNOFF_RUNS)) $(3)/build/signoff && \
+	  echo "sign-off runs in $(3)"; \
+	fi
+	cd $(if $(filter-out $(ECO_DEFAULT_FOLDERS),$(ECO_FOLDERS)),$(3),$(PROJECT_ROOT)) && \
+	  $(SIGNOFF) run $(1) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(abspath $(2)) -j $(SIGNOFF_WHOLE_CORES) || true
+endef
 
 .PHONY: eco-part eco-top equiv-part-b0 equiv-top-b0 views-part-b0 gds-top-b0 \
 	signoff-part-b0 signoff-top-b0 signoff-verdict-part-b0 signoff-verdict-top-b0 \
@@ -92,7 +118,7 @@ test-equiv-part-b0:
 	@echo "the equivalence check fails on the swapped gate, as it must"
 
 signoff-part-b0:
-	$(SIGNOFF) run signoff/pf_part_b0.toml --out $(ECO_PART_SIGNOFF) -j $(SIGNOFF_WHOLE_CORES) || true
+	$(call eco_signoff,signoff/pf_part_b0.toml,$(ECO_PART_SIGNOFF),$(abspath $(ECO_PART_BUILD))/signoff_root)
 
 signoff-verdict-part-b0:
 	$(call signoff_verdict) $(ECO_PART_SIGNOFF)/report.json
@@ -164,6 +190,11 @@ ECO_TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 	TOP_DROUTE_TOOL_ARGS="$(TOP_DROUTE_TOOL_ARGS)" \
 	ECO_ROUTE_TCL=$(PROJECT_ROOT)/flow/pf_top/route_pre.tcl
 
+# The feedthrough repeaters and their nets are dont_touch in A0 only so that
+# the A0 repairs keep each M7 run whole. B0's inputs of those repeaters miss
+# 120 ps, so the ECO may size them and buffer their nets.
+ECO_TOP_FREED_CELLS = feed_*
+
 eco-top: top-inputs
 	@for view in pf_part.lef pf_part_slow.lib pf_part_typical.lib pf_part_fast.lib pf_part.gds; do \
 	  test -f $(ECO_PART_VIEWS)/$$view || { echo "No B0 partition view $$view: run make views-part-b0"; exit 1; }; done
@@ -173,7 +204,7 @@ eco-top: top-inputs
 	cp $(TOP_RESULTS)/1_2_yosys.v $(ECO_TOP_START)/pf_top_synth.v
 	rm -rf $(ECO_TOP_WORK)
 	mkdir -p $(ECO_TOP_RESULTS)
-	$(call eco_run,$(ECO_TOP_FLOW),$(ECO_TOP_START),pf_top,$(ECO_TOP_SDC),$(ECO_SIGNOFF_RUNS)/pf_top,$(ECO_TOP_RESULTS))
+	$(call eco_run,$(ECO_TOP_FLOW),$(ECO_TOP_START),pf_top,$(ECO_TOP_SDC),$(ECO_SIGNOFF_RUNS)/pf_top,$(ECO_TOP_RESULTS),$(ECO_TOP_FREED_CELLS))
 	grep -h '^ECO \|DRT-0199' $(ECO_TOP_LOGS)/7_eco.log
 	$(MAKE) --no-print-directory equiv-top-b0
 
@@ -186,7 +217,7 @@ equiv-top-b0:
 	  $(call check_liberty,SS) $(ECO_PART_VIEWS)/pf_part_slow.lib)
 
 signoff-top-b0:
-	$(SIGNOFF) run signoff/pf_top_b0.toml --out $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_WHOLE_CORES) || true
+	$(call eco_signoff,signoff/pf_top_b0.toml,$(ECO_TOP_SIGNOFF),$(abspath $(ECO_TOP_BUILD))/signoff_root)
 
 signoff-verdict-top-b0:
 	$(call signoff_verdict) $(ECO_TOP_SIGNOFF)/report.json
