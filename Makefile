@@ -17,4 +17,5 @@ include mk/checks.mk
 include mk/dft.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/handoff.mk
 include mk/ci.mk

@@ -189,44 +189,98 @@ Scan
 Hand-off views
 ==============
 
-The Makefile builds the views below from the repository, and none of them
-is committed. The partition's are built from its signed-off layout; the
-top's come from a layout whose routing is not clean yet (top_route_01), so
-they are working views, not the hand-off.
+``make handoff`` collects the views of each level and revision into one
+folder under ``build/handoff``: ``pf_part_a0``, ``pf_part_b0``,
+``pf_top_a0`` and ``pf_top_b0``. None of them is committed. Every file comes
+from the level's routed layout and its whole sign-off run, and the target
+refuses a layout whose DEF or GDS that run did not read. The folder of the
+sign-off runs is ``HANDOFF_RUNS`` (``build/signoff`` unless given). The
+views themselves are written beforehand by ``make views-part``,
+``views-top`` and ``abstract-top``, and by their B0 twins ``views-part-b0``,
+``views-top-b0`` and ``abstract-top-b0``. ``make signoff`` runs all of
+these in order.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - target and file
-     - status
-   * - partition GDS, LEF
-     - ``make views-part``: ``build/part/pf_part.gds``, ``pf_part.lef``;
-       the LEF gives each M6 supply strap in pieces of 2.7 um, so that a
-       drop analysis spreads the partition's current along it
-     - from part_route_06, SIGNOFF PASS
-   * - partition Liberty at SS, TT and FF
-     - ``make views-part``: ``build/part/pf_part_slow.lib``,
-       ``pf_part_typical.lib``, ``pf_part_fast.lib``, each written with one
-       corner loaded, from the sign-off parasitics and an SDC without
-       driving cells
-     - from part_route_06
-   * - top GDS with the partitions merged
-     - ``make gds-top``
-     - from top_route_05, routed with no router violation
-   * - top LEF, the M7 reservation left free
-     - ``make abstract-top``: ``build/top/views/pf_top.lef``
-     - from top_route_05; all 2,403 reserved tracks open
-   * - top Liberty at SS, TT and FF
-     - ``make views-top``: ``build/top/views/pf_top_slow.lib``,
-       ``pf_top_typical.lib``, ``pf_top_fast.lib``, each with one corner
-       loaded, from the router's own extraction
-     - from top_route_05; not yet from sign-off's parasitics
-   * - netlist and SPEF of both levels
-     - the whole sign-off run of each level writes ``layout/final.v`` and
-       ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef`` under
-       ``build/signoff/NAME``
-     - partition from part_route_06; top from top_route_05
+     - file
+     - source and corner
+     - checked by ``make handoff``
+     - not checked there
+   * - GDS
+     - ``LEVEL.gds``
+     - the layout's GDS; the top's with the partition merged
+     - its SHA-256 is among the inputs of the level's sign-off run
+     - DRC and LVS, which only that run judges; its verdict is printed
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the partition's with each M6 supply strap in pieces of 2.7 um; the
+       top's with the reserved M7 tracks open
+     - nothing
+     - pins and obstructions against the GDS; the M7 reservation of the
+       top's abstract is checked by ``make layout-checks`` for A0 only
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one session a corner (SS, TT, FF) with the sign-off run's SPEF of
+       that corner and the functional constraints without
+       ``set_driving_cell``
+     - nothing; when the views are written, their target checks that the
+       run read the layout's DEF
+     - the models against flat timing; the shift mode, which has no model
+   * - netlist
+     - ``LEVEL.v``
+     - the netlist that the sign-off run exported from the DEF
+     - it reads and links in the SDC check below
+     - equivalence, which the sign-off run judges
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off run's extraction of each corner; ASAP7 has one set of
+       RC rules, so the three files are the same extraction
+     - nothing
+     - nothing
    * - SDC
-     - ``constraints/``, by level and mode (functional and shift)
-     - in the repository
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints of the revision, written out resolved by the
+       timer at SS with the netlist, the kit's Liberty, the partition's slow
+       view at the top, and the SS SPEF
+     - it sources no other file; in a session with the hand-off netlists
+       (the top's with the partition's) and the kit's SS Liberty alone, it
+       reads with no warning or error and no unmatched object, and
+       ``check_setup`` finds there exactly what it finds with the project's
+       constraints of the mode
+     - that it times exactly as the project's constraints do; reading with
+       the TT and FF Liberty
+
+``SHA256SUMS`` in each folder lists the views, and ``logs/`` holds the
+sessions that wrote and read the SDC files.
+
+The project's constraints take their port budgets from the mean clock
+arrival at the registers, through the sign-off command's own helper. The
+hand-off SDC carries the result instead, as ``-reference_pin`` on each port
+delay: the clock pin of the register nearest the mean arrival at SS. Every
+other value is as the constraints give it. The written reasons for the
+timing exceptions stand in the project's constraints, since the written
+file carries no comments. ``check_setup`` finds
+nothing on the partition. On the top it lists the two reset inputs, which
+have a delay bound and no input delay, the 19 unread AXI4-Lite write
+inputs and the first stages of the two reset synchronizers, as with the
+project's constraints. The check session uses the layout checks' timer, because plain OpenSTA passes no clock edge through a
+clock gate whose test enable is held at 1, and so leaves the gated
+registers of the shift mode untimed. ``make test-handoff-sdc`` sees the
+check fail on two copies of the partition's functional SDC, one with a port
+load on a port that does not exist and one that sources a file.
+
+The top's Liberty views were written from the router's own extraction up
+to top_route_05. From its whole sign-off run's SPEF they give a mean clock
+arrival at the top's registers of 530.4 ps at SS, 406.2 ps at TT and
+334.7 ps at FF.
+
+We built ``pf_part_a0`` and ``pf_top_a0`` from the whole sign-off runs of
+part_route_06 and top_route_05, and ``pf_part_b0`` from the whole B0 run of
+part_eco_01. Every SDC of the three passed the check. ``pf_top_b0`` was not
+built, since no whole sign-off run of the B0 top exists yet. Its views were
+written from a run of sign-off's timing, electrical, equivalence and frozen
+checks on the B0 top of top_route_05, and give the same mean clock arrivals
+as A0, since the ECO leaves the clock tree as it is. The target then
+refused the B0 GDS, which that run had not read.

@@ -212,6 +212,19 @@ gds-top-b0: top-inputs
 	@test -f $(ECO_TOP_RESULTS)/6_final.def || { echo "No B0 top: run make eco-top"; exit 1; }
 	$(ECO_TOP_FLOW) do-gds
 
+# Views of the B0 top for the chiplet, written as the A0 views are, from the
+# B0 sign-off run's parasitics and the B0 constraints without driving cells.
+ECO_TOP_VIEWS = $(abspath $(ECO_TOP_BUILD))/views
+
+.PHONY: abstract-top-b0 views-top-b0
+abstract-top-b0: top-inputs
+	@test -f $(ECO_TOP_RESULTS)/6_final.odb || { echo "No B0 top: run make eco-top"; exit 1; }
+	$(call top_abstract,$(ECO_TOP_FLOW),$(ECO_TOP_RESULTS)/6_final.def,$(ECO_TOP_VIEWS))
+
+views-top-b0: top-inputs
+	@test -f $(ECO_TOP_RESULTS)/6_final.odb || { echo "No B0 top: run make eco-top"; exit 1; }
+	$(call top_views,$(ECO_TOP_FLOW),$(ECO_TOP_SIGNOFF),$(ECO_TOP_SDC),$(ECO_TOP_RESULTS)/6_final.def,$(ECO_TOP_VIEWS))
+
 equiv-top-b0:
 	$(call eco_equivalence,pf_top,$(ECO_TOP_START),$(ECO_TOP_RESULTS),$(abspath $(ECO_TOP_BUILD))/equiv, \
 	  $(call check_liberty,SS) $(ECO_PART_VIEWS)/pf_part_slow.lib)

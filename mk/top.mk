@@ -144,24 +144,43 @@ gds-top: top-inputs $(TOP_GDS)
 
 # VIEWS FOR THE CHIPLET
 # The abstract leaves the reserved M7 tracks open. Liberty comes at each
-# corner, one session a corner, from constraints without the driving cells,
-# which the models would count into every arc.
-TOP_VIEWS = $(abspath $(TOP_BUILD))/views
+# corner, one session a corner, from the parasitics of the top's sign-off
+# run, which must have read this very DEF, and from a copy of the mode's
+# constraints whose common part has no driving cells, which the models would
+# count into every arc. Both read the routed top as it stands, so make
+# final-top comes first.
+TOP_VIEWS      ?= $(abspath $(TOP_BUILD))/views
+TOP_SIGNOFF_OUT ?= $(abspath $(SIGNOFF_RUNS))/pf_top
+
+# top_views: flow command, sign-off run, mode SDC, DEF, views folder
+define top_views
+	$(PART_VIEW_GUARD) $(2)/report.json $(4)
+	mkdir -p $(5)/views_sdc
+	cp $(sort $(3) $(PROJECT_ROOT)/constraints/pf_top_func.sdc) $(5)/views_sdc/
+	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/pf_top_common.sdc > $(5)/views_sdc/pf_top_common.sdc
+	for view in slow:SS typical:TT fast:FF; do \
+	  $(1) run CORNERS=$${view%:*} TOP_VIEW_SPEF=$(2)/parasitics/$${view#*:}.spef \
+	    TOP_VIEW_SDC=$(5)/views_sdc/$(notdir $(3)) TOP_VIEW_DIR=$(5) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*} || exit 1; \
+	done
+	ls -l $(5)/pf_top_slow.lib $(5)/pf_top_typical.lib $(5)/pf_top_fast.lib
+endef
+
+# top_abstract: flow command, DEF, views folder
+define top_abstract
+	mkdir -p $(3)
+	$(1) run TOP_VIEW_DIR=$(3) RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	python3 scripts/top_abstract_m7.py $(3)/pf_top_blocked.lef --def $(2) -o $(3)/pf_top.lef
+endef
 
 .PHONY: abstract-top views-top
-abstract-top: top-inputs $(TOP_FINAL_DEF)
-	mkdir -p $(TOP_VIEWS)
-	$(TOP_FLOW) run TOP_VIEW_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/abstract.tcl RUN_LOG_NAME_STEM=abstract
-	python3 scripts/top_abstract_m7.py $(TOP_VIEWS)/pf_top_blocked.lef --def $(TOP_FINAL_DEF) -o $(TOP_VIEWS)/pf_top.lef
+abstract-top: top-inputs
+	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_FINAL_DEF) || { echo "No routed top: run make final-top"; exit 1; }
+	$(call top_abstract,$(TOP_FLOW),$(TOP_FINAL_DEF),$(TOP_VIEWS))
 
-views-top: top-inputs $(TOP_FINAL_DEF)
-	mkdir -p $(TOP_VIEWS)
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS)/pf_top_views.sdc
-	for corner in slow typical fast; do \
-	  $(TOP_FLOW) run CORNERS=$$corner TOP_VIEW_SDC=$(TOP_VIEWS)/pf_top_views.sdc TOP_VIEW_DIR=$(TOP_VIEWS) \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
-	ls -l $(TOP_VIEWS)/pf_top_slow.lib $(TOP_VIEWS)/pf_top_typical.lib $(TOP_VIEWS)/pf_top_fast.lib
+views-top: top-inputs
+	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_FINAL_DEF) || { echo "No routed top: run make final-top"; exit 1; }
+	$(call top_views,$(TOP_FLOW),$(TOP_SIGNOFF_OUT),$(TOP_SDC),$(TOP_FINAL_DEF),$(TOP_VIEWS))
 
 # CHECKS AND REPORTS ON THE PLACED TOP
 # The placement's DEF comes from the detailed-placement hook.
