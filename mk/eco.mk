@@ -242,6 +242,14 @@ ratios-top-b0:
 grid-top-b0:
 	$(ECO_GRID) $(ECO_TOP_START)/pf_top.def $(ECO_TOP_RESULTS)/6_final.def
 
+# FLAT TIMING OF B0
+# The flat check of the layout checks on both B0 levels, as their B0
+# sign-off runs exported them, under the B0 constraints of each mode.
+.PHONY: flat-timing-b0
+flat-timing-b0:
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES="b0_func b0_shift" CHECKS_BUILD=$(CHECKS_BUILD)/b0 \
+	  PART_SIGNOFF=$(ECO_PART_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
+
 # SCAN SHIFT AND RESET OF THE B0 NETLISTS
 .PHONY: scan-part-b0 xreset-part-b0 scan-top-b0 xreset-top-b0
 
