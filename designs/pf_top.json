@@ -57,7 +57,7 @@
       "+test=workload +seed=1",
       "+test=stride2k +seed=2",
       "+test=stride4k +seed=3",
-      "+test=slice_stall +seed=4",
+      "+test=slice_stall,slice_stall_two,slice_stall_midline +seed=1 +seed_count=16",
       "+test=l3_stall +seed=5",
       "+test=notice_visibility +seed=6",
       "+test=victim_timing,probe_crossing +seed=7",

@@ -88,6 +88,7 @@ package pf_tb_pkg;
     int            narrow_sets;       // fresh lines only in this many sets, 0 for all
     logic [9:0]    narrow_base;
     int            narrow_homes;      // fresh lines only for this many slices, 0 for all
+    logic [7:0]    avoid_homes;       // slices whose lines are not given up for now
 
     function new(int core, longint unsigned seed);
       this.core = core;
@@ -98,6 +99,7 @@ package pf_tb_pkg;
       narrow_sets = 0;
       narrow_base = 10'(random.word());
       narrow_homes = 0;
+      avoid_homes = '0;
       reset();
     endfunction
 
@@ -260,6 +262,9 @@ package pf_tb_pkg;
       address = use_wanted ? wanted : fresh_address();
       if (holds(address) || held.size() == 0)
         address = fresh_address();
+      // New lines go to slices that are not avoided, so that victims for those slices remain.
+      for (int i = 0; i < NUM_SLICES && avoid_homes[address[2:0]]; i++)
+        address[2:0] = address[2:0] + 3'd1;
       if (holds(address))
         return;
       way = free_way(set_of(address));
@@ -267,12 +272,23 @@ package pf_tb_pkg;
         logic [9:0] set;
         set = set_of(address);
         way = random.below(NUM_WAYS);
+        for (int i = 0; i < NUM_WAYS && avoid_homes[home_of(line_of(l2_tag[set][way], set))]; i++)
+          way = (way + 1) % NUM_WAYS;
         victim_address = line_of(l2_tag[set][way], set);
+        if (avoid_homes[home_of(victim_address)])
+          return;
         line = give_up(victim_address, random.chance(dirty_percent));
         void'(take(address, way, line.serial));
       end
       else begin
         victim_address = held[0];
+        foreach (held[i])
+          if (!avoid_homes[home_of(held[i])]) begin
+            victim_address = held[i];
+            break;
+          end
+        if (avoid_homes[home_of(victim_address)])
+          return;
         line = give_up(victim_address, random.chance(dirty_percent));
         void'(take(address, way, 0));
       end

@@ -10,6 +10,10 @@ module pf_top_tb;
   localparam int PROBE_BOUND   = 8;
   localparam int PROBE_PLACES  = 9;     // probe queue of 8 and the output register
   localparam int LATE_DONE     = 7;     // extra cycles in flight of a line delivered beside another
+  localparam int TRANSIT_ENTRIES = 8;   // in-flight entries kept for lines on their way to ready slices
+  localparam int STALL_WINDOW  = 400;
+  localparam int STALL_LINE_CAP = N_INFLIGHT / 2;   // lines a core gives up for stalled slices before it turns to others
+  localparam int RATE_SPAN     = 40;    // cycles of the sliding window for the lowest victim rate
   localparam int ERROR_LIMIT   = 30;
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -34,6 +38,7 @@ module pf_top_tb;
   real    period_ns = 1.176;
   string  test_name = "workload";
   int     seed = 1;
+  int     last_seed = 1;     // slice_stall repeats on every seed up to this one (+seed_count=N)
   logic   clk = 1'b0;
   logic [37:0] watch_address = '1;   // +watch=HEX prints the history of one line
 
@@ -421,6 +426,8 @@ module pf_top_tb;
     logic [7:0] must_settle;    // directed cases: cores with neither bit
     miss_item   miss;
     bit         overdue;
+    longint     base;           // B, once answered
+    logic [7:0] inflight;       // in-flight bits of the answer
   endclass
 
   class answer_item;
@@ -483,6 +490,11 @@ module pf_top_tb;
 
   // STIMULUS KNOBS
   int  slice_ready_percent [NUM_SLICES];
+  int  midline_core [NUM_SLICES];       // slice stops right after a first beat of this core, -1 for none
+  bit  midline_hold [NUM_SLICES];       // and then refuses only the last beat, instead of every beat
+  longint midline_edge [NUM_SLICES];    // edge at which that first beat was taken, -1 before
+  int  stall_line_cap;                  // lines a core keeps waiting for stalled slices, 0 for no cap
+  bit  stall_excuse;                    // a core may stall once its table is full of such lines
   bit  slice_stalled [NUM_SLICES];
   bit  slice_hold_last [NUM_SLICES];    // the slice refuses last beats
   int  last_held [NUM_SLICES];          // cycles for which the slice has refused the last beat shown
@@ -568,10 +580,15 @@ module pf_top_tb;
   longint window_lookups;
   longint window_beats;
   bit     window_open;
+  longint window_beats_last;
+  int     window_trace[$];      // victim beats taken at each edge of the window
+  int     table_most;           // most lines of one core between first beat and delivery
+  int     table_most_stalled;   // of them, most waiting for stalled slices
   bit     bp_prev_valid [NUM_CORES];
   bit     bp_prev_ready [NUM_CORES];
   logic [38:0] bp_prev_value [NUM_CORES];
   int     stall_accepted [NUM_SLICES];
+  int     done_wait_bound;      // cycles a done report may wait after the last beat, LATE_DONE
   int     max_slack;            // response delay allowed behind other lookups and holds
   longint broadcast_edges[$];   // edge at which each answered lookup was broadcast, since reset
   longint probed_edges [NUM_CORES][$];   // edges of responses with probed[K] 1
@@ -603,8 +620,11 @@ module pf_top_tb;
 
   // WATCHDOG
   longint watchdog_limit;
+  int     watchdog_seeds;
   initial begin : watchdog
     watchdog_limit = 40000;
+    if ($value$plusargs("seed_count=%d", watchdog_seeds))
+      watchdog_limit += 6000 * (watchdog_seeds - 1);
     forever begin
       @(posedge clk);
       if (edge_next > watchdog_limit) begin
@@ -796,9 +816,20 @@ module pf_top_tb;
         slice_state[j] = !slice_state[j];
         slice_flip_edge[j] = edge_next + 2 + random.below(15);
       end
+      if (midline_core[j] >= 0 && midline_edge[j] >= 0) begin
+        if (midline_hold[j])
+          slice_hold_last[j] = 1;
+        else
+          slice_stalled[j] = 1;
+      end
       slice_vic_ready[j] = !slice_stalled[j] && random.chance(slice_ready_percent[j])
                            && (!slice_toggle || slice_state[j])
                            && !(slice_hold_last[j] && slice_vic_valid[j] && slice_vic_last[j]);
+
+      // the slice stops from the edge after it takes the first beat of the chosen core's line
+      if (midline_core[j] >= 0 && midline_edge[j] < 0 && slice_vic_ready[j] && slice_vic_valid[j]
+          && !slice_vic_last[j] && slice_vic_src[j] == 3'(midline_core[j]))
+        midline_edge[j] = edge_next;
     end
   endfunction
 
@@ -842,6 +873,26 @@ module pf_top_tb;
     s_axil_rready = random.chance(axi_ready_percent);
   endfunction
 
+  // STALLED SLICES
+  function logic [7:0] stalled_slices();
+    logic [7:0] stalled;
+    for (int j = 0; j < NUM_SLICES; j++)
+      stalled[j] = slice_stalled[j] || slice_hold_last[j];
+    return stalled;
+  endfunction
+
+  // Lines of a core between first beat and delivery whose slice is stalled
+  function int lines_for_stalled(int core);
+    int         count;
+    logic [7:0] stalled;
+    count = 0;
+    stalled = stalled_slices();
+    for (int j = 0; j < NUM_SLICES; j++)
+      if (stalled[j])
+        count += xbar_lines[core * NUM_SLICES + j].size();
+    return count;
+  endfunction
+
   // SAMPLE: VICTIM INTAKE
   function void sample_cores();
     for (int k = 0; k < NUM_CORES; k++) begin
@@ -873,16 +924,20 @@ module pf_top_tb;
         fail($sformatf("core %0d vic_ready fell inside a line", k));
       if (expect_no_stall && !core_vic_ready[k]) begin
         int    waiting;
+        int    held_up;
         string stalled;
         waiting = 0;
+        held_up = lines_for_stalled(k);
         stalled = "";
         for (int j = 0; j < NUM_SLICES; j++) begin
           waiting += xbar_lines[k * NUM_SLICES + j].size();
-          if (slice_stalled[j])
+          if (stalled_slices()[j])
             stalled = {stalled, $sformatf(" %0d", j)};
         end
-        fail($sformatf("core %0d stalled, %0d of its lines undelivered, with %s", k, waiting,
-                       stalled == "" ? "every slice ready" : {"only these slices stalled:", stalled}));
+        // A table full of lines for stalled slices is the one reason the core may wait.
+        if (!stall_excuse || held_up < N_INFLIGHT - TRANSIT_ENTRIES)
+          fail($sformatf("core %0d stalled, %0d of its lines undelivered (%0d for stalled slices), with %s", k,
+                         waiting, held_up, stalled == "" ? "every slice ready" : {"only these slices stalled:", stalled}));
       end
       if (core_vic_valid[k]) begin
         if (core_vic_ready[k]) begin
@@ -1029,6 +1084,8 @@ module pf_top_tb;
       end
       item = outstanding[found];
       outstanding.delete(found);
+      item.base = edge_next - 1 - LOOKUP_LATENCY;
+      item.inflight = slice_lr_inflight[j];
       if ((item.must_probe & ~slice_lr_probed[j]) != 0 || (item.must_inflight & ~slice_lr_inflight[j]) != 0
           || (item.must_settle & (slice_lr_probed[j] | slice_lr_inflight[j])) != 0)
         fail($sformatf("lookup %h (E0 %0d) probed %02x inflight %02x, the case needs probed %02x, in flight %02x and neither %02x",
@@ -1064,6 +1121,13 @@ module pf_top_tb;
         else if (!outcome.top_ok(slice_lr_probed[j][k], slice_lr_inflight[j][k], own))
           fail($sformatf("lookup %h (E0 %0d B %0d) core %0d: probed %0d inflight %0d, model %s", item.address,
                          item.accept_edge, base, k, slice_lr_probed[j][k], slice_lr_inflight[j][k], outcome.describe()));
+        if (slice_lr_inflight[j][k]) begin
+          longint last_taken;
+          last_taken = report_overdue(k, item.address, base);
+          done_report_bound: assert (last_taken < 0)
+            else fail($sformatf("done report of line %h from core %0d waited over %0d cycles: in flight for the lookup with B %0d, last beat taken at edge %0d",
+                                item.address, k, done_wait_bound, base, last_taken));
+        end
         if (item.must_cover[k] && !own && !slice_lr_probed[j][k] && !slice_lr_inflight[j][k])
           fail($sformatf("lookup %h (E0 %0d): core %0d holds the line, neither probed nor in flight",
                          item.address, item.accept_edge, k));
@@ -1108,6 +1172,31 @@ module pf_top_tb;
         outstanding[i].overdue = 1;
       end
     end
+  endfunction
+
+  // A victim leaves flight for lookups when its slice takes the last beat, or at most done_wait_bound
+  // cycles later while its done report waits its turn. Gives the edge of that last beat when every
+  // victim of the line counted by a lookup at base is past the bound, and -1 otherwise.
+  function longint report_overdue(int core, addr_t address, longint base);
+    longint last_taken;
+    int     slice;
+    slice = home_of(address);
+    last_taken = -1;
+    foreach (xbar_lines[core * NUM_SLICES + slice][i])
+      if (xbar_lines[core * NUM_SLICES + slice][i].address == address
+          && xbar_lines[core * NUM_SLICES + slice][i].beat_edges[0] <= base + 2)
+        return -1;
+    foreach (slice_delivered[slice][i]) begin
+      pf_line line;
+      line = slice_delivered[slice][i];
+      if (line.core != core || line.address != address || line.beat_edges[0] > base + 2)
+        continue;
+      if (line.delivered_edge + done_wait_bound > base)
+        return -1;
+      if (line.delivered_edge > last_taken)
+        last_taken = line.delivered_edge;
+    end
+    return last_taken;
   endfunction
 
   // SAMPLE: BACK-PROBES
@@ -1485,6 +1574,20 @@ module pf_top_tb;
   function void sample_all();
     sample_axi();
     sample_cores();
+    if (window_open) begin
+      window_trace.push_back(int'(window_beats - window_beats_last));
+      window_beats_last = window_beats;
+      for (int k = 0; k < NUM_CORES; k++) begin
+        int lines;
+        lines = 0;
+        for (int j = 0; j < NUM_SLICES; j++)
+          lines += xbar_lines[k * NUM_SLICES + j].size();
+        if (lines > table_most)
+          table_most = lines;
+        if (lines_for_stalled(k) > table_most_stalled)
+          table_most_stalled = lines_for_stalled(k);
+      end
+    end
     sample_lookups();
     sample_probes();
     sample_slices();
@@ -1609,12 +1712,35 @@ module pf_top_tb;
 
   function void traffic_step();
     if (victims_on)
+      for (int k = 0; k < NUM_CORES; k++) begin
+        side[k].avoid_homes = '0;
+        if (stall_line_cap > 0) begin
+          logic [7:0] stalled;
+          int         waiting;
+          stalled = stalled_slices();
+          waiting = lines_for_stalled(k);
+          foreach (side[k].lines[i])
+            waiting += int'(stalled[home_of(side[k].lines[i].address)]);
+          if (core_line[k] != null && core_line[k].beat_edges[0] < 0)
+            waiting += int'(stalled[home_of(core_line[k].address)]);
+          if (waiting >= stall_line_cap)
+            side[k].avoid_homes = stalled;
+        end
+      end
+    if (victims_on)
       for (int k = 0; k < NUM_CORES; k++)
         if (side[k].lines.size() < 2 && side[k].notices.size() < 24) begin
-          if (side[k].held.size() < 8)
+          if (side[k].held.size() < 8) begin
             void'(side[k].fill_one());
-          else
+          end
+          else begin
+            int offered;
+            offered = side[k].lines.size();
             side[k].replace_one('0, 0);
+            // a victim drawn for a stalled slice is drawn again
+            for (int attempt = 0; attempt < 8 && side[k].avoid_homes != 0 && side[k].lines.size() == offered; attempt++)
+              side[k].replace_one('0, 0);
+          end
         end
     if (lookups_on && (lookup_chance >= 100 || random.chance(lookup_chance)))
       while (queued_lookups() < lookup_backlog) begin
@@ -1645,6 +1771,9 @@ module pf_top_tb;
     for (int j = 0; j < NUM_SLICES; j++) begin
       slice_ready_percent[j] = 100;
       slice_stalled[j] = 0;
+      midline_core[j] = -1;
+      midline_edge[j] = -1;
+      midline_hold[j] = 0;
     end
     for (int k = 0; k < NUM_CORES; k++) begin
       bp_ready_percent[k] = 100;
@@ -1845,6 +1974,10 @@ module pf_top_tb;
     window_start = edge_next;
     window_lookups = 0;
     window_beats = 0;
+    window_beats_last = 0;
+    window_trace.delete();
+    table_most = 0;
+    table_most_stalled = 0;
   endfunction
 
   function void close_window();
@@ -1854,6 +1987,29 @@ module pf_top_tb;
 
   function real window_rate(longint count);
     return real'(count) / real'(window_end - window_start);
+  endfunction
+
+  // Lowest victim rate over any span of the window, with its first and last edge
+  function real lowest_rate(int span, output longint first_edge, output longint last_edge);
+    int sum;
+    int lowest;
+    first_edge = window_start;
+    last_edge = window_start + span - 1;
+    if (window_trace.size() < span)
+      return 0.0;
+    sum = 0;
+    for (int i = 0; i < span; i++)
+      sum += window_trace[i];
+    lowest = sum;
+    for (int i = span; i < window_trace.size(); i++) begin
+      sum += window_trace[i] - window_trace[i - span];
+      if (sum < lowest) begin
+        lowest = sum;
+        first_edge = window_start + i - span + 1;
+        last_edge = window_start + i;
+      end
+    end
+    return real'(lowest) / real'(span);
   endfunction
 
   // RUN: WORKLOAD AND STRIDES
@@ -1912,9 +2068,7 @@ module pf_top_tb;
   endtask
 
   // RUN: ONE SLICE STALLED
-  task automatic run_slice_stall();
-    int stalled;
-    int others;
+  task automatic stall_traffic();
     start_up();
     all_ready();
     warm_up(24);
@@ -1925,28 +2079,176 @@ module pf_top_tb;
     victims_on = 1;
     traffic_on = 1;
     cycles(60);
+  endtask
+
+  task automatic report_stall_window(string name, int others_needed);
+    longint first_edge;
+    longint last_edge;
+    real    lowest;
+    real    rate;
+    rate = window_rate(window_beats);
+    lowest = lowest_rate(RATE_SPAN, first_edge, last_edge);
+    $display("%s: %0d cycles, %0d lines delivered to the other slices, victim rate %0.3f", name,
+             window_end - window_start, count_lines_delivered, rate);
+    $display("%s minimum rate %0.3f over cycles %0d to %0d", name, lowest, first_edge, last_edge);
+    $display("%s: at most %0d lines of one core between first beat and delivery, %0d of them for stalled slices",
+             name, table_most, table_most_stalled);
+    if (rate < 7.99)
+      fail($sformatf("%s: victim rate %0.3f with stalled slices", name, rate));
+    if (count_lines_delivered < others_needed)
+      fail($sformatf("%s: only %0d lines reached the other slices", name, count_lines_delivered));
+  endtask
+
+  // A core's lines for the stalled slice are kept to half the table, since random homes over many
+  // seeds would otherwise fill a table now and then, and a full table may stall the core.
+  task automatic run_slice_stall();
+    int stalled;
+    stall_traffic();
     stalled = 3;
     count_lines_delivered = 0;
+    stall_line_cap = STALL_LINE_CAP;
+    stall_excuse = 1;
     slice_stalled[stalled] = 1;
     expect_no_stall = 1;
     open_window();
-    cycles(400);
+    cycles(STALL_WINDOW);
     close_window();
     expect_no_stall = 0;
-    others = int'(count_lines_delivered);
+    stall_excuse = 0;
     for (int k = 0; k < NUM_CORES; k++)
       $display("core %0d: %0d lines waiting for slice %0d, %0d lines still to offer", k,
                xbar_lines[k * NUM_SLICES + stalled].size(), stalled, side[k].lines.size());
-    $display("slice %0d stalled 400 cycles: %0d lines delivered to the others, victim rate %0.3f", stalled, others,
-             window_rate(window_beats));
-    if (window_rate(window_beats) < 7.99)
-      fail($sformatf("victim rate %0.3f with one slice stalled", window_rate(window_beats)));
-    if (others < 600)
-      fail($sformatf("only %0d lines reached the other slices", others));
+    $display("slice_stall seed %0d:", seed);
+    report_stall_window("slice_stall", 600);
     slice_stalled[stalled] = 0;
     cycles(100);
+    stall_line_cap = 0;
     settle(800);
     check_counters("after the slice stall");
+  endtask
+
+  // RUN: TWO SLICES STALLED
+  // A core gives at most one line every four cycles. Over this window that is at most
+  // N_INFLIGHT - TRANSIT_ENTRIES lines, so even if all were for the stalled slices the table keeps
+  // room for the lines on their way, and no core may stall.
+  task automatic run_slice_stall_two();
+    int first;
+    int second;
+    int length;
+    stall_traffic();
+    first = random.below(NUM_SLICES);
+    second = (first + 1 + random.below(NUM_SLICES - 1)) % NUM_SLICES;
+    length = 4 * (N_INFLIGHT - TRANSIT_ENTRIES) - 4;
+    $display("slice_stall_two: slices %0d and %0d stalled for %0d cycles, at most %0d first beats of a core",
+             first, second, length, (length + 3) / 4);
+    count_lines_delivered = 0;
+    slice_stalled[first] = 1;
+    slice_stalled[second] = 1;
+    expect_no_stall = 1;
+    open_window();
+    cycles(length);
+    close_window();
+    expect_no_stall = 0;
+    report_stall_window("slice_stall_two", 60);
+    if (table_most_stalled >= N_INFLIGHT)
+      fail($sformatf("slice_stall_two: %0d lines waiting for the stalled slices", table_most_stalled));
+    slice_stalled[first] = 0;
+    slice_stalled[second] = 0;
+    settle(800);
+    check_counters("after the two slices stalled");
+  endtask
+
+  // RUN: SLICE STALLED INSIDE A LINE
+  // Three slices each stop right after taking the first beat of a line of a chosen core: two stop
+  // taking any beat, the third refuses only the last beat. Lookups of the caught lines while they
+  // are held must find them in flight, since a line's done report waits for its last beat.
+  task automatic run_slice_stall_midline();
+    int     slices [3];
+    int     cores [3];
+    pf_line caught [3];
+    longint start;
+    longint released;
+    bit     all_caught;
+    stall_traffic();
+    slices[0] = random.below(NUM_SLICES);
+    slices[1] = (slices[0] + 1 + random.below(NUM_SLICES - 1)) % NUM_SLICES;
+    do
+      slices[2] = random.below(NUM_SLICES);
+    while (slices[2] == slices[0] || slices[2] == slices[1]);
+    cores[0] = random.below(NUM_CORES);
+    cores[1] = (cores[0] + 1 + random.below(NUM_CORES - 1)) % NUM_CORES;
+    do
+      cores[2] = random.below(NUM_CORES);
+    while (cores[2] == cores[0] || cores[2] == cores[1]);
+    stall_line_cap = STALL_LINE_CAP;
+    stall_excuse = 1;
+    count_lines_delivered = 0;
+    for (int i = 0; i < 3; i++) begin
+      midline_core[slices[i]] = cores[i];
+      midline_hold[slices[i]] = i == 2;
+      midline_edge[slices[i]] = -1;
+    end
+    expect_no_stall = 1;
+    open_window();
+
+    start = edge_next;
+    do begin
+      @(posedge clk);
+      all_caught = 1;
+      for (int i = 0; i < 3; i++)
+        all_caught &= midline_edge[slices[i]] >= 0 && midline_edge[slices[i]] < edge_next - 1;
+    end while (!all_caught && edge_next - start < 300);
+
+    // Stimulus changes away from both clock edges, so that their order against the traffic
+    // process is the same in every simulator.
+    #(period_ns / 4.0);
+    for (int i = 0; i < 3; i++) begin
+      caught[i] = slice_line[slices[i]];
+      if (midline_edge[slices[i]] < 0 || caught[i] == null || caught[i].core != cores[i]) begin
+        fail($sformatf("slice_stall_midline: slice %0d did not stop inside a line of core %0d", slices[i], cores[i]));
+        caught[i] = null;
+      end
+      else begin
+        $display("slice_stall_midline: slice %0d holds line %h of core %0d after its first beat at edge %0d%s",
+                 slices[i], caught[i].address, cores[i], midline_edge[slices[i]],
+                 midline_hold[slices[i]] ? ", refusing only the last beat" : "");
+      end
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 3; i++)
+        if (caught[i] != null) begin
+          push_lookup(caught[i].address, 0, '0, (cores[i] + 1) % NUM_CORES);
+          last_lookup(caught[i].address).must_inflight[cores[i]] = 1;
+        end
+      cycles(100);
+      #(period_ns / 4.0);
+    end
+    close_window();
+    expect_no_stall = 0;
+    stall_excuse = 0;
+    report_stall_window("slice_stall_midline", 300);
+
+    #(period_ns / 4.0);
+    released = edge_next;
+    for (int i = 0; i < 3; i++) begin
+      midline_core[slices[i]] = -1;
+      midline_edge[slices[i]] = -1;
+      slice_stalled[slices[i]] = 0;
+      slice_hold_last[slices[i]] = 0;
+    end
+    for (int d = 0; d < 12; d += 3)
+      for (int i = 0; i < 3; i++)
+        if (caught[i] != null)
+          push_lookup(caught[i].address, released + d, '0, (cores[i] + 1) % NUM_CORES);
+    cycles(100);
+    stall_line_cap = 0;
+    settle(800);
+    for (int i = 0; i < 3; i++)
+      if (caught[i] != null && caught[i].delivered_edge < released)
+        fail($sformatf("slice_stall_midline: line %h delivered at edge %0d while its slice was held", caught[i].address,
+                       caught[i].delivered_edge));
+    check_counters("after the stalls inside lines");
   endtask
 
   // RUN: L3 STALLED WITH FULL TABLES
@@ -3369,8 +3671,55 @@ module pf_top_tb;
       settle(200);
     end
     $display("%0d lines of core %0d reached their slices two to four at one edge", together, core);
+    all_slices_at_once(core);
     table_room(core, "after the groups");
     check_counters("after the dones");
+  endtask
+
+  // Every slice holds a last beat of the core past seven cycles, and all take them at one edge. The
+  // reports then go one a cycle in slice order, and the line of slice 7 is reported last. Lookups of
+  // that line in every cycle after the release show how long its report waited.
+  task automatic all_slices_at_once(int core);
+    addr_t      lines [NUM_SLICES];
+    pf_line     victims [NUM_SLICES];
+    lookup_item chase [$];
+    longint     start;
+    longint     last_seen;
+    bit         shown;
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      lines[j] = line_for_slice(core, j);
+      void'(side[core].take(lines[j], side[core].free_way(set_of(lines[j])), 0));
+    end
+    settle(300);
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      slice_hold_last[j] = 1;
+      victims[j] = side[core].give_up(lines[j], random.chance(50));
+    end
+    start = edge_next;
+    do begin
+      @(posedge clk);
+      shown = 1;
+      for (int j = 0; j < NUM_SLICES; j++)
+        shown &= last_held[j] > 8;
+    end while (!shown && edge_next - start < 200);
+    foreach (slice_hold_last[j])
+      slice_hold_last[j] = 0;
+    for (int d = 0; d < 12; d++) begin
+      push_lookup(lines[NUM_SLICES - 1], edge_next + d, '0, (core + 4) % NUM_CORES);
+      chase.push_back(last_lookup(lines[NUM_SLICES - 1]));
+    end
+    settle(300);
+    shown = 1;
+    for (int j = 1; j < NUM_SLICES; j++)
+      shown &= victims[j].delivered_edge >= 0 && victims[j].delivered_edge == victims[0].delivered_edge;
+    if (!shown)
+      fail($sformatf("last beats of %0d lines of core %0d not taken at one edge", NUM_SLICES, core));
+    last_seen = -1;
+    foreach (chase[i])
+      if (chase[i].inflight[core] && chase[i].base > last_seen)
+        last_seen = chase[i].base;
+    $display("%0d lines of core %0d reached their slices at edge %0d; the line of slice %0d was in flight for B up to %0d",
+             NUM_SLICES, core, victims[NUM_SLICES - 1].delivered_edge, NUM_SLICES - 1, last_seen);
   endtask
 
   // With every slice stalled the core gives up one line more than the table holds.
@@ -3402,13 +3751,30 @@ module pf_top_tb;
   endtask
 
   // RUN SELECTION
+  function void reseed(int value);
+    seed = value;
+    random = new(longint'(seed));
+    src_random = new(longint'(seed) * 131 + 7);
+    for (int k = 0; k < NUM_CORES; k++)
+      side[k] = new(k, longint'(seed) * 1009 + longint'(k) * 7919);
+  endfunction
+
   // A run may name several tests, separated by commas. Each starts with its own reset.
   task automatic run_test(string name);
     case (name)
       "workload":        run_workload(ADDRESS_RANDOM, 1600, 1);
       "stride2k":        run_workload(ADDRESS_STRIDE_2K, 800, 0);
       "stride4k":        run_workload(ADDRESS_STRIDE_4K, 800, 0);
-      "slice_stall":     run_slice_stall();
+      "slice_stall":
+        for (int next = seed; next <= last_seed; next++) begin
+          if (next > seed) begin
+            settle(2000);
+            reseed(next);
+          end
+          run_slice_stall();
+        end
+      "slice_stall_two": run_slice_stall_two();
+      "slice_stall_midline": run_slice_stall_midline();
       "l3_stall":        run_l3_stall();
       "notice_visibility": run_notice_visibility();
       "victim_timing":   run_victim_timing();
@@ -3428,16 +3794,23 @@ module pf_top_tb;
   initial begin : run
     string names[$];
     int    from;
+    int    bound_cut;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watch=%h", watch_address));
-    random = new(longint'(seed));
-    src_random = new(longint'(seed) * 131 + 7);
+    if ($value$plusargs("seed_count=%d", last_seed))
+      last_seed += seed - 1;
+    else
+      last_seed = seed;
+    // Negative test of the done-report check only: no bench run sets it.
+    done_wait_bound = LATE_DONE;
+    if ($value$plusargs("done_bound_cut=%d", bound_cut))
+      done_wait_bound = LATE_DONE - bound_cut;
+    reseed(seed);
     lookup_not_src = -1;
     join_slice = -1;
     for (int k = 0; k < NUM_CORES; k++) begin
       model[k] = new();
-      side[k] = new(k, longint'(seed) * 1009 + longint'(k) * 7919);
       last_bp_take[k] = 0;
     end
     for (int j = 0; j < NUM_SLICES; j++)
