@@ -211,6 +211,90 @@ probe latency, cycle 4 at about 650 ps against 1,141 ps, the M7 capacity
 over a partition after the reservation, and hold into the SRAMs with one
 buffer a pin.
 
+Crossbar slots
+==============
+
+The crossbar with five slots a partition and credits kept at the free slots
+(design plan, section "Crossbar slots") was checked in the same way, by
+working cases through the plan and the specification before the RTL was
+written. The rows below give each fault that a case showed, and the fix now
+in the plan, the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Slice J keeps its ready at 1 but serves other partitions, so its port
+       never holds a beat two cycles. Partition P sends four lines for J,
+       two cycles apart, each allowed by a ready register that counted the
+       slots before the previous line landed. At the fourth landing P holds
+       four lines for J, and when J then stalls all four are caught. P is
+       left one slot on the 6-cycle loop, 0.167 lines a cycle against the
+       0.219 that its core sends to the other slices.
+     - function
+     - A first beat for J that lands at an edge is counted in the ready
+       register loaded at that edge, so bit J closes at two lines with the
+       landing line included and P holds at most three lines for J. The
+       derivation in the plan now counts edge by edge.
+     - bench ``slice_stall`` on seeds 1 to 16, and the directed run
+       ``slice_busy_then_stalled`` (J busy but ready while P sends four
+       lines for it, then stalled, with the core's ready checked).
+   * - X2
+     - The 24 new slots were to lie north and south of the heads, with each
+       head's ten-to-one data select at mid-height. About 12,000 data wires
+       would then cross into the head region, more than every vertical track
+       of the east column.
+     - sign-off
+     - Each partition's slots and its data select stay together in a band
+       of their own. Only the selected beat of the head (about 300 wires a
+       partition) goes to mid-height, where the choice, the move and the
+       ready logic stay.
+     - the top's next placement and global route, with the vertical demand
+       at mid-height recorded
+   * - X3
+     - Line W for J waits while J's port owes a second beat, so J is not
+       open. Line L for J lands, and a head that offered a landing line
+       without the tests of a waiting line would send L to J ahead of W.
+     - function
+     - A landing line gets the same two tests as a waiting line: its slice
+       is open, and no waiting line of its partition is for the same slice.
+     - the order checks of every bench run, and the directed run
+       ``landing_order``
+   * - X4
+     - The specification said that no slice port takes a last beat of a
+       core while its report waits, but the reports are not visible at the
+       top, and the crossbar can still move one last beat at the edge the
+       group is taken.
+     - minor
+     - *Ikaria-PF ports, registers and timing*, section "Visibility", states
+       the rule as seen at the slice ports.
+     - bench ``slice_stall_midline`` (a slice that refuses only last beats)
+       and ``done_per_line``
+   * - X5
+     - "Victims" let a core stall only once its lines for the stalled slice
+       filled all 28 entries. Lines for the running slices hold entries too,
+       so a correct design stalls earlier and a bench written from the
+       sentence fails.
+     - minor
+     - The plan derives how many entries lines for running slices hold at
+       the core's rate, and "Victims" gives the threshold once (20 entries
+       for the stalled slice).
+     - bench ``slice_stall`` on seeds 1 to 16 and ``slice_stall_two``
+   * - X6
+     - "Partition timing" defines edges at the partition's input registers,
+       but gave the ready and credit rules at the crossbar's registers, one
+       edge earlier.
+     - minor
+     - Both rules are given at the partition's pins in its own edges.
+     - bench ``slice_stall`` on seeds 1 to 16, ``slice_stall_two`` and
+       ``slice_stall_midline``
+
 Hold threshold
 ==============
 
@@ -246,8 +330,11 @@ threads and fails on any error or on a run past five minutes.
 
 The message model (``model/murphi/pf_messages.m``) has cores with an L2 of
 one set, one slice, and the partitions with their tags, notice FIFO,
-ordered update queue and in-flight table, the crossbar's done and the
-back-probes. The slice serves a miss from the L3 when it holds the line.
+ordered update queue and in-flight table, the crossbar's slots, credits and
+done, and the back-probes. A line lands in a crossbar slot as it is sent,
+the crossbar returns a credit while the partition's credits and the lines
+in the slots are fewer than the slots, and the slice takes the oldest line
+in the slots. The slice serves a miss from the L3 when it holds the line.
 Otherwise it sends a lookup that names the requester. The lookup sees the
 tags and entries as they stand at one step, its B, and its response comes
 with that step. It probes every core that hits without an in-flight bit,
@@ -264,8 +351,9 @@ chip. This is checked where the slice decides: at the response when no
 core was probed or after the repeat, and otherwise once the answers are in.
 The model also checks that a core answers only back-probes that the slice
 waits for, that lines of one core reach the slice in order, that credits
-are conserved, that the shadow tags equal the core's tags whenever a
-partition is quiet, and that everything can drain.
+are conserved, that the partition's crossbar credits and the lines in the
+slots never exceed the slots, that the shadow tags equal the core's tags
+whenever a partition is quiet, and that everything can drain.
 
 The message model leaves out:
 
@@ -304,7 +392,7 @@ cores and the partition.
 Both models shorten a victim to two beats and stay far below the design's
 28 entries and 8 credits. Larger sizes did not finish within five minutes.
 
-.. list-table:: Model runs (``make model``, 2026-12-20 13:26, rumur 2025.02.02, two threads)
+.. list-table:: Model runs (``make model``, 2026-12-21 04:07, rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - run
@@ -313,29 +401,31 @@ Both models shorten a victim to two beats and stay far below the design's
      - rules fired
      - time (s)
    * - ``messages_pair``
-     - 2 cores, 2 lines, 2 ways, 1 entry and 1 credit a core
+     - 2 cores, 2 lines, 2 ways, 1 entry and 1 credit a core, 1 crossbar
+       credit and 2 slots a partition
      - 1,376,442
      - 6,295,805
-     - 68
+     - 67
    * - ``messages_deep``
-     - 1 core, 2 lines, 2 ways, 3 entries, 3 credits
-     - 614,607
-     - 2,782,678
-     - 33
+     - 1 core, 2 lines, 2 ways, 3 entries, 3 credits, 2 crossbar credits
+       and 3 slots
+     - 624,187
+     - 2,830,445
+     - 31
    * - ``pipeline_entries``
      - 2 lines, 2 ways, 2 entries, 1 credit
      - 1,935,672
      - 8,668,886
-     - 78
+     - 66
    * - ``pipeline_credits``
      - 2 lines, 2 ways, 1 entry, 2 credits
      - 2,779,332
      - 10,784,388
-     - 85
+     - 74
 
-All four passed with the design rules below in place, and all 18 copies
-with one rule turned off failed as expected, in 3 s or less each. The whole
-target took 6 min 21 s.
+All four passed with the design rules below in place, and all 19 copies
+with one rule turned off failed as expected, in 2 s or less each. The whole
+target took 5 min 33 s.
 
 The models pass only with these rules of the partition:
 
@@ -359,8 +449,8 @@ The models pass only with these rules of the partition:
   a notice rewrites may be seen until that notice's credit returns
   (``pipeline_spec_bad_way_rewritten``).
 
-The message model needs these rules of the lookup, the slices and the cores
-as well. Each copy with one of them off fails at the sizes given.
+The message model needs these rules of the lookup, the crossbar, the slices
+and the cores as well. Each copy with one of them off fails at the sizes given.
 
 * A lookup never probes its requester, whose install notice or tag it
   finds. The requester keeps such a probe until its fill, and the slice
@@ -383,6 +473,11 @@ as well. Each copy with one of them off fails at the sizes given.
   victim accepted after the lookup's step is neither in flight nor seen,
   and the slice reads memory while the line is on its way
   (``messages_no_repeat_lookup``, two cores).
+* The crossbar returns a credit only while the partition's credits and the
+  lines in its slots are fewer than the slots. A crossbar that returns one
+  at every landing lets a line arrive with every slot full
+  (``messages_credit_past_slots``, one core with two crossbar credits and
+  two slots).
 
 We also found that with these rules the bypass of the waiting word changes
 no permitted result: the pipeline model at the first size passed with the

@@ -274,9 +274,10 @@ core to one slice leave in the order they were accepted. Lines to different
 slices, and lines of different cores, have no order between them. A slice
 may hold ``l3sJ_vic_ready`` at 0 for any time. A stalled slice holds up only
 lines for that slice. While one slice is stalled and the others are ready, a
-core that offers one line every four cycles is stalled only once its lines
-for the stalled slice fill its 28 in-flight entries. While two or more
-slices are stalled, lines for the other slices may also wait.
+core that offers one line every four cycles is not stalled while fewer than
+20 of its 28 in-flight entries hold lines for the stalled slice. The other
+8 entries are left to lines on their way to the ready slices. While two or
+more slices are stalled, lines for the other slices may also wait.
 
 When a core offers one line every four cycles without gaps, and every slice
 is ready, the core is never stalled: ``coreK_vic_ready`` stays 1.
@@ -359,9 +360,11 @@ exceptions below. In detail:
   other lines, so two or more of them can reach their slices at one edge.
   The crossbar then reports them one a cycle in slice order, and each later
   line stays in flight for up to seven more cycles, with ``inflight`` 1 and
-  ``probed[K]`` 0 for lookups in that time. While any of these reports
-  waits, no slice port takes a last beat of that core, so the core's next
-  last beats are also held back for up to seven cycles.
+  ``probed[K]`` 0 for lookups in that time. So a last beat of core K taken
+  at a slice port at edge E ends the line's flight at most seven cycles
+  later than it would without contention. While such a line is late, no
+  new last beat of core K appears at a slice port, except one that appears
+  at edge E itself.
 * A notice accepted while the same core has a victim beat presented and not
   accepted takes effect when that victim's first beat is accepted, just
   before the victim's removal. Until then the way it rewrites is seen as it
@@ -789,21 +792,22 @@ The partition's edges are those of its own input registers.
   goes out by cut-through ahead of older lines of other slices. Otherwise,
   among lines whose slice is ready, the oldest goes first, so lines of one
   slice always leave in acceptance order.
-* The crossbar holds a line of the partition from the edge at which its
-  first beat lands until the edge at which its second beat moves to the
-  slice's output register, and holds at most five. It counts the credits
-  that the partition holds, including pulses on their way, and returns a
-  credit at every edge after which that count would otherwise be below two
-  and below the number of free places among the five. So at most one credit
-  comes an edge, the partition never holds more than two, and a line's
-  credit comes back at the edge at which its first beat lands while three
-  or more places are free.
-* The crossbar sets bit J of a partition's ``l3v_slice_ready`` to 0 at edge
-  n if slice J's port held a beat that it did not take at edges n-1 and n,
-  or if it held two or more lines of that partition for slice J after edge
-  n-1, and to 1 otherwise. Each partition has its own bits. With the
-  partition's input register this keeps the crossbar at three lines at most
-  of one partition for one slice.
+* A line whose first beat is on ``l3v_valid`` from edge t is held by the
+  crossbar from edge t+1 until the edge at which its last beat appears at
+  its slice port. The crossbar holds at most five lines of the partition.
+  It counts the credits that the partition holds, including pulses on their
+  way, and after every edge at which that count, with the edge's landing
+  and freed line, would be below two and the count and the held lines below
+  five, the partition samples ``l3v_credit`` 1 at the next edge. So at most
+  one credit comes an edge, the partition never holds more than two, and a
+  line whose first beat is on ``l3v_valid`` from edge t has its credit
+  sampled at t+2 when three or more places were free.
+* Bit J of ``l3v_slice_ready`` sampled at edge m is 0 if slice J's port
+  held a beat that it did not take at edges m-2 and m-1, or if the crossbar
+  held two or more lines of the partition for slice J after edge m-2,
+  counting a line whose first beat was on ``l3v_valid`` from edge m-2. It
+  is 1 otherwise. Each partition has its own bits, and the crossbar holds
+  at most three lines of one partition for one slice.
 * ``l3v_done`` comes once for every line sent, with its entry.
 * ``init_busy`` falls when the sweep ends, at edge S+256, where S is the
   edge at which the partition samples ``rst_n`` as 1. ``vic_ready`` rises at

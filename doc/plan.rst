@@ -33,8 +33,9 @@ floorplan and the clocking, and derives the main sizes and margins.
      - eight fakeram_256x128, one fakeram7_64x256
    * - ``pf_top`` own logic
      - 16,000
-     - 45,445 (top_place_04)
-     - 8,456.2
+     - 45,445 (top_place_04), and 71,879 at synthesis with five crossbar
+       slots a partition (``make synth-top`` on the RTL of that change)
+     - 8,456.2, and 13,899.2 at that synthesis
      - none
    * - whole block
      - about 192,000
@@ -46,9 +47,10 @@ Logic cells leave out buffers and ties, as the sign-off size check counts
 them. N_INFLIGHT was set to 28 from the first synthesis, which brought the
 partition nearest its planned 22,000 cells; the fixes that followed (exact
 in-flight ending, the reworked cycle 4) added about 3,500. The top is almost
-three times its plan and under the size check's bound of 48,000. Nearly two
-thirds of it is the victim crossbar (29,782 cells when synthesized alone,
-top_place_04), which stands first among the risks.
+three times its plan. Nearly two thirds of it is the victim crossbar
+(29,782 cells when synthesized alone, top_place_04), which stands first
+among the risks. The five-slot crossbar below takes the top to 71,879 logic
+cells at synthesis, under the size check's bound of 144,000.
 
 Structure
 =========
@@ -348,8 +350,11 @@ offers, never another slice's state. The head offers a line's second beat in
 the cycle after its first beat moves. Otherwise it offers, oldest first, a
 second beat owed to a port that is not held, then the first beat of the
 oldest waiting line whose slice is open and which has no older waiting line
-for the same slice, then a line landing in that cycle, and last a second
-beat owed to a held port. The age of the five slots is kept as a 10-bit
+for the same slice, then a line landing at that edge, and last a second
+beat owed to a held port. A landing line gets the same two tests as a
+waiting one. Its slice must be open, and no waiting line of its partition
+may be for the same slice, so lines of one core to one slice leave in the
+order they were accepted. The age of the five slots is kept as a 10-bit
 order per partition. The head is free between the two beats of a line, so a
 stalled slice holds only the slots of its own lines. Each slice takes one
 first beat a cycle, round robin over the heads that offer to it, and chooses
@@ -362,16 +367,28 @@ Slice ready
 ~~~~~~~~~~~
 
 The crossbar gives each partition its own ready per slice, from a register.
-Bit J of partition P is 0 while J's port has held a beat unaccepted for
-2 cycles or more, or while two or more of P's slots hold lines for J. A
-partition starts a line only while its slice's bit is 1. The first term is
-unchanged. The second bounds the lines that a slice can catch. The bit
-reaches the partition's choice through the crossbar's register and the
-partition's input register, so a line that leaves the partition at edge x
-was allowed by the slots as they stood after edge x-4. At that point P had
-at most one line for J, and lines leave at most one every 2 cycles, so at
-most two more land at edges x-3 to x. Partition P thus never holds more than
-three lines for slice J.
+The register of bit J of partition P loads 0 at edge n if J's port held a
+beat that it did not take at edges n-1 and n, or if P's slots after edge
+n-1 held two or more lines for J, counting a first beat for J that lands at
+n. It loads 1 otherwise. A partition starts a line only while its slice's
+bit is 1. The first term is unchanged. The second bounds the lines that a
+slice can catch.
+
+The bound follows edge by edge. A line that leaves P at edge x (first beat
+in P's output register) lands at x+1. It was allowed by the ready register
+loaded at x-3, which counted the lines for J in P's slots after x-4 and the
+one landing at x-3, and found at most one. The other lines for J that can
+be in the slots after x+1 landed at x-2 to x+1, so they left P at x-3 to x.
+Lines leave at most one every 2 cycles, so there are at most two of them,
+the line that left at x included. P therefore never holds more than three
+lines for J. Three can be reached. Line A leaves at x-4 and lands at x-3,
+line B leaves at x-2 on the register loaded at x-5 (no line counted), and
+line C leaves at x on the register loaded at x-3 (A counted, one line).
+
+The landing term puts the partition's late outputs in front of the ready
+registers. The decode of ``l3v_valid``, ``l3v_last`` and ``l3v_addr[2:0]``
+into a landing bit per slice, the AND with the registered one-line term and
+the gate into the register are three levels of logic.
 
 The limit is two lines and not one because a single line already closes its
 slice to its partition for a few cycles. The partition's cut-through then
@@ -388,8 +405,16 @@ first beat J's port holds, whose second beat stays in its slot, and the
 lines waiting for J. That is three slots at most. The two others keep the
 6-cycle loop above, 0.33 lines a cycle against the 0.219 that the core
 offers to the seven running slices, so the partition keeps its core's rate
-for as long as the lines for J fit in its 28 in-flight entries. With one
-line for J every 32 cycles that is about 900 cycles.
+while its in-flight table has room.
+
+Lines for the running slices hold entries too, from the first beat until
+the line's removal is written. Such a line reaches a ready slice about 10
+cycles after its first beat, and its removal, queued as the victim is
+accepted, is written within about 28 cycles (section "Hold threshold"). We
+allow 32 cycles, and at one line every 4 cycles the running lines then hold
+at most 8 entries. A core that offers one line every 4 cycles is therefore
+not stalled while fewer than 20 of its entries hold lines for J. With one
+line in 8 for J that is about 640 cycles.
 
 Two stalled slices can catch three slots each. Five slots are then not
 enough, and a partition can lose all of them and stop until one slice
@@ -400,7 +425,9 @@ scratch runs on 1b2699b of ``slice_stall`` with slices 3 and 5 stalled, five, si
 eight slots give the same rates on seeds 1 to 8 (7.258 to 7.900 beats a
 cycle, against 6.013 to 7.455 with two slots), and every core that stalls
 has 25 or 26 lines undelivered. The rule of *Ikaria-PF ports, registers and
-timing*, section "Victims", is stated for one stalled slice.
+timing*, section "Victims", is stated for one stalled slice. With the
+landing line counted, two stalled slices can catch 3 + 3 = 6 lines of a
+partition, so even six slots would not keep a working slot for both.
 
 .. list-table:: ``slice_stall`` victim rate (beats a cycle), seeds 1 to 8
    :header-rows: 1
@@ -431,16 +458,21 @@ leaves the partition one working credit, which turns over every 4 cycles,
 0.25 lines a cycle and no margin. On seed 7 two partitions had two lines
 caught each. Keeping the credits at the free slots avoids that, and four
 slots passed every seed, but four slots hold no margin against the worst
-case of three caught lines. The five-slot crossbar passes all 12 top bench
-runs in the scratch copy, with the workload and both strides at 8.000.
+case of three caught lines.
+
+The RTL of the five-slot crossbar, with the landing line counted in the
+ready registers, gives 8.000 beats a cycle on ``slice_stall`` seeds 1 to 16
+(lowest 40-cycle window 8.000 on every seed), on ``slice_stall_two`` and
+``slice_stall_midline``, and on the workload and both strides, and all 12
+top bench runs pass (``make bench`` on that RTL).
 
 Options
 ~~~~~~~
 
 We compared four ways to keep a partition at its core's rate with one slice
-stalled. Figures for cells and area are estimates from flop counts, not
-synthesis. The crossbar today has 29,782 logic cells, and the top 45,669
-(top_synth_03).
+stalled. Figures for cells and area are estimates from flop counts, except
+the synthesis of the chosen option below. The crossbar today has 29,782
+logic cells, and the top 45,669 (top_synth_03).
 
 .. list-table::
    :header-rows: 1
@@ -490,13 +522,19 @@ The added 24 slots hold 13,344 flops of data (556 a slot: two beats,
 address, dirty and entry), about 4,900 um2 as scan flops. The heads become
 ten-to-one multiplexers, about 10,000 cells, and the choice, age order,
 credit counts and 64 ready registers about 2,000. The top then has about
-71,000 logic cells and 14,500 um2 of cell area, under the size check's
-bound of 144,000 (1.5 times the locked 96,000). The east units' region holds
-about 243 um of the column's height at 30% density today. It grows to about
-450 um at that density. The slot data see only the partition's outputs and
-the registered head choice, so they can spread north and south of the
-heads. The heads, the slice registers and the ready logic stay together at
-mid-height.
+71,000 logic cells and 14,500 um2 of cell area. Synthesis of the RTL gives
+71,879 logic cells, 31,266 flops and 13,899.2 um2 (``make synth-top``),
+under the size check's bound of 144,000 (1.5 times the locked 96,000).
+
+The east units' region holds about 243 um of the column's height at 30%
+density today. It grows to about
+450 um at that density. Each partition's five slots and its ten-to-one data
+select stay together in a band of their own, because the select reads only
+the slots and the registered offer. Only the selected beat (about 300 wires
+a partition) goes to mid-height, where the choice, the move, the slice
+registers and the ready logic stay. Carrying all the slot data to
+mid-height instead would take about 12,000 wires across the head region's
+edges, more than the column's vertical tracks.
 
 The move from a slice's ready selects between two offers prepared from
 registered state, as now. It now also drives the state of five slots per
@@ -504,6 +542,10 @@ partition instead of two, and the credit register selects among four
 prepared values instead of one AND, so we expect one more buffer level on
 the worst path (+43.9 ps placed in top_place_04). The per-partition ready
 registers take the slice's ready through one gate, as the shared ones did.
+Synthesis estimates the clock met with 6.8 ps to spare (2.2 ps in
+top_synth_03),
+and its latest path runs from a waiting report's source through the done
+rule and the choice into a head offer.
 The top is laid out again from its floorplan. The partitions, their pins
 and their abstracts do not change, and each partition's eight ready pins
 get their own nets from the crossbar instead of one shared bus.
@@ -539,8 +581,13 @@ beat. Each port then puts at most one report ahead of a waiting one, so the
 seven-cycle bound holds. A second beat that a slice takes in the cycle the
 reports are made is the one report that can still join, and it counts
 among the seven. The rule acts only after a last beat has been held seven
-cycles, so it costs nothing in normal traffic. All 12 top bench runs pass
-with it in the scratch copy.
+cycles, so it costs nothing in normal traffic.
+
+The reports themselves are not seen at the top, so the specification gives
+the rule as the slice ports show it. A last beat of core K taken at a slice
+port at edge E ends the line's flight at most 7 cycles later than it would
+without contention. While such a line is late, no new last beat of core K
+appears at a slice port, except one that appears at edge E itself.
 
 In-flight entries
 -----------------

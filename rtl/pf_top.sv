@@ -367,7 +367,7 @@ module pf_top (
   logic [255:0] l3v_data [8];
   logic [7:0]   l3v_last;
   logic [7:0]   l3v_credit;
-  logic [7:0]   l3v_slice_ready;
+  logic [7:0]   l3v_slice_ready [8];
   logic [7:0]   l3v_done;
   logic [4:0]   l3v_done_entry [8];
 
@@ -585,7 +585,7 @@ module pf_top (
     .l3v_data        (l3v_data[0]),
     .l3v_last        (l3v_last[0]),
     .l3v_credit      (l3v_credit[0]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[0]),
     .l3v_done        (l3v_done[0]),
     .l3v_done_entry  (l3v_done_entry[0]),
     .cfg_inject      (cfg_inject[0]),
@@ -641,7 +641,7 @@ module pf_top (
     .l3v_data        (l3v_data[1]),
     .l3v_last        (l3v_last[1]),
     .l3v_credit      (l3v_credit[1]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[1]),
     .l3v_done        (l3v_done[1]),
     .l3v_done_entry  (l3v_done_entry[1]),
     .cfg_inject      (cfg_inject[1]),
@@ -697,7 +697,7 @@ module pf_top (
     .l3v_data        (l3v_data[2]),
     .l3v_last        (l3v_last[2]),
     .l3v_credit      (l3v_credit[2]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[2]),
     .l3v_done        (l3v_done[2]),
     .l3v_done_entry  (l3v_done_entry[2]),
     .cfg_inject      (cfg_inject[2]),
@@ -753,7 +753,7 @@ module pf_top (
     .l3v_data        (l3v_data[3]),
     .l3v_last        (l3v_last[3]),
     .l3v_credit      (l3v_credit[3]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[3]),
     .l3v_done        (l3v_done[3]),
     .l3v_done_entry  (l3v_done_entry[3]),
     .cfg_inject      (cfg_inject[3]),
@@ -809,7 +809,7 @@ module pf_top (
     .l3v_data        (l3v_data[4]),
     .l3v_last        (l3v_last[4]),
     .l3v_credit      (l3v_credit[4]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[4]),
     .l3v_done        (l3v_done[4]),
     .l3v_done_entry  (l3v_done_entry[4]),
     .cfg_inject      (cfg_inject[4]),
@@ -865,7 +865,7 @@ module pf_top (
     .l3v_data        (l3v_data[5]),
     .l3v_last        (l3v_last[5]),
     .l3v_credit      (l3v_credit[5]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[5]),
     .l3v_done        (l3v_done[5]),
     .l3v_done_entry  (l3v_done_entry[5]),
     .cfg_inject      (cfg_inject[5]),
@@ -921,7 +921,7 @@ module pf_top (
     .l3v_data        (l3v_data[6]),
     .l3v_last        (l3v_last[6]),
     .l3v_credit      (l3v_credit[6]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[6]),
     .l3v_done        (l3v_done[6]),
     .l3v_done_entry  (l3v_done_entry[6]),
     .cfg_inject      (cfg_inject[6]),
@@ -977,7 +977,7 @@ module pf_top (
     .l3v_data        (l3v_data[7]),
     .l3v_last        (l3v_last[7]),
     .l3v_credit      (l3v_credit[7]),
-    .l3v_slice_ready (l3v_slice_ready),
+    .l3v_slice_ready (l3v_slice_ready[7]),
     .l3v_done        (l3v_done[7]),
     .l3v_done_entry  (l3v_done_entry[7]),
     .cfg_inject      (cfg_inject[7]),

@@ -1,4 +1,4 @@
-// Victim crossbar: two line slots and a registered head offer a partition, an output register a slice.
+// Victim crossbar: five line slots and a registered head offer a partition, an output register a slice.
 module pf_vic_xbar (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,7 +12,7 @@ module pf_vic_xbar (
   input  logic [255:0] l3v_data [8],
   input  logic [7:0]   l3v_last,
   output logic [7:0]   l3v_credit,
-  output logic [7:0]   l3v_slice_ready,
+  output logic [7:0]   l3v_slice_ready [8],
   output logic [7:0]   l3v_done,
   output logic [4:0]   l3v_done_entry [8],
 
@@ -26,46 +26,53 @@ module pf_vic_xbar (
   output logic [7:0]   vic_last
 );
 
-  // Slot 2P+s is slot s of partition P.
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 5;         // line slots a partition
 
   // A last beat held this many cycles no longer keeps other last beats of
   // its partition off the slice ports.
   localparam logic [2:0] HELD_LIMIT = 3'd7;
 
   // LINE SLOTS
-  logic [SLOTS-1:0] slot_full;
-  logic [SLOTS-1:0] landing;         // second beat lands at the next edge
-  logic [SLOTS-1:0] started;         // first beat has left
-  logic [7:0]       older;           // slot 1 holds the older line
-  logic [37:0]      slot_addr [SLOTS];
-  logic [SLOTS-1:0] slot_dirty;
-  logic [4:0]       slot_entry [SLOTS];
-  logic [255:0]     slot_beat0 [SLOTS];
-  logic [255:0]     slot_beat1 [SLOTS];
-  logic [SLOTS-1:0] target;
-  logic [SLOTS-1:0] write_first;
-  logic [SLOTS-1:0] start_slot;
-  logic [SLOTS-1:0] free_slot;
+  logic [SLOTS-1:0] slot_full [8];
+  logic [SLOTS-1:0] landing [8];     // second beat lands at the next edge
+  logic [SLOTS-1:0] started [8];     // first beat has left
+  logic [9:0]       order [8];       // one bit a pair of slots, set when the lower slot is older
+  logic [37:0]      slot_addr [8][SLOTS];
+  logic             slot_dirty [8][SLOTS];
+  logic [4:0]       slot_entry [8][SLOTS];
+  logic [255:0]     slot_beat0 [8][SLOTS];
+  logic [255:0]     slot_beat1 [8][SLOTS];
+  logic [SLOTS-1:0] target [8];      // lowest free slot
+  logic [SLOTS-1:0] write_first [8];
+  logic [SLOTS-1:0] start_slot [8];
+  logic [SLOTS-1:0] free_slot [8];
+  logic [7:0]       arriving;        // first beat lands at this edge
+  logic [7:0]       lines_one [8];   // by slice: a slot holds a line for it
+  logic [7:0]       lines_two [8];   // by slice: two or more slots do
+
+  // CREDITS
+  logic [1:0]       credits [8];     // held by the partition or on their way to it
+  logic [7:0]       below_two;
+  logic [7:0]       room;            // credits and full slots below five
+  logic [7:0]       freed;
 
   // HEAD OFFERS
   logic [7:0]       offer_valid;
   logic [7:0]       offer_second;    // second beat of a started line
-  logic [7:0]       offer_slot;
+  logic [SLOTS-1:0] offer_slot [8];
   logic [7:0]       offer_slice [8]; // one-hot
-  logic [3:0]       offer_view [8];  // one-hot: slot 0 beat 0, slot 0 beat 1, slot 1 beat 0, slot 1 beat 1
+  logic [9:0]       offer_view [8];  // one-hot: beat 0 then beat 1 of each slot
   logic [7:0]       moved;           // the slice took the offered beat
   logic [7:0]       open;
   logic [7:0]       choice_valid [2];  // by outcome: nothing moved, or the offered second beat
   logic [7:0]       choice_second [2];
-  logic [7:0]       choice_slot [2];
+  logic [SLOTS-1:0] choice_slot [2][8];
   logic [7:0]       choice_slice [2][8];
-  logic [7:0]       moved_valid;       // next offer when the offered beat moved
-  logic [7:0]       moved_second;
-  logic [7:0]       moved_slot;
-  logic [7:0]       moved_slice [8];
-  logic [3:0]       moved_view [8];
-  logic [3:0]       still_view [8];
+  logic [7:0]       next_valid;
+  logic [7:0]       next_second;
+  logic [SLOTS-1:0] next_slot [8];
+  logic [7:0]       next_slice [8];
+  logic [9:0]       next_view [8];
   logic [255:0]     head_data [8];
   logic [37:0]      head_addr [8];
   logic [7:0]       head_dirty;
@@ -74,6 +81,7 @@ module pf_vic_xbar (
   // PARTITION LAST BEATS
   logic [7:0]       last_out;        // a slice shows the partition's last beat
   logic [7:0]       last_out_next;
+  logic [7:0]       blocked;         // no slice takes a last beat of the partition
 
   // SLICE PORTS
   logic [7:0]       second_due;      // the line's first beat has left, its second not
@@ -108,97 +116,166 @@ module pf_vic_xbar (
   logic [7:0]       pick_next;
   logic [2:0]       src_next [8];
 
+  // SLOT AGE
+  function automatic int pair(input int low, input int high);
+    return low * (9 - low) / 2 + high - low - 1;
+  endfunction
+
+  function automatic logic is_older(input logic [9:0] bits, input int first, input int second);
+    if (first < second) begin
+      return bits[pair(first, second)];
+    end
+    return !bits[pair(second, first)];
+  endfunction
+
+  // One-hot oldest slot of a set.
+  function automatic logic [SLOTS-1:0] oldest(input logic [SLOTS-1:0] set, input logic [9:0] bits);
+    for (int s = 0; s < SLOTS; s++) begin
+      oldest[s] = set[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && set[t] && is_older(bits, t, s)) begin
+          oldest[s] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
   // LANDING
-  // A line lands in a free slot, slot 0 first. Only a few gates follow the
+  // A line lands in the lowest free slot. Only a few gates follow the
   // partition's outputs, because they reach the top late in the cycle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      target[2*p] = !slot_full[2*p];
-      target[2*p+1] = slot_full[2*p] && !slot_full[2*p+1];
-      write_first[2*p] = l3v_valid[p] && !l3v_last[p] && target[2*p];
-      write_first[2*p+1] = l3v_valid[p] && !l3v_last[p] && target[2*p+1];
+      arriving[p] = l3v_valid[p] && !l3v_last[p];
+      for (int s = 0; s < SLOTS; s++) begin
+        target[p][s] = !slot_full[p][s];
+        for (int lower = 0; lower < s; lower++) begin
+          if (!slot_full[p][lower]) begin
+            target[p][s] = 1'b0;
+          end
+        end
+      end
+      write_first[p] = target[p] & {SLOTS{arriving[p]}};
     end
   end
 
   // The slot registers load in every cycle in which the slot is the target
   // or is landing, which keeps l3v_valid off their clock gates.
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic first_clk;
-    logic second_clk;
+  for (genvar p = 0; p < 8; p++) begin : g_part
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      logic first_clk;
+      logic second_clk;
 
-    pf_clock_gate u_first_gate (
-      .clk         (clk),
-      .enable      (target[i]),
-      .test_enable (scan_en),
-      .gated_clk   (first_clk)
-    );
+      pf_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (target[p][s]),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+      );
 
-    pf_clock_gate u_second_gate (
-      .clk         (clk),
-      .enable      (landing[i]),
-      .test_enable (scan_en),
-      .gated_clk   (second_clk)
-    );
+      pf_clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (landing[p][s]),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+      );
 
-    logic [37:0]  addr;
-    logic         dirty;
-    logic [4:0]   entry;
-    logic [255:0] beat0;
-    logic [255:0] beat1;
+      logic [37:0]  addr;
+      logic         dirty;
+      logic [4:0]   entry;
+      logic [255:0] beat0;
+      logic [255:0] beat1;
 
-    always_ff @(posedge first_clk) begin
-      addr <= l3v_addr[i/2];
-      dirty <= l3v_dirty[i/2];
-      entry <= l3v_entry[i/2];
-      beat0 <= l3v_data[i/2];
+      always_ff @(posedge first_clk) begin
+        addr <= l3v_addr[p];
+        dirty <= l3v_dirty[p];
+        entry <= l3v_entry[p];
+        beat0 <= l3v_data[p];
+      end
+
+      always_ff @(posedge second_clk) begin
+        beat1 <= l3v_data[p];
+      end
+
+      assign slot_addr[p][s] = addr;
+      assign slot_dirty[p][s] = dirty;
+      assign slot_entry[p][s] = entry;
+      assign slot_beat0[p][s] = beat0;
+      assign slot_beat1[p][s] = beat1;
     end
-
-    always_ff @(posedge second_clk) begin
-      beat1 <= l3v_data[i/2];
-    end
-
-    assign slot_addr[i] = addr;
-    assign slot_dirty[i] = dirty;
-    assign slot_entry[i] = entry;
-    assign slot_beat0[i] = beat0;
-    assign slot_beat1[i] = beat1;
   end
 
   // SLOT STATE
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      start_slot[2*p] = moved[p] && !offer_second[p] && !offer_slot[p];
-      start_slot[2*p+1] = moved[p] && !offer_second[p] && offer_slot[p];
-      free_slot[2*p] = moved[p] && offer_second[p] && !offer_slot[p];
-      free_slot[2*p+1] = moved[p] && offer_second[p] && offer_slot[p];
+      start_slot[p] = offer_slot[p] & {SLOTS{moved[p] && !offer_second[p]}};
+      free_slot[p] = offer_slot[p] & {SLOTS{moved[p] && offer_second[p]}};
     end
   end
 
+  // The target slot is made the youngest whether or not a line lands, since
+  // the age of an empty slot is never read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_full <= '0;
-      landing <= '0;
-      started <= '0;
-    end else begin
-      slot_full <= (slot_full & ~free_slot) | write_first;
-      landing <= write_first;
-      started <= (started | start_slot) & ~free_slot;
-    end
     for (int p = 0; p < 8; p++) begin
-      if (l3v_valid[p] && !l3v_last[p]) begin
-        older[p] <= !slot_full[2*p] && slot_full[2*p+1];
+      if (!rst_n) begin
+        slot_full[p] <= '0;
+        landing[p] <= '0;
+        started[p] <= '0;
+      end else begin
+        slot_full[p] <= (slot_full[p] & ~free_slot[p]) | write_first[p];
+        landing[p] <= write_first[p];
+        started[p] <= (started[p] | start_slot[p]) & ~free_slot[p];
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int other = 0; other < SLOTS; other++) begin
+          if (target[p][s] && other < s) begin
+            order[p][pair(other, s)] <= 1'b1;
+          end
+          if (target[p][s] && other > s) begin
+            order[p][pair(s, other)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // LINES BY SLICE
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      lines_one[p] = '0;
+      lines_two[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        logic [7:0] slice;
+        slice = 8'd1 << slot_addr[p][s][2:0];
+        slice = slice & {8{slot_full[p][s]}};
+        lines_two[p] = lines_two[p] | (lines_one[p] & slice);
+        lines_one[p] = lines_one[p] | slice;
       end
     end
   end
 
   // CREDITS
-  // A slot's credit leaves as its second beat moves to the slice register.
+  // The crossbar keeps count of the partition's credits, those on their way
+  // included. A credit goes back while, after this edge's landing and freed
+  // slot, the count is below two and the count and the full slots are below
+  // five. A landing line thus always finds a free slot.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      below_two[p] = credits[p] < 2'd2;
+      room[p] = 3'(credits[p]) + 3'($countones(slot_full[p])) < 3'd5;
+      freed[p] = moved[p] && offer_second[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l3v_credit <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        l3v_credit[p] <= moved[p] && offer_second[p];
+    for (int p = 0; p < 8; p++) begin
+      logic pulse;
+      pulse = (arriving[p] || below_two[p]) && (freed[p] || room[p]);
+      if (!rst_n) begin
+        l3v_credit[p] <= 1'b0;
+        credits[p] <= 2'd2;
+      end else begin
+        l3v_credit[p] <= pulse;
+        credits[p] <= credits[p] - 2'(arriving[p]) + 2'(pulse);
       end
     end
   end
@@ -207,12 +284,13 @@ module pf_vic_xbar (
   // Each head registers its offer a cycle ahead: one beat, to one slice.
   // Slices thus never read each other's state, or a landing slot, in the
   // cycle they move a beat. After a first beat the head offers the line's
-  // second beat to the same slice. Otherwise it offers, in this order, a
-  // second beat owed to a port that is not held, the first beat of the
-  // oldest waiting line whose slice is open, or a second beat owed to a held
-  // port. The head is free between the beats of a line, so a stalled slice
-  // holds up only its own lines. A line waits behind an older line of its
-  // partition for the same slice whose first beat has not left.
+  // second beat to the same slice. Otherwise it offers, oldest first, a
+  // second beat owed to a port that is not held, then the first beat of a
+  // waiting line whose slice is open, then a line landing at this edge, and
+  // last a second beat owed to a held port. The head is free between the
+  // beats of a line, so a stalled slice holds up only its own lines. A line,
+  // landing or waiting, waits behind an older waiting line of its partition
+  // for the same slice.
 
   // A slice counts as open next cycle if its port is not held and it takes
   // its owed second beat now, or owes none and has no first beat on offer,
@@ -226,7 +304,7 @@ module pf_vic_xbar (
         second_offer[p] = offer_valid[p] && offer_second[p] && offer_slice[p][j];
       end
       if (second_due[j]) begin
-        open[j] = !stalled[j] && (line_part[j] & second_offer & ~last_out) != '0;
+        open[j] = !stalled[j] && (line_part[j] & second_offer & ~blocked) != '0;
       end else begin
         open[j] = !stalled[j] && first_offer == '0;
       end
@@ -234,88 +312,107 @@ module pf_vic_xbar (
   end
 
   // The partition's outputs come late in the cycle, so a line landing at
-  // this edge enters the choice last. Being the youngest line, it goes only
-  // when no landed line or second beat is ready.
+  // this edge enters the choice last, through the open slices that have no
+  // waiting line of the partition.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic       waiting0;
-      logic       waiting1;
-      logic [2:0] slice0;
-      logic [2:0] slice1;
-      logic       eligible0;
-      logic       eligible1;
-      logic       landed_slot;
-      logic       arriving;
-      logic       arrival_slot;
-      logic [2:0] arrival_slice;
-      logic       arrival_ok;
+      logic [SLOTS-1:0] waiting;
+      logic [SLOTS-1:0] eligible;
+      logic [SLOTS-1:0] first_pick;
+      logic [7:0]       waiting_for;
+      logic [7:0]       slot_slice [SLOTS];
+      logic [7:0]       arrival_slice;
+      logic             arrival_ok;
 
-      waiting0 = slot_full[2*p] && !started[2*p];
-      waiting1 = slot_full[2*p+1] && !started[2*p+1];
-      slice0 = slot_addr[2*p][2:0];
-      slice1 = slot_addr[2*p+1][2:0];
-      eligible0 = waiting0 && open[slice0] && !(waiting1 && older[p] && slice0 == slice1);
-      eligible1 = waiting1 && open[slice1] && !(waiting0 && !older[p] && slice0 == slice1);
-      landed_slot = older[p] ? eligible1 : !eligible0;
+      waiting = slot_full[p] & ~started[p];
+      waiting_for = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_slice[s] = 8'd1 << slot_addr[p][s][2:0];
+        if (waiting[s]) begin
+          waiting_for = waiting_for | slot_slice[s];
+        end
+      end
 
-      arriving = l3v_valid[p] && !l3v_last[p] && !(slot_full[2*p] && slot_full[2*p+1]);
-      arrival_slot = slot_full[2*p];
-      arrival_slice = l3v_addr[p][2:0];
-      arrival_ok = arriving && open[arrival_slice] && !(waiting0 && slice0 == arrival_slice)
-                   && !(waiting1 && slice1 == arrival_slice);
+      for (int s = 0; s < SLOTS; s++) begin
+        eligible[s] = waiting[s] && (open & slot_slice[s]) != '0;
+        for (int t = 0; t < SLOTS; t++) begin
+          if (t != s && waiting[t] && slot_slice[t] == slot_slice[s] && is_older(order[p], t, s)) begin
+            eligible[s] = 1'b0;
+          end
+        end
+      end
+      first_pick = oldest(eligible, order[p]);
+
+      arrival_slice = 8'd1 << l3v_addr[p][2:0];
+      arrival_ok = arriving[p] && (open & ~waiting_for & arrival_slice) != '0;
 
       for (int outcome = 0; outcome < 2; outcome++) begin
-        logic owed0;
-        logic owed1;
-        logic ready0;
-        logic ready1;
-        owed0 = started[2*p] && !(outcome == 1 && !offer_slot[p]);
-        owed1 = started[2*p+1] && !(outcome == 1 && offer_slot[p]);
-        ready0 = owed0 && !stalled[slice0] && !last_out[p];
-        ready1 = owed1 && !stalled[slice1] && !last_out[p];
+        logic [SLOTS-1:0] owed;
+        logic [SLOTS-1:0] ready;
+        logic [SLOTS-1:0] slot;
+
+        owed = slot_full[p] & started[p];
+        if (outcome == 1) begin
+          owed = owed & ~offer_slot[p];
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          ready[s] = owed[s] && (stalled & slot_slice[s]) == '0 && !blocked[p];
+        end
+
         choice_valid[outcome][p] = 1'b1;
-        if (ready0 || ready1) begin
+        if (ready != '0) begin
           choice_second[outcome][p] = 1'b1;
-          choice_slot[outcome][p] = older[p] ? ready1 : !ready0;
-        end else if (eligible0 || eligible1) begin
+          slot = oldest(ready, order[p]);
+        end else if (first_pick != '0) begin
           choice_second[outcome][p] = 1'b0;
-          choice_slot[outcome][p] = landed_slot;
+          slot = first_pick;
         end else if (arrival_ok) begin
           choice_second[outcome][p] = 1'b0;
-          choice_slot[outcome][p] = arrival_slot;
+          slot = target[p];
         end else begin
-          choice_valid[outcome][p] = owed0 || owed1;
+          choice_valid[outcome][p] = owed != '0;
           choice_second[outcome][p] = 1'b1;
-          choice_slot[outcome][p] = !owed0;
+          slot = oldest(owed, order[p]);
         end
-        if (!(ready0 || ready1) && !(eligible0 || eligible1) && arrival_ok) begin
-          choice_slice[outcome][p] = 8'd1 << arrival_slice;
-        end else begin
-          choice_slice[outcome][p] = 8'd1 << (choice_slot[outcome][p] ? slice1 : slice0);
+        choice_slot[outcome][p] = slot;
+
+        choice_slice[outcome][p] = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot[s]) begin
+            choice_slice[outcome][p] = choice_slice[outcome][p] | slot_slice[s];
+          end
+        end
+        if (ready == '0 && first_pick == '0 && arrival_ok) begin
+          choice_slice[outcome][p] = arrival_slice;
         end
       end
     end
   end
 
-  // The move is known last in the cycle, through the slice's ready, so both
+  // The move is known last in the cycle, through the slice's ready, so the
   // next offers are prepared without it and the move selects one.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      if (offer_second[p]) begin
-        moved_valid[p] = choice_valid[1][p];
-        moved_second[p] = choice_second[1][p];
-        moved_slot[p] = choice_slot[1][p];
-        moved_slice[p] = choice_slice[1][p];
+      if (moved[p] && !offer_second[p]) begin
+        next_valid[p] = 1'b1;
+        next_second[p] = 1'b1;
+        next_slot[p] = offer_slot[p];
+        next_slice[p] = offer_slice[p];
+      end else if (moved[p]) begin
+        next_valid[p] = choice_valid[1][p];
+        next_second[p] = choice_second[1][p];
+        next_slot[p] = choice_slot[1][p];
+        next_slice[p] = choice_slice[1][p];
       end else begin
-        moved_valid[p] = 1'b1;
-        moved_second[p] = 1'b1;
-        moved_slot[p] = offer_slot[p];
-        moved_slice[p] = offer_slice[p];
+        next_valid[p] = choice_valid[0][p];
+        next_second[p] = choice_second[0][p];
+        next_slot[p] = choice_slot[0][p];
+        next_slice[p] = choice_slice[0][p];
       end
-      moved_view[p] = {moved_slot[p] && moved_second[p], moved_slot[p] && !moved_second[p],
-                       !moved_slot[p] && moved_second[p], !moved_slot[p] && !moved_second[p]};
-      still_view[p] = {choice_slot[0][p] && choice_second[0][p], choice_slot[0][p] && !choice_second[0][p],
-                       !choice_slot[0][p] && choice_second[0][p], !choice_slot[0][p] && !choice_second[0][p]};
+      for (int s = 0; s < SLOTS; s++) begin
+        next_view[p][2*s] = next_slot[p][s] && !next_second[p];
+        next_view[p][2*s+1] = next_slot[p][s] && next_second[p];
+      end
     end
   end
 
@@ -325,23 +422,29 @@ module pf_vic_xbar (
         offer_valid[p] <= 1'b0;
         offer_second[p] <= 1'b0;
       end else begin
-        offer_valid[p] <= moved[p] ? moved_valid[p] : choice_valid[0][p];
-        offer_second[p] <= moved[p] ? moved_second[p] : choice_second[0][p];
+        offer_valid[p] <= next_valid[p];
+        offer_second[p] <= next_second[p];
       end
-      offer_slot[p] <= moved[p] ? moved_slot[p] : choice_slot[0][p];
-      offer_slice[p] <= moved[p] ? moved_slice[p] : choice_slice[0][p];
-      offer_view[p] <= moved[p] ? moved_view[p] : still_view[p];
+      offer_slot[p] <= next_slot[p];
+      offer_slice[p] <= next_slice[p];
+      offer_view[p] <= next_view[p];
     end
   end
 
   // HEAD DATA
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      head_data[p] = (slot_beat0[2*p] & {256{offer_view[p][0]}}) | (slot_beat1[2*p] & {256{offer_view[p][1]}})
-                     | (slot_beat0[2*p+1] & {256{offer_view[p][2]}}) | (slot_beat1[2*p+1] & {256{offer_view[p][3]}});
-      head_addr[p] = offer_slot[p] ? slot_addr[2*p+1] : slot_addr[2*p];
-      head_dirty[p] = offer_slot[p] ? slot_dirty[2*p+1] : slot_dirty[2*p];
-      head_entry[p] = offer_slot[p] ? slot_entry[2*p+1] : slot_entry[2*p];
+      head_data[p] = '0;
+      head_addr[p] = '0;
+      head_dirty[p] = 1'b0;
+      head_entry[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        head_data[p] = head_data[p] | (slot_beat0[p][s] & {256{offer_view[p][2*s]}});
+        head_data[p] = head_data[p] | (slot_beat1[p][s] & {256{offer_view[p][2*s+1]}});
+        head_addr[p] = head_addr[p] | (slot_addr[p][s] & {38{offer_slot[p][s]}});
+        head_dirty[p] = head_dirty[p] | (slot_dirty[p][s] & offer_slot[p][s]);
+        head_entry[p] = head_entry[p] | (slot_entry[p][s] & {5{offer_slot[p][s]}});
+      end
     end
   end
 
@@ -367,7 +470,7 @@ module pf_vic_xbar (
         grant[j] = request[j] & (~request[j] + 8'd1);
       end
       take_second[j] = second_due[j] && drain[j] && !report_waits[j]
-                       && (line_part[j] & second_offer & ~last_out) != '0;
+                       && (line_part[j] & second_offer & ~blocked) != '0;
       take_first[j] = !second_due[j] && drain[j] && grant[j] != '0;
       load[j] = take_first[j] || take_second[j];
       pick[j] = second_due[j] ? line_part[j] : grant[j];
@@ -380,7 +483,7 @@ module pf_vic_xbar (
     for (int j = 0; j < 8; j++) begin
       logic [7:0] wants;
       for (int p = 0; p < 8; p++) begin
-        wants[p] = second_due[j] ? line_part[j][p] && offer_second[p] && !last_out[p] && !report_waits[j]
+        wants[p] = second_due[j] ? line_part[j][p] && offer_second[p] && !blocked[p] && !report_waits[j]
                                  : grant[j][p];
         wants[p] = wants[p] && offer_valid[p] && offer_slice[p][j];
       end
@@ -507,6 +610,20 @@ module pf_vic_xbar (
   // done would be lost.
   assign report_waits = done_wait & ~done_pick;
 
+  // While a report of a partition waits, no slice takes a last beat of that
+  // partition. Otherwise a port whose report has gone could put another
+  // ahead of it, again and again, and the wait would pass seven cycles.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      blocked[p] = last_out[p];
+      for (int j = 0; j < 8; j++) begin
+        if (report_waits[j] && done_src[j] == 3'(p)) begin
+          blocked[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       wait_next[j] = accept_last[j] || (done_wait[j] && !done_pick[j]);
@@ -561,13 +678,23 @@ module pf_vic_xbar (
 
   // SLICE READY
   // A slice is closed to new lines once its port has held a beat two cycles.
+  // It is closed to one partition while two of that partition's lines for it
+  // are in its slots, a first beat landing at this edge counted, so that a
+  // stalled slice catches at most three of its slots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stalled <= '0;
-      l3v_slice_ready <= '0;
     end else begin
       stalled <= vic_valid & ~vic_ready;
-      l3v_slice_ready <= ~(vic_valid & ~vic_ready & stalled);
+    end
+    for (int p = 0; p < 8; p++) begin
+      logic [7:0] arrival_slice;
+      arrival_slice = (8'd1 << l3v_addr[p][2:0]) & {8{arriving[p]}};
+      if (!rst_n) begin
+        l3v_slice_ready[p] <= '0;
+      end else begin
+        l3v_slice_ready[p] <= ~(vic_valid & ~vic_ready & stalled) & ~lines_two[p] & ~(lines_one[p] & arrival_slice);
+      end
     end
     for (int j = 0; j < 8; j++) begin
       if (!rst_n || !vic_valid[j] || vic_ready[j]) begin

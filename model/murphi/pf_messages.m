@@ -5,7 +5,8 @@
 -- B, and its response comes with that step.  A slice serves one miss of a
 -- line at a time and ends it only once every back-probe of it is answered.
 -- The make target runs two sizes: two cores with one entry and one credit
--- each (below), and one core with three of each.
+-- each (below), and one core with three of each, two crossbar credits and
+-- three slots.
 
 -- SWITCHES
 -- The make target also builds copies with one switch turned off and expects
@@ -21,6 +22,7 @@ const
   MATCH_VICTIMS_UNTIL_RESPONSE : true;  -- slice rule
   NOT_HELD_AFTER_ACCEPT : true;         -- core rule
   REPEAT_EMPTY_LOOKUP : true;           -- slice rule
+  CREDITS_WITHIN_SLOTS : true;          -- crossbar rule
 
 -- SIZES
 const
@@ -29,7 +31,8 @@ const
   NWAY : 2;
   NENTRY : 1;
   NCREDIT : 1;
-  NXBAR : 1;
+  NXBAR : 1;                            -- crossbar credits a partition
+  NSLOT : 2;                            -- crossbar slots a partition
   NPROBE : 1;
   NUPDATE : 2;                          -- NENTRY + NCREDIT
 
@@ -43,6 +46,7 @@ type
   UpdateCount : 0..NUPDATE;
   CreditCount : 0..NCREDIT;
   XbarCount : 0..NXBAR;
+  SlotCount : 0..NSLOT;
   ProbeCount : 0..NPROBE;
 
   WayState : enum { W_EMPTY, W_PENDING, W_VALID };
@@ -282,6 +286,31 @@ begin
     end;
   end;
   return n;
+end;
+
+function slots_held(p : Core) : SlotCount;
+var n : SlotCount;
+begin
+  n := 0;
+  for e : Entry do
+    if part[p].entry[e].state = E_SENT then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- CROSSBAR
+-- The crossbar returns a credit, at the step that lands or frees a line,
+-- while the partition holds fewer than all and its credits and the lines in
+-- the slots are fewer than the slots.  The pulse's way to the partition is
+-- left out, since the crossbar counts it as held.
+procedure return_credit(p : Core);
+begin
+  if part[p].xbar_credits < NXBAR
+     & (!CREDITS_WITHIN_SLOTS | part[p].xbar_credits + slots_held(p) < NSLOT) then
+    part[p].xbar_credits := part[p].xbar_credits + 1;
+  end;
 end;
 
 function answers_due(l : Line) : boolean;
@@ -608,12 +637,19 @@ ruleset p : Core; e : Entry do
       end
   ==>
   begin
+    assert slots_held(p) < NSLOT "line lands with no free slot";
     part[p].entry[e].state := E_SENT;
     part[p].xbar_credits := part[p].xbar_credits - 1;
+    return_credit(p);
   end;
 
+  -- A line lands in a crossbar slot as it is sent. One slice stands for
+  -- all, so the slice takes the oldest line in the slots.
   rule "slice accepts line"
     part[p].entry[e].state = E_SENT
+    & forall f : Entry do
+        part[p].entry[f].state != E_SENT | part[p].entry[f].age >= part[p].entry[e].age
+      end
   ==>
   var l : Line;
   begin
@@ -624,7 +660,7 @@ ruleset p : Core; e : Entry do
       end;
     end;
     part[p].entry[e].state := E_ACKED;
-    part[p].xbar_credits := part[p].xbar_credits + 1;
+    return_credit(p);
   end;
 
   -- The slice hands the line on only after the done has reached the
@@ -813,6 +849,11 @@ end;
 -- PROPERTIES
 invariant "credits conserved"
   forall c : Core do core[c].credits + notices_queued(c) = NCREDIT end;
+
+invariant "credits within the crossbar slots"
+  forall p : Core do
+    part[p].xbar_credits + slots_held(p) <= NSLOT
+  end;
 
 invariant "a held line is visible to a lookup"
   forall c : Core do

@@ -20,7 +20,7 @@ THREADS = 2
 # A run with a switch off must stop with one of its expected messages. The
 # verifier's threads race, so one fault can surface through either of two
 # checks.
-MESSAGES_DEEP = {"NCORE": "1", "NENTRY": "3", "NCREDIT": "3", "NUPDATE": "6"}
+MESSAGES_DEEP = {"NCORE": "1", "NENTRY": "3", "NCREDIT": "3", "NUPDATE": "6", "NXBAR": "2", "NSLOT": "3"}
 MESSAGES_SMALL = {"NCORE": "1", "NENTRY": "1", "NCREDIT": "2", "NUPDATE": "3"}
 PIPELINE_CREDITS = {"NENTRY": "1", "NCREDIT": "2"}
 
@@ -63,6 +63,9 @@ RUNS = [
     ("messages_no_repeat_lookup", "pf_messages.m", "off",
      {"REPEAT_EMPTY_LOOKUP": "false"},
      ("slice reads memory while the line is on the chip",)),
+    ("messages_credit_past_slots", "pf_messages.m", "off",
+     {**MESSAGES_DEEP, "NSLOT": "2", "CREDITS_WITHIN_SLOTS": "false"},
+     ("line lands with no free slot", 'invariant "credits within the crossbar slots" failed')),
     ("pipeline_no_cycle3_merge", "pf_pipeline.m", "stuttering",
      {**PIPELINE_CREDITS, "MERGE_CYCLE3": "false"},
      ("lookup misses a tag", "lookup misses a victim in flight")),
