@@ -493,6 +493,7 @@ module pf_top_tb;
   int  midline_core [NUM_SLICES];       // slice stops right after a first beat of this core, -1 for none
   bit  midline_hold [NUM_SLICES];       // and then refuses only the last beat, instead of every beat
   longint midline_edge [NUM_SLICES];    // edge at which that first beat was taken, -1 before
+  pf_line midline_line [3];             // lines held by the slices stopped inside a line
   int  stall_line_cap;                  // lines a core keeps waiting for stalled slices, 0 for no cap
   bit  stall_excuse;                    // a core may stall once its table is full of such lines
   bit  slice_stalled [NUM_SLICES];
@@ -615,6 +616,17 @@ module pf_top_tb;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
+    end
+  end
+
+  // Stimulus changes away from both clock edges, so that their order against the traffic
+  // process is the same in every simulator.
+  event quarter_edge;
+  initial begin : quarter
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      -> quarter_edge;
     end
   end
 
@@ -2165,7 +2177,7 @@ module pf_top_tb;
   task automatic run_slice_stall_midline();
     int     slices [3];
     int     cores [3];
-    pf_line caught [3];
+    lookup_item item;
     longint start;
     longint released;
     bit     all_caught;
@@ -2199,37 +2211,36 @@ module pf_top_tb;
         all_caught &= midline_edge[slices[i]] >= 0 && midline_edge[slices[i]] < edge_next - 1;
     end while (!all_caught && edge_next - start < 300);
 
-    // Stimulus changes away from both clock edges, so that their order against the traffic
-    // process is the same in every simulator.
-    #(period_ns / 4.0);
+    @(quarter_edge);
     for (int i = 0; i < 3; i++) begin
-      caught[i] = slice_line[slices[i]];
-      if (midline_edge[slices[i]] < 0 || caught[i] == null || caught[i].core != cores[i]) begin
+      midline_line[i] = slice_line[slices[i]];
+      if (midline_edge[slices[i]] < 0 || midline_line[i] == null || midline_line[i].core != cores[i]) begin
         fail($sformatf("slice_stall_midline: slice %0d did not stop inside a line of core %0d", slices[i], cores[i]));
-        caught[i] = null;
+        midline_line[i] = null;
       end
       else begin
         $display("slice_stall_midline: slice %0d holds line %h of core %0d after its first beat at edge %0d%s",
-                 slices[i], caught[i].address, cores[i], midline_edge[slices[i]],
+                 slices[i], midline_line[i].address, cores[i], midline_edge[slices[i]],
                  midline_hold[slices[i]] ? ", refusing only the last beat" : "");
       end
     end
 
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 3; i++)
-        if (caught[i] != null) begin
-          push_lookup(caught[i].address, 0, '0, (cores[i] + 1) % NUM_CORES);
-          last_lookup(caught[i].address).must_inflight[cores[i]] = 1;
+        if (midline_line[i] != null) begin
+          push_lookup(midline_line[i].address, 0, '0, (cores[i] + 1) % NUM_CORES);
+          item = last_lookup(midline_line[i].address);
+          item.must_inflight[cores[i]] = 1;
         end
       cycles(100);
-      #(period_ns / 4.0);
+      @(quarter_edge);
     end
     close_window();
     expect_no_stall = 0;
     stall_excuse = 0;
     report_stall_window("slice_stall_midline", 300);
 
-    #(period_ns / 4.0);
+    @(quarter_edge);
     released = edge_next;
     for (int i = 0; i < 3; i++) begin
       midline_core[slices[i]] = -1;
@@ -2239,15 +2250,15 @@ module pf_top_tb;
     end
     for (int d = 0; d < 12; d += 3)
       for (int i = 0; i < 3; i++)
-        if (caught[i] != null)
-          push_lookup(caught[i].address, released + d, '0, (cores[i] + 1) % NUM_CORES);
+        if (midline_line[i] != null)
+          push_lookup(midline_line[i].address, released + d, '0, (cores[i] + 1) % NUM_CORES);
     cycles(100);
     stall_line_cap = 0;
     settle(800);
     for (int i = 0; i < 3; i++)
-      if (caught[i] != null && caught[i].delivered_edge < released)
-        fail($sformatf("slice_stall_midline: line %h delivered at edge %0d while its slice was held", caught[i].address,
-                       caught[i].delivered_edge));
+      if (midline_line[i] != null && midline_line[i].delivered_edge < released)
+        fail($sformatf("slice_stall_midline: line %h delivered at edge %0d while its slice was held", midline_line[i].address,
+                       midline_line[i].delivered_edge));
     check_counters("after the stalls inside lines");
   endtask
 
