@@ -58,9 +58,9 @@
       "+test=stride2k +seed=2",
       "+test=stride4k +seed=3",
       "+test=slice_stall,slice_stall_two,slice_stall_midline +seed=1 +seed_count=16",
-      "+test=l3_stall +seed=5",
+      "+test=slice_stall_midline_three,l3_stall,slice_busy_then_stalled +seed=5",
       "+test=notice_visibility +seed=6",
-      "+test=victim_timing,probe_crossing +seed=7",
+      "+test=victim_timing,probe_crossing,landing_order +seed=7",
       "+test=parity,own_lookups +seed=8",
       "+test=resets +seed=9",
       "+test=regs +seed=10",

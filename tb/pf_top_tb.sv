@@ -13,6 +13,7 @@ module pf_top_tb;
   localparam int TRANSIT_ENTRIES = 8;   // in-flight entries kept for lines on their way to ready slices
   localparam int STALL_WINDOW  = 400;
   localparam int STALL_LINE_CAP = N_INFLIGHT / 2;   // lines a core gives up for stalled slices before it turns to others
+  localparam int REMOVAL_CYCLES = 32;   // cycles allowed from delivery until a line's removal is written
   localparam int RATE_SPAN     = 40;    // cycles of the sliding window for the lowest victim rate
   localparam int ERROR_LIMIT   = 30;
 
@@ -494,8 +495,10 @@ module pf_top_tb;
   bit  midline_hold [NUM_SLICES];       // and then refuses only the last beat, instead of every beat
   longint midline_edge [NUM_SLICES];    // edge at which that first beat was taken, -1 before
   pf_line midline_line [3];             // lines held by the slices stopped inside a line
+  longint midline_released [3];         // edge at which each of those slices let go
   int  stall_line_cap;                  // lines a core keeps waiting for stalled slices, 0 for no cap
   bit  stall_excuse;                    // a core may stall once its table is full of such lines
+  bit  table_rule;                      // a core may stall only with every in-flight entry taken
   bit  slice_stalled [NUM_SLICES];
   bit  slice_hold_last [NUM_SLICES];    // the slice refuses last beats
   int  last_held [NUM_SLICES];          // cycles for which the slice has refused the last beat shown
@@ -585,11 +588,16 @@ module pf_top_tb;
   int     window_trace[$];      // victim beats taken at each edge of the window
   int     table_most;           // most lines of one core between first beat and delivery
   int     table_most_stalled;   // of them, most waiting for stalled slices
+  longint window_core_beats [NUM_CORES];
+  longint delivered_recent [NUM_CORES][$];   // delivery edges of the last REMOVAL_CYCLES
+  int     table_waits;          // cycles in which a core's first beat was refused under table_rule
+  int     table_waits_running;  // most lines for running slices undelivered in such a cycle
   bit     bp_prev_valid [NUM_CORES];
   bit     bp_prev_ready [NUM_CORES];
   logic [38:0] bp_prev_value [NUM_CORES];
   int     stall_accepted [NUM_SLICES];
   int     done_wait_bound;      // cycles a done report may wait after the last beat, LATE_DONE
+  int     removal_window;       // REMOVAL_CYCLES
   int     max_slack;            // response delay allowed behind other lookups and holds
   longint broadcast_edges[$];   // edge at which each answered lookup was broadcast, since reset
   longint probed_edges [NUM_CORES][$];   // edges of responses with probed[K] 1
@@ -683,6 +691,7 @@ module pf_top_tb;
       ready_rise_edge[k] = -1;
       held_since[k].delete();
       given_up_edge[k].delete();
+      delivered_recent[k].delete();
       answers_waiting[k].delete();
       foreach (bank_notices[k][b])
         bank_notices[k][b] = 0;
@@ -951,6 +960,24 @@ module pf_top_tb;
           fail($sformatf("core %0d stalled, %0d of its lines undelivered (%0d for stalled slices), with %s", k,
                          waiting, held_up, stalled == "" ? "every slice ready" : {"only these slices stalled:", stalled}));
       end
+      // Whatever the slices do, a first beat is refused only while every entry may be taken.
+      if (table_rule && core_vic_valid[k] && core_beat[k] == 0 && !core_vic_ready[k]) begin
+        int undelivered;
+        int held_up;
+        while (delivered_recent[k].size() > 0 && delivered_recent[k][0] < edge_next - removal_window)
+          void'(delivered_recent[k].pop_front());
+        undelivered = 0;
+        for (int j = 0; j < NUM_SLICES; j++)
+          undelivered += xbar_lines[k * NUM_SLICES + j].size();
+        held_up = lines_for_stalled(k);
+        table_waits++;
+        if (undelivered - held_up > table_waits_running)
+          table_waits_running = undelivered - held_up;
+        if (undelivered + delivered_recent[k].size() < N_INFLIGHT)
+          fail($sformatf("core %0d first beat refused with %0d lines undelivered and %0d delivered in the last %0d cycles",
+                         k, undelivered, delivered_recent[k].size(), removal_window));
+      end
+
       if (core_vic_valid[k]) begin
         if (core_vic_ready[k]) begin
           core_line[k].beat_edges[core_beat[k]] = edge_next;
@@ -961,8 +988,10 @@ module pf_top_tb;
             xbar_lines[k * NUM_SLICES + home_of(core_line[k].address)].push_back(core_line[k]);
             victim_taken(k, core_line[k].address);
           end
-          if (window_open)
+          if (window_open) begin
             window_beats++;
+            window_core_beats[k]++;
+          end
           if (core_beat[k] == 3) begin
             count_victims[k]++;
             total_lines++;
@@ -1318,6 +1347,9 @@ module pf_top_tb;
         model[line.core].victim_done(line.address, edge_next, delivered[line.core] > 0 ? LATE_DONE : 0);
         delivered[line.core]++;
         line.delivered_edge = edge_next;
+        while (delivered_recent[line.core].size() > 0 && delivered_recent[line.core][0] < edge_next - REMOVAL_CYCLES)
+          void'(delivered_recent[line.core].pop_front());
+        delivered_recent[line.core].push_back(edge_next);
         slice_delivered[j].push_back(line);
         if (slice_delivered[j].size() > 64) begin
           longint oldest;
@@ -1990,6 +2022,10 @@ module pf_top_tb;
     window_trace.delete();
     table_most = 0;
     table_most_stalled = 0;
+    table_waits = 0;
+    table_waits_running = 0;
+    foreach (window_core_beats[k])
+      window_core_beats[k] = 0;
   endfunction
 
   function void close_window();
@@ -2171,16 +2207,78 @@ module pf_top_tb;
   endtask
 
   // RUN: SLICE STALLED INSIDE A LINE
-  // Three slices each stop right after taking the first beat of a line of a chosen core: two stop
+  // Slices stop right after taking the first beat of a line of a chosen core: the first two stop
   // taking any beat, the third refuses only the last beat. Lookups of the caught lines while they
   // are held must find them in flight, since a line's done report waits for its last beat.
-  task automatic run_slice_stall_midline();
-    int     slices [3];
-    int     cores [3];
+  task automatic stop_inside_lines(string name, int slices [3], int cores [3], int first, int count);
     lookup_item item;
     longint start;
     longint released;
     bit     all_caught;
+    for (int i = first; i < first + count; i++) begin
+      midline_core[slices[i]] = cores[i];
+      midline_hold[slices[i]] = i == 2;
+      midline_edge[slices[i]] = -1;
+    end
+
+    start = edge_next;
+    do begin
+      @(posedge clk);
+      all_caught = 1;
+      for (int i = first; i < first + count; i++)
+        all_caught &= midline_edge[slices[i]] >= 0 && midline_edge[slices[i]] < edge_next - 1;
+    end while (!all_caught && edge_next - start < 300);
+
+    @(quarter_edge);
+    for (int i = first; i < first + count; i++) begin
+      midline_line[i] = slice_line[slices[i]];
+      if (midline_edge[slices[i]] < 0 || midline_line[i] == null || midline_line[i].core != cores[i]) begin
+        fail($sformatf("%s: slice %0d did not stop inside a line of core %0d", name, slices[i], cores[i]));
+        midline_line[i] = null;
+      end
+      else begin
+        $display("%s: slice %0d holds line %h of core %0d after its first beat at edge %0d%s", name,
+                 slices[i], midline_line[i].address, cores[i], midline_edge[slices[i]],
+                 midline_hold[slices[i]] ? ", refusing only the last beat" : "");
+      end
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = first; i < first + count; i++)
+        if (midline_line[i] != null) begin
+          push_lookup(midline_line[i].address, 0, '0, (cores[i] + 1) % NUM_CORES);
+          item = last_lookup(midline_line[i].address);
+          item.must_inflight[cores[i]] = 1;
+        end
+      cycles(100);
+      @(quarter_edge);
+    end
+
+    released = edge_next;
+    for (int i = first; i < first + count; i++) begin
+      midline_core[slices[i]] = -1;
+      midline_edge[slices[i]] = -1;
+      slice_stalled[slices[i]] = 0;
+      slice_hold_last[slices[i]] = 0;
+      midline_released[i] = released;
+    end
+    for (int d = 0; d < 12; d += 3)
+      for (int i = first; i < first + count; i++)
+        if (midline_line[i] != null)
+          push_lookup(midline_line[i].address, released + d, '0, (cores[i] + 1) % NUM_CORES);
+  endtask
+
+  // With one slice stopped at a time the rule for one stalled slice holds. With all three at once
+  // no rate is promised, and the run shows how long the cores wait. A core's first beat may then
+  // be refused only while every entry may be taken.
+  task automatic run_slice_stall_midline(bit together);
+    int     slices [3];
+    int     cores [3];
+    string  name;
+    longint first_edge;
+    longint last_edge;
+    real    lowest;
+    name = together ? "slice_stall_midline_three" : "slice_stall_midline";
     stall_traffic();
     slices[0] = random.below(NUM_SLICES);
     slices[1] = (slices[0] + 1 + random.below(NUM_SLICES - 1)) % NUM_SLICES;
@@ -2193,73 +2291,217 @@ module pf_top_tb;
       cores[2] = random.below(NUM_CORES);
     while (cores[2] == cores[0] || cores[2] == cores[1]);
     stall_line_cap = STALL_LINE_CAP;
-    stall_excuse = 1;
     count_lines_delivered = 0;
-    for (int i = 0; i < 3; i++) begin
-      midline_core[slices[i]] = cores[i];
-      midline_hold[slices[i]] = i == 2;
-      midline_edge[slices[i]] = -1;
+    foreach (midline_line[i])
+      midline_line[i] = null;
+    if (together)
+      table_rule = 1;
+    else begin
+      stall_excuse = 1;
+      expect_no_stall = 1;
     end
-    expect_no_stall = 1;
     open_window();
 
-    start = edge_next;
-    do begin
-      @(posedge clk);
-      all_caught = 1;
-      for (int i = 0; i < 3; i++)
-        all_caught &= midline_edge[slices[i]] >= 0 && midline_edge[slices[i]] < edge_next - 1;
-    end while (!all_caught && edge_next - start < 300);
-
-    @(quarter_edge);
-    for (int i = 0; i < 3; i++) begin
-      midline_line[i] = slice_line[slices[i]];
-      if (midline_edge[slices[i]] < 0 || midline_line[i] == null || midline_line[i].core != cores[i]) begin
-        fail($sformatf("slice_stall_midline: slice %0d did not stop inside a line of core %0d", slices[i], cores[i]));
-        midline_line[i] = null;
-      end
-      else begin
-        $display("slice_stall_midline: slice %0d holds line %h of core %0d after its first beat at edge %0d%s",
-                 slices[i], midline_line[i].address, cores[i], midline_edge[slices[i]],
-                 midline_hold[slices[i]] ? ", refusing only the last beat" : "");
+    if (together) begin
+      stop_inside_lines(name, slices, cores, 0, 3);
+      cycles(30);
+    end
+    else begin
+      // A released slice is left to work off its backlog before the next one stops, since the
+      // lines of every core that queued for it still hold entries while it drains.
+      for (int i = 0; i < 3; i++) begin
+        longint start;
+        int     backlog;
+        stop_inside_lines(name, slices, cores, i, 1);
+        start = edge_next;
+        do begin
+          @(posedge clk);
+          backlog = 0;
+          for (int k = 0; k < NUM_CORES; k++)
+            backlog += xbar_lines[k * NUM_SLICES + slices[i]].size();
+        end while (backlog > NUM_CORES && edge_next - start < 600);
+        $display("%s: slice %0d worked off its backlog in %0d cycles", name, slices[i], edge_next - start);
+        cycles(30);
       end
     end
 
-    for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 3; i++)
-        if (midline_line[i] != null) begin
-          push_lookup(midline_line[i].address, 0, '0, (cores[i] + 1) % NUM_CORES);
-          item = last_lookup(midline_line[i].address);
-          item.must_inflight[cores[i]] = 1;
-        end
-      cycles(100);
-      @(quarter_edge);
-    end
     close_window();
     expect_no_stall = 0;
     stall_excuse = 0;
-    report_stall_window("slice_stall_midline", 300);
-
-    @(quarter_edge);
-    released = edge_next;
-    for (int i = 0; i < 3; i++) begin
-      midline_core[slices[i]] = -1;
-      midline_edge[slices[i]] = -1;
-      slice_stalled[slices[i]] = 0;
-      slice_hold_last[slices[i]] = 0;
+    table_rule = 0;
+    if (together) begin
+      lowest = lowest_rate(RATE_SPAN, first_edge, last_edge);
+      $display("%s: %0d cycles, %0d lines delivered, victim rate %0.3f, lowest %0.3f over cycles %0d to %0d", name,
+               window_end - window_start, count_lines_delivered, window_rate(window_beats), lowest, first_edge,
+               last_edge);
+      $display("%s: at most %0d lines of one core undelivered, %0d of them for stalled slices", name, table_most,
+               table_most_stalled);
+      $display("%s: first beats refused in %0d core cycles, with up to %0d lines for running slices undelivered",
+               name, table_waits, table_waits_running);
+      if (count_lines_delivered < 300)
+        fail($sformatf("%s: only %0d lines reached the other slices", name, count_lines_delivered));
     end
-    for (int d = 0; d < 12; d += 3)
-      for (int i = 0; i < 3; i++)
-        if (midline_line[i] != null)
-          push_lookup(midline_line[i].address, released + d, '0, (cores[i] + 1) % NUM_CORES);
+    else begin
+      report_stall_window(name, 600);
+    end
+
     cycles(100);
     stall_line_cap = 0;
     settle(800);
     for (int i = 0; i < 3; i++)
-      if (midline_line[i] != null && midline_line[i].delivered_edge < released)
-        fail($sformatf("slice_stall_midline: line %h delivered at edge %0d while its slice was held", midline_line[i].address,
+      if (midline_line[i] != null && midline_line[i].delivered_edge < midline_released[i])
+        fail($sformatf("%s: line %h delivered at edge %0d while its slice was held", name, midline_line[i].address,
                        midline_line[i].delivered_edge));
     check_counters("after the stalls inside lines");
+  endtask
+
+  // RUN: SLICE BUSY, THEN STALLED
+  // Slice J stays ready while the other cores send it only their own lines, so that it serves
+  // them in turn and core P's lines for J queue behind theirs. J then stalls, and P, whose later
+  // lines go to the other slices, must go on taking a line every four cycles. Which of P's
+  // undelivered lines are held by the crossbar and which by P's partition is not seen at the
+  // ports, so the run checks P's rate and not the crossbar's count.
+  task automatic run_slice_busy_then_stalled();
+    int     slice;
+    int     core;
+    int     queued;
+    addr_t  busy [NUM_CORES][$];
+    addr_t  own [$];
+    pf_line own_victims [$];
+    pf_line last_for_slice;
+    longint start;
+    real    rate;
+    start_up();
+    all_ready();
+    slice = random.below(NUM_SLICES);
+    core = random.below(NUM_CORES);
+
+    // installs
+    for (int k = 0; k < NUM_CORES; k++)
+      if (k != core)
+        for (int i = 0; i < 24; i++) begin
+          busy[k].push_back(line_for_slice(k, slice));
+          void'(side[k].take(busy[k][i], side[k].free_way(set_of(busy[k][i])), 0));
+        end
+    for (int i = 0; i < 56; i++) begin
+      bit for_slice;
+      for_slice = i < 4 || (i < 12 && i % 2 == 0);
+      own.push_back(line_for_slice(core, for_slice ? slice : (slice + 1 + random.below(NUM_SLICES - 1)) % NUM_SLICES));
+      void'(side[core].take(own[i], side[core].free_way(set_of(own[i])), 0));
+    end
+    settle(1500);
+
+    // busy slice
+    expect_no_stall = 1;
+    stall_excuse = 1;
+    for (int k = 0; k < NUM_CORES; k++)
+      foreach (busy[k][i])
+        void'(side[k].give_up(busy[k][i], random.chance(50)));
+    foreach (own[i]) begin
+      own_victims.push_back(side[core].give_up(own[i], random.chance(50)));
+      if (home_of(own[i]) == 3'(slice))
+        last_for_slice = own_victims[i];
+    end
+    start = edge_next;
+    while (last_for_slice.beat_edges[0] < 0 && edge_next - start < 400)
+      @(posedge clk);
+    cycles(2 + random.below(4));
+
+    // stalled slice
+    @(quarter_edge);
+    slice_stalled[slice] = 1;
+    queued = xbar_lines[core * NUM_SLICES + slice].size();
+    $display("slice_busy_then_stalled: slice %0d stalls at edge %0d with %0d lines of core %0d undelivered", slice,
+             edge_next, queued, core);
+    if (queued < 4)
+      fail($sformatf("slice_busy_then_stalled: only %0d lines of core %0d queued for slice %0d", queued, core, slice));
+    open_window();
+    start = edge_next;
+    while (own_victims[own_victims.size() - 1].beat_edges[3] < 0 && edge_next - start < 600)
+      @(posedge clk);
+    close_window();
+    expect_no_stall = 0;
+    stall_excuse = 0;
+    rate = window_rate(window_core_beats[core]);
+    $display("slice_busy_then_stalled: core %0d took %0d beats in %0d cycles, %0.3f a cycle, with %0d lines for slice %0d",
+             core, window_core_beats[core], window_end - window_start, rate,
+             xbar_lines[core * NUM_SLICES + slice].size(), slice);
+    if (rate < 0.99)
+      fail($sformatf("slice_busy_then_stalled: core %0d took %0.3f beats a cycle", core, rate));
+
+    cycles(20);
+    slice_stalled[slice] = 0;
+    settle(1500);
+    check_counters("after the busy slice stalled");
+  endtask
+
+  // RUN: LANDING ORDER
+  // Core P and three other cores send only lines for slice J, which takes a beat in 60% of cycles.
+  // J then often owes a second beat to another partition while a line W of P waits for it, and
+  // P's next line L for J lands soon after. The order check of every run compares each line that
+  // opens at a slice with the oldest undelivered line of its core for that slice.
+  task automatic run_landing_order();
+    int     slice;
+    int     core;
+    int     others [3];
+    int     owed;
+    int     pairs;
+    addr_t  lines [NUM_CORES][$];
+    pf_line victims [$];
+    longint start;
+    bit     done;
+    start_up();
+    all_ready();
+    slice = random.below(NUM_SLICES);
+    core = random.below(NUM_CORES);
+    for (int i = 0; i < 3; i++)
+      others[i] = (core + 1 + 2 * i) % NUM_CORES;
+
+    // installs
+    for (int i = 0; i < 20; i++) begin
+      lines[core].push_back(line_for_slice(core, slice));
+      void'(side[core].take(lines[core][i], side[core].free_way(set_of(lines[core][i])), 0));
+      foreach (others[o]) begin
+        lines[others[o]].push_back(line_for_slice(others[o], slice));
+        void'(side[others[o]].take(lines[others[o]][i], side[others[o]].free_way(set_of(lines[others[o]][i])), 0));
+      end
+    end
+    settle(1000);
+
+    slice_ready_percent[slice] = 60;
+    foreach (lines[core][i])
+      victims.push_back(side[core].give_up(lines[core][i], random.chance(50)));
+    foreach (others[o])
+      foreach (lines[others[o]][i])
+        void'(side[others[o]].give_up(lines[others[o]][i], random.chance(50)));
+
+    // A second beat of another core refused while two lines of P for J are undelivered
+    owed = 0;
+    start = edge_next;
+    do begin
+      @(posedge clk);
+      if (slice_vic_valid[slice] && slice_vic_last[slice] && !slice_vic_ready[slice]
+          && slice_vic_src[slice] != 3'(core) && xbar_lines[core * NUM_SLICES + slice].size() >= 2)
+        owed++;
+      done = 1;
+      foreach (victims[i])
+        done &= victims[i].delivered_edge >= 0;
+    end while (!done && edge_next - start < 1500);
+
+    pairs = 0;
+    for (int i = 1; i < victims.size(); i++) begin
+      if (victims[i].beat_edges[0] >= 0 && victims[i].beat_edges[0] < victims[i - 1].delivered_edge)
+        pairs++;
+      if (victims[i].delivered_edge >= 0 && victims[i].delivered_edge <= victims[i - 1].delivered_edge)
+        fail($sformatf("landing_order: line %h of core %0d reached slice %0d before line %h", victims[i].address, core,
+                       slice, victims[i - 1].address));
+    end
+    $display("landing_order: %0d lines of core %0d to slice %0d, %0d taken from the core while the previous one waited, %0d cycles with a second beat owed to another core",
+             victims.size(), core, slice, pairs, owed);
+    if (pairs == 0 || owed == 0)
+      fail("landing_order: no line of the core landed while the slice owed another core a second beat");
+    settle(1500);
+    check_counters("after the landing order");
   endtask
 
   // RUN: L3 STALLED WITH FULL TABLES
@@ -3785,7 +4027,10 @@ module pf_top_tb;
           run_slice_stall();
         end
       "slice_stall_two": run_slice_stall_two();
-      "slice_stall_midline": run_slice_stall_midline();
+      "slice_stall_midline": run_slice_stall_midline(0);
+      "slice_stall_midline_three": run_slice_stall_midline(1);
+      "slice_busy_then_stalled": run_slice_busy_then_stalled();
+      "landing_order":   run_landing_order();
       "l3_stall":        run_l3_stall();
       "notice_visibility": run_notice_visibility();
       "victim_timing":   run_victim_timing();
@@ -3806,6 +4051,7 @@ module pf_top_tb;
     string names[$];
     int    from;
     int    bound_cut;
+    int    removal_cut;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watch=%h", watch_address));
@@ -3813,10 +4059,13 @@ module pf_top_tb;
       last_seed += seed - 1;
     else
       last_seed = seed;
-    // Negative test of the done-report check only: no bench run sets it.
+    // Negative tests of the done-report and table checks only: no bench run sets them.
     done_wait_bound = LATE_DONE;
     if ($value$plusargs("done_bound_cut=%d", bound_cut))
       done_wait_bound = LATE_DONE - bound_cut;
+    removal_window = REMOVAL_CYCLES;
+    if ($value$plusargs("removal_cut=%d", removal_cut))
+      removal_window = REMOVAL_CYCLES - removal_cut;
     reseed(seed);
     lookup_not_src = -1;
     join_slice = -1;
