@@ -72,6 +72,10 @@ export TOP_REGION_DENSITY   = 0.5
 # 86,182 violations over the crossbar and gave up (top_route_01).
 export TOP_EAST_DENSITY     = 0.3
 
+# The slot bands hold registers and the selects that read them, wired mostly
+# within the band, so they take the density of the other regions.
+export TOP_SLOT_DENSITY     = 0.5
+
 # The east units' region starts 6.5 um east of the partitions. Each
 # partition brings 360 pins to its east edge on M4 and M6, and their wires
 # turn there onto the vertical layers, which over 6.5 um give about 380

@@ -279,15 +279,92 @@ foreach inst [unit_insts u_reset] {
   }
 }
 
+# SLOT BANDS
+# A partition's five crossbar slots and the data select of its head stand in
+# a band of the east column beside that partition's row, next to the pins
+# that load them, and only the selected beat travels on to the slice
+# registers. With every slot among the east units, their region grew to
+# 516 um, and the tree step left the arbiter, done and offer paths at
+# -196.2 ps; with the bands it ends at +3.7 ps (top_route_07). The slot
+# registers and their clock gates are found by name. Cells of the east group
+# join a band, up to three levels deep, when every input that they take from
+# a net of low fanout comes from that band, which stops at the first gate
+# that mixes partitions.
+set band_depth 3
+set band_fanout 32
+for {set core 0} {$core < 8} {incr core} {
+  set band($core) [odb::dbRegion_create $block slots$core]
+  $band($core) setRegionType INCLUSIVE
+  set band_group($core) [odb::dbGroup_create $band($core) slots$core]
+}
+set east_group [$block findGroup east]
+foreach inst [$east_group getInsts] {
+  if { [regexp {^u_vic_xbar\.g_part\\?\[(\d+)\\?\]\.g_slot} [$inst getName] -> core] } {
+    $east_group removeInst $inst
+    $band_group($core) addInst $inst
+  }
+}
+proc band_of_inputs { inst fanout } {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > $fanout } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set group [[$other getInst] getGroup]
+        lappend found [expr {$group == "NULL" ? "none" : [$group getName]}]
+      }
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      lappend found none
+    }
+  }
+  return [lsort -unique $found]
+}
+for {set level 1} {$level <= $band_depth} {incr level} {
+  set moves {}
+  foreach inst [$east_group getInsts] {
+    if { [[$inst getMaster] isSequential] } {
+      continue
+    }
+    set found [band_of_inputs $inst $band_fanout]
+    if { [llength $found] == 1 && [string match slots* $found] } {
+      lappend moves [list $inst $found]
+    }
+  }
+  foreach move $moves {
+    lassign $move inst name
+    $east_group removeInst $inst
+    [$block findGroup $name] addInst $inst
+  }
+  puts "Slot bands: level $level moved [llength $moves] cells"
+}
+
+set band_w 0.0
+for {set core 0} {$core < 8} {incr core} {
+  set band_w [expr {max($band_w, [group_area $band($core)] / ($::plan(part_h) * $::env(TOP_SLOT_DENSITY)))}]
+}
+set band_ux [plan_snap_up [expr {$east_lx + $band_w}] $::plan(site)]
+for {set row 0} {$row < 8} {incr row} {
+  set core [lindex $::plan(row_cores) $row]
+  set_region_box $band($core) [list $east_lx $::plan(row_y,$row) $band_ux [expr {$::plan(row_y,$row) + $::plan(part_h)}]]
+}
+
 # EAST UNITS
-# The arbiter and the crossbar each join every slice to every partition in
-# one cycle, so the east units stand together at mid-height, where no slice
-# pin or partition row is more than half the outline away. The column above
-# and below is left to the port buffers and to repeaters.
-set east_h [expr {[group_area $east] / (($slice_lx - $east_lx) * $::env(TOP_EAST_DENSITY))}]
+# The arbiter and the crossbar's control each join every slice to every
+# partition in one cycle, so the east units stand together at mid-height,
+# east of the bands, where no slice pin or partition row is more than half
+# the outline away. The column above and below is left to the port buffers
+# and to repeaters.
+set east_h [expr {[group_area $east] / (($slice_lx - $band_ux) * $::env(TOP_EAST_DENSITY))}]
 set east_ly [plan_snap_down [expr {($::plan(die_h) - $east_h) / 2.0}] $::plan(row)]
 set east_uy [plan_snap_up [expr {($::plan(die_h) + $east_h) / 2.0}] $::plan(row)]
-set_region_box $east [list $east_lx $east_ly $slice_lx $east_uy]
+set_region_box $east [list $band_ux $east_ly $slice_lx $east_uy]
 
 # STRIPS
 # Each probe issue region is centred on its core's back-probe pins, as wide
