@@ -68,9 +68,15 @@ export MACRO_ROWS_HALO_Y    = 1.08
 export TOP_PORT_LANE        = 2.16
 export TOP_REGION_DENSITY   = 0.5
 
-# The east units fill 30% of their region. At 50% the detailed router left
-# 86,182 violations over the crossbar and gave up (top_route_01).
-export TOP_EAST_DENSITY     = 0.3
+# The east units fill 15% of their region, which then spans the slice
+# lanes' height. They are mostly the slice multiplexers of the crossbar,
+# whose inputs come from every slot band, so their wires, not their cells,
+# size the region. At 50% the detailed router left 86,182 violations over
+# the crossbar and gave up (top_route_01). With the slot bands, 30% left
+# 188% of the routing tracks asked for at the region's lower edge and 20%
+# 164%; 15% placed at -232.7 ps but ended the tree step at -1.8 ps and the
+# global route with its overflow worked off (top_route_07).
+export TOP_EAST_DENSITY     = 0.15
 
 # The slot bands hold registers and the selects that read them, wired mostly
 # within the band, so they take the density of the other regions.
