@@ -285,7 +285,7 @@ foreach inst [unit_insts u_reset] {
 # that load them, and only the selected beat travels on to the slice
 # registers. With every slot among the east units, their region grew to
 # 516 um, and the tree step left the arbiter, done and offer paths at
-# -196.2 ps; with the bands it ends at +3.7 ps (top_route_07). The slot
+# -196.2 ps; with the bands it ends at -1.8 ps (top_route_07). The slot
 # registers and their clock gates are found by name. Cells of the east group
 # join a band, up to three levels deep, when every input that they take from
 # a net of low fanout comes from that band, which stops at the first gate
