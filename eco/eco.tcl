@@ -210,6 +210,9 @@ for {set round 1} {$round <= 3} {incr round} {
     if { ![dict exists $start_cells $name] } { continue }
     lassign [dict get $start_cells $name] start_master x y
     if { [list $x $y] == [$inst getLocation] } { continue }
+    # A cell put back in an earlier round is held, and the hold must be
+    # lifted before its master can be set again.
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $start_master]
     $inst setLocation $x $y
     $inst setDoNotTouch 1
