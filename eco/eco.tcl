@@ -32,7 +32,8 @@ proc fill_cell { master } {
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   if { [fill_cell [$inst getMaster]] } { continue }
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus] \
+    [$inst getOrient]]
 }
 set start_count 0
 foreach inst [$block getInsts] {
@@ -208,13 +209,15 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $start_cells $name] } { continue }
-    lassign [dict get $start_cells $name] start_master x y
+    lassign [dict get $start_cells $name] start_master x y status orient
     if { [list $x $y] == [$inst getLocation] } { continue }
     # A cell put back in an earlier round is held, and the hold must be
-    # lifted before its master can be set again.
+    # lifted before its master can be set again. Legalization may also have
+    # flipped it for another row, so its orientation goes back too.
     $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $start_master]
     $inst setLocation $x $y
+    $inst setOrient $orient
     $inst setDoNotTouch 1
     lappend reverted $name
     incr moved_back
@@ -223,6 +226,26 @@ for {set round 1} {$round <= 3} {incr round} {
   if { $moved_back == 0 } { break }
 }
 if { $moved_back > 0 } {
+  legalize 0
+}
+
+# A cell of the start that kept its master stands where it stood. A repair
+# can still shift one by a row, which leaves it flipped for the wrong row, so
+# each such cell goes back to its place and orientation, and the new cells
+# are legalized around it.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_cells $name] } { continue }
+  lassign [dict get $start_cells $name] start_master x y status orient
+  if { [[$inst getMaster] getName] != $start_master } { continue }
+  if { [list $x $y] == [$inst getLocation] && [$inst getOrient] == $orient } { continue }
+  $inst setLocation $x $y
+  $inst setOrient $orient
+  incr restored
+}
+puts "ECO $restored unchanged cells of the start put back in place"
+if { $restored > 0 } {
   legalize 0
 }
 eco_summary repaired

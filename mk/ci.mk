@@ -3,31 +3,32 @@ CI_BUILD := $(BUILD)/ci
 CHECK_PYTHON ?= python3
 
 # Checks in build order, so that a clean checkout makes what each one reads.
-# The RTL is frozen, so the partition's coverage runs with its bench. The
-# top's coverage and mutants stay out while its bench has a failing run,
-# because both checks need every run to pass.
-# The bench runs read only the RTL and the benches, so they go beside the
-# rest, and the top's bench, the longest check, gets six cores.
+# Coverage and mutants run with each level's bench. The bench runs read
+# only the RTL and the benches, so they go beside the rest, and the top's,
+# the longest check, gets six cores.
 CHECKS = signoff-lock \
 	synth-part place-part test-part-sdc eq-part-placed test-eq-part-placed \
 	early-part-placed check-part-floorplan test-part-floorplan dft-part-placed \
 	synth-top early-top
-SIDE_CHECKS = function-part quick-top
+SIDE_CHECKS = function-part function-top
 
 .PHONY: check signoff-lock mutants-part mutants-top
 check:
 	CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/run_checks.py --logs $(CI_BUILD)/logs \
 	  $(addprefix --side ,$(SIDE_CHECKS)) $(CHECKS)
 
-quick-top: SIGNOFF_CORES = 6
+function-top: SIGNOFF_CORES = 6
 
 signoff-lock:
 	$(SIGNOFF) lock
 
 # BENCH, COVERAGE AND MUTANTS
-.PHONY: function-part dft-part-placed
+.PHONY: function-part function-top dft-part-placed
 function-part:
 	$(SIGNOFF) run signoff/pf_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/part_function -j $(SIGNOFF_CORES)
+
+function-top:
+	$(SIGNOFF) run signoff/pf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_function -j $(SIGNOFF_CORES)
 
 # SCAN AND RESET ON THE PLACED PARTITION
 dft-part-placed:
