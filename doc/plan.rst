@@ -529,15 +529,20 @@ credit counts and 64 ready registers about 2,000. The top then has about
 71,879 logic cells, 31,266 flops and 13,899.2 um2 (``make synth-top``),
 under the size check's bound of 144,000 (1.5 times the locked 96,000).
 
-The east units' region holds about 243 um of the column's height at 30%
-density today. It grows to about
-450 um at that density. Each partition's five slots and its ten-to-one data
-select stay together in a band of their own, because the select reads only
-the slots and the registered offer. Only the selected beat (about 300 wires
-a partition) goes to mid-height, where the choice, the move, the slice
-registers and the ready logic stay. Carrying all the slot data to
-mid-height instead would take about 12,000 wires across the head region's
-edges, more than the column's vertical tracks.
+The east units' region held about 243 um of the column's height at 30%
+density with two slots. With five it would grow to about 516 um at that
+density. Each partition's five slots and its ten-to-one data select stand
+instead in a band of their own beside the partition's row, because the
+select reads only the slots and the registered offer. Only the selected
+beat (about 300 wires a partition) goes on to mid-height, where the choice,
+the move, the slice registers and the ready logic stay. With every slot at
+mid-height the tree step ended at -196.2 ps, the arbiter's and the done
+reports' paths stretched over the taller region. The slice multiplexers
+that stay at mid-height take a beat from every band, so their region is
+sized by its wires. At 30% and 20% it asked for 188% and 164% of the
+routing tracks at its lower edge. At 15% it spans the slice lanes, and the
+layout routes clean and ends at +2.37 ps in the final report
+(top_route_07).
 
 The move from a slice's ready selects between two offers prepared from
 registered state, as now. It now also drives the state of five slots per
