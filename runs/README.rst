@@ -334,6 +334,73 @@ give the reports, the diagnosis and what was not checked.
      - +10.35 FF final report, 10 ps margin
      - n.r.
      - 0 router violations
+   * - part_route_07
+     - pf_part
+     - c953d17
+     - routed, GDS, views; SIGNOFF PASS; no V4 supply via at the SRAM pin
+       edges
+     - 34,572 and 4,501 taps
+     - 4,889.7
+     - +108.6 sign-off
+     - 0
+     - +7.6 FF sign-off
+     - n.r.
+     - 0 sign-off; 0 M4.S.2 over the whole GDS
+   * - part_eco_02
+     - pf_part
+     - c953d17
+     - B0 ECO on part_route_07; SIGNOFF PASS
+     - 34,578 and 4,501 taps
+     - 4,890.0
+     - +108.6 sign-off
+     - 0
+     - +5.3 FF sign-off, 10 ps uncertainty
+     - n.r.
+     - 0 sign-off
+   * - top_route_07a
+     - pf_top
+     - 9355b70
+     - tree step; slots among the east units at 30%
+     - n.r.
+     - n.r.
+     - -196.2 tree step (-200.1 placed)
+     - -11,760.4 tree step
+     - +1.5 FF tree step
+     - trial route congested
+     - n.a.
+   * - top_route_07b
+     - pf_top
+     - 9355b70
+     - global route stopped; slot bands at 50%, east units at 30%
+     - n.r.
+     - n.r.
+     - +3.7 tree step (-204.6 placed)
+     - 0 tree step
+     - +10.0 FF tree step
+     - 127,825 tracks over after 10 passes
+     - n.a.
+   * - top_route_07
+     - pf_top
+     - 9355b70
+     - routed clean, GDS; slot bands at 50%, east units at 15%
+     - 167,559 and 22,320 taps
+     - 25,924.6
+     - +16.2 sign-off (+2.37 final report, -58.3 on global route)
+     - 0 final report
+     - +8.9 FF sign-off
+     - 1,631 tracks over after 26 passes, none short
+     - 0 router violations, 0 in sign-off's DRC
+   * - top_route_07 B0
+     - pf_top
+     - 9355b70
+     - B0 ECO; equal to A0; sign-off not run
+     - 167,559 start, 870 added, 455 resized
+     - n.r.
+     - +1.4 in the ECO's session
+     - 0
+     - +6.1 FF in the ECO's session, 10 ps uncertainty
+     - n.r.
+     - n.t.
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
