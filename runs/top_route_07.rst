@@ -150,8 +150,17 @@ passed:
    PASS  macros       7 of 7 items passed
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed, 9140 s
+   PASS  exceptions, constrained (19 of 19), sdc (22 of 22), power (3 of 3)
+   FAIL  clocks       15 of 16 items passed, 10870 s
+           fail port_skew/func/SS/clk: 0.070307 ns (at most 0.0588),
+           u_probe2.space[2]$_DFF_P_/CLK at 0.5005, mean 0.5708;
+           39 of 4355 port registers over
 
-Routing, LVS, the drop and the constraint audits were still running.
+The drop, routing, LVS, levels and goals were still running, and the run
+had no verdict. The port registers that lie over are in the north strip's
+probe queues, which hang on the north tap; checks_04 finds that tap about
+38 ps ahead of the south one, and the slot bands moved the top's mean
+arrival later.
 
 .. list-table::
    :header-rows: 1
