@@ -256,7 +256,7 @@ these in order.
 sessions that wrote and read the SDC files.
 
 The project's constraints take their port budgets from the mean clock
-arrival at the registers, through the sign-off command's own helper. The
+arrival at the registers, through a procedure file of the sign-off command. The
 hand-off SDC carries the result instead, as ``-reference_pin`` on each port
 delay: the clock pin of the register nearest the mean arrival at SS. Every
 other value is as the constraints give it. The written reasons for the

@@ -1,3 +1,3 @@
-# A hand-off SDC that sources the helper of the sign-off command again.
+# A hand-off SDC that sources the procedure file of the sign-off command again.
 print "source /opt/signoff/sdc.tcl\n";
 print while <>;
