@@ -55,14 +55,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stride2k +seed=2",
+      "+test=stride2k,stride_backlog +seed=2",
       "+test=stride4k +seed=3",
       "+test=slice_stall,slice_stall_two,slice_stall_midline +seed=1 +seed_count=16",
       "+test=slice_stall_midline_three,l3_stall,slice_busy_then_stalled +seed=5",
       "+test=notice_visibility +seed=6",
       "+test=victim_timing,probe_crossing,landing_order +seed=7",
       "+test=parity,own_lookups +seed=8",
-      "+test=resets +seed=9",
+      "+test=resets,crossbar_reset +seed=9",
       "+test=regs +seed=10",
       "+test=bp_backpressure,waiting_lookup +seed=11",
       "+test=capacity,done_per_line +seed=12"

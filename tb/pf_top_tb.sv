@@ -15,6 +15,7 @@ module pf_top_tb;
   localparam int STALL_LINE_CAP = N_INFLIGHT / 2;   // lines a core gives up for stalled slices before it turns to others
   localparam int REMOVAL_CYCLES = 32;   // cycles allowed from delivery until a line's removal is written
   localparam int RATE_SPAN     = 40;    // cycles of the sliding window for the lowest victim rate
+  localparam int BACKLOG_STALL = 24;    // cycles for which every slice stops in stride_backlog
   localparam int ERROR_LIMIT   = 30;
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -2115,6 +2116,48 @@ module pf_top_tb;
     $display("FIGURE stride4k_victim_rate %0.3f", victim_rate);
   endtask
 
+  // RUN: STRIDED BACKLOG
+  // Each core sends every line to its own slice, one every four cycles, and every slice stops for
+  // a short while. The partitions are then left with lines for slices that are ready again, and
+  // new lines of the same slice queue behind them. With far fewer lines undelivered than entries,
+  // no core may be stalled, so that backlog must go out at least as fast as the core adds to it.
+  task automatic run_stride_backlog();
+    real rate;
+    start_up();
+    for (int k = 0; k < NUM_CORES; k++)
+      side[k].mode = ADDRESS_STRIDE_2K;
+    all_ready();
+    warm_up(24);
+    lookup_backlog = 2;
+    lookup_held_percent = 40;
+    lookup_recent_percent = 20;
+    lookups_on = 1;
+    victims_on = 1;
+    traffic_on = 1;
+    cycles(80);
+
+    @(quarter_edge);
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 1;
+    cycles(BACKLOG_STALL);
+    @(quarter_edge);
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 0;
+    count_lines_delivered = 0;
+    expect_no_stall = 1;
+    open_window();
+    cycles(800);
+    close_window();
+    expect_no_stall = 0;
+    rate = window_rate(window_beats);
+    $display("stride_backlog: every slice stalled for %0d cycles, then %0d cycles with %0d lines delivered, victim rate %0.3f, at most %0d lines of one core undelivered",
+             BACKLOG_STALL, window_end - window_start, count_lines_delivered, rate, table_most);
+    if (rate < 7.99)
+      fail($sformatf("stride_backlog: victim rate %0.3f with every slice ready again", rate));
+    settle(800);
+    check_counters("after the strided backlog");
+  endtask
+
   // RUN: ONE SLICE STALLED
   task automatic stall_traffic();
     start_up();
@@ -2502,6 +2545,68 @@ module pf_top_tb;
       fail("landing_order: no line of the core landed while the slice owed another core a second beat");
     settle(1500);
     check_counters("after the landing order");
+  endtask
+
+  // RUN: CORE RESET WITH LINES IN THE CROSSBAR
+  // With every slice stalled, one core gives up a line for each of seven slices, so the crossbar
+  // holds as many of its lines as it has room for and the rest wait in the partition. Either a
+  // core-domain reset drops them, or the slices resume and every line must arrive. Each core has
+  // two such resets, each followed by a fill that the slices release, because a crossbar that kept
+  // its credit count over a reset may drift by one credit a reset before a line is lost.
+  task automatic crossbar_lines(int core, bit reset);
+    addr_t  lines [NUM_SLICES - 1];
+    pf_line victims [NUM_SLICES - 1];
+    longint start;
+    bit     taken;
+    foreach (lines[i]) begin
+      lines[i] = line_for_slice(core, (core + i) % NUM_SLICES);
+      void'(side[core].take(lines[i], side[core].free_way(set_of(lines[i])), 0));
+    end
+    settle(400);
+
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 1;
+    foreach (lines[i])
+      victims[i] = side[core].give_up(lines[i], random.chance(50));
+    start = edge_next;
+    do begin
+      @(posedge clk);
+      taken = 1;
+      foreach (victims[i])
+        taken &= victims[i].beat_edges[3] >= 0;
+    end while (!taken && edge_next - start < 200);
+    cycles(20);
+    if (!taken)
+      fail($sformatf("crossbar_reset: core %0d did not give up %0d lines with every slice stalled", core,
+                     NUM_SLICES - 1));
+
+    if (reset) begin
+      reset_core(6);
+      wait_sweep();
+      all_ready();
+      return;
+    end
+    @(quarter_edge);
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 0;
+    cycles(200);
+    foreach (victims[i])
+      if (victims[i].delivered_edge < 0)
+        fail($sformatf("crossbar_reset: line %h of core %0d for slice %0d not delivered 200 cycles after the slices resumed",
+                       victims[i].address, core, home_of(victims[i].address)));
+    settle(400);
+  endtask
+
+  task automatic run_crossbar_reset();
+    start_up();
+    all_ready();
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < NUM_CORES; k++) begin
+        crossbar_lines(k, 1);
+        crossbar_lines(k, 0);
+      end
+    $display("crossbar_reset: every core filled the crossbar before a core reset and again after it, twice");
+    check_counters("after the resets with lines in the crossbar");
   endtask
 
   // RUN: L3 STALLED WITH FULL TABLES
@@ -4018,6 +4123,7 @@ module pf_top_tb;
       "workload":        run_workload(ADDRESS_RANDOM, 1600, 1);
       "stride2k":        run_workload(ADDRESS_STRIDE_2K, 800, 0);
       "stride4k":        run_workload(ADDRESS_STRIDE_4K, 800, 0);
+      "stride_backlog":  run_stride_backlog();
       "slice_stall":
         for (int next = seed; next <= last_seed; next++) begin
           if (next > seed) begin
@@ -4036,6 +4142,7 @@ module pf_top_tb;
       "victim_timing":   run_victim_timing();
       "parity":          run_parity();
       "resets":          run_resets();
+      "crossbar_reset":  run_crossbar_reset();
       "regs":            run_regs();
       "bp_backpressure": run_bp_backpressure();
       "capacity":        run_capacity();
