@@ -35,6 +35,7 @@ PART_CTS_TOOL_ARGS ?= -max_skew 40 -max_slew 65
 # the router's own repair settings from a script of their own.
 TOP_CTS_TOOL_ARGS ?= -max_slew 50 -max_skew 60
 TOP_LAYOUT_TOOL_TCL ?= $(PROJECT_ROOT)/tools/top_layout.tcl
+TOP_GRT_ESTIMATE_TCL ?= $(PROJECT_ROOT)/tools/top_grt_estimate.tcl
 TOP_ROUTED_REPAIR_TCL ?= $(PROJECT_ROOT)/tools/top_routed_repair.tcl
 TOP_FEED_LAYER_TCL ?= $(PROJECT_ROOT)/tools/top_feed_layers.tcl
 
