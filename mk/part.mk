@@ -178,7 +178,7 @@ views-part abstract-part: part-tools
 	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/pf_part.gds.new
 	mv $(PART_VIEWS)/pf_part.gds.new $(PART_VIEWS)/pf_part.gds
 	grep -h '^VIEW' $(PART_LOGS)/views_*.log
-	ls -l $(PART_VIEWS)/pf_part.lef $(PART_VIEWS)/pf_part_slow.lib $(PART_VIEWS)/pf_part_typical.lib \
+	ls -l $(PART_VIEWS)/pf_part.lef $(PART_VIEWS)/pf_part_slow.lib $(PART_VIEWS)/pf_part_typical.lib $(PART_VIEWS)/pf_part_slow.clock \
 	  $(PART_VIEWS)/pf_part_fast.lib $(PART_VIEWS)/pf_part.gds
 
 # The guard must refuse a DEF that the sign-off run did not read.

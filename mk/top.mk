@@ -25,17 +25,18 @@ TOP_CORES    ?= 4
 # command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*
 
-# TOP_LAYOUT_TOOL_TCL, TOP_FEED_LAYER_TCL, TOP_ROUTED_REPAIR_TCL and
-# TOP_CTS_TOOL_ARGS, from tools/tools.mk, hold the place-and-route program's
-# own settings and commands, which the repairs, the feedthrough hook, the
-# routed repair and the tree builder read.
+# TOP_LAYOUT_TOOL_TCL, TOP_GRT_ESTIMATE_TCL, TOP_FEED_LAYER_TCL,
+# TOP_ROUTED_REPAIR_TCL and TOP_CTS_TOOL_ARGS, from tools/tools.mk, hold the
+# place-and-route program's own settings and commands, which the repairs,
+# the estimates after the global route, the feedthrough hook, the routed
+# repair and the tree builder read.
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_CORES) \
 	ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PIN_LIST=$(TOP_PIN_LIST) \
 	PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_FAST_LIB=$(PART_FAST_LIB) PART_TYPICAL_LIB=$(PART_TYPICAL_LIB) PART_GDS=$(PART_GDS) \
-	TOP_LAYOUT_TOOL_TCL=$(TOP_LAYOUT_TOOL_TCL) TOP_CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+	TOP_LAYOUT_TOOL_TCL=$(TOP_LAYOUT_TOOL_TCL) TOP_GRT_ESTIMATE_TCL=$(TOP_GRT_ESTIMATE_TCL) TOP_CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
 	TOP_DROUTE_TOOL_ARGS="$(TOP_DROUTE_TOOL_ARGS)" TOP_FEED_LAYER_TCL=$(TOP_FEED_LAYER_TCL) \
 	TOP_ROUTED_REPAIR_TCL=$(TOP_ROUTED_REPAIR_TCL) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -90,7 +91,7 @@ place-top: top-inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(
 # that it reads change.
 TOP_CTS_DB = $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_CTS_DB): $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(PART_LIB) $(PART_FAST_LIB)
+$(TOP_CTS_DB): $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(PART_LIB) $(PART_FAST_LIB) $(PART_LIB:.lib=.clock)
 	$(TOP_FLOW) do-cts
 	grep -h "Clock balance\|Clock region\|Clock u_part\|Tree timing" $(TOP_LOGS)/4_1_cts.log
 

@@ -19,7 +19,14 @@ set corner [lindex $::env(CORNERS) 0]
 set view $::env(PART_VIEW_DIR)/pf_part_$corner.lib
 write_timing_model -library_name pf_part_$corner $view.new
 file rename -force $view.new $view
-puts [format "VIEW %s register_clock_arrival_mean_ps %.1f" $corner [mean_clock_arrival clk]]
+# The mean clock arrival of the registers after the clock pin goes beside
+# the view: the top's balance step aims the partition's registers with it.
+set latency [format "%.1f" [mean_clock_arrival clk]]
+set stream [open $::env(PART_VIEW_DIR)/pf_part_$corner.clock.new w]
+puts $stream "register_clock_arrival_mean_ps $latency"
+close $stream
+file rename -force $::env(PART_VIEW_DIR)/pf_part_$corner.clock.new $::env(PART_VIEW_DIR)/pf_part_$corner.clock
+puts [format "VIEW %s register_clock_arrival_mean_ps %s" $corner $latency]
 
 if { $corner == "slow" } {
   # The top's static drop analysis hangs a block's whole current on the

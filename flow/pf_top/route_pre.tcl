@@ -12,3 +12,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if { [env_var_exists_and_non_empty TOP_LAYOUT_TOOL_TCL] } {
   source $::env(TOP_LAYOUT_TOOL_TCL)
 }
+
+# The estimates after the global route foretell the routed layout's
+# extraction, so that the repair there sees the tree's real skew.
+if { [env_var_exists_and_non_empty TOP_GRT_ESTIMATE_TCL] } {
+  source $::env(TOP_GRT_ESTIMATE_TCL)
+}
