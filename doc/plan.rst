@@ -778,12 +778,59 @@ Clock trees
   under the partitions' clock pins, with a tap for each partition and for
   each register region (west column, strips, east units). The tree builder
   makes only the trees below the region taps and the clock gates. A balance
-  step pads the taps until every region's registers arrive together and
-  each partition pin arrives earlier by the partition's insertion delay,
-  read from the slow Liberty view that its sign-off parasitics give
-  (235.9 ps, top_cts_01). The partitions' registers then sit 13 to 37 ps
-  ahead of the top's at SS in the flat design (checks_01), within the 40 ps
-  that the partitions' port budgets allow.
+  step pads the taps until every region's registers arrive together, and
+  each partition's registers with them: its pin is aimed earlier by the
+  mean clock arrival of its registers after the pin (203.8 ps at SS), which
+  the partition's view step writes beside the slow view.
+
+The balance runs on the tree step's estimate, which reads the drawn trunk's
+long wires slower than extraction does, and by a different amount on each
+branch. On top_route_07 the north strip's registers came out 47 ps earlier
+than the tree step had put them and the east units' 3 ps earlier, so that
+the north probe queues sat 70 ps ahead of the mean at sign-off. The balance
+aimed the partitions by their longest clock path (244.4 ps) rather than
+their mean, and they came out 44 to 65 ps ahead of the top's registers. The
+balance now takes each branch's estimate less that branch's excess over
+extraction, measured once on the same placement (``make top-clock-offsets``
+writes ``flow/pf_top/clock_offsets.tcl``), and reads every arrival without
+the constraints' derates, as sign-off reads the mean.
+
+.. list-table:: Excess of the tree step's estimate over extraction, top_route_07 (SS, ps)
+   :header-rows: 1
+
+   * - branch
+     - estimate
+     - extracted
+     - excess
+   * - east units
+     - 593.1
+     - 590.1
+     - 3.0
+   * - west column
+     - 586.3
+     - 563.2
+     - 23.2
+   * - north strip
+     - 583.4
+     - 536.7
+     - 46.7
+   * - south strip
+     - 578.2
+     - 551.6
+     - 26.6
+   * - partition pins
+     - 339.0 to 358.7
+     - 306.0 to 327.0
+     - 23.3 to 38.9
+
+The same estimate also decided the hold repair. After the global route the
+east column's clock nets, estimated at M5's values along their global
+routes, read 103 ps later than extraction, so the repair there padded
+27,809 hold ends with 27,256 buffers for skew that the routed layout does
+not have. The estimates after the global route now come from the
+platform's extraction rules, which put every region within 24 ps of
+extraction (east 24 ps early). The repair on extracted wires after detailed
+routing mends what that leaves.
 
 Port budgets in flat timing
 ---------------------------
@@ -1336,6 +1383,20 @@ benches check the RTL against both.
      - ``slice_stall``, ``l3_stall``
      - one slice stalled while the others drain, and a full table with
        notices displacing waiting lines (R1, R5)
+   * - top
+     - ``slice_stall_two``, ``slice_stall_midline``,
+       ``slice_busy_then_stalled``, ``landing_order``
+     - two slices stalled at once, a slice stopped in the middle of a line,
+       a busy slice that then stalls, and a landing line behind a waiting
+       one of the same core (X1, X3)
+   * - top
+     - ``stride_backlog``
+     - a backlog left in every partition by a short stall of every slice,
+       which must drain with no core stalled and 8 beats a cycle
+   * - top
+     - ``crossbar_reset``
+     - a core reset while the crossbar holds that core's lines for stalled
+       slices, after which every line of the next fill must arrive
    * - top
      - ``notice_visibility``, ``victim_timing``
      - install notices seen before their write, and a victim's first beat in

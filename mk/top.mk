@@ -118,6 +118,29 @@ $(TOP_ROUTE_DB): $(TOP_GRT_DB)
 .PHONY: route-top
 route-top: top-inputs $(TOP_ROUTE_DB)
 
+# CLOCK BALANCE OFFSETS
+# The tree step's estimate of each trunk branch against the extraction of a
+# routed top that sign-off has read, written into flow/pf_top/clock_offsets.tcl.
+# Run it on a routed top of the same placement, whose sign-off run has left
+# its parasitics.
+TOP_OFFSET_BUILD = $(abspath $(TOP_BUILD))/clock_offsets
+TOP_OFFSET_SPEF ?= $(abspath $(BUILD))/signoff/pf_top/parasitics/SS.spef
+TOP_OFFSET_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_FLOW_DIR=$(PROJECT_ROOT)/flow/pf_top PART_LIB=$(PART_LIB) \
+	$(OPENROAD_EXE) -threads 4 -no_splash -exit $(PROJECT_ROOT)/flow/pf_top/clock_branches.tcl
+
+.PHONY: top-clock-offsets
+top-clock-offsets:
+	@test -f $(TOP_OFFSET_SPEF) || { echo "No sign-off parasitics of the top at $(TOP_OFFSET_SPEF)"; exit 1; }
+	mkdir -p $(TOP_OFFSET_BUILD)
+	CLOCK_BRANCH_MODE=estimate CLOCK_BRANCH_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_BRANCH_SDC=$(TOP_RESULTS)/4_cts.sdc \
+	  CLOCK_BRANCH_TABLE=$(TOP_OFFSET_BUILD)/estimate.tsv $(TOP_OFFSET_RUN) > $(TOP_OFFSET_BUILD)/estimate.log 2>&1
+	CLOCK_BRANCH_MODE=extracted CLOCK_BRANCH_DB=$(TOP_RESULTS)/6_final.odb CLOCK_BRANCH_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  CLOCK_BRANCH_SPEF=$(TOP_OFFSET_SPEF) CLOCK_BRANCH_TABLE=$(TOP_OFFSET_BUILD)/extracted.tsv \
+	  $(TOP_OFFSET_RUN) > $(TOP_OFFSET_BUILD)/extracted.log 2>&1
+	$(CHECK_PYTHON) scripts/clock_offsets.py --estimate $(TOP_OFFSET_BUILD)/estimate.tsv \
+	  --extracted $(TOP_OFFSET_BUILD)/extracted.tsv --source "$(TOP_OFFSET_SOURCE)" \
+	  --output $(PROJECT_ROOT)/flow/pf_top/clock_offsets.tcl
+
 # FINAL REPORT, DEF AND NETLIST
 # The DEF is written again after the report, whether or not the report's
 # extraction passed, so that it carries the reserved M7 tracks.

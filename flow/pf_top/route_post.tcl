@@ -13,13 +13,16 @@
 # register, the partitions' own among them, and at FF that mean came 13 ps
 # before the mean of the top's registers that this view takes
 # (top_route_02). For the repair, each input's earliest arrival comes
-# TOP_PORT_HOLD_MARGIN sooner than its budget says.
+# TOP_PORT_HOLD_MARGIN sooner than its budget says, and each output must
+# hold that much longer. The slice ports' output registers met the repair's
+# 10 ps of hold at FF on the router's extraction and kept 0.56 ps on
+# sign-off's (top_route_08).
 if { [design_is_routed] && [env_var_exists_and_non_empty TOP_ROUTED_REPAIR_TCL] } {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
   set stream [open $::env(RESULTS_DIR)/5_1_grt.sdc]
   foreach line [split [read $stream] \n] {
-    if { [regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> budget rest] } {
-      eval set_input_delay [expr {$budget - $::env(TOP_PORT_HOLD_MARGIN)}] $rest
+    if { [regexp {^(set_input_delay|set_output_delay) (\S+) (.* -min .*)$} $line -> command budget rest] } {
+      eval $command [expr {$budget - $::env(TOP_PORT_HOLD_MARGIN)}] $rest
     }
   }
   close $stream
