@@ -1416,14 +1416,14 @@ benches check the RTL against both.
        ``diag_inject``, ``slice_stall``, ``send_order``, ``victim_timing``
      - the same rules at the partition's ports, the hold and the sweep
 
-On the frozen RTL every partition run passes, and the top passes every run
-but ``slice_stall`` (7.830 victim beats a cycle on its seed 4 against 8.0,
-and 7.64 to 7.83 on seeds 1 to 4 in top_place_04, listed in
-``signoff/pending``). The partition's coverage is
-100% of lines and 99.5% of branches, and its benches catch 29 of 30 drawn
-mutants and 20 of 20 in control logic (run function_01, on commit
-00297a0). The top's coverage and mutant checks need every run to pass, so
-they stay open with ``slice_stall``. The design review's table names the run
+On the frozen RTL every partition run passed, and the top failed
+``slice_stall`` (7.830 victim beats a cycle on its seed 4 against 8.0). The
+crossbar's five line slots a partition fixed that (commit 9355b70), and
+every run of both benches now passes (function_04). The partition's
+coverage is 100% of lines and 99.5% of branches, and its benches catch 30
+of 30 drawn mutants and 20 of 20 in control logic. The top's coverage check
+passes, and the mutants left alive by its bench are listed in the README
+with the run that drew them. The design review's table names the run
 that covers each finding.
 
 RTL freeze
