@@ -147,10 +147,39 @@ top-clock-offsets:
 TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
 TOP_FINAL_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/final*)
 
-$(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS)
+$(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS) $(PROJECT_ROOT)/eco/eco.tcl
 	$(TOP_FLOW) do-finish; status=$$?; \
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/final_def.tcl RUN_LOG_NAME_STEM=6_final_def \
 	  && grep -h "M7 reservation" $(TOP_LOGS)/6_final_def.log && exit $$status
+	$(MAKE) --no-print-directory final-repair-top
+
+# FINAL REPAIR
+# The feedthrough repeaters and their nets stay dont_touch through the A0
+# flow, so that its repairs keep each M7 run whole. The placer can still
+# take a run's far loads away from the channel where its last repeater
+# stands: on top_route_08 the last nets of u_part7's probe_hit and probe_perr
+# ran 184 um back up the east column and reached 168.6 ps at sign-off
+# against 160. The final stage therefore ends with the ECO script on the
+# routed database, under the A0 constraints, with the repeaters freed and no
+# cell of the layout moved. Hold is repaired only where the repair breaks
+# it. The ECO reads the parasitics of a sign-off run that read the routed
+# DEF, if there is one, and extracts its own otherwise. The DEF is then
+# written again with the M7 reservation.
+TOP_REPAIR_START = $(abspath $(TOP_BUILD))/final_repair
+TOP_REPAIR_HOLD_MARGIN = 0
+
+.PHONY: final-repair-top
+final-repair-top: ECO_HOLD_MARGIN = $(TOP_REPAIR_HOLD_MARGIN)
+final-repair-top: top-inputs
+	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_FINAL_DEF) || { echo "No routed top: run make final-top"; exit 1; }
+	rm -rf $(TOP_REPAIR_START)
+	mkdir -p $(TOP_REPAIR_START)
+	for ext in odb def v sdc; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_REPAIR_START)/pf_top.$$ext || exit 1; done
+	$(call eco_run,$(TOP_FLOW) ECO_ROUTE_TCL=$(PROJECT_ROOT)/flow/pf_top/route_pre.tcl,$(TOP_REPAIR_START),pf_top,$(TOP_SDC), \
+	  $(TOP_SIGNOFF_OUT),$(TOP_RESULTS),feed_*) RUN_LOG_NAME_STEM=6_repair
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/final_def.tcl RUN_LOG_NAME_STEM=6_final_def
+	grep -h '^ECO \|DRT-0199' $(TOP_LOGS)/6_repair.log
+	grep -h "M7 reservation" $(TOP_LOGS)/6_final_def.log
 
 .PHONY: final-top
 final-top: top-inputs $(TOP_FINAL_DEF)
