@@ -401,6 +401,55 @@ give the reports, the diagnosis and what was not checked.
      - +6.1 FF in the ECO's session, 10 ps uncertainty
      - n.r.
      - n.t.
+   * - top_route_08a
+     - pf_top
+     - 9355b70
+     - routed clean, before the outputs' extra hold margin; database lost
+       with its build machine
+     - 144,968 and 22,320 taps
+     - n.r.
+     - +13.82 final report
+     - 0 final report
+     - +10.07 final report; +0.56 FF in flat timing at the slice outputs
+     - n.r.
+     - 0 router violations
+   * - top_route_08
+     - pf_top
+     - 9355b70
+     - routed clean, GDS; first whole sign-off run stopped after electrical
+       failed on 2 pins
+     - 145,358 and 22,320 taps
+     - 23,194.2
+     - +12.0 in the final repair's session (+13.99 routed repair)
+     - 0
+     - +3.5 FF sign-off
+     - 4,774 tracks over on 4,303 gcell edges, none short
+     - 0 router violations
+   * - top_route_08, repaired
+     - pf_top
+     - 9355b70
+     - final repair: 2 buffers added, 2 repeaters resized, none moved;
+       whole sign-off run going at this commit
+     - 145,360 and 22,320 taps
+     - n.r.
+     - +12.0 in the repair's session
+     - 0
+     - +3.5 FF in the repair's session
+     - n.a.
+     - 0 router violations
+   * - top_eco_01
+     - pf_top
+     - 9355b70
+     - B0 ECO on top_route_08 with its final repair; equal to A0; two
+       whole B0 runs stopped by the machine's memory limit beside the A0
+       run
+     - 145,360 start, 1,160 added, 562 resized
+     - n.r.
+     - +0.6 in the ECO's session
+     - 0
+     - +6.0 FF in the ECO's session, 10 ps uncertainty
+     - n.a.
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

@@ -44,3 +44,15 @@ wrote the views for the B0 top, one corner a session.
 
 Not run on this B0 layout: the scan shift and reset simulations and the
 project's ratio and grid checks.
+
+Rebuilt on a new build machine
+------------------------------
+
+On the rebuilt part_route_07 (commit f3623a3), ``make eco-part`` with 4
+threads again added 6 cells and resized 1, moved none, and was proved
+equal to A0. The whole B0 run (4 jobs, 44 minutes) gave SIGNOFF PASS with
+30 checks passed, the record check among them, hold +5.3 ps at FF, setup
++108.6 ps at SS and a worst data transition of 107.9 ps. The scan shift
+(two chains of 2,712 flops), the reset from unknown state, the grid check
+against the A0 start and the ratio check passed on the B0 layout, and
+``make views-part-b0`` wrote the views for the B0 top.

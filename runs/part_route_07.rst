@@ -94,3 +94,27 @@ Weak points and what was not checked
   summary counts about the same number of hold buffers, so the margin did
   not reach the port paths as the setting suggests. This was not looked
   into further.
+
+Rebuilt on a new build machine
+------------------------------
+
+The build folder was lost with the machine, so the partition was laid out
+again from an empty folder on commit f3623a3 (``make synth-part``, ``make
+place-part layout-part`` with 4 threads, then ``make views-part``). The
+layout took 4 minutes. Its figures equal those above: setup +101.5 ps and
+hold +10.6 ps at the flow's final report, 34,572 cells, 2,945 hold buffers
+(3.92%), the same three markers of the router between the back-to-back tag
+macros, and views with a mean register arrival of 203.8, 152.9 and 124.8 ps.
+The views were written from a run of sign-off's parasitics check alone,
+which took 6 minutes, and the whole run followed on 4 jobs in 39 minutes:
+
+::
+
+   PASS  slack        36 of 36 items passed, 776 s
+   PASS  drc          3 of 3 items passed, 2272 s
+   PASS  mutants      2 of 2 items passed, 2346 s
+   SIGNOFF PASS pf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +108.6 ps at SS and hold +7.6 ps at FF, as before, and the views
+written from the whole run's parasitics equal those of the first run. The
+excerpt is ``runs/excerpts/pf_part_signoff.txt``.

@@ -1,0 +1,59 @@
+top_eco_01: B0 on the final A0 layouts of both levels
+=====================================================
+
+The B0 stepping raises the hold uncertainty from 5 to 10 ps at SS and FF
+and lowers the data transition limit from 160 to 120 ps, with the macros,
+pins, power grid and clock tree frozen and at most 5% more instances. This
+record gives B0 of both levels on the final A0 layouts: the partition's
+part_route_07 and the top's top_route_08 with its final repair (commit
+9932c90).
+
+Runs
+----
+
+* Partition: ``make eco-part`` (4 threads) on the A0 database, reading the
+  parasitics of the A0 whole run, then the whole B0 run ``make
+  signoff-part-b0`` (4 jobs) and ``make views-part-b0``.
+* Top: ``make eco-top`` (4 threads) on the A0 database of top_route_08,
+  reading the B0 partition's views and the parasitics of a run of the A0
+  top's parasitics check alone, which read the same DEF as the whole A0
+  run, then ``make gds-top-b0``.
+* A first B0 top, made the same way from top_route_08 before its final
+  repair, added 1,161 cells and resized 563, and was dropped with the
+  repair.
+
+Two whole B0 runs of the top, one on each B0 top, were stopped by the
+machine's memory limit beside the A0 top's whole run. The run's own
+process held 21.9 GB and 19.3 GB when it was stopped, after its frozen
+check had passed, and the A0 run beside it about 14 GB. The B0 top has no
+whole run yet. A run of its timing checks alone (parasitics, slack,
+electrical, corners, clocks) went beside the A0 run instead.
+
+The ECO frees the feedthrough repeaters and their nets (``feed_*``), which
+the A0 flow holds as dont_touch so that its repairs keep each M7 run whole.
+Neither the macros, the pins, the grid nor the clock tree are touched.
+
+::
+
+   ECO start fast setup_wns_ps 242.6 setup_tns_ps 0.0 hold_wns_ps -1.5 hold_tns_ps -10.5
+   ECO start slew_violations 274
+   ECO freed cells 4056 nets 5829
+   ECO repaired slow setup_wns_ps 0.6 setup_tns_ps 0.0 hold_wns_ps 17.8 hold_tns_ps 0.0
+   ECO repaired fast setup_wns_ps 242.6 setup_tns_ps 0.0 hold_wns_ps 6.0 hold_tns_ps 0.0
+   ECO cells added 1160 resized 562 moved 0 removed 0 put_back 120 nets_rerouted 3098
+   ECO instances added 1160 (0.80% of 145360, limit 5.0%) resized 562
+   ECO largest legalization move 15.066 um at hold650008
+   ECO freed cells resized 6, freed nets changed 144
+   EQUIVALENT (mode strict)
+
+The top's hold misses under B0 are the partition-6 victim data into its
+crossbar slots (-1.5 ps at FF), the same paths that flat timing of A0 reads
+at +3.40 ps with 5 ps of uncertainty. The slew count is of pins over the
+ECO's aim of 114 ps (5% inside the limit). The largest move is of a new
+hold buffer, placed 15.1 um from where the repair put it because the rows
+there are full; no cell of the A0 layout moved. The hold and transition
+repairs broke setup at three ends (-31.4 ps at ``u_part7/fill_set[0]``),
+which the setup repair brought to +10.8 ps. Three rounds then put 120
+resized cells of the start back, where legalization would have moved
+them, and setup at SS ended at +0.6 ps on the ECO's own timing. Which path
+holds that figure was not read in the ECO's session; the B0 run times it.
