@@ -276,11 +276,7 @@ to top_route_05. From its whole sign-off run's SPEF they give a mean clock
 arrival at the top's registers of 530.4 ps at SS, 406.2 ps at TT and
 334.7 ps at FF.
 
-We built ``pf_part_a0`` and ``pf_top_a0`` from the whole sign-off runs of
-part_route_06 and top_route_05, and ``pf_part_b0`` from the whole B0 run of
-part_eco_01. Every SDC of the three passed the check. ``pf_top_b0`` was not
-built, since no whole sign-off run of the B0 top exists yet. Its views were
-written from a run of sign-off's timing, electrical, equivalence and frozen
-checks on the B0 top of top_route_05, and give the same mean clock arrivals
-as A0, since the ECO leaves the clock tree as it is. The target then
-refused the B0 GDS, which that run had not read.
+We built ``pf_part_a0`` and ``pf_part_b0`` from the whole sign-off runs of
+part_route_07 and part_eco_02 on the rebuilt layouts of commit f3623a3,
+and every SDC of both passed the check. ``pf_top_a0`` and ``pf_top_b0``
+wait for the whole sign-off runs of the top and of its B0.
