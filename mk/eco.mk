@@ -208,6 +208,25 @@ eco-top: top-inputs
 	grep -h '^ECO \|DRT-0199' $(ECO_TOP_LOGS)/7_eco.log
 	$(MAKE) --no-print-directory equiv-top-b0
 
+# SECOND ROUND
+# The first round times the nets that it changes on global-route
+# estimates. On top_route_08 its B0 top then read 25 pins over 120 ps and
+# -24.1 ps of setup at SS in sign-off's extraction, where its own session
+# had met both. A second round starts from the first round's result and
+# reads the parasitics of a sign-off run of that result (ECO_TOP_RETIME_RUN,
+# which must have read its DEF), so that it repairs what the extraction
+# shows. The B0 top is then compared with the A0 start again.
+ECO_TOP_RETIME_RUN ?= $(ECO_SIGNOFF_RUNS)/pf_top_b0_timing
+ECO_TOP_ROUND_START = $(abspath $(ECO_TOP_BUILD))/round1
+
+.PHONY: eco-top-round2
+eco-top-round2: top-inputs
+	$(call eco_start,$(ECO_TOP_RESULTS),$(ECO_TOP_ROUND_START),pf_top)
+	$(call eco_run,$(ECO_TOP_FLOW),$(ECO_TOP_ROUND_START),pf_top,$(ECO_TOP_SDC),$(ECO_TOP_RETIME_RUN),$(ECO_TOP_RESULTS),$(ECO_TOP_FREED_CELLS)) \
+	  RUN_LOG_NAME_STEM=7_eco_round2
+	grep -h '^ECO \|DRT-0199' $(ECO_TOP_LOGS)/7_eco_round2.log
+	$(MAKE) --no-print-directory equiv-top-b0 gds-top-b0
+
 gds-top-b0: top-inputs
 	@test -f $(ECO_TOP_RESULTS)/6_final.def || { echo "No B0 top: run make eco-top"; exit 1; }
 	$(ECO_TOP_FLOW) do-gds
