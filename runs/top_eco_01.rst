@@ -57,3 +57,25 @@ which the setup repair brought to +10.8 ps. Three rounds then put 120
 resized cells of the start back, where legalization would have moved
 them, and setup at SS ended at +0.6 ps on the ECO's own timing. Which path
 holds that figure was not read in the ECO's session; the B0 run times it.
+
+Sign-off timing of the first round
+----------------------------------
+
+A run of sign-off's parasitics, slack, electrical, corners and clocks
+checks alone on the B0 top (``signoff run signoff/pf_top_b0.toml --only
+...``, 2 jobs) gives what the ECO's session did not see:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 2899 s
+           fail slew/func/SS: 25 pins over; worst load_slew649602/A 0.1795 ns (at most 0.12), _103965_/A2 0.173 ns (at most 0.12)
+   FAIL  slack        35 of 36 items passed, 2918 s
+           fail setup/func/SS: -0.024064 ns (at least 0), u_vic_xbar.offer_view[2][2]$_DFF_P_/QN to u_vic_xbar.g_out[7].data_n[244]$_DFF_P_/D; 2 of 64979 endpoints miss, by 0.04488 ns in all
+
+Hold passes at every corner. The 25 pins over 120 ps belong to 23 cells,
+10 of which the ECO added. The ECO's session times the nets that it
+changes on global-route estimates, and those read short of the routed
+wires here; which of the other 13 cells' nets the ECO changed was not
+read. The ECO now has a second round (``make eco-top-round2``), which
+starts from the first round's result and reads the parasitics of such a
+run.
