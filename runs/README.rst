@@ -440,14 +440,15 @@ give the reports, the diagnosis and what was not checked.
    * - top_eco_01
      - pf_top
      - 9355b70
-     - B0 ECO on top_route_08 with its final repair; equal to A0; two
-       whole B0 runs stopped by the machine's memory limit beside the A0
-       run
-     - 145,360 start, 1,160 added, 562 resized
+     - B0 ECO on top_route_08 with its final repair, two rounds; equal to
+       A0; two whole B0 runs stopped by the machine's memory limit beside
+       the A0 run
+     - 145,360 start, 1,160 and 266 added, 562 and 234 resized
      - n.r.
-     - +0.6 in the ECO's session
+     - -24.1 sign-off after the first round; +2.1 in the second round's
+       session
      - 0
-     - +6.0 FF in the ECO's session, 10 ps uncertainty
+     - +6.1 FF in the second round's session, 10 ps uncertainty
      - n.a.
      - 0 router violations
 

@@ -79,3 +79,28 @@ wires here; which of the other 13 cells' nets the ECO changed was not
 read. The ECO now has a second round (``make eco-top-round2``), which
 starts from the first round's result and reads the parasitics of such a
 run.
+
+Second round
+------------
+
+``make eco-top-round2`` (3 threads) ran on the first round's result. The
+run of sign-off's timing checks had not ended by then, so the guard found
+no run that had read the DEF, and the ECO extracted the routed B0 top in
+its own session, as it does without such a run.
+
+::
+
+   ECO start slow setup_wns_ps -45.5 setup_tns_ps -127.2 hold_wns_ps 19.6 hold_tns_ps 0.0
+   ECO start fast setup_wns_ps 243.3 setup_tns_ps 0.0 hold_wns_ps 1.6 hold_tns_ps 0.0
+   ECO repaired slow setup_wns_ps 2.1 setup_tns_ps 0.0 hold_wns_ps 19.6 hold_tns_ps 0.0
+   ECO repaired fast setup_wns_ps 243.4 setup_tns_ps 0.0 hold_wns_ps 6.1 hold_tns_ps 0.0
+   ECO cells added 266 resized 234 moved 0 removed 0 put_back 5 nets_rerouted 840
+   [INFO DRT-0199]   Number of violations = 0.
+   EQUIVALENT (mode strict)
+
+The extraction read setup 21 ps worse than sign-off's (-45.5 against
+-24.1 ps) and hold at FF 1.6 ps, under the 6 ps margin. With both rounds
+the B0 top has 146,786 cells, 1,426 more than A0 (0.98%), none of A0's
+moved, hold buffers 5.20% of the cell area and SLVT 28.35% of the cells.
+Its grid is unchanged, and the scan shift and reset simulations pass on its
+netlist.
