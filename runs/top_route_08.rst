@@ -120,3 +120,26 @@ held at 0, went from 10 to 8. The repair runs with them free and found
 only the two above. Which pins the other 8 are was not read here; the
 second sign-off run judges them. The GDS was written
 again from the repaired DEF, and the whole run was started again on it.
+
+Second sign-off run
+-------------------
+
+The whole run of the repaired layout (``signoff run signoff/pf_top.toml
+--record``, 11 jobs) began at 15:32, alone at first and later beside the
+B0 top's runs. It passed, among others:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 6098 s
+   PASS  parasitics   3 of 3 items passed, 6104 s
+   PASS  slack        36 of 36 items passed, 6115 s
+   PASS  corners      11 of 11 items passed, 6120 s
+   PASS  mutants      2 of 2 items passed, 7546 s
+           note: survivor 15 (all): rtl/pf_reg_clock.sv:28: u_part0.test_mode stuck at 0 in 'scan_en | test_mode', in the logic of u_reg_clock.u_gate.test_enable
+
+The benches caught 29 of the 30 mutants drawn over all modules (one more
+proved equivalent and one set aside by rule) and 20 of 20 in control logic.
+The survivor holds ``test_mode`` at 0 at the register clock gate's test
+enable, a case that the specification leaves undefined (``test_mode`` 1
+with ``scan_en`` 0). The two survivors of top_route_07's draw are caught
+now.
