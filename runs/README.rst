@@ -429,14 +429,14 @@ give the reports, the diagnosis and what was not checked.
      - pf_top
      - 9355b70
      - final repair: 2 buffers added, 2 repeaters resized, none moved;
-       whole sign-off run going at this commit
+       whole sign-off run passed 20 checks, no verdict at this commit
      - 145,360 and 22,320 taps
      - n.r.
-     - +12.0 in the repair's session
+     - +21.7 sign-off
      - 0
-     - +3.5 FF in the repair's session
+     - +3.5 FF sign-off
      - n.a.
-     - 0 router violations
+     - 0 router violations, 0 in sign-off's DRC (875 windows)
    * - top_eco_01
      - pf_top
      - 9355b70

@@ -147,6 +147,6 @@ now.
 At 19:07, 3 h 35 min in, the run had also passed DRC (3 of 3, 875
 windows, 12,743 s), and its clock audit sessions at SS had run for almost
 two hours without an end. Its clocks, routing, LVS, drop, exceptions,
-constrained, sdc, levels and goals checks had not reported when the
-working session ended, so this layout has no verdict yet. The console
+constrained, sdc, levels and goals checks had not reported at the
+commit of this record, so this layout has no verdict yet. The console
 output up to then is ``runs/excerpts/pf_top_signoff.txt``.
