@@ -104,3 +104,15 @@ the B0 top has 146,786 cells, 1,426 more than A0 (0.98%), none of A0's
 moved, hold buffers 5.20% of the cell area and SLVT 28.35% of the cells.
 Its grid is unchanged, and the scan shift and reset simulations pass on its
 netlist.
+
+The run of sign-off's timing checks on the second round's result had
+written its timing reports but not yet its verdicts at the commit of this
+record. Its reports give setup +11.7 ps at SS and hold +5.6 ps at FF, both
+met, and 38 pins over 120 ps at SS, the worst 224.9 ps at the input of a
+buffer that the second round added (``load_slew650444``), against 25 pins
+and 179.5 ps after the first round. The transition repair does not
+converge this way: each round times the nets that it changes on
+global-route estimates, and its new buffers' routed inputs come out
+longer. The next step is a repair loop on the routed wires within one
+session (repair, route, extract, repair again), as the A0 flow's routed
+repair does, before another whole B0 run.
