@@ -1,5 +1,5 @@
 checks_05: the project's own checks on the final layouts of both revisions
-=========================================================================
+==========================================================================
 
 ``make layout-checks`` ran on the exports of the whole sign-off run of
 part_route_07 and of the whole run of top_route_08 with its final repair,

@@ -1,5 +1,5 @@
 part_route_07: the partition with its SRAM pin edges clean
-=========================================================
+==========================================================
 
 The top's whole sign-off run on top_route_05 found 82 markers of M4.S.2
 (40 nm between M4 tips on one track) at x 17.2 um in each partition, on the
