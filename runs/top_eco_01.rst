@@ -116,3 +116,7 @@ global-route estimates, and its new buffers' routed inputs come out
 longer. The next step is a repair loop on the routed wires within one
 session (repair, route, extract, repair again), as the A0 flow's routed
 repair does, before another whole B0 run.
+
+That run then ended: slack passed 36 of 36 items and electrical failed
+(``SIGNOFF FAIL pf_top_b0``, 3 passed, electrical failed, the other checks
+not run, as asked).
