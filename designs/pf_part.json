@@ -42,7 +42,7 @@
       "+test=hold +seed=3",
       "+test=credits +seed=4",
       "+test=sweep +seed=5",
-      "+test=diag_inject +seed=6",
+      "+test=diag_inject,diag_held_notice +seed=6",
       "+test=slice_stall +seed=7",
       "+test=victim_timing,own_lookups +seed=8",
       "+test=send_order +seed=9",

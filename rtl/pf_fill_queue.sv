@@ -33,6 +33,7 @@ module pf_fill_queue (
   // tag update
   output logic [3:0]       notice_ready,
   output logic [3:0][2:0]  notice_slot,
+  output logic [3:0][3:0]  held_count,      // notices per bank still held after this edge
   input  logic             notice_issue,
   input  logic [2:0]       notice_issue_slot,
   input  logic [2:0]       notice_read_slot,
@@ -76,7 +77,10 @@ module pf_fill_queue (
   logic inject_take;
 
   always_ff @(posedge clk) begin
-    inject_q <= cfg_inject;
+    if (!reset_n)
+      inject_q <= 1'b0;
+    else
+      inject_q <= cfg_inject;
   end
 
   assign inject_now = inject_armed | inject_q;
@@ -214,6 +218,16 @@ module pf_fill_queue (
     else
       notice_ready <= head_ready;
     notice_slot <= head_slot;
+  end
+
+  // HELD NOTICES
+  // Notices are released in acceptance order, so those still held are the
+  // latest of each bank.
+  always_comb begin
+    held_count = '0;
+    for (int s = 0; s < 8; s++)
+      if (used[s] && !released[s] && victim_waiting)
+        held_count[slot_bank[s]] = held_count[slot_bank[s]] + 4'd1;
   end
 
   assign notice_read_word = {slot_set[notice_read_slot][9:5], slot_set[notice_read_slot][2:0]};

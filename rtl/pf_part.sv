@@ -113,6 +113,7 @@ module pf_part #(
   logic [1:0]       notice_bank;
   logic [3:0][3:0]  accept_count;
   logic [3:0][3:0]  issue_count;
+  logic [3:0][3:0]  held_count;
 
   logic [3:0]       removal_ready;
   logic [3:0][4:0]  removal_entry;
@@ -312,6 +313,7 @@ module pf_part #(
     .lookup_match        (notice_match),
     .notice_ready        (notice_ready),
     .notice_slot         (notice_slot),
+    .held_count          (held_count),
     .notice_issue        (notice_issue),
     .notice_issue_slot   (notice_issue_slot),
     .notice_read_slot    (notice_read_slot),
@@ -345,6 +347,7 @@ module pf_part #(
     .notice_bank           (notice_bank),
     .accept_count          (accept_count),
     .issue_count           (issue_count),
+    .held_count            (held_count),
     .removal_ready         (removal_ready),
     .removal_entry         (removal_entry),
     .removal_issue         (removal_issue),

@@ -4,6 +4,7 @@ module pf_regs (
   input  logic        clk_reg,
   input  logic        rst_n,           // core domain
   input  logic        reg_rst_n,       // register domain
+  input  logic        core_running,    // falls one edge before rst_n
   input  logic        reg_phase,
 
   // AXI4-LITE
@@ -214,18 +215,14 @@ module pf_regs (
 
   // ERROR INJECTION
   // A core-domain reset disarms the partitions, so the armed bits clear
-  // with it as well.
+  // with it, and no arming leaves for a partition while it lasts.
   always_ff @(posedge clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_n || !rst_n) begin
       cfg_inject <= '0;
       inject_pending <= '0;
     end else begin
       cfg_inject <= inject_request & {8{reg_phase}};
-      if (!rst_n) begin
-        inject_pending <= '0;
-      end else begin
-        inject_pending <= (inject_pending & ~evt_inject) | (inject_request & {8{reg_phase}});
-      end
+      inject_pending <= (inject_pending & ~evt_inject) | (inject_request & {8{reg_phase}});
     end
   end
 
@@ -326,7 +323,9 @@ module pf_regs (
 
   // AXI4-LITE PORT
   // Ready rises only once the request is seen, so a write and a read
-  // offered together are served one after the other. A counter read takes
+  // offered together are served one after the other. It rises only while
+  // core_running is 1, so the handshake two clk edges later comes before the
+  // core logic's first reset edge. A counter read takes
   // the count into the read data register at the clk_reg edge after the
   // address was accepted, so no other copy of the counters is kept.
   always_ff @(posedge clk_reg) begin
@@ -351,11 +350,11 @@ module pf_regs (
       log_clear_request <= 1'b0;
       case (state)
         IDLE: begin
-          if (core_up && s_axil_awvalid && s_axil_wvalid && !(s_axil_arvalid && prefer_read)) begin
+          if (core_up && core_running && s_axil_awvalid && s_axil_wvalid && !(s_axil_arvalid && prefer_read)) begin
             s_axil_awready <= 1'b1;
             s_axil_wready <= 1'b1;
             state <= WRITE;
-          end else if (core_up && s_axil_arvalid) begin
+          end else if (core_up && core_running && s_axil_arvalid) begin
             s_axil_arready <= 1'b1;
             state <= READ;
           end

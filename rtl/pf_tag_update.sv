@@ -23,6 +23,7 @@ module pf_tag_update (
   input  logic [1:0]         notice_bank,
   output logic [3:0][3:0]    accept_count,
   output logic [3:0][3:0]    issue_count,
+  input  logic [3:0][3:0]    held_count,
 
   // removals
   input  logic [3:0]         removal_ready,
@@ -110,8 +111,9 @@ module pf_tag_update (
   end
 
   // DIAGNOSTIC REQUEST
-  // One diagnostic read is kept at a time; it takes a place in its bank's
-  // order like a notice.
+  // One diagnostic read is kept at a time. It goes behind the notices of its
+  // bank that have been released to the tag update, and ahead of those held
+  // behind a waiting victim, so that the slices cannot stall it.
   logic       diag_accept;
   logic [1:0] diag_bank_in;
   logic       diag_pending;
@@ -143,10 +145,8 @@ module pf_tag_update (
     end
     else begin
       for (int b = 0; b < 4; b++) begin
-        accept_count[b] <= accept_count[b]
-                           + 4'(notice_accept && notice_bank == 2'(b))
-                           + 4'(diag_accept && diag_bank_in == 2'(b));
-        if (fetch_valid && fetch_bank == 2'(b) && fetch_kind != KIND_REMOVAL)
+        accept_count[b] <= accept_count[b] + 4'(notice_accept && notice_bank == 2'(b));
+        if (fetch_valid && fetch_bank == 2'(b) && fetch_kind == KIND_NOTICE)
           issue_count[b] <= issue_count[b] + 4'd1;
       end
     end
@@ -176,7 +176,7 @@ module pf_tag_update (
   always_ff @(posedge clk) begin
     if (diag_accept) begin
       diag_bank <= diag_bank_in;
-      diag_order <= accept_count[diag_bank_in] + 4'(notice_accept && notice_bank == diag_bank_in);
+      diag_order <= accept_count[diag_bank_in] - held_count[diag_bank_in];
       diag_word <= {diag_set_q[9:5], diag_set_q[2:0]};
       diag_way_r <= diag_way_q;
     end
@@ -188,6 +188,8 @@ module pf_tag_update (
   logic [3:0] op_valid;
   logic [1:0] fetch_turn;
   logic [3:0] diag_ready;
+  logic [3:0] diag_block;       // the bank's next notice comes after the diagnostic read
+  logic [3:0] notice_go;
   logic [3:0] fetch_need;
   logic [3:0] fetch_request;
 
@@ -206,14 +208,16 @@ module pf_tag_update (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      diag_block[b] = diag_pending & ~diag_issued & (diag_bank == 2'(b)) & (diag_order == issue_count[b]);
+      notice_go[b] = notice_ready[b] & ~diag_block[b];
       fetch_need[b] = ~op_valid[b] & ~fetch_busy[b];
-      fetch_request[b] = fetch_need[b] & (removal_ready[b] | notice_ready[b] | diag_ready[b]);
+      fetch_request[b] = fetch_need[b] & (removal_ready[b] | notice_go[b] | diag_ready[b]);
       if (removal_ready[b]) begin
         bank_kind[b] = KIND_REMOVAL;
         bank_index[b] = removal_entry[b];
       end
       else begin
-        bank_kind[b] = notice_ready[b] ? KIND_NOTICE : KIND_DIAG;
+        bank_kind[b] = notice_go[b] ? KIND_NOTICE : KIND_DIAG;
         bank_index[b] = {2'd0, notice_slot[b]};
       end
     end

@@ -317,6 +317,7 @@ module pf_top (
   logic         east_rst_n;
   logic         west_rst_n;
   logic         reg_west_rst_n;
+  logic         core_running;
 
   // REGISTER CLOCK
   logic         clk_reg;
@@ -399,7 +400,8 @@ module pf_top (
     .part_rst_n     (part_rst_n),
     .east_rst_n     (east_rst_n),
     .west_rst_n     (west_rst_n),
-    .reg_west_rst_n (reg_west_rst_n)
+    .reg_west_rst_n (reg_west_rst_n),
+    .core_running   (core_running)
   );
 
   pf_reg_clock u_reg_clock (
@@ -1202,6 +1204,7 @@ module pf_top (
     .clk_reg        (clk_reg),
     .rst_n          (west_rst_n),
     .reg_rst_n      (reg_west_rst_n),
+    .core_running   (core_running),
     .reg_phase      (reg_phase),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

@@ -2238,6 +2238,104 @@ module pf_part_tb;
       fail("no done came ahead of an older line");
   endtask
 
+  // RUN: DIAGNOSTIC READ BESIDE A HELD NOTICE
+  // Every slice is stalled, so the table fills and the next victim waits at the port with a notice
+  // held behind it. Reads of that notice's bank must not wait for it.
+  task automatic diag_beside(logic [9:0] set, logic [2:0] way, logic [29:0] expected, string what,
+                             output bit answered);
+    diag_item item;
+    longint   start;
+    item = new();
+    item.set = set;
+    item.way = way;
+    item.expected = expected;
+    diag_queue.push_back(item);
+    start = edge_next;
+    while ((diag_queue.size() > 0 || diag_sent.size() > 0) && edge_next - start <= 66)
+      @(posedge clk);
+    answered = diag_queue.size() == 0 && diag_sent.size() == 0;
+    if (!answered)
+      fail($sformatf("%s: diagnostic read of set %03x way %0d not answered in 64 cycles with a notice held behind a waiting victim",
+                     what, set, way));
+  endtask
+
+  task automatic run_diag_held_notice();
+    logic [1:0] bank;
+    addr_t      lines [N_INFLIGHT + 2];
+    pf_line     victims [N_INFLIGHT + 1];
+    addr_t      line_held;
+    addr_t      line_beside;
+    pf_notice   held;
+    longint     start;
+    int         taken;
+    bit         answered;
+    all_ready();
+
+    // sets S and S' of one bank, and 30 other sets with a line in way 0
+    bank = 2'(random.below(4));
+    line_beside = address_in_bank(bank);
+    do
+      line_held = address_in_bank(bank);
+    while (set_of(line_held) == set_of(line_beside));
+    foreach (lines[i]) begin
+      bit clash;
+      do begin
+        lines[i] = address_in_bank(2'(i % 4));
+        clash = set_of(lines[i]) == set_of(line_held) || set_of(lines[i]) == set_of(line_beside);
+        for (int other = 0; other < i; other++)
+          clash |= set_of(lines[other]) == set_of(lines[i]);
+      end while (clash);
+      void'(side.take(lines[i], 0, 0));
+    end
+    void'(side.take(line_beside, 2, 0));
+    settle(600);
+
+    // the table fills and the 29th line waits at the port
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 1;
+    for (int i = 0; i <= N_INFLIGHT; i++)
+      victims[i] = side.give_up(lines[i], random.chance(50));
+    start = edge_next;
+    while (!(victims[N_INFLIGHT - 1].beat_edges[3] >= 0 && victims[N_INFLIGHT].first_offer >= 0)
+           && edge_next - start < 400)
+      @(posedge clk);
+    cycles(8);
+    taken = 0;
+    foreach (victims[i])
+      taken += victims[i].beat_edges[0] >= 0;
+    if (taken != N_INFLIGHT || victims[N_INFLIGHT].first_offer < 0)
+      fail($sformatf("%0d lines taken with every slice stalled, the next %0s offered", taken,
+                     victims[N_INFLIGHT].first_offer < 0 ? "not" : "was"));
+
+    // the notice that is held
+    held = side.take(line_held, 5, 0);
+    start = edge_next;
+    while (!held.sent && edge_next - start < 100)
+      @(posedge clk);
+    cycles(6);
+    if (!held.sent || victims[N_INFLIGHT].beat_edges[0] >= 0)
+      fail("the notice was not sent while its victim waited");
+    if (side.credits != NUM_CREDITS - 1)
+      fail($sformatf("%0d credits held with the notice held behind a waiting victim", side.credits));
+
+    diag_beside(set_of(line_beside), 2, way_bits(1, tag_of(line_beside), 0), "held notice in the bank", answered);
+    if (answered)
+      diag_beside(set_of(line_held), 5, '0, "way of the held notice", answered);
+
+    // the slices resume
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 0;
+    settle(1500);
+    if (victims[N_INFLIGHT].beat_edges[0] < 0)
+      fail("the waiting line was not taken once the slices resumed");
+    diag_check(set_of(line_held), 5);
+    diag_check(set_of(lines[N_INFLIGHT]), 0);
+    diag_check(set_of(lines[N_INFLIGHT + 1]), 0);
+    push_lookup(line_held, 0, 0);
+    push_lookup(lines[N_INFLIGHT], 0, 0);
+    settle(200);
+  endtask
+
   // RUN SELECTION
   // A run may name several tests, separated by commas, with a reset between them.
   task automatic run_test(string name);
@@ -2256,6 +2354,7 @@ module pf_part_tb;
       "removals":      run_removals();
       "own_lookups":   run_own_lookups();
       "done_order":    run_done_order();
+      "diag_held_notice": run_diag_held_notice();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -460,7 +460,9 @@ module pf_top_tb;
     bit          done;
     bit          aborted;
     longint      start_edge;
+    longint      offer_edge;       // first clk_reg edge with the request offered, -1 before
     longint      accept_edge;
+    longint      data_edge;        // W handshake of a write
     longint      answer_edge;
   endclass
 
@@ -527,6 +529,8 @@ module pf_top_tb;
   int  lookup_chance;                   // percent of cycles in which traffic tops up the lookups
   bit  watch_stable;
   bit  stable_line [NUM_CORES][addr_t];
+  longint reset_at_edge;                // a core reset of four cycles starts at this edge, -1 for none
+  longint axi_not_before;               // the register master starts no request before this edge
 
   // RUN STATE
   longint edge_next;
@@ -662,8 +666,9 @@ module pf_top_tb;
     return edge_next < core_release_edge + 250;
   endfunction
 
+  // A reset shorter than the lag is still on its way to the outputs after rst_n rises.
   function bit core_lag_window();
-    return core_in_reset && edge_next < core_fall_edge + RESET_LAG;
+    return edge_next >= core_fall_edge && edge_next < core_fall_edge + RESET_LAG;
   endfunction
 
   function bit reg_quiet_window();
@@ -715,6 +720,10 @@ module pf_top_tb;
   // DRIVE
   // Inputs change at the falling edge and are judged just before the next rising edge.
   function void drive_resets();
+    if (edge_next == reset_at_edge) begin
+      core_reset_request = 4;
+      reset_at_edge = -1;
+    end
     if (core_reset_request > 0) begin
       if (!core_in_reset) begin
         core_in_reset = 1;
@@ -867,7 +876,7 @@ module pf_top_tb;
       s_axil_rready = 1'b0;
       return;
     end
-    if (axi_now == null && axi_queue.size() > 0) begin
+    if (axi_now == null && axi_queue.size() > 0 && edge_next >= axi_not_before) begin
       axi_now = axi_queue.pop_front();
       axi_now.start_edge = edge_next;
     end
@@ -1378,7 +1387,8 @@ module pf_top_tb;
     bit          quiet;
     outputs[0] = {25'(0), s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid};
     outputs[1] = s_axil_rdata ^ {30'(0), s_axil_rresp};
-    quiet = core_quiet_window() && !core_lag_window();
+    // The port takes no request from the fourth edge after the first edge that samples rst_n low.
+    quiet = core_in_reset ? edge_next >= core_fall_edge + 4 : edge_next < core_release_edge + 250;
 
     if (reg_quiet_window() && (s_axil_awready || s_axil_wready || s_axil_arready))
       fail("register port ready while its reset is asserted");
@@ -1419,13 +1429,17 @@ module pf_top_tb;
         fail("write response without a request");
       return;
     end
+    if (axi_now.offer_edge < 0 && (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid))
+      axi_now.offer_edge = edge_next;
     if (axi_now.write) begin
       if (s_axil_awvalid && s_axil_awready) begin
         axi_now.address_done = 1;
         axi_now.accept_edge = edge_next;
       end
-      if (s_axil_wvalid && s_axil_wready)
+      if (s_axil_wvalid && s_axil_wready) begin
         axi_now.data_done = 1;
+        axi_now.data_edge = edge_next;
+      end
       if (s_axil_rvalid && s_axil_rready)
         fail("read data during a write");
       if (s_axil_bvalid && s_axil_bready) begin
@@ -1908,6 +1922,9 @@ module pf_top_tb;
     item.address = address;
     item.data = data;
     item.strobe = strobe;
+    item.offer_edge = -1;
+    item.accept_edge = -1;
+    item.data_edge = -1;
     axi_queue.push_back(item);
     return item;
   endfunction
@@ -4108,6 +4125,235 @@ module pf_top_tb;
     settle(1500);
   endtask
 
+  // RUN: DIAGNOSTIC READ BESIDE A HELD NOTICE
+  // Every slice is stalled from the sweep on, so the core's table fills and its next victim waits at
+  // the port. A notice sent then is held behind that beat, and reads of its bank must not wait for it.
+  task automatic diag_read_beside(int core, logic [9:0] set, int way, logic [29:0] bits, string what,
+                                  output axi_item item);
+    longint start;
+    reg_expect_write(REG_DIAG_SEL, diag_select(core, set, way), OKAY, {what, " DIAG_SEL"});
+    item = reg_post(0, REG_DIAG_DATA, '0, 4'hf);
+    start = edge_next;
+    while (!item.done && edge_next - start < 200)
+      @(posedge clk);
+    if (!item.done)
+      fail($sformatf("%s: diagnostic read of core %0d set %03x way %0d not answered in 200 cycles, address %s",
+                     what, core, set, way, item.address_done ? "taken" : "never taken"));
+    else if (item.response !== OKAY)
+      fail($sformatf("%s: diagnostic read of core %0d set %03x way %0d answered %b", what, core, set, way,
+                     item.response));
+    else if (item.read_data[30:0] !== {way_bad(bits), bits})
+      fail($sformatf("%s: diagnostic read of core %0d set %03x way %0d gave %08x, expected %08x", what, core, set,
+                     way, item.read_data, {1'b0, way_bad(bits), bits}));
+    else if (item.answer_edge - item.accept_edge > 64)
+      fail($sformatf("%s: diagnostic read answered %0d cycles after its address", what,
+                     item.answer_edge - item.accept_edge));
+    if (item.done)
+      $display("%s: diagnostic read of set %03x way %0d answered %0d cycles after its address", what, set, way,
+               item.answer_edge - item.accept_edge);
+  endtask
+
+  task automatic run_diag_held_notice();
+    int         core;
+    logic [1:0] bank;
+    addr_t      lines [N_INFLIGHT + 2];
+    pf_line     victims [N_INFLIGHT + 1];
+    addr_t      line_held;
+    addr_t      line_beside;
+    pf_notice   held;
+    axi_item    item;
+    lookup_item gone;
+    longint     start;
+    int         taken;
+    core = random.below(NUM_CORES);
+    start_up();
+    all_ready();
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 1;
+
+    // sets S and S' of one bank, and 30 other sets with a line in way 0
+    bank = 2'(random.below(4));
+    line_beside = address_in_bank(bank);
+    do
+      line_held = address_in_bank(bank);
+    while (set_of(line_held) == set_of(line_beside));
+    foreach (lines[i]) begin
+      bit clash;
+      do begin
+        lines[i] = address_in_bank(2'(i % 4));
+        clash = set_of(lines[i]) == set_of(line_held) || set_of(lines[i]) == set_of(line_beside);
+        for (int other = 0; other < i; other++)
+          clash |= set_of(lines[other]) == set_of(lines[i]);
+      end while (clash);
+      void'(side[core].take(lines[i], 0, 0));
+    end
+    void'(side[core].take(line_beside, 2, 0));
+    wait_written(core, 800);
+
+    // the table fills and the 29th line waits at the port
+    for (int i = 0; i <= N_INFLIGHT; i++)
+      victims[i] = side[core].give_up(lines[i], random.chance(50));
+    start = edge_next;
+    while (!(victims[N_INFLIGHT - 1].beat_edges[3] >= 0 && victims[N_INFLIGHT].first_offer >= 0)
+           && edge_next - start < 600)
+      @(posedge clk);
+    cycles(8);
+    taken = 0;
+    foreach (victims[i])
+      taken += victims[i].beat_edges[0] >= 0;
+    if (taken != N_INFLIGHT || victims[N_INFLIGHT].first_offer < 0)
+      fail($sformatf("core %0d: %0d lines taken with every slice stalled, the next %0s offered", core, taken,
+                     victims[N_INFLIGHT].first_offer < 0 ? "not" : "was"));
+
+    // the notice that is held
+    held = side[core].take(line_held, 5, 0);
+    start = edge_next;
+    while (!held.sent && edge_next - start < 100)
+      @(posedge clk);
+    cycles(6);
+    if (!held.sent || victims[N_INFLIGHT].beat_edges[0] >= 0)
+      fail($sformatf("core %0d: the notice was not sent while its victim waited", core));
+    if (side[core].credits != NUM_CREDITS - 1)
+      fail($sformatf("core %0d holds %0d credits with its notice held behind a waiting victim", core,
+                     side[core].credits));
+
+    diag_read_beside(core, set_of(line_beside), 2, way_bits(1, tag_of(line_beside), 0),
+                     "held notice in the bank", item);
+    if (item.done)
+      diag_read_beside(core, set_of(line_held), 5, '0, "way of the held notice", item);
+
+    // the slices resume
+    foreach (slice_stalled[j])
+      slice_stalled[j] = 0;
+    if (!item.done)
+      reg_wait(item);
+    settle(2000);
+    if (victims[N_INFLIGHT].beat_edges[0] < 0)
+      fail($sformatf("core %0d: the waiting line was not taken once the slices resumed", core));
+    diag_expect(core, set_of(line_held), 5, "held notice written");
+    diag_expect(core, set_of(lines[N_INFLIGHT]), 0, "way of the waiting victim");
+    diag_expect(core, set_of(lines[N_INFLIGHT + 1]), 0, "line kept");
+    push_lookup(line_held, 0, 8'(1 << core), (core + 1) % NUM_CORES);
+    push_lookup(lines[N_INFLIGHT], 0, '0, (core + 1) % NUM_CORES);
+    gone = last_lookup(lines[N_INFLIGHT]);
+    gone.must_settle[core] = 1;
+    settle(300);
+    check_counters("after the held notice");
+  endtask
+
+  // RUN: REGISTER REQUESTS AROUND A CORE RESET
+  // A is the first edge at which the rst_n synchronizer samples 0. A request offered at A+d for d from
+  // -8 to 16, one spacing per reset, is taken at A+3 at the latest or only after the sweep. An
+  // ERR_INJECT write then agrees with the partition: disarmed by the reset, or armed after the sweep.
+  localparam int RACE_FIRST = -8;
+  localparam int RACE_LAST  = 16;
+
+  task automatic reset_race(int spacing, bit write, output string note);
+    int          core;
+    longint      offer;
+    longint      fall;
+    longint      sweep_end;
+    longint      taken;
+    axi_item     item;
+    logic [31:0] armed_bits;
+    logic [1:0]  answer;
+    bit          armed;
+    core = (spacing - RACE_FIRST) % NUM_CORES;
+
+    // offer at a clk_reg edge 24 edges ahead, with the reset placed around it
+    offer = (reg_edge_behind ? edge_next - 1 : edge_next) + 24;
+    axi_not_before = offer - 1;
+    reset_at_edge = offer - spacing;
+    if (write)
+      item = reg_post(1, REG_ERR_INJECT, 32'(1 << core), 4'hf);
+    else
+      item = reg_post(0, spacing % 2 == 0 ? REG_STATUS : REG_LOOKUPS, '0, 4'hf);
+    while (!core_in_reset)
+      @(posedge clk);
+    fall = core_fall_edge;
+    wait_sweep();
+    axi_not_before = 0;
+    reg_wait(item);
+    sweep_end = edge_next;
+    foreach (ready_rise_edge[k])
+      if (ready_rise_edge[k] >= 0 && ready_rise_edge[k] < sweep_end)
+        sweep_end = ready_rise_edge[k];
+    if (item.offer_edge != offer)
+      fail($sformatf("spacing %0d: request first offered %0d edges after A", spacing, item.offer_edge - fall));
+
+    // handshakes
+    if (item.accept_edge >= fall + 4 && item.accept_edge <= sweep_end)
+      fail($sformatf("spacing %0d: %s address taken at A+%0d, in the core reset or sweep (sweep ends at A+%0d)",
+                     spacing, write ? "write" : "read", item.accept_edge - fall, sweep_end - fall));
+    if (write && item.data_edge >= fall + 4 && item.data_edge <= sweep_end)
+      fail($sformatf("spacing %0d: write data taken at A+%0d, in the core reset or sweep (sweep ends at A+%0d)",
+                     spacing, item.data_edge - fall, sweep_end - fall));
+    if (!item.done || item.response !== OKAY)
+      fail($sformatf("spacing %0d: %s of %03x answered %b", spacing, write ? "write" : "read", item.address,
+                     item.response));
+    else if (!write && item.address == REG_STATUS && item.accept_edge > sweep_end && item.read_data[0] !== 1'b1)
+      fail($sformatf("spacing %0d: STATUS read %08x after the sweep", spacing, item.read_data));
+    note = write ? $sformatf("%0d:%0d/%0d", spacing, item.accept_edge - fall, item.data_edge - fall)
+                 : $sformatf("%0d:%0d", spacing, item.accept_edge - fall);
+    if (!write)
+      return;
+
+    // ERR_INJECT and the partition agree
+    taken = item.accept_edge > item.data_edge ? item.accept_edge : item.data_edge;
+    reg_read(REG_ERR_INJECT, armed_bits, answer);
+    armed = armed_bits[core];
+    if (answer !== OKAY || armed_bits[7:0] != 8'(int'(armed) << core))
+      fail($sformatf("spacing %0d: ERR_INJECT read %08x (%b) after arming core %0d", spacing, armed_bits, answer,
+                     core));
+    if (armed != (taken > sweep_end))
+      fail($sformatf("spacing %0d: write of ERR_INJECT taken at A+%0d, and it reads %0d after the sweep", spacing,
+                     taken - fall, armed));
+    begin
+      addr_t       line;
+      int          way;
+      axi_item     read;
+      logic [29:0] bits;
+      line = random.address();
+      way = random.below(NUM_WAYS);
+      inject_next[core] = armed;
+      void'(side[core].take(line, way, 0));
+      wait_written(core, 200);
+      bits = way_bits(1, tag_of(line), armed);
+      reg_expect_write(REG_DIAG_SEL, diag_select(core, set_of(line), way), OKAY, "DIAG_SEL after the race");
+      reg_access(0, REG_DIAG_DATA, '0, 4'hf, read);
+      if (!read.done || read.response !== OKAY)
+        fail($sformatf("spacing %0d: diagnostic read after the race answered %b", spacing, read.response));
+      else if (read.read_data[30:0] !== {way_bad(bits), bits})
+        fail($sformatf("spacing %0d: ERR_INJECT read %0d after the sweep, and the next install of core %0d reads %08x, expected %08x",
+                       spacing, armed, core, read.read_data, {1'b0, way_bad(bits), bits}));
+    end
+    reg_expect(REG_ERR_INJECT, 32'h0, 32'hff, OKAY, $sformatf("spacing %0d: ERR_INJECT after the install", spacing));
+    if (armed)
+      note = {note, "a"};
+  endtask
+
+  task automatic run_reset_register_race();
+    string writes;
+    string reads;
+    string note;
+    start_up();
+    all_ready();
+    writes = "";
+    reads = "";
+    for (int spacing = RACE_FIRST; spacing <= RACE_LAST; spacing++) begin
+      reset_race(spacing, 1, note);
+      writes = {writes, " ", note};
+    end
+    for (int spacing = RACE_FIRST; spacing <= RACE_LAST; spacing++) begin
+      reset_race(spacing, 0, note);
+      reads = {reads, " ", note};
+    end
+    $display("ERR_INJECT writes, offer:AW/W taken from A (a: armed after the sweep):%s", writes);
+    $display("reads, offer:AR taken from A:%s", reads);
+    settle(400);
+    check_counters("after the register races");
+  endtask
+
   // RUN SELECTION
   function void reseed(int value);
     seed = value;
@@ -4150,6 +4396,8 @@ module pf_top_tb;
       "waiting_lookup":  run_waiting_lookup();
       "probe_crossing":  run_probe_crossing();
       "done_per_line":   run_done_per_line();
+      "diag_held_notice": run_diag_held_notice();
+      "reset_register_race": run_reset_register_race();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4176,6 +4424,8 @@ module pf_top_tb;
     reseed(seed);
     lookup_not_src = -1;
     join_slice = -1;
+    reset_at_edge = -1;
+    axi_not_before = 0;
     for (int k = 0; k < NUM_CORES; k++) begin
       model[k] = new();
       last_bp_take[k] = 0;
