@@ -313,10 +313,12 @@ lookup rate.
 The longer threshold still bounds the credit loop. The oldest update of a
 busy bank waits at most 20 cycles, the gap reaches the banks about 6 cycles
 after ``lk_hold``, and the update needs the two empty cycles, so its write
-is in the macros within about 28 cycles. Eight credits at one notice every
-four cycles cover 32. One gap must always be enough for the oldest update,
-which needs a threshold longer than the 6 cycles that the gap takes to reach
-the banks. The pipeline model checks this rule at a reduced scale.
+is in the macros within about 28 cycles. That holds for a lone waiting update
+and for spread addresses, since a hold gives each bank one update. Eight
+credits at one notice every four cycles cover 32. One gap must always be
+enough for the oldest update, which needs a threshold longer than the 6
+cycles that the gap takes to reach the banks. The pipeline model checks this
+rule at a reduced scale.
 
 Protocol models
 ===============
@@ -446,7 +448,7 @@ The models pass only with these rules of the partition:
   while the line is in flight (``pipeline_spec_hit_in_flight``), an
   injected parity error is seen from its write
   (``pipeline_spec_injected_install``), and a way with a parity error that
-  a notice rewrites may be seen until that notice's credit returns
+  a notice rewrites may be seen until that notice's write is done
   (``pipeline_spec_bad_way_rewritten``).
 
 The message model needs these rules of the lookup, the crossbar, the slices

@@ -33,6 +33,8 @@ Cores
   tag sweep ends.
 * A victim is four beats with address and dirty held for all four, and a
   core does not interleave lines. Gaps between beats are allowed.
+* A beat once offered stays offered, with the same address, dirty and data,
+  until it is accepted.
 * A core may hold ``coreK_bp_ready`` at 0 for any time. Its back-probes
   then wait in its queue, and the block stops accepting lookups once that
   queue cannot take every lookup in flight.
@@ -50,8 +52,9 @@ L3 slices
   still reported.
 * A response (``l3sJ_lr_valid``) has no ready. The slice takes it in any
   cycle, one for every lookup accepted.
-* A slice may hold ``l3sJ_vic_ready`` at 0 for any time. Only lines for
-  that slice wait.
+* A slice may hold ``l3sJ_vic_ready`` at 0 for any time. Lines for a
+  stalled slice wait. While two or more slices are stalled, or a core's
+  in-flight entries are full, its lines for other slices may also wait.
 
 Resets
 ------
@@ -60,7 +63,8 @@ Resets
   resets, for at least four cycles. The block drops every accepted transfer
   and the neighbours expect none of them, and credits return to their reset
   count on both sides.
-* ``reg_rst_n`` may be asserted alone. Core traffic goes on.
+* ``reg_rst_n`` may be asserted alone, and is asserted for at least four
+  cycles. Core traffic goes on.
 * The ports accept again at most 264 cycles after the first edge at which
   the ``rst_n`` synchronizer samples 1.
 
@@ -183,8 +187,8 @@ Scan
   (top_place_01), so a load takes about 97 us at 100 MHz.
 * In functional operation ``scan_en`` and ``test_mode`` are 0 and
   ``scan_out`` is not defined.
-* After scan the core domain must be reset with ``rst_n``, which sweeps the
-  tag macros again.
+* After scan both domains must be reset, with ``rst_n`` and
+  ``reg_rst_n``. ``rst_n`` sweeps the tag macros again.
 
 Hand-off views
 ==============

@@ -26,6 +26,8 @@ We use these terms throughout.
   the 30 bits even. An all-zero way is invalid with good parity.
 * A line is 64 bytes. A core moves it in four 128-bit beats, bytes 0 to 15
   first. The L3 side moves it in two 256-bit beats, bytes 0 to 31 first.
+* Byte n of a beat is in bits 8n+7 to 8n, so core beats 0 and 1 make slice
+  beat 0, with core beat 0 in bits 127:0.
 
 Top ports
 =========
@@ -272,15 +274,18 @@ beat 1 with bytes 32 to 63 and ``last`` 1, with ``src`` set to the core.
 Beats of different lines never interleave on one slice port. Lines of one
 core to one slice leave in the order they were accepted. Lines to different
 slices, and lines of different cores, have no order between them. A slice
-may hold ``l3sJ_vic_ready`` at 0 for any time. A stalled slice holds up only
-lines for that slice. While one slice is stalled and the others are ready, a
-core that offers one line every four cycles is not stalled while fewer than
-20 of its 28 in-flight entries hold lines for the stalled slice. The other
-8 entries are left to lines on their way to the ready slices. While two or
-more slices are stalled, lines for the other slices may also wait.
+may hold ``l3sJ_vic_ready`` at 0 for any time. Lines for a stalled slice
+wait. While two or more slices are stalled, or a core's in-flight entries are
+full, its lines for other slices may also wait. While one slice is stalled
+and the others are ready, a core that offers one line every four cycles is
+not stalled while fewer than ``N_INFLIGHT`` - 8 (20 of its 28) in-flight
+entries hold lines for the stalled slice. The other 8 entries are left to
+lines on their way to the ready slices.
 
-When a core offers one line every four cycles without gaps, and every slice
-is ready, the core is never stalled: ``coreK_vic_ready`` stays 1.
+When a core offers one line every four cycles without gaps, every slice is
+ready, and the lookups, removals and notices are spread over the four tag
+banks as random addresses spread them, the core is never stalled:
+``coreK_vic_ready`` stays 1.
 
 Fill notices and credits
 ------------------------
@@ -311,10 +316,10 @@ meets no other lookup, hold or full probe queue is answered as follows.
 
 * ``l3sJ_lr_valid`` is 1 for exactly one cycle, starting at edge E0+6, on the
   slice that sent it, with its id and the eight probed and in-flight bits.
-* For each core K with ``probed[K]`` 1 and an empty probe queue,
-  ``coreK_bp_valid`` rises at E0+6 with the lookup's address. Back-probes of
-  one core leave in the order of the responses. A back-probe is held until
-  the core takes it.
+* For each core K with ``probed[K]`` 1 whose earlier back-probes were all
+  taken at edges up to E0+6, ``coreK_bp_valid`` rises at E0+6 with the
+  lookup's address. Back-probes of one core leave in the order of the
+  responses. A back-probe is held until the core takes it.
 * A response always follows its lookup, whatever the cores do. Back-probes of
   a core that holds ``coreK_bp_ready`` at 0 wait in the core's probe queue.
   When a queue has no room for every lookup in flight, the arbiter stops, the
@@ -372,10 +377,13 @@ exceptions below. In detail:
 * Until a notice's write is done, a lookup may still see the way that the
   notice rewrites as it was: the old tag of an invalidated way, or an invalid
   way or a parity error under an install. A parity error written by the
-  injection may likewise be unseen until the write is done. Credits carry no
-  name and banks write in their own order, so the bench takes a write as done
-  once the core has sampled the credits of every notice accepted up to and
-  including this one. A lookup whose B is at or after that edge sees it.
+  injection may likewise be unseen until the write is done. Credits return
+  in each bank's order, not in acceptance order. A notice's write is done at
+  the latest at the edge at which fewer of the core's notices await their
+  credits than there are notices of its bank accepted from it onward. A
+  lookup whose B is at or after that edge sees it.
+* With several notices of one way not yet written, a lookup may see the way
+  as it stood before any of them.
 
 The core's port rules make this enough. A core presents the victim of a valid
 line no later than the notice that displaces it, and sends no install notice
@@ -424,9 +432,13 @@ Tag banks and hold
 Lookups have priority on their bank. An update (a removal or a notice) is a
 read of the whole set followed by a write, because the macros have no write
 mask. If a bank has had 20 consecutive cycles with an update waiting and no
-access of its own, the partition asks the arbiter for a gap, and the arbiter leaves the next two broadcast cycles
-empty. Without such a gap, ``l3sJ_lk_ready`` is never held low for the tag
-update. The design plan derives the threshold.
+access of its own, the partition asks the arbiter for a gap, and the arbiter
+leaves the next two broadcast cycles empty. Without such a gap,
+``l3sJ_lk_ready`` is never held low for the tag update. The design plan
+derives the threshold. A hold gives every bank one update, so a bank that
+lookups take in every cycle writes one update a hold, and the cores whose
+removals and notices fall in it are slowed by their credits and in-flight
+entries.
 
 Parity
 ------
@@ -448,8 +460,15 @@ Core-domain reset (``rst_n``)
 -----------------------------
 
 The core domain holds every partition, the arbiter, the probe queues, the
-response merge, the crossbar and the event counters. While it is in reset and
-during the tag sweep that follows:
+response merge, the crossbar and the event counters. Let A be the first edge
+at which the ``rst_n`` synchronizer samples 0. The top's core-domain logic is
+reset from edge A+4 and the partitions from A+5. The AXI4-Lite port accepts
+no request from edge A+4, and a request that it accepts at A+3 or earlier
+completes before any core logic is reset. The slice ports
+(``l3sJ_lk_ready``) accept nothing from A+5 and the core ports
+(``coreK_vic_ready``) nothing from A+6. A transfer that a slice or core port
+accepts at A+4 or A+5 is dropped with the others. While the domain is in
+reset and during the tag sweep that follows:
 
 * ``coreK_vic_ready``, ``l3sJ_lk_ready``, ``coreK_fill_credit``,
   ``coreK_bp_valid``, ``l3sJ_lr_valid`` and ``l3sJ_vic_valid`` are 0;
@@ -464,17 +483,21 @@ After R each partition writes zero to all 256 words of its eight tag macros,
 one word a cycle, all macros at once. The ports accept transfers again from
 edge R+264 at the latest: ``coreK_vic_ready`` and ``l3sJ_lk_ready`` rise, and
 the eight credits of each core return one an edge from the edge where
-``coreK_vic_ready`` rises. The register values in
-``pf_regs`` survive; the event counters restart at zero.
+``coreK_vic_ready`` rises. ``DIAG_SEL`` keeps its value. ``STATUS``, the
+event counters and ``ERR_LOG`` restart from their reset values. An
+``ERR_INJECT`` write that the port took before the reset is undone by it:
+after the sweep ``ERR_INJECT`` reads 0 and the partition is not armed.
 
 Register-domain reset (``reg_rst_n``)
 -------------------------------------
 
-It restores every register of the map to its reset value and ends any
-AXI4-Lite transaction without a response. Core traffic goes on, the event
-counters keep counting, and an armed error injection stays armed in its
-partition. While it is asserted, ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are 0. The first request after it is served normally.
+It restores ``DIAG_SEL`` and ``ERR_INJECT`` to their reset values.
+``ERR_INJECT`` then reads 0, and a partition that was armed stays armed.
+``STATUS``, the counters and ``ERR_LOG`` follow the core domain. The reset
+ends any AXI4-Lite transaction without a response. Core traffic goes on and
+the event counters keep counting. While it is asserted, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are 0. The first request after it is
+served normally.
 While the synchronized ``reg_rst_n`` is asserted, ``clk_reg`` runs at the
 core clock's rate and ``reg_phase`` is 1, so that every register of the
 domain takes its synchronous reset. The register master ignores
@@ -487,7 +510,8 @@ Registers
 It serves one transaction at a time. Reads and writes are not ordered with
 each other. WSTRB is not used: a write writes all 32 bits. An address that the
 map does not list, and a write to a read-only register, answer SLVERR and
-change nothing. Reads return OKAY unless stated.
+change nothing. Reads return OKAY unless stated. Bits outside the listed
+fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -511,16 +535,19 @@ change nothing. Reads return OKAY unless stated.
      - ``ERR_INJECT``
      - RW
      - 0
-     - bits 7:0: writing 1 to bit K arms core K; a bit reads 1 until the
-       injection is applied or a core-domain reset disarms the partition;
-       writing 0 has no effect
+     - bits 7:0. A write of 1 to bit K arms core K for install notices
+       accepted from the third ``clk`` edge after its W handshake. The bit
+       reads 1 until the install notice that carries the injection is
+       accepted, or a core-domain reset disarms the partition. Writing 0 has
+       no effect.
    * - 0x010
      - ``ERR_LOG``
      - RW
      - 0
      - bit 31 valid, bit 30 another error came while valid, bits 26:24 core,
-       bits 23:16 failing ways, bits 9:0 set; writing 1 to bit 31 clears
-       bits 31 and 30
+       bits 23:16 failing ways, bits 9:0 set. Writing 1 to bit 31 clears
+       bits 31 and 30. Of errors in one cycle, the lowest core is kept and
+       bit 30 is set.
    * - 0x020
      - ``DIAG_SEL``
      - RW
@@ -541,7 +568,8 @@ change nothing. Reads return OKAY unless stated.
      - ``HOLDS``
      - RO
      - 0
-     - gaps requested by a partition
+     - ``lk_hold`` requests of all partitions, one for each partition at
+       each edge. Requests that overlap share one gap.
    * - 0x100 + 0x10 K
      - ``VICTIMS_K``
      - RO
@@ -567,15 +595,18 @@ The counters count events on ``clk`` and wrap at 2^32. The register side
 reads a copy of the addressed counter, taken on ``clk`` in a ``reg_phase``
 cycle after the read address was accepted. A read therefore returns the count
 as it stood at some edge between the acceptance of the read address and the
-read data, and the order of a read and the events in those cycles is free. ``ERR_LOG`` keeps the first parity error after it was
-cleared. Reset values of ``STATUS``, the counters and ``ERR_LOG`` follow the
-core domain; the others follow the register domain.
+read data, and the order of a read and the events in those cycles is free.
+``ERR_LOG`` keeps the first parity error after it was cleared.
 
-A read of ``DIAG_DATA`` is a diagnostic read. It waits behind the bank's
-earlier updates and does not change the tags. The read data comes when the
-partition answers, within 64 core cycles when no hold is pending. If a
-core-domain reset starts before the answer, the read ends with SLVERR and
-data 0.
+A read of ``DIAG_DATA`` is a diagnostic read, and it does not change the
+tags. It waits behind the updates of its bank that have been released to the
+tag update: removals, and the bank's notices accepted before the read reached
+the partition, except notices held behind a victim beat that waits at the
+core's port (section "Visibility"). It does not wait for a held notice, and
+returns the way as the macros hold it, which is how lookups see that way
+until the held notice takes effect. The data comes within 64 core cycles
+when no hold is pending, whatever the slices do. If a core-domain reset
+starts before the answer, the read ends with SLVERR and data 0.
 
 Requests that meet
 ==================
@@ -597,7 +628,7 @@ both.
    * - install notice and lookup of its line
      - seen from acceptance at or before B+2, before its write
    * - invalidate notice and lookup of its line
-     - free until the notice's credit returns, then seen
+     - free until the notice's write is done (see Visibility), then seen
    * - waiting victim and the notice that displaces it
      - the notice waits until the victim's beat is accepted, so the lookup
        finds the line as a tag or as in flight
@@ -609,8 +640,9 @@ both.
    * - two cores' lines for one slice
      - round robin per line; beats of a line stay together
    * - slice holds ``vic_ready`` at 0
-     - lines for that slice wait; lines for other slices go on, as long as
-       no other slice is stalled
+     - lines for that slice wait; a core's lines for other slices may also
+       wait while two or more slices are stalled or its in-flight entries
+       are full
    * - core holds ``bp_ready`` at 0
      - its back-probes queue, responses still come, lookups stop when a
        queue cannot take every lookup in flight
@@ -624,7 +656,7 @@ both.
    * - ``rst_n`` in mid-traffic
      - accepted transfers are dropped; ports accept again after the sweep
    * - ``reg_rst_n`` in mid-traffic
-     - register values reset; core traffic is not disturbed
+     - ``DIAG_SEL`` and ``ERR_INJECT`` reset; core traffic is not disturbed
    * - first cycle after either reset
      - an access offered at the first accepting edge is served normally
 
@@ -779,10 +811,20 @@ The partition's edges are those of its own input registers.
   line's pending installs accepted before the victim, except an injected
   one, and masks the line's tag in ways with good parity, until the removal
   is written and the entry is freed.
+* Credits return in each bank's order. A notice's write is seen by a lookup
+  sampled at L if, counting the ``fill_credit`` pulses at edges up to L+3,
+  fewer of the core's notices await their credits than there are notices of
+  its bank accepted from it onward. The eight pulses that follow a reset
+  are not counted.
 * ``lk_hold`` is a one-cycle pulse when a bank has had 20 consecutive
   cycles with work pending (an update or a diagnostic read) and no read or
   write of its own. Every bank's count restarts on a pulse, so pulses are
   at least 20 cycles apart.
+* For one gap to serve the bank that raised a pulse at edge H, the
+  partition must sample ``lk_valid`` 0 at two consecutive edges G and G+1,
+  with G from H+1 to H+19. The top gives H+3 and H+4. The bank then
+  completes its waiting update or diagnostic read by edge G+2. With a later
+  gap the bank still waits at H+20, and ``lk_hold`` pulses again.
 * The partition starts a line toward the crossbar only with a credit and only
   if the line's slice bit of ``l3v_slice_ready`` was 1 at the last edge. It
   holds two credits after reset, spends one a line, and gets one back with
@@ -792,6 +834,21 @@ The partition's edges are those of its own input registers.
   goes out by cut-through ahead of older lines of other slices. Otherwise,
   among lines whose slice is ready, the oldest goes first, so lines of one
   slice always leave in acceptance order.
+* A line in the victim buffer is chosen, read and started over five edges,
+  so a 1 at the last edge is not enough for it. It starts at edge E+5 at the
+  latest if its slice bit is 1 at edges E to E+4 and, from edge E-3 to E+4,
+  the bits of the other lines in the buffer are 0, the partition holds a
+  credit, the core's port is idle between lines and the tag update starts
+  no removal. Each beat pair of the intake delays the buffer's read by a
+  cycle. With the core's lines offered back to back and cut through to
+  other slices, nine edges with the bit at 1 were enough in simulation.
+* A line that goes out by cut-through holds back every line of the victim
+  buffer while it waits for its fourth beat. Let A3 and A4 be the edges at
+  which its third and fourth beats are accepted. No buffered line starts at
+  edges A3+1 to A4+1, and when the line cuts through at A4+1, none starts
+  before A4+3. An older line for a ready slice therefore waits as long as
+  the core pauses before the fourth beat, which the partition does not
+  limit. A pause before the third beat holds nothing back.
 * A line whose first beat is on ``l3v_valid`` from edge t is held by the
   crossbar from edge t+1 until the edge at which its last beat appears at
   its slice port. The crossbar holds at most five lines of the partition.
@@ -808,23 +865,35 @@ The partition's edges are those of its own input registers.
   counting a line whose first beat was on ``l3v_valid`` from edge m-2. It
   is 1 otherwise. Each partition has its own bits, and the crossbar holds
   at most three lines of one partition for one slice.
-* ``l3v_done`` comes once for every line sent, with its entry.
+* While the bit of one slice stays 0 and the others stay 1, a core that
+  offers one line every four cycles is not stalled while fewer than
+  ``N_INFLIGHT`` - 8 entries hold lines for that slice, provided that the
+  entry of every other line frees within 32 cycles of its first beat. Those
+  lines then hold at most 8 entries.
+* ``l3v_done`` comes once for every line sent, with its entry. A crossbar
+  may return credits at any edges, as long as the partition never holds more
+  than two, and may give a line's done at any edge from t+3 on, where the
+  line's first beat is on ``l3v_valid`` from edge t. Dones may come in any
+  order, and a credit and a done may come at one edge.
 * ``init_busy`` falls when the sweep ends, at edge S+256, where S is the
   edge at which the partition samples ``rst_n`` as 1. ``vic_ready`` rises at
   the same edge, and the eight fill credits follow one an edge from it. The
   partition accepts no victim, notice or lookup, and returns no credit,
   while ``init_busy`` is 1. A lookup sampled while it is 1 has no result; a
   lookup sampled at the edge where it falls is served.
-* ``cfg_inject`` arms the partition; the next install notice accepted after
-  it is written with its parity bit inverted, ``evt_inject`` pulses one edge
-  after that acceptance, and the partition disarms. Arming twice before use arms once.
-* A diagnostic read is queued with the bank's updates, reads both macros of
-  the set, and answers on ``diag_rvalid`` for one cycle, two edges after the
-  bank's read. One is served at a time, and a request while one is pending
-  is dropped. A core-domain reset drops it.
+* ``cfg_inject`` arms the partition. The first install notice accepted at
+  or after the edge at which ``cfg_inject`` is sampled is written with its
+  parity bit inverted, ``evt_inject`` pulses one edge after that
+  acceptance, and the partition disarms. Arming twice before use arms once.
+* A diagnostic read sampled at edge D waits behind the removals of its bank
+  and the bank's notices accepted before D, except notices held behind a
+  waiting victim beat, which it passes. It reads both macros of the set and
+  answers with the way as the macros hold it, on ``diag_rvalid`` for one
+  cycle, two edges after the bank's read. One is served at a time, and a
+  request while one is pending is dropped. A core-domain reset drops it.
 * An entry frees one edge after both its ``l3v_done`` has been sampled and
   its removal has been written.
-* ``evt_victim`` pulses when a line's last beat is accepted, ``evt_notice``
-  when a notice is accepted, ``evt_probe`` with each ``lk_probed``,
-  ``evt_perr`` one edge after each result that finds a parity error, and
-  ``evt_hold`` with ``lk_hold``.
+* ``evt_victim`` pulses one edge after a line's last beat is accepted,
+  ``evt_notice`` one edge after a notice is accepted, ``evt_probe`` with
+  each ``lk_probed``, ``evt_perr`` one edge after each result that finds a
+  parity error, and ``evt_hold`` with ``lk_hold``.

@@ -278,7 +278,8 @@ kept until then, and it is what lookups match while the install is pending.
 
 At one notice every four cycles, 8 credits cover a loop of 32 cycles. The
 hold below keeps the write of a notice within about 28 cycles of its
-acceptance, which leaves the port and credit registers inside the loop.
+acceptance, which leaves the port and credit registers inside the loop. That
+figure holds for a lone waiting update, as with spread addresses.
 
 Probe queues
 ------------
@@ -413,7 +414,8 @@ while its in-flight table has room.
 Lines for the running slices hold entries too, from the first beat until
 the line's removal is written. Such a line reaches a ready slice about 10
 cycles after its first beat, and its removal, queued as the victim is
-accepted, is written within about 28 cycles (section "Hold threshold"). We
+accepted, is written within about 28 cycles (section "Hold threshold") when
+it is the only update waiting in its bank, as it is with spread addresses. We
 allow 32 cycles, and at one line every 4 cycles the running lines then hold
 at most 8 entries. A core that offers one line every 4 cycles is therefore
 not stalled while fewer than 20 of its entries hold lines for J. With one
@@ -704,7 +706,8 @@ The threshold has a floor and a ceiling.
   waits 20 cycles, the gap reaches the bank about 6 cycles later, and the
   update takes the two empty cycles, so the write is in the macros within
   about 28 cycles. That is inside the 32 cycles that 8 credits cover at one
-  notice every four cycles.
+  notice every four cycles. The figure holds for a lone waiting update and
+  for spread addresses, because each hold gives a bank one update.
 
 The simulation is the plan's own model of the banks, with uniform random
 banks and the stated rates. It is not a property of the RTL. The strided
@@ -1051,7 +1054,8 @@ Scan
   flops (top_place_01), 97 us a load, so they set the shift time. The two
   synchronizer first stages stay plain flops.
 * Clock gates take ``scan_en`` as their test enable.
-* After scan the core domain is reset, which sweeps the tags again.
+* After scan both domains must be reset, with ``rst_n`` and ``reg_rst_n``.
+  ``rst_n`` sweeps the tag macros again.
 
 Floorplan
 =========
