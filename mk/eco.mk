@@ -12,6 +12,8 @@ ECO_HOLD_MARGIN     ?= 6
 ECO_SLEW_MARGIN     ?= 5
 ECO_ADDED_LIMIT_PCT  = 5
 ECO_CORES           ?= 4
+ECO_PASSES          ?= 1
+ECO_CLOCK_BUFFER    ?=
 ECO_PYTHON          ?= python3
 ECO_SIGNOFF_RUNS    ?= $(abspath $(BUILD))/signoff
 
@@ -31,7 +33,7 @@ define eco_run
 	echo "ECO parasitics: $${spef_dir:-extracted in the ECO session}"; \
 	$(1) run ECO_START_ODB=$(2)/$(3).odb ECO_SDC=$(4) ECO_SPEF_DIR=$$spef_dir ECO_RESULTS=$(6) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_ADDED_LIMIT_PCT=$(ECO_ADDED_LIMIT_PCT) ECO_FREED_CELLS="$(7)" \
+	  ECO_ADDED_LIMIT_PCT=$(ECO_ADDED_LIMIT_PCT) ECO_FREED_CELLS="$(7)" ECO_PASSES=$(ECO_PASSES) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 	  ECO_HOLD_TOOL_ARGS="$(ECO_HOLD_TOOL_ARGS)" ECO_SETUP_TOOL_ARGS="$(ECO_SETUP_TOOL_ARGS)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
 endef
@@ -195,6 +197,10 @@ ECO_TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 # 120 ps, so the ECO may size them and buffer their nets.
 ECO_TOP_FREED_CELLS = feed_*
 
+# The top's ECO repairs again on its own extraction of the routed result,
+# up to two more times, until transition, hold and setup meet there.
+eco-top eco-top-round2: ECO_PASSES = 3
+eco-top eco-top-round2: ECO_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
 eco-top: top-inputs
 	@for view in pf_part.lef pf_part_slow.lib pf_part_typical.lib pf_part_fast.lib pf_part.gds; do \
 	  test -f $(ECO_PART_VIEWS)/$$view || { echo "No B0 partition view $$view: run make views-part-b0"; exit 1; }; done

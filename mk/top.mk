@@ -161,15 +161,22 @@ $(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS) $(PROJECT_ROOT)/eco/eco.t
 # ran 184 um back up the east column and reached 168.6 ps at sign-off
 # against 160. The final stage therefore ends with the ECO script on the
 # routed database, under the A0 constraints, with the repeaters freed and no
-# cell of the layout moved. Hold is repaired only where the repair breaks
-# it. The ECO reads the parasitics of a sign-off run that read the routed
-# DEF, if there is one, and extracts its own otherwise. The DEF is then
-# written again with the M7 reservation.
+# cell of the layout moved. Clock nets that miss their transition limit
+# get one buffer halfway along (top_route_09: seven nets of the east tree,
+# up to 124.6 ps against 80). Hold is repaired to 3 ps, because those
+# buffers move part of the east tree later and the first pass's routed
+# result then read -8.7 ps at FF. Up to two more passes repair on the
+# ECO's own extraction of the routed result. The ECO reads the parasitics
+# of a sign-off run that read the routed DEF, if there is one, and extracts
+# its own otherwise. The DEF is then written again with the M7 reservation.
 TOP_REPAIR_START = $(abspath $(TOP_BUILD))/final_repair
-TOP_REPAIR_HOLD_MARGIN = 0
+TOP_REPAIR_HOLD_MARGIN = 3
+TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 .PHONY: final-repair-top
 final-repair-top: ECO_HOLD_MARGIN = $(TOP_REPAIR_HOLD_MARGIN)
+final-repair-top: ECO_PASSES = 3
+final-repair-top: ECO_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
 final-repair-top: top-inputs
 	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_FINAL_DEF) || { echo "No routed top: run make final-top"; exit 1; }
 	rm -rf $(TOP_REPAIR_START)
