@@ -1,18 +1,18 @@
 name,figure,value
 pf_part,bench_lookup_rate,1
 pf_part,bench_victim_rate,1
-pf_part,cell_area_um2,4889.71
+pf_part,cell_area_um2,4755.15
 pf_part,core_area_um2,31235.3
 pf_part,die_area_um2,31706.3
 pf_part,excepted_endpoints,0
 pf_part,exceptions,4
-pf_part,hold_slack_ns,0.007628
+pf_part,hold_slack_ns,0.011069
 pf_part,period_ns,1.176
-pf_part,power_mw,66.2324
-pf_part,setup_slack_ns,0.108627
-pf_part,synth_cells,25318
+pf_part,power_mw,66.0596
+pf_part,setup_slack_ns,0.098138
+pf_part,synth_cells,26621
 pf_part,timed_endpoints,25218
-pf_part,wire_length_um,310403
+pf_part,wire_length_um,309531
 pf_part_b0,bench_lookup_rate,1
 pf_part_b0,bench_victim_rate,1
 pf_part_b0,cell_area_um2,4890.04
