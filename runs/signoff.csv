@@ -15,19 +15,19 @@ pf_part,timed_endpoints,25218
 pf_part,wire_length_um,309531
 pf_part_b0,bench_lookup_rate,1
 pf_part_b0,bench_victim_rate,1
-pf_part_b0,cell_area_um2,4890.04
+pf_part_b0,cell_area_um2,4755.21
 pf_part_b0,core_area_um2,31235.3
 pf_part_b0,die_area_um2,31706.3
-pf_part_b0,eco_added_pct,0.0173551
+pf_part_b0,eco_added_pct,0.00290909
 pf_part_b0,excepted_endpoints,0
 pf_part_b0,exceptions,4
-pf_part_b0,hold_slack_ns,0.005263
+pf_part_b0,hold_slack_ns,0.006069
 pf_part_b0,period_ns,1.176
-pf_part_b0,power_mw,66.2329
-pf_part_b0,setup_slack_ns,0.108627
-pf_part_b0,synth_cells,34572
+pf_part_b0,power_mw,66.0597
+pf_part_b0,setup_slack_ns,0.098138
+pf_part_b0,synth_cells,34375
 pf_part_b0,timed_endpoints,25218
-pf_part_b0,wire_length_um,310405
+pf_part_b0,wire_length_um,309532
 pf_top,bench_lookup_rate,1
 pf_top,bench_probe_latency,6
 pf_top,bench_stride2k_lookup_rate,1
