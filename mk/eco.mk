@@ -215,13 +215,13 @@ eco-top: top-inputs
 	$(MAKE) --no-print-directory equiv-top-b0
 
 # SECOND ROUND
-# The first round times the nets that it changes on global-route
-# estimates. On top_route_08 its B0 top then read 25 pins over 120 ps and
-# -24.1 ps of setup at SS in sign-off's extraction, where its own session
-# had met both. A second round starts from the first round's result and
-# reads the parasitics of a sign-off run of that result (ECO_TOP_RETIME_RUN,
-# which must have read its DEF), so that it repairs what the extraction
-# shows. The B0 top is then compared with the A0 start again.
+# The first round's passes repair on the ECO's own extraction of each routed
+# result, but its last pass is routed without a check. On top_route_09 that
+# left -27.9 ps of setup at SS and two pins over 120 ps. A second round
+# starts from the first round's result and reads the parasitics of a
+# sign-off run of that result (ECO_TOP_RETIME_RUN) if that run read its
+# DEF, and extracts its own otherwise, so that it repairs what the routed
+# wires show. The B0 top is then compared with the A0 start again.
 ECO_TOP_RETIME_RUN ?= $(ECO_SIGNOFF_RUNS)/pf_top_b0_timing
 ECO_TOP_ROUND_START = $(abspath $(ECO_TOP_BUILD))/round1
 

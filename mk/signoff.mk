@@ -20,8 +20,8 @@ SIGNOFF_STEPS = synth-part place-part:synth-part layout-part:place-part \
 	eco-part:signoff-part signoff-part-b0:eco-part views-part-b0:signoff-part-b0 \
 	synth-top place-top:synth-top,views-part cts-top:place-top grt-top:cts-top route-top:grt-top \
 	final-top:route-top gds-top:final-top abstract-top:final-top signoff-top:gds-top views-top:signoff-top \
-	eco-top:signoff-top,views-part-b0 gds-top-b0:eco-top signoff-top-b0:gds-top-b0,signoff-part-b0 \
-	abstract-top-b0:eco-top views-top-b0:signoff-top-b0
+	eco-top:signoff-top,views-part-b0 gds-top-b0:eco-top eco-top-round2:gds-top-b0 \
+	signoff-top-b0:eco-top-round2,signoff-part-b0 abstract-top-b0:eco-top-round2 views-top-b0:signoff-top-b0
 
 # Verdicts of the four configurations and the project's own checks, each
 # after the steps whose results it reads.
@@ -29,13 +29,13 @@ SIGNOFF_CHECKS = signoff-verdict-part:signoff-part signoff-verdict-part-b0:signo
 	signoff-verdict-top:signoff-top signoff-verdict-top-b0:signoff-top-b0 \
 	check-part-floorplan:place-part check-top-floorplan:place-top \
 	scan-part:layout-part xreset-part:layout-part scan-top:final-top,layout-part xreset-top:final-top,layout-part \
-	scan-part-b0:eco-part xreset-part-b0:eco-part scan-top-b0:eco-top,eco-part xreset-top-b0:eco-top,eco-part \
+	scan-part-b0:eco-part xreset-part-b0:eco-part scan-top-b0:eco-top-round2,eco-part xreset-top-b0:eco-top-round2,eco-part \
 	layout-checks:signoff-part,signoff-top,abstract-top \
 	ratios-part-b0:signoff-part-b0 ratios-top-b0:signoff-top-b0,views-part-b0 \
-	grid-part-b0:eco-part grid-top-b0:eco-top flat-timing-b0:signoff-part-b0,signoff-top-b0 \
+	grid-part-b0:eco-part grid-top-b0:eco-top-round2 flat-timing-b0:signoff-part-b0,signoff-top-b0 \
 	handoff-pf_part_a0:views-part handoff-pf_part_b0:views-part-b0 \
 	handoff-pf_top_a0:views-top,abstract-top,handoff-pf_part_a0 \
-	handoff-pf_top_b0:views-top-b0,abstract-top-b0,gds-top-b0,handoff-pf_part_b0
+	handoff-pf_top_b0:views-top-b0,abstract-top-b0,eco-top-round2,handoff-pf_part_b0
 
 signoff_step_names = $(foreach step,$(1),$(firstword $(subst :, ,$(step))))
 SIGNOFF_PLAN = CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/signoff_steps.py --logs $(SIGNOFF_LOGS)
