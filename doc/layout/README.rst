@@ -24,11 +24,11 @@ routed one. Each row names its run.
    * - ``pf_top_grid.png``
      - the top's power grid of the same run
    * - ``pf_part_routed.png``
-     - routed partition of run part_route_06, the layout that passes its
+     - routed partition of run part_route_08, the layout that passes its
        whole sign-off run
    * - ``pf_top_routed.png``
-     - routed top of run top_route_03 with the partitions as blocks and
-       their M7 crossings, routing clean
+     - routed top of run top_route_09 (with its final repair) with the
+       partitions as blocks and their M7 crossings, routing clean
    * - ``pf_top_routed_detail.png``
      - the east column of the same run at mid-height, where the middle
        channel meets it, with the free strip beside the partitions
