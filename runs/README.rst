@@ -451,6 +451,41 @@ give the reports, the diagnosis and what was not checked.
      - +6.1 FF in the second round's session, 10 ps uncertainty
      - n.a.
      - 0 router violations
+   * - part_route_08
+     - pf_part
+     - e23054a
+     - routed, GDS, views; SIGNOFF PASS (28 checks)
+     - 34,375 and 4,501 taps
+     - 4,755.2
+     - +98.1 sign-off
+     - 0
+     - +11.1 FF sign-off
+     - n.r.
+     - 0 sign-off (70 of 350 windows)
+   * - part_eco_03
+     - pf_part
+     - e23054a
+     - B0 ECO on part_route_08; SIGNOFF PASS (29 checks)
+     - 1 added, none moved
+     - 4,755.2
+     - +98.1 sign-off
+     - 0
+     - +6.1 FF sign-off, 10 ps uncertainty
+     - n.a.
+     - 0 router violations
+   * - top_route_09
+     - pf_top
+     - e23054a
+     - routed clean, GDS; final repair with seven east clock nets buffered;
+       whole sign-off run: electrical failed on 2 pins (162.9 and 161.6 ps
+       against 160)
+     - 149,421 and 22,320 taps
+     - n.r.
+     - +3.8 in the final repair's session; +9.2 sign-off parasitics
+     - 0
+     - +2.5 FF in the session; +1.1 FF sign-off parasitics
+     - 1,763 tracks over on 1,661 gcell edges, none short
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

@@ -96,3 +96,51 @@ partitions are clocked 8.4 to 27.6 ps ahead of the top's registers at SS and
 -43.3 ps, ``u_part7`` -39.2 ps). Flat timing across the partition edges is
 met, so the miss is against the partitions' port budgets, not a failing
 path.
+
+Whole sign-off run
+------------------
+
+The whole run (``signoff run signoff/pf_top.toml --record``, 9 jobs) began
+at 04:37 on the layout above and failed one check once its timing sessions
+had ended:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 6985 s
+           fail slew/func/SS: 2 pins over; worst _088970_/A2 0.1629 ns (at most 0.16), feed_u_part4_vic_data_116_0/A 0.1616 ns (at most 0.16)
+   PASS  slack        36 of 36 items passed, 6998 s
+
+Both pins met the limit on the final repair's own extraction. Sign-off's
+extraction of the exported layout gives the same total capacitance and
+resistance on such nets (``net305``: 30.4 against 30.0 fF, 2,502 against
+2,484 ohm) but a coarser network with coupling capacitance, and its
+slews come out higher: on the B0 top it read 85 pins over 120 ps where the
+ECO's own extraction read none. Giving the cut layers the platform's via
+resistances before the ECO's extraction changed none of its figures, and
+was dropped.
+
+Closing repair
+--------------
+
+The ECO script ran once more on this very layout, under the A0
+constraints, reading the whole run's own parasitics (the run had read the
+same DEF; the file was taken before the run's report was written), as
+``make final-repair-top`` does once a sign-off run of the routed DEF
+exists. Its first pass repaired on sign-off's parasitics, the next two on
+its own extraction of the routed result:
+
+::
+
+   ECO start slow setup_wns_ps 9.2 setup_tns_ps 0.0 hold_wns_ps 25.5 hold_tns_ps 0.0
+   ECO start fast setup_wns_ps 227.0 setup_tns_ps 0.0 hold_wns_ps 1.1 hold_tns_ps 0.0
+   ECO start slew_violations 5
+   ECO clock nets buffered 2
+   ECO routed_pass1 slow setup_wns_ps -0.7 setup_tns_ps -0.7 hold_wns_ps 25.8 hold_tns_ps 0.0
+   ECO routed_pass1 fast setup_wns_ps 229.7 setup_tns_ps 0.0 hold_wns_ps -0.3 hold_tns_ps -0.3
+   ECO instances added 54 (0.04% of 149421, limit 5.0%) resized 8
+   ECO routed_pass2 slow setup_wns_ps 0.3 setup_tns_ps 0.0 hold_wns_ps 25.8 hold_tns_ps 0.0
+   ECO routed_pass2 fast setup_wns_ps 229.7 setup_tns_ps 0.0 hold_wns_ps 3.2 hold_tns_ps 0.0
+   ECO pass 3 starts with 0 slew misses, hold 3.2 ps, setup 0.3 ps
+
+It added 54 cells and resized 8, moved none, and rerouted 78 nets clean.
+The DEF was written again with the M7 reservation and the GDS merged.
