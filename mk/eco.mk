@@ -225,6 +225,13 @@ eco-top: top-inputs
 ECO_TOP_RETIME_RUN ?= $(ECO_SIGNOFF_RUNS)/pf_top_b0_timing
 ECO_TOP_ROUND_START = $(abspath $(ECO_TOP_BUILD))/round1
 
+# The sign-off parasitics of the first round's result, for the second.
+.PHONY: retime-top-b0
+retime-top-b0: ECO_SIGNOFF_ONLY = lock,parasitics
+retime-top-b0:
+	@test -f $(ECO_TOP_RESULTS)/6_final.def || { echo "No B0 top: run make eco-top"; exit 1; }
+	$(call eco_signoff,signoff/pf_top_b0.toml,$(ECO_TOP_RETIME_RUN),$(abspath $(ECO_TOP_BUILD))/retime_root)
+
 .PHONY: eco-top-round2
 eco-top-round2: top-inputs
 	$(call eco_start,$(ECO_TOP_RESULTS),$(ECO_TOP_ROUND_START),pf_top)

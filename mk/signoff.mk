@@ -14,13 +14,16 @@ SIGNOFF_WHOLE_CORES ?= 4
 # The partition's views read its sign-off run, so that run comes before
 # them, and the top reads the views. Each level's B0 ECO reads the A0 run's
 # parasitics, the top's views its own run's, and the B0 top the B0
-# partition's views.
+# partition's views. The top's closing repair reads the parasitics of a
+# sign-off run of its final DEF, and the B0 top's second round those of its
+# first.
 SIGNOFF_STEPS = synth-part place-part:synth-part layout-part:place-part \
 	signoff-part:layout-part views-part:signoff-part \
 	eco-part:signoff-part signoff-part-b0:eco-part views-part-b0:signoff-part-b0 \
 	synth-top place-top:synth-top,views-part cts-top:place-top grt-top:cts-top route-top:grt-top \
-	final-top:route-top gds-top:final-top abstract-top:final-top signoff-top:gds-top views-top:signoff-top \
-	eco-top:signoff-top,views-part-b0 gds-top-b0:eco-top eco-top-round2:gds-top-b0 \
+	final-top:route-top closing-repair-top:final-top gds-top:closing-repair-top abstract-top:closing-repair-top \
+	signoff-top:gds-top views-top:signoff-top \
+	eco-top:signoff-top,views-part-b0 gds-top-b0:eco-top retime-top-b0:eco-top eco-top-round2:gds-top-b0,retime-top-b0 \
 	signoff-top-b0:eco-top-round2,signoff-part-b0 abstract-top-b0:eco-top-round2 views-top-b0:signoff-top-b0
 
 # Verdicts of the four configurations and the project's own checks, each
@@ -28,7 +31,7 @@ SIGNOFF_STEPS = synth-part place-part:synth-part layout-part:place-part \
 SIGNOFF_CHECKS = signoff-verdict-part:signoff-part signoff-verdict-part-b0:signoff-part-b0 \
 	signoff-verdict-top:signoff-top signoff-verdict-top-b0:signoff-top-b0 \
 	check-part-floorplan:place-part check-top-floorplan:place-top \
-	scan-part:layout-part xreset-part:layout-part scan-top:final-top,layout-part xreset-top:final-top,layout-part \
+	scan-part:layout-part xreset-part:layout-part scan-top:closing-repair-top,layout-part xreset-top:closing-repair-top,layout-part \
 	scan-part-b0:eco-part xreset-part-b0:eco-part scan-top-b0:eco-top-round2,eco-part xreset-top-b0:eco-top-round2,eco-part \
 	layout-checks:signoff-part,signoff-top,abstract-top \
 	ratios-part-b0:signoff-part-b0 ratios-top-b0:signoff-top-b0,views-part-b0 \

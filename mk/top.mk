@@ -191,6 +191,22 @@ final-repair-top: top-inputs
 .PHONY: final-top
 final-top: top-inputs $(TOP_FINAL_DEF)
 
+# CLOSING REPAIR
+# Sign-off's extraction of the exported layout gives the same total R and C
+# as the ECO's own but a finer split with coupling capacitance, and its
+# slews come out a few picoseconds higher on long nets: on top_route_09 two
+# pins read 162.9 and 161.6 ps against 160 in the whole run, where the final
+# repair's own extraction read none over. The closing repair therefore runs
+# sign-off's parasitics check on the final DEF, then the final repair again
+# on that run's parasitics; the whole run follows on the result.
+.PHONY: parasitics-top closing-repair-top
+parasitics-top:
+	@test -f $(TOP_FINAL_DEF) || { echo "No final DEF of the top: run make final-top"; exit 1; }
+	$(SIGNOFF) run signoff/pf_top.toml --only lock,parasitics --out $(TOP_SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+
+closing-repair-top: parasitics-top
+	$(MAKE) --no-print-directory final-repair-top
+
 # GDS
 # The partition's own GDS is merged into the top's, so the top's GDS waits
 # for a routed partition.
