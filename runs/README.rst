@@ -486,6 +486,43 @@ give the reports, the diagnosis and what was not checked.
      - +2.5 FF in the session; +1.1 FF sign-off parasitics
      - 1,763 tracks over on 1,661 gcell edges, none short
      - 0 router violations
+   * - top_route_10
+     - pf_top
+     - e23054a
+     - top_route_09 rebuilt; closing repair on sign-off's parasitics (54
+       added); whole run: every check passed but clocks (port skew 64.9 ps
+       at SS, 63.2 ps at FF against 58.8)
+     - 149,475 and 22,320 taps
+     - n.r.
+     - +9.2 sign-off parasitics before the closing repair, +0.3 in its session
+     - 0
+     - +3.2 FF in the closing repair's session
+     - 1,763 tracks over on 1,661 gcell edges, none short
+     - 0 router violations
+   * - part_eco_04
+     - pf_part
+     - e23054a
+     - B0 ECO on the rebuilt part_route_08: nothing to repair; whole run
+       27 passed, frozen and goals failed (B0 equals A0)
+     - 0 added
+     - 4,755.2
+     - +98.1 sign-off
+     - 0
+     - +6.1 FF sign-off, 10 ps uncertainty
+     - n.a.
+     - n.a.
+   * - top_eco_02
+     - pf_top
+     - e23054a
+     - B0 ECO on top_route_10, two rounds (3,167 added, 2.12%, none
+       moved); first round's timing checks: 80 pins over 120 ps
+     - 152,642
+     - n.r.
+     - +6.0 sign-off after round 1; +2.5 in round 2's session
+     - 0
+     - +3.5 FF sign-off after round 1; +6.1 in round 2's session
+     - n.a.
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

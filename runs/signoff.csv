@@ -15,19 +15,18 @@ pf_part,timed_endpoints,25218
 pf_part,wire_length_um,309531
 pf_part_b0,bench_lookup_rate,1
 pf_part_b0,bench_victim_rate,1
-pf_part_b0,cell_area_um2,4755.21
+pf_part_b0,cell_area_um2,4755.15
 pf_part_b0,core_area_um2,31235.3
 pf_part_b0,die_area_um2,31706.3
-pf_part_b0,eco_added_pct,0.00290909
 pf_part_b0,excepted_endpoints,0
 pf_part_b0,exceptions,4
 pf_part_b0,hold_slack_ns,0.006069
 pf_part_b0,period_ns,1.176
-pf_part_b0,power_mw,66.0597
+pf_part_b0,power_mw,66.0596
 pf_part_b0,setup_slack_ns,0.098138
 pf_part_b0,synth_cells,34375
 pf_part_b0,timed_endpoints,25218
-pf_part_b0,wire_length_um,309532
+pf_part_b0,wire_length_um,309531
 pf_top,bench_lookup_rate,1
 pf_top,bench_probe_latency,6
 pf_top,bench_stride2k_lookup_rate,1
@@ -35,16 +34,16 @@ pf_top,bench_stride2k_victim_rate,8
 pf_top,bench_stride4k_lookup_rate,1
 pf_top,bench_stride4k_victim_rate,8
 pf_top,bench_victim_rate,8
-pf_top,cell_area_um2,15247.2
+pf_top,cell_area_um2,23125.7
 pf_top,core_area_um2,422800
 pf_top,die_area_um2,425785
 pf_top,excepted_endpoints,8
 pf_top,exceptions,8
-pf_top,hold_slack_ns,0.009373
+pf_top,hold_slack_ns,0.003219
 pf_top,max_delays_ns,0.6
 pf_top,period_ns,1.176
-pf_top,power_mw,578.6
-pf_top,setup_slack_ns,0.058452
-pf_top,synth_cells,45865
-pf_top,timed_endpoints,81262
-pf_top,wire_length_um,2.58625e+06
+pf_top,power_mw,585.858
+pf_top,setup_slack_ns,0.008029
+pf_top,synth_cells,72920
+pf_top,timed_endpoints,135922
+pf_top,wire_length_um,3.45864e+06
