@@ -40,3 +40,10 @@ Second round, on those parasitics:
 
 Equal to A0 again (EQUIVALENT). The two rounds add 3,167 cells, 2.12% of
 A0's 149,475, and move none of A0's.
+
+Sign-off's parasitics, slack and electrical checks alone on the second
+round's DEF (``build/signoff/pf_top_b0_timing2``, 3 jobs,
+``runs/excerpts/pf_top_b0_timing.txt``): slack 36 of 36 (setup +12.2 ps at
+SS, hold +5.8 ps at FF), electrical 11 of 13, with 3 pins over 120 ps at
+SS (worst 126.3 ps at ``_088970_/A1``, then ``_088970_/C`` at 123.4 ps).
+No whole B0 run of the top was made.
