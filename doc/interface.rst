@@ -461,13 +461,13 @@ Core-domain reset (``rst_n``)
 
 The core domain holds every partition, the arbiter, the probe queues, the
 response merge, the crossbar and the event counters. Let A be the first edge
-at which the ``rst_n`` synchronizer samples 0. The top's core-domain logic is
-reset from edge A+4 and the partitions from A+5. The AXI4-Lite port accepts
-no request from edge A+4, and a request that it accepts at A+3 or earlier
+at which the ``rst_n`` synchronizer samples 0. The top's core-domain logic
+and the partitions are reset from edge A+4. The AXI4-Lite port accepts no
+request from edge A+4, and a request that it accepts at A+3 or earlier
 completes before any core logic is reset. The slice ports
-(``l3sJ_lk_ready``) accept nothing from A+5 and the core ports
-(``coreK_vic_ready``) nothing from A+6. A transfer that a slice or core port
-accepts at A+4 or A+5 is dropped with the others. While the domain is in
+(``l3sJ_lk_ready``) and the core ports (``coreK_vic_ready``) accept nothing
+from A+5, which is the first edge after R of a four-cycle reset, and every
+output listed below is 0 from that edge. While the domain is in
 reset and during the tag sweep that follows:
 
 * ``coreK_vic_ready``, ``l3sJ_lk_ready``, ``coreK_fill_credit``,
