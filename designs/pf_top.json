@@ -63,7 +63,7 @@
       "+test=victim_timing,probe_crossing,landing_order +seed=7",
       "+test=parity,own_lookups +seed=8",
       "+test=resets,crossbar_reset +seed=9",
-      "+test=regs,diag_held_notice,reset_register_race +seed=10",
+      "+test=regs,diag_held_notice,reset_register_race,core_reset_edges +seed=10",
       "+test=bp_backpressure,waiting_lookup +seed=11",
       "+test=capacity,done_per_line +seed=12"
     ]

@@ -467,8 +467,10 @@ request from edge A+4, and a request that it accepts at A+3 or earlier
 completes before any core logic is reset. The slice ports
 (``l3sJ_lk_ready``) and the core ports (``coreK_vic_ready``) accept nothing
 from A+5, which is the first edge after R of a four-cycle reset, and every
-output listed below is 0 from that edge. While the domain is in
-reset and during the tag sweep that follows:
+output listed below is 0 from that edge. The cores and slices are in reset
+with ``rst_n`` up to R, so they offer no transfer and count no credit at
+A+4 or earlier. While the domain is in reset and during the tag sweep that
+follows:
 
 * ``coreK_vic_ready``, ``l3sJ_lk_ready``, ``coreK_fill_credit``,
   ``coreK_bp_valid``, ``l3sJ_lr_valid`` and ``l3sJ_vic_valid`` are 0;

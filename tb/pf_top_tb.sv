@@ -1630,6 +1630,80 @@ module pf_top_tb;
         fail($sformatf("core %0d got %0d credits by R+%0d", k, credits_since_reset[k], SWEEP_LIMIT + NUM_CREDITS + 2));
   endfunction
 
+  // SAMPLE: PORTS FROM THE FIRST EDGE AFTER A FOUR-CYCLE RESET
+  // A neighbour that resets its side with rst_n may offer a transfer from A+5, inside the lag
+  // window that the other checks skip, so a watched reset is checked here edge by edge. No port
+  // may open before R plus the sweep's 256 words.
+  longint watch_fall;                        // A of the watched reset, -1 for none
+  longint watch_ready [NUM_CORES];           // first edge with vic_ready 1 after the sweep, -1 before
+  longint watch_lk_ready [NUM_SLICES];       // the same for lk_ready
+  int     watch_credits [NUM_CORES];         // credit pulses from A+5
+  int     watch_notices [NUM_CORES];         // notices sent from A+5
+  int     watch_most [NUM_CORES];            // most credits held from A+5
+  longint notice_edge [NUM_CORES];           // latest notice sent
+
+  function void watch_reset(longint fall);
+    watch_fall = fall;
+    foreach (watch_ready[k]) begin
+      watch_ready[k] = -1;
+      watch_credits[k] = 0;
+      watch_notices[k] = 0;
+      watch_most[k] = 0;
+    end
+    foreach (watch_lk_ready[j])
+      watch_lk_ready[j] = -1;
+  endfunction
+
+  function void sample_reset_edges();
+    longint open_edge;
+    int     offset;
+    for (int k = 0; k < NUM_CORES; k++)
+      if (core_fill_valid[k])
+        notice_edge[k] = edge_next;
+    if (watch_fall < 0 || edge_next < watch_fall + 5)
+      return;
+    open_edge = watch_fall + 4 + SWEEP_WORDS;
+    offset = int'(edge_next - watch_fall);
+
+    for (int k = 0; k < NUM_CORES; k++) begin
+      if (watch_ready[k] < 0 && core_vic_ready[k]) begin
+        if (edge_next >= open_edge)
+          watch_ready[k] = edge_next;
+        else
+          fail($sformatf("core %0d vic_ready is 1 at A+%0d, before the sweep ends%s", k, offset,
+                         core_vic_valid[k] ? ", and a victim beat is accepted" : ""));
+      end
+      if (watch_ready[k] < 0) begin
+        if (core_fill_credit[k])
+          fail($sformatf("core %0d fill_credit is 1 at A+%0d, before vic_ready rises after the sweep", k, offset));
+        if (core_bp_valid[k])
+          fail($sformatf("core %0d bp_valid is 1 at A+%0d, before the sweep ends", k, offset));
+      end
+      watch_credits[k] += int'(core_fill_credit[k]);
+      watch_notices[k] += int'(core_fill_valid[k]);
+      if (watch_credits[k] - watch_notices[k] > watch_most[k])
+        watch_most[k] = watch_credits[k] - watch_notices[k];
+      if (core_fill_credit[k] && watch_credits[k] - watch_notices[k] > NUM_CREDITS)
+        fail($sformatf("core %0d holds %0d credits at A+%0d, counted from A+5", k, watch_credits[k] - watch_notices[k],
+                       offset));
+    end
+
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      if (watch_lk_ready[j] >= 0)
+        continue;
+      if (slice_lk_ready[j] && edge_next >= open_edge) begin
+        watch_lk_ready[j] = edge_next;
+        continue;
+      end
+      if (slice_lk_ready[j])
+        fail($sformatf("slice %0d lk_ready is 1 at A+%0d, before the sweep ends", j, offset));
+      if (slice_lr_valid[j])
+        fail($sformatf("slice %0d lr_valid is 1 at A+%0d, before the sweep ends", j, offset));
+      if (slice_vic_valid[j])
+        fail($sformatf("slice %0d vic_valid is 1 at A+%0d, before the sweep ends", j, offset));
+    end
+  endfunction
+
   function void sample_all();
     sample_axi();
     sample_cores();
@@ -1651,6 +1725,7 @@ module pf_top_tb;
     sample_probes();
     sample_slices();
     sample_sweep_end();
+    sample_reset_edges();
     check_misses();
     if (!core_in_reset) begin
       longint cutoff;
@@ -4354,6 +4429,129 @@ module pf_top_tb;
     check_counters("after the register races");
   endtask
 
+  // RUN: CORE PORTS AROUND A FOUR-CYCLE CORE RESET
+  // rst_n is 0 for exactly four cycles, so R = A+4 and the neighbours may offer from A+5. Every
+  // core offers a victim and every slice a lookup from that edge, and each must be taken at the
+  // first edge of its port after the sweep. Then a notice of one core is accepted so that its
+  // credit falls due at A+d, for d from 0 to 6, and the core must count exactly eight credits
+  // from A+5.
+  localparam int DUE_LAST = 6;
+
+  function void check_watched_credits(string what);
+    for (int k = 0; k < NUM_CORES; k++)
+      if (watch_credits[k] - watch_notices[k] != NUM_CREDITS || watch_most[k] > NUM_CREDITS)
+        fail($sformatf("%s: core %0d counted %0d credits and sent %0d notices from A+5, holding at most %0d", what, k,
+                       watch_credits[k], watch_notices[k], watch_most[k]));
+  endfunction
+
+  task automatic reset_with_victims();
+    pf_line     lines [NUM_CORES];
+    lookup_item lookups [NUM_SLICES];
+    longint     fall;
+    reset_core(4);
+    fall = core_fall_edge;
+    watch_reset(fall);
+    for (int k = 0; k < NUM_CORES; k++) begin
+      lines[k] = side[k].give_up(random.address(), random.chance(50));
+      lines[k].not_before = fall + 5;
+    end
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      addr_t address;
+      address = random.address();
+      address[2:0] = 3'(j);
+      push_lookup(address, fall + 5, '0);
+      lookups[j] = last_lookup(address);
+    end
+    wait_sweep();
+    settle(600);
+
+    for (int k = 0; k < NUM_CORES; k++) begin
+      if (lines[k].first_offer != fall + 5)
+        fail($sformatf("victims at A+5: core %0d first offered its victim at A+%0d", k, lines[k].first_offer - fall));
+      if (watch_ready[k] < 0)
+        fail($sformatf("victims at A+5: core %0d vic_ready did not rise after the sweep", k));
+      else if (lines[k].beat_edges[0] != watch_ready[k])
+        fail($sformatf("victims at A+5: core %0d first beat taken at A+%0d, vic_ready rose at A+%0d", k,
+                       lines[k].beat_edges[0] - fall, watch_ready[k] - fall));
+      if (lines[k].delivered_edge < 0)
+        fail($sformatf("victims at A+5: line %h of core %0d not delivered", lines[k].address, k));
+    end
+    for (int j = 0; j < NUM_SLICES; j++)
+      if (watch_lk_ready[j] < 0 || lookups[j].accept_edge != watch_lk_ready[j])
+        fail($sformatf("victims at A+5: slice %0d lookup accepted at A+%0d, lk_ready rose at A+%0d", j,
+                       lookups[j].accept_edge - fall, watch_lk_ready[j] - fall));
+    check_watched_credits("victims at A+5");
+    $display("core_reset_edges: victims and lookups offered from A+5, vic_ready rose at A+%0d, lk_ready at A+%0d",
+             watch_ready[0] - fall, watch_lk_ready[0] - fall);
+    watch_fall = -1;
+  endtask
+
+  task automatic credit_at_reset(int core, int due, output string note);
+    addr_t    line;
+    pf_notice notice;
+    longint   accept;
+    longint   fall;
+    int       latency;
+
+    // credit latency of a lone install notice
+    line = line_for_slice(core, random.below(NUM_SLICES));
+    notice = side[core].take(line, side[core].free_way(set_of(line)), 0);
+    accept = edge_next + 4;
+    notice.not_before = accept;
+    while (last_credit_edge[core] <= accept && edge_next - accept < 100)
+      @(posedge clk);
+    latency = int'(last_credit_edge[core] - accept);
+    if (notice_edge[core] != accept || latency <= due) begin
+      fail($sformatf("credit at A+%0d: core %0d notice sent at %0d for %0d, credit %0d edges later", due, core,
+                     notice_edge[core], accept, latency));
+      return;
+    end
+    settle(100);
+
+    // the next one's credit falls due at A+due
+    line = line_for_slice(core, random.below(NUM_SLICES));
+    notice = side[core].take(line, side[core].free_way(set_of(line)), 0);
+    fall = edge_next + latency + 8;
+    accept = fall + due - latency;
+    notice.not_before = accept;
+    reset_at_edge = fall;
+    while (!core_in_reset)
+      @(posedge clk);
+    watch_reset(fall);
+    if (core_fall_edge != fall || notice_edge[core] != accept)
+      fail($sformatf("credit at A+%0d: core %0d notice sent at A+%0d, reset at %0d for %0d", due, core,
+                     notice_edge[core] - fall, core_fall_edge, fall));
+    wait_sweep();
+    settle(200);
+    check_watched_credits($sformatf("credit at A+%0d", due));
+
+    // normal traffic on the new credits
+    for (int i = 0; i < 2 * NUM_CREDITS; i++)
+      void'(side[core].fill_one());
+    settle(400);
+    for (int i = 0; i < 4; i++)
+      side[core].replace_one('0, 0);
+    settle(400);
+    check_watched_credits($sformatf("credit at A+%0d, then traffic", due));
+    note = $sformatf("%0d:%0d/%0d", due, int'(accept - fall), watch_credits[core] - watch_notices[core]);
+    watch_fall = -1;
+  endtask
+
+  task automatic run_core_reset_edges();
+    string notes;
+    string note;
+    start_up();
+    all_ready();
+    reset_with_victims();
+    notes = "";
+    for (int due = 0; due <= DUE_LAST; due++) begin
+      credit_at_reset(due % NUM_CORES, due, note);
+      notes = {notes, " ", note};
+    end
+    $display("core_reset_edges: credit due at A+d, as d:notice accepted at A+n/credits held after the sweep:%s", notes);
+    check_counters("after the resets around the core ports");
+  endtask
+
   // RUN SELECTION
   function void reseed(int value);
     seed = value;
@@ -4398,6 +4596,7 @@ module pf_top_tb;
       "done_per_line":   run_done_per_line();
       "diag_held_notice": run_diag_held_notice();
       "reset_register_race": run_reset_register_race();
+      "core_reset_edges": run_core_reset_edges();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4426,6 +4625,7 @@ module pf_top_tb;
     join_slice = -1;
     reset_at_edge = -1;
     axi_not_before = 0;
+    watch_fall = -1;
     for (int k = 0; k < NUM_CORES; k++) begin
       model[k] = new();
       last_bp_take[k] = 0;
