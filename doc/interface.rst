@@ -667,7 +667,9 @@ Partition ports
 
 ``pf_part`` serves one core. Every input goes first to a register, except
 ``vic_valid``, which also reaches the ready register through one gate so
-that ready can fall exactly between lines. Every
+that ready can fall exactly between lines, and ``rst_n``, the synchronous
+reset of every register, which the top's distribution register already
+times. Every
 output comes from one. The top connects core K's ports straight to
 ``u_partK``, so the core-side ports below behave as the top's.
 
@@ -877,8 +879,9 @@ The partition's edges are those of its own input registers.
   than two, and may give a line's done at any edge from t+3 on, where the
   line's first beat is on ``l3v_valid`` from edge t. Dones may come in any
   order, and a credit and a done may come at one edge.
-* ``init_busy`` falls when the sweep ends, at edge S+256, where S is the
-  edge at which the partition samples ``rst_n`` as 1. ``vic_ready`` rises at
+* ``init_busy`` falls when the sweep ends, at edge S+255, where S is the
+  edge at which the partition samples ``rst_n`` as 1 and writes the first
+  word. ``vic_ready`` rises at
   the same edge, and the eight fill credits follow one an edge from it. The
   partition accepts no victim, notice or lookup, and returns no credit,
   while ``init_busy`` is 1. A lookup sampled while it is 1 has no result; a

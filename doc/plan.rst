@@ -734,20 +734,21 @@ RTL counts as follows.
      - synchronizer output is 1
    * - R+2
      - distribution register to the partitions
-   * - R+3
-     - partition reset register, sweep starts
-   * - R+4 to R+259
-     - one tag word a cycle, 256 words, ``init_busy`` falls at R+259
-   * - R+259
+   * - R+3 to R+258
+     - the partitions leave reset and write one tag word a cycle, 256
+       words; ``init_busy`` falls at R+258
+   * - R+258
      - ``coreK_vic_ready`` rises, first credit returned
-   * - R+261
+   * - R+260
      - ``l3sJ_lk_ready`` rises, after the arbiter's busy and ready registers
-   * - R+266
+   * - R+265
      - eighth credit returned
 
 The specification allows R+264 for the ports to accept again (section
 "Core-domain reset" of *Ikaria-PF ports, registers and timing*), which
-leaves three cycles for a distribution register that placement may add.
+leaves four cycles for a distribution register that placement may add.
+The partitions take ``rst_n`` without a register of their own, so that
+they reset at the same edge as the top's core-domain logic.
 
 Clocks, resets and scan
 =======================

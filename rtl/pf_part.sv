@@ -75,12 +75,13 @@ module pf_part #(
   // Scan chains are stitched after placement.
   assign scan_out = 2'b00;
 
-  // RESET REGISTER
+  // RESET
+  // The top's distribution register drives rst_n, so the partition takes its
+  // reset at the same edge as the top's core-domain logic, and its core ports
+  // are 0 from the first edge at which a core out of reset can sample them.
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
+  assign reset_n = rst_n;
 
   // INTERNAL NETS
   logic             init_done_next;

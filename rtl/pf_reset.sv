@@ -30,12 +30,9 @@ module pf_reset (
   // The register-domain reset is kept on clk. clk_reg is clk gated every
   // other cycle, so a clk register that feeds clk_reg flops is an ordinary
   // one-period path and needs no second synchronizer.
-  // The partitions register their reset once more, so they take it from the
-  // synchronizer output directly: they reset at the same edge as the top's
-  // core-domain logic, which takes the output one edge later through
-  // core_delayed. Both resets end with the synchronizer output. The register
-  // port closes on that output, so a request that it accepts is complete
-  // before any core-domain logic resets.
+  // The core-domain reset takes effect one edge after the synchronizer
+  // output falls, and ends with it. The register port closes on that output,
+  // so a request that it accepts is complete before any core logic resets.
   logic core_delayed;
   logic core_distributed;
 
@@ -44,7 +41,7 @@ module pf_reset (
 
   always_ff @(posedge clk) begin
     core_delayed <= core_sync;
-    part_rst_n <= {8{core_sync}};
+    part_rst_n <= {8{core_distributed}};
     east_rst_n <= core_distributed;
     west_rst_n <= core_distributed;
     reg_west_rst_n <= reg_sync;

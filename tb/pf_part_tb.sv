@@ -529,7 +529,7 @@ module pf_part_tb;
       busy_end_edge = edge_next - 1;
       if (verbose)
         $display("edge %0d: init_busy fell, R %0d", busy_end_edge, release_edge);
-      if (busy_end_edge != release_edge + SWEEP_WORDS)
+      if (busy_end_edge != release_edge + SWEEP_WORDS - 1)
         fail($sformatf("init_busy fell at S+%0d", busy_end_edge - release_edge));
     end
     if (busy_seen_low && init_busy)

@@ -14,9 +14,9 @@ module pf_xreset_tb;
   // the reset synchronizer samples rst_n as 1.
   localparam int SWEEP_BOUND = 264;
 `else
-  // init_busy falls at S+256, S being the edge at which the partition
+  // init_busy falls at S+255, S being the edge at which the partition
   // samples rst_n as 1.
-  localparam int SWEEP_BOUND = 256;
+  localparam int SWEEP_BOUND = 255;
 `endif
 
 `include "pf_dft_dut.svh"
