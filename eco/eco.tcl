@@ -188,6 +188,12 @@ proc clock_slew_buffers { } {
   puts "ECO clock nets buffered $added"
 }
 
+source [file dirname $::env(RUN_SCRIPT)]/port_skew.tcl
+set port_skew [env_var_exists_and_non_empty ECO_PORT_SKEW_AIM]
+if { $port_skew } {
+  set port_regs [port_registers]
+}
+
 # PASSES
 # The first pass repairs on the start's parasitics and times the nets that it
 # changes on global-route estimates. Each later pass extracts the routed
@@ -205,6 +211,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     read_parasitics
     eco_summary routed_pass[expr {$pass - 1}]
+    if { $port_skew } {
+      port_skew_report routed_pass[expr {$pass - 1}] $port_regs
+    }
     unset_case_analysis $controls
     set slew_misses [sta::max_slew_violation_count]
     set_case_analysis 0 $controls
@@ -236,6 +245,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   estimate_parasitics -global_routing
   read_parasitics
   clock_slew_buffers
+  if { $port_skew && $pass == 1 } {
+    port_skew_report start $port_regs
+    port_skew_buffers $port_regs
+  }
 
   # The router's own options, from the tools' settings, keep hold repair to
   # the ends under the margin and keep cells of the start where they are.
@@ -297,6 +310,34 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
 
+  # Resized cells of the start that overlap another placed cell of the same
+  # row.
+  proc resized_overlaps { } {
+    global block start_cells
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] ni {PLACED LOCKED FIRM} || [[$inst getMaster] isBlock] } { continue }
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] == [[$inst getMaster] getName] } {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry low high other
+        if { $other != $name && $low < [$box xMax] && $high > [$box xMin] } {
+          lappend found $inst
+          break
+        }
+      }
+    }
+    return $found
+  }
+
   # LEGALIZATION
   # No cell of the start may move, so a resized cell that legalization had to
   # move gets its first master and place back and is held as it is. The
@@ -346,6 +387,23 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   puts "ECO $restored unchanged cells of the start put back in place"
   if { $restored > 0 } {
+    legalize 0
+  }
+
+  # Both a resized cell of the start and a neighbour put back in its place
+  # are held in legalization, so the two can overlap. The resized one then
+  # takes its first master back, which fits where the start had it.
+  set shrunk 0
+  foreach inst [resized_overlaps] {
+    lassign [dict get $start_cells [$inst getName]] start_master
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $start_master]
+    $inst setDoNotTouch 1
+    lappend reverted [$inst getName]
+    incr shrunk
+  }
+  puts "ECO $shrunk resized cells of the start overlapping a neighbour given their first master"
+  if { $shrunk > 0 } {
     legalize 0
   }
   eco_summary repaired

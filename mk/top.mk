@@ -147,11 +147,11 @@ top-clock-offsets:
 TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
 TOP_FINAL_SCRIPTS = $(wildcard $(PROJECT_ROOT)/flow/pf_top/final*)
 
-$(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS) $(PROJECT_ROOT)/eco/eco.tcl
+$(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS) $(wildcard $(PROJECT_ROOT)/eco/*.tcl)
 	$(TOP_FLOW) do-finish; status=$$?; \
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pf_top/final_def.tcl RUN_LOG_NAME_STEM=6_final_def \
 	  && grep -h "M7 reservation" $(TOP_LOGS)/6_final_def.log && exit $$status
-	$(MAKE) --no-print-directory final-repair-top
+	$(MAKE) --no-print-directory final-repair-top || { rm -f $@; exit 1; }
 
 # FINAL REPAIR
 # The feedthrough repeaters and their nets stay dont_touch through the A0
@@ -169,14 +169,22 @@ $(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS) $(PROJECT_ROOT)/eco/eco.t
 # ECO's own extraction of the routed result. The ECO reads the parasitics
 # of a sign-off run that read the routed DEF, if there is one, and extracts
 # its own otherwise. The DEF is then written again with the M7 reservation.
+# Port registers that the tree clocks more than 40 ps before the mean get a
+# leaf buffer of their own (eco/port_skew.tcl). On top_route_10 the earliest,
+# the probe queues' write pointers and the register clock's phase flop, came
+# 63 to 65 ps before the mean against sign-off's 58.8.
 TOP_REPAIR_START = $(abspath $(TOP_BUILD))/final_repair
 TOP_REPAIR_HOLD_MARGIN = 3
 TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+TOP_PORT_SKEW_AIM = 40
+TOP_PORT_SKEW_BUFFER = BUFx4f_ASAP7_75t_L
 
 .PHONY: final-repair-top
 final-repair-top: ECO_HOLD_MARGIN = $(TOP_REPAIR_HOLD_MARGIN)
 final-repair-top: ECO_PASSES = 3
 final-repair-top: ECO_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
+final-repair-top: ECO_PORT_SKEW_AIM = $(TOP_PORT_SKEW_AIM)
+final-repair-top: ECO_PORT_SKEW_BUFFER = $(TOP_PORT_SKEW_BUFFER)
 final-repair-top: top-inputs
 	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_FINAL_DEF) || { echo "No routed top: run make final-top"; exit 1; }
 	rm -rf $(TOP_REPAIR_START)
