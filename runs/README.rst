@@ -523,6 +523,41 @@ give the reports, the diagnosis and what was not checked.
      - +3.5 FF sign-off after round 1; +6.1 in round 2's session
      - n.a.
      - 0 router violations
+   * - part_route_09
+     - pf_part
+     - dd38b7b
+     - routed, GDS, views; no reset register of its own; SIGNOFF PASS (28
+       checks)
+     - 33,430 and 4,501 taps
+     - 4,844.2
+     - +103.5 sign-off
+     - 0
+     - +10.9 FF sign-off
+     - n.r.
+     - 0 sign-off
+   * - part_eco_05
+     - pf_part
+     - dd38b7b
+     - B0 ECO on part_route_09; SIGNOFF PASS (29 checks)
+     - 3 added, 1 resized, none moved
+     - 4,844.4
+     - +103.5 sign-off
+     - 0
+     - +6.4 FF sign-off, 10 ps uncertainty
+     - n.a.
+     - 0 sign-off
+   * - top_route_11
+     - pf_top
+     - e10be6d
+     - routed, final repair; set aside (netlist changed throughout, global
+       route overflow, -54.9 ps at SS on sign-off's parasitics)
+     - 156,539 at the final repair
+     - n.r.
+     - -54.0 sign-off parasitics at the closing repair's start
+     - -1,203
+     - +3.1 FF in the repair's session
+     - 12,103 tracks over, none short
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
