@@ -558,6 +558,19 @@ give the reports, the diagnosis and what was not checked.
      - +3.1 FF in the repair's session
      - 12,103 tracks over, none short
      - 0 router violations
+   * - top_eco_03
+     - pf_top
+     - dd38b7b
+     - B0 ECO on top_route_12, three rounds (3,008 added, 2.10%, none
+       moved); after the third, timing checks alone: electrical passes,
+       setup -0.2 ps at one endpoint
+     - 145,914
+     - n.r.
+     - -0.2 sign-off after round 3
+     - -0.2
+     - +6.0 FF sign-off after round 3
+     - n.a.
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all
