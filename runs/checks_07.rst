@@ -31,9 +31,10 @@ part_route_09 and top_route_12 exported them, with their parasitics, and
      - PASS
      - hold buffers 4.16% of cell area, SLVT 30,454 of 142,906 cells
    * - M7 reservation of the routed top
-     - not run
-     - the check reads the top's abstract, which was not written for this
-       layout
+     - PASS (after ``make abstract-top``; not run in ``make layout-checks``,
+       which came first)
+     - 2,403 of 7,209 tracks reserved and open in the abstract, 246,715
+       other M7 shapes checked
    * - scan shift, partition and top
      - PASS
      - 2 chains (the longest 2,712 flops); 18 chains (the longest 15,666)
