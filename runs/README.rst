@@ -558,6 +558,19 @@ give the reports, the diagnosis and what was not checked.
      - +3.1 FF in the repair's session
      - 12,103 tracks over, none short
      - 0 router violations
+   * - top_route_12
+     - pf_top
+     - dd38b7b
+     - routed with the port-skew step, closing repair; whole run: 27
+       passed, slack (-0.6 ps) and clocks (late port skew 76.5 ps at SS)
+       failed
+     - 142,906 and 22,320 taps
+     - 22,688.6
+     - -0.6 sign-off
+     - -0.6
+     - +3.1 FF sign-off
+     - 283 tracks over, none short
+     - 0 sign-off
    * - top_eco_03
      - pf_top
      - dd38b7b

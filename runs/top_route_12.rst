@@ -74,3 +74,25 @@ registers: ``l3s7_vic_ready`` to ``u_vic_xbar.offer_slice[4][0]``, -0.6 ps
 at SS in the whole run, the only endpoint that misses. The input's budget
 leaves about 55% of the period to the logic, and the closing repair, which
 may not move a cell of the layout, found nothing to size on it.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pf_top.toml --record`` (9 jobs, 3.6 hours, beside the
+B0 rounds): SIGNOFF FAIL, 27 checks pass and two fail
+(``runs/excerpts/pf_top_signoff.txt``):
+
+::
+
+   FAIL  slack        35 of 36 items passed, 5327 s
+           fail setup/func/SS: -0.000566 ns (at least 0), l3s7_vic_ready to u_vic_xbar.offer_slice[4][0]$_DFFE_PP_/D; 1 of 64981 endpoints miss
+   FAIL  clocks       14 of 17 items passed, 10106 s
+           fail port_skew/func/TT/clk: 0.064204 ns (at most 0.0588), u_vic_xbar.g_out[6].addr_n[9]$_DFF_P_/CLK at 0.4803, mean 0.4161; 30 of 4355 port registers over
+           fail port_skew/func/SS/clk: 0.076496 ns (at most 0.0588), u_vic_xbar.g_out[6].addr_n[9]$_DFF_P_/CLK at 0.6088, mean 0.5323; 30 of 4355 port registers over
+
+Port skew at FF passed, so its pending row was stale in this run and was
+replaced after it by rows for SS, TT and the setup miss. Hold +3.1 ps at
+FF, electrical 13 of 13, static drop 0.78% at 585.6 mW, clock slew
+38.5 ps, drc, lvs and routing pass. One mutant survives, as on
+top_route_08 (``test_mode`` stuck at 0 at the register clock gate's test
+enable).
