@@ -431,9 +431,12 @@ Tag banks and hold
 
 Lookups have priority on their bank. An update (a removal or a notice) is a
 read of the whole set followed by a write, because the macros have no write
-mask. If a bank has had 20 consecutive cycles with an update waiting and no
-access of its own, the partition asks the arbiter for a gap, and the arbiter
-leaves the next two broadcast cycles empty. Without such a gap,
+mask. If lookups have taken a bank in 20 consecutive cycles while an update
+waited, the partition asks the arbiter for a gap, and the arbiter leaves the
+next two broadcast cycles empty. Requests that reach the arbiter during
+those two cycles or in the cycle after them share the gap, since they were
+raised before it reached their banks. Every bank's count restarts in the
+gap, so all partitions count from the same cycle. Without such a gap,
 ``l3sJ_lk_ready`` is never held low for the tag update. The design plan
 derives the threshold. A hold gives every bank one update, so a bank that
 lookups take in every cycle writes one update a hold, and the cores whose
@@ -571,7 +574,8 @@ fields read 0 and ignore writes.
      - RO
      - 0
      - ``lk_hold`` requests of all partitions, one for each partition at
-       each edge. Requests that overlap share one gap.
+       each edge. Requests that overlap share one gap (see Tag banks and
+       hold).
    * - 0x100 + 0x10 K
      - ``VICTIMS_K``
      - RO
@@ -821,14 +825,16 @@ The partition's edges are those of its own input registers.
   its bank accepted from it onward. The eight pulses that follow a reset
   are not counted.
 * ``lk_hold`` is a one-cycle pulse when a bank has had 20 consecutive
-  cycles with work pending (an update or a diagnostic read) and no read or
-  write of its own. Every bank's count restarts on a pulse, so pulses are
-  at least 20 cycles apart.
+  cycles with work pending (an update or a diagnostic read) in each of which
+  a lookup took its port. A cycle without a lookup of the bank, or with a
+  read or write of its own, restarts its count, and every bank's count
+  restarts on a pulse, so pulses are at least 20 cycles apart.
 * For one gap to serve the bank that raised a pulse at edge H, the
   partition must sample ``lk_valid`` 0 at two consecutive edges G and G+1,
-  with G from H+1 to H+19. The top gives H+3 and H+4. The bank then
-  completes its waiting update or diagnostic read by edge G+2. With a later
-  gap the bank still waits at H+20, and ``lk_hold`` pulses again.
+  with G from H+1 to H+19. The top gives H+3 and H+4, and a pulse of any
+  partition at H+1 to H+3 shares that gap. The bank then completes its
+  waiting update or diagnostic read by edge G+2. With a later gap the bank
+  still waits at H+20, and ``lk_hold`` pulses again.
 * The partition starts a line toward the crossbar only with a credit and only
   if the line's slice bit of ``l3v_slice_ready`` was 1 at the last edge. It
   holds two credits after reset, spends one a line, and gets one back with

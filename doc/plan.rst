@@ -641,11 +641,13 @@ the utilization falls to about 51.5%.
 Hold threshold
 ==============
 
-A bank's updates wait while lookups use the bank. When a bank has had 20
-consecutive cycles with an update waiting and no access of its own, the
-partition raises ``lk_hold`` and the arbiter leaves the next two broadcast
-cycles empty. Those two cycles give every bank a read and a write, and every
-bank's count restarts.
+A bank's updates wait while lookups use the bank. When lookups have taken
+a bank in 20 consecutive cycles while an update waited, the partition raises
+``lk_hold`` and the arbiter leaves the next two broadcast cycles empty.
+Those two cycles give every bank a read and a write, and every bank's count
+restarts in them, in every partition. A request that reaches the arbiter
+during the gap or in the cycle after it was raised before the gap reached
+its banks, and shares the gap.
 
 We chose 20 from a random-traffic simulation of one partition's four banks:
 one lookup a cycle to a random bank, and a removal and a notice every four
@@ -654,9 +656,10 @@ in a free bank cycle and writes in the next free one. A hold empties two
 cycles that reach the banks 6 cycles after it is raised. The simulation is
 ``scripts/hold_threshold.py``, run with its default 2,000,000 cycles and
 seed 1, once counting the oldest update's age since acceptance
-(``--rule age``, the default) and once counting cycles without access as
-the RTL does (``--rule stall``). The age is never shorter than the count of
-cycles without access, so the age rule gives an upper bound on the holds.
+(``--rule age``, the default) and once counting the cycles in which lookups
+take a bank with work waiting, as the RTL does (``--rule stall``). The age
+is never shorter than that count, so the age rule gives an upper bound on
+the holds.
 
 .. list-table:: Holds in 2,000,000 cycles of one partition (hold threshold simulation, seed 1)
    :header-rows: 1
@@ -664,7 +667,7 @@ cycles without access, so the age rule gives an upper bound on the holds.
    * - threshold (cycles)
      - holds, age rule
      - holds a cycle, age rule
-     - holds, cycles without access
+     - holds, cycles taken by lookups
      - longest wait to write, age rule (cycles)
      - lookups lost over eight partitions, age rule
    * - 8

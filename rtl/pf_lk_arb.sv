@@ -57,7 +57,9 @@ module pf_lk_arb (
     end
   end
 
-  assign run = !busy && hold_gap == 2'd0 && space_ok;
+  // A hold empties two broadcast cycles. Requests raised before the gap has
+  // reached the banks come in up to the cycle after it and share it.
+  assign run = !busy && hold_gap <= 2'd1 && space_ok;
 
   // Lowest requester above the last grant, else the lowest requester
   assign request = head_valid & {8{run}};
@@ -162,8 +164,8 @@ module pf_lk_arb (
         last_grant <= grant;
       end
       busy <= init_busy != 8'd0;
-      if (lk_hold != 8'd0) begin
-        hold_gap <= 2'd2;
+      if (lk_hold != 8'd0 && hold_gap == 2'd0) begin
+        hold_gap <= 2'd3;
       end else if (hold_gap != 2'd0) begin
         hold_gap <= hold_gap - 2'd1;
       end

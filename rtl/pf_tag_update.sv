@@ -491,8 +491,9 @@ module pf_tag_update (
   end
 
   // HOLD REQUEST
-  // A bank counts the cycles in which an operation waits without getting the
-  // port. Every bank gains from the gap, so all counts restart with a hold.
+  // A bank with work waiting counts the cycles in which lookups take its
+  // port. Any cycle without a lookup restarts the count, so every partition
+  // restarts in the same broadcast gap.
   logic [3:0] hold_pending;
   logic [3:0] hold_progress;
   logic [4:0] hold_count [4];
@@ -502,7 +503,7 @@ module pf_tag_update (
     hold_fire = 1'b0;
     for (int b = 0; b < 4; b++) begin
       hold_pending[b] = op_valid[b] | ~fetch_need[b] | removal_ready[b] | notice_ready[b] | diag_ready[b];
-      hold_progress[b] = read_start[b] | write_now[b];
+      hold_progress[b] = read_start[b] | write_now[b] | ~lookup_here[b];
       if (hold_pending[b] && !hold_progress[b] && hold_count[b] == 5'(HOLD_WAIT - 1))
         hold_fire = 1'b1;
     end

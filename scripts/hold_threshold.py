@@ -51,7 +51,7 @@ def simulate(threshold, cycles, seed, rule):
             fire = cycle - last_hold >= threshold and any(
                 queue and cycle - queue[0] >= threshold for queue in queues)
         else:
-            # cycles in a row with work waiting and no port, as the RTL counts
+            # cycles in a row in which a lookup takes a bank with work waiting, as the RTL counts
             fire = any(blocked[bank] and stalled[bank] == threshold - 1 for bank in range(BANKS))
             for bank in range(BANKS):
                 stalled[bank] = 0 if fire or not blocked[bank] else stalled[bank] + 1
@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--thresholds", type=int, nargs="+", default=[8, 12, 16, 20])
     parser.add_argument("--rule", choices=["age", "stall"], default="age",
-                        help="age: oldest update since acceptance; stall: cycles without the port")
+                        help="age: oldest update since acceptance; stall: cycles in which lookups take a bank with work waiting")
     args = parser.parse_args()
 
     print(f"rule {args.rule}, {args.cycles} cycles, seed {args.seed}")

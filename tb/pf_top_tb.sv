@@ -607,6 +607,18 @@ module pf_top_tb;
   longint broadcast_edges[$];   // edge at which each answered lookup was broadcast, since reset
   longint probed_edges [NUM_CORES][$];   // edges of responses with probed[K] 1
 
+  // HOLD GAP WATCH
+  // Broadcast edges are counted as the bench counts them: a response sampled at edge e belongs to
+  // the broadcast of edge e - LOOKUP_LATENCY.
+  bit     gap_watch;
+  longint gap_from;                      // first broadcast edge of the watched stretch
+  longint gap_stream_end;                // first broadcast edge with no lookup waiting, -1 before
+  longint gap_starts[$];                 // first broadcast edge of each run of empty cycles
+  int     gap_lengths[$];
+  longint gap_responses;
+  longint gap_credit_edges [NUM_CORES][$];
+  longint gap_notice_edges [NUM_CORES][$];
+
   // CHECK REPORTING
   // Every kind of failure is shown at least once, however many came before it.
   bit error_kinds [string];
@@ -1704,6 +1716,42 @@ module pf_top_tb;
     end
   endfunction
 
+  // SAMPLE: BROADCAST GAPS
+  // A broadcast edge without a lookup, while an accepted lookup could have taken it, is a gap cycle.
+  function void sample_gaps();
+    longint broadcast;
+    bit     waiting;
+    if (!gap_watch || core_in_reset)
+      return;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      if (core_fill_credit[k])
+        gap_credit_edges[k].push_back(edge_next);
+      if (core_notice[k] != null)
+        gap_notice_edges[k].push_back(edge_next);
+    end
+    broadcast = edge_next - LOOKUP_LATENCY;
+    if (gap_stream_end >= 0 || broadcast < gap_from)
+      return;
+    if (slice_lr_valid != '0) begin
+      gap_responses++;
+      return;
+    end
+    waiting = 0;
+    foreach (outstanding[i])
+      if (outstanding[i].accept_edge <= edge_next - 1 - LOOKUP_LATENCY)
+        waiting = 1;
+    if (!waiting) begin
+      gap_stream_end = broadcast;
+      return;
+    end
+    if (gap_starts.size() > 0 && gap_starts[gap_starts.size() - 1] + gap_lengths[gap_lengths.size() - 1] == broadcast)
+      gap_lengths[gap_lengths.size() - 1]++;
+    else begin
+      gap_starts.push_back(broadcast);
+      gap_lengths.push_back(1);
+    end
+  endfunction
+
   function void sample_all();
     sample_axi();
     sample_cores();
@@ -1722,6 +1770,7 @@ module pf_top_tb;
       end
     end
     sample_lookups();
+    sample_gaps();
     sample_probes();
     sample_slices();
     sample_sweep_end();
@@ -3145,6 +3194,217 @@ module pf_top_tb;
     if (answer !== OKAY || holds == 0)
       fail($sformatf("no hold gap counted with a bank kept busy (HOLDS %0d)", holds));
     check_counters("after the notice bursts");
+  endtask
+
+  // RUN: HOLD GAPS IN PHASE
+  // Lookups of bank 3 take every broadcast cycle, and every core keeps install notices of bank 3
+  // waiting against all its credits, so each credit is one bank 3 update. One partition gets its
+  // first notices a few edges after the others, so its hold request comes that much later. It
+  // must share the others' gap, and every gap of two cycles must give each waiting bank one
+  // update.
+  localparam int PHASE_ROUNDS = 10;
+  localparam int PHASE_CYCLES = 120;     // cycles of notices in each round, about five holds
+
+  function void queue_bank_notice(int core, logic [1:0] bank, longint not_before);
+    addr_t    line;
+    pf_notice notice;
+    int       tries;
+    tries = 0;
+    do begin
+      line = address_in_bank(bank);
+      tries++;
+    end while ((side[core].holds(line) || side[core].free_way(set_of(line)) < 0) && tries < 64);
+    if (tries >= 64) begin
+      fail($sformatf("core %0d has no free way left in bank %0d", core, bank));
+      return;
+    end
+    notice = side[core].take(line, side[core].free_way(set_of(line)), 0);
+    notice.not_before = not_before;
+  endfunction
+
+  // Credits (or notices) of one core at edges from first to before last
+  function automatic int count_between(int core, bit notices, longint first, longint last);
+    int count;
+    count = 0;
+    if (notices) begin
+      foreach (gap_notice_edges[core][i])
+        if (gap_notice_edges[core][i] >= first && gap_notice_edges[core][i] < last)
+          count++;
+    end
+    else begin
+      foreach (gap_credit_edges[core][i])
+        if (gap_credit_edges[core][i] >= first && gap_credit_edges[core][i] < last)
+          count++;
+    end
+    return count;
+  endfunction
+
+  // Checks one round: the stretch before the first gap gives no update, each gap is two cycles,
+  // and the stretch from a gap to the next gives each waiting core one credit per pair of cycles.
+  function automatic void check_phase_round(int round, int late_core, int lag, output int gaps, output int judged,
+                                            output int uneven, output int empty, output int credits [NUM_CORES]);
+    longint bounds[$];
+    string  text;
+    gaps = gap_starts.size();
+    judged = gaps;
+    uneven = 0;
+    empty = 0;
+    foreach (credits[k])
+      credits[k] = 0;
+    bounds.push_back(gap_from);
+    foreach (gap_starts[i])
+      bounds.push_back(gap_starts[i]);
+    bounds.push_back(gap_stream_end);
+    if (gaps == 0)
+      fail($sformatf("hold_gap_phase round %0d: no gap in %0d cycles with bank 3 busy", round,
+                     gap_stream_end - gap_from));
+    for (int k = 0; k < NUM_CORES; k++) begin
+      int early;
+      early = count_between(k, 0, bounds[0], bounds[1]);
+      if (early > 0)
+        fail($sformatf("hold_gap_phase round %0d: core %0d got %0d credits before the first gap", round, k, early));
+    end
+    foreach (gap_starts[i]) begin
+      int     pairs;
+      longint start;
+      longint stop;
+      start = gap_starts[i];
+      stop = bounds[i + 2];
+      empty += gap_lengths[i];
+      pairs = (gap_lengths[i] + 1) / 2;
+      if (gap_lengths[i] != 2) begin
+        uneven++;
+        fail($sformatf("hold_gap_phase round %0d: gap of %0d empty broadcast cycles from edge %0d", round,
+                       gap_lengths[i], start));
+      end
+      // A credit of a gap just before the stream ends may come after it, among those of the drain.
+      if (i == gap_starts.size() - 1 && stop - start < 16) begin
+        judged--;
+        continue;
+      end
+      for (int k = 0; k < NUM_CORES; k++) begin
+        int got;
+        int waiting;
+        got = count_between(k, 0, start, stop);
+        credits[k] += got;
+        waiting = count_between(k, 1, 0, start - 8) - count_between(k, 0, 0, start);
+        if (waiting > 0 && got != pairs)
+          fail($sformatf("hold_gap_phase round %0d: gap of %0d cycles from edge %0d gave core %0d %0d updates with %0d waiting",
+                         round, gap_lengths[i], start, k, got, waiting));
+        else if (waiting <= 0 && got > pairs)
+          fail($sformatf("hold_gap_phase round %0d: gap of %0d cycles from edge %0d gave core %0d %0d updates",
+                         round, gap_lengths[i], start, k, got));
+      end
+    end
+    text = "";
+    foreach (credits[k])
+      text = {text, $sformatf(" %0d", credits[k])};
+    $display("hold_gap_phase round %0d: core %0d %0d edges late, %0d gaps (%0d judged, %0d not of two cycles), %0d empty of %0d broadcast cycles, updates per partition%s, lookup rate %0.3f",
+             round, late_core, lag, gaps, judged, uneven, empty, gap_stream_end - gap_from, text,
+             real'(gap_responses) / real'(gap_stream_end - gap_from));
+  endfunction
+
+  task automatic run_hold_gap_phase();
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    logic [1:0]  answer;
+    int          total_gaps;
+    int          total_judged;
+    int          total_uneven;
+    int          total_empty;
+    longint      total_cycles;
+    longint      total_responses;
+    int          total_credits [NUM_CORES];
+    string       text;
+    start_up();
+    all_ready();
+    total_gaps = 0;
+    total_judged = 0;
+    total_uneven = 0;
+    total_empty = 0;
+    total_cycles = 0;
+    total_responses = 0;
+    foreach (total_credits[k])
+      total_credits[k] = 0;
+    reg_read(REG_HOLDS, holds_before, answer);
+
+    for (int round = 0; round < PHASE_ROUNDS; round++) begin
+      int     late_core;
+      int     lag;
+      int     gaps;
+      int     judged;
+      int     uneven;
+      int     empty;
+      int     credits [NUM_CORES];
+      longint start;
+      longint limit;
+      late_core = round % NUM_CORES;
+      lag = round < NUM_CORES ? 2 : 2 * (round - NUM_CORES) + 1;
+
+      // lookups of bank 3 in every cycle
+      victims_on = 0;
+      lookup_bank = 2'd3;
+      lookup_bank_only = 1;
+      lookup_backlog = 24;
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(40);
+
+      // first notices, one core late
+      start = edge_next + 4;
+      gap_starts.delete();
+      gap_lengths.delete();
+      foreach (gap_credit_edges[k]) begin
+        gap_credit_edges[k].delete();
+        gap_notice_edges[k].delete();
+      end
+      gap_from = start;
+      gap_stream_end = -1;
+      gap_responses = 0;
+      gap_watch = 1;
+      for (int k = 0; k < NUM_CORES; k++)
+        for (int i = 0; i < NUM_CREDITS; i++)
+          queue_bank_notice(k, 2'd3, k == late_core ? start + lag : start);
+
+      // every credit brings the next notice
+      repeat (PHASE_CYCLES) begin
+        @(posedge clk);
+        for (int k = 0; k < NUM_CORES; k++)
+          if (side[k].notices.size() < 2)
+            queue_bank_notice(k, 2'd3, 0);
+      end
+      lookups_on = 0;
+      limit = edge_next + 200;
+      while (gap_stream_end < 0 && edge_next < limit)
+        @(posedge clk);
+      gap_watch = 0;
+      if (gap_stream_end < 0) begin
+        fail($sformatf("hold_gap_phase round %0d: lookups still waiting 200 cycles after they stopped", round));
+        gap_stream_end = edge_next - LOOKUP_LATENCY;
+      end
+      if (gap_stream_end < start + PHASE_CYCLES)
+        fail($sformatf("hold_gap_phase round %0d: the lookup stream broke at edge %0d", round, gap_stream_end));
+
+      check_phase_round(round, late_core, lag, gaps, judged, uneven, empty, credits);
+      total_gaps += gaps;
+      total_judged += judged;
+      total_uneven += uneven;
+      total_empty += empty;
+      total_cycles += gap_stream_end - gap_from;
+      total_responses += gap_responses;
+      foreach (credits[k])
+        total_credits[k] += credits[k];
+      settle(800);
+    end
+
+    reg_read(REG_HOLDS, holds_after, answer);
+    text = "";
+    foreach (total_credits[k])
+      text = {text, $sformatf(" %0d", total_credits[k])};
+    $display("hold_gap_phase: %0d gaps (%0d judged, %0d not of two cycles), %0d empty broadcast cycles in %0d, updates per partition%s, lookup rate %0.3f, HOLDS %0d",
+             total_gaps, total_judged, total_uneven, total_empty, total_cycles, text, real'(total_responses) / real'(total_cycles),
+             holds_after - holds_before);
+    check_counters("after the hold gap rounds");
   endtask
 
   // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
@@ -4583,6 +4843,7 @@ module pf_top_tb;
       "landing_order":   run_landing_order();
       "l3_stall":        run_l3_stall();
       "notice_visibility": run_notice_visibility();
+      "hold_gap_phase":  run_hold_gap_phase();
       "victim_timing":   run_victim_timing();
       "parity":          run_parity();
       "resets":          run_resets();

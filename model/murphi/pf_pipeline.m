@@ -712,16 +712,16 @@ ruleset lk : LineInput; vic : WayInput; fill : FillInput; dn : DoneInput do
     vic_ready := port = P_MID | entries_free() > (vic_in = B_FIRST ? 1 : 0);
 
     -- HOLD
-    -- The count runs while an update is ready and the bank has no read or
-    -- write of its own, and one gap must always be enough to write the
-    -- oldest update.
+    -- The count runs while an update is ready and a lookup takes the
+    -- bank's port; any other cycle restarts it. One gap must always be
+    -- enough to write the oldest update.
     if gap > 0 then
       gap := gap - 1;
     end;
     if completed then
       holds_for_oldest := 0;
     end;
-    if accessed then
+    if accessed | !port_busy then
       hold_wait := 0;
     elsif rmw != R_IDLE | head_ready() then
       if hold_wait + 1 = HOLD_AFTER then
