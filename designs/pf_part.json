@@ -48,7 +48,8 @@
       "+test=send_order +seed=9",
       "+test=capacity,done_order +seed=10",
       "+test=tag_ways +seed=11",
-      "+test=removals +seed=12"
+      "+test=removals +seed=12",
+      "+test=hold_restart +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

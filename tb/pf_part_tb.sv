@@ -194,6 +194,7 @@ module pf_part_tb;
   int  done_delay;
   int  done_least;
   int  hold_delay;
+  bit  hold_gap_off;                    // the top's arbiter leaves no gap after a hold
   bit  traffic_on;
   bit  victims_on;
   bit  lookups_on;
@@ -729,7 +730,8 @@ module pf_part_tb;
       if (hold_watch)
         hold_edges.push_back(edge_next - 1);
       last_hold_edge = edge_next - 1;
-      gap_until = edge_next + hold_delay + 2;
+      if (!hold_gap_off)
+        gap_until = edge_next + hold_delay + 2;
     end
 
     // diagnostic answers
@@ -1246,6 +1248,149 @@ module pf_part_tb;
       if (spacings[i] != spacings[0])
         fail($sformatf("hold spacings differ: %0d and %0d", spacings[0], spacings[i]));
     hold_delay = 0;
+  endtask
+
+  // RUN: HOLD COUNT RESTART
+  // Two notices wait in one bank, lookups of that bank come at every edge and the top leaves no gap.
+  // Every hold must then come exactly 20 lookup cycles after the count last restarted: at a hold, at
+  // a free edge that the bank uses to read, and at a free edge while its next update is still loading.
+  logic [1:0] restart_bank;
+  int         restart_free [longint];     // edges without a lookup of the bank: 0 none, 1 another bank
+  int         restart_credits;
+  longint     restart_credit_edges[$];
+
+  function void restart_lookup();
+    if (!restart_free.exists(edge_next))
+      push_lookup(address_in_bank(restart_bank), edge_next, 0);
+    else if (restart_free[edge_next] == 1)
+      push_lookup(address_in_bank(restart_bank ^ 2'(1 + random.below(3))), edge_next, 0);
+  endfunction
+
+  // Lookups as planned for every edge up to and including last, or until the first hold.
+  task automatic restart_stream(longint last, bit to_first_hold);
+    while (edge_next <= last && !(to_first_hold && hold_edges.size() > 0)) begin
+      restart_lookup();
+      @(posedge clk);
+      if (credits_since_reset > restart_credits) begin
+        restart_credit_edges.push_back(edge_next - 2);
+        restart_credits = credits_since_reset;
+      end
+    end
+  endtask
+
+  function string edge_list(longint edges [$]);
+    string text;
+    text = "";
+    foreach (edges[i])
+      text = {text, i > 0 ? " " : "", $sformatf("%0d", edges[i])};
+    return text;
+  endfunction
+
+  function void restart_expect(string step, longint expected [$]);
+    bit same;
+    same = hold_edges.size() == expected.size();
+    foreach (expected[i])
+      if (same && hold_edges[i] != expected[i])
+        same = 0;
+    if (!same)
+      fail($sformatf("bank %0d, %s: holds at edges {%s}, expected {%s}", restart_bank, step,
+                     edge_list(hold_edges), edge_list(expected)));
+  endfunction
+
+  task automatic hold_restart_round(logic [1:0] bank, bit other_bank, int loading_offset);
+    addr_t    lines [2];
+    longint   start;
+    longint   first;
+    longint   free_edge;
+    longint   write_edge;
+    longint   loading_edge;
+    longint   expected[$];
+    int       holds;
+    string    free_kind;
+    settle(300);
+    hold_gap_off = 1;
+    restart_bank = bank;
+    restart_free.delete();
+    restart_credit_edges.delete();
+    restart_credits = credits_since_reset;
+    hold_edges.delete();
+    hold_update_edge = -1;
+    hold_watch = 1;
+
+    // two notices of the bank, sent while its lookups already take every cycle
+    start = edge_next;
+    foreach (lines[i]) begin
+      pf_notice notice;
+      do
+        lines[i] = address_in_bank(bank);
+      while (side.free_way(set_of(lines[i])) < 0 || (i > 0 && set_of(lines[i]) == set_of(lines[0])));
+      notice = side.take(lines[i], side.free_way(set_of(lines[i])), 0);
+      notice.not_before = start + 4 + i;
+    end
+
+    // lookups in every cycle
+    restart_stream(start + 4 + HOLD_WAIT + 12, 1);
+    if (hold_update_edge < 0 || hold_edges.size() == 0) begin
+      fail($sformatf("bank %0d: no hold with two notices waiting", bank));
+      hold_watch = 0;
+      hold_gap_off = 0;
+      restart_free.delete();
+      settle(400);
+      return;
+    end
+    first = hold_edges[0];
+    $display("hold_restart bank %0d: first notice at edge %0d, first hold at %0d (+%0d)", bank, hold_update_edge,
+             first, first - hold_update_edge);
+    if (first < hold_update_edge + HOLD_WAIT || first > hold_update_edge + HOLD_WAIT + 8)
+      fail($sformatf("bank %0d: first hold %0d cycles after the notice", bank, first - hold_update_edge));
+    restart_stream(first + HOLD_WAIT + 1, 0);
+    expected = '{first, first + HOLD_WAIT};
+    restart_expect("lookups in every cycle", expected);
+
+    // one free edge, in which the bank reads its first notice and leaves the write waiting
+    free_edge = first + 2 * HOLD_WAIT - 1;
+    restart_free[free_edge] = other_bank;
+    free_kind = other_bank ? "another bank's lookup" : "no lookup";
+    restart_stream(free_edge + HOLD_WAIT + 2, 0);
+    expected.push_back(free_edge + 1 + HOLD_WAIT);
+    restart_expect($sformatf("%s at edge %0d", free_kind, free_edge), expected);
+    if (restart_credit_edges.size() > 0)
+      fail($sformatf("bank %0d: credit at edge %0d, before the bank had two free cycles", bank,
+                     restart_credit_edges[0]));
+
+    // The write takes one free edge. The second notice is loaded over the next two edges and
+    // cannot read in them, yet a free edge there restarts the count all the same.
+    write_edge = free_edge + HOLD_WAIT + 6;
+    loading_edge = write_edge + loading_offset;
+    restart_free[write_edge] = 0;
+    restart_free[loading_edge] = 0;
+    restart_stream(loading_edge + HOLD_WAIT + 2, 0);
+    expected.push_back(loading_edge + 1 + HOLD_WAIT);
+    restart_expect($sformatf("write at edge %0d, no lookup at %0d while the next notice loads", write_edge,
+                             loading_edge), expected);
+    $display("hold_restart bank %0d: free edge %0d (%s), write at %0d, loading edge %0d; holds at {%s}, credits at {%s}",
+             bank, free_edge, free_kind, write_edge, loading_edge,
+             edge_list(hold_edges), edge_list(restart_credit_edges));
+    if (restart_credit_edges.size() != 1)
+      fail($sformatf("bank %0d: %0d credits back by edge %0d, expected the first notice's alone", bank,
+                     restart_credit_edges.size(), edge_next - 2));
+    else if (restart_credit_edges[0] <= write_edge || restart_credit_edges[0] > write_edge + 4)
+      fail($sformatf("bank %0d: credit at edge %0d for a write at %0d", bank, restart_credit_edges[0], write_edge));
+
+    // drain: no further hold once the lookups stop
+    holds = hold_edges.size();
+    restart_free.delete();
+    settle(300);
+    if (hold_edges.size() != holds)
+      fail($sformatf("bank %0d: hold at edge %0d after the lookups stopped", bank, hold_edges[holds]));
+    hold_watch = 0;
+    hold_gap_off = 0;
+  endtask
+
+  task automatic run_hold_restart();
+    all_ready();
+    for (int round = 0; round < 4; round++)
+      hold_restart_round(2'(round + seed), round % 2, 1 + (round / 2 + round) % 2);
   endtask
 
   // RUN: CREDITS
@@ -2343,6 +2488,7 @@ module pf_part_tb;
       "workload":      run_workload();
       "ordering":      run_ordering();
       "hold":          run_hold();
+      "hold_restart":  run_hold_restart();
       "credits":       run_credits();
       "sweep":         run_sweep();
       "diag_inject":   run_diag_inject();
