@@ -80,6 +80,8 @@ proc eco_summary { stage } {
 }
 eco_summary start
 report_checks -path_delay min -scenes fast -format end -group_path_count 20 -digits 1
+report_checks -path_delay max -scenes slow -format end -group_path_count 20 -digits 1
+report_checks -path_delay max -scenes slow -digits 1 -fields {fanout cap slew}
 
 # FROZEN CLOCK TREE
 # The repairs must leave every cell and net of the clock network alone.
@@ -153,6 +155,19 @@ proc clock_slew_buffers { } {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } { continue }
+    # A clock buffer that the ECO added and that still misses is sized up
+    # rather than given another buffer behind it, since each buffer in a row
+    # delays its registers against the rest of the tree.
+    set driver_inst [$driver getInst]
+    if { [regexp {^eco_(clock_slew|port_skew|setup_skew)} [$driver_inst getName]] && [env_var_exists_and_non_empty ECO_CLOCK_BUFFER_LARGE]
+         && [[$driver_inst getMaster] getName] != $::env(ECO_CLOCK_BUFFER_LARGE) } {
+      $driver_inst setDoNotTouch 0
+      $driver_inst swapMaster [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER_LARGE)]
+      $driver_inst setDoNotTouch 1
+      puts [format "ECO clock buffer %s sized up to %s for %s" [$driver_inst getName] $::env(ECO_CLOCK_BUFFER_LARGE) $pins]
+      incr added
+      continue
+    }
     lassign [box_center [$driver getInst]] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
@@ -221,6 +236,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set setup_worst [worst_slack -max]
     puts [format "ECO pass %d starts with %d slew misses, hold %.1f ps, setup %.1f ps" $pass $slew_misses \
       $hold_worst $setup_worst]
+    report_checks -path_delay max -scenes slow -format end -group_path_count 10 -digits 1
     if { $slew_misses == 0 && $hold_worst >= 0 && $setup_worst >= 0 } { break }
   }
   set pass_cells [dict create]
@@ -248,6 +264,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if { $port_skew && $pass == 1 } {
     port_skew_report start $port_regs
     port_skew_buffers $port_regs
+  }
+  if { $port_skew && $pass <= 2 } {
+    setup_skew_buffers $port_regs
   }
 
   # The router's own options, from the tools' settings, keep hold repair to
@@ -341,12 +360,17 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # LEGALIZATION
   # No cell of the start may move, so a resized cell that legalization had to
   # move gets its first master and place back and is held as it is. The
-  # repairs then run again, so that buffers stand in for the resize.
+  # repairs then run again, so that buffers stand in for the resize. With
+  # ECO_RESIZED_MAY_MOVE (an A0 repair, not B0), a resized cell may move to
+  # the nearest place where it fits, and only cells that kept their master
+  # stay where they stood.
+  set resized_may_move [env_var_exists_and_non_empty ECO_RESIZED_MAY_MOVE]
   set reverted {}
   for {set round 1} {$round <= 3} {incr round} {
     eco_repairs
     legalize 1
     set moved_back 0
+    if { $resized_may_move } { break }
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if { ![dict exists $start_cells $name] } { continue }
@@ -387,7 +411,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   puts "ECO $restored unchanged cells of the start put back in place"
   if { $restored > 0 } {
-    legalize 0
+    legalize $resized_may_move
   }
 
   # Both a resized cell of the start and a neighbour put back in its place
@@ -404,7 +428,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   puts "ECO $shrunk resized cells of the start overlapping a neighbour given their first master"
   if { $shrunk > 0 } {
-    legalize 0
+    legalize $resized_may_move
   }
   eco_summary repaired
   check_placement -verbose
@@ -469,8 +493,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if { [llength $added] > $added_limit } {
     utl::error FLW 960 "The ECO added [llength $added] cells, over its limit of $added_limit"
   }
-  if { [llength $moved] > 0 } {
-    utl::error FLW 962 "The ECO moved [llength $moved] cells of the start, first [lindex $moved 0]"
+  set moved_kept {}
+  foreach name $moved {
+    if { !$resized_may_move || [lsearch -exact $resized $name] < 0 } { lappend moved_kept $name }
+  }
+  if { [llength $moved_kept] > 0 } {
+    utl::error FLW 962 "The ECO moved [llength $moved_kept] cells of the start, first [lindex $moved_kept 0]"
   }
   if { [llength $removed] > 0 } {
     utl::error FLW 961 "The ECO removed [llength $removed] cells of the start, first [lindex $removed 0]"

@@ -16,6 +16,9 @@ ECO_PASSES          ?= 1
 ECO_CLOCK_BUFFER    ?=
 ECO_PORT_SKEW_AIM   ?=
 ECO_PORT_SKEW_BUFFER ?=
+ECO_CLOCK_BUFFER_LARGE ?=
+ECO_RESIZED_MAY_MOVE ?=
+ECO_SETUP_SKEW_MARGIN ?=
 ECO_PYTHON          ?= python3
 ECO_SIGNOFF_RUNS    ?= $(abspath $(BUILD))/signoff
 
@@ -37,6 +40,8 @@ define eco_run
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_ADDED_LIMIT_PCT=$(ECO_ADDED_LIMIT_PCT) ECO_FREED_CELLS="$(7)" ECO_PASSES=$(ECO_PASSES) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 	  ECO_PORT_SKEW_AIM=$(ECO_PORT_SKEW_AIM) ECO_PORT_SKEW_BUFFER=$(ECO_PORT_SKEW_BUFFER) \
+	  ECO_CLOCK_BUFFER_LARGE=$(ECO_CLOCK_BUFFER_LARGE) ECO_RESIZED_MAY_MOVE=$(ECO_RESIZED_MAY_MOVE) \
+	  ECO_SETUP_SKEW_MARGIN=$(ECO_SETUP_SKEW_MARGIN) \
 	  ECO_HOLD_TOOL_ARGS="$(ECO_HOLD_TOOL_ARGS)" ECO_SETUP_TOOL_ARGS="$(ECO_SETUP_TOOL_ARGS)" \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=7_eco
 endef
@@ -204,6 +209,7 @@ ECO_TOP_FREED_CELLS = feed_*
 # up to two more times, until transition, hold and setup meet there.
 eco-top eco-top-round2: ECO_PASSES = 3
 eco-top eco-top-round2: ECO_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
+eco-top eco-top-round2: ECO_CLOCK_BUFFER_LARGE = $(TOP_CLOCK_BUFFER_LARGE)
 eco-top: top-inputs
 	@for view in pf_part.lef pf_part_slow.lib pf_part_typical.lib pf_part_fast.lib pf_part.gds; do \
 	  test -f $(ECO_PART_VIEWS)/$$view || { echo "No B0 partition view $$view: run make views-part-b0"; exit 1; }; done

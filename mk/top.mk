@@ -169,15 +169,33 @@ $(TOP_FINAL_DEF): $(TOP_ROUTE_DB) $(TOP_FINAL_SCRIPTS) $(wildcard $(PROJECT_ROOT
 # ECO's own extraction of the routed result. The ECO reads the parasitics
 # of a sign-off run that read the routed DEF, if there is one, and extracts
 # its own otherwise. The DEF is then written again with the M7 reservation.
-# Port registers that the tree clocks more than 40 ps before the mean get a
+# Port registers that the tree clocks more than 50 ps before the mean get a
 # leaf buffer of their own (eco/port_skew.tcl). On top_route_10 the earliest,
 # the probe queues' write pointers and the register clock's phase flop, came
-# 63 to 65 ps before the mean against sign-off's 58.8.
+# 63 to 65 ps before the mean against sign-off's 58.8. The ECO's measure
+# read within 0.1 ps of sign-off's on top_route_12; an aim of 40 put a
+# buffer in front of 280 registers on top_route_13, up to 44 on one small
+# buffer, whose nets then missed their transition limit, so groups of more
+# than eight take the tree's own cell. A clock buffer of the repair that
+# still misses transition in a later pass is sized up to BUFx24 instead of
+# getting a second buffer behind it: on top_route_12 three in a row put
+# crossbar output 6's registers 76.5 ps after the mean.
+#
+# The crossbar's head registers of the outer partitions are clocked early
+# and are fed from the slices' ready inputs at the middle of the east edge,
+# so their input paths missed setup by 12 to 36 ps on top_route_13 after
+# every repair. In the first two passes the port registers that still miss
+# get buffers of their own in front of their clock pins, grouped by leaf
+# net, while the paths that they launch keep 5 ps and their clock stays
+# within the aim after the mean (eco/port_skew.tcl). The final repair is an
+# A0 step, so a cell that it sizes up may move to the nearest place where
+# it fits; the B0 ECO keeps every cell of its start in place.
 TOP_REPAIR_START = $(abspath $(TOP_BUILD))/final_repair
 TOP_REPAIR_HOLD_MARGIN = 3
 TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_PORT_SKEW_AIM = 40
 TOP_PORT_SKEW_BUFFER = BUFx4f_ASAP7_75t_L
+TOP_CLOCK_BUFFER_LARGE = BUFx24_ASAP7_75t_L
 
 .PHONY: final-repair-top
 final-repair-top: ECO_HOLD_MARGIN = $(TOP_REPAIR_HOLD_MARGIN)
@@ -185,6 +203,9 @@ final-repair-top: ECO_PASSES = 3
 final-repair-top: ECO_CLOCK_BUFFER = $(TOP_CLOCK_BUFFER)
 final-repair-top: ECO_PORT_SKEW_AIM = $(TOP_PORT_SKEW_AIM)
 final-repair-top: ECO_PORT_SKEW_BUFFER = $(TOP_PORT_SKEW_BUFFER)
+final-repair-top: ECO_CLOCK_BUFFER_LARGE = $(TOP_CLOCK_BUFFER_LARGE)
+final-repair-top: ECO_RESIZED_MAY_MOVE = 1
+final-repair-top: ECO_SETUP_SKEW_MARGIN = 5
 final-repair-top: top-inputs
 	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_FINAL_DEF) || { echo "No routed top: run make final-top"; exit 1; }
 	rm -rf $(TOP_REPAIR_START)
