@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ordering +seed=2",
-      "+test=hold +seed=3",
+      "+test=hold,hold_restart +seed=3",
       "+test=credits +seed=4",
       "+test=sweep +seed=5",
       "+test=diag_inject,diag_held_notice +seed=6",
@@ -48,8 +48,7 @@
       "+test=send_order +seed=9",
       "+test=capacity,done_order +seed=10",
       "+test=tag_ways +seed=11",
-      "+test=removals +seed=12",
-      "+test=hold_restart +seed=13"
+      "+test=removals +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
