@@ -590,3 +590,26 @@ check counts them, except for the placed and routed runs, which count all
 standard cells (fill aside) and the taps. n.t. is not timed, n.a. not
 applicable at that stage, n.r. not recorded. The N_INFLIGHT trials of
 part_synth_01c are in its record.
+   * - part_route_10
+     - pf_part
+     - ed86bb2
+     - routed, GDS, views; hold count restarts on any cycle without a
+       lookup; SIGNOFF PASS (28 checks)
+     - 35,763 and 4,501 taps
+     - 4,946.9
+     - +104.5 sign-off
+     - 0
+     - +9.1 FF sign-off
+     - n.r.
+     - 0 sign-off
+   * - part_eco_06
+     - pf_part
+     - ed86bb2
+     - B0 ECO on part_route_10; SIGNOFF PASS (29 checks)
+     - 1 added, 1 resized, none moved
+     - 4,946.9
+     - +104.5 sign-off
+     - 0
+     - +6.0 FF sign-off, 10 ps uncertainty
+     - n.a.
+     - 0 sign-off

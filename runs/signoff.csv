@@ -1,33 +1,33 @@
 name,figure,value
 pf_part,bench_lookup_rate,1
 pf_part,bench_victim_rate,1
-pf_part,cell_area_um2,4844.19
+pf_part,cell_area_um2,4946.88
 pf_part,core_area_um2,31235.3
 pf_part,die_area_um2,31706.3
 pf_part,excepted_endpoints,0
 pf_part,exceptions,4
-pf_part,hold_slack_ns,0.010883
+pf_part,hold_slack_ns,0.009099
 pf_part,period_ns,1.176
-pf_part,power_mw,66.0948
-pf_part,setup_slack_ns,0.103447
-pf_part,synth_cells,26303
+pf_part,power_mw,66.2042
+pf_part,setup_slack_ns,0.104519
+pf_part,synth_cells,26452
 pf_part,timed_endpoints,25214
-pf_part,wire_length_um,311780
+pf_part,wire_length_um,317543
 pf_part_b0,bench_lookup_rate,1
 pf_part_b0,bench_victim_rate,1
-pf_part_b0,cell_area_um2,4844.35
+pf_part_b0,cell_area_um2,4946.92
 pf_part_b0,core_area_um2,31235.3
 pf_part_b0,die_area_um2,31706.3
-pf_part_b0,eco_added_pct,0.00897398
+pf_part_b0,eco_added_pct,0.00279619
 pf_part_b0,excepted_endpoints,0
 pf_part_b0,exceptions,4
-pf_part_b0,hold_slack_ns,0.006368
+pf_part_b0,hold_slack_ns,0.00604
 pf_part_b0,period_ns,1.176
-pf_part_b0,power_mw,66.0948
-pf_part_b0,setup_slack_ns,0.103447
-pf_part_b0,synth_cells,33430
+pf_part_b0,power_mw,66.2043
+pf_part_b0,setup_slack_ns,0.104519
+pf_part_b0,synth_cells,35763
 pf_part_b0,timed_endpoints,25214
-pf_part_b0,wire_length_um,311782
+pf_part_b0,wire_length_um,317544
 pf_top,bench_lookup_rate,1
 pf_top,bench_probe_latency,6
 pf_top,bench_stride2k_lookup_rate,1

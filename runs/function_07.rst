@@ -1,0 +1,69 @@
+function_07: hold gaps out of phase
+===================================
+
+With lookups of one tag bank in every cycle, the partitions' hold counts
+could drift two edges apart. A bank's count restarted only on its own read
+or write or on its partition's pulse, and every ``lk_hold`` set the
+arbiter's gap to two cycles again. When seven partitions pulsed at edge H
+and the eighth at H+2, the arbiter emptied four broadcast cycles in a row.
+The banks that read and wrote in the first pair were still loading their
+next operation in the second, so those two cycles gave them nothing,
+although updates waited. The late partition's update was split across the
+two pairs, so its count restarted two edges after the others' and it stayed
+behind. In 6,000 cycles of such a load there were 407 gaps instead of about
+240, and the lookup rate fell from 0.920 to 0.864; random seeds showed it
+for about one seed in a hundred.
+
+Repair (ed86bb2)
+----------------
+
+* ``pf_tag_update``: a cycle in which the bank has no lookup restarts its
+  count, as its own read or write does. A gap therefore restarts every bank
+  of every partition in the same cycle.
+* ``pf_lk_arb``: a request that comes while no gap is in progress empties
+  the next two broadcast cycles. Requests that come during them, or in the
+  cycle after, share that gap: they were raised (at H+1 to H+3 against H)
+  before the gap reached their banks, and the gap serves them.
+
+Tests
+-----
+
+``hold_gap_phase`` (top bench, ``+test=hold_gap_phase +seed=13``): lookups
+of bank 3 take every broadcast cycle, every core spends all its credits on
+bank-3 install notices, so each credit is one bank-3 update, and in each of
+ten rounds one core's notices start two edges after the others' (one and
+three edges in the last two rounds). Every gap must be two cycles long and
+give each waiting bank one update.
+
+``hold_restart`` (partition bench, ``+test=hold_restart +seed=13``): with
+notices waiting and lookups of the bank at every edge, holds come 20 edges
+apart; one free edge while the write waits restarts the count (hold 21
+edges after it); and a free edge in which the bank cannot read, because its
+next notice is still loading after a write, restarts it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``hold_gap_phase``
+     - ``hold_restart``
+   * - 1a33de6
+     - BENCH FAIL for seeds 1 to 24: at a lag of two edges a four-cycle gap
+       whose second pair gave no core an update; 61 gaps, 9 not of two
+       cycles, lookup rate 0.911
+     - BENCH FAIL for seeds 1 to 24: the hold one edge early in each of
+       four rounds (the loading edge not counted as a restart)
+   * - ed86bb2
+     - BENCH PASS for seeds 1 to 24: 60 gaps, all of two cycles, 50
+       updates a partition, lookup rate 0.924
+     - BENCH PASS for seeds 1 to 24
+
+On ed86bb2 every run of both benches passes (``make bench``: 13 runs,
+``make bench-part``: 13 runs). ``make model`` passes both protocol models at
+both sizes, with the pipeline model's hold count changed to the new rule,
+and catches every switched-off design rule.
+
+Known limits of the tests: ``hold_gap_phase`` sees the partitions' phase
+only through the ports, so the late partition's request is inferred from
+the gap lengths of the old RTL; the waiting updates are install notices
+only, not removals or diagnostic reads.
