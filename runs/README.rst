@@ -584,12 +584,6 @@ give the reports, the diagnosis and what was not checked.
      - +6.0 FF sign-off after round 3
      - n.a.
      - 0 router violations
-
-Cells are logic cells without macros, buffers and ties, as sign-off's size
-check counts them, except for the placed and routed runs, which count all
-standard cells (fill aside) and the taps. n.t. is not timed, n.a. not
-applicable at that stage, n.r. not recorded. The N_INFLIGHT trials of
-part_synth_01c are in its record.
    * - part_route_10
      - pf_part
      - ed86bb2
@@ -613,3 +607,9 @@ part_synth_01c are in its record.
      - +6.0 FF sign-off, 10 ps uncertainty
      - n.a.
      - 0 sign-off
+
+Cells are logic cells without macros, buffers and ties, as sign-off's size
+check counts them, except for the placed and routed runs, which count all
+standard cells (fill aside) and the taps. n.t. is not timed, n.a. not
+applicable at that stage, n.r. not recorded. The N_INFLIGHT trials of
+part_synth_01c are in its record.
