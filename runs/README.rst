@@ -607,6 +607,31 @@ give the reports, the diagnosis and what was not checked.
      - +6.0 FF sign-off, 10 ps uncertainty
      - n.a.
      - 0 sign-off
+   * - top_route_13
+     - pf_top
+     - ed86bb2
+     - routed with useful skew for port registers in the final repair,
+       closing repair; whole run: slack and clocks fail only on stale pending rows, every other check that ended passes
+     - 145,459 and 22,320 taps
+     - 23,001.6
+     - +1.3 sign-off
+     - 0
+     - +2.0 FF sign-off
+     - 1,243 tracks over after the repairs
+     - 0 sign-off
+   * - top_eco_04
+     - pf_top
+     - ed86bb2
+     - B0 ECO on top_route_13, two rounds (2,155 added, 1.48%, none
+       moved); after the second, timing checks alone: slack and
+       electrical pass
+     - 147,614
+     - n.r.
+     - +7.6 sign-off after round 2
+     - 0
+     - +5.8 FF sign-off after round 2
+     - n.a.
+     - 0 router violations
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

@@ -59,7 +59,12 @@ next notice is still loading after a write, restarts it too.
      - BENCH PASS for seeds 1 to 24
 
 On ed86bb2 every run of both benches passes (``make bench``: 13 runs,
-``make bench-part``: 13 runs). ``make model`` passes both protocol models at
+``make bench-part``: 13 runs). Each bench then had one run more than the
+specification's twelve, and sign-off's design check failed on it, so each
+new test joined an existing entry (7de0d4f): ``+test=hold,hold_restart
++seed=3`` in the partition's list and ``+test=notice_visibility,hold_gap_phase
++seed=6`` in the top's. Both entries pass, and sign-off's bench check of the
+partition passes all its runs in part_route_10's whole run. ``make model`` passes both protocol models at
 both sizes, with the pipeline model's hold count changed to the new rule,
 and catches every switched-off design rule.
 

@@ -66,3 +66,16 @@ under the specification's 10%; its cause was not looked into further.
 An earlier whole run of this layout, before the bench entries were merged
 into twelve, failed only ``record`` (cell area 4,946.9 um2 against the
 recorded 4,844.2); the run above recorded the new figures.
+
+Rebuilt on a new build machine
+------------------------------
+
+The build machine was replaced, and the partition was built again from an
+empty build folder on a0ce94f with the same steps and thread counts (8
+threads for the layout, sign-off's parasitics check alone, ``make
+views-part``, then the whole run with 4 jobs and ``--record``). The flow's
+final report gave the same figures (+90.9 ps setup at SS, +7.8 ps hold at
+FF, 35,763 cells, 4,946.9 um2), the views the same mean clock arrivals
+(197.6 / 148.7 / 121.5 ps), and the whole run SIGNOFF PASS with 28 checks
+and the same recorded figures (setup +104.5 ps, hold +9.1 ps), so
+``runs/signoff.csv`` did not change.
