@@ -59,7 +59,7 @@
       "+test=stride4k +seed=3",
       "+test=slice_stall,slice_stall_two,slice_stall_midline +seed=1 +seed_count=16",
       "+test=slice_stall_midline_three,l3_stall,slice_busy_then_stalled +seed=5",
-      "+test=notice_visibility,hold_gap_phase +seed=6",
+      "+test=notice_visibility,hold_gap_phase,hold_alone +seed=6",
       "+test=victim_timing,probe_crossing,landing_order +seed=7",
       "+test=parity,own_lookups +seed=8",
       "+test=resets,crossbar_reset +seed=9",

@@ -72,3 +72,39 @@ Known limits of the tests: ``hold_gap_phase`` sees the partitions' phase
 only through the ports, so the late partition's request is inferred from
 the gap lengths of the old RTL; the waiting updates are install notices
 only, not removals or diagnostic reads.
+
+A lone hold
+-----------
+
+Sign-off's mutant check in top_route_13's whole run left one control mutant
+alive: ``lookup_here[3]`` stuck at 0 in the hold count's restart term of
+``u_part5``, so that bank 3 of that partition counts every cycle as
+progress and never asks for a hold. In ``hold_gap_phase`` every partition
+has bank-3 updates waiting, and the other partitions' gaps serve partition 5
+too.
+
+``hold_alone`` (top bench, joined to the entry ``+test=notice_visibility,
+hold_gap_phase,hold_alone +seed=6``) takes every core in turn: lookups of
+bank 3 take every broadcast cycle while only that core has one notice of
+bank 3 waiting (an install, then the invalidate of the same line). Its own
+partition must hold, the arbiter must open one two-cycle gap a notice,
+``HOLDS`` must count two, and each credit must come back within 32 cycles
+of the notice (about 28 edges to the write, then the credit registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``hold_alone``
+   * - ed86bb2
+     - passes: every credit after 30 cycles, two gaps and ``HOLDS`` 2 for
+       each core; the whole entry passes, and so do the other eleven
+       entries of ``make bench``
+   * - ed86bb2 with the fault forced in ``u_part5`` (a scratch copy, not
+       kept)
+     - fails at core 5: no credit 120 cycles after its lone notice, no gap,
+       ``HOLDS`` unchanged
+   * - the same fault in ``u_part0``
+     - fails at core 0 in the same way
+
+Sign-off's mutant check has not been run again with this test.

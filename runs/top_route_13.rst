@@ -138,5 +138,5 @@ The mutant check passed its thresholds with two survivors. One is
 new: in ``u_part5``, ``lookup_here[3]`` stuck at 0 in the hold count's
 restart term, so that bank 3 of that partition never asks for a hold. The
 top bench's hold tests give every partition updates for the bank, and the
-other partitions' gaps then serve partition 5 too; it needs a test in which
-one partition alone has updates waiting.
+other partitions' gaps then serve partition 5 too. The top bench test
+``hold_alone`` was written for it afterwards (function_07).

@@ -3407,6 +3407,116 @@ module pf_top_tb;
     check_counters("after the hold gap rounds");
   endtask
 
+  // RUN: ONE PARTITION HOLDS ALONE
+  // Lookups of bank 3 take every broadcast cycle while only one core has a notice of bank 3
+  // waiting, so no other partition raises a hold that could open a gap for it. Its own hold must,
+  // and the credit must come back inside the loop that the eight credits cover. Each core takes
+  // its turn, one notice at a time: an install and then the invalidate of the same line.
+  localparam int ALONE_NOTICES = 2;
+  localparam int ALONE_BOUND   = 32;    // about 28 edges to the write, then the partition's and the port's credit registers
+  localparam int ALONE_WAIT    = 120;   // edges a missing credit is waited for before the turn ends
+
+  task automatic run_hold_alone();
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    logic [1:0]  answer;
+    int          worst;
+    string       text;
+    start_up();
+    all_ready();
+    worst = 0;
+
+    for (int core = 0; core < NUM_CORES; core++) begin
+      addr_t  line;
+      longint limit;
+      int     waits [ALONE_NOTICES];
+      int     pairs;
+      reg_read(REG_HOLDS, holds_before, answer);
+
+      // lookups of bank 3 in every cycle
+      victims_on = 0;
+      lookup_bank = 2'd3;
+      lookup_bank_only = 1;
+      lookup_backlog = 24;
+      lookups_on = 1;
+      traffic_on = 1;
+      cycles(40);
+
+      gap_starts.delete();
+      gap_lengths.delete();
+      foreach (gap_credit_edges[k]) begin
+        gap_credit_edges[k].delete();
+        gap_notice_edges[k].delete();
+      end
+      gap_from = edge_next;
+      gap_stream_end = -1;
+      gap_responses = 0;
+      gap_watch = 1;
+
+      // one lone notice at a time
+      foreach (waits[n])
+        waits[n] = -1;
+      for (int n = 0; n < ALONE_NOTICES; n++) begin
+        longint accepted;
+        if (n == 0) begin
+          queue_bank_notice(core, 2'd3, 0);
+          line = side[core].notices[side[core].notices.size() - 1].line;
+        end
+        else begin
+          void'(side[core].drop(line));
+        end
+        limit = edge_next + ALONE_WAIT;
+        while (gap_notice_edges[core].size() <= n && edge_next < limit)
+          @(posedge clk);
+        if (gap_notice_edges[core].size() <= n) begin
+          fail($sformatf("hold_alone core %0d: notice %0d not sent in %0d cycles", core, n, ALONE_WAIT));
+          break;
+        end
+        accepted = gap_notice_edges[core][n];
+        while (gap_credit_edges[core].size() <= n && edge_next < accepted + ALONE_WAIT)
+          @(posedge clk);
+        if (gap_credit_edges[core].size() <= n) begin
+          fail($sformatf("hold_alone core %0d: no credit %0d cycles after its lone notice of bank 3 (edge %0d), with lookups of bank 3 in every cycle",
+                         core, ALONE_WAIT, accepted));
+          break;
+        end
+        waits[n] = int'(gap_credit_edges[core][n] - accepted);
+        if (waits[n] > worst)
+          worst = waits[n];
+        if (waits[n] > ALONE_BOUND)
+          fail($sformatf("hold_alone core %0d: credit of its lone notice of bank 3 (edge %0d) came after %0d cycles, bound %0d",
+                         core, accepted, waits[n], ALONE_BOUND));
+      end
+
+      // drain and count the gaps
+      lookups_on = 0;
+      limit = edge_next + 200;
+      while (gap_stream_end < 0 && edge_next < limit)
+        @(posedge clk);
+      gap_watch = 0;
+      settle(400);
+      reg_read(REG_HOLDS, holds_after, answer);
+      pairs = 0;
+      foreach (gap_lengths[i])
+        if (gap_lengths[i] == 2)
+          pairs++;
+      if (gap_starts.size() != ALONE_NOTICES || pairs != ALONE_NOTICES)
+        fail($sformatf("hold_alone core %0d: %0d gaps (%0d of two cycles) for %0d lone notices", core,
+                       gap_starts.size(), pairs, ALONE_NOTICES));
+      if (answer !== OKAY || holds_after - holds_before != ALONE_NOTICES)
+        fail($sformatf("hold_alone core %0d: HOLDS went from %0d to %0d for %0d lone notices", core, holds_before,
+                       holds_after, ALONE_NOTICES));
+      text = "";
+      foreach (waits[n])
+        text = {text, waits[n] < 0 ? " none" : $sformatf(" %0d", waits[n])};
+      $display("hold_alone core %0d: credits after%s cycles, %0d gaps, HOLDS %0d", core, text, gap_starts.size(),
+               holds_after - holds_before);
+    end
+
+    $display("hold_alone: longest wait for a credit %0d cycles, bound %0d", worst, ALONE_BOUND);
+    check_counters("after the lone holds");
+  endtask
+
   // RUN: VICTIM AND NOTICE TIMING AROUND A LOOKUP
   task automatic run_victim_timing();
     bit reached [int];
@@ -4844,6 +4954,7 @@ module pf_top_tb;
       "l3_stall":        run_l3_stall();
       "notice_visibility": run_notice_visibility();
       "hold_gap_phase":  run_hold_gap_phase();
+      "hold_alone":      run_hold_alone();
       "victim_timing":   run_victim_timing();
       "parity":          run_parity();
       "resets":          run_resets();
