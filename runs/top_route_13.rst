@@ -109,7 +109,7 @@ ended when this record was written: size, design, structure, equiv,
 placement, crossings, rtl, bench (15 of 15), grid, coverage, gatesim,
 macros, power, parasitics, electrical (13 of 13, worst data transition
 144.5 ps against 160), corners, mutants, drc (875 windows, 16,258 s),
-exceptions, constrained, sdc and ir (0.60% on VDD, 0.76% on VSS). lvs,
+exceptions, constrained, sdc, ir (0.60% on VDD, 0.76% on VSS) and lvs.
 routing, levels, goals and record had not ended.
 
 Two checks failed, and only on ``signoff/pending``: slack and clocks found
