@@ -35,16 +35,16 @@ pf_top,bench_stride2k_victim_rate,8
 pf_top,bench_stride4k_lookup_rate,1
 pf_top,bench_stride4k_victim_rate,8
 pf_top,bench_victim_rate,8
-pf_top,cell_area_um2,22688.6
+pf_top,cell_area_um2,23001.6
 pf_top,core_area_um2,422800
 pf_top,die_area_um2,425785
 pf_top,excepted_endpoints,8
 pf_top,exceptions,8
-pf_top,hold_slack_ns,0.003113
+pf_top,hold_slack_ns,0.00197
 pf_top,max_delays_ns,0.6
 pf_top,period_ns,1.176
-pf_top,power_mw,585.644
-pf_top,setup_slack_ns,-0.000566
-pf_top,synth_cells,72920
+pf_top,power_mw,586.846
+pf_top,setup_slack_ns,0.001294
+pf_top,synth_cells,72858
 pf_top,timed_endpoints,135922
-pf_top,wire_length_um,3.45063e+06
+pf_top,wire_length_um,3.398e+06

@@ -104,13 +104,14 @@ ps of setup in its own extraction. Its port-skew step buffered 14 groups.
 Whole run
 ---------
 
-The whole run (9 jobs, from 06:34) passed every design check that had
-ended when this record was written: size, design, structure, equiv,
+The whole run (9 jobs, from 06:34) passed every design check: size, design, structure, equiv,
 placement, crossings, rtl, bench (15 of 15), grid, coverage, gatesim,
 macros, power, parasitics, electrical (13 of 13, worst data transition
 144.5 ps against 160), corners, mutants, drc (875 windows, 16,258 s),
-exceptions, constrained, sdc, ir (0.60% on VDD, 0.76% on VSS) and lvs.
-routing, levels, goals and record had not ended.
+exceptions, constrained, sdc, ir (0.60% on VDD, 0.76% on VSS), lvs,
+routing, levels and goals. Its verdict is SIGNOFF FAIL, 27 checks passed,
+slack and clocks failed, and it recorded its figures in
+``runs/signoff.csv``.
 
 Two checks failed, and only on ``signoff/pending``: slack and clocks found
 nothing failing under three rows that top_route_12 had left (its setup miss
