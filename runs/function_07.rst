@@ -104,7 +104,13 @@ of the notice (about 28 edges to the write, then the credit registers).
        kept)
      - fails at core 5: no credit 120 cycles after its lone notice, no gap,
        ``HOLDS`` unchanged
-   * - the same fault in ``u_part0``
-     - fails at core 0 in the same way
+   * - the same fault in any other partition
+     - fails at that partition's core in the same way (each of the eight
+       tried); the old entry without ``hold_alone`` passes with the fault
+       in ``u_part5``, as sign-off's mutant check found
+
+The entry takes 6,521 edges in the simulator (4,556 before), well under the
+longest entries' 25,000 to 28,000; its time in sign-off's own simulator
+against the bench's 40-second limit was not measured.
 
 Sign-off's mutant check has not been run again with this test.
