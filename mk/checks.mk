@@ -48,9 +48,11 @@ endef
 
 .PHONY: layout-checks test-layout-checks flat-timing clock-skew-part clock-skew-top \
 	ratios-part ratios-top m7-top-routed test-flat-timing test-clock-skew-part \
-	test-clock-skew-top test-ratios-part test-ratios-top test-m7-top-routed
+	test-clock-skew-top test-ratios-part test-ratios-top test-m7-top-routed \
+	transition-part transition-top test-transition-part test-transition-top
 
-LAYOUT_CHECKS = flat-timing clock-skew-part clock-skew-top ratios-part ratios-top m7-top-routed
+LAYOUT_CHECKS = flat-timing clock-skew-part clock-skew-top transition-part transition-top \
+	ratios-part ratios-top m7-top-routed
 
 layout-checks:
 	CHECK_MAKE=$(MAKE) $(CHECK_PYTHON) scripts/run_checks.py --logs $(CHECKS_BUILD)/logs $(LAYOUT_CHECKS)
@@ -198,6 +200,85 @@ test-clock-skew-top:
 	grep '^MISS SS: no setup path found for the register pairs arbiter_broadcast$$' $(SKEW_TEST)/clock_skew_pairs.rpt
 	grep '^MISS SS: no sink of the top was traced to a tap of the clock trunk$$' $(SKEW_TEST)/clock_skew_pairs.rpt
 	@echo "the skew check fails without register pairs or branches, as it must"
+
+# MAXIMUM TRANSITION
+# Every pin of a routed level against the transition limits that the mode's
+# constraints set, the 80 ps limit on clock paths among them, one session a
+# mode and corner on the parasitics that its sign-off run extracted. The
+# top is read flat, each partition's parasitics at its instance.
+TRANSITION_BUILD   = $(CHECKS_BUILD)/transition
+TRANSITION_CORNERS = SS TT FF
+TRANSITION_MODES  ?= func shift
+TRANSITION_PART_REPORT ?= $(CHECKS_BUILD)/transition_part.rpt
+TRANSITION_TOP_REPORT  ?= $(CHECKS_BUILD)/transition_top.rpt
+
+# transition_session: level, mode, corner, netlists, top module, partitions,
+# parasitics, partition parasitics, log
+transition_session = @echo "transition of $(1), $(2) at $(3)"; CHECK_LIBERTY="$(call check_liberty,$(3))" \
+	CHECK_NETLISTS="$(4)" CHECK_TOP=$(5) CHECK_PARTITIONS="$(6)" CHECK_SPEF=$(7) CHECK_PARTITION_SPEF=$(8) \
+	CHECK_SDC=constraints/$(5)_$(2).sdc CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+	$(CHECK_TIMER) scripts/clock_transition.tcl > $(9) 2>&1 || echo "session $(1) $(2) $(3) stopped, see $(9)"
+
+transition_sessions = $(foreach mode,$(TRANSITION_MODES),$(foreach corner,$(TRANSITION_CORNERS),$(1):$(mode):$(corner)))
+transition_logs = $(foreach session,$(call transition_sessions,$(1)),$(TRANSITION_BUILD)/$(subst :,_,$(session)).log)
+transition_spef = $(SPEF_COPIES)/transition_$(1)_$(2).spef
+
+transition-part:
+	@mkdir -p $(TRANSITION_BUILD) $(SPEF_COPIES)
+	@rm -f $(TRANSITION_PART_REPORT) $(call transition_logs,pf_part)
+	@$(call need_files,$(PART_FINAL) $(foreach corner,$(TRANSITION_CORNERS),$(call part_parasitics,$(corner))),$(TRANSITION_PART_REPORT))
+	$(foreach corner,$(TRANSITION_CORNERS),$(call copy_spef,$(call part_parasitics,$(corner)),$(call transition_spef,pf_part,$(corner)))$(newline))
+	$(foreach mode,$(TRANSITION_MODES),$(foreach corner,$(TRANSITION_CORNERS),$(call transition_session,pf_part,$(mode),$(corner),$(PART_FINAL),pf_part,,$(call transition_spef,pf_part,$(corner)),,$(TRANSITION_BUILD)/pf_part_$(mode)_$(corner).log)$(newline)))
+	$(CHECK_PYTHON) scripts/clock_transition.py --output $(TRANSITION_PART_REPORT) \
+	  $(call transition_logs,pf_part) --sessions $(call transition_sessions,pf_part)
+
+transition-top:
+	@mkdir -p $(TRANSITION_BUILD) $(SPEF_COPIES)
+	@rm -f $(TRANSITION_TOP_REPORT) $(call transition_logs,pf_top)
+	@$(call need_files,$(TOP_FINAL) $(PART_FINAL) $(foreach corner,$(TRANSITION_CORNERS),$(call part_parasitics,$(corner)) $(call top_parasitics,$(corner))),$(TRANSITION_TOP_REPORT))
+	$(foreach level,part top,$(foreach corner,$(TRANSITION_CORNERS),$(call copy_spef,$(call $(level)_parasitics,$(corner)),$(call transition_spef,pf_$(level),$(corner)))$(newline)))
+	$(foreach mode,$(TRANSITION_MODES),$(foreach corner,$(TRANSITION_CORNERS),$(call transition_session,pf_top,$(mode),$(corner),$(TOP_FINAL) $(PART_FINAL),pf_top,$(PARTITIONS),$(call transition_spef,pf_top,$(corner)),$(call transition_spef,pf_part,$(corner)),$(TRANSITION_BUILD)/pf_top_$(mode)_$(corner).log)$(newline)))
+	$(CHECK_PYTHON) scripts/clock_transition.py --output $(TRANSITION_TOP_REPORT) \
+	  $(call transition_logs,pf_top) --sessions $(call transition_sessions,pf_top)
+
+# The partition's slow parasitics with 1 pF on its clock root net must fail
+# on the clock buffers that the root drives, and a log cut short must fail
+# as not ended.
+TRANSITION_TEST = $(CHECKS_BUILD)/test_transition
+
+test-transition-part:
+	@mkdir -p $(TRANSITION_TEST) $(SPEF_COPIES)
+	@$(call need_files,$(PART_FINAL) $(call part_parasitics,SS),$(TRANSITION_TEST)/part.rpt)
+	$(call copy_spef,$(call part_parasitics,SS),$(call transition_spef,pf_part,SS))
+	perl tests/cases/checks_skew_partition_clock.pl < $(call transition_spef,pf_part,SS) > $(TRANSITION_TEST)/part_SS.spef
+	@! cmp -s $(call transition_spef,pf_part,SS) $(TRANSITION_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call transition_session,pf_part,func,SS,$(PART_FINAL),pf_part,,$(TRANSITION_TEST)/part_SS.spef,,$(TRANSITION_TEST)/part.log)
+	@if $(CHECK_PYTHON) scripts/clock_transition.py --output $(TRANSITION_TEST)/part.rpt \
+	    $(TRANSITION_TEST)/part.log --sessions pf_part:func:SS > /dev/null; then \
+	  echo "the transition check passed a clock root with 1 pF on it"; exit 1; fi
+	grep -E '^MISS pf_part func SS: [0-9]+ pins over, [1-9][0-9]* on clock paths; worst clkbuf_1_' $(TRANSITION_TEST)/part.rpt
+	@echo "the transition check fails on the loaded clock root, as it must"
+	head -c 2000 $(TRANSITION_TEST)/part.log > $(TRANSITION_TEST)/short.log
+	@if $(CHECK_PYTHON) scripts/clock_transition.py --output $(TRANSITION_TEST)/short.rpt \
+	    $(TRANSITION_TEST)/short.log --sessions pf_part:func:SS > /dev/null; then \
+	  echo "the transition check passed a log cut short"; exit 1; fi
+	grep '^MISS pf_part func SS: the session did not end' $(TRANSITION_TEST)/short.rpt
+	@echo "the transition check fails on the log cut short, as it must"
+
+# The same case read at every partition instance of the flat top must fail
+# on the partitions' clock buffers.
+test-transition-top:
+	@mkdir -p $(TRANSITION_TEST) $(SPEF_COPIES)
+	@$(call need_files,$(TOP_FINAL) $(PART_FINAL) $(call part_parasitics,SS) $(call top_parasitics,SS),$(TRANSITION_TEST)/top.rpt)
+	$(foreach level,part top,$(call copy_spef,$(call $(level)_parasitics,SS),$(call transition_spef,pf_$(level),SS))$(newline))
+	perl tests/cases/checks_skew_partition_clock.pl < $(call transition_spef,pf_part,SS) > $(TRANSITION_TEST)/part_SS.spef
+	@! cmp -s $(call transition_spef,pf_part,SS) $(TRANSITION_TEST)/part_SS.spef || { echo "the case changed nothing"; exit 1; }
+	$(call transition_session,pf_top,func,SS,$(TOP_FINAL) $(PART_FINAL),pf_top,$(PARTITIONS),$(call transition_spef,pf_top,SS),$(TRANSITION_TEST)/part_SS.spef,$(TRANSITION_TEST)/top.log)
+	@if $(CHECK_PYTHON) scripts/clock_transition.py --output $(TRANSITION_TEST)/top.rpt \
+	    $(TRANSITION_TEST)/top.log --sessions pf_top:func:SS > /dev/null; then \
+	  echo "the transition check passed partitions with 1 pF on their clock root"; exit 1; fi
+	grep -E '^MISS pf_top func SS: [0-9]+ pins over, [1-9][0-9]* on clock paths; worst u_part[0-7]/clkbuf_1_' $(TRANSITION_TEST)/top.rpt
+	@echo "the transition check fails on the partitions' loaded clock roots, as it must"
 
 # UTILIZATION, SLVT AND HOLD BUFFERS
 PART_ROUTED_DEF ?= $(PART_SIGNOFF)/layout/final.def

@@ -291,6 +291,18 @@ flat-timing-b0:
 	$(MAKE) --no-print-directory flat-timing FLAT_MODES="b0_func b0_shift" CHECKS_BUILD=$(CHECKS_BUILD)/b0 \
 	  PART_SIGNOFF=$(ECO_PART_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
 
+# MAXIMUM TRANSITION OF THE B0 LEVELS
+# The layout checks' transition check on the B0 runs, with the B0 modes'
+# constraints.
+.PHONY: transition-part-b0 transition-top-b0
+transition-part-b0:
+	$(MAKE) --no-print-directory transition-part TRANSITION_MODES="b0_func b0_shift" \
+	  PART_SIGNOFF=$(ECO_PART_SIGNOFF) TRANSITION_PART_REPORT=$(CHECKS_BUILD)/transition_part_b0.rpt
+
+transition-top-b0:
+	$(MAKE) --no-print-directory transition-top TRANSITION_MODES="b0_func b0_shift" \
+	  PART_SIGNOFF=$(ECO_PART_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) TRANSITION_TOP_REPORT=$(CHECKS_BUILD)/transition_top_b0.rpt
+
 # SCAN SHIFT AND RESET OF THE B0 NETLISTS
 .PHONY: scan-part-b0 xreset-part-b0 scan-top-b0 xreset-top-b0
 

@@ -36,6 +36,7 @@ SIGNOFF_CHECKS = signoff-verdict-part:signoff-part signoff-verdict-part-b0:signo
 	layout-checks:signoff-part,signoff-top,abstract-top \
 	ratios-part-b0:signoff-part-b0 ratios-top-b0:signoff-top-b0,views-part-b0 \
 	grid-part-b0:eco-part grid-top-b0:eco-top-round2 flat-timing-b0:signoff-part-b0,signoff-top-b0 \
+	transition-part-b0:signoff-part-b0 transition-top-b0:signoff-part-b0,signoff-top-b0 \
 	handoff-pf_part_a0:views-part handoff-pf_part_b0:views-part-b0 \
 	handoff-pf_top_a0:views-top,abstract-top,handoff-pf_part_a0 \
 	handoff-pf_top_b0:views-top-b0,abstract-top-b0,eco-top-round2,handoff-pf_part_b0
