@@ -89,6 +89,9 @@ export CTS_ARGS       = -sink_clustering_enable -repair_clock_nets -buf_list {$(
 export PRE_CTS_TCL    = $(PART_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL   = $(PART_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# SRAMs on one feed net more than this far apart (um) get feed buffers of
+# their own (post_cts.tcl).
+export PART_SRAM_FEED_SPAN = 40
 
 # TIMING REPAIR
 # Hold is repaired to 12 ps past the 5 ps uncertainty. Flat timing at the

@@ -39,13 +39,13 @@ if { [llength $leaves] == 0 } {
 }
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest leaf buffer, so that its edge comes with the
-# registers around it. The buffer is the strongest cell of the tree, because
-# a leaf's own cell drove the macro's 25 fF clock pin at 84 ps, over the
-# 80 ps clock limit.
+# Each SRAM gets a clock buffer of its own beside its clock pin, so that its
+# edge comes with the registers around it. The buffer is the strongest cell
+# of the tree, because a leaf's own cell drove the macro's 25 fF clock pin at
+# 84 ps, over the 80 ps clock limit. First, for each SRAM, the nearest leaf
+# buffer of the register tree and the net that feeds it.
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
-set index 0
+set srams {}
 foreach entry $::part_sram_clocks {
   set macro [$block findInst [lindex $entry 0]]
   set clock_pin [$macro findITerm clk]
@@ -65,13 +65,6 @@ foreach entry $::part_sram_clocks {
   }
   lassign $best leaf_buffer feed_net
 
-  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-
   # Beside the pin, on the channel side of the macro and clear of its halo.
   set macro_box [$macro getBBox]
   set halo [expr {round(1.2 * $dbu)}]
@@ -80,11 +73,75 @@ foreach entry $::part_sram_clocks {
   } else {
     set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 955 [format "SRAM %s: clock from %s, %.1f um from leaf %s" [$macro getName] \
+  lappend srams [list $macro $clock_pin $feed_net $x $pin_y]
+  utl::info FLW 955 [format "SRAM %s: clock beside %s, %.1f um from leaf %s" [$macro getName] \
     [$feed_net getName] [expr {double($best_distance) / $dbu}] [$leaf_buffer getName]]
-  incr index
+}
+
+# SRAM FEEDS
+# The SRAM buffers do not load the leaves' feed nets: those nets keep the
+# load that the tree builder sized them for, within its slew target. The
+# SRAMs that share a feed net are grouped along the row, at most
+# PART_SRAM_FEED_SPAN um apart, and each group hangs on a feed buffer of its
+# own: a copy of the cell that drives the feed net, driven from that cell's
+# own input and placed amid the group. An SRAM's edge so passes as many
+# stages as a register's.
+set span [expr {round($::env(PART_SRAM_FEED_SPAN) * $dbu)}]
+set by_feed [dict create]
+foreach sram $srams {
+  dict lappend by_feed [[lindex $sram 2] getName] $sram
+}
+set index 0
+set group_index 0
+dict for {feed_name members} $by_feed {
+  set feed_net [$block findNet $feed_name]
+  set feed_driver [[$feed_net getFirstOutput] getInst]
+  set feed_input [[$feed_driver findITerm A] getNet]
+  set groups {}
+  set group {}
+  foreach sram [lsort -integer -index 3 $members] {
+    if { [llength $group] > 0 && [lindex $sram 3] - [lindex $group 0 3] > $span } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sram
+  }
+  lappend groups $group
+  foreach group $groups {
+    set feed [odb::dbInst_create $block [$feed_driver getMaster] "sram_clock_feed_$group_index"]
+    # A net and a cell of the same name would share one entry of the
+    # parasitics' name map.
+    set feed_out [odb::dbNet_create $block "sram_feed_$group_index"]
+    $feed_out setSigType CLOCK
+    [$feed findITerm A] connect $feed_input
+    [$feed findITerm Y] connect $feed_out
+    set sum_x 0
+    set sum_y 0
+    foreach sram $group {
+      lassign $sram macro clock_pin - x y
+      set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+      set net [odb::dbNet_create $block "sram_clock_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed_out
+      [$buffer findITerm Y] connect $net
+      $clock_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr index
+    }
+    # By the group, a third of the way from it to the feed net's driver.
+    lassign [$feed_driver getLocation] driver_x driver_y
+    set mean_x [expr {$sum_x / [llength $group]}]
+    set mean_y [expr {$sum_y / [llength $group]}]
+    $feed setLocation [expr {round($mean_x + ($driver_x - $mean_x) / 3.0)}] \
+      [expr {round($mean_y + ($driver_y - $mean_y) / 3.0)}]
+    $feed setPlacementStatus PLACED
+    utl::info FLW 956 [format "SRAM feed %s: %d SRAMs, from %s beside %s" [$feed getName] \
+      [llength $group] [$feed_input getName] [$feed_driver getName]]
+    incr group_index
+  }
 }
 global_connect
 detailed_placement
