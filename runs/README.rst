@@ -607,6 +607,18 @@ give the reports, the diagnosis and what was not checked.
      - +6.0 FF sign-off, 10 ps uncertainty
      - n.a.
      - 0 sign-off
+   * - part_route_11
+     - pf_part
+     - ed86bb2
+     - routed, GDS, views; SRAM clock buffers on feed buffers of their own;
+       no clock-path pin over 80 ps; SIGNOFF PASS (28 checks)
+     - 34,445 and 4,501 taps
+     - 4,891.1
+     - +103.2 sign-off
+     - 0
+     - +3.3 FF sign-off
+     - n.r.
+     - 0 sign-off
    * - top_route_13
      - pf_top
      - ed86bb2

@@ -1,18 +1,18 @@
 name,figure,value
 pf_part,bench_lookup_rate,1
 pf_part,bench_victim_rate,1
-pf_part,cell_area_um2,4946.88
+pf_part,cell_area_um2,4891.12
 pf_part,core_area_um2,31235.3
 pf_part,die_area_um2,31706.3
 pf_part,excepted_endpoints,0
 pf_part,exceptions,4
-pf_part,hold_slack_ns,0.009099
+pf_part,hold_slack_ns,0.003265
 pf_part,period_ns,1.176
-pf_part,power_mw,66.2042
-pf_part,setup_slack_ns,0.104519
+pf_part,power_mw,66.2318
+pf_part,setup_slack_ns,0.103227
 pf_part,synth_cells,26452
 pf_part,timed_endpoints,25214
-pf_part,wire_length_um,317543
+pf_part,wire_length_um,315941
 pf_part_b0,bench_lookup_rate,1
 pf_part_b0,bench_victim_rate,1
 pf_part_b0,cell_area_um2,4946.92
