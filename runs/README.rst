@@ -619,6 +619,17 @@ give the reports, the diagnosis and what was not checked.
      - +3.3 FF sign-off
      - n.r.
      - 0 sign-off
+   * - part_eco_07
+     - pf_part
+     - ed86bb2
+     - B0 ECO on part_route_11; SIGNOFF PASS (29 checks)
+     - 22 added, 3 resized, none moved
+     - 4,892.4
+     - +103.3 sign-off
+     - 0
+     - +6.7 FF sign-off, 10 ps uncertainty
+     - n.a.
+     - 0 sign-off
    * - top_route_13
      - pf_top
      - ed86bb2

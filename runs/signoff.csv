@@ -15,19 +15,19 @@ pf_part,timed_endpoints,25214
 pf_part,wire_length_um,315941
 pf_part_b0,bench_lookup_rate,1
 pf_part_b0,bench_victim_rate,1
-pf_part_b0,cell_area_um2,4946.92
+pf_part_b0,cell_area_um2,4892.41
 pf_part_b0,core_area_um2,31235.3
 pf_part_b0,die_area_um2,31706.3
-pf_part_b0,eco_added_pct,0.00279619
+pf_part_b0,eco_added_pct,0.0638699
 pf_part_b0,excepted_endpoints,0
 pf_part_b0,exceptions,4
-pf_part_b0,hold_slack_ns,0.00604
+pf_part_b0,hold_slack_ns,0.006657
 pf_part_b0,period_ns,1.176
-pf_part_b0,power_mw,66.2043
-pf_part_b0,setup_slack_ns,0.104519
-pf_part_b0,synth_cells,35763
+pf_part_b0,power_mw,66.2344
+pf_part_b0,setup_slack_ns,0.103274
+pf_part_b0,synth_cells,34445
 pf_part_b0,timed_endpoints,25214
-pf_part_b0,wire_length_um,317544
+pf_part_b0,wire_length_um,315951
 pf_top,bench_lookup_rate,1
 pf_top,bench_probe_latency,6
 pf_top,bench_stride2k_lookup_rate,1
