@@ -777,9 +777,14 @@ Clock trees
 * Partition. One tree of LVT buffers from the ``clk`` pin, with its wires
   estimated on M5. The SRAMs' clock pins are taken off before the tree is
   built and hung on the register tree afterwards, each through a BUFx12f of
-  its own, so that no separate macro tree runs early. In part_route_05 the
-  registers see 26.1 ps of skew at SS and a mean insertion of 224.5 ps, and
-  the SRAMs sit 6.7 ps ahead of the registers (checks_01).
+  its own, so that no separate macro tree runs early. The SRAM buffers do
+  not load the tree's nets: the SRAMs whose nearest leaf buffers share a
+  feed net, and which lie within 40 um of each other, hang on a copy of
+  that net's driver, driven from the driver's own input, so that an SRAM's
+  edge passes as many stages as a register's and every clock-path pin stays
+  under the 80 ps limit. In part_route_11 the registers spread 20.6 ps at
+  SS about a mean of 212.5 ps, the SRAMs' mean is 13.5 ps ahead of it, and
+  the slowest clock edge is 62.1 ps at SS (checks_09).
 * Top. A drawn trunk of BUFx16f stations runs from the west-edge ``clk``
   pin along the channel between ``u_part3`` and ``u_part7`` to a spine
   under the partitions' clock pins, with a tap for each partition and for

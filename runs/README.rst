@@ -655,6 +655,18 @@ give the reports, the diagnosis and what was not checked.
      - +5.8 FF sign-off after round 2
      - n.a.
      - 0 router violations
+   * - top_route_14
+     - pf_top
+     - ed86bb2
+     - on part_route_11's views; stopped in the final repair (cells off
+       their rows after hold -37.1 ps at FF on 20,451 ends)
+     - n.r.
+     - n.r.
+     - -158.0 placed, +3.3 tree estimate, -21.1 routed
+     - n.r.
+     - -37.1 FF after the repair's first pass
+     - n.r.
+     - 0 (router)
 
 Cells are logic cells without macros, buffers and ties, as sign-off's size
 check counts them, except for the placed and routed runs, which count all

@@ -24,7 +24,7 @@ routed one. Each row names its run.
    * - ``pf_top_grid.png``
      - the top's power grid of the same run
    * - ``pf_part_routed.png``
-     - routed partition of run part_route_08, the layout that passes its
+     - routed partition of run part_route_11, the layout that passes its
        whole sign-off run
    * - ``pf_top_routed.png``
      - routed top of run top_route_12 (with its closing repair) with the
