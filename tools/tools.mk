@@ -30,10 +30,13 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 # clock pins at the slow corner, which keeps the typical corner under 60 ps.
 PART_CTS_TOOL_ARGS ?= -max_skew 40 -max_slew 65
 
-# The top's tree builder aims at 50 ps on the register clock pins and holds
-# each tree below a region tap to 60 ps of skew. The top's layout hooks read
-# the router's own repair settings from a script of their own.
-TOP_CTS_TOOL_ARGS ?= -max_slew 50 -max_skew 60
+# The top's tree builder aims at 35 ps on its own estimate and holds each
+# tree below a region tap to 60 ps of skew. The east region's long tree nets
+# read up to three times the estimate in the router's extraction; at a 50 ps
+# aim, 16 clock-path pins of top_route_14 were over the 80 ps limit before
+# the final repair, and at 35 ps 8 were. The top's layout hooks read the
+# router's own repair settings from a script of their own.
+TOP_CTS_TOOL_ARGS ?= -max_slew 35 -max_skew 60
 TOP_LAYOUT_TOOL_TCL ?= $(PROJECT_ROOT)/tools/top_layout.tcl
 TOP_GRT_ESTIMATE_TCL ?= $(PROJECT_ROOT)/tools/top_grt_estimate.tcl
 TOP_ROUTED_REPAIR_TCL ?= $(PROJECT_ROOT)/tools/top_routed_repair.tcl
