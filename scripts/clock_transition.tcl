@@ -32,6 +32,9 @@ foreach line [split $text "\n"] {
 
 set clock_pins {}
 foreach pin [get_pins -hierarchical *] {
+  # A partition instance's own pins, read flat, are hierarchical: the pins
+  # of the cells on either side carry the slews.
+  if {[get_property $pin is_hierarchical]} continue
   if {![sta::is_clock $pin]} continue
   set slew 0.0
   foreach property {slew_max_rise slew_max_fall} {
