@@ -658,13 +658,14 @@ give the reports, the diagnosis and what was not checked.
    * - top_route_14
      - pf_top
      - ed86bb2
-     - on part_route_11's views; stopped in the final repair (cells off
-       their rows after hold -37.1 ps at FF on 20,451 ends)
-     - n.r.
-     - n.r.
-     - -158.0 placed, +3.3 tree estimate, -21.1 routed
-     - n.r.
-     - -37.1 FF after the repair's first pass
+     - on part_route_11's views; at a 50 ps tree aim the final repair
+       stopped; at 35 ps routed, closing repair, GDS, abstract; sign-off's
+       timing and electrical checks alone pass
+     - 141,263 and 22,320 taps
+     - 22,892.2
+     - +19.1 sign-off (-158.0 placed)
+     - 0
+     - +2.8 FF sign-off
      - n.r.
      - 0 (router)
 

@@ -27,7 +27,7 @@ routed one. Each row names its run.
      - routed partition of run part_route_11, the layout that passes its
        whole sign-off run
    * - ``pf_top_routed.png``
-     - routed top of run top_route_12 (with its closing repair) with the
+     - routed top of run top_route_14 (with its closing repair) with the
        partitions as blocks and their M7 crossings, routing clean
    * - ``pf_top_routed_detail.png``
      - the east column of the same run at mid-height, where the middle
