@@ -17,7 +17,8 @@ TOP_CORES 7, ``make cts-top grt-top route-top final-top`` with 8 (first at
 the 50 ps aim, then again from the tree at 35 ps on the same placement),
 ``make closing-repair-top`` (8 threads, 8 sign-off jobs), ``make gds-top
 abstract-top``, then sign-off's lock, parasitics, slack, clocks and
-electrical checks alone (``--only``, 12 jobs). No whole run.
+electrical checks alone (``--only``, 12 jobs); all but clocks had ended
+when this record was written. No whole run.
 
 First layout: tree builder aimed at 50 ps
 -----------------------------------------
@@ -83,7 +84,10 @@ Second layout: tree builder aimed at 35 ps
        slack 36 of 36
    * - sign-off's clocks and electrical checks
      - clocks failed on stale pending rows only; electrical 13 of 13
-     - SIGNOFF_CLOCKS
+     - clocks had not ended when this record was written (about 30
+       minutes after slack); electrical 13 of 13. The final repair's own
+       extraction puts the port registers -46.5 to +66.5 ps about the mean
+       at SS, over the 58.8 ps port-skew bound on the late side
    * - own transition check (``make transition-top``)
      - not run
      - no pin over in 6 sessions; slowest clock edge 79.9 ps at SS, 76.7 ps
